@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and
+the plan. They worked concrete cases through it and reported the faults they could show.
+A second review of the plan, made the same way, added findings 13 to 16. Each finding
+below has the failing case, its severity, what changed in the plan or the design, and
+the test or run that covers it. Runs named ``test=NAME`` are testbench runs
+(``tb/edisto_sr_tb.sv``), and each prints ``CHECK findingN_... ok`` when the condition
+it tests held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Back-to-back groups overwrite the finished group's winners and features. The next
+       group's first compare-and-keep comes a few cycles after the last anchor read and
+       replaces every lane's best index while the regression still needs lanes 1 to 3,
+       and the group after that loads its features into the finished group's buffer.
+     - serious
+     - Each lane's winner is copied into the regression at the last compare. A feature
+       buffer goes back to the loader only after the regression's last product.
+     - ``test=workload`` (back-to-back groups, bit-exact against the model). RTL
+       assertion in ``edisto_search`` that no feature buffer is written while the
+       regression holds it.
+   * - 2
+     - Rounding each patch sample changes detail bits against a single final rounding.
+     - serious
+     - Adopted as an architectural rule with its reason (16-bit partial-sum fields), and
+       the shift is 2^4, which bounds the error below 1/16 of an output step. The
+       specification and the model carry it.
+     - ``test=arith`` (sample and detail rounding ties and saturation, bit-exact) and the
+       model's own examples in ``model/test_model.py``.
+   * - 3
+     - Clearing ENABLE in mid-frame strands a partial group. No start rule fires once
+       pixels are discarded, so the engine never becomes idle and every table access
+       returns SLVERR.
+     - serious
+     - Disable aborts the frame and flushes the collecting group, the record queue, the
+       feature and patch buffers and the overlap-add. Idle follows the flush.
+     - ``test=tables`` (disable at a mid-frame pixel with a partial group, table load
+       with OKAY, new frame bit-exact).
+   * - 4
+     - An asynchronous reset assertion enters the domain that keeps running:
+       ``core_rst_n`` falling just before an ``axi_clk`` edge changes a flag inside the
+       setup window of live slave flops.
+     - serious
+     - Flops that cross into the other domain enter and leave reset synchronously to
+       their own clock (extended to whole domains by finding 14). Each domain sees the
+       other's reset through a two-flop synchronizer. A transfer accepted before the
+       slave sees the core reset ends with SLVERR.
+     - ``test=reset_core`` and ``test=reset_axi`` (each reset alone in mid-traffic at
+       several phases, an access in the first cycle after release), and sign-off's
+       crossings check at the first full sign-off.
+   * - 5
+     - WIDTH and HEIGHT sampled once at the frame start change under the previous frame's
+       tail, so a size change between back-to-back frames closes an output row early.
+     - serious
+     - The sampled geometry and threshold travel with the frame, and each unit loads its
+       own copy when the frame reaches it.
+     - ``test=frames`` (back-to-back frames with a size and threshold change, bit-exact).
+   * - 6
+     - An early start of frame misframes every later frame, because the engine waits for a
+       start of frame only after enable or reset.
+     - minor
+     - After each frame ends by count, pixels are discarded until the next start of frame.
+     - ``test=framing`` (a malformed frame followed by good ones, bit-exact, status bit
+       set).
+   * - 7
+     - The quarter-textured activity run understates the search, since a short run from
+       reset spends much of its time in the first row, which makes no patch.
+     - minor
+     - Each power run prints the start of its window, after the first patch row, and the
+       power report states the window.
+     - ``test=quarter``, ``test=idle`` and ``test=workload`` print their window start as a
+       ``FIGURE`` line. The power script that reads it comes with the first routed run.
+   * - 8
+     - The three-lane throughput figure was wrong (88 instead of 85.3 cycles a pixel).
+     - minor
+     - Corrected. Three lanes still miss 20 frames/s.
+     - None needed beyond the throughput derivation in the specification.
+   * - 9
+     - Skew counted over clock gates cannot meet 0.6 ns, because a gate leads its own
+       flops by about 0.9 ns, and the core tree's insertion leaves little margin to
+       2.7 ns.
+     - serious
+     - Skew is measured over flop and SRAM clock pins. Each gate clocks about 64 flops and
+       sits with them. The trunk is designed first.
+     - The project's clock script at the first tree build and at every routed run (not
+       built yet).
+   * - 10
+     - Free-running port registers sit 0.5 to 0.8 ns ahead of the gated flops' mean,
+       outside sign-off's 500 ps port-register window.
+     - serious
+     - Registers on port paths are held within 0.3 ns of their domain's mean arrival,
+       with ungated ones padded.
+     - Sign-off's clocks check at the first full pass and the clock script's port-register
+       figure (not run yet).
+   * - 11
+     - A centred dictionary leaves 419 um for search lanes that need about 440 um, and the
+       sketch drew the lanes on the side away from the pins.
+     - minor
+     - The dictionary is mirrored with its pins facing north and its lower edge about
+       430 um above the core's south edge, which leaves about 745 um on its pin side.
+     - Placement density map and layout picture of the first placement, and the layout
+       check on macro orientation.
+   * - 12
+     - The SRAM hold and read-slack figures were optimistic. Data and mask pins need 1.05 ns
+       of hold at the slow corner, and the 1024-word read path leaves 1.07 ns.
+     - minor
+     - Figures corrected. Hold repair works from the Liberty at both corners with a
+       0.1 ns margin.
+     - Placed timing at the slow corner (read paths of the banks and the overlap macro);
+       routed timing at both corners at the first full pass.
+   * - 13
+     - An asynchronous core reset during a search or a regression clears the SRAM address
+       and enable registers between clock edges, inside the macro's 0.85 ns address hold.
+       Two word lines can open together and disturb stored words, although a core reset
+       promises to keep the tables. Neither RTL simulation nor static timing sees this.
+     - serious
+     - The core reset is asserted as well as released synchronously, and every core flop
+       uses that reset, so SRAM inputs change only just after a clock edge, where static
+       timing checks them.
+     - ``checks/reset_check.tcl`` on the synthesized netlist (no flop's reset pin is
+       reached from a raw reset port), ``test=reset_core`` (tables read back after
+       resets at several phases) and the recovery and removal checks of sign-off timing.
+   * - 14
+     - Crossing flops with a synchronous reset still capture data from asynchronously reset
+       flops of their own domain, so an AXI reset just before an ``axi_clk`` edge can send a
+       false request with a mixed address to the running core.
+     - serious
+     - Every flop of each domain is reset from that domain's synchronized reset, asserted and
+       released on its own clock.
+     - ``checks/reset_check.tcl`` and ``test=reset_axi`` (AXI resets at several phases in
+       mid-transfer, no table or register changes, engine output bit-exact).
+   * - 15
+     - The offset between the two clock ports is neither limited nor timed. If the chip's
+       divider delivers ``axi_clk`` 0.3 ns late, a crossing path signed off with zero hold
+       slack fails in silicon, and chip timing with the block's Liberty does not see it.
+     - serious
+     - The integration notes allow at most 0.2 ns of offset between the ports either way,
+       and the constraints time every crossing path with that offset for setup and hold,
+       on top of the specified uncertainty.
+     - ``constraints/func.sdc`` (inter-clock uncertainty) and placed timing of the crossing
+       paths in ``func``.
+   * - 16
+     - After the last pixel of a frame the bottom row of windows needs about 20,000 cycles at
+       an all-textured 20 frames/s, while the next frame's pixels keep arriving every
+       69 cycles with no place to go.
+     - serious
+     - The bottom-row pass has its own column counter and geometry, and the next frame's
+       first row is accepted into columns that the pass has read.
+     - ``test=pixelrate`` (all textured, one pixel every 69 cycles, back-to-back frames, the
+       bench fails if a pixel is not taken before the next one is due).

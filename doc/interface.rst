@@ -1,0 +1,355 @@
+Edisto-SR interface
+===================
+
+This document gives what is seen at each port and register of ``edisto_sr``, and the
+outcome wherever two requests meet on one address or resource. The design behind it is
+in :doc:`spec`. Cycle counts are in ``core_clk`` cycles unless a port belongs to
+``axi_clk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Engine clock, 106 MHz
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - Configuration clock, 53 MHz, rising on every other rising edge of ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Resets the engine, the registers and the table port, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Resets the AXI4-Lite slave, active low
+   * - ``pix_tdata``
+     - in
+     - 8
+     - ``core_clk``
+     - Luma
+   * - ``pix_tvalid``, ``pix_tready``
+     - in, out
+     - 1
+     - ``core_clk``
+     - AXI4-Stream handshake
+   * - ``pix_tuser``
+     - in
+     - 1
+     - ``core_clk``
+     - Start of frame, with the first pixel
+   * - ``pix_tlast``
+     - in
+     - 1
+     - ``core_clk``
+     - End of line, with the last pixel of each row
+   * - ``det_tdata``
+     - out
+     - 16
+     - ``core_clk``
+     - Detail of output pixels 2m (bits 7 to 0) and 2m + 1 (bits 15 to 8), signed
+   * - ``det_tvalid``, ``det_tready``
+     - out, in
+     - 1
+     - ``core_clk``
+     - AXI4-Stream handshake
+   * - ``det_tuser``
+     - out
+     - 1
+     - ``core_clk``
+     - First beat of a frame
+   * - ``det_tlast``
+     - out
+     - 1
+     - ``core_clk``
+     - Last beat of each output row
+   * - ``cfg_awaddr``, ``cfg_awvalid``, ``cfg_awready``
+     - in, in, out
+     - 16, 1, 1
+     - ``axi_clk``
+     - Write address, byte address
+   * - ``cfg_wdata``, ``cfg_wstrb``, ``cfg_wvalid``, ``cfg_wready``
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - ``axi_clk``
+     - Write data and byte strobes
+   * - ``cfg_bresp``, ``cfg_bvalid``, ``cfg_bready``
+     - out, out, in
+     - 2, 1, 1
+     - ``axi_clk``
+     - Write response, OKAY (00) or SLVERR (10)
+   * - ``cfg_araddr``, ``cfg_arvalid``, ``cfg_arready``
+     - in, in, out
+     - 16, 1, 1
+     - ``axi_clk``
+     - Read address
+   * - ``cfg_rdata``, ``cfg_rresp``, ``cfg_rvalid``, ``cfg_rready``
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - ``axi_clk``
+     - Read data and response
+   * - ``cfg_irq``
+     - out
+     - 1
+     - ``axi_clk``
+     - Interrupt, active high, a level
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - Scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - both
+     - Test mode, 0 in functional mode. Bypasses the reset synchronizers
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - both
+     - Scan chains 0 to 7. Chain 7 is clocked by ``axi_clk``, the others by ``core_clk``
+
+Pixel input
+-----------
+
+The pixel port takes one 8-bit pixel per transfer in raster order. ``pix_tuser`` marks
+the first pixel of a frame and ``pix_tlast`` the last pixel of each row. When the engine
+is enabled, it takes a frame at the first pixel that carries ``pix_tuser`` and samples
+``WIDTH``, ``HEIGHT`` and ``FLAT_THRESHOLD`` at that transfer. The frame then runs by
+count, ``WIDTH`` x ``HEIGHT`` pixels. ``pix_tready`` falls only while the engine cannot take
+the pixel yet (a full window pipeline or a search that has fallen behind). In an
+all-textured scene at one pixel every 69 cycles, the port takes every pixel within one
+cycle of its arrival, also across the frame boundary.
+
+Pixels that are not part of a frame are taken and discarded. This happens while the
+engine is disabled, after a reset, after enable, and after each frame until the next
+``pix_tuser``. While enabled, each such discarded pixel sets ``STATUS.PIXEL_DROPPED``.
+
+Framing marks are checked against the count, and the count wins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``pix_tuser`` on a pixel of a running frame other than its first
+     - ``STATUS.FRAME_ERROR`` is set. The pixel is taken as the frame's next pixel.
+       The frame ends by count, and the engine then waits for the next ``pix_tuser``,
+       so the frame that began early is lost and the one after it is processed
+   * - ``pix_tlast`` missing on the last pixel of a row
+     - ``STATUS.FRAME_ERROR`` is set. The row ends by count
+   * - ``pix_tlast`` on a pixel that is not the last of its row
+     - ``STATUS.FRAME_ERROR`` is set. The pixel is taken as the row's next pixel
+   * - First pixel after a frame without ``pix_tuser``
+     - The pixel is discarded and ``STATUS.PIXEL_DROPPED`` is set
+
+Detail output
+-------------
+
+Each frame leaves as 2 x ``HEIGHT`` rows of ``WIDTH`` beats, with the frame's own
+sampled geometry. Beat m of a row carries output pixels 2m and 2m + 1. ``det_tuser`` is
+high on the first beat of a frame and ``det_tlast`` on the last beat of each row. Once
+``det_tvalid`` is high, the beat and its marks hold until ``det_tready`` takes it. With
+``det_tready`` low the engine stalls. Detail already computed is kept, and the pixel port
+stops taking pixels once the internal buffers are full.
+
+Reset behaviour of the ports
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Pixel and detail ports
+     - AXI4-Lite port
+   * - ``core_rst_n`` falls
+     - ``pix_tready`` and ``det_tvalid`` fall at once, through logic from the reset
+       port, and stay low while the reset is held
+     - New transfers are refused (ready low) from at most two ``axi_clk`` cycles after
+       the fall. A transfer accepted before that ends with SLVERR
+   * - ``core_rst_n`` rises
+     - The engine leaves reset disabled. ``pix_tready`` rises within four cycles and
+       pixels are discarded. The next frame starts with ``det_tuser``
+     - Transfers are accepted again within four ``axi_clk`` cycles. The first access
+       after that sees the registers at their reset values
+   * - ``axi_rst_n`` falls
+     - Unaffected. The engine keeps running
+     - The ready and valid outputs fall at once. An outstanding transfer is lost. A
+       write that had already reached the registers completes, otherwise it has no effect
+   * - ``axi_rst_n`` rises
+     - Unaffected
+     - Transfers are accepted from the third ``axi_clk`` edge after the rise
+
+A core reset keeps the projection, dictionary and coefficient tables, except a word being
+written at that moment. Registers return to their reset values. Each reset must be held
+low for at least four ``axi_clk`` cycles with both clocks running.
+
+Registers
+---------
+
+Registers are 32 bits wide. Writes honour ``cfg_wstrb`` byte by byte. Bits that are not
+listed read as 0 and ignore writes. An access to an address that is not listed, or whose
+bits 1 to 0 are not 0, ends with SLVERR, reads 0 and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Description
+   * - 0x0000
+     - ``CTRL``
+     - 0 ENABLE
+     - RW
+     - 0
+     - Runs the engine. Clearing it aborts the frame and flushes the engine
+   * -
+     -
+     - 1 IRQ_DONE_EN
+     - RW
+     - 0
+     - Interrupt on FRAME_DONE
+   * -
+     -
+     - 2 IRQ_ERROR_EN
+     - RW
+     - 0
+     - Interrupt on FRAME_ERROR or PIXEL_DROPPED
+   * - 0x0004
+     - ``STATUS``
+     - 0 BUSY
+     - RO
+     - 0
+     - The engine is not idle
+   * -
+     -
+     - 1 FRAME_DONE
+     - W1C
+     - 0
+     - Set when the last beat of a frame leaves the detail port
+   * -
+     -
+     - 2 FRAME_ERROR
+     - W1C
+     - 0
+     - Set by a framing mark out of place
+   * -
+     -
+     - 3 PIXEL_DROPPED
+     - W1C
+     - 0
+     - Set when an enabled engine discards a pixel outside a frame
+   * - 0x0008
+     - ``WIDTH``
+     - 8 to 0
+     - RW
+     - 320
+     - Frame width. A written value below 2 reads back as 2, one above 320 as 320
+   * - 0x000C
+     - ``HEIGHT``
+     - 7 to 0
+     - RW
+     - 240
+     - Frame height. A written value below 2 reads back as 2, one above 240 as 240
+   * - 0x0010
+     - ``FLAT_THRESHOLD``
+     - 10 to 0
+     - RW
+     - 0
+     - A patch whose activity is below this value is flat
+   * - 0x0014
+     - ``FRAME_COUNT``
+     - 15 to 0
+     - RO
+     - 0
+     - Frames completed at the detail port, wrapping at 65,536
+   * - 0x0018
+     - ``ID``
+     - 31 to 0
+     - RO
+     - 0x45535231
+     - Block identifier
+
+``cfg_irq`` is (FRAME_DONE and IRQ_DONE_EN) or ((FRAME_ERROR or PIXEL_DROPPED) and
+IRQ_ERROR_EN), registered in ``axi_clk``.
+
+Tables
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Table
+     - Word
+   * - 0x1000 to 0x11FF
+     - Projection, 64 words (words 0 to 7 are used)
+     - address bits 8 to 3
+   * - 0x2000 to 0x27FF
+     - Dictionary, 256 words
+     - address bits 10 to 3
+   * - 0x8000 to 0xFFFF
+     - Regression banks, bank = address bits 14 to 13
+     - address bits 12 to 3
+
+Each 64-bit table word is reached as two 32-bit halves. Address bit 2 selects the upper
+half (bits 63 to 32). A write changes only the bytes whose strobes are set, through the
+SRAM bit mask. A read returns the half as stored. Table accesses are allowed only while
+``CTRL.ENABLE`` is 0 and ``STATUS.BUSY`` is 0. At any other time the access ends with
+SLVERR, reads 0 and changes nothing. Because every access waits for the previous one's
+response, software that clears ENABLE and then polls BUSY until 0 can load tables.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A read and a write to one register, offered in the same cycle
+     - The slave serves one transfer at a time. The write is performed first, so the read
+       returns the new value
+   * - A write to ``WIDTH``, ``HEIGHT`` or ``FLAT_THRESHOLD`` and the start of a frame
+     - A write whose response has arrived before the ``pix_tuser`` transfer applies to
+       that frame. A write issued after it applies to the next frame. In between the order
+       is free. A running frame never changes size
+   * - A table access and a running engine
+     - SLVERR, no change, as above
+   * - Clearing ENABLE and a table access
+     - Transfers are serialized. A table access issued after the response to the clearing
+       write sees ENABLE at 0 and succeeds once BUSY is 0
+   * - Setting ENABLE and a pixel with ``pix_tuser``
+     - A pixel taken before the write reaches the engine is discarded. The order within the
+       response's latency is free
+   * - Clearing ENABLE in mid-frame
+     - The frame is aborted. The detail beat on the port, if any, is held until taken and
+       then the detail stream stops. Pixels are discarded. BUSY falls once the engine has
+       flushed, at most a few hundred cycles later
+   * - A sticky status event and a W1C write of the same bit in one cycle
+     - The event wins and the bit stays set
+   * - A transfer and a core reset
+     - Refused while the slave sees the core in reset. Accepted before that (a window of at
+       most two ``axi_clk`` cycles after ``core_rst_n`` falls), it ends with SLVERR and may or
+       may not have changed the register or table word
+   * - A transfer and an AXI reset
+     - The transfer is lost. No response is given. If it had reached the core it completes
+   * - ``FRAME_COUNT`` read and a frame completing
+     - Order free: the read returns the old or the new count

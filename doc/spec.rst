@@ -1,0 +1,552 @@
+Edisto-SR specification
+=======================
+
+Edisto-SR doubles the resolution of the thermal camera's luma image with anchored
+regression. It takes a 320x240 frame after AGC and produces the detail of a 640x480
+frame, which the downstream scaler adds to its own bicubic image. For every input
+pixel we take the 3x3 neighbourhood, decide whether the patch is flat, project a
+textured patch to eight signed 8-bit features, find the dictionary anchor with the
+largest absolute correlation, and multiply the features by that anchor's 16x8
+coefficient matrix to get a 4x4 patch of detail. Overlapping patches are summed, so
+that each output pixel is the sum of four patches. Flat patches skip the search and
+the regression and contribute zero.
+
+The block is one hard macro, ``edisto_sr``, laid out flat on IHP SG13G2. It holds
+about 30,000 standard cells and eight single-port SRAMs and runs at 106 MHz at the
+slow corner (1.08 V, 125 C). The port-level behaviour, the register map and every
+case where two requests meet are given in :doc:`interface`.
+
+Data flow
+---------
+
+Pixels arrive in raster order on the west edge and detail leaves on the east edge.
+Units hand their results on through valid/ready handshakes, so back-pressure from the
+detail port reaches the pixel port and nothing is dropped while the engine is
+enabled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - SRAM
+     - Work per patch
+   * - Line buffer
+     - ``edisto_linebuf``
+     - 512x16
+     - One read and one write per pixel, the 3x3 window with border replication
+   * - Feature unit
+     - ``edisto_feature``
+     - 64x64
+     - Eight gradients and the flat flag, then eight features in eight cycles
+   * - Record queue
+     - ``edisto_order``
+     - none
+     - One flat or textured record per patch, in raster order
+   * - Anchor search
+     - ``edisto_search``, ``edisto_search_lane``
+     - 256x64
+     - A group of up to LANES textured patches against 256 anchors
+   * - Regression
+     - ``edisto_regress``, ``edisto_regress_slice``
+     - 4 x 1024x64
+     - Four cycles per textured patch, one patch row per cycle
+   * - Overlap-add
+     - ``edisto_overlap``
+     - 1024x32
+     - Sums four patches per output pixel and orders the output rows
+   * - Configuration
+     - ``edisto_axil``, ``edisto_regs``
+     - none
+     - AXI4-Lite slave, registers and the table port
+
+Line buffer
+~~~~~~~~~~~
+
+The SRAM holds the two previous rows, one column per word. Each pixel costs one read
+of its column and one write, and completes the window of the pixel one row up and one
+column to the left. The window therefore lags the input by one row and one column.
+After the last pixel of a row the line buffer makes the right-border window itself.
+After the last pixel of a frame it makes the whole bottom row of windows in a
+separate pass, with its own column counter and its own copy of the frame's geometry.
+During that pass it already accepts the next frame's first row, writing each new
+pixel into a column that the pass has read. The pass needs 64 cycles a window in an
+all-textured scene and the sensor delivers a pixel every 69 cycles, so the pass stays
+ahead and the AGC is not stalled at the frame boundary. Every input pixel gets
+exactly one window, in raster order.
+
+Feature unit
+~~~~~~~~~~~~
+
+The flat flag is computed from the window register a cycle before the gradient
+registers would load. A flat patch never loads them, so the projection multipliers
+hold still. This is the precomputation scheme of the reference on
+precomputation-based sequential logic optimization for low power (its section on the
+basic precomputation architecture), with the flat test as the predicate and the
+gradient registers as the held inputs. A textured patch takes eight reads of the
+projection SRAM, one feature per cycle, through eight multipliers whose products are
+registered ahead of the adder tree.
+
+Record queue and groups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every patch leaves a record (flat or textured, with its row and frame marks) in a
+32-entry queue in raster order, and a textured patch's features go to the search.
+Textured patches are collected into groups of LANES. A group starts when it is full,
+at the end of a row, or when the record queue cannot take another record. The last
+rule means that the pixel port can never wait on a group that is itself waiting for
+pixels.
+
+Anchor search
+~~~~~~~~~~~~~
+
+The search streams the dictionary once per group, one 64-bit anchor per cycle, and
+every lane correlates its own features with it. The anchor word is registered once
+for each lane at the dictionary's pins, so each copy drives only its own lane's eight
+multipliers. The lane pipeline is anchor register, products, adder tree with absolute
+value, and compare-and-keep. The compare-and-keep takes one cycle and uses a strict
+greater-than, so that ties keep the lower index. Lanes without a patch in a partial
+group are clock-gated for the whole group, with their gate enables computed a cycle
+early. The next group's features load into a second buffer while a group runs, so
+groups follow each other every 256 cycles.
+
+At a group's last compare-and-keep, each lane's winning index is copied into a
+register of the regression, because the next group's first compare follows one cycle
+later. The group's feature buffer goes back to the loader only after the regression's
+last product, about 8 + 4 x LANES cycles after the last anchor read. The loader then
+still has about 230 cycles to fill it before the next group starts.
+
+Regression and patch buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four banks are read in parallel, each holding one column of the 4x4 patch, and
+each bank has its own slice of eight multipliers placed at its pin edge. The first
+bank read follows the group's last anchor read by seven cycles (the plan allows
+eight). The group's patches go into a patch buffer of LANES patches. If the previous
+group's patches are still there, the search holds before its last anchor read, so the
+eight-cycle rule holds under back-pressure too. Both rules are RTL assertions: one
+counts the cycles from the last anchor read to the first matrix read, the other fires
+if a feature buffer is written while the regression holds it.
+
+Overlap-add
+~~~~~~~~~~~
+
+The overlap-add takes records in raster order, reading a flat record as a patch of
+zeros and a textured record as the next patch from the patch buffer. Horizontal
+overlap is summed in registers. The lower two output rows of each patch row wait in
+the 1024x32 SRAM as partial sums for the next patch row. The finished row pair also
+passes through that SRAM, because output leaves one row at a time.
+
+Frame geometry
+~~~~~~~~~~~~~~
+
+``WIDTH``, ``HEIGHT`` and ``FLAT_THRESHOLD`` are sampled when a frame's first pixel
+is taken, and the sampled copy travels with the frame. Each unit loads its own copy
+when that frame's first record reaches it, so a frame still draining keeps its own
+size while the next one starts. A frame runs by count. Once it has ended by count,
+pixels are discarded until the next ``pix_tuser``, so a malformed frame costs at most
+one frame.
+
+Disable
+~~~~~~~
+
+Clearing ``CTRL.ENABLE`` aborts the frame. Pixels are then accepted and discarded, and
+the collecting group, the record queue, the feature and patch buffers and the
+overlap-add are flushed. The detail stream stops after the beat in flight, and the
+next frame opens with ``det_tuser``. The engine is idle once the flush is done, and
+only then are table accesses allowed.
+
+Arithmetic
+----------
+
+The reference model in ``model/edisto_model.py`` fixes every bit, and this section
+states its rules once. Rounding is to nearest with ties toward plus infinity:
+``round(v, s) = (v + 2^(s-1)) >> s`` with an arithmetic shift. ``sat8`` clamps to
+-128..127.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Rule
+   * - Pixel
+     - unsigned 8
+     - Outside the image a pixel takes the value of the nearest pixel inside
+   * - Gradient g0 to g7
+     - signed 10
+     - Exact differences at the window centre, below
+   * - Activity
+     - unsigned 10
+     - \|g0\| + \|g1\| + \|g2\| + \|g3\|
+   * - Flat flag
+     - 1 bit
+     - Activity < ``FLAT_THRESHOLD``
+   * - Projection coefficient P[k][j]
+     - signed 8
+     - Projection SRAM word k (0 to 7), byte j
+   * - Feature f[k]
+     - signed 8
+     - sat8(round(sum over j of P[k][j] g[j], 7))
+   * - Correlation c[a]
+     - signed 19
+     - Exact sum over k of D[a][k] f[k]
+   * - Score
+     - unsigned 18
+     - \|c[a]\|. The largest wins, ties to the lower anchor index
+   * - Regression coefficient R[a][r][c][k]
+     - signed 8
+     - Bank c, word 4a + r, byte k
+   * - Patch sample S[r][c]
+     - signed 15
+     - round(sum over k of R[a][r][c][k] f[k], 4)
+   * - Partial sum
+     - signed 16
+     - Exact sum of two horizontally adjacent samples
+   * - Detail
+     - signed 8
+     - sat8(round(sum of four samples, 5))
+
+Byte k of a 64-bit table word is bits 8k+7 to 8k. With the window q[i][j] (row i and
+column j of the 3x3 neighbourhood, i = 0 at the top), the gradients are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gradient
+     - Definition
+   * - g0 (horizontal)
+     - q[1][2] - q[1][0]
+   * - g1 (vertical)
+     - q[2][1] - q[0][1]
+   * - g2 (diagonal)
+     - q[2][2] - q[0][0]
+   * - g3 (anti-diagonal)
+     - q[2][0] - q[0][2]
+   * - g4
+     - q[1][0] - 2 q[1][1] + q[1][2]
+   * - g5
+     - q[0][1] - 2 q[1][1] + q[2][1]
+   * - g6
+     - q[0][0] - 2 q[1][1] + q[2][2]
+   * - g7
+     - q[0][2] - 2 q[1][1] + q[2][0]
+
+The feature shift of 2^7 is fixed. It maps the largest first-order response of a
+typical projection row (a coefficient of about 64 against a gradient of about 255)
+near the top of the feature's range.
+
+Rounding of patch samples
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each patch sample is rounded by 2^4 before the overlap-add. This is an architectural
+rule of its own, beside the two roundings that the requirements state, and the model
+carries it. We need it because each word of the 1024x32 SRAM holds the partial sums of
+two rows for one column at 16 bits each. Exact two-patch sums would need 20 bits, so
+800 words of partial sums, which leaves room for only one output row, and the engine
+would then stall behind a scaler that takes detail at its pixel rate. Rounding by 2^4
+keeps the error under 1/16 of an output step. A regression sum cannot exceed
+8 x 128 x 128 = 131,072 in magnitude, so a sample cannot exceed 8,192 and never
+saturates. For example, four regression sums of 56 give samples of 4, a sum of 16 and a
+detail of round(16, 5) = 1, where a single rounding of 224 by 2^9 would give 0.
+
+Output geometry
+~~~~~~~~~~~~~~~
+
+The patch of input pixel (y, x) covers output rows 2y - 1 to 2y + 2 and columns
+2x - 1 to 2x + 2, with its sample S[r][c] at row 2y - 1 + r and column 2x - 1 + c.
+Output pixel (2y + dy, 2x + dx) is therefore covered by four patches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Patch rows (row, r)
+     - Patch columns (column, c)
+   * - dy = 0 or dx = 0
+     - (y - 1, 3) and (y, 1)
+     - (x - 1, 3) and (x, 1)
+   * - dy = 1 or dx = 1
+     - (y, 2) and (y + 1, 0)
+     - (x, 2) and (x + 1, 0)
+
+A patch position outside the image takes the patch of the nearest position inside,
+sampled at the same output pixel. Output row 0 thus sums patch row 0 at r = 1 twice,
+and output row 2H - 1 sums patch row H - 1 at r = 2 twice. Columns follow the same
+rule. A border pixel still sums four samples.
+
+The output leaves in rows 0 to 2H - 1, W beats a row. Beat m of a row carries output
+pixel 2m in ``det_tdata[7:0]`` and 2m + 1 in ``det_tdata[15:8]``.
+
+Memories
+--------
+
+Every SRAM sits in its own wrapper. The read data is captured in a register inside the
+wrapper, with no logic between the macro pin and that register. Wrappers tie
+``A_DLY`` high and the BIST inputs low, and the macro's enable is low whenever it is
+neither read nor written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+     - Use
+   * - ``u_linebuf_ram``
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - The two previous rows, one column a word
+     - Every pixel
+   * - ``u_proj_ram``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - Projection matrix in words 0 to 7
+     - Eight reads per textured patch
+   * - ``u_dict_ram``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 256 anchors of eight signed 8-bit values
+     - Every cycle of a search
+   * - ``u_bank0_ram`` to ``u_bank3_ram``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - Regression coefficients, bank c holds patch column c
+     - Four reads per textured patch
+   * - ``u_overlap_ram``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - Partial sums in words 0 to 639, output rows from word 640
+     - About seven accesses per patch
+
+The 384 words from 640 up hold 1,536 detail bytes, which is more than one finished row
+pair (two rows of 640 bytes, 320 words). The projection, dictionary and coefficient
+tables are loaded over AXI4-Lite 32 bits at a time through the SRAM bit mask, only
+while the engine is disabled and idle.
+
+Read timing
+~~~~~~~~~~~
+
+An owner registers the address and enable at one edge, the macro is clocked at the
+next, and the wrapper's register captures the data at the edge after that. The
+1024-word macros need 7.35 ns from clock to data at the slow corner. The budget of
+the read path is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Period
+     - 9.43
+   * - Setup uncertainty
+     - -0.30
+   * - Clock to data, 1024x64
+     - -7.35
+   * - 5% OCV on the access and the capture clock
+     - -0.37
+   * - Setup of the scan flop
+     - -0.34
+   * - Left for the wire to the register
+     - 1.07
+
+The dictionary's 5.4 ns access leaves about 3.7 ns for the wire to the farthest lane
+strip, which is why the anchor copies sit in the lane strips and not at one central
+register. Hold into the SRAMs is repaired from the Liberty at both corners against a
+margin of 0.1 ns. The data and mask pins need 1.05 ns of hold at the slow corner and
+the address pins 0.85 ns.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func`` period
+     - ``shift`` period
+     - Setup / hold uncertainty
+   * - ``core_clk``
+     - ``core_clk``
+     - 9.43 ns (106 MHz)
+     - 40 ns
+     - 0.3 / 0.05 ns
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 18.86 ns (53 MHz)
+     - 40 ns
+     - 0.5 / 0.05 ns
+
+``axi_clk`` is the chip's synchronous divide-by-two of the core clock's source, with
+its rising edges on every other core edge. Both clocks are created on their ports and
+the paths between them are timed as ordinary single-cycle paths, with no exception.
+The chip's divider may deliver ``axi_clk`` later or earlier than ``core_clk``. We
+allow 0.2 ns of offset between the two ports either way and time the crossing paths
+with it, for setup and hold, on top of the uncertainty above. The integration notes
+state the same figure for chip timing to check. The two trees inside the block are
+built to the same insertion delay, with mean arrivals within 0.2 ns. In scan shift
+both ports carry the tester's 25 MHz clock in phase.
+
+The modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift`` (both at 1).
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset. ``core_rst_n`` resets the engine, the
+registers and the table port. ``axi_rst_n`` resets the AXI4-Lite slave alone, and the
+engine keeps running. Each reset passes through a two-flop synchronizer of its own
+domain, which asserts and releases the domain's reset one clock edge after the raw
+reset moves. Every flop of the domain uses that synchronized reset. We do this for the
+whole domain, not only for the release, for two reasons. A flop that drives an SRAM pin
+must not change between clock edges, because an address that moves while the macro
+decodes it can open two word lines and disturb stored words, and a core reset keeps the
+tables. And a flop whose output crosses into the other domain, or feeds such a flop,
+must not change in the other domain's setup window, because the other domain keeps
+running.
+
+The ports still stop at once. ``pix_tready`` and ``det_tvalid`` are gated by the raw
+``core_rst_n``, and the slave's ready and valid outputs by the raw ``axi_rst_n``, so no
+port accepts or offers a transfer from the moment its reset asserts. The AXI4-Lite
+slave also refuses transfers while it sees the core in reset, through an ordinary
+two-flop synchronizer of ``core_rst_n`` in ``axi_clk``. A transfer that the slave has
+accepted before it sees the core reset (at most two ``axi_clk`` cycles after the reset
+asserts) ends with SLVERR. In ``test_mode`` the synchronizers are bypassed, so the
+tester drives the resets directly. Each reset must be held low for at least four
+``axi_clk`` cycles with both clocks running.
+
+Scan and clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Full scan uses mux-D scan flops, swapped in after the floorplan. Eight chains are
+stitched by location after the first global placement, chains 0 to 6 in the core
+domain and chain 7 in the AXI domain, so that no chain crosses clocks. Clock gates are
+the kit's ``sg13g2_slgcp_1`` behind the wrapper ``edisto_clock_gate``, with ``scan_en``
+on the test enable. Each gate clocks about 64 flops at most and is placed with them, so
+a lane or a slice has several. At least 90% of the flops sit behind a clock gate. Only
+the synchronizers, the pixel port's first stage and the top-level control run free.
+
+Register map
+------------
+
+The AXI4-Lite slave has a 16-bit byte address and 32-bit data. :doc:`interface` gives
+the fields, reset values and access rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Contents
+   * - 0x0000
+     - ``CTRL``
+     - ENABLE and the two interrupt enables
+   * - 0x0004
+     - ``STATUS``
+     - BUSY and three sticky event bits
+   * - 0x0008
+     - ``WIDTH``
+     - Frame width, 2 to 320
+   * - 0x000C
+     - ``HEIGHT``
+     - Frame height, 2 to 240
+   * - 0x0010
+     - ``FLAT_THRESHOLD``
+     - Activity below which a patch is flat
+   * - 0x0014
+     - ``FRAME_COUNT``
+     - Frames completed at the detail port
+   * - 0x0018
+     - ``ID``
+     - 0x45535231
+   * - 0x1000 to 0x11FF
+     - Projection table
+     - 64 words of 64 bits
+   * - 0x2000 to 0x27FF
+     - Dictionary
+     - 256 words of 64 bits
+   * - 0x8000 to 0xFFFF
+     - Regression banks
+     - 4 x 1024 words of 64 bits
+
+Throughput and sizing
+---------------------
+
+At 20 frames/s the sensor delivers 320 x 240 x 20 = 1.536 million pixels a second, one
+pixel every 69.0 core cycles. A group of four textured patches takes 256 cycles of
+anchor reads, and groups follow each other without a gap, so the sustained
+all-textured rate is 64 cycles a pixel. The specification's limit is 66 cycles
+(264 cycles a group), which leaves 3% for row and frame overheads. The throughput holds
+for widths that are a multiple of LANES, since the last group of a row may be partial.
+Three lanes would take 85.3 cycles a textured pixel, which misses 20 frames/s, so LANES
+is 4 or 5, set by the first synthesis to whichever comes nearer 30,000 cells.
+
+The testbench prints ``FIGURE cycles_per_pixel N``: the output frame period divided by
+the frame's input pixels, in back-to-back frames with input always valid and output
+always ready.
+
+Floorplan
+---------
+
+The die is a 1.4:1 rectangle whose core gives 52% utilization, counted as the
+synthesized cell area plus the macro area over the core area. The macros take
+1.385 mm2. The SRAM pins all lie on the bottom edge, so macros are placed only
+unrotated (R0, pins facing south) or mirrored about the x axis (MX, pins facing north),
+and their Metal4 supply pins then run north-south under the Metal5 straps.
+
+::
+
+    north +---------------------------------------------------------------+
+          | [ bank 0, R0 ]         [ bank 1, R0 ]         [ overlap, R0 ]  |
+          |   slice 0                slice 1                overlap-add     |
+   pix -> | [line buffer]       search lane 3                patch buffer   | -> det
+          |  window, feature    search lane 2                               |
+   cfg -> | [projection]        search lanes 1, 0            output stage   |
+          | AXI, registers      [ dictionary, MX ]                          |
+          |   slice 2                slice 3                                |
+   clk => | clock root    [ bank 2, MX ]          [ bank 3, MX ]            |
+    south +---------------------------------------------------------------+
+
+The banks form a northern row facing south and a southern row facing north, each flush
+with the core's edge, with the regression slices along their pin edges. The dictionary
+is mirrored so that its pins face north, with its lower edge about 430 um above the
+core's south edge, just clear of slices 2 and 3. That leaves about 745 um on its pin
+side, where the search lanes are stacked as strips. The search needs about
+240,000 um2, so the strips reach about 440 um deep at 70% density. The line buffer,
+projection and feature unit are at the west, near the pixel pins. The overlap-add
+macro is at the north-east, and its logic and the output stage sit near the east edge.
+The south-west corner is kept free of macros for the clock entry. Macro channels are at
+least 40 um wide, and the placer is kept out of them.
+
+Pins are placed by edge: both clocks at the south-west corner, the resets next to
+them on the west edge, ``pix_*`` and ``cfg_*`` on the west edge, ``det_*`` on the east
+edge, and the test ports on the south edge, west half.
+
+Clock trees
+~~~~~~~~~~~
+
+The core clock enters at the south-west corner. A planned trunk of placed buffers runs
+on Metal4 and Metal5 with double width and spacing to the centre of the lane region,
+and the tree builder works from there. The AXI clock tree stays at the west edge. Each
+domain has an insertion delay of at most 2.7 ns and a skew of at most 0.6 ns, measured
+over its flop and SRAM clock pins, not over clock gates, since a gate leads its own
+flops by about 0.9 ns. Registers on port paths are kept within 0.3 ns of their domain's
+mean arrival, because sign-off allows them 500 ps and an ungated register would
+otherwise sit early in the tree.
+
+Power grid and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on Metal1 to Metal5. The grid is Metal1 rails, Metal5 straps and TopMetal1
+straps, with the block's supply pins on TopMetal1 for the chip's TopMetal2, which the
+block leaves free. Each macro gets Metal5 straps across its Metal4 supply pins. Static
+drop is at most 3% on each rail, fed at the points where the chip's TopMetal2 straps
+would cross.
+
+Power
+-----
+
+Full load is the sustained all-textured workload. The 32 search multipliers and their
+adder trees switch every cycle there, and they are most of the standard-cell power. The
+idle scene (clocks running, no valid input) must stay under 15% of full load, and the
+quarter-textured scene at the 20 frames/s pixel rate under 45%. Every register bank with
+an enable uses a clock gate, and SRAM enables are low whenever a macro is idle. Power
+comes from OpenROAD on the routed design with activity from three testbench runs of at
+most 50,000 cycles each. Because the window lags by a row, each run's power window opens
+after the first patch row, at a time that the run prints, and the power report states
+the window.

@@ -1,0 +1,629 @@
+"""Seeded generator of the tables and test cases in tests/cases.
+
+Run ``python3 model/gen_cases.py --out tests/cases``. The output is the same byte for
+byte on every run. Tables and images are made here from fixed seeds, with no outside data.
+
+Every case folder holds tables.hex, stream.hex, geometry.hex, expect.hex, counts.hex and
+frames.hex (see tests/cases/README.rst). The bench loads tables.hex while the engine is
+disabled, enables it, sends the whole stream and compares every line of expect.hex,
+except in the runs below.
+
+reset_core
+    Frames 0 to 3 are traffic, and any of them may be cut by a core reset. After the
+    last reset the bench programs the registers again, enables the engine and goes on
+    from the next frame start (word 1 of frames.hex). Each frame sent whole after that
+    must match its lines of expect.hex. Frame 4 is never cut. The tables are kept over a
+    reset, so no reset may assert while a table write is in progress.
+
+tables
+    disable.hex holds one beat count A. The bench sends beats 0 to A-1 at the pixel
+    rate (one every 69 cycles) and, once the last detail beat of frame 0 has left,
+    clears ENABLE. Row 2 of frame 1 then has three patches collecting in a partial
+    group. When STATUS.BUSY reads 0 the bench writes tables2.hex (OKAY), reads those
+    words back, enables the engine and sends beats A onwards. expect.hex holds frame 0
+    with the first tables and frames 2 and 3 with the rewritten ones. Frame 1 is cut and
+    its detail beats are not checked. The same writes made while frame 0 runs must end
+    with SLVERR. Each of them alone changes the detail of frame 0, so a refused write
+    that still reached a table fails the frame.
+
+framing
+    The whole stream is checked, malformed frames included, because the model follows
+    the frame count rules. Words 5 and 6 of frames.hex count the frame_error pulses inside
+    the frame and the pixel_dropped pulses between the end of the previous frame and
+    its tuser. If the bench clears STATUS after the last beat of frame k-1, then after
+    the last beat of frame k (and a few cycles of settling) FRAME_ERROR reads 1 exactly
+    when word 5 is nonzero and PIXEL_DROPPED exactly when word 6 is nonzero.
+
+idle
+    The stream is empty. Only the tables are loaded.
+
+The generator prints, for each case, the textured fraction (about one in four for
+quarter), a cycle estimate and how often each rounding, tie and saturation boundary is
+hit. For arith it tries seeds in order until every boundary is hit at least three times.
+"""
+
+import argparse
+import random
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import edisto_model as model
+
+LANES = 4
+TABLE_WRITE_CYCLES = 12
+TEXTURED_GROUP_CYCLES = 256
+FLAT_PIXEL_CYCLES = 2
+PIXEL_INTERVAL = 69
+CYCLE_BUDGET = 50000
+
+
+# Images
+
+def limit(value):
+    return max(0, min(255, value))
+
+
+def noise(rng, width, height, mean=128, spread=60):
+    return [[limit(mean + rng.randint(-spread, spread)) for _ in range(width)]
+            for _ in range(height)]
+
+
+def ramp(width, height, start=60, step_x=0.5, step_y=0.25):
+    return [[limit(int(start + step_x * x + step_y * y)) for x in range(width)]
+            for y in range(height)]
+
+
+def checkerboard(width, height, cell=1, low=0, high=255):
+    return [[high if (x // cell + y // cell) % 2 else low for x in range(width)]
+            for y in range(height)]
+
+
+def edges(width, height, low=30, high=220):
+    """Vertical, horizontal and diagonal steps in the three thirds of the image."""
+    image = []
+    for y in range(height):
+        row = []
+        for x in range(width):
+            if x < width // 3:
+                value = high if 2 * y >= height else low
+            elif x < 2 * width // 3:
+                value = high if 2 * x >= width else low
+            else:
+                value = high if x - y > width // 2 else low
+            row.append(value)
+        image.append(row)
+    return image
+
+
+def add_noise(rng, image, spread):
+    return [[limit(value + rng.randint(-spread, spread)) for value in row] for row in image]
+
+
+def spot(rng, image, y, x, size, spread):
+    for i in range(size):
+        for j in range(size):
+            if y + i < len(image) and x + j < len(image[0]):
+                image[y + i][x + j] = limit(image[y + i][x + j] + rng.randint(-spread, spread))
+
+
+def activities(image):
+    return [model.activity(model.gradients(model.window(image, y, x)))
+            for y in range(len(image)) for x in range(len(image[0]))]
+
+
+def median_activity(image, fraction=0.5):
+    """Activity of the window at this rank, so that some windows sit on the threshold."""
+    values = sorted(activities(image))
+    return values[int(len(values) * fraction)]
+
+
+def textured_fraction(image, threshold):
+    values = activities(image)
+    return sum(value >= threshold for value in values) / len(values)
+
+
+# Tables
+
+@dataclass
+class TableSet:
+    projection: list
+    dictionary: list
+    regression: dict
+    anchors: list
+
+    def writes(self):
+        return model.table_writes(self.projection, self.dictionary, self.regression,
+                                  self.anchors)
+
+    def tables(self):
+        return model.Tables().apply(self.writes())
+
+
+def random_row(rng, spread, count=8):
+    return [rng.randint(-spread, spread) for _ in range(count)]
+
+
+def random_matrix(rng, spread):
+    return [[random_row(rng, spread) for _ in range(4)] for _ in range(4)]
+
+
+def sparse_tables(rng, anchor_count=12, projection_spread=40, anchor_spread=100,
+                  regression_spread=64):
+    """Anchor 0, anchor 255 and a few others carry values, the rest of the dictionary is
+    zero. A zero anchor scores 0 and never wins over anchor 0, so its bank words are
+    left unwritten."""
+    anchors = [0, 255] + rng.sample(range(1, 255), anchor_count - 2)
+    anchors.sort()
+    projection = [random_row(rng, projection_spread) for _ in range(8)]
+    dictionary = [[0] * 8 for _ in range(model.ANCHORS)]
+    regression = {}
+    for anchor in anchors:
+        dictionary[anchor] = random_row(rng, anchor_spread)
+        regression[anchor] = random_matrix(rng, regression_spread)
+    return TableSet(projection, dictionary, regression, anchors)
+
+
+# Streams
+
+def frame_beats(image):
+    width = len(image[0])
+    return [(pixel, int(y == 0 and x == 0), int(x == width - 1))
+            for y, row in enumerate(image) for x, pixel in enumerate(row)]
+
+
+@dataclass
+class Case:
+    name: str
+    table_set: TableSet
+    paced: bool = False
+    beats: list = field(default_factory=list)
+    geometry: list = field(default_factory=list)
+    rewrites: list = field(default_factory=list)
+    disables: list = field(default_factory=list)
+    note: str = ""
+
+    def frame(self, image, threshold, beats=None):
+        self.geometry.append(model.encode_geometry(len(image[0]), len(image), threshold))
+        self.beats.extend(beats if beats is not None else frame_beats(image))
+
+    def run(self):
+        return model.run_stream(self.table_set.tables(), self.beats, self.geometry,
+                                self.disables, self.rewrites)
+
+
+# Boundary counts
+
+def boundary_counts(result, table_set):
+    counts = dict.fromkeys([
+        "patches", "textured", "activity = threshold", "activity = threshold - 1",
+        "feature tie +", "feature tie -", "feature sat +", "feature sat -",
+        "corr tie negation", "corr tie equal", "corr tie zero score",
+        "sample tie +", "sample tie -",
+        "detail tie +", "detail tie -", "detail sat +", "detail sat -", "detail zero",
+        "details"], 0)
+    winners = set()
+    dictionary = np.array(table_set.dictionary, dtype=np.int64)
+
+    for record in result.frames:
+        frame = record.frame
+        for patch in frame.patches:
+            counts["patches"] += 1
+            if patch.activity == frame.threshold:
+                counts["activity = threshold"] += 1
+            if patch.activity == frame.threshold - 1:
+                counts["activity = threshold - 1"] += 1
+            if not patch.textured:
+                continue
+            counts["textured"] += 1
+            winners.add(patch.winner)
+
+            for total in patch.feature_sums:
+                if total % 128 == 64:
+                    counts["feature tie +" if total > 0 else "feature tie -"] += 1
+                rounded = model.round_shift(total, model.FEATURE_SHIFT)
+                if rounded > 127:
+                    counts["feature sat +"] += 1
+                if rounded < -128:
+                    counts["feature sat -"] += 1
+
+            if len(patch.tied) > 1:
+                if patch.score == 0:
+                    counts["corr tie zero score"] += 1
+                elif any((dictionary[anchor] == -dictionary[patch.winner]).all()
+                         for anchor in patch.tied):
+                    counts["corr tie negation"] += 1
+                else:
+                    counts["corr tie equal"] += 1
+
+            for row in patch.regression_sums:
+                for total in row:
+                    if total % 16 == 8:
+                        counts["sample tie +" if total > 0 else "sample tie -"] += 1
+
+        sums = frame.detail_sums
+        rounded = (sums + 16) >> 5
+        counts["details"] += sums.size
+        counts["detail tie +"] += int(np.sum((sums % 32 == 16) & (sums > 0)))
+        counts["detail tie -"] += int(np.sum((sums % 32 == 16) & (sums < 0)))
+        counts["detail sat +"] += int(np.sum(rounded > 127))
+        counts["detail sat -"] += int(np.sum(rounded < -128))
+        counts["detail zero"] += int(np.sum(frame.detail == 0))
+
+    counts["winners"] = len(winners)
+    return counts
+
+
+# Cycle estimate
+
+def frame_cycles(frame, paced):
+    """Groups close at every row end, a group costs 256 cycles, a flat pixel about 2."""
+    cycles = 0
+    for y in range(frame.height):
+        row = frame.patches[y * frame.width:(y + 1) * frame.width]
+        textured = sum(patch.textured for patch in row)
+        work = TEXTURED_GROUP_CYCLES * -(-textured // LANES) + FLAT_PIXEL_CYCLES * (len(row) - textured)
+        cycles += max(work, PIXEL_INTERVAL * len(row)) if paced else work
+    return cycles
+
+
+def estimate_cycles(case, result):
+    writes = len(case.table_set.writes()) + len(case.rewrites)
+    return TABLE_WRITE_CYCLES * writes + sum(frame_cycles(record.frame, case.paced)
+                                             for record in result.frames)
+
+
+# Cases
+
+def standard_frames(rng, width, height):
+    return [
+        noise(rng, width, height),
+        add_noise(rng, checkerboard(width, height, cell=2, low=60, high=190), 25),
+        add_noise(rng, edges(width, height), 20),
+    ]
+
+
+def mixed_image(rng, width, height):
+    image = ramp(width, height, start=rng.randint(40, 120))
+    for _ in range(max(1, width * height // 24)):
+        spot(rng, image, rng.randrange(height), rng.randrange(width), rng.randint(1, 3), 60)
+    return image
+
+
+def case_workload(tables):
+    rng = random.Random("edisto workload")
+    case = Case("workload", tables)
+    for image in standard_frames(rng, 12, 12):
+        case.frame(image, 0)
+    return case
+
+
+def case_idle(tables):
+    return Case("idle", tables, paced=True)
+
+
+def case_quarter(tables):
+    rng = random.Random("edisto quarter")
+    case = Case("quarter", tables, paced=True)
+    threshold = 40
+    for _ in range(3):
+        image = ramp(12, 12, start=rng.randint(60, 140), step_x=0.4, step_y=0.3)
+        while textured_fraction(image, threshold) < 0.24:
+            spot(rng, image, rng.randrange(12), rng.randrange(12), 1, 70)
+        case.frame(image, threshold)
+    return case
+
+
+def case_pixelrate(tables):
+    rng = random.Random("edisto pixelrate")
+    case = Case("pixelrate", tables, paced=True)
+    for image in standard_frames(rng, 12, 12):
+        case.frame(image, 0)
+    return case
+
+
+def case_frames():
+    rng = random.Random("edisto frames")
+    tables = sparse_tables(rng, anchor_count=48)
+    case = Case("frames", tables)
+
+    case.frame(noise(rng, 2, 2), 0)
+    odd = add_noise(rng, edges(7, 5), 30)
+    case.frame(odd, median_activity(odd))
+
+    large = ramp(320, 240, start=40, step_x=0.5, step_y=0.4)
+    for _ in range(24):
+        spot(rng, large, rng.randrange(240), rng.randrange(320), 3, 60)
+    case.frame(large, 40)
+
+    # size and threshold change right behind the large frame
+    case.frame(noise(rng, 9, 4), 0)
+    case.frame(noise(rng, 5, 3), 2047)
+
+    wide = mixed_image(rng, 320, 2)
+    case.frame(wide, median_activity(wide))
+    tall = mixed_image(rng, 2, 240)
+    case.frame(tall, median_activity(tall, 0.9))
+    return case
+
+
+def case_backpressure(tables):
+    rng = random.Random("edisto backpressure")
+    case = Case("backpressure", tables)
+    for width, height in ((16, 8), (11, 5)):
+        image = add_noise(rng, mixed_image(rng, width, height), 10)
+        case.frame(image, median_activity(image))
+    case.frame(noise(rng, 2, 2), 0)
+    return case
+
+
+def case_reset(name, tables, frames):
+    rng = random.Random(f"edisto {name}")
+    case = Case(name, tables)
+    for _ in range(frames):
+        image = add_noise(rng, mixed_image(rng, 10, 6), 12)
+        case.frame(image, median_activity(image))
+    return case
+
+
+def case_tables():
+    rng = random.Random("edisto tables")
+    tables = sparse_tables(rng)
+    case = Case("tables", tables, paced=True)
+
+    images = [noise(rng, 10, 6), noise(rng, 10, 6),
+              add_noise(rng, edges(10, 6), 25), noise(rng, 8, 5)]
+    for image in images:
+        case.frame(image, 0)
+    # frame 1 is cut after pixel (7, 3), when seven windows of row 2 are out
+    cut = 60 + 3 * 10 + 8
+    del case.beats[cut:120]
+    case.disables = [cut]
+
+    # words whose rewrite alone changes frame 0
+    before = model.process_frame(tables.tables(), images[0], 0)
+    winners = [patch.winner for patch in before.patches]
+    common = sorted(set(winners), key=lambda anchor: (-winners.count(anchor), anchor))
+    candidates = [model.PROJECTION_BASE + 8 * 2, model.PROJECTION_BASE + 8 * 5 + 4]
+    for anchor in common[:2]:
+        candidates.append(model.DICTIONARY_BASE + 8 * anchor + 4 * rng.randint(0, 1))
+        bank = rng.randrange(4)
+        candidates.append(model.BANK_BASE | (bank << 13) | ((4 * anchor + rng.randrange(4)) << 3))
+
+    for address in candidates:
+        for _ in range(20):
+            write = (address, rng.getrandbits(32))
+            changed = tables.tables().apply([write])
+            after = model.process_frame(changed, images[0], 0)
+            if not np.array_equal(after.detail, before.detail):
+                case.rewrites.append(write)
+                break
+        else:
+            raise RuntimeError(f"no rewrite of {address:04x} changes frame 0")
+    return case
+
+
+def case_framing(tables):
+    rng = random.Random("edisto framing")
+    case = Case("framing", tables)
+    images = [add_noise(rng, mixed_image(rng, 8, 6), 15) for _ in range(6)]
+    threshold = 20
+
+    # pixels before any start of frame
+    for pixel in range(5):
+        case.beats.append((rng.randrange(256), 0, int(pixel == 3)))
+
+    case.frame(images[0], threshold)
+
+    # missing tlast at the end of row 2
+    beats = frame_beats(images[1])
+    beats[2 * 8 + 7] = beats[2 * 8 + 7][:2] + (0,)
+    case.frame(images[1], threshold, beats)
+
+    # tlast in mid-row at (3, 1)
+    beats = frame_beats(images[2])
+    beats[8 + 3] = beats[8 + 3][:2] + (1,)
+    case.frame(images[2], threshold, beats)
+
+    # frame cut after 20 pixels by an early tuser of a 6x8 frame
+    case.frame(images[3], threshold, frame_beats(images[3])[:20])
+    early = add_noise(rng, mixed_image(rng, 6, 8), 15)
+    case.frame(early, 5)
+
+    case.frame(images[4], threshold)
+    case.frame([row[:6] for row in images[5][:4]], 0)
+    return case
+
+
+def arith_tables(rng):
+    """Anchors in negated pairs and in pairs that differ only in byte 7, whose feature
+    is always 0 because projection row 7 is zero. Both kinds tie on every patch."""
+    projection = [random_row(rng, 127) if k % 2 else random_row(rng, 40) for k in range(7)]
+    projection.append([0] * 8)
+
+    dictionary = [[0] * 8 for _ in range(model.ANCHORS)]
+    regression = {}
+    negated = [(3, 77), (150, 20), (201, 202)]
+    byte7 = [(40, 41), (230, 99)]
+    single = [0, 12, 64, 128, 180, 255]
+    for first, second in negated:
+        dictionary[first] = random_row(rng, 127)
+        dictionary[second] = [-value for value in dictionary[first]]
+    for first, second in byte7:
+        dictionary[first] = random_row(rng, 127)
+        dictionary[second] = dictionary[first][:7] + [rng.randint(-128, 127)]
+    for anchor in single:
+        dictionary[anchor] = random_row(rng, 60)
+
+    anchors = sorted({a for pair in negated + byte7 for a in pair} | set(single))
+    for index, anchor in enumerate(anchors):
+        regression[anchor] = random_matrix(rng, 127 if index % 3 == 0 else 48)
+    return TableSet(projection, dictionary, regression, anchors)
+
+
+ARITH_TARGETS = [
+    "activity = threshold", "activity = threshold - 1",
+    "feature tie +", "feature tie -", "feature sat +", "feature sat -",
+    "corr tie negation", "corr tie equal", "corr tie zero score",
+    "sample tie +", "sample tie -",
+    "detail tie +", "detail tie -", "detail sat +", "detail sat -",
+]
+
+
+def case_arith():
+    for attempt in range(100):
+        rng = random.Random(f"edisto arith {attempt}")
+        tables = arith_tables(rng)
+        case = Case("arith", tables)
+
+        # tiles of 8x8: full contrast, edges, soft noise, and a plain area whose zero
+        # features tie every anchor at score 0
+        first = [[0] * 24 for _ in range(16)]
+        contrast = checkerboard(24, 16, cell=rng.randint(1, 2))
+        textured = add_noise(rng, edges(24, 16, low=0, high=255), 40)
+        soft = noise(rng, 24, 16, spread=35)
+        level = rng.randint(0, 255)
+        plain = [[level] * 24 for _ in range(16)]
+        tiles = [[contrast, textured, soft], [soft, plain, contrast]]
+        for y in range(16):
+            for x in range(24):
+                first[y][x] = tiles[y // 8][x // 8][y][x]
+        case.frame(first, 0)
+
+        second = add_noise(rng, mixed_image(rng, 16, 12), 30)
+        case.frame(second, median_activity(second))
+
+        counts = boundary_counts(case.run(), tables)
+        if all(counts[name] >= 3 for name in ARITH_TARGETS):
+            case.note = f"seed attempt {attempt}"
+            return case
+    raise RuntimeError("no arith attempt hit every boundary")
+
+
+# Output
+
+def hex_lines(values, digits):
+    return "".join(f"{value:0{digits}x}\n" for value in values)
+
+
+def write_case(case, result, directory):
+    directory.mkdir(parents=True, exist_ok=True)
+    writes = case.table_set.writes()
+    expect = model.expected_values(result)
+
+    (directory / "tables.hex").write_text(
+        hex_lines([(address << 32) | data for address, data in writes], 12))
+    (directory / "stream.hex").write_text(
+        hex_lines([(tlast << 9) | (tuser << 8) | pixel for pixel, tuser, tlast in case.beats], 3))
+    (directory / "geometry.hex").write_text(hex_lines(case.geometry, 8))
+    (directory / "expect.hex").write_text(hex_lines(expect, 5))
+    (directory / "counts.hex").write_text(
+        hex_lines([len(writes), len(case.beats), len(case.geometry), len(expect)], 8))
+    (directory / "frames.hex").write_text("".join(
+        " ".join(f"{word:08x}" for word in row) + "\n" for row in model.frame_lines(result)))
+    if case.rewrites:
+        (directory / "tables2.hex").write_text(
+            hex_lines([(address << 32) | data for address, data in case.rewrites], 12))
+    if case.disables:
+        (directory / "disable.hex").write_text(hex_lines(case.disables, 8))
+
+
+README = """\
+Test cases
+==========
+
+These folders are generated by ``python3 model/gen_cases.py --out tests/cases`` and
+must not be edited by hand. The generator's docstring says how the bench runs the
+special cases (reset_core, tables, framing, idle).
+
+All files are plain hexadecimal, one value a line.
+
+================  =============  ==================================================
+File              Digits         Contents
+================  =============  ==================================================
+tables.hex        12             One AXI write a line, {address[15:0], data[31:0]}
+stream.hex        3              One pixel beat a line, bit 9 tlast, bit 8 tuser,
+                                 bits 7:0 the pixel
+geometry.hex      8              Registers programmed before each tuser beat,
+                                 WIDTH [8:0], HEIGHT [16:9], FLAT_THRESHOLD [27:17]
+expect.hex        5              Every detail beat of every completed frame,
+                                 bit 17 tlast, bit 16 tuser, bits 15:0 data
+counts.hex        8              Table writes, stream beats, geometry lines and
+                                 expected beats, one a line
+frames.hex        6 x 8          One line per completed frame: tuser beat, beats,
+                                 first expect line, expect lines, frame_error
+                                 pulses, pixel_dropped pulses before the tuser
+tables2.hex       12             Writes made while idle (tables only)
+disable.hex       8              Beats sent before ENABLE is cleared (tables only)
+================  =============  ==================================================
+
+``python3 model/edisto_model.py tests/cases/*/`` checks each folder against the model.
+"""
+
+
+def build_cases():
+    standard = sparse_tables(random.Random("edisto standard tables"))
+    return [
+        case_workload(standard),
+        case_idle(standard),
+        case_quarter(standard),
+        case_pixelrate(standard),
+        case_frames(),
+        case_backpressure(standard),
+        case_reset("reset_core", standard, 5),
+        case_reset("reset_axi", standard, 3),
+        case_tables(),
+        case_framing(standard),
+        case_arith(),
+    ]
+
+
+def report(case, result):
+    counts = boundary_counts(result, case.table_set)
+    cycles = estimate_cycles(case, result)
+    sizes = " ".join(f"{record.frame.width}x{record.frame.height}" for record in result.frames)
+    fraction = counts["textured"] / counts["patches"] if counts["patches"] else 0.0
+    budget = ""
+    if case.name in ("workload", "idle", "quarter", "pixelrate"):
+        budget = f" (budget {CYCLE_BUDGET})"
+    print(f"{case.name}: frames {sizes or 'none'}, table writes {len(case.table_set.writes())}, "
+          f"beats {len(case.beats)}, expect {sum(len(r.frame.beats) for r in result.frames)}, "
+          f"about {cycles} cycles{budget}")
+    print(f"  textured {counts['textured']} of {counts['patches']} ({fraction:.3f}), "
+          f"winners {counts['winners']}, frame errors {len(result.errors)}, "
+          f"dropped {len(result.dropped)}, aborted {len(result.aborted)}"
+          + (f", {case.note}" if case.note else ""))
+    hits = [f"{name} {counts[name]}" for name in counts
+            if name not in ("patches", "textured", "winners", "details", "detail zero")]
+    for start in range(0, len(hits), 5):
+        print("  " + ", ".join(hits[start:start + 5]))
+    if counts["details"]:
+        print(f"  detail zero {counts['detail zero'] / counts['details']:.3f}")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the generated test cases.")
+    parser.add_argument("--out", type=Path, default=Path("tests/cases"))
+    arguments = parser.parse_args(argv)
+
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    (arguments.out / "README.rst").write_text(README)
+    failed = False
+    for case in build_cases():
+        result = case.run()
+        directory = arguments.out / case.name
+        write_case(case, result, directory)
+        report(case, result)
+        problems = model.check_case(directory)
+        if problems:
+            failed = True
+            print(f"  re-check FAILED: {problems[0]}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
