@@ -1,0 +1,363 @@
+// Regression. For every textured patch of a group we form the 4x4 high-resolution patch from the
+// coefficients of its winning anchor. At grp_start we copy the winning indices, then read one patch
+// row per cycle from all four banks in parallel (bank c holds patch column c at word 4a + r). Each
+// slice multiplies its word by the lane's features and rounds the row sum, and the samples fill a
+// buffer of LANES patches that the overlap-add takes in order.
+module edisto_regress #(
+    parameter LANES = 4
+) (
+    input  wire                  clk,
+    input  wire                  rst_n,
+    input  wire                  scan_en,
+    input  wire                  enable,
+
+    // group from the search
+    input  wire                  grp_start,
+    input  wire [2:0]            grp_count,
+    input  wire [LANES*8-1:0]    grp_index,
+    input  wire [LANES*64-1:0]   grp_features,
+    output reg                   grp_release,
+    output wire                  patch_busy,
+    output reg                   first_matrix_read,
+
+    // patch stream
+    output wire                  patch_valid,
+    input  wire                  patch_ready,
+    output reg  [239:0]          patch_samples,
+
+    // table port
+    input  wire                  tbl_mode,
+    input  wire                  tbl_valid,
+    input  wire                  tbl_write,
+    input  wire [2:0]            tbl_target,
+    input  wire [9:0]            tbl_word,
+    input  wire                  tbl_upper,
+    input  wire [31:0]           tbl_wdata,
+    input  wire [3:0]            tbl_strb,
+    output wire [255:0]          bank_rdata,
+
+    output wire                  idle
+);
+
+    // group capture
+    wire               capture = enable & grp_start;
+    wire               index_clk;
+    reg [LANES*8-1:0]  indices;
+    reg [2:0]          group_count;
+    reg                group_active;
+
+    edisto_clock_gate u_index_gate (
+        .clk(clk),
+        .enable(capture),
+        .test_enable(scan_en),
+        .gated_clk(index_clk)
+    );
+
+    always @(posedge index_clk or negedge rst_n)
+        if (!rst_n)
+            indices <= {LANES*8{1'b0}};
+        else
+            indices <= grp_index;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            group_count <= 3'd0;
+        else if (capture)
+            group_count <= grp_count;
+
+    // matrix read sequence
+    reg       running;
+    reg [2:0] lane;
+    reg [1:0] row;
+    reg [7:0] lane_index;
+    integer   j;
+    integer   k;
+    integer   m;
+
+    wire       last_read = (lane == group_count - 3'd1) & (row == 2'd3);
+    wire [9:0] matrix_address = {lane_index, row};
+
+    always @* begin
+        lane_index = indices[7:0];
+        for (j = 1; j < LANES; j = j + 1)
+            if (lane == j[2:0])
+                lane_index = indices[8*j +: 8];
+    end
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            running <= 1'b0;
+            lane <= 3'd0;
+            row <= 2'd0;
+        end else if (!enable) begin
+            running <= 1'b0;
+            lane <= 3'd0;
+            row <= 2'd0;
+        end else if (capture) begin
+            running <= 1'b1;
+            lane <= 3'd0;
+            row <= 2'd0;
+        end else if (running) begin
+            row <= row + 2'd1;
+            if (row == 2'd3)
+                lane <= lane + 3'd1;
+            if (last_read)
+                running <= 1'b0;
+        end
+
+    // stage tags
+    reg       address_valid;
+    reg [2:0] address_lane;
+    reg [1:0] address_row;
+    reg       address_last;
+    reg       macro_valid;
+    reg [2:0] macro_lane;
+    reg [1:0] macro_row;
+    reg       macro_last;
+    reg       coefficient_valid;
+    reg [2:0] coefficient_lane;
+    reg [1:0] coefficient_row;
+    reg       coefficient_last;
+    reg       product_valid;
+    reg [2:0] product_lane;
+    reg [1:0] product_row;
+    reg       sample_valid;
+    reg [2:0] sample_lane;
+    reg [1:0] sample_row;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            address_valid <= 1'b0;
+            address_lane <= 3'd0;
+            address_row <= 2'd0;
+            address_last <= 1'b0;
+            macro_valid <= 1'b0;
+            macro_lane <= 3'd0;
+            macro_row <= 2'd0;
+            macro_last <= 1'b0;
+            coefficient_valid <= 1'b0;
+            coefficient_lane <= 3'd0;
+            coefficient_row <= 2'd0;
+            coefficient_last <= 1'b0;
+            product_valid <= 1'b0;
+            product_lane <= 3'd0;
+            product_row <= 2'd0;
+            sample_valid <= 1'b0;
+            sample_lane <= 3'd0;
+            sample_row <= 2'd0;
+            first_matrix_read <= 1'b0;
+            grp_release <= 1'b0;
+        end else begin
+            address_valid <= running & enable;
+            address_lane <= lane;
+            address_row <= row;
+            address_last <= last_read;
+            macro_valid <= address_valid & enable;
+            macro_lane <= address_lane;
+            macro_row <= address_row;
+            macro_last <= address_last;
+            coefficient_valid <= macro_valid & enable;
+            coefficient_lane <= macro_lane;
+            coefficient_row <= macro_row;
+            coefficient_last <= macro_last;
+            product_valid <= coefficient_valid & enable;
+            product_lane <= coefficient_lane;
+            product_row <= coefficient_row;
+            sample_valid <= product_valid & enable;
+            sample_lane <= product_lane;
+            sample_row <= product_row;
+            first_matrix_read <= running & enable & (lane == 3'd0) & (row == 2'd0);
+            grp_release <= coefficient_valid & coefficient_last & enable;
+        end
+
+    // features of the lane, registered as its first coefficients leave the banks
+    reg  [63:0] selected_features;
+    reg  [63:0] lane_features;
+    wire        features_load = macro_valid & (macro_row == 2'd0) & enable;
+    wire        features_clk;
+
+    always @* begin
+        selected_features = grp_features[63:0];
+        for (k = 1; k < LANES; k = k + 1)
+            if (macro_lane == k[2:0])
+                selected_features = grp_features[64*k +: 64];
+    end
+
+    edisto_clock_gate u_features_gate (
+        .clk(clk),
+        .enable(features_load),
+        .test_enable(scan_en),
+        .gated_clk(features_clk)
+    );
+
+    always @(posedge features_clk or negedge rst_n)
+        if (!rst_n)
+            lane_features <= 64'd0;
+        else
+            lane_features <= selected_features;
+
+    // slices and banks
+    wire [3:0]   table_select;
+    wire [3:0]   bank_enable;
+    wire [3:0]   bank_write;
+    wire [39:0]  bank_address;
+    wire [255:0] bank_write_data;
+    wire [255:0] bank_bit_mask;
+    wire [59:0]  slice_samples;
+
+    genvar c;
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : slice
+            assign table_select[c] = tbl_mode & tbl_valid & (tbl_target == c + 2);
+
+            edisto_regress_slice u_slice (
+                .clk(clk),
+                .rst_n(rst_n),
+                .scan_en(scan_en),
+                .matrix_read(running & enable),
+                .matrix_address(matrix_address),
+                .coefficient_valid(coefficient_valid),
+                .coefficients(bank_rdata[64*c +: 64]),
+                .features(lane_features),
+                .tbl_mode(tbl_mode),
+                .table_select(table_select[c]),
+                .tbl_write(tbl_write),
+                .tbl_word(tbl_word),
+                .tbl_upper(tbl_upper),
+                .tbl_wdata(tbl_wdata),
+                .tbl_strb(tbl_strb),
+                .bank_enable(bank_enable[c]),
+                .bank_write(bank_write[c]),
+                .bank_address(bank_address[10*c +: 10]),
+                .bank_write_data(bank_write_data[64*c +: 64]),
+                .bank_bit_mask(bank_bit_mask[64*c +: 64]),
+                .sample(slice_samples[15*c +: 15])
+            );
+        end
+    endgenerate
+
+    edisto_sram_1024x64 u_bank0_ram (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .enable(bank_enable[0]),
+        .write(bank_write[0]),
+        .address(bank_address[9:0]),
+        .write_data(bank_write_data[63:0]),
+        .bit_mask(bank_bit_mask[63:0]),
+        .read_data(bank_rdata[63:0])
+    );
+
+    edisto_sram_1024x64 u_bank1_ram (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .enable(bank_enable[1]),
+        .write(bank_write[1]),
+        .address(bank_address[19:10]),
+        .write_data(bank_write_data[127:64]),
+        .bit_mask(bank_bit_mask[127:64]),
+        .read_data(bank_rdata[127:64])
+    );
+
+    edisto_sram_1024x64 u_bank2_ram (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .enable(bank_enable[2]),
+        .write(bank_write[2]),
+        .address(bank_address[29:20]),
+        .write_data(bank_write_data[191:128]),
+        .bit_mask(bank_bit_mask[191:128]),
+        .read_data(bank_rdata[191:128])
+    );
+
+    edisto_sram_1024x64 u_bank3_ram (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .enable(bank_enable[3]),
+        .write(bank_write[3]),
+        .address(bank_address[39:30]),
+        .write_data(bank_write_data[255:192]),
+        .bit_mask(bank_bit_mask[255:192]),
+        .read_data(bank_rdata[255:192])
+    );
+
+    // patch buffer, one gated register per lane and patch row
+    wire [LANES*240-1:0] patch_store;
+
+    genvar e;
+    generate
+        for (e = 0; e < LANES*4; e = e + 1) begin : patch_entry
+            localparam integer ENTRY_LANE = e / 4;
+            localparam integer ENTRY_ROW = e % 4;
+
+            wire       entry_clk;
+            wire       entry_load = sample_valid & (sample_lane == ENTRY_LANE[2:0]) & (sample_row == ENTRY_ROW[1:0]);
+            reg [59:0] entry_samples;
+
+            edisto_clock_gate u_entry_gate (
+                .clk(clk),
+                .enable(entry_load),
+                .test_enable(scan_en),
+                .gated_clk(entry_clk)
+            );
+
+            always @(posedge entry_clk or negedge rst_n)
+                if (!rst_n)
+                    entry_samples <= 60'd0;
+                else
+                    entry_samples <= slice_samples;
+
+            assign patch_store[60*e +: 60] = entry_samples;
+        end
+    endgenerate
+
+    // patch stream in lane order
+    reg [2:0] patches_written;
+    reg [2:0] read_slot;
+    wire      patch_taken = patch_valid & patch_ready;
+
+    assign patch_valid = group_active & (read_slot < patches_written);
+    assign patch_busy = group_active;
+    assign idle = ~group_active;
+
+    always @* begin
+        patch_samples = patch_store[239:0];
+        for (m = 1; m < LANES; m = m + 1)
+            if (read_slot == m[2:0])
+                patch_samples = patch_store[240*m +: 240];
+    end
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            group_active <= 1'b0;
+            patches_written <= 3'd0;
+            read_slot <= 3'd0;
+        end else if (!enable) begin
+            group_active <= 1'b0;
+            patches_written <= 3'd0;
+            read_slot <= 3'd0;
+        end else if (capture) begin
+            group_active <= 1'b1;
+            patches_written <= 3'd0;
+            read_slot <= 3'd0;
+        end else begin
+            if (sample_valid & (sample_row == 2'd3))
+                patches_written <= sample_lane + 3'd1;
+            if (patch_taken) begin
+                read_slot <= read_slot + 3'd1;
+                if (read_slot == group_count - 3'd1)
+                    group_active <= 1'b0;
+            end
+        end
+
+    // A new group may only arrive once the previous one has left the patch buffer.
+    always @(posedge clk)
+        if (capture) begin
+            assert (!group_active);
+            assert ((grp_count != 3'd0) && (grp_count <= LANES[2:0]));
+        end
+
+endmodule
