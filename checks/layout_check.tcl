@@ -1,0 +1,525 @@
+# Placed layout and flow settings against the floorplan and scan targets (openroad)
+#
+#   EDISTO_CHECK_DEF         layout to check, default RESULTS/place.def
+#   EDISTO_CHECK_FLOORPLAN   floorplan DEF with the synthesized cells, default RESULTS/floorplan.def
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
+
+set def_file [setting_from_env EDISTO_CHECK_DEF [stage_file place def]]
+set floorplan_def [setting_from_env EDISTO_CHECK_FLOORPLAN [stage_file floorplan def]]
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc verdict {name ok detail} {
+    puts [format "%-5s %-24s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
+    if {!$ok} {
+        incr ::failures
+    }
+}
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc box_um {box} {
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc layer_level {name} {
+    return [[$::tech findLayer $name] getRoutingLevel]
+}
+
+lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+
+# Outline
+set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
+verdict outline [expr {abs($aspect - $die_aspect) <= 0.005 * $die_aspect}] \
+    [format "die %.2f x %.2f um, aspect %.4f for %.1f" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $aspect $die_aspect]
+
+# Utilization
+# The target counts the synthesized cells, so it is read from the floorplan
+# database, before scan and repair grew the netlist.
+proc cell_areas {target} {
+    set cells 0.0
+    set macros 0.0
+    foreach inst [$target getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } else {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    return [list $cells $macros]
+}
+
+set floorplan_db [odb::dbDatabase_create]
+odb::read_lef $floorplan_db $tech_lef
+odb::read_lef $floorplan_db $cell_lef
+foreach lef $macro_lefs {
+    odb::read_lef $floorplan_db $lef
+}
+odb::read_def [$floorplan_db getTech] $floorplan_def
+set floorplan_block [[$floorplan_db getChip] getBlock]
+lassign [box_um [$floorplan_block getCoreArea]] fx0 fy0 fx1 fy1
+lassign [cell_areas $floorplan_block] synthesized macro_area
+set utilization [expr {($synthesized + $macro_area) / ($fx1 - $fx0) / ($fy1 - $fy0)}]
+verdict utilization [expr {abs($utilization - $target_utilization) <= 0.005}] \
+    [format "%.2f %% of the core, synthesized cells %.0f um2 and macros %.0f um2" [expr {100 * $utilization}] $synthesized $macro_area]
+
+# Placed cells stay well below routing trouble, whatever scan and repair added.
+set placed_limit 0.62
+lassign [cell_areas $block] placed_cells placed_macros
+set placed [expr {($placed_cells + $placed_macros) / $core_area}]
+verdict placed_utilization [expr {$placed <= $placed_limit}] \
+    [format "%.2f %% with scan and repair, limit %.0f %%" [expr {100 * $placed}] [expr {100 * $placed_limit}]]
+
+# Macros
+# North row facing south (R0), south row and dictionary facing north (MX), line
+# buffer and projection at the west edge.
+set macro_plan {
+    u_linebuf_ram {R0 MX} west
+    u_proj_ram    {R0 MX} west
+    u_dict_ram    MX      dictionary
+    u_bank0_ram   R0      north
+    u_bank1_ram   R0      north
+    u_bank2_ram   MX      south
+    u_bank3_ram   MX      south
+    u_overlap_ram R0      {north east}
+}
+set macros {}
+foreach {wrapper orientations edges} $macro_plan {
+    if {[catch {find_macro $wrapper} inst]} {
+        verdict macro_$wrapper 0 $inst
+        continue
+    }
+    lappend macros $inst
+    set orientation [$inst getOrient]
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set problems {}
+    if {$orientation ni $orientations} {
+        lappend problems "orientation $orientation, planned $orientations"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend problems "not fixed"
+    }
+    if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} {
+        lappend problems "outside the core"
+    }
+    foreach edge $edges {
+        switch $edge {
+            north { set off [expr {$core_y1 - $y1}] }
+            south { set off [expr {$y0 - $core_y0}] }
+            east { set off [expr {$core_x1 - $x1}] }
+            west { set off [expr {$x0 - $core_x0}] }
+            dictionary { set off [expr {$y0 - $core_y0 - $dictionary_offset}] }
+        }
+        if {abs($off) > 0.01} {
+            lappend problems [format "%.2f um off the %s edge" $off $edge]
+        }
+    }
+    set halo [$inst getHalo]
+    if {$halo eq "NULL" || min([um [$halo xMin]], [um [$halo yMin]], [um [$halo xMax]], [um [$halo yMax]]) < $macro_halo - 0.001} {
+        lappend problems "halo under $macro_halo um"
+    }
+    verdict macro_$wrapper [expr {![llength $problems]}] \
+        [format "%s at (%.2f, %.2f) %s %s" [[$inst getMaster] getName] $x0 $y0 $orientation [join $problems ", "]]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && $inst ni $macros} {
+        verdict macro_unplanned 0 [$inst getName]
+    }
+}
+
+# Macro channels
+set narrowest 1e9
+foreach first $macros {
+    foreach second $macros {
+        if {[$first getId] >= [$second getId]} continue
+        lassign [box_um [$first getBBox]] ax0 ay0 ax1 ay1
+        lassign [box_um [$second getBBox]] bx0 by0 bx1 by1
+        set gap [expr {max($bx0 - $ax1, $ax0 - $bx1, $by0 - $ay1, $ay0 - $by1)}]
+        set narrowest [expr {min($narrowest, $gap)}]
+    }
+}
+verdict macro_channels [expr {$narrowest >= $macro_channel - 0.001 && $macro_channel >= 40.0}] \
+    [format "narrowest %.2f um, setting %.1f um" $narrowest $macro_channel]
+
+set corner [list $core_x0 $core_y0 [expr {$core_x0 + $clock_corner}] [expr {$core_y0 + $clock_corner}]]
+set in_corner [lmap inst $macros { expr {[overlaps $corner [box_um [$inst getBBox]]] ? [$inst getName] : [continue]} }]
+verdict clock_corner [expr {![llength $in_corner] && $clock_corner >= 200.0}] \
+    [format "%.0f um square at the south-west corner %s" $clock_corner [join $in_corner]]
+
+# Keep-outs
+# No cell lies on a macro halo or in a gap narrower than closed_gap between
+# macros or between a macro and the core edge.
+set keepouts {}
+foreach inst $macros {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    lappend keepouts [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]
+}
+foreach first $macros {
+    lassign [box_um [$first getBBox]] ax0 ay0 ax1 ay1
+    foreach second $macros {
+        if {$first eq $second} continue
+        lassign [box_um [$second getBBox]] bx0 by0 bx1 by1
+        if {$bx0 >= $ax1 && $bx0 - $ax1 < $closed_gap && min($ay1, $by1) > max($ay0, $by0)} {
+            lappend keepouts [list $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]]
+        }
+        if {$by0 >= $ay1 && $by0 - $ay1 < $closed_gap && min($ax1, $bx1) > max($ax0, $bx0)} {
+            lappend keepouts [list [expr {max($ax0, $bx0)}] $ay1 [expr {min($ax1, $bx1)}] $by0]
+        }
+    }
+    if {$ax0 - $core_x0 > 0.001 && $ax0 - $core_x0 < $closed_gap} { lappend keepouts [list $core_x0 $ay0 $ax0 $ay1] }
+    if {$core_x1 - $ax1 > 0.001 && $core_x1 - $ax1 < $closed_gap} { lappend keepouts [list $ax1 $ay0 $core_x1 $ay1] }
+    if {$ay0 - $core_y0 > 0.001 && $ay0 - $core_y0 < $closed_gap} { lappend keepouts [list $ax0 $core_y0 $ax1 $ay0] }
+    if {$core_y1 - $ay1 > 0.001 && $core_y1 - $ay1 < $closed_gap} { lappend keepouts [list $ax0 $ay1 $ax1 $core_y1] }
+}
+set intruders {}
+set unplaced 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    if {![$inst isPlaced]} {
+        incr unplaced
+        continue
+    }
+    set box [box_um [$inst getBBox]]
+    foreach keepout $keepouts {
+        if {[overlaps $box $keepout]} {
+            lappend intruders [$inst getName]
+            break
+        }
+    }
+}
+set unpowered {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend unpowered [$inst getName]
+            break
+        }
+    }
+}
+verdict supplies [expr {![llength $unpowered]}] \
+    "[llength $unpowered] cells with an open supply pin [lrange $unpowered 0 4]"
+verdict keepouts [expr {![llength $intruders] && !$unplaced && $macro_halo >= 10.0}] \
+    [format "%d keep-out boxes, %d cells inside, %d unplaced %s" [llength $keepouts] [llength $intruders] $unplaced [lrange $intruders 0 4]]
+
+# Pins
+proc pin_edge {bterm} {
+    set edges {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lassign [box_um $box] x0 y0 x1 y1
+            if {abs($x0 - $::die_x0) < 0.01} { lappend edges west }
+            if {abs($x1 - $::die_x1) < 0.01} { lappend edges east }
+            if {abs($y0 - $::die_y0) < 0.01} { lappend edges south }
+            if {abs($y1 - $::die_y1) < 0.01} { lappend edges north }
+        }
+    }
+    return [lsort -unique $edges]
+}
+
+proc pin_center {bterm} {
+    set box [$bterm getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set wrong {}
+set signal_pins 0
+set low_level [layer_level $signal_min_layer]
+set high_level [layer_level $signal_max_layer]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    incr signal_pins
+    set planned ""
+    foreach {pattern edge} $pin_edges {
+        if {[string match $pattern $name]} {
+            set planned $edge
+            break
+        }
+    }
+    set edges [pin_edge $bterm]
+    if {$planned eq "" || $edges ne $planned} {
+        lappend wrong "$name on '$edges', planned '$planned'"
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set level [[$box getTechLayer] getRoutingLevel]
+            if {$level < $low_level || $level > $high_level} {
+                lappend wrong "$name on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+    lassign [pin_center $bterm] x y
+    if {$name in {core_clk axi_clk} && $y - $core_y0 > $clock_corner} {
+        lappend wrong [format "%s %.0f um above the south-west corner" $name [expr {$y - $core_y0}]]
+    }
+    if {$planned eq "south" && $x > ($die_x0 + $die_x1) / 2} {
+        lappend wrong "$name in the east half"
+    }
+}
+foreach reset {core_rst_n axi_rst_n} {
+    set reset_y [lindex [pin_center [$block findBTerm $reset]] 1]
+    set clock_y [lindex [pin_center [$block findBTerm core_clk]] 1]
+    if {abs($reset_y - $clock_y) > 50.0} {
+        lappend wrong [format "%s %.0f um from the clocks" $reset [expr {abs($reset_y - $clock_y)}]]
+    }
+}
+verdict pins [expr {![llength $wrong]}] "$signal_pins signal pins [join [lrange $wrong 0 5] {; }]"
+
+# Layers
+# Signals stay on Metal1 to Metal5, supply pins are on TopMetal1, and TopMetal2
+# is the chip's.
+set problems {}
+if {[layer_level $signal_max_layer] > [layer_level Metal5]} {
+    lappend problems "signal layers reach $signal_max_layer"
+}
+foreach layer [list $pin_hor_layer $pin_ver_layer] {
+    if {[layer_level $layer] > [layer_level Metal5]} {
+        lappend problems "pins on $layer"
+    }
+}
+set top_level [layer_level TopMetal2]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+                    lappend problems "[$bterm getName] pin on [[$box getTechLayer] getName]"
+                }
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] >= $top_level} {
+                lappend problems "[$net getName] strap on [$layer getName]"
+                break
+            }
+        }
+    }
+}
+verdict layers [expr {![llength $problems]}] \
+    "signals $signal_min_layer to $signal_max_layer, pins $pin_ver_layer and $pin_hor_layer [join [lsort -unique $problems] {; }]"
+
+# Scan
+# Chains are traced through the netlist from scan_in[i] to scan_out[i], through
+# any buffers that repair put on the way.
+proc is_buffer {inst} {
+    set name [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name] || [string match sg13g2_dlygate* $name]}]
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Scan pins and scan ports reached from a net through buffers
+proc reached {net pin} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq $pin} {
+                lappend found $inst
+            } elseif {[is_buffer $inst]} {
+                lappend queue [output_of $inst]
+            }
+        }
+    }
+    return $found
+}
+
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+                set next [[$inst findITerm CLK] getNet]
+            } elseif {[is_buffer $inst]} {
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal]} { set next [$input getNet] }
+                }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+proc reset_port {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+                foreach input [[$iterm getInst] getITerms] {
+                    if {[$input isInputSignal]} { set next [$input getNet] }
+                }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+set scan_flops {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {$name in $scan_masters} {
+        lappend scan_flops $inst
+    } elseif {[string match sg13g2_df* $name]} {
+        lappend plain_flops [$inst getName]
+    }
+}
+verdict scan_flops [expr {![llength $plain_flops] && [llength $scan_flops]}] \
+    "[llength $scan_flops] scan flops, [llength $plain_flops] without scan [lrange $plain_flops 0 4]"
+
+set chain_count [expr {$core_chains + 1}]
+set on_chain {}
+set lengths {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    set problems {}
+    set domain [expr {$index < $core_chains ? $core_clock : $axi_clock}]
+    set start [$block findBTerm "scan_in\[$index\]"]
+    set loads [reached [$start getNet] SCD]
+    set length 0
+    set previous_first ""
+    set last ""
+    while {[llength $loads]} {
+        set flops [lmap load $loads { expr {[string match scan_out* $load] ? [continue] : $load} }]
+        set ports [lmap load $loads { expr {[string match scan_out* $load] ? $load : [continue]} }]
+        if {[llength $ports]} {
+            if {$ports ne [list "scan_out\[$index\]"] || [llength $flops]} {
+                lappend problems "ends on $ports with [llength $flops] more loads"
+            }
+            set last done
+            break
+        }
+        if {[llength $flops] != 1} {
+            lappend problems "splits into [llength $flops] after $length flops"
+            break
+        }
+        set flop [lindex $flops 0]
+        if {[dict exists $on_chain [$flop getName]]} {
+            lappend problems "meets [$flop getName] twice"
+            break
+        }
+        dict set on_chain [$flop getName] $index
+        incr length
+        set clock [clock_port [[$flop findITerm CLK] getNet]]
+        if {$clock ne $domain} {
+            lappend problems "[$flop getName] on $clock"
+        }
+        # A synchronizer first stage must hand over to its own second stage.
+        if {$previous_first ne "" && [[$flop findITerm D] getNet] ne [[$previous_first findITerm Q] getNet]} {
+            lappend problems "[$previous_first getName] is followed by another flop than its second stage"
+        }
+        set previous_first ""
+        set data [[$flop findITerm D] getNet]
+        if {$data ne "NULL" && [reset_port $data] in $async_reset_ports} {
+            set previous_first $flop
+        }
+        set loads [reached [[$flop findITerm Q] getNet] SCD]
+    }
+    if {$last ne "done" && ![llength $problems]} {
+        lappend problems "never reaches scan_out\[$index\]"
+    }
+    if {$previous_first ne ""} {
+        lappend problems "ends on synchronizer stage [$previous_first getName]"
+    }
+    lappend lengths $length
+    verdict scan_chain_$index [expr {![llength $problems] && $length > 0}] \
+        "$length flops on $domain [join [lrange $problems 0 3] {; }]"
+}
+set core_lengths [lrange $lengths 0 $core_chains-1]
+set shortest [tcl::mathfunc::min {*}$core_lengths]
+set longest [tcl::mathfunc::max {*}$core_lengths]
+verdict scan_balance [expr {$shortest > 0 && $longest <= 1.05 * $shortest}] \
+    "core chains $shortest to $longest flops"
+verdict scan_coverage [expr {[dict size $on_chain] == [llength $scan_flops]}] \
+    "[dict size $on_chain] of [llength $scan_flops] scan flops on a chain"
+
+# Scan enable
+# Every SCE pin of a scan flop or clock gate hangs on scan_en through buffers, and
+# the port drives a tree rather than thousands of pins.
+set enable_net [[$block findBTerm $scan_enable_port] getNet]
+set sce_pins 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCE] ne "NULL"} {
+        incr sce_pins
+    }
+}
+set reached_sce [llength [reached $enable_net SCE]]
+set port_loads [llength [$enable_net getITerms]]
+set widest 0
+set queue [list $enable_net]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set fanout 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr fanout
+        if {[is_buffer [$iterm getInst]]} {
+            lappend queue [output_of [$iterm getInst]]
+        }
+    }
+    set widest [expr {max($widest, $fanout)}]
+}
+verdict scan_enable [expr {$reached_sce == $sce_pins && $port_loads <= 8}] \
+    "$reached_sce of $sce_pins SCE pins reached, port drives $port_loads pins, widest net $widest"
+
+if {$failures} {
+    puts "layout check: $failures failed"
+    exit 1
+}
+puts "layout check: all passed"

@@ -1,0 +1,188 @@
+# Layout settings common to every stage, by stage of the flow
+#
+# The Makefile passes these through the environment:
+#
+#   EDISTO_NETLIST   synthesized netlist, default build/edisto_sr/synth/edisto_sr.v
+#   EDISTO_SDC       functional constraints, default constraints/func.sdc
+#   EDISTO_RESULTS   folder of the stage databases, default build/edisto_sr
+#   EDISTO_REPORTS   folder of the stage reports, default build/edisto_sr/reports
+#   EDISTO_THREADS   threads of each run, default 4
+#
+# Each stage reads the database of the stage before it and writes its own
+# (RESULTS/STAGE.odb, with RESULTS/STAGE.def where an open tool reads it).
+
+set project_root [file dirname [file dirname [file normalize [info script]]]]
+
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return [file normalize $::env($name)]
+    }
+    return $default
+}
+
+set netlist [setting_from_env EDISTO_NETLIST $project_root/build/edisto_sr/synth/edisto_sr.v]
+set sdc_file [setting_from_env EDISTO_SDC $project_root/constraints/func.sdc]
+set results_dir [setting_from_env EDISTO_RESULTS $project_root/build/edisto_sr]
+set reports_dir [setting_from_env EDISTO_REPORTS $results_dir/reports]
+set threads 4
+if {[info exists ::env(EDISTO_THREADS)] && $::env(EDISTO_THREADS) ne ""} {
+    set threads $::env(EDISTO_THREADS)
+}
+set top edisto_sr
+
+# Kit views
+# Technology and cell LEF come from the flow platform, as sign-off reads them.
+# Macro views come from the platform where it has them, else from the kit.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set rc_script $platform_dir/setRC.tcl
+
+set macro_masters {
+    RM_IHPSG13_1P_512x16_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_1024x64_c2_bm_bist
+    RM_IHPSG13_1P_1024x32_c2_bm_bist
+}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+    set lef $platform_dir/lef/$master.lef
+    if {![file exists $lef]} { set lef $sram_dir/lef/$master.lef }
+    lappend macro_lefs $lef
+    set lib $platform_dir/lib/${master}_slow_1p08V_125C.lib
+    if {![file exists $lib]} { set lib $sram_dir/lib/${master}_slow_1p08V_125C.lib }
+    lappend macro_libs $lib
+}
+
+# Cells the repair steps must not pick
+set dont_use_cells {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+}
+
+# Floorplan
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set target_utilization 0.52
+set die_aspect 1.4
+# core margins, whole numbers of sites and rows from the die origin
+set core_margin_x 10.08
+set core_margin_y 11.34
+# macro spacing and keep-outs, in um
+set macro_channel 40.0
+set macro_halo 10.0
+# gaps under this width between macros, or between a macro and the core edge, are closed to cells
+set closed_gap 60.0
+# free south-west corner for the clock entry, at least this wide
+set clock_corner 200.0
+# dictionary lower edge above the core south edge
+set dictionary_offset 430.0
+# depth left for the window and feature logic between line buffer and projection
+set feature_depth 200.0
+
+# Pin edges, by port pattern
+set pin_edges {
+    core_clk   west
+    axi_clk    west
+    core_rst_n west
+    axi_rst_n  west
+    pix_*      west
+    cfg_*      west
+    det_*      east
+    scan_en    south
+    test_mode  south
+    scan_in*   south
+    scan_out*  south
+}
+
+# Routing layers
+set signal_min_layer Metal2
+set signal_max_layer Metal5
+set pin_hor_layer Metal3
+set pin_ver_layer Metal2
+
+# Scan
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_masters [dict values $scan_twins]
+set scan_enable_port scan_en
+set core_chains 7
+set core_clock core_clk
+set axi_clock axi_clk
+set async_reset_ports {core_rst_n axi_rst_n}
+set scan_out_buffer sg13g2_buf_2
+
+# Placement
+set place_density 0.65
+
+# Stage database handling
+proc stage_file {stage extension} {
+    return [file join $::results_dir $stage.$extension]
+}
+
+proc read_libraries {} {
+    read_liberty $::cell_lib
+    foreach lib $::macro_libs {
+        read_liberty $lib
+    }
+}
+
+proc read_constraints {} {
+    # Leave scan_en and test_mode free, so that repair also sees shift paths and bypassed resets.
+    set ::test_ports_free 1
+
+    # A warning while the constraints are read is nearly always a name that
+    # matches nothing, so it stops the stage.
+    utl::teeStringBegin
+    read_sdc $::sdc_file
+    set messages [utl::teeStringEnd]
+    if {[regexp {\[WARNING STA-[0-9]+\][^\n]*} $messages warning]} {
+        error "constraints: $warning"
+    }
+    source $::rc_script
+}
+
+proc check_endpoints {} {
+    with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
+    if {[regexp {There (are|is) ([0-9]+) unconstrained endpoint} $report - - count]} {
+        puts $report
+        error "$count unconstrained endpoints"
+    }
+}
+
+proc load_stage {stage} {
+    set_thread_count $::threads
+    read_libraries
+    read_db [stage_file $stage odb]
+    set_routing_layers -signal $::signal_min_layer-$::signal_max_layer
+}
+
+proc save_stage {stage {def 0}} {
+    file mkdir $::results_dir
+    write_db [stage_file $stage odb]
+    if {$def} {
+        write_def [stage_file $stage def]
+    }
+}
+
+proc find_macro {wrapper} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match "*$wrapper*" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one macro inside $wrapper, found [llength $found]"
+    }
+    return [lindex $found 0]
+}

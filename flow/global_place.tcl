@@ -1,0 +1,50 @@
+# First global placement, which the scan chains are stitched from
+source [file join [file dirname [info script]] common.tcl]
+load_stage pdn
+read_constraints
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read registers at the SRAM pins
+# An SRAM read ends in a register fed straight from A_DOUT, and after the access
+# of a 1024-word macro the slow corner leaves about 1 ns. Where a register is the
+# only load of its A_DOUT pin, it is fenced into a strip four rows deep just
+# outside the halo of the macro's pin edge. The dictionary drives one copy per
+# lane from each pin, and those go to their lanes instead.
+set fence_depth [expr {round(4 * $row_height * $dbu)}]
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set registers {}
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set loads [lsearch -all -inline -not -exact [[$iterm getNet] getITerms] $iterm]
+        if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"} {
+            lappend registers [[lindex $loads 0] getInst]
+        }
+    }
+    if {![llength $registers]} continue
+
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+        set y0 [expr {[$box yMax] + $halo}]
+        set y1 [expr {$y0 + $fence_depth}]
+    } else {
+        set y1 [expr {[$box yMin] - $halo}]
+        set y0 [expr {$y1 - $fence_depth}]
+    }
+    set region [odb::dbRegion_create $block "[$inst getName]_read"]
+    odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
+    $region setRegionType EXCLUSIVE
+    set group [odb::dbGroup_create $region "[$inst getName]_read"]
+    foreach register $registers {
+        $group addInst $register
+    }
+    puts "[llength $registers] read registers fenced at [$inst getName]"
+}
+
+global_placement -timing_driven -routability_driven -density $place_density -skip_io
+
+save_stage global_place

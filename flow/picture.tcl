@@ -1,0 +1,30 @@
+# Layout picture from a stage DEF (openroad, QT_QPA_PLATFORM=offscreen)
+#
+#   EDISTO_PICTURE_STAGE   stage whose DEF is drawn, default place
+#   EDISTO_PICTURE         picture file, default REPORTS/STAGE.png
+#   EDISTO_PICTURE_WIDTH   width in pixels, default 1200
+source [file join [file dirname [info script]] common.tcl]
+
+set stage place
+if {[info exists ::env(EDISTO_PICTURE_STAGE)] && $::env(EDISTO_PICTURE_STAGE) ne ""} {
+    set stage $::env(EDISTO_PICTURE_STAGE)
+}
+set picture [setting_from_env EDISTO_PICTURE $reports_dir/$stage.png]
+set width 1200
+if {[info exists ::env(EDISTO_PICTURE_WIDTH)] && $::env(EDISTO_PICTURE_WIDTH) ne ""} {
+    set width $::env(EDISTO_PICTURE_WIDTH)
+}
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+read_def [stage_file $stage def]
+
+# Picture
+# Straps and wires would hide the cells at this scale, so every net is left out
+# and the picture shows cells, macros and keep-outs.
+file mkdir [file dirname $picture]
+save_image -width $width -display_option {Nets/* false} $picture
+puts "picture $picture"
