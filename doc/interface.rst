@@ -135,6 +135,11 @@ the pixel yet (a full window pipeline or a search that has fallen behind). In an
 all-textured scene at one pixel every 69 cycles, the port takes every pixel within one
 cycle of its arrival, also across the frame boundary.
 
+A frame narrower than the one before it is the exception. Its second row can only enter
+once the previous frame's bottom-row pass has read the columns it needs, so at the sensor's
+rate a 64-pixel frame after a 320-pixel one waits for part of that pass. The data stays
+exact, and frames of one width never wait.
+
 Pixels that are not part of a frame are taken and discarded. This happens while the
 engine is disabled, after a reset, after enable, and after each frame until the next
 ``pix_tuser``. While enabled, each such discarded pixel sets ``STATUS.PIXEL_DROPPED``.
@@ -202,7 +207,8 @@ Registers
 ---------
 
 Registers are 32 bits wide. Writes honour ``cfg_wstrb`` byte by byte. Bits that are not
-listed read as 0 and ignore writes. An access to an address that is not listed, or whose
+listed read as 0 and ignore writes, and ``WIDTH`` and ``HEIGHT`` clamp only their own field,
+so writing 0xFFFFFE10 to ``WIDTH`` reads back 16. An access to an address that is not listed, or whose
 bits 1 to 0 are not 0, ends with SLVERR, reads 0 and changes nothing.
 
 .. list-table::
@@ -342,7 +348,8 @@ Where requests meet
    * - Clearing ENABLE in mid-frame
      - The frame is aborted. The detail beat on the port, if any, is held until taken and
        then the detail stream stops. Pixels are discarded. BUSY falls once the engine has
-       flushed, at most a few hundred cycles later
+       flushed, at most a few hundred cycles later, and not before a held detail beat has
+       been taken
    * - A sticky status event and a W1C write of the same bit in one cycle
      - The event wins and the bit stays set
    * - A transfer and a core reset

@@ -1,0 +1,37 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slacks are setup at
+the slow corner in ``func`` unless a record says otherwise, in ns. Area is the
+standard-cell area in um2, without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - 3e2d41e
+     - synthesis
+     - -0.95 (before repair)
+     - -33.8
+     - not run
+     - not run
+     - not run
+     - 586,100
+   * - r02
+     - 3e2d41e
+     - placement, no repair
+     - -3.05
+     - -60.9
+     - not run
+     - not run
+     - not run
+     - 586,100
