@@ -14,7 +14,8 @@ MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilo
 	$(foreach size,$(SRAMS),$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
 
 .PHONY: all cases lint sim synth eqcheck eqcheck-place reset-check \
-	floorplan place cts route finish gds views early signoff clean
+	floorplan scan_swap pins pdn global_place scan_stitch place cts route finish \
+	layout-check layout-check-bad picture gds views early signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds views
@@ -68,25 +69,78 @@ eqcheck-place: $(BUILD)/place.v
 	$(call equiv_run,$(BUILD)/eqcheck/place,$(BUILD)/place.v,$(SYNTH_DIR)/stages,$(LANES),-scan,$(RTL))
 
 # Layout, one database a stage
+# Each stage has a stamp that holds its command and the checksums of its script,
+# the common settings, its constraints and its input, and the stamp is rewritten
+# only when these change. A stage thus reruns on a change of content, and a new
+# date alone (a checkout, a synthesis that gives the same netlist) reruns nothing.
 FLOW = flow/common.tcl
+FLOW_SDC = constraints/func.sdc constraints/common.sdc
+STAMPS = $(BUILD)/stamps
+PLACE_STAGES = floorplan scan_swap pins pdn global_place scan_stitch place
 export EDISTO_NETLIST = $(NETLIST)
 export EDISTO_SDC = constraints/func.sdc
 export EDISTO_RESULTS = $(BUILD)
 export EDISTO_REPORTS = $(BUILD)/reports
 export EDISTO_THREADS = $(THREADS)
 
-floorplan: $(BUILD)/floorplan.odb
-place: $(BUILD)/place.odb
+$(PLACE_STAGES): %: $(BUILD)/%.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 finish: $(BUILD)/final.odb
 
-$(BUILD)/floorplan.odb: $(NETLIST) $(SDC) flow/floorplan.tcl $(FLOW)
-	@mkdir -p $(BUILD)/logs
-	$(call pnr_run,flow/floorplan.tcl,$(BUILD)/logs/floorplan.log)
+$(STAMPS)/floorplan.sum: $(NETLIST)
+$(STAMPS)/scan_swap.sum: $(BUILD)/floorplan.odb
+$(STAMPS)/pins.sum: $(BUILD)/scan_swap.odb
+$(STAMPS)/pdn.sum: $(BUILD)/pins.odb
+$(STAMPS)/global_place.sum: $(BUILD)/pdn.odb $(FLOW_SDC)
+$(STAMPS)/scan_stitch.sum: $(BUILD)/global_place.odb $(FLOW_SDC)
+$(STAMPS)/place.sum: $(BUILD)/scan_stitch.odb $(FLOW_SDC)
 
-$(BUILD)/place.odb: $(BUILD)/floorplan.odb flow/place.tcl $(FLOW)
-	$(call pnr_run,flow/place.tcl,$(BUILD)/logs/place.log)
+FORCE:
+
+$(STAMPS)/%.sum: flow/%.tcl $(FLOW) FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(call pnr_run,flow/$*.tcl,$(BUILD)/logs/$*.log)'; sha256sum $(sort $(filter-out FORCE,$^)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(addprefix $(BUILD)/,$(addsuffix .odb,$(PLACE_STAGES))): $(BUILD)/%.odb: $(STAMPS)/%.sum
+	@mkdir -p $(BUILD)/logs
+	$(call pnr_run,flow/$*.tcl,$(BUILD)/logs/$*.log) > /dev/null || (tail -20 $(BUILD)/logs/$*.log; false)
+
+# Databases that stages write beside their own
+$(BUILD)/floorplan.def: $(BUILD)/floorplan.odb ;
+$(BUILD)/pdn.def: $(BUILD)/pdn.odb ;
+$(BUILD)/scan_chains.txt: $(BUILD)/scan_stitch.odb ;
+$(BUILD)/place.v $(BUILD)/place.def: $(BUILD)/place.odb ;
+
+# Placed layout against the floorplan and scan targets. The bad copy turns bank
+# 0 by 90 degrees and moves det_tdata[0] to the west edge, and its target passes
+# only if the check fails on both.
+LAYOUT_CHECK = openroad -no_init -no_splash -exit checks/layout_check.tcl
+BAD_LAYOUT = $(BUILD)/checks/layout/place_bad.def
+
+layout-check: $(BUILD)/place.def $(BUILD)/floorplan.def
+	EDISTO_CHECK_DEF=$(BUILD)/place.def $(LAYOUT_CHECK)
+
+layout-check-bad: $(BUILD)/place.def $(BUILD)/floorplan.def
+	@mkdir -p $(dir $(BAD_LAYOUT))
+	EDISTO_CHECK_DEF=$(BUILD)/place.def EDISTO_BAD_DEF=$(BAD_LAYOUT) \
+		openroad -no_init -no_splash -exit checks/bad_layout.tcl > $(dir $(BAD_LAYOUT))bad_layout.log
+	EDISTO_CHECK_DEF=$(BAD_LAYOUT) $(LAYOUT_CHECK) > $(dir $(BAD_LAYOUT))layout_check.log 2>&1; \
+		status=$$?; grep -E '^(FAIL|layout check)' $(dir $(BAD_LAYOUT))layout_check.log; \
+		test $$status -ne 0 && grep -q '^FAIL  *macro_u_bank0_ram ' $(dir $(BAD_LAYOUT))layout_check.log \
+			&& grep -q '^FAIL  *pins ' $(dir $(BAD_LAYOUT))layout_check.log
+
+# Layout picture of the placed design
+PICTURE = $(BUILD)/reports/place.png
+
+picture: $(PICTURE)
+
+$(PICTURE): $(BUILD)/place.def flow/picture.tcl $(FLOW)
+	@mkdir -p $(BUILD)/logs
+	EDISTO_PICTURE=$@ EDISTO_PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
+		|| (tail -20 $(BUILD)/logs/picture.log; false)
 
 $(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl $(FLOW)
 	$(call pnr_run,flow/cts.tcl,$(BUILD)/logs/cts.log)
@@ -97,8 +151,7 @@ $(BUILD)/route.odb: $(BUILD)/cts.odb flow/route.tcl $(FLOW)
 $(BUILD)/final.odb: $(BUILD)/route.odb flow/finish.tcl $(FLOW)
 	$(call pnr_run,flow/finish.tcl,$(BUILD)/logs/finish.log)
 
-# The placement stage also writes its netlist and DEF, and finishing the final DEF.
-$(BUILD)/place.v $(BUILD)/place.def: $(BUILD)/place.odb ;
+# Finishing also writes the final DEF.
 $(BUILD)/final.def: $(BUILD)/final.odb ;
 
 # Hand-off views
@@ -117,10 +170,75 @@ views: $(BUILD)/final.odb flow/views.tcl $(FLOW)
 
 # Sign-off
 early: $(BUILD)/place.def
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def -j $(THREADS)
 
 signoff: gds views reset-check eqcheck
 	signoff run signoff/$(TOP).toml
 
 clean:
 	rm -rf $(BUILD)
+
+# Scan shift through every chain, and the outputs after reset in four states.
+# CHECK_NETLIST may name any netlist with stitched chains, with the chain order
+# (scan_chains.txt) beside it. The bad targets pass only where the check fails.
+CHECK_NETLIST ?= $(BUILD)/place.v
+CHECKS_DIR ?= $(BUILD)/checks
+check_sim = SIM_COMMAND='$(call sim_run,$(1),$(addprefix -v ,$(MODELS)))'
+
+.PHONY: scan-flush scan-flush-bad reset-xsim reset-xsim-bad
+
+scan-flush: $(CHECK_NETLIST)
+	$(call check_sim,scan_flush_tb) python3 checks/scan_flush.py --work $(CHECKS_DIR)/scan_flush $(CHECK_NETLIST)
+
+scan-flush-bad: $(CHECK_NETLIST)
+	$(call check_sim,scan_flush_tb) python3 checks/scan_flush.py --bad --work $(CHECKS_DIR)/scan_flush_bad $(CHECK_NETLIST)
+
+reset-xsim: $(CHECK_NETLIST)
+	$(call check_sim,reset_xsim_tb) python3 checks/reset_xsim.py --work $(CHECKS_DIR)/reset_xsim $(CHECK_NETLIST)
+
+reset-xsim-bad: $(CHECK_NETLIST)
+	$(call check_sim,reset_xsim_tb) python3 checks/reset_xsim.py --bad --work $(CHECKS_DIR)/reset_xsim_bad $(CHECK_NETLIST)
+
+# Power at the typical corner, from netlist runs of the testbench. The default
+# is the routed layout with its SPEF; POWER_SPEF= estimates the parasitics from
+# the placement, for a placed layout.
+POWER_DIR ?= $(BUILD)/power
+POWER_NETLIST ?= $(BUILD)/final.v
+POWER_DEF ?= $(BUILD)/final.def
+POWER_SPEF ?= $(BUILD)/final.spef
+POWER_RUNS = workload idle quarter
+POWER_LIBERTY = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+power_report = EDISTO_POWER_DIR=$(1) EDISTO_POWER_DEF=$(POWER_DEF) EDISTO_POWER_SPEF=$(POWER_SPEF) \
+	$(call pnr_run,checks/power.tcl,$(1)/report.log) > /dev/null || (tail -20 $(1)/report.log; false)
+power_ratios = python3 checks/power_ratios.py --report $(1) --netlist $(POWER_NETLIST) --liberty $(POWER_LIBERTY)
+
+.PHONY: power power-ratios power-ratios-bad
+
+power: $(POWER_DIR)/power.txt
+
+$(POWER_DIR)/%.vcd $(POWER_DIR)/%.log: $(POWER_NETLIST) $(BENCH)
+	@mkdir -p $(@D)
+	$(call sim_run,$(BENCH_TOP),$(BENCH) $(POWER_NETLIST) $(addprefix -v ,$(MODELS)),tb,+test=$* \
+		$(call sim_dump,$(POWER_DIR)/$*.vcd)) > $(POWER_DIR)/$*.log 2>&1 || (tail -20 $(POWER_DIR)/$*.log; false)
+	grep -q '^BENCH PASS' $(POWER_DIR)/$*.log
+
+$(POWER_DIR)/power.txt: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).vcd) $(POWER_DEF) $(POWER_SPEF) \
+		checks/power.tcl $(SDC)
+	$(call power_report,$(POWER_DIR))
+
+power-ratios: $(POWER_DIR)/power.txt $(POWER_NETLIST)
+	$(call power_ratios,$<)
+
+# The bad set takes the workload's dump as the idle one, over the idle run's
+# window, and its target passes only if the ratio check fails on the idle ratio.
+BAD_POWER = $(POWER_DIR)/bad
+
+power-ratios-bad: $(POWER_DIR)/power.txt $(POWER_NETLIST)
+	@mkdir -p $(BAD_POWER)
+	for file in workload.vcd workload.log idle.log quarter.vcd quarter.log; do \
+		ln -sf $(abspath $(POWER_DIR))/$$file $(BAD_POWER)/$$file; done
+	ln -sf $(abspath $(POWER_DIR))/workload.vcd $(BAD_POWER)/idle.vcd
+	$(call power_report,$(BAD_POWER))
+	$(call power_ratios,$(BAD_POWER)/power.txt) > $(BAD_POWER)/ratios.log; \
+		status=$$?; cat $(BAD_POWER)/ratios.log; \
+		test $$status -ne 0 && grep -q '^FAIL idle_ratio ' $(BAD_POWER)/ratios.log

@@ -32,7 +32,11 @@ set top edisto_sr
 
 # Kit views
 # Technology and cell LEF come from the flow platform, as sign-off reads them.
-# Macro views come from the platform where it has them, else from the kit.
+# Macro LEF comes from the platform where it has it, else from the kit. Macro
+# Liberty always comes from the kit: the platform's copies of the 64x64, 256x64
+# and 1024x64 views give A_DOUT a max_capacitance of 6.4e-14 pF, a slip of units
+# for the kit's 0.064 pF, which no register at the pin can meet. The views are
+# otherwise the same.
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
@@ -53,9 +57,7 @@ foreach master $macro_masters {
     set lef $platform_dir/lef/$master.lef
     if {![file exists $lef]} { set lef $sram_dir/lef/$master.lef }
     lappend macro_lefs $lef
-    set lib $platform_dir/lib/${master}_slow_1p08V_125C.lib
-    if {![file exists $lib]} { set lib $sram_dir/lib/${master}_slow_1p08V_125C.lib }
-    lappend macro_libs $lib
+    lappend macro_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
 }
 
 # Cells the repair steps must not pick
@@ -123,6 +125,10 @@ set scan_out_buffer sg13g2_buf_2
 
 # Placement
 set place_density 0.65
+# repair margins: percent of the slew and capacitance limits, and setup slack in ns
+set slew_margin 20
+set cap_margin 20
+set setup_margin 0.3
 
 # Stage database handling
 proc stage_file {stage extension} {
@@ -137,7 +143,9 @@ proc read_libraries {} {
 }
 
 proc read_constraints {} {
-    # Leave scan_en and test_mode free, so that repair also sees shift paths and bypassed resets.
+    # scan_en stays free, so that repair also sees the shift paths. test_mode is
+    # held at 0: its paths through the reset bypass to the clears and the AXI ready
+    # outputs exist only in shift mode, at 40 ns, where they meet with ease.
     set ::test_ports_free 1
 
     # A warning while the constraints are read is nearly always a name that
@@ -148,6 +156,7 @@ proc read_constraints {} {
     if {[regexp {\[WARNING STA-[0-9]+\][^\n]*} $messages warning]} {
         error "constraints: $warning"
     }
+    set_case_analysis 0 [get_ports test_mode]
     source $::rc_script
 }
 
@@ -171,6 +180,20 @@ proc save_stage {stage {def 0}} {
     write_db [stage_file $stage odb]
     if {$def} {
         write_def [stage_file $stage def]
+    }
+}
+
+# Read register fences
+# Repair puts the buffers that it adds on a fenced register's nets into the
+# fence as well, and legal placement then drags them into the strip from where
+# they serve, hundreds of um away. Only the read registers stay in a fence.
+proc free_fenced_buffers {} {
+    foreach group [[ord::get_db_block] getGroups] {
+        foreach inst [$group getInsts] {
+            if {[[$inst getMaster] getName] ni $::scan_masters} {
+                $group removeInst $inst
+            }
+        }
     }
 }
 

@@ -204,6 +204,17 @@ foreach first $placed {
     }
 }
 
+# Rows in closed gaps
+# A piece of row narrower than closed_gap lies in a gap closed to cells. We
+# remove it, because no core strap may reach its rails, and the grid tool then
+# stops on repairing that channel.
+set narrow_rows [lmap row [$block getRows] {
+    expr {[[$row getBBox] dx] < $closed_gap * $dbu ? $row : [continue]}
+}]
+foreach row $narrow_rows {
+    odb::dbRow_destroy $row
+}
+
 # Report
 file mkdir $reports_dir
 set report [open $reports_dir/floorplan.txt w]

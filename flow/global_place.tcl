@@ -45,6 +45,40 @@ foreach inst [$block getInsts] {
     puts "[llength $registers] read registers fenced at [$inst getName]"
 }
 
-global_placement -timing_driven -routability_driven -density $place_density -skip_io
+# Tie cells
+# Synthesis drives the constants from one tie cell of each kind, partly through
+# buffers. We take those buffers out and give every pin its own tie cell, so
+# that the placer puts each beside its pin and no repair grows a tree on a tie.
+set tie_nets {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend tie_nets [$iterm getNet]
+            }
+        }
+    }
+}
+set tie_buffers {}
+while {[llength $tie_nets]} {
+    set net [lindex $tie_nets 0]
+    set tie_nets [lrange $tie_nets 1 end]
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+            lappend tie_buffers [$load getName]
+            lappend tie_nets [[$load findITerm X] getNet]
+        }
+    }
+}
+# remove_buffers without names takes out every buffer of the design
+if {[llength $tie_buffers]} {
+    remove_buffers {*}$tie_buffers
+}
+repair_tie_fanout
+
+# The pins are placed by now. -skip_io would also turn off the timing and
+# routability aims of the placer.
+global_placement -timing_driven -routability_driven -density $place_density
 
 save_stage global_place

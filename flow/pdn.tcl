@@ -1,4 +1,4 @@
-# Power grid: Metal1 rails, TopMetal1 straps, Metal5 straps over the SRAMs, supply pins on TopMetal1
+# Power grid: Metal1 rails, Metal5 and TopMetal1 straps, SRAM supply pins crossed on Metal5
 source [file join [file dirname [info script]] common.tcl]
 load_stage pins
 
@@ -13,18 +13,22 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# TopMetal1 straps of one net are 75.6 um (20 rows) apart, with the other net half
-# way, and stacked vias join them to the Metal1 rails. The core has no Metal5
-# straps: they would run parallel to the rails, and where macros cut them the grid
-# tool cannot repair the channels beside the macros (PDN-0179). Metal5 in the core
-# is left to signals.
+# Metal5 runs along the rows like the Metal1 rails, and TopMetal1 across them.
+# Straps of one net are 75.6 um (20 rows) apart on both layers, with the other
+# net half way. Each Metal5 strap lies in the middle of a row, clear of both
+# rails: a strap over a rail blocks the via stacks from that rail to TopMetal1,
+# and the grid tool then fails on the channels left unconnected (PDN-0179).
 set strap_pitch [expr {20 * $row_height}]
+set metal5_width 2.0
 set top_width 4.0
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $strap_pitch \
+    -offset [expr {$row_height / 2}] -spacing [expr {$strap_pitch / 2 - $metal5_width}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $strap_pitch \
     -offset [expr {$strap_pitch / 4}] -spacing [expr {$strap_pitch / 2 - $top_width}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grid
 # Metal5 straps cross the supply pins that every SRAM has upright on Metal4, and

@@ -23,8 +23,8 @@ foreach lef $macro_lefs {
 read_def [stage_file $stage def]
 
 # Picture
-# Straps and wires would hide the cells at this scale, so every net is left out
-# and the picture shows cells, macros and keep-outs.
+# Straps, wires and instance names would hide the cells at this scale, so the
+# picture shows cells, macros and keep-outs alone.
 file mkdir [file dirname $picture]
-save_image -width $width -display_option {Nets/* false} $picture
+save_image -width $width -display_option {Nets/* false} -display_option {Misc/Instances/Names false} $picture
 puts "picture $picture"

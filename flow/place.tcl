@@ -4,10 +4,15 @@ load_stage scan_stitch
 read_constraints
 set_dont_use $dont_use_cells
 
-global_placement -incremental -timing_driven -routability_driven -density $place_density -skip_io
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 
+# Repair
+# Slew and load keep a fifth of each limit in hand for the routed wires, and
+# setup repair aims past zero for the clock tree and the routes to come.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+free_fenced_buffers
 
 detailed_placement
 optimize_mirroring
@@ -20,8 +25,8 @@ check_power_grid -net VSS
 check_endpoints
 
 # Timing at the slow corner, ideal clocks
-# First as the flow sees it, with the test ports free, then as the functional
-# mode does, with scan_en and test_mode held at 0.
+# First as repair saw it, with scan_en free, then in the functional mode, with
+# scan_en held at 0 as well.
 estimate_parasitics -placement
 file mkdir $reports_dir
 set timing $reports_dir/place_timing_flow.txt
@@ -31,13 +36,13 @@ report_checks -path_delay max -group_path_count 1 -format end >> $timing
 puts [exec cat $timing]
 
 set_case_analysis 0 [get_ports $scan_enable_port]
-set_case_analysis 0 [get_ports test_mode]
 set timing $reports_dir/place_timing_func.txt
 report_wns -max > $timing
 report_tns -max >> $timing
-report_checks -path_delay max -group_path_count 1 -format end >> $timing
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $timing
-puts [exec head -40 $timing]
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $timing
+report_checks -path_delay max -path_group core_clk -group_path_count 3 -fields {slew cap fanout} >> $timing
+report_checks -path_delay max -path_group axi_clk -fields {slew cap fanout} >> $timing
+puts [exec head -12 $timing]
 
 report_design_area
 

@@ -262,7 +262,8 @@ foreach chain $chains {
 # builds a buffer tree for it by the cells' fanout limit, along with the other
 # nets that break a limit.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+free_fenced_buffers
 global_connect
 check_endpoints
 
