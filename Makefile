@@ -185,7 +185,7 @@ CHECK_NETLIST ?= $(BUILD)/place.v
 CHECKS_DIR ?= $(BUILD)/checks
 check_sim = SIM_COMMAND='$(call sim_run,$(1),$(addprefix -v ,$(MODELS)))'
 
-.PHONY: scan-flush scan-flush-bad reset-xsim reset-xsim-bad
+.PHONY: scan-flush scan-flush-bad reset-xsim reset-xsim-bad model-check reset-check-bad bench ci
 
 scan-flush: $(CHECK_NETLIST)
 	$(call check_sim,scan_flush_tb) python3 checks/scan_flush.py --work $(CHECKS_DIR)/scan_flush $(CHECK_NETLIST)
@@ -242,3 +242,39 @@ power-ratios-bad: $(POWER_DIR)/power.txt $(POWER_NETLIST)
 	$(call power_ratios,$(BAD_POWER)/power.txt) > $(BAD_POWER)/ratios.log; \
 		status=$$?; cat $(BAD_POWER)/ratios.log; \
 		test $$status -ne 0 && grep -q '^FAIL idle_ratio ' $(BAD_POWER)/ratios.log
+
+# Reference model: its own examples, and the committed cases against a fresh generation
+CASE_DIRS = $(filter-out tests/cases/reset_check,$(patsubst %/,%,$(wildcard tests/cases/*/)))
+
+model-check:
+	python3 model/test_model.py
+	python3 model/edisto_model.py $(CASE_DIRS)
+	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	python3 model/gen_cases.py --out $(BUILD)/cases > $(BUILD)/cases.log
+	@for dir in $(CASE_DIRS); do diff -r -q $$dir $(BUILD)/cases/$$(basename $$dir) || exit 1; done
+	@echo "committed cases equal a fresh generation"
+
+# The reset check must refuse a netlist whose flop takes a raw reset
+reset-check-bad:
+	NETLIST=tests/cases/reset_check/good.v TOP=$(TOP) sta -no_init -exit checks/reset_check.tcl
+	! NETLIST=tests/cases/reset_check/bad.v TOP=$(TOP) sta -no_init -exit checks/reset_check.tcl
+
+# Testbench through the sign-off command
+SIGNOFF_CHECKS = lock,design,bench
+
+bench:
+	signoff run signoff/$(TOP).toml --only $(SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/bench
+
+# Continuous integration; every step runs, and the tally is the last line
+CI_STEPS = model-check bench reset-check reset-check-bad place layout-check layout-check-bad \
+	eqcheck-place early scan-flush scan-flush-bad reset-xsim reset-xsim-bad
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
