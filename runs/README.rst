@@ -35,3 +35,12 @@ standard-cell area in um2, without the SRAMs.
      - not run
      - not run
      - 586,100
+   * - r03
+     - 72dbd62
+     - placement, repaired
+     - +1.13
+     - 0
+     - not run
+     - 0 (global route on a copy)
+     - not run
+     - 703,600
