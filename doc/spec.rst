@@ -84,8 +84,9 @@ hold still. This is the precomputation scheme of the reference on
 precomputation-based sequential logic optimization for low power (its section on the
 basic precomputation architecture), with the flat test as the predicate and the
 gradient registers as the held inputs. A textured patch takes eight reads of the
-projection SRAM, one feature per cycle, through eight multipliers whose products are
-registered ahead of the adder tree.
+projection SRAM, one feature per cycle, through eight multipliers. The sums of product
+pairs are registered ahead of the rest of the adder tree, which also adds the rounding
+constant, so no incrementer follows it.
 
 Record queue and groups
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -103,9 +104,10 @@ Anchor search
 The search streams the dictionary once per group, one 64-bit anchor per cycle, and
 every lane correlates its own features with it. The anchor word is registered once
 for each lane at the dictionary's pins, so each copy drives only its own lane's eight
-multipliers. The lane pipeline is anchor register, products, adder tree with absolute
-value, and compare-and-keep. The compare-and-keep takes one cycle and uses a strict
-greater-than, so that ties keep the lower index. Lanes without a patch in a partial
+multipliers. The lane pipeline is anchor register, products, adder tree, and
+compare-and-keep. The compare-and-keep takes the magnitude of the signed correlation and
+compares it with the best score in one cycle, with a strict greater-than, so that ties
+keep the lower index. Lanes without a patch in a partial
 group are clock-gated for the whole group, with their gate enables computed a cycle
 early. The next group's features load into a second buffer while a group runs, so
 groups follow each other every 256 cycles.

@@ -3,7 +3,8 @@
 // is registered from it a cycle before the projection's gradient registers would load. A
 // flat patch thus leaves as a record a cycle after it arrives and never clocks those
 // registers or the multipliers. A textured patch reads the eight projection words, one
-// feature a cycle, through eight registered products and an adder tree.
+// feature a cycle, through eight multipliers, registered sums of product pairs and an
+// adder tree.
 module edisto_feature (
     input  wire        clk,
     input  wire        rst_n,
@@ -65,11 +66,13 @@ module edisto_feature (
     assign slope[7] = q02 + q20 - twice_center;
 
     // Flat flag
-    // Each first-order magnitude picks one of two differences, which keeps the carry chains
-    // of the subtraction and the negation apart.
+    // Each first-order magnitude is the difference with its bits inverted where it is
+    // negative, and the four signs join the sum as carries, so no negation follows the
+    // subtraction.
     wire [7:0] minuend [0:3];
     wire [7:0] subtrahend [0:3];
-    wire [7:0] magnitude [0:3];
+    wire [7:0] inverted [0:3];
+    wire [3:0] negative;
     genvar     k;
 
     assign minuend[0] = win_pixels[47:40];
@@ -83,15 +86,15 @@ module edisto_feature (
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_magnitude
-            wire [8:0] forward = {1'b0, minuend[k]} - {1'b0, subtrahend[k]};
-            wire [7:0] backward = subtrahend[k] - minuend[k];
-            assign magnitude[k] = forward[8] ? backward : forward[7:0];
+            wire [8:0] difference = {1'b0, minuend[k]} - {1'b0, subtrahend[k]};
+            assign inverted[k] = difference[7:0] ^ {8{difference[8]}};
+            assign negative[k] = difference[8];
         end
     endgenerate
 
-    wire [8:0] activity_left = {1'b0, magnitude[0]} + {1'b0, magnitude[1]};
-    wire [8:0] activity_right = {1'b0, magnitude[2]} + {1'b0, magnitude[3]};
-    wire [9:0] activity = {1'b0, activity_left} + {1'b0, activity_right};
+    wire [9:0] activity = {2'b00, inverted[0]} + {2'b00, inverted[1]} + {2'b00, inverted[2]}
+                        + {2'b00, inverted[3]} + {9'd0, negative[0]} + {9'd0, negative[1]}
+                        + {9'd0, negative[2]} + {9'd0, negative[3]};
 
     // Window stage
     // The stage takes the gradients and the activity of each window as it arrives. The flat
@@ -417,15 +420,16 @@ module edisto_feature (
     );
 
     // Products
-    wire signed [17:0] product [0:7];
+    // Each register holds the sum of two products, which moves a level of the adder tree into
+    // the multiplier stage. Two products stay below 2^17 in magnitude, so 18 bits hold the sum.
+    wire signed [17:0] pair [0:3];
 
     generate
         for (k = 0; k < 8; k = k + 2) begin : g_product
             wire               product_clk;
             wire signed [7:0]  coefficient_even = proj_rdata[8*k +: 8];
             wire signed [7:0]  coefficient_odd = proj_rdata[8*k + 8 +: 8];
-            reg signed [17:0]  even_q;
-            reg signed [17:0]  odd_q;
+            reg signed [17:0]  pair_q;
 
             edisto_clock_gate u_product_gate (
                 .clk(clk),
@@ -436,49 +440,27 @@ module edisto_feature (
 
             always @(posedge product_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    even_q <= 18'sd0;
-                    odd_q <= 18'sd0;
+                    pair_q <= 18'sd0;
                 end else begin
-                    even_q <= coefficient_even * gradient[k];
-                    odd_q <= coefficient_odd * gradient[k + 1];
+                    pair_q <= coefficient_even * gradient[k] + coefficient_odd * gradient[k + 1];
                 end
             end
 
-            assign product[k] = even_q;
-            assign product[k + 1] = odd_q;
+            assign pair[k / 2] = pair_q;
         end
     endgenerate
 
     // Adder tree, rounding and saturation
-    // Eight products stay within 2^19 in magnitude, so the sum needs 21 bits at most.
-    wire signed [20:0] wide [0:7];
-    wire signed [20:0] pair [0:3];
-    wire signed [20:0] quad [0:1];
+    // Four pairs stay below 2^19 in magnitude, so the sum needs 21 bits. The rounding
+    // constant 2^6 enters the tree as a fifth row, so no incrementer follows it.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [20:0] total;
+    wire signed [20:0] total = {{3{pair[0][17]}}, pair[0]} + {{3{pair[1][17]}}, pair[1]}
+                             + {{3{pair[2][17]}}, pair[2]} + {{3{pair[3][17]}}, pair[3]} + 21'sd64;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire signed [13:0] rounded;
-    wire signed [7:0]  feature_new;
-
-    generate
-        for (k = 0; k < 8; k = k + 1) begin : g_wide
-            assign wide[k] = {{3{product[k][17]}}, product[k]};
-        end
-    endgenerate
-
-    assign pair[0] = wide[0] + wide[1];
-    assign pair[1] = wide[2] + wide[3];
-    assign pair[2] = wide[4] + wide[5];
-    assign pair[3] = wide[6] + wide[7];
-    assign quad[0] = pair[0] + pair[1];
-    assign quad[1] = pair[2] + pair[3];
-    assign total = quad[0] + quad[1];
-
-    // Round(total, 7) adds bit 6 to the truncated sum, so bits 5 to 0 are not needed.
-    assign rounded = total[20:7] + {13'd0, total[6]};
-    assign feature_new = (rounded > 14'sd127) ? 8'sd127
-                       : (rounded < -14'sd128) ? -8'sd128
-                       : rounded[7:0];
+    wire signed [13:0] rounded = total[20:7];
+    wire signed [7:0]  feature_new = (rounded > 14'sd127) ? 8'sd127
+                                   : (rounded < -14'sd128) ? -8'sd128
+                                   : rounded[7:0];
 
     // Feature register
     // Features shift in from the top, so feature k ends in bits [8k+7:8k].

@@ -155,7 +155,11 @@ module edisto_order #(
             if (pop) begin
                 read_pointer <= read_pointer + 1'b1;
             end
-            count <= count + {{POINTER_BITS{1'b0}}, push} - {{POINTER_BITS{1'b0}}, pop};
+            if (push & ~pop) begin
+                count <= count + 1'b1;
+            end else if (pop & ~push) begin
+                count <= count - 1'b1;
+            end
             if (push_geometry) begin
                 geometry_write <= ~geometry_write;
             end
@@ -207,8 +211,26 @@ module edisto_order #(
     assign load_vector = request_vector;
     assign queue_full = full;
 
+    // Head of the queue
+    // The head record has a register of its own, so that the overlap-add sees it without
+    // the queue's 32-way multiplexer. A push into a queue that is empty after the same edge
+    // goes straight to the head.
+    reg  [3:0]              head;
+    wire [POINTER_BITS-1:0] next_pointer = read_pointer + 1'b1;
+    wire                    head_bypass = push & ((count == {(POINTER_BITS + 1){1'b0}})
+                                                  | (pop & (count == {{POINTER_BITS{1'b0}}, 1'b1})));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head <= 4'd0;
+        end else if (head_bypass) begin
+            head <= {rec_frame_last, rec_row_last, rec_first, rec_textured};
+        end else if (pop) begin
+            head <= entry[next_pointer];
+        end
+    end
+
     // Overlap-add stream
-    wire [3:0]  head = entry[read_pointer];
     wire [16:0] head_geometry = geometry[geometry_read];
 
     assign ord_valid = (count != {(POINTER_BITS + 1){1'b0}});

@@ -118,12 +118,13 @@ module edisto_overlap (
     wire combine_free = ~combine_valid | combining;
     wire space_ok = pass_two_rows ? (ring_count < ring_limit) : (ring_count < 9'd383);
 
-    wire column_base = (state == STATE_COLUMNS) & enable & record_present & combine_free;
+    wire column_ready = (state == STATE_COLUMNS) & enable & combine_free;
 
     // A stored read may go ahead of a waiting partial-sum write. The write then drains in one of the
     // two latency cycles, because one of them is a writer slot and partial sums outrank detail words.
-    wire read_wanted = column_base & column_needs_read & ~first_pending & ~second_pending
-                       & (~column_completes | space_ok);
+    wire read_ready = column_ready & column_needs_read & ~first_pending & ~second_pending
+                      & (~column_completes | space_ok);
+    wire read_wanted = read_ready & record_present;
 
     // SRAM arbitration. Even cycles favour the output stage and odd cycles the writer, and either
     // side may take a cycle that the other leaves.
@@ -137,12 +138,23 @@ module edisto_overlap (
     wire first_grant = writer_grant & ~read_wanted & ~partial_pending & first_pending;
     wire second_grant = writer_grant & ~read_wanted & ~partial_pending & ~first_pending & second_pending;
 
-    wire partial_free = ~partial_pending | partial_grant;
-    wire partial_ok = ~column_writes | (partial_free & ~(combining & combine_writes));
-    wire holds_free = (~first_pending | first_grant) & (~second_pending | second_grant);
-    wire hold_ok = ~column_completes | (holds_free & space_ok);
+    // Column step
+    // The record and the patch valid arrive late from the queue and the regression. We form the
+    // step for a flat and for a textured record from local state, and the record only selects.
+    // A column without a stored read sees the grants of a cycle without one.
+    wire writer_slot = enable & (~reader_request | slot_phase);
+    wire partial_free = ~partial_pending | writer_slot;
+    wire partial_clear = partial_free & ~(combining & combine_writes);
+    wire first_free = ~first_pending | (writer_slot & ~partial_pending);
+    wire second_free = ~second_pending | (writer_slot & ~partial_pending & ~first_pending);
+    wire hold_ok = ~column_completes | (first_free & second_free & space_ok);
+    wire read_go = read_ready & writer_slot;
+    wire step_flat = column_needs_read ? read_go
+                   : (column_ready & hold_ok & (~(record_pass & texture_any) | partial_clear));
+    wire step_textured = column_needs_read ? read_go
+                       : (column_ready & hold_ok & (~record_pass | partial_clear));
 
-    wire fire = column_needs_read ? (read_wanted & stored_grant) : (column_base & partial_ok & hold_ok);
+    wire fire = pass_final ? step_flat : (ord_valid & (ord_textured ? patch_valid & step_textured : step_flat));
     wire take = fire & record_pass & column_ends_record;
     wire row_end = take & column_last;
 

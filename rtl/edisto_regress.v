@@ -323,11 +323,31 @@ module edisto_regress #(
     assign patch_busy = group_active;
     assign idle = ~group_active;
 
+    // Each patch row has its own one-hot copy of the read slot, so that no single register
+    // selects all 240 bits. A copy wraps to lane 0 when read_slot passes the last lane,
+    // which is also the lane that read_slot selects then.
+    reg [LANES-1:0] slot_select [0:3];
+    integer         n;
+    integer         w;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            for (n = 0; n < 4; n = n + 1)
+                slot_select[n] <= {{(LANES - 1){1'b0}}, 1'b1};
+        end else if (!enable | capture) begin
+            for (n = 0; n < 4; n = n + 1)
+                slot_select[n] <= {{(LANES - 1){1'b0}}, 1'b1};
+        end else if (patch_taken) begin
+            for (n = 0; n < 4; n = n + 1)
+                slot_select[n] <= {slot_select[n][LANES-2:0], slot_select[n][LANES-1]};
+        end
+
     always @* begin
-        patch_samples = patch_store[239:0];
-        for (m = 1; m < LANES; m = m + 1)
-            if (read_slot == m[2:0])
-                patch_samples = patch_store[240*m +: 240];
+        patch_samples = 240'd0;
+        for (m = 0; m < LANES; m = m + 1)
+            for (w = 0; w < 4; w = w + 1)
+                patch_samples[60*w +: 60] = patch_samples[60*w +: 60]
+                                            | (patch_store[240*m + 60*w +: 60] & {60{slot_select[w][m]}});
     end
 
     always @(posedge clk or negedge rst_n)

@@ -274,10 +274,26 @@ module edisto_regs (
         endcase
     end
 
+    // Table read select
+    // Copied from the request as a table read starts, so that the read-data multiplexer four
+    // cycles later hangs on core registers and not on the request from the AXI domain.
+    reg [2:0] read_target;
+    reg       read_upper;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_target <= 3'd0;
+            read_upper <= 1'b0;
+        end else if (table_access) begin
+            read_target <= tbl_target;
+            read_upper <= tbl_upper;
+        end
+    end
+
     reg [63:0] table_value;
 
     always @(*) begin
-        case (tbl_target)
+        case (read_target)
             3'd0:    table_value = proj_rdata;
             3'd1:    table_value = dict_rdata;
             3'd2:    table_value = bank_rdata[63:0];
@@ -287,7 +303,7 @@ module edisto_regs (
         endcase
     end
 
-    wire [31:0] table_half = tbl_upper ? table_value[63:32] : table_value[31:0];
+    wire [31:0] table_half = read_upper ? table_value[63:32] : table_value[31:0];
     wire response_load = (start || table_read_done) && !req_write;
     wire [31:0] response_next = table_read_done ? table_half : register_access ? register_value : 32'd0;
     wire response_clk;

@@ -1,9 +1,9 @@
 // A search lane holds its slot of both feature buffers and correlates that patch with
-// each anchor copy from the dictionary wrapper. Products, the absolute correlation and
-// the best score with its index are registered in turn, and each stage is clocked only
-// while the stage before it holds an anchor of this lane. Anchor 0 loads the best
-// registers unconditionally and afterwards only a strictly greater score does, so ties
-// keep the lower index.
+// each anchor copy from the dictionary wrapper. Products, the correlation and the best
+// score with its index are registered in turn, and each stage is clocked only while the
+// stage before it holds an anchor of this lane. Anchor 0 loads the best registers
+// unconditionally and afterwards only a strictly greater magnitude does, so ties keep
+// the lower index.
 module edisto_search_lane (
     input  wire        clk,
     input  wire        rst_n,
@@ -75,10 +75,10 @@ module edisto_search_lane (
     assign held_features = held_select ? features1 : features0;
 
     // Stage enables
-    reg product_load;
-    reg score_load;
-    reg keep_load;
-    reg feature_select;
+    reg       product_load;
+    reg       score_load;
+    reg       keep_load;
+    reg [7:0] feature_select;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -92,16 +92,26 @@ module edisto_search_lane (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // Every product has its own copy of the buffer select, so that no register drives the
+    // whole 64-bit multiplexer in front of the multipliers.
+    wire select_clk;
+
+    edisto_clock_gate u_select_gate (
+        .clk(clk),
+        .enable(access_valid),
+        .test_enable(scan_en),
+        .gated_clk(select_clk)
+    );
+
+    always @(posedge select_clk or negedge rst_n) begin
         if (!rst_n) begin
-            feature_select <= 1'b0;
-        end else if (access_valid) begin
-            feature_select <= access_select;
+            feature_select <= 8'd0;
+        end else begin
+            feature_select <= {8{access_select}};
         end
     end
 
     // Products
-    wire [63:0]  features = feature_select ? features1 : features0;
     wire [1:0]   product_clk;
     wire [151:0] products;
 
@@ -123,7 +133,7 @@ module edisto_search_lane (
     generate
         for (term = 0; term < 8; term = term + 1) begin : g_product
             wire signed [7:0] anchor_value = anchor[8*term +: 8];
-            wire signed [7:0] feature_value = features[8*term +: 8];
+            wire signed [7:0] feature_value = feature_select[term] ? features1[8*term +: 8] : features0[8*term +: 8];
             reg  signed [15:0] value;
 
             always @(posedge product_clk[term / 4] or negedge rst_n) begin
@@ -138,15 +148,13 @@ module edisto_search_lane (
         end
     endgenerate
 
-    // Absolute correlation
-    // The score never reaches 2^18, so the negation is done on the low 18 bits only.
+    // Correlation
     wire signed [18:0] correlation = $signed(products[18:0]) + $signed(products[37:19])
                                    + $signed(products[56:38]) + $signed(products[75:57])
                                    + $signed(products[94:76]) + $signed(products[113:95])
                                    + $signed(products[132:114]) + $signed(products[151:133]);
-    wire [17:0] magnitude = correlation[18] ? ~correlation[17:0] + 18'd1 : correlation[17:0];
     wire        score_clk;
-    reg  [17:0] score;
+    reg  [18:0] score;
 
     edisto_clock_gate u_score_gate (
         .clk(clk),
@@ -157,16 +165,25 @@ module edisto_search_lane (
 
     always @(posedge score_clk or negedge rst_n) begin
         if (!rst_n) begin
-            score <= 18'd0;
+            score <= 19'd0;
         end else begin
-            score <= magnitude;
+            score <= correlation;
         end
     end
 
     // Compare and keep
+    // The score register holds the signed correlation c, and its magnitude is taken here.
+    // For a negative c the magnitude ~c + 1 beats the best score exactly when ~c is at least
+    // as large, so the compare does not wait for the increment. The magnitude never reaches
+    // 2^18, so the negation is done on the low 18 bits only.
     wire        keep_clk;
     reg  [17:0] best_score;
     reg  [7:0]  best_anchor;
+
+    wire        negative = score[18];
+    wire [17:0] inverted = score[17:0] ^ {18{negative}};
+    wire [17:0] magnitude = inverted + {17'd0, negative};
+    wire        greater = negative ? (inverted >= best_score) : (inverted > best_score);
 
     edisto_clock_gate u_keep_gate (
         .clk(clk),
@@ -179,8 +196,8 @@ module edisto_search_lane (
         if (!rst_n) begin
             best_score <= 18'd0;
             best_anchor <= 8'd0;
-        end else if (keep_first || score > best_score) begin
-            best_score <= score;
+        end else if (keep_first || greater) begin
+            best_score <= magnitude;
             best_anchor <= keep_index;
         end
     end
