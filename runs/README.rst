@@ -44,3 +44,12 @@ standard-cell area in um2, without the SRAMs.
      - 0 (global route on a copy)
      - not run
      - 703,600
+   * - r04
+     - 716df25
+     - placement, repaired
+     - +1.13
+     - 0
+     - not run
+     - not run
+     - not run
+     - 697,900
