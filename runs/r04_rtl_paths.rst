@@ -39,7 +39,7 @@ repair, the worst paths are now the bank reads:
      - +1.13
    * - Worst logic path outside the SRAM reads, ns
      - +1.55
-     - above +1.2
+     - +1.56 (u_linebuf.ready_q)
    * - Placed standard-cell area, um2
      - 703,600
      - 697,900
