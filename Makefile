@@ -199,9 +199,9 @@ reset-xsim: $(CHECK_NETLIST)
 reset-xsim-bad: $(CHECK_NETLIST)
 	$(call check_sim,reset_xsim_tb) python3 checks/reset_xsim.py --bad --work $(CHECKS_DIR)/reset_xsim_bad $(CHECK_NETLIST)
 
-# Power at the typical corner, from netlist runs of the testbench. The default
-# is the routed layout with its SPEF; POWER_SPEF= estimates the parasitics from
-# the placement, for a placed layout.
+# Power at the typical corner, from netlist runs of the testbench. The routed
+# layout and its SPEF are the default. An empty POWER_SPEF estimates the
+# parasitics from the placement instead, for a placed layout.
 POWER_DIR ?= $(BUILD)/power
 POWER_NETLIST ?= $(BUILD)/final.v
 POWER_DEF ?= $(BUILD)/final.def
@@ -216,11 +216,11 @@ power_ratios = python3 checks/power_ratios.py --report $(1) --netlist $(POWER_NE
 
 power: $(POWER_DIR)/power.txt
 
-$(POWER_DIR)/%.vcd $(POWER_DIR)/%.log: $(POWER_NETLIST) $(BENCH)
+# Each run leaves its log beside the dump, for the window it prints.
+$(POWER_DIR)/%.vcd: $(POWER_NETLIST) $(BENCH) $(wildcard tb/*.svh)
 	@mkdir -p $(@D)
-	$(call sim_run,$(BENCH_TOP),$(BENCH) $(POWER_NETLIST) $(addprefix -v ,$(MODELS)),tb,+test=$* \
-		$(call sim_dump,$(POWER_DIR)/$*.vcd)) > $(POWER_DIR)/$*.log 2>&1 || (tail -20 $(POWER_DIR)/$*.log; false)
-	grep -q '^BENCH PASS' $(POWER_DIR)/$*.log
+	$(call sim_run,$(BENCH_TOP),$(BENCH) $(POWER_NETLIST) $(addprefix -v ,$(MODELS)),tb,+test=$* $(call sim_dump,$@)) \
+		> $(POWER_DIR)/$*.log 2>&1 && grep -q '^BENCH PASS' $(POWER_DIR)/$*.log || (tail -20 $(POWER_DIR)/$*.log; false)
 
 $(POWER_DIR)/power.txt: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).vcd) $(POWER_DEF) $(POWER_SPEF) \
 		checks/power.tcl $(SDC)
