@@ -24,3 +24,6 @@ pnr_run = $(PNR) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
 # Equivalence: $(call equiv_run,WORK,NETLIST,STAGES,LANES,OPTIONS,SOURCES)
 equiv_run = tclsh tools/equiv.tcl -threads $(THREADS) -work $(1) -netlist $(2) \
 	$(if $(3),-stages $(3)) $(if $(4),-lanes $(4)) $(5) $(6)
+
+# Dump of every signal of a simulation run, for power: $(call sim_dump,FILE)
+sim_dump = -vcd $(1)
