@@ -125,6 +125,17 @@
         sticky = data & STATUS_STICKY;
     endtask
 
+    task automatic check_busy(input logic expected, input string what);
+        logic [31:0] data;
+        logic [1:0]  response;
+
+        read_value(STATUS, data, response);
+        if (response !== OKAY || data[0] !== expected) begin
+            fail($sformatf("%s: STATUS read %08h with %s, expected BUSY %b", what, data,
+                           response_name(response), expected));
+        end
+    endtask
+
     // Streams checked whole
     task automatic run_stream_case();
         power_on_reset();
@@ -446,6 +457,7 @@
                            "table write while enabled");
         end
         read_register(rewrite_line[0][47:32], 32'd0, SLVERR, "table read while enabled");
+        check_busy(1'b1, "STATUS while frame 0 runs");
 
         // Frame done interrupt
         wait_for_line(0);
@@ -509,9 +521,83 @@
         repeat (100) begin
             @(posedge core_clk);
         end
+        run_disable_sweep();
         progress_watch = 1'b0;
         read_register(FRAME_COUNT, 32'(frame_count), OKAY, "FRAME_COUNT at the end");
         check_pass("finding3_disable_flush");
+    endtask
+
+    // Disable at many points of a flat frame
+    // A flat frame runs at a few cycles a pixel, so the overlap-add often has a
+    // detail word waiting for its SRAM slot when ENABLE falls. Each frame is cut
+    // at another point, and after the next enable the engine must stay idle.
+    localparam int SWEEP_FRAMES = 12;
+    localparam int SWEEP_WIDTH = 24;
+    localparam int SWEEP_HEIGHT = 12;
+
+    bit sweep_stop = 1'b0;
+
+    task automatic send_sweep_frame();
+        int   waited;
+        logic last;
+
+        for (int y = 0; y < SWEEP_HEIGHT && !sweep_stop; y++) begin
+            for (int x = 0; x < SWEEP_WIDTH && !sweep_stop; x++) begin
+                last = x == SWEEP_WIDTH - 1;
+                send_beat({2'b00, last, 1'(x == 0 && y == 0), 8'(29 * x + 71 * y)}, waited);
+            end
+        end
+    endtask
+
+    task automatic run_disable_sweep();
+        logic [31:0] sticky_before;
+        logic [31:0] sticky;
+        longint      beats_at_disable;
+        longint      start;
+
+        read_sticky(sticky_before);
+        write_register(WIDTH, SWEEP_WIDTH, 4'hF, OKAY, "WIDTH of the sweep");
+        write_register(HEIGHT, SWEEP_HEIGHT, 4'hF, OKAY, "HEIGHT of the sweep");
+        write_register(FLAT_THRESHOLD, 32'd2047, 4'hF, OKAY, "FLAT_THRESHOLD of the sweep");
+        shadow_valid = 1'b0;
+        for (int attempt = 0; attempt < SWEEP_FRAMES; attempt++) begin
+            check_state = CHECK_IGNORE;
+            sweep_stop = 1'b0;
+            start = pixels_taken;
+            fork
+                send_sweep_frame();
+            join_none
+            while (pixels_taken < start + 40 + 13 * attempt) begin
+                @(posedge core_clk);
+            end
+            repeat (attempt % 4) begin
+                @(posedge core_clk);
+            end
+            if (attempt == 0) begin
+                check_busy(1'b1, "STATUS while a flat frame runs");
+            end
+            disable_engine(32'd0);
+            beats_at_disable = beats_taken;
+            sweep_stop = 1'b1;
+            wait_engine_idle(2000, "flush in the disable sweep");
+            if (beats_taken - beats_at_disable > 1) begin
+                fail($sformatf("%0d detail beats left after ENABLE was cleared in sweep frame %0d",
+                               beats_taken - beats_at_disable, attempt));
+            end
+
+            // Nothing may leave an engine that has been flushed and enabled again.
+            check_state = CHECK_WAIT;
+            enable_engine(32'd0);
+            repeat (200) begin
+                @(posedge core_clk);
+            end
+            check_busy(1'b0, $sformatf("STATUS after sweep frame %0d was cut", attempt));
+        end
+        read_sticky(sticky);
+        if (sticky !== sticky_before) begin
+            fail($sformatf("STATUS sticky bits %h after the disable sweep, expected %h", sticky,
+                           sticky_before));
+        end
     endtask
 
     // Transfer aimed at by a reset
@@ -684,6 +770,73 @@
         engine_enabled = done;
     endtask
 
+    // Transfer queued when the core reset falls
+    // The first transfer's response is held, so the slave has buffered the
+    // second but not started it. The core reset falls meanwhile, and the second
+    // must end with SLVERR once the first response is taken.
+    localparam int QUEUE_HOLD = 40;
+
+    task automatic queued_across_reset(input bit read_first);
+        logic [31:0] data;
+        logic [1:0]  first_response;
+        logic [1:0]  second_response;
+        bit          first_lost;
+        bit          second_lost;
+        bit          disturbed;
+        longint      accepted;
+        bit          second_offered;
+        int          second_base;
+        string       what;
+
+        what = read_first ? "write queued behind a read" : "read queued behind a write";
+        second_offered = 1'b0;
+        second_base = 0;
+        axi_acquire();
+        fork
+            begin
+                if (read_first) begin
+                    axi_read(WIDTH, QUEUE_HOLD, data, first_response, first_lost, disturbed,
+                             accepted);
+                end else begin
+                    axi_write(HEIGHT, 32'd100, 4'hF, QUEUE_HOLD, first_response, first_lost,
+                              disturbed, accepted);
+                end
+            end
+            begin
+                while ((read_first ? cfg_rvalid : cfg_bvalid) !== 1'b1) begin
+                    @(posedge axi_clk);
+                end
+                second_base = accept_count;
+                second_offered = 1'b1;
+                if (read_first) begin
+                    axi_write(FLAT_THRESHOLD, 32'd9, 4'hF, 0, second_response, second_lost,
+                              disturbed, accepted);
+                end else begin
+                    axi_read(WIDTH, 0, data, second_response, second_lost, disturbed, accepted);
+                end
+            end
+            begin
+                wait (second_offered && accept_count != second_base);
+                wait_phase(PHASE_AFTER_EDGE);
+                pulse_core_reset(PHASE_MID);
+            end
+        join
+        if (first_lost || first_response !== OKAY) begin
+            fail($sformatf("%s: the first transfer ended %s, expected OKAY", what,
+                           first_lost ? "lost" : response_name(first_response)));
+        end
+        if (second_lost || second_response !== SLVERR) begin
+            fail($sformatf("%s: the queued transfer ended %s, expected SLVERR", what,
+                           second_lost ? "lost" : response_name(second_response)));
+        end
+        repeat (4) begin
+            @(posedge axi_clk);
+        end
+        read_raw_check(HEIGHT, 32'd240, {what, ": HEIGHT"});
+        read_raw_check(FLAT_THRESHOLD, 32'd0, {what, ": FLAT_THRESHOLD"});
+        axi_release();
+    endtask
+
     // Core reset at five phases
     // Each reset cuts the frames in flight. The frame sent after the engine is
     // enabled again is checked, and frame 4 is never cut.
@@ -827,6 +980,10 @@
         read_register(CTRL, 32'd0, OKAY, "CTRL after a reset in test mode");
         read_register(WIDTH, 32'd320, OKAY, "WIDTH after a reset in test mode");
         read_register(STATUS, 32'd0, OKAY, "STATUS after a reset in test mode");
+
+        // A transfer waiting behind a held response
+        queued_across_reset(1'b1);
+        queued_across_reset(1'b0);
         check_pass("finding4_reset_core");
         check_pass("finding13_tables_kept");
     endtask
@@ -834,7 +991,8 @@
     // AXI reset pulse from now, released at a phase, then the first access
     // The first access is offered in the first axi_clk cycle after the rise
     // and must be taken at the third edge.
-    task automatic pulse_axi_reset(input int rise_phase, input string what);
+    task automatic pulse_axi_reset(input int rise_phase, input logic [31:0] control,
+                                   input string what);
         logic [31:0] data;
         logic [1:0]  response;
         bit          lost;
@@ -872,9 +1030,9 @@
                 fail($sformatf("%s: first access taken at axi_clk edge %0d after axi_rst_n rose, expected the third",
                                what, accepted - rise));
             end
-            if (response !== OKAY || data !== CTRL_ENABLE) begin
-                fail($sformatf("%s: CTRL read %08h with %s after the reset, expected the engine enabled",
-                               what, data, response_name(response)));
+            if (response !== OKAY || data !== control) begin
+                fail($sformatf("%s: CTRL read %08h with %s after the reset, expected %08h",
+                               what, data, response_name(response), control));
             end
         end
         read_raw_check(WIDTH, {23'd0, shadow_width}, {what, ": WIDTH"});
@@ -907,7 +1065,7 @@
         start_aimed_write(CTRL, CTRL_ENABLE, -1);
         wait_taken(taken_before);
         wait_phase(PHASE_AFTER_EDGE);
-        pulse_axi_reset(PHASE_AFTER_ODD, "AXI reset 1");
+        pulse_axi_reset(PHASE_AFTER_ODD, CTRL_ENABLE, "AXI reset 1");
 
         // 2: a read taken, just taken_before the next edge
         while (beats_taken < 5) begin
@@ -918,7 +1076,7 @@
         start_aimed_read(STATUS);
         wait_taken(taken_before);
         wait_phase(PHASE_BEFORE_EDGE);
-        pulse_axi_reset(PHASE_BEFORE_EDGE, "AXI reset 2");
+        pulse_axi_reset(PHASE_BEFORE_EDGE, CTRL_ENABLE, "AXI reset 2");
 
         // 3: bus idle, after the core_clk edge between axi_clk edges
         while (pixels_taken < frame_start_beat[1] + 30) begin
@@ -927,7 +1085,7 @@
         take_bus();
         @(posedge axi_clk);
         wait_phase(PHASE_AFTER_ODD);
-        pulse_axi_reset(PHASE_MID, "AXI reset 3");
+        pulse_axi_reset(PHASE_MID, CTRL_ENABLE, "AXI reset 3");
 
         // 4: a write offered and not yet taken, mid-cycle
         while (check_line < 1 || check_line == 1 && check_state != CHECK_FRAME) begin
@@ -937,7 +1095,7 @@
         @(posedge axi_clk);
         start_aimed_write(FLAT_THRESHOLD, {21'd0, shadow_threshold}, -1);
         wait_phase(PHASE_MID);
-        pulse_axi_reset(PHASE_AFTER_EDGE, "AXI reset 4");
+        pulse_axi_reset(PHASE_AFTER_EDGE, CTRL_ENABLE, "AXI reset 4");
 
         // 5: a write response waiting for bready
         while (pixels_taken < frame_start_beat[2] + 10) begin
@@ -950,13 +1108,24 @@
         end
         @(posedge axi_clk);
         wait_phase(PHASE_BEFORE_ODD);
-        pulse_axi_reset(PHASE_BEFORE_ODD, "AXI reset 5");
+        pulse_axi_reset(PHASE_BEFORE_ODD, CTRL_ENABLE, "AXI reset 5");
 
         // Every frame, then tables and registers unchanged
         wait_all_frames();
         disable_engine(32'd0);
         wait_engine_idle(4000, "after the AXI resets");
         verify_tables("after the AXI resets", -1);
+
+        // 6: a table read just taken by the idle engine, 0.3 ns after an edge
+        take_bus();
+        taken_before = accept_count;
+        start_aimed_read(table_line[0][47:32]);
+        wait_taken(taken_before);
+        wait_phase(PHASE_AFTER_EDGE);
+        pulse_axi_reset(PHASE_MID, 32'd0, "AXI reset 6");
+        read_register(table_line[0][47:32], table_line[0][31:0], OKAY,
+                      "table word read across the AXI reset");
+
         read_sticky(sticky);
         if (sticky !== STATUS_FRAME_DONE) begin
             fail($sformatf("STATUS sticky bits %h after the AXI resets, expected FRAME_DONE alone",
