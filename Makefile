@@ -36,14 +36,16 @@ lint: $(BUILD)/lint/cells.v
 # Testbench runs
 BENCH_TOP = edisto_sr_tb
 BENCH = $(wildcard tb/*.sv)
-TESTS = workload idle quarter pixelrate frames backpressure reset_core reset_axi tables framing arith
+TESTS = workload idle quarter pixelrate frames backpressure backpressure2 reset_core reset_axi tables framing arith
 
 sim: $(addprefix sim-,$(TESTS))
 
 sim-backpressure: PLUSARGS = +seed=1
+sim-backpressure2: TEST = backpressure
+sim-backpressure2: PLUSARGS = +seed=2
 sim-%:
 	@mkdir -p $(BUILD)/sim
-	$(call sim_run,$(BENCH_TOP),$(BENCH) $(RTL) $(addprefix -v ,$(MODELS)),tb,+test=$* $(PLUSARGS)) \
+	$(call sim_run,$(BENCH_TOP),$(BENCH) $(RTL) $(addprefix -v ,$(MODELS)),tb,+test=$(or $(TEST),$*) $(PLUSARGS)) \
 		> $(BUILD)/sim/$*.log 2>&1 || (tail -20 $(BUILD)/sim/$*.log; false)
 
 # Synthesis; LANES overrides the RTL's default
@@ -260,7 +262,7 @@ reset-check-bad:
 	! NETLIST=tests/cases/reset_check/bad.v TOP=$(TOP) sta -no_init -exit checks/reset_check.tcl
 
 # Testbench through the sign-off command
-SIGNOFF_CHECKS = lock,design,bench
+SIGNOFF_CHECKS = lock,design,bench,mutants
 
 bench:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/bench
