@@ -15,7 +15,7 @@ MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilo
 
 .PHONY: all cases lint sim synth eqcheck eqcheck-place reset-check \
 	floorplan scan_swap pins pdn global_place scan_stitch place cts route finish \
-	layout-check layout-check-bad picture gds views early signoff clean FORCE
+	layout-check layout-check-bad picture gds views clock-report clock-report-bad early signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds views
@@ -144,37 +144,71 @@ $(PICTURE): $(BUILD)/place.def flow/picture.tcl $(FLOW)
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
 		|| (tail -20 $(BUILD)/logs/picture.log; false)
 
-$(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl $(FLOW)
-	$(call pnr_run,flow/cts.tcl,$(BUILD)/logs/cts.log)
+# Clock tree, routing and finishing, with stamps as for the stages above. These
+# stages time both corners in one session, with the settings of flow/corners.tcl.
+ROUTE_FLOW = flow/corners.tcl $(FLOW_SDC)
 
-$(BUILD)/route.odb: $(BUILD)/cts.odb flow/route.tcl $(FLOW)
-	$(call pnr_run,flow/route.tcl,$(BUILD)/logs/route.log)
+$(STAMPS)/cts.sum: $(BUILD)/place.odb $(ROUTE_FLOW)
+$(STAMPS)/route.sum: $(BUILD)/cts.odb $(ROUTE_FLOW)
+$(STAMPS)/finish.sum: $(BUILD)/route.odb $(ROUTE_FLOW)
 
-$(BUILD)/final.odb: $(BUILD)/route.odb flow/finish.tcl $(FLOW)
-	$(call pnr_run,flow/finish.tcl,$(BUILD)/logs/finish.log)
+$(BUILD)/cts.odb: $(STAMPS)/cts.sum
+$(BUILD)/route.odb: $(STAMPS)/route.sum
+$(BUILD)/final.odb: $(STAMPS)/finish.sum
 
-# Finishing also writes the final DEF.
-$(BUILD)/final.def: $(BUILD)/final.odb ;
+$(BUILD)/cts.odb $(BUILD)/route.odb $(BUILD)/final.odb:
+	@mkdir -p $(BUILD)/logs
+	$(call pnr_run,flow/$(basename $(notdir $<)).tcl,$(BUILD)/logs/$(basename $(notdir $<)).log) > /dev/null \
+		|| (tail -20 $(BUILD)/logs/$(basename $(notdir $<)).log; false)
 
-# Hand-off views
+# Finishing also writes the final DEF, netlist and parasitics.
+$(BUILD)/cts.def: $(BUILD)/cts.odb ;
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
+
+# Hand-off views: the GDS, a Liberty model for each corner in a session of its
+# own, and the LEF abstract and functional SDC, written in the slow corner's session
 gds: $(BUILD)/final.gds
 
 $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
-	klayout -zz -r flow/gds.py -rd def=$(BUILD)/final.def -rd gds=$@
+	@mkdir -p $(BUILD)/logs
+	klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ > $(BUILD)/logs/gds.log 2>&1 \
+		|| (tail -20 $(BUILD)/logs/gds.log; false)
 
 CORNERS = slow typ fast
+VIEWS = $(foreach corner,$(CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib) $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP).sdc
 
-views: $(BUILD)/final.odb flow/views.tcl $(FLOW)
-	@mkdir -p $(BUILD)/views
-	for corner in $(CORNERS); do \
-		EDISTO_CORNER=$$corner $(call pnr_run,flow/views.tcl,$(BUILD)/logs/views_$$corner.log) || exit 1; \
-	done
+views: $(VIEWS)
+
+$(BUILD)/views/$(TOP)_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl $(FLOW) $(FLOW_SDC)
+	@mkdir -p $(BUILD)/logs
+	EDISTO_CORNER=$* $(call pnr_run,flow/views.tcl,$(BUILD)/logs/views_$*.log) > /dev/null \
+		|| (tail -20 $(BUILD)/logs/views_$*.log; false)
+
+$(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP).sdc: $(BUILD)/views/$(TOP)_slow.lib ;
+
+# Clock insertion, skew and port registers of the routed layout at both corners,
+# on wires that the check extracts itself. The bad target measures the placed
+# layout, which has no clock tree, and passes only if the check fails on it.
+CLOCK_REPORT = openroad -no_init -no_splash -exit checks/clock_report.tcl
+CLOCK_BAD = $(BUILD)/checks/clock_bad
+
+clock-report: $(BUILD)/final.def
+	@mkdir -p $(BUILD)/logs
+	EDISTO_CLOCK_DEF=$(BUILD)/final.def $(CLOCK_REPORT) > $(BUILD)/logs/clock_report.log 2>&1; \
+		status=$$?; grep -E '^(ok|FAIL|clock report)' $(BUILD)/logs/clock_report.log; exit $$status
+
+clock-report-bad: $(BUILD)/place.def
+	@mkdir -p $(CLOCK_BAD)
+	EDISTO_CLOCK_DEF=$(BUILD)/place.def EDISTO_CLOCK_REPORT=$(CLOCK_BAD)/clock_report.txt \
+		$(CLOCK_REPORT) > $(CLOCK_BAD)/clock_report.log 2>&1; \
+		status=$$?; grep -E '^(FAIL|clock report)' $(CLOCK_BAD)/clock_report.log; \
+		test $$status -ne 0 && grep -q '^FAIL  *slow core_clk: insertion' $(CLOCK_BAD)/clock_report.log
 
 # Sign-off
 early: $(BUILD)/place.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def -j $(THREADS)
 
-signoff: gds views reset-check eqcheck
+signoff: gds views reset-check eqcheck clock-report
 	signoff run signoff/$(TOP).toml
 
 clean:

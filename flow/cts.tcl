@@ -1,0 +1,194 @@
+# Clock trees: the core trunk, the trees below it, the AXI tree, then repair
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+load_stage_corners place
+read_constraints
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x0 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+
+# Clock cells
+set trunk_cell sg13g2_buf_16
+set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Trunk end
+# The trunk ends at the centre of the search lanes' registers, where most of the
+# core's flops are.
+set sum_x 0.0
+set sum_y 0.0
+set lane_registers 0
+foreach inst [$block getInsts] {
+    if {![string match u_search.g_lane* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr lane_registers
+}
+if {!$lane_registers} {
+    error "no register of the search lanes found"
+}
+set trunk_end_x [expr {$sum_x / $lane_registers / $dbu}]
+set trunk_end_y [expr {$sum_y / $lane_registers / $dbu}]
+
+# Trunk path
+# From the core_clk pin the trunk runs north on Metal4 along the west edge,
+# clear of bank 2, and then east on Metal5 to its end. Buffers stand at equal
+# steps of at most trunk_step along it, the first at the pin.
+set trunk_step 600.0
+set trunk_inset 20.0
+set clock_pin [$block findBTerm $core_clock]
+set pin_box [$clock_pin getBBox]
+set start_y [expr {0.5 * ([$pin_box yMin] + [$pin_box yMax]) / $dbu}]
+set column_x [expr {$core_x0 + $trunk_inset}]
+set north_leg [expr {$trunk_end_y - $start_y}]
+set east_leg [expr {$trunk_end_x - $column_x}]
+set trunk_length [expr {$north_leg + $east_leg}]
+set steps [expr {int(ceil($trunk_length / $trunk_step))}]
+
+set trunk_points {}
+for {set index 0} {$index <= $steps} {incr index} {
+    set way [expr {$trunk_length * $index / $steps}]
+    if {$way <= $north_leg} {
+        lappend trunk_points [list $column_x [expr {$start_y + $way}]]
+    } else {
+        lappend trunk_points [list [expr {$column_x + $way - $north_leg}] $trunk_end_y]
+    }
+}
+
+# Trunk buffers
+# Each buffer goes in right behind the port, so they are inserted from the far
+# end back to the pin.
+set trunk_buffers {}
+for {set index $steps} {$index >= 0} {incr index -1} {
+    set port_net [$clock_pin getNet]
+    set buffer [insert_buffer -buffer_cell $trunk_cell -net [$port_net getName] \
+        -location [lindex $trunk_points $index] \
+        -buffer_name core_trunk_$index -net_name core_trunk_net_$index]
+    lappend trunk_buffers $buffer
+}
+set trunk_insts [lmap buffer $trunk_buffers { $block findInst [get_full_name $buffer] }]
+set trunk_nets {}
+foreach inst $trunk_insts {
+    lappend trunk_nets [[$inst findITerm X] getNet]
+}
+set tap_net [[[lindex $trunk_insts 0] findITerm X] getNet]
+puts [format "core trunk: %d buffers over %.0f um to %.0f %.0f, tap net %s" \
+    [llength $trunk_insts] $trunk_length $trunk_end_x $trunk_end_y [$tap_net getName]]
+
+# Trunk wiring
+# Trunk nets route on Metal4 and Metal5 only, at twice the width and spacing.
+set trunk_rule {Metal1:Metal3 *1 Metal4:Metal5 *2 TopMetal1:TopMetal2 *1}
+create_ndr -name clock_trunk -width $trunk_rule -spacing $trunk_rule
+foreach net $trunk_nets {
+    if {$net eq $tap_net} continue
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set_net_routing -layers Metal4-Metal5 [$net getName]
+}
+
+detailed_placement
+foreach inst $trunk_insts {
+    $inst setPlacementStatus FIRM
+}
+set_dont_touch [lmap inst $trunk_insts { $inst getName }]
+
+# Gated clock nets
+proc gated_nets {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_slgcp_1" || [[$iterm getMTerm] getName] ne "CLK"} continue
+        set gated [[[$iterm getInst] findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+            lappend found $gated
+        }
+    }
+    return $found
+}
+
+set axi_net [[$block findBTerm $axi_clock] getNet]
+set gated [list {*}[gated_nets $tap_net] {*}[gated_nets $axi_net]]
+
+# Trees
+# The trees behind the clock gates are built first. The builder then starts
+# again at the trunk's tap and at the AXI pin, and balances the time behind each
+# gate against the free flops and the SRAMs. IHP's Liberty limits every pin to a
+# fanout of 8, clock pins too, so the leaves drive 8 sinks at most. The skew
+# bound is half the 0.6 ns limit, the rest being left to routing.
+set tree_options [list -buf_list $tree_cells -root_buf sg13g2_buf_16 -sink_clustering_size 8 -max_skew 0.3]
+clock_tree_synthesis -clk_nets [lmap net $gated { $net getName }] {*}$tree_options
+clock_tree_synthesis -clk_nets [list [$tap_net getName] [$axi_net getName]] {*}$tree_options
+
+read_constraints_after_tree
+estimate_parasitics -placement
+
+# AXI tree delay
+# The domains exchange single-cycle paths, so buffers by the axi_clk pin delay
+# the AXI tree, at the west edge, until its mean arrival at the slow corner lies
+# axi_offset past the core's. The offset is there because the extraction at
+# sign-off reads the core tree, with its long wires, about 0.1 ns later against
+# the AXI tree than this estimate does.
+proc mean_arrival {clock corner} {
+    set pattern [format {\(%s \^\) r (-?[0-9.]+):(-?[0-9.]+)} $clock]
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+        if {[regexp $pattern $text - early late]} {
+            set sum [expr {$sum + ($early + $late) / 2}]
+            incr count
+        }
+    }
+    return [expr {$sum / $count}]
+}
+
+set delay_cell sg13g2_buf_2
+set axi_offset 0.1
+set axi_pin [$block findBTerm $axi_clock]
+set pin_box [$axi_pin getBBox]
+set delay_x [expr {$core_x0 + 2.0}]
+set delay_y [expr {0.5 * ([$pin_box yMin] + [$pin_box yMax]) / $dbu}]
+set core_mean [mean_arrival $core_clock slow]
+set axi_mean [mean_arrival $axi_clock slow]
+puts [format "mean arrival at the slow corner: core_clk %.3f ns, axi_clk %.3f ns" $core_mean $axi_mean]
+set delay_buffers {}
+while {$axi_mean < $core_mean + $axi_offset && [llength $delay_buffers] < 40} {
+    set index [llength $delay_buffers]
+    set port_net [$axi_pin getNet]
+    set buffer [insert_buffer -buffer_cell $delay_cell -net [$port_net getName] \
+        -location [list $delay_x [expr {$delay_y + 4.0 * $index}]] \
+        -buffer_name axi_delay_$index -net_name axi_delay_net_$index]
+    lappend delay_buffers [get_full_name $buffer]
+    estimate_parasitics -placement
+    set axi_mean [mean_arrival $axi_clock slow]
+}
+puts [format "axi_clk delayed by %d buffers to %.3f ns" [llength $delay_buffers] $axi_mean]
+if {[llength $delay_buffers]} {
+    set_dont_touch $delay_buffers
+}
+detailed_placement
+
+# Timing repair
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0
+set sram_clock_pins [hold_margin_at_srams]
+repair_timing -hold -hold_margin 0.03
+unset_clock_uncertainty -hold $sram_clock_pins
+
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+file mkdir $reports_dir
+set timing $reports_dir/cts_timing.txt
+report_clock_latency > $timing
+report_tns -max >> $timing
+report_worst_slack -max >> $timing
+report_worst_slack -min >> $timing
+report_checks -path_delay max -group_path_count 1 -format end >> $timing
+report_checks -path_delay min -group_path_count 1 -format end >> $timing
+puts [exec cat $timing]
+
+save_stage cts 1

@@ -1,0 +1,120 @@
+# Routing: global route, repair on its wires, antennas, detailed route, repair on extracted wires
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+load_stage_corners cts
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $dont_use_cells
+file mkdir $reports_dir
+
+# Layer capacity
+# Metal2 carries most pin access and Metal3 the short horizontal hops, so the
+# global router keeps most of their tracks free for the detailed router.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Global route
+# The router's summary gives the gcell edges that exceed the adjusted capacity
+# and the tracks by which they do, and says whether all of them still have free
+# tracks. Where it does not, every such edge is counted as short of tracks.
+proc routed_overflow {args} {
+    set_thread_count $::route_threads
+    utl::teeStringBegin
+    global_route {*}$args
+    set messages [utl::teeStringEnd]
+    set_thread_count $::threads
+    set excess 0
+    set short 0
+    if {[regexp {GRT-9010\] ([0-9]+) gcell edges exceed the adjusted capacity by ([0-9]+) tracks([^\n]*)} $messages - edges excess rest]} {
+        if {![string match "*all have free tracks*" $rest]} {
+            set short $edges
+        }
+    }
+    return [list $excess $short]
+}
+
+set overflow [routed_overflow -guide_file [stage_file grt guide] \
+    -congestion_report_file $reports_dir/grt_congestion.rpt -allow_congestion]
+puts [format "global route: %d tracks over the adjusted capacity, %d gcell edges short of tracks" {*}$overflow]
+
+estimate_parasitics -global_routing
+set timing $reports_dir/grt_timing.txt
+report_worst_slack -max > $timing
+report_worst_slack -min >> $timing
+report_tns -max >> $timing
+puts [exec cat $timing]
+
+# Repair on global-route wires
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0
+set sram_clock_pins [hold_margin_at_srams]
+repair_timing -hold -hold_margin 0.03
+unset_clock_uncertainty -hold $sram_clock_pins
+detailed_placement
+check_placement -verbose
+set overflow [routed_overflow -end_incremental \
+    -congestion_report_file $reports_dir/grt_congestion_repaired.rpt -allow_congestion]
+
+estimate_parasitics -global_routing
+report_worst_slack -max >> $timing
+report_worst_slack -min >> $timing
+report_tns -max >> $timing
+report_checks -path_delay max -group_path_count 1 -format end >> $timing
+report_checks -path_delay min -group_path_count 1 -format end >> $timing
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $timing
+puts [exec head -60 $timing]
+
+set worst_setup [sta::worst_slack -max]
+puts [format "global route after repair: %d tracks over the adjusted capacity, %d gcell edges short of tracks, worst setup slack %.3f ns" \
+    {*}$overflow $worst_setup]
+
+# Antennas
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_antennas -report_file $reports_dir/grt_antennas.txt
+global_connect
+
+save_stage grt
+
+# Judgement at global route
+# Detailed routing takes most of the run, so it starts only where every gcell
+# edge has the tracks that its routes need and setup is within 5% of the core
+# period. Edges over the adjusted capacity still have free tracks, and are
+# reported without stopping the run.
+set setup_floor [expr {-0.05 * [get_property [get_clocks $core_clock] period]}]
+if {[lindex $overflow 1] > 0} {
+    error "global route leaves [lindex $overflow 1] gcell edges short of tracks, see $reports_dir/grt_congestion_repaired.rpt"
+}
+if {$worst_setup < $setup_floor} {
+    error [format "setup slack %.3f ns at global route is below %.3f ns" $worst_setup $setup_floor]
+}
+
+# Detailed route
+set_thread_count $route_threads
+detailed_route -output_drc $reports_dir/route_drc.rpt -droute_time_limit 3600 -verbose 1
+
+# Repair on extracted wires
+# Against the extraction at sign-off, the flow's own extraction reads some
+# hold paths up to 0.08 ns better, at the pixel input registers among them. The
+# repair on extracted wires therefore keeps 0.1 ns of hold everywhere, which
+# also gives the SRAM pins their margin, and routes the changed nets again.
+repair_routed_timing -hold_margin 0.1 \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -route_args [list -droute_time_limit 1800]
+set_thread_count $threads
+
+set antennas [check_antennas -report_file $reports_dir/route_antennas.txt]
+puts "antenna violations after detailed route: $antennas"
+
+save_stage route
+
+# Timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set timing $reports_dir/route_timing.txt
+report_worst_slack -max > $timing
+report_worst_slack -min >> $timing
+report_tns -max >> $timing
+report_checks -path_delay max -group_path_count 1 -format end >> $timing
+report_checks -path_delay min -group_path_count 1 -format end >> $timing
+puts [exec cat $timing]
