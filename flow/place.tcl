@@ -6,6 +6,11 @@ set_dont_use $dont_use_cells
 
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
+# Port buffers
+# Every port that switches gets a buffer of its own, so that the block's pins see
+# one cell and the chip's timing sees the Liberty of that cell.
+buffer_ports -inputs -outputs
+
 # Repair
 # Slew and load keep a fifth of each limit in hand for the routed wires, and
 # setup repair aims past zero for the clock tree and the routes to come.
