@@ -13,9 +13,9 @@ MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilo
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach size,$(SRAMS),$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
 
-.PHONY: all cases lint sim synth eqcheck eqcheck-place reset-check \
+.PHONY: all cases lint sim synth eqcheck eqcheck-place eqcheck-route reset-check \
 	floorplan scan_swap pins pdn global_place scan_stitch place cts route finish \
-	layout-check layout-check-bad picture gds views clock-report clock-report-bad early signoff clean FORCE
+	layout-check layout-check-bad picture gds views clock-report clock-report-bad early signoff feeds clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds views
@@ -69,6 +69,9 @@ eqcheck: $(NETLIST)
 
 eqcheck-place: $(BUILD)/place.v
 	$(call equiv_run,$(BUILD)/eqcheck/place,$(BUILD)/place.v,$(SYNTH_DIR)/stages,$(LANES),-scan,$(RTL))
+
+eqcheck-route: $(BUILD)/final.v
+	$(call equiv_run,$(BUILD)/eqcheck/route,$(BUILD)/final.v,$(SYNTH_DIR)/stages,$(LANES),-scan,$(RTL))
 
 # Layout, one database a stage
 # Each stage has a stamp that holds its command and the checksums of its script,
@@ -208,8 +211,13 @@ clock-report-bad: $(BUILD)/place.def
 early: $(BUILD)/place.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def -j $(THREADS)
 
-signoff: gds views reset-check eqcheck clock-report
+signoff: gds views reset-check eqcheck eqcheck-route clock-report
 	signoff run signoff/$(TOP).toml
+
+# Supply feed points for the static drop, from the routed DEF (a committed,
+# generated file that the sign-off configuration includes)
+feeds: $(BUILD)/final.def
+	python3 checks/feed_points.py $< signoff/$(TOP).feeds.toml
 
 clean:
 	rm -rf $(BUILD)
@@ -296,7 +304,7 @@ reset-check-bad:
 	! NETLIST=tests/cases/reset_check/bad.v TOP=$(TOP) sta -no_init -exit checks/reset_check.tcl
 
 # Testbench through the sign-off command
-SIGNOFF_CHECKS = lock,design,bench,mutants
+SIGNOFF_CHECKS = lock,design,bench,mutants,coverage
 
 bench:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/bench
