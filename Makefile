@@ -15,7 +15,7 @@ MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilo
 
 .PHONY: all cases lint sim synth eqcheck eqcheck-place eqcheck-route reset-check \
 	floorplan scan_swap pins pdn global_place scan_stitch place cts route finish \
-	layout-check layout-check-bad picture gds views clock-report clock-report-bad early signoff feeds clean FORCE
+	layout-check layout-check-bad picture picture-route gds views clock-report clock-report-bad early signoff feeds clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds views
@@ -147,6 +147,17 @@ $(PICTURE): $(BUILD)/place.def flow/picture.tcl $(FLOW)
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
 		|| (tail -20 $(BUILD)/logs/picture.log; false)
 
+# Layout picture of the routed design, with its wires
+ROUTE_PICTURE = $(BUILD)/reports/final.png
+
+picture-route: $(ROUTE_PICTURE)
+
+$(ROUTE_PICTURE): $(BUILD)/final.def flow/picture.tcl $(FLOW)
+	@mkdir -p $(BUILD)/logs
+	EDISTO_PICTURE_STAGE=final EDISTO_PICTURE=$@ EDISTO_PICTURE_WIDTH=900 EDISTO_PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture_route.log 2>&1 \
+		|| (tail -20 $(BUILD)/logs/picture_route.log; false)
+
 # Clock tree, routing and finishing, with stamps as for the stages above. These
 # stages time both corners in one session, with the settings of flow/corners.tcl.
 ROUTE_FLOW = flow/corners.tcl $(FLOW_SDC)
@@ -207,11 +218,32 @@ clock-report-bad: $(BUILD)/place.def
 		status=$$?; grep -E '^(FAIL|clock report)' $(CLOCK_BAD)/clock_report.log; \
 		test $$status -ne 0 && grep -q '^FAIL  *slow core_clk: insertion' $(CLOCK_BAD)/clock_report.log
 
+# Setup and hold of the coefficient banks' and the overlap macro's paths at the
+# slow and fast corners, a session each. The bad target adds 0.5 ns of
+# uncertainty, which the fast corner's hold into the banks cannot absorb, and
+# passes only if the check fails.
+MACRO_PATHS = openroad -no_init -no_splash -exit checks/macro_paths.tcl
+
+.PHONY: macro-paths macro-paths-bad
+
+macro-paths: $(BUILD)/final.def $(BUILD)/final.spef
+	@mkdir -p $(BUILD)/logs
+	for corner in slow fast; do \
+		EDISTO_MACRO_CORNER=$$corner $(MACRO_PATHS) > $(BUILD)/logs/macro_paths_$$corner.log 2>&1; \
+		status=$$?; grep -E '^(ok|FAIL|macro paths)' $(BUILD)/logs/macro_paths_$$corner.log; \
+		test $$status -eq 0 || exit 1; done
+
+macro-paths-bad: $(BUILD)/final.def $(BUILD)/final.spef
+	@mkdir -p $(BUILD)/logs
+	EDISTO_MACRO_CORNER=fast EDISTO_MACRO_EXTRA=0.5 $(MACRO_PATHS) > $(BUILD)/logs/macro_paths_bad.log 2>&1; \
+		status=$$?; grep -E '^(FAIL|macro paths)' $(BUILD)/logs/macro_paths_bad.log; \
+		test $$status -ne 0 && grep -q '^FAIL  *fast u_regress.u_bank0_ram.u_macro into pins, hold' $(BUILD)/logs/macro_paths_bad.log
+
 # Sign-off
 early: $(BUILD)/place.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def -j $(THREADS)
 
-signoff: gds views reset-check eqcheck eqcheck-route clock-report
+signoff: gds views reset-check eqcheck eqcheck-route clock-report macro-paths
 	signoff run signoff/$(TOP).toml
 
 # Supply feed points for the static drop, from the routed DEF (a committed,
