@@ -92,16 +92,18 @@ it tests held.
      - serious
      - Skew is measured over flop and SRAM clock pins. Each gate clocks about 64 flops and
        sits with them. The trunk is designed first.
-     - The project's clock script at the first tree build and at every routed run (not
-       built yet).
+     - ``make clock-report`` on the routed layout, both corners (run r05): core_clk
+       skew 0.378 ns slow and 0.191 ns fast over 5,615 flop and SRAM clock pins,
+       insertion 2.058 ns at most; also sign-off's clocks check (run r05).
    * - 10
      - Free-running port registers sit 0.5 to 0.8 ns ahead of the gated flops' mean,
        outside sign-off's 500 ps port-register window.
      - serious
      - Registers on port paths are held within 0.3 ns of their domain's mean arrival,
        with ungated ones padded.
-     - Sign-off's clocks check at the first full pass and the clock script's port-register
-       figure (not run yet).
+     - ``make clock-report`` (run r05): port registers within 0.095 ns of core_clk's
+       mean and 0.023 ns of axi_clk's at the slow corner; and sign-off's clocks check
+       on the same layout (run r05).
    * - 11
      - A centred dictionary leaves 419 um for search lanes that need about 440 um, and the
        sketch drew the lanes on the side away from the pins.
@@ -116,8 +118,9 @@ it tests held.
      - minor
      - Figures corrected. Hold repair works from the Liberty at both corners with a
        0.1 ns margin.
-     - Placed timing at the slow corner (read paths of the banks and the overlap macro);
-       routed timing at both corners at the first full pass.
+     - ``make macro-paths`` on the routed layout at the slow and fast corners (run
+       r05): worst read-path setup slack 1.165 ns (bank 3, slow), worst hold into the
+       macro pins 0.141 ns (bank 0, fast); sign-off's slack check at both corners.
    * - 13
      - An asynchronous core reset during a search or a regression clears the SRAM address
        and enable registers between clock edges, inside the macro's 0.85 ns address hold.

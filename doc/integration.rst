@@ -89,6 +89,13 @@ own static drop is held to 3% of the supply, measured from the points where the 
 straps would cross. The drop of the chip's grid down to those points adds to it and must
 be budgeted by the chip.
 
+The sign-off's static drop takes its feed points from ``signoff/edisto_sr.feeds.toml``,
+which ``make feeds`` writes from the routed DEF (``checks/feed_points.py``). It assumes
+horizontal TopMetal2 straps of the chip, one of each net every 150 um, VDD and VSS half
+a pitch apart, and a feed point at each crossing with a TopMetal1 strap of the same net:
+330 for VDD and 341 for VSS on the layout of run r05. A chip grid coarser than that
+pitch gives the block fewer feed points and more drop, and needs the drop run again.
+
 Test
 ----
 

@@ -53,3 +53,21 @@ standard-cell area in um2, without the SRAMs.
      - not run
      - not run
      - 697,900
+   * - r05
+     - d18277b
+     - routed, GDS, whole sign-off
+     - +1.146 (sign-off)
+     - 0
+     - +0.103 (fast)
+     - 96 tracks on 57 edges over adjusted capacity, none over free tracks
+     - 0 (router and sign-off deck)
+     - 783,400
+   * - r06
+     - d18277b, trial in ``flow/cts.tcl``
+     - routed, power (not kept)
+     - +1.25
+     - 0
+     - +0.12
+     - not read
+     - 0 (router)
+     - not read
