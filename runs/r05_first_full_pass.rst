@@ -98,7 +98,11 @@ Sign-off
 --------
 
 29 checks passed, ``frozen``, ``rebuilt``, ``levels`` and ``faults`` had nothing to
-judge, and ``record`` failed because ``runs/signoff.csv`` had no row yet. Among the
+judge, and ``record`` failed because ``runs/signoff.csv`` had no row yet. The row
+was then written by ``signoff run signoff/edisto_sr.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions,goals,record
+--record -j 8 --out build/signoff/record`` on the same layout (18 figures, equal to
+those of the whole run) and committed. Among the
 passes: DRC with the kit's 862 KLayout rules, LVS with the SRAMs as black boxes,
 static drop 0.045% on VDD and 0.035% on VSS, antenna, routing (no opens or shorts,
 nothing above Metal5), slack in both modes at three corners, clocks, electrical
