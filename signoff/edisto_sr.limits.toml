@@ -95,3 +95,8 @@ driver = "sg13g2_buf_4"
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 66.0
+
+# outline at RTL freeze: die 2328.48 x 1663.20 um (1.4:1), 52% utilization for the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max = 3872800.0
