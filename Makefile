@@ -61,7 +61,7 @@ $(NETLIST): $(RTL) $(SDC) tools/synth.tcl
 	cat $(SYNTH_DIR)/units.txt
 
 reset-check: $(NETLIST)
-	NETLIST=$(NETLIST) TOP=$(TOP) sta -no_init -exit checks/reset_check.tcl
+	UNIT_GATES=6 NETLIST=$(NETLIST) TOP=$(TOP) sta -no_init -exit checks/reset_check.tcl
 
 # Equivalence with the RTL, of the synthesized and of the placed netlist
 eqcheck: $(NETLIST)
@@ -334,6 +334,7 @@ model-check:
 reset-check-bad:
 	NETLIST=tests/cases/reset_check/good.v TOP=$(TOP) sta -no_init -exit checks/reset_check.tcl
 	! NETLIST=tests/cases/reset_check/bad.v TOP=$(TOP) sta -no_init -exit checks/reset_check.tcl
+	! NETLIST=tests/cases/reset_check/unit_bad.v TOP=$(TOP) sta -no_init -exit checks/reset_check.tcl
 
 # Testbench through the sign-off command
 SIGNOFF_CHECKS = lock,design,bench,mutants,coverage

@@ -2,6 +2,7 @@
   "top": "edisto_sr",
   "files": [
     "rtl/edisto_clock_gate.v",
+    "rtl/edisto_unit_gate.v",
     "rtl/edisto_reset_sync.v",
     "rtl/edisto_sync2.v",
     "rtl/edisto_sram_512x16.v",

@@ -7,10 +7,14 @@
 // two-flop synchronizer: while it shows the core in reset the readies are
 // low, and every transfer already buffered or in progress ends with SLVERR.
 module edisto_axil (
+    input  wire        free_clk,
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        core_rst_n,
+    input  wire        gate_open,
+    output wire        wake,
+    output wire        core_seen_running,
 
     input  wire [15:0] cfg_awaddr,
     input  wire        cfg_awvalid,
@@ -45,7 +49,7 @@ module edisto_axil (
     wire core_running;
 
     edisto_sync2 u_core_reset_sync (
-        .clk(clk),
+        .clk(free_clk),
         .d(core_rst_n),
         .q(core_running)
     );
@@ -60,8 +64,10 @@ module edisto_axil (
     reg [15:0] read_address;
 
     // The readies take the domain reset as a plain level, so that they are
-    // already high in the first cycle after the reset is released.
-    wire accepting = core_running & rst_n;
+    // already high in the first cycle after the reset is released. They also
+    // wait for the root gate, which a valid on the port opens one cycle ahead.
+    assign core_seen_running = core_running & rst_n;
+    wire accepting = core_seen_running & gate_open;
 
     assign cfg_awready = !write_address_full & accepting;
     assign cfg_wready = !write_data_full & accepting;
@@ -157,6 +163,11 @@ module edisto_axil (
     end
 
     assign req_address = req_write ? write_address : read_address;
+
+    // Root gate wake
+    assign wake = cfg_awvalid | cfg_wvalid | cfg_arvalid | write_address_full | write_data_full
+                | read_address_full | write_refused | read_refused | req | ack | cfg_bvalid | cfg_rvalid
+                | (cfg_irq != irq_pending);
 
     // Channel buffers
     wire write_address_load = !write_address_full & cfg_awvalid;

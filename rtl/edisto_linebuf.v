@@ -6,6 +6,7 @@
 // of a frame a separate pass reads the SRAM once more for the bottom row of windows,
 // while the next frame's first row is written into the columns the pass has read.
 module edisto_linebuf (
+    input  wire        free_clk,
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
@@ -33,17 +34,21 @@ module edisto_linebuf (
 
     output reg         frame_error,
     output reg         pixel_dropped,
+    output wire        port_wake,
+    output wire        busy,
     output wire        idle
 );
 
     // Port register stage
+    // It runs on the free clock, so that a pixel after a long idle stretch is
+    // taken at once and opens the unit gate for the edge that queues it.
     reg       ready_q;
     reg       input_valid;
     reg [7:0] input_data;
     reg       input_user;
     reg       input_last;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge free_clk or negedge rst_n) begin
         if (!rst_n) begin
             input_valid <= 1'b0;
             input_data <= 8'd0;
@@ -58,6 +63,7 @@ module edisto_linebuf (
     end
 
     assign pix_tready = ready_q;
+    assign port_wake = pix_tvalid & ready_q;
 
     // Geometry at the start of frame
     // The registers are sampled the cycle after a pixel with pix_tuser is accepted,
@@ -228,12 +234,19 @@ module edisto_linebuf (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_count <= 3'd0;
-            ready_q <= 1'b0;
         end else if (!enable) begin
             queue_count <= 3'd0;
-            ready_q <= 1'b1;
         end else begin
             queue_count <= count_after;
+        end
+    end
+
+    always @(posedge free_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ready_q <= 1'b0;
+        end else if (!enable) begin
+            ready_q <= 1'b1;
+        end else begin
             ready_q <= (count_ahead < 3'd4);
         end
     end
@@ -575,7 +588,10 @@ module edisto_linebuf (
     assign win_height = out_height;
     assign win_threshold = out_threshold;
 
-    assign idle = ~running & ~pass_busy & ~slot_valid & ~read_sent & ~read_capture & ~write_due
-                & ~window_valid & ~border_pending & (queue_count == 3'd0) & ~(input_valid & enable);
+    // A running frame with no pixel in hand changes nothing until the next pixel,
+    // so the unit gate waits on the work in hand and on the port.
+    assign busy = pass_busy | slot_valid | read_sent | read_capture | write_due | window_valid
+                | border_pending | (queue_count != 3'd0) | (input_valid & enable);
+    assign idle = ~running & ~busy;
 
 endmodule

@@ -36,6 +36,8 @@ module edisto_order #(
     output wire [8:0]  ord_width,
     output wire [7:0]  ord_height,
 
+    output wire        load_wake,
+    output wire        record_wake,
     output wire        idle
 );
 
@@ -242,5 +244,9 @@ module edisto_order #(
     assign ord_height = head_geometry[16:9];
 
     assign idle = ~ord_valid & ~request_valid;
+
+    // Wakes of the units downstream, a cycle ahead of a request or a record
+    assign load_wake = (push & needs_load) | request_valid | full;
+    assign record_wake = push | ord_valid;
 
 endmodule

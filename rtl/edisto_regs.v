@@ -20,6 +20,8 @@ module edisto_regs (
     output reg  [31:0]  ack_rdata,
     output reg          ack_error,
     output wire         irq_pending,
+    output wire         enable_wake,
+    output wire         table_wake,
 
     output wire         enable,
     output wire [8:0]   width,
@@ -103,8 +105,29 @@ module edisto_regs (
     wire write_height = register_write && index == INDEX_HEIGHT;
     wire write_threshold = register_write && index == INDEX_THRESHOLD;
 
+    // Control gate
+    // Every register of this block waits for a request, a frame event or a
+    // change of table mode. An unarmed handshake also opens the gate, which
+    // gives the registers with a nonzero reset value an edge in reset too.
+    wire enable_next = write_ctrl ? req_wdata[0] : ctrl_enable;
+    wire mode_next = !ctrl_enable & !enable_next & idle;
+    wire control_active = req | ack | !armed | (state != STATE_IDLE) | tbl_valid
+                        | frame_done | frame_error | pixel_dropped | (tbl_mode != mode_next);
+    wire control_clk;
+
+    edisto_clock_gate u_control_gate (
+        .clk(clk),
+        .enable(control_active),
+        .test_enable(scan_en),
+        .gated_clk(control_clk)
+    );
+
+    // Unit gate wakes
+    assign enable_wake = enable_next != ctrl_enable;
+    assign table_wake = table_access | tbl_valid | (state == STATE_TABLE) | (tbl_mode != mode_next);
+
     // Handshake
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
             read_delay <= 2'd0;
@@ -158,12 +181,11 @@ module edisto_regs (
     end
 
     // Control and status
-    wire enable_next = write_ctrl ? req_wdata[0] : ctrl_enable;
     wire clear_done = write_status && req_wdata[1];
     wire clear_error = write_status && req_wdata[2];
     wire clear_dropped = write_status && req_wdata[3];
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             ctrl_enable <= 1'b0;
             ctrl_irq_done <= 1'b0;
@@ -184,7 +206,7 @@ module edisto_regs (
             // Table mode drops with the write that sets ENABLE and rises
             // only a cycle after ENABLE has fallen, once the units have
             // seen it low and report idle.
-            tbl_mode <= !ctrl_enable & !enable_next & idle;
+            tbl_mode <= mode_next;
         end
     end
 
@@ -221,10 +243,11 @@ module edisto_regs (
         .gated_clk(count_clk)
     );
 
-    // WIDTH and HEIGHT keep plain enables. A gated bank with a nonzero reset
-    // value only takes it on a reset edge in a two-state simulator, and the
-    // reset can be low from time zero there.
-    always @(posedge clk or negedge rst_n) begin
+    // WIDTH and HEIGHT keep plain enables behind the control gate. A bank
+    // behind a gate of its own, with a nonzero reset value, only takes that
+    // value on a reset edge in a two-state simulator, and the reset can be low
+    // from time zero there.
+    always @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             width_value <= 9'd320;
             height_value <= 8'd240;
@@ -280,7 +303,7 @@ module edisto_regs (
     reg [2:0] read_target;
     reg       read_upper;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_target <= 3'd0;
             read_upper <= 1'b0;

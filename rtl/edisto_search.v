@@ -36,6 +36,7 @@ module edisto_search #(
     input  wire [3:0]          tbl_strb,
     output wire [63:0]         dict_rdata,
 
+    output wire                group_wake,
     output wire                idle
 );
 
@@ -406,6 +407,7 @@ module edisto_search #(
 
     // Regression side
     assign grp_start = group_done;
+    assign group_wake = finish | group_done;
     assign grp_count = fill_count[held_select];
 
     assign idle = ~(|ready_flag) & ~(|active_flag) & (collect_count == 3'd0);

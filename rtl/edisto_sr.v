@@ -5,7 +5,9 @@
 // detail at the detail port. The AXI4-Lite slave runs on axi_clk and reaches
 // the registers and the table port in the core domain through a four-phase
 // handshake. Each domain has its own reset synchronizer, and the ports that
-// must stop at once are masked by the raw resets here.
+// must stop at once are masked by the raw resets here. Each unit of the core
+// runs behind a unit clock gate that opens one cycle before work can reach it,
+// and the AXI domain behind a gate at its root.
 module edisto_sr #(
     parameter LANES = 4
 ) (
@@ -55,13 +57,20 @@ module edisto_sr #(
 );
 
     // Domain resets
+    // The core enters reset only once the slave has seen the core reset and
+    // stopped taking transfers, or is in reset itself, so that no transfer is
+    // taken while the registers behind it are in reset.
     wire core_reset_n;
     wire axi_reset_n;
+    wire slave_running;
 
-    edisto_reset_sync u_core_reset_sync (
+    edisto_reset_sync #(
+        .ENTRY_HOLD(1)
+    ) u_core_reset_sync (
         .clk(core_clk),
         .raw_n(core_rst_n),
         .test_mode(test_mode),
+        .hold(slave_running),
         .rst_n(core_reset_n)
     );
 
@@ -69,7 +78,22 @@ module edisto_sr #(
         .clk(axi_clk),
         .raw_n(axi_rst_n),
         .test_mode(test_mode),
+        .hold(1'b0),
         .rst_n(axi_reset_n)
+    );
+
+    // Root gate of the AXI domain
+    wire axi_wake;
+    wire axi_open;
+    wire axi_gated_clk;
+
+    edisto_unit_gate u_axi_gate (
+        .clk(axi_clk),
+        .rst_n(axi_reset_n),
+        .scan_en(scan_en),
+        .wake(axi_wake),
+        .open(axi_open),
+        .gated_clk(axi_gated_clk)
     );
 
     // AXI4-Lite slave
@@ -89,10 +113,14 @@ module edisto_sr #(
     wire        irq_pending;
 
     edisto_axil u_axil (
-        .clk(axi_clk),
+        .free_clk(axi_clk),
+        .clk(axi_gated_clk),
         .rst_n(axi_reset_n),
         .scan_en(scan_en),
         .core_rst_n(core_rst_n),
+        .gate_open(axi_open),
+        .wake(axi_wake),
+        .core_seen_running(slave_running),
         .cfg_awaddr(cfg_awaddr),
         .cfg_awvalid(cfg_awvalid),
         .cfg_awready(slave_awready),
@@ -148,6 +176,8 @@ module edisto_sr #(
     wire [63:0]  proj_rdata;
     wire [63:0]  dict_rdata;
     wire [255:0] bank_rdata;
+    wire         enable_wake;
+    wire         table_wake;
 
     edisto_regs u_regs (
         .clk(core_clk),
@@ -162,6 +192,8 @@ module edisto_sr #(
         .ack_rdata(ack_rdata),
         .ack_error(ack_error),
         .irq_pending(irq_pending),
+        .enable_wake(enable_wake),
+        .table_wake(table_wake),
         .enable(enable),
         .width(width),
         .height(height),
@@ -183,6 +215,93 @@ module edisto_sr #(
         .bank_rdata(bank_rdata)
     );
 
+    // Unit clock gates
+    // A wake is high in the cycle before the edge that brings a unit work: a
+    // pixel at the port, a record or group leaving the unit upstream, a table
+    // access, a change of ENABLE, or the unit itself or a neighbour that hands
+    // it state still busy.
+    wire linebuf_idle;
+    wire linebuf_busy;
+    wire feature_idle;
+    wire order_idle;
+    wire search_idle;
+    wire regress_idle;
+    wire overlap_idle;
+    wire port_wake;
+    wire load_wake;
+    wire record_wake;
+    wire group_wake;
+
+    wire linebuf_wake = port_wake | linebuf_busy | enable_wake;
+    wire feature_wake = linebuf_busy | !feature_idle | table_wake | enable_wake;
+    wire order_wake = !feature_idle | !order_idle | enable_wake;
+    wire search_wake = load_wake | !search_idle | !regress_idle | table_wake | enable_wake;
+    wire regress_wake = group_wake | !regress_idle | table_wake | enable_wake;
+    wire overlap_wake = record_wake | !regress_idle | !overlap_idle | enable_wake;
+
+    wire linebuf_clk;
+    wire feature_clk;
+    wire order_clk;
+    wire search_clk;
+    wire regress_clk;
+    wire overlap_clk;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    edisto_unit_gate u_linebuf_gate (
+        .clk(core_clk),
+        .rst_n(core_reset_n),
+        .scan_en(scan_en),
+        .wake(linebuf_wake),
+        .open(),
+        .gated_clk(linebuf_clk)
+    );
+
+    edisto_unit_gate u_feature_gate (
+        .clk(core_clk),
+        .rst_n(core_reset_n),
+        .scan_en(scan_en),
+        .wake(feature_wake),
+        .open(),
+        .gated_clk(feature_clk)
+    );
+
+    edisto_unit_gate u_order_gate (
+        .clk(core_clk),
+        .rst_n(core_reset_n),
+        .scan_en(scan_en),
+        .wake(order_wake),
+        .open(),
+        .gated_clk(order_clk)
+    );
+
+    edisto_unit_gate u_search_gate (
+        .clk(core_clk),
+        .rst_n(core_reset_n),
+        .scan_en(scan_en),
+        .wake(search_wake),
+        .open(),
+        .gated_clk(search_clk)
+    );
+
+    edisto_unit_gate u_regress_gate (
+        .clk(core_clk),
+        .rst_n(core_reset_n),
+        .scan_en(scan_en),
+        .wake(regress_wake),
+        .open(),
+        .gated_clk(regress_clk)
+    );
+
+    edisto_unit_gate u_overlap_gate (
+        .clk(core_clk),
+        .rst_n(core_reset_n),
+        .scan_en(scan_en),
+        .wake(overlap_wake),
+        .open(),
+        .gated_clk(overlap_clk)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
     // Line buffer and window
     wire        linebuf_ready;
     wire        win_valid;
@@ -194,10 +313,10 @@ module edisto_sr #(
     wire [8:0]  win_width;
     wire [7:0]  win_height;
     wire [10:0] win_threshold;
-    wire        linebuf_idle;
 
     edisto_linebuf u_linebuf (
-        .clk(core_clk),
+        .free_clk(core_clk),
+        .clk(linebuf_clk),
         .rst_n(core_reset_n),
         .scan_en(scan_en),
         .enable(enable),
@@ -220,6 +339,8 @@ module edisto_sr #(
         .win_threshold(win_threshold),
         .frame_error(frame_error),
         .pixel_dropped(pixel_dropped),
+        .port_wake(port_wake),
+        .busy(linebuf_busy),
         .idle(linebuf_idle)
     );
 
@@ -235,10 +356,9 @@ module edisto_sr #(
     wire        rec_frame_last;
     wire [8:0]  rec_width;
     wire [7:0]  rec_height;
-    wire        feature_idle;
 
     edisto_feature u_feature (
-        .clk(core_clk),
+        .clk(feature_clk),
         .rst_n(core_reset_n),
         .scan_en(scan_en),
         .enable(enable),
@@ -287,10 +407,9 @@ module edisto_sr #(
     wire        ord_frame_last;
     wire [8:0]  ord_width;
     wire [7:0]  ord_height;
-    wire        order_idle;
 
     edisto_order u_order (
-        .clk(core_clk),
+        .clk(order_clk),
         .rst_n(core_reset_n),
         .scan_en(scan_en),
         .enable(enable),
@@ -317,6 +436,8 @@ module edisto_sr #(
         .ord_frame_last(ord_frame_last),
         .ord_width(ord_width),
         .ord_height(ord_height),
+        .load_wake(load_wake),
+        .record_wake(record_wake),
         .idle(order_idle)
     );
 
@@ -328,12 +449,11 @@ module edisto_sr #(
     wire                grp_release;
     wire                patch_busy;
     wire                last_anchor_read;
-    wire                search_idle;
 
     edisto_search #(
         .LANES(LANES)
     ) u_search (
-        .clk(core_clk),
+        .clk(search_clk),
         .rst_n(core_reset_n),
         .scan_en(scan_en),
         .enable(enable),
@@ -359,6 +479,7 @@ module edisto_sr #(
         .tbl_wdata(tbl_wdata),
         .tbl_strb(tbl_strb),
         .dict_rdata(dict_rdata),
+        .group_wake(group_wake),
         .idle(search_idle)
     );
 
@@ -367,12 +488,11 @@ module edisto_sr #(
     wire         patch_valid;
     wire         patch_ready;
     wire [239:0] patch_samples;
-    wire         regress_idle;
 
     edisto_regress #(
         .LANES(LANES)
     ) u_regress (
-        .clk(core_clk),
+        .clk(regress_clk),
         .rst_n(core_reset_n),
         .scan_en(scan_en),
         .enable(enable),
@@ -400,10 +520,9 @@ module edisto_sr #(
 
     // Overlap-add and detail port
     wire overlap_valid;
-    wire overlap_idle;
 
     edisto_overlap u_overlap (
-        .clk(core_clk),
+        .clk(overlap_clk),
         .rst_n(core_reset_n),
         .scan_en(scan_en),
         .enable(enable),
