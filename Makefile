@@ -355,3 +355,25 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Power of each activity run by clock branch, checked against the power report.
+# The bad target feeds the workload dump under the idle name and passes only if
+# the check refuses it.
+BAD_BRANCHES = $(POWER_DIR)/bad_branches
+power_branches = EDISTO_POWER_DIR=$(1) EDISTO_POWER_RUN=$(2) EDISTO_POWER_DEF=$(POWER_DEF) EDISTO_POWER_SPEF=$(POWER_SPEF) \
+	$(call pnr_run,checks/power_branches.tcl,$(1)/branches_$(2).log)
+
+.PHONY: power-branches power-branches-bad
+
+power-branches: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/branches_$(run).txt)
+
+$(POWER_DIR)/branches_%.txt: $(POWER_DIR)/power.txt $(POWER_DEF) $(POWER_SPEF) checks/power_branches.tcl
+	$(call power_branches,$(POWER_DIR),$*) > /dev/null || (tail -20 $(POWER_DIR)/branches_$*.log; false)
+
+power-branches-bad: $(POWER_DIR)/power.txt
+	@mkdir -p $(BAD_BRANCHES)
+	for file in idle.log power.txt; do ln -sf $(abspath $(POWER_DIR))/$$file $(BAD_BRANCHES)/$$file; done
+	ln -sf $(abspath $(POWER_DIR))/workload.vcd $(BAD_BRANCHES)/idle.vcd
+	$(call power_branches,$(BAD_BRANCHES),idle) > /dev/null; \
+		status=$$?; grep -E '^(FAIL|Error)' $(BAD_BRANCHES)/branches_idle.log; \
+		test $$status -ne 0 && grep -q '^FAIL idle: .* mW of standard cells here against' $(BAD_BRANCHES)/branches_idle.log
