@@ -15,7 +15,8 @@ MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilo
 
 .PHONY: all cases lint sim synth eqcheck eqcheck-place eqcheck-route reset-check \
 	floorplan scan_swap pins pdn global_place scan_stitch place cts route finish \
-	layout-check layout-check-bad picture picture-route gds views clock-report clock-report-bad early signoff feeds clean FORCE
+	layout-check layout-check-bad picture picture-route gds views handoff ports-check ports-check-bad \
+	clock-report clock-report-bad early signoff feeds clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds views
@@ -199,6 +200,114 @@ $(BUILD)/views/$(TOP)_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef flow/views.t
 		|| (tail -20 $(BUILD)/logs/views_$*.log; false)
 
 $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP).sdc: $(BUILD)/views/$(TOP)_slow.lib ;
+
+# Hand-off of the block: every view of the final layout in one folder, with the
+# netlist that carries the supply pins and the SDC of each mode, each written in
+# a session of its own, the power of the three activity runs, the tables of the
+# integration notes and a note on what was built. The ports of all views must
+# agree for the hand-off to pass. The power ratios are handed off as they stand,
+# met or not, but a ratio check that ends without its verdict stops the hand-off.
+HANDOFF = $(BUILD)/handoff
+MODES = func shift
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _pg.v .spef $(CORNERS:%=_%.lib) $(MODES:%=_%.sdc))
+HANDOFF_TABLES = $(addprefix $(HANDOFF)/,power.txt power_ratios.txt pins.rst port_timing.rst)
+ports_check = python3 checks/ports_check.py --top $(TOP) --lef $(1)/$(TOP).lef --netlist $(1)/$(TOP).v \
+	--supply-netlist $(1)/$(TOP)_pg.v $(foreach corner,$(CORNERS),--liberty $(1)/$(TOP)_$(corner).lib)
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_TABLES)
+	$(call ports_check,$(HANDOFF)) > $(HANDOFF)/ports_check.txt; \
+		status=$$?; cat $(HANDOFF)/ports_check.txt; test $$status -eq 0
+	commit=$$(git describe --always --dirty) && { \
+	printf '%s\n\n' "Hand-off views of $(TOP), built by make handoff from commit $$commit."; \
+	printf '%-32s %s\n' \
+		$(TOP).gds "layout with the standard cells and the eight SRAMs merged" \
+		$(TOP).lef "abstract: signal pins on the edges, VDD and VSS straps on TopMetal1" \
+		$(TOP).v "final netlist without supply pins or fill cells" \
+		$(TOP)_pg.v "final netlist with VDD and VSS on every cell and SRAM, for LVS" \
+		"$(TOP)_slow, _typ, _fast.lib" "timing models at the slow, typical and fast corners" \
+		$(TOP).spef "parasitics of the routed layout" \
+		"$(TOP)_func, _shift.sdc" "constraints of the functional and the scan shift mode" \
+		power.txt "power of the workload, idle and quarter runs at the typical corner" \
+		power_ratios.txt "idle and quarter power against full load, and the share of gated flops" \
+		ports_check.txt "ports of the LEF, both netlists and the three models compared" \
+		"pins.rst, port_timing.rst" "pin and port timing tables of the integration notes"; \
+	echo; \
+	printf '%s\n' "The SPEF was extracted once, with the flow platform's rcx_patterns.rules. These" \
+		"extraction rules of the kit are nominal only. The flow's final timing reads the SPEF" \
+		"unscaled at both its corners, slow and fast (flow/finish.tcl, flow/corners.tcl), and" \
+		"the three models were written from it unscaled, so only the cell and SRAM" \
+		"libraries differ between them. The sign-off extracts the layout again and scales" \
+		"the nominal capacitance by 1.12 for its maximum and by 0.88 for its minimum RC" \
+		"corner. Chip timing that wants RC corners must scale this SPEF in the same way." ""; \
+	printf '%s\n' "Each model was written in a session of its own, from the functional constraints" \
+		"without set_driving_cell, and holds no clock uncertainty. The SDC files are the" \
+		"block's own constraints, drivers and loads included, written after the routed" \
+		"parasitics were read, with each port budget counted from a register at the mean" \
+		"clock arrival (-reference_pin)." "" "Power ratios, as checked:"; \
+	grep -E '^(PASS|FAIL) ' $(HANDOFF)/power_ratios.txt; } > $(HANDOFF)/README.txt
+	ls -l $(HANDOFF)
+
+# Copies of the final layout and its views
+$(HANDOFF)/$(TOP).gds: $(BUILD)/final.gds
+$(HANDOFF)/$(TOP).v: $(BUILD)/final.v
+$(HANDOFF)/$(TOP).spef: $(BUILD)/final.spef
+$(HANDOFF)/power.txt: $(BUILD)/power/power.txt
+
+$(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef $(HANDOFF)/power.txt:
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%: $(BUILD)/views/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Netlist with supply pins, and the SDC of a mode
+$(BUILD)/views/$(TOP)_pg.v: $(BUILD)/final.odb flow/views.tcl $(FLOW)
+	@mkdir -p $(BUILD)/logs
+	EDISTO_VIEW=supply_netlist $(call pnr_run,flow/views.tcl,$(BUILD)/logs/views_pg.log) > /dev/null \
+		|| (tail -20 $(BUILD)/logs/views_pg.log; false)
+
+$(MODES:%=$(BUILD)/views/$(TOP)_%.sdc): $(BUILD)/views/$(TOP)_%.sdc: $(BUILD)/final.odb $(BUILD)/final.spef \
+		flow/views.tcl $(FLOW) $(SDC)
+	@mkdir -p $(BUILD)/logs
+	EDISTO_VIEW=sdc EDISTO_MODE=$* $(call pnr_run,flow/views.tcl,$(BUILD)/logs/views_$*.log) > /dev/null \
+		|| (tail -20 $(BUILD)/logs/views_$*.log; false)
+
+# Power ratios of the routed layout. The ratio check exits 1 on a missed limit
+# as well as on a fault, so its last line tells which.
+$(HANDOFF)/power_ratios.txt: $(BUILD)/power/power.txt $(BUILD)/final.v checks/power_ratios.py
+	@mkdir -p $(@D)
+	$(call power_ratios,$<) > $@.new; cat $@.new; \
+		tail -n 1 $@.new | grep -qxE 'POWER RATIOS (PASS|FAIL)' && mv $@.new $@
+
+# Tables of the integration notes
+$(HANDOFF)/pins.rst: $(HANDOFF)/$(TOP).lef checks/pin_table.py checks/ports_check.py
+	python3 checks/pin_table.py --top $(TOP) $< > $@
+
+$(HANDOFF)/port_timing.rst: $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_fast.lib signoff/$(TOP).limits.toml \
+		checks/port_timing.py checks/ports_check.py
+	python3 checks/port_timing.py --top $(TOP) --limits signoff/$(TOP).limits.toml \
+		--liberty slow=$(HANDOFF)/$(TOP)_slow.lib --liberty fast=$(HANDOFF)/$(TOP)_fast.lib > $@
+
+# Ports of the hand-off views. The bad copy turns det_tready into an output in
+# the LEF and renames pix_tuser in the netlist, and its target passes only if
+# the check finds both.
+PORTS_BAD = $(BUILD)/checks/ports_bad
+
+ports-check: $(HANDOFF_VIEWS)
+	$(call ports_check,$(HANDOFF))
+
+ports-check-bad: $(HANDOFF_VIEWS)
+	@mkdir -p $(PORTS_BAD)
+	awk '/^  PIN det_tready$$/ { pin = 1 } pin && /DIRECTION INPUT/ { sub(/INPUT/, "OUTPUT"); pin = 0 } { print }' \
+		$(HANDOFF)/$(TOP).lef > $(PORTS_BAD)/$(TOP).lef
+	sed -e 's/^    pix_tuser,$$/    pix_tuser_n,/' -e 's/^ input pix_tuser;$$/ input pix_tuser_n;/' \
+		$(HANDOFF)/$(TOP).v > $(PORTS_BAD)/$(TOP).v
+	for view in $(TOP)_pg.v $(CORNERS:%=$(TOP)_%.lib); do ln -sf $(abspath $(HANDOFF))/$$view $(PORTS_BAD)/$$view; done
+	$(call ports_check,$(PORTS_BAD)) > $(PORTS_BAD)/ports_check.log; \
+		status=$$?; grep -E '^(FAIL|ports check)' $(PORTS_BAD)/ports_check.log; \
+		test $$status -eq 1 && grep -q '^FAIL  det_tready: direction output in $(TOP).lef;' $(PORTS_BAD)/ports_check.log \
+			&& grep -q '^FAIL  pix_tuser: missing from $(TOP).v$$' $(PORTS_BAD)/ports_check.log
 
 # Clock insertion, skew and port registers of the routed layout at both corners,
 # on wires that the check extracts itself. The bad target measures the placed

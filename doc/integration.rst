@@ -1,28 +1,326 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``edisto_sr``. The block is one flat hard
-macro with its own clock trees, power grid up to TopMetal1 and full scan. What it sees at
-its ports is in :doc:`interface`.
+``edisto_sr`` is one flat hard macro of 2328.48 x 1663.20 um with eight SRAMs inside, its
+own clock trees, a power grid up to TopMetal1 and full scan. These notes give what the chip
+team needs to place it, connect it and time it. What is seen at the ports and registers is
+in :doc:`interface`. Unless a section says otherwise, every figure here comes from run r05
+(commit d18277b, see ``runs/r05_first_full_pass.rst``).
 
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/edisto_sr/views/``: the GDS with the
-SRAMs merged, the LEF abstract, the final netlist, the SPEF at both RC corners, Liberty
-timing models at the slow and fast corners, and the SDC of both modes. None of them is
-committed, since each is rebuilt from the repository.
+``make handoff`` builds every view from a clean checkout and collects them in
+``build/edisto_sr/handoff/``. None of them is committed, since each is rebuilt from the
+repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``edisto_sr.gds``
+     - Layout with the standard cells and the SRAMs merged
+   * - ``edisto_sr.lef``
+     - Abstract with the outline, the signal pins on the edges, the VDD and VSS straps on
+       TopMetal1, and obstructions on Metal1 to TopMetal1
+   * - ``edisto_sr.v``
+     - Final netlist, without supply pins and fill cells
+   * - ``edisto_sr_pg.v``
+     - Final netlist with VDD and VSS on every cell and SRAM, for LVS at the chip
+   * - ``edisto_sr_slow.lib``, ``edisto_sr_typ.lib``, ``edisto_sr_fast.lib``
+     - Timing models at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+       (1.32 V, -40 C, SRAMs -55 C) corners
+   * - ``edisto_sr.spef``
+     - Parasitics of the routed layout
+   * - ``edisto_sr_func.sdc``, ``edisto_sr_shift.sdc``
+     - The block's constraints in functional mode and in scan shift
+   * - ``power.txt``, ``power_ratios.txt``
+     - Power of the three activity runs and the ratios checked on it
+   * - ``ports_check.txt``
+     - Ports of the LEF, both netlists and the three models compared
+   * - ``pins.rst``, ``port_timing.rst``
+     - The pin and port timing tables below, generated from the views
+   * - ``README.txt``
+     - The commit the views were built from, and the notes of this section in short
+
+Each model is written by the layout tool in a session of its own
+(``flow/views.tcl``), because a session with several corners gives the fast model the
+slow corner's clock-to-output times. The models are written from the functional
+constraints without their ``set_driving_cell`` lines, so that a driver at the chip
+counts once, and they hold no clock uncertainty. The SDC files are the block's own
+constraints with the drivers and loads that the budgets assume. They are written after
+the routed parasitics are read, so that each budget counts from a register at the mean
+clock arrival (``-reference_pin``).
+
+The SPEF is extracted once with the flow platform's ``rcx_patterns.rules``, which are
+the kit's nominal extraction rules only. The flow's final timing reads it unscaled at
+both of its corners, slow and fast (``flow/finish.tcl`` with ``flow/corners.tcl``), and
+the three models are written from it unscaled too, so only the cell and SRAM libraries
+differ between corners. The sign-off extracts the layout on its own and scales the
+nominal capacitance by 1.12 for its maximum RC corner and by 0.88 for its minimum one.
+Chip timing that wants RC corners on our parasitics must scale the SPEF the same way.
+
+``make handoff`` also compares the ports of the LEF, both netlists and the three models
+(``checks/ports_check.py``): the same names, directions and bus widths everywhere, VDD
+and VSS as supply pins in the LEF, the models and the netlist with supply pins, and both
+supplies on every instance of that netlist. The hand-off fails on any mismatch or on a
+construct that the check cannot read. ``make ports-check`` runs it alone, and ``make
+ports-check-bad`` gives it a LEF with ``det_tready`` turned into an output and a netlist
+with ``pix_tuser`` renamed, and passes only if the check reports both. On run r05 all 38
+ports (36 signal ports with 11 buses, and the two supplies) agree in the six views.
+
+Outline and pins
+----------------
+
+The die is 2328.48 x 1663.20 um with its origin at the lower left corner, and the core
+sits 10.08 um inside the east and west edges and 11.34 um inside the north and south
+edges. Signal pins are 0.2 um wide and reach 0.72 um into the block, on Metal3 at the
+west and east edges (0.84 um apart) and on Metal2 at the south edge (0.96 um apart). The
+north edge has no pins. ``flow/pins.tcl`` places them next to the logic that serves
+them: the clocks in the lowest slots of the west edge with the resets just above, the
+AXI4-Lite port between bank 2 and the projection macro, the pixel port between the
+projection macro and the line buffer, the detail port on the east edge below the
+overlap macro, and the test ports on the south edge west of bank 2.
+
+The table is the LEF of run r05, written by ``python3 checks/pin_table.py --top
+edisto_sr build/edisto_sr/handoff/edisto_sr.lef`` (``make handoff`` leaves the same
+output in ``pins.rst``). Positions are pin centres along the edge. They follow the macro
+placement, so a new layout needs the table generated again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Direction
+     - Layer
+     - Pin centres, um
+   * - west
+     - ``core_clk``
+     - input
+     - Metal3
+     - y = 34.86
+   * - west
+     - ``axi_clk``
+     - input
+     - Metal3
+     - y = 35.70
+   * - west
+     - ``core_rst_n``
+     - input
+     - Metal3
+     - y = 55.02
+   * - west
+     - ``axi_rst_n``
+     - input
+     - Metal3
+     - y = 55.86
+   * - west
+     - ``cfg_wdata[31:0]``
+     - input
+     - Metal3
+     - y = 668.22 to 780.78
+   * - west
+     - ``cfg_bresp[1:0]``
+     - output
+     - Metal3
+     - y = 698.46 to 726.18
+   * - west
+     - ``cfg_rresp[1:0]``
+     - output
+     - Metal3
+     - y = 699.30 to 725.34
+   * - west
+     - ``cfg_wvalid``
+     - input
+     - Metal3
+     - y = 711.06
+   * - west
+     - ``cfg_bready``
+     - input
+     - Metal3
+     - y = 711.90
+   * - west
+     - ``cfg_wready``
+     - output
+     - Metal3
+     - y = 712.74
+   * - west
+     - ``cfg_bvalid``
+     - output
+     - Metal3
+     - y = 713.58
+   * - west
+     - ``cfg_awready``
+     - output
+     - Metal3
+     - y = 714.42
+   * - west
+     - ``cfg_arready``
+     - output
+     - Metal3
+     - y = 715.26
+   * - west
+     - ``cfg_rvalid``
+     - output
+     - Metal3
+     - y = 716.94
+   * - west
+     - ``cfg_awvalid``
+     - input
+     - Metal3
+     - y = 717.78
+   * - west
+     - ``cfg_arvalid``
+     - input
+     - Metal3
+     - y = 718.62
+   * - west
+     - ``cfg_rready``
+     - input
+     - Metal3
+     - y = 721.98
+   * - west
+     - ``cfg_araddr[15:0]``
+     - input
+     - Metal3
+     - y = 732.06 to 795.06
+   * - west
+     - ``cfg_wstrb[3:0]``
+     - input
+     - Metal3
+     - y = 733.74 to 743.82
+   * - west
+     - ``cfg_awaddr[15:0]``
+     - input
+     - Metal3
+     - y = 737.10 to 782.46
+   * - west
+     - ``cfg_irq``
+     - output
+     - Metal3
+     - y = 742.98
+   * - west
+     - ``cfg_rdata[31:0]``
+     - output
+     - Metal3
+     - y = 753.06 to 799.26
+   * - west
+     - ``pix_tdata[7:0]``
+     - input
+     - Metal3
+     - y = 1054.62 to 1060.50
+   * - west
+     - ``pix_tvalid``
+     - input
+     - Metal3
+     - y = 1061.34
+   * - west
+     - ``pix_tuser``
+     - input
+     - Metal3
+     - y = 1062.18
+   * - west
+     - ``pix_tlast``
+     - input
+     - Metal3
+     - y = 1063.02
+   * - west
+     - ``pix_tready``
+     - output
+     - Metal3
+     - y = 1063.86
+   * - east
+     - ``det_tdata[15:0]``
+     - output
+     - Metal3
+     - y = 1181.46 to 1194.06
+   * - east
+     - ``det_tvalid``
+     - output
+     - Metal3
+     - y = 1194.90
+   * - east
+     - ``det_tready``
+     - input
+     - Metal3
+     - y = 1195.74
+   * - east
+     - ``det_tuser``
+     - output
+     - Metal3
+     - y = 1196.58
+   * - east
+     - ``det_tlast``
+     - output
+     - Metal3
+     - y = 1197.42
+   * - south
+     - ``scan_en``
+     - input
+     - Metal2
+     - x = 216.00
+   * - south
+     - ``test_mode``
+     - input
+     - Metal2
+     - x = 216.96
+   * - south
+     - ``scan_in[7:0]``
+     - input
+     - Metal2
+     - x = 217.92 to 231.36
+   * - south
+     - ``scan_out[7:0]``
+     - output
+     - Metal2
+     - x = 218.88 to 232.32
 
 Clocks
 ------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func`` period
+     - ``shift`` period
+     - Insertion, slow / fast
+     - Skew, slow / fast
+     - Pin capacitance
+   * - ``core_clk``
+     - 9.43 ns (106 MHz)
+     - 40 ns
+     - 2.058 / 0.976 ns
+     - 0.378 / 0.191 ns
+     - 20 fF
+   * - ``axi_clk``
+     - 18.86 ns (53 MHz)
+     - 40 ns
+     - 2.003 / 0.849 ns
+     - 0.035 / 0.017 ns
+     - 6.6 fF
+
+Insertion and skew are those of ``make clock-report`` on run r05, with the
+``sg13g2_buf_8`` driver that the constraints assume on each clock port. The capacitance
+is the slow model's.
 
 ``axi_clk`` must be the synchronous divide-by-two of the source of ``core_clk``, with its
 rising edges on every other rising edge of ``core_clk``. Paths between the two domains are
 timed inside the block as single-cycle paths, so the chip must keep the two clocks in
 phase at the block's ports. The block allows at most 0.2 ns of offset between the two
 ports, in either direction, and is timed with that offset on every crossing path. Chip
-timing must check the offset, since the block's Liberty model has no view of the internal
-crossing paths. In scan shift both ports carry the tester's clock in phase.
+timing must check the offset, since the block's Liberty models have no view of the
+internal crossing paths. The two trees inside the block are built to the same insertion,
+and their mean arrivals were 0.033 ns apart at the slow corner and 0.067 ns at the fast
+one. In scan shift both ports carry the tester's clock in phase.
+
+The models carry the insertion as clock-tree arcs on each clock port
+(``min_clock_tree_path`` and ``max_clock_tree_path``). The port budgets below count from
+the mean arrival at our registers, so the chip's registers on the other side of a port
+must be clocked at about the same time as ours. The chip's clock tree should take our
+clock ports as sinks with the models' insertion, which balances its registers with ours.
 
 Resets
 ------
@@ -30,12 +328,48 @@ Resets
 Both resets are asynchronous and active low, and either may be asserted alone. Each must be
 held low for at least four ``axi_clk`` cycles with both clocks running, because the
 assertion as well as the release passes through a two-flop synchronizer of its domain.
-``test_mode`` bypasses the synchronizers for the tester.
+``test_mode`` bypasses the synchronizers for the tester. The ports that must stop at once
+are gated by the raw reset port through one gate each, so they fall while the reset is
+still on its way through the synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset asserted alone
+     - Outputs that fall at once
+     - Reset through the synchronizer
+     - Unaffected
+   * - ``core_rst_n``
+     - ``pix_tready``, ``det_tvalid``
+     - The engine, the registers and the table port. The AXI4-Lite slave stops taking
+       transfers once it sees the core reset
+     - The AXI4-Lite slave's own state, and the contents of the projection, dictionary
+       and coefficient tables
+   * - ``axi_rst_n``
+     - ``cfg_awready``, ``cfg_wready``, ``cfg_bvalid``, ``cfg_arready``, ``cfg_rvalid``
+     - The AXI4-Lite slave. An outstanding transfer is lost
+     - The engine, and the pixel and detail ports
+
+The other outputs are not gated and change only once the synchronized reset reaches
+their registers. Which transfers complete and which end with SLVERR around a reset is
+given in :doc:`interface`, section Reset behaviour of the ports.
+
+The gates from the reset ports show in the models as combinational arcs. At the slow
+corner ``core_rst_n`` reaches ``pix_tready`` in 1.88 ns and ``det_tvalid`` in 2.13 ns,
+and ``axi_rst_n`` reaches the AXI4-Lite ready and valid outputs in at most 1.01 ns (0.77,
+0.91 and 0.44 ns at the fast corner). Inside the block each reset port is timed within
+one period of its own clock to its synchronizer and to these gates, with no hold
+requirement. The models show the paths into the synchronizers as setup arcs on the reset
+ports. At the slow corner these are -0.68 ns for ``core_rst_n`` against ``core_clk``,
+-1.00 ns against ``axi_clk`` (the AXI4-Lite slave's own view of the core reset) and
+-0.79 ns for ``axi_rst_n``. Because every path from a reset port ends in a synchronizer
+or in an output gate, the chip may time both resets as asynchronous inputs.
 
 Port timing
 -----------
 
-The port budgets count from the mean clock arrival at the block's registers.
+The port budgets count from the mean clock arrival at the block's registers. The
+constraints give each input a driver and each output a load, as in the table.
 
 .. list-table::
    :header-rows: 1
@@ -43,30 +377,30 @@ The port budgets count from the mean clock arrival at the block's registers.
    * - Interface
      - Edge
      - Clock
-     - Input and output budget
+     - Input and output budget, max / min
      - Driver and load assumed
    * - ``pix_*``
      - west
      - ``core_clk``
-     - 3.8 ns
+     - 3.8 / 0 ns
      - sg13g2_buf_4, 10 fF
    * - ``det_*``
      - east
      - ``core_clk``
-     - 4.7 ns
+     - 4.7 / 0 ns
      - sg13g2_buf_4, 20 fF
    * - ``cfg_*``
      - west
      - ``axi_clk``
-     - 8.5 ns
+     - 8.5 / 0 ns
      - sg13g2_buf_4, 10 fF
    * - ``scan_*``, ``test_mode``
      - south, west half
      - both
-     - 25% of the period
+     - 25% of the period / 0
      - sg13g2_buf_4, 10 fF
    * - ``core_clk``, ``axi_clk``
-     - south-west corner
+     - west, lowest slots
      -
      -
      - sg13g2_buf_8
@@ -76,29 +410,271 @@ The port budgets count from the mean clock arrival at the block's registers.
      -
      - sg13g2_buf_4
 
-``pix_tready``, ``det_tvalid`` and the AXI4-Lite ready and valid outputs also depend on
-the raw reset ports through one gate each, so that a port stops the moment its reset
-asserts.
+The models count from the clock port instead. An input budget of 3.8 / 0 ns means the
+chip may change the input from the mean arrival at our registers until 3.8 ns after it.
+The model's setup and hold at the port must then fit inside that window. For example, at
+the slow corner the pixel inputs need 1.26 ns of hold after the clock edge at the port,
+and the earliest of our registers sees the edge 1.55 ns after the port, so an input that
+keeps to its budget holds 0.30 ns longer than needed. For an output, the latest
+clock-to-output must come at least the budget before the next mean arrival, and the
+earliest must come after the mean arrival of the same edge.
 
-Power
------
+The table compares the slow and fast models with the budgets of
+``signoff/edisto_sr.limits.toml``, at 0.1 ns of transition on the clock and data ports
+and with the budget's load on each output. Each figure is the worst over the
+interface's ports, and the port that sets it is named. Our registers see the clock edge
+1.55 to 1.90 ns after the ``core_clk`` port and 1.91 to 1.94 ns after the ``axi_clk`` port
+at the slow corner (0.69 to 0.87 ns and 0.83 to 0.85 ns at the fast corner), and each
+budget is taken from the end of that range which is harder to meet. The table is written
+by ``python3 checks/port_timing.py --top edisto_sr --limits
+signoff/edisto_sr.limits.toml --liberty slow=build/edisto_sr/handoff/edisto_sr_slow.lib
+--liberty fast=build/edisto_sr/handoff/edisto_sr_fast.lib`` from the models of run r05
+(``port_timing.rst`` in the hand-off).
 
-The block's supply pins ``VDD`` and ``VSS`` are straps on TopMetal1. TopMetal2 is left to
-the chip, which feeds the block from TopMetal2 straps crossing those pins. The block's
-own static drop is held to 3% of the supply, measured from the points where the chip's
-straps would cross. The drop of the chip's grid down to those points adds to it and must
-be budgeted by the chip.
+.. list-table::
+   :header-rows: 1
 
-The sign-off's static drop takes its feed points from ``signoff/edisto_sr.feeds.toml``,
-which ``make feeds`` writes from the routed DEF (``checks/feed_points.py``). It assumes
-horizontal TopMetal2 straps of the chip, one of each net every 150 um, VDD and VSS half
-a pitch apart, and a feed point at each crossing with a TopMetal1 strap of the same net:
-330 for VDD and 341 for VSS on the layout of run r05. A chip grid coarser than that
-pitch gives the block fewer feed points and more drop, and needs the drop run again.
+   * - Interface
+     - Ports
+     - Budget max / min, ns
+     - Model figure
+     - Slow, ns
+     - Slow, budget at the port
+     - Fast, ns
+     - Fast, budget at the port
+   * - Pixel
+     - inputs
+     - 3.8 / 0
+     - setup
+     - -0.45 (``pix_tvalid``)
+     - at most 3.73 (4.18 to spare)
+     - -0.24 (``pix_tvalid``)
+     - at most 4.76 (5.00 to spare)
+   * -
+     - inputs
+     - 3.8 / 0
+     - hold
+     - 1.26 (``pix_tdata[0]``)
+     - at most 1.55 (0.30 to spare)
+     - 0.57 (``pix_tdata[0]``)
+     - at most 0.69 (0.12 to spare)
+   * -
+     - outputs
+     - 3.8 / 0
+     - clock to output, latest
+     - 2.67 (``pix_tready``)
+     - at most 7.18 (4.51 to spare)
+     - 1.16 (``pix_tready``)
+     - at most 6.32 (5.17 to spare)
+   * -
+     - outputs
+     - 3.8 / 0
+     - clock to output, earliest
+     - 2.62 (``pix_tready``)
+     - at least 1.90 (0.72 to spare)
+     - 1.14 (``pix_tready``)
+     - at least 0.87 (0.27 to spare)
+   * - Detail
+     - inputs
+     - 4.7 / 0
+     - setup
+     - 0.64 (``det_tready``)
+     - at most 2.83 (2.18 to spare)
+     - 0.21 (``det_tready``)
+     - at most 3.86 (3.65 to spare)
+   * -
+     - inputs
+     - 4.7 / 0
+     - hold
+     - 1.08 (``det_tready``)
+     - at most 1.55 (0.47 to spare)
+     - 0.50 (``det_tready``)
+     - at most 0.69 (0.20 to spare)
+   * -
+     - outputs
+     - 4.7 / 0
+     - clock to output, latest
+     - 3.03 (``det_tvalid``)
+     - at most 6.28 (3.25 to spare)
+     - 1.32 (``det_tvalid``)
+     - at most 5.42 (4.11 to spare)
+   * -
+     - outputs
+     - 4.7 / 0
+     - clock to output, earliest
+     - 2.51 (``det_tdata[11]``)
+     - at least 1.90 (0.61 to spare)
+     - 1.11 (``det_tdata[11]``)
+     - at least 0.87 (0.24 to spare)
+   * - AXI4-Lite
+     - inputs
+     - 8.5 / 0
+     - setup
+     - -0.64 (``cfg_wstrb[3]``)
+     - at most 8.42 (9.06 to spare)
+     - -0.30 (``cfg_wstrb[3]``)
+     - at most 9.51 (9.81 to spare)
+   * -
+     - inputs
+     - 8.5 / 0
+     - hold
+     - 1.37 (``cfg_araddr[6]``)
+     - at most 1.91 (0.54 to spare)
+     - 0.59 (``cfg_araddr[6]``)
+     - at most 0.83 (0.24 to spare)
+   * -
+     - outputs
+     - 8.5 / 0
+     - clock to output, latest
+     - 3.56 (``cfg_arready``)
+     - at most 12.27 (8.71 to spare)
+     - 1.51 (``cfg_arready``)
+     - at most 11.19 (9.68 to spare)
+   * -
+     - outputs
+     - 8.5 / 0
+     - clock to output, earliest
+     - 2.46 (``cfg_irq``)
+     - at least 1.94 (0.52 to spare)
+     - 1.06 (``cfg_irq``)
+     - at least 0.85 (0.21 to spare)
+
+The models hold no clock uncertainty and no offset between the clocks, which chip timing
+adds in its own constraints. ``scan_en`` and ``test_mode`` are held at 0 in the
+functional constraints, so they have no arcs in the models. Scan shift is timed by
+``edisto_sr_shift.sdc`` alone.
+
+Power and supply
+----------------
+
+The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps, which run north to
+south over the whole core. TopMetal2 is left to the chip, which feeds the block from
+TopMetal2 straps crossing ours. The straps in the LEF of run r05 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - Straps
+     - Width, um
+     - Pitch, um
+     - Strap centres, um
+     - Strap ends, um
+   * - ``VDD``
+     - TopMetal1
+     - 30 vertical
+     - 4
+     - 75.6
+     - x = 66.78 to 2259.18
+     - y = 11.12 to 1652.08
+   * - ``VSS``
+     - TopMetal1
+     - 31 vertical
+     - 4
+     - 75.6
+     - x = 28.98 to 2296.98
+     - y = 10.71 to 1652.08; y = 10.71 to 1652.49; y = 11.12 to 1652.08
+
+The block's own static drop is held to 3% of the supply on each rail, measured from the
+points where the chip's straps cross ours. The sign-off's static drop takes these feed
+points from ``signoff/edisto_sr.feeds.toml``, which ``make feeds`` writes from the routed
+DEF (``checks/feed_points.py``). It assumes horizontal TopMetal2 straps of the chip, one
+of each net every 150 um, with the VDD straps at y = 75, 225 ... 1575 um and the VSS
+straps half a pitch above them, at y = 150, 300 ... 1650 um. Each crossing with a
+TopMetal1 strap of the same net is a feed point, which gives 330 for VDD and 341 for VSS
+on the layout of run r05.
+
+The whole sign-off of run r05 found a static drop of 0.045% on VDD and 0.035% on VSS
+from those points, so the block takes about 0.05% of its 3%. The drop of the chip's grid
+and package down to the feed points adds to ours and is the chip's to budget. A chip
+that holds the whole path from its supply to our cells to 3% thus has about 2.95% left
+for its own grid. A chip grid coarser than the assumed pitch gives the block fewer feed
+points and more drop, and needs ``make feeds`` and the drop run again.
 
 Test
 ----
 
-Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are clocked by
-``core_clk`` and chain 7 by ``axi_clk``. ``scan_en`` selects shift and also holds every
-clock gate open. In functional mode ``scan_en`` and ``test_mode`` must be 0.
+Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, all stitched by location
+after the first global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+   * - 0 to 6
+     - ``core_clk``
+     - 801
+   * - 7
+     - ``axi_clk``
+     - 115
+
+In scan shift ``scan_en`` and ``test_mode`` are both 1 and the tester's 25 MHz clock
+drives both clock ports in phase, so a full load takes 801 cycles (32 us). ``scan_en``
+selects shift and also holds every clock gate open. ``test_mode`` bypasses the reset
+synchronizers, so that the tester drives every flop's clear directly through the reset
+ports. In functional mode ``scan_en`` and ``test_mode`` must be 0. The test ports have a
+budget of a quarter of the period against the mean arrival of their clock (``scan_en``
+and ``test_mode`` against both) in both SDC files.
+
+Note that ``test_mode`` and ``scan_in[4]`` to ``scan_in[6]`` present 105 to 140 fF at
+their pins in the slow model, against 3 to 20 fF for every other input. Most of that
+load is wire, because the first cell on each of these nets sits far inside the block
+(``test_mode`` drives only the two reset bypass muxes). The chip's drivers of these pins
+must be sized for it.
+
+What the chip provides and keeps clear
+--------------------------------------
+
+The chip provides the two clocks in phase as above, the resets, the feed of our
+TopMetal1 straps from its TopMetal2, and the test ports, with ``scan_en`` and
+``test_mode`` at 0 in functional mode. It keeps its own wiring off Metal1 to TopMetal1
+over the block, which the LEF obstructs, and may route TopMetal2 freely over it.
+
+The GDS holds the standard-cell fillers but no metal fill, and the sign-off of run r05
+did not check density. Metal fill over our outline is left to the chip's fill step,
+which must keep to the kit's fill rules around our shapes.
+
+Each SRAM sits in a wrapper that ties its BIST inputs low and ``A_DLY`` high. The chip
+has no BIST access to the SRAMs, and no port of the block reaches their BIST pins. Scan
+covers the flops but not the SRAM arrays.
+
+The sign-off's LVS of run r05 took the SRAMs as black boxes. ``edisto_sr_pg.v`` connects
+their ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins to VDD and VSS, so a chip LVS that looks
+inside them needs the kit's SRAM netlists.
+
+Power figures
+-------------
+
+Power comes from the routed layout of run r05 at the typical corner (1.20 V, 25 C), with
+the extracted parasitics and the activity of three testbench runs on the routed netlist
+(``make power power-ratios``). Each run is counted from the start of its power window,
+after the first patch row, to its end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Activity set
+     - Window, ns
+     - Standard cells, mW
+     - SRAMs, mW
+   * - ``test=workload``, full load (all textured, back-to-back groups)
+     - 69,967 to 335,129
+     - 13.386
+     - 8.883
+   * - ``test=idle``, clocks running, no valid input
+     - 70,051 to 258,878
+     - 3.208
+     - 0.319
+   * - ``test=quarter``, one patch in four textured at the 20 frames/s pixel rate
+     - 84,320 to 357,836
+     - 5.995
+     - 3.311
+
+The idle standard-cell power is 23.96% of full load, against a limit of 15%, and this
+limit is not met (it is open in ``signoff/pending``). The quarter-textured power is
+44.78% of full load (limit 45%). The sign-off's own full-load figure is 25.28 mW with the
+SRAMs. ``make handoff`` copies ``power.txt`` and the output of the ratio check into the
+hand-off as they stand.
