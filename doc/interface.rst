@@ -183,9 +183,13 @@ Reset behaviour of the ports
      - AXI4-Lite port
    * - ``core_rst_n`` falls
      - ``pix_tready`` and ``det_tvalid`` fall at once, through logic from the reset
-       port, and stay low while the reset is held
-     - New transfers are refused (ready low) from at most two ``axi_clk`` cycles after
-       the fall. A transfer accepted before that ends with SLVERR
+       port, and stay low while the reset is held. The frame in progress is lost
+     - Transfers complete as usual until the slave sees the reset, at most two
+       ``axi_clk`` cycles after the fall. From then on the readies are low, and a
+       transfer that is buffered or waiting for the core ends with SLVERR. The core
+       registers enter reset one ``core_clk`` cycle later, about two ``axi_clk`` cycles
+       plus one ``core_clk`` cycle after the fall, so no AW, W or AR handshake completes
+       while they are in reset. A response already on the port stays valid until taken
    * - ``core_rst_n`` rises
      - The engine leaves reset disabled. ``pix_tready`` rises within four cycles and
        pixels are discarded. The next frame starts with ``det_tuser``
@@ -199,9 +203,10 @@ Reset behaviour of the ports
      - Unaffected
      - Transfers are accepted from the third ``axi_clk`` edge after the rise
 
-A core reset keeps the projection, dictionary and coefficient tables, except a word being
-written at that moment. Registers return to their reset values. Each reset must be held
-low for at least four ``axi_clk`` cycles with both clocks running.
+A core reset keeps the projection, dictionary and coefficient tables. A table write that
+ends with SLVERR because of the reset may or may not have been made. Registers return to
+their reset values. Each reset must be held low for at least four ``axi_clk`` cycles with
+both clocks running.
 
 Registers
 ---------
@@ -294,7 +299,10 @@ bits 1 to 0 are not 0, ends with SLVERR, reads 0 and changes nothing.
      - Block identifier
 
 ``cfg_irq`` is (FRAME_DONE and IRQ_DONE_EN) or ((FRAME_ERROR or PIXEL_DROPPED) and
-IRQ_ERROR_EN), registered in ``axi_clk``.
+IRQ_ERROR_EN), registered in ``axi_clk``. It follows a change of these bits within two
+``axi_clk`` edges, and a write that clears them has lowered ``cfg_irq`` by the time its
+response appears. An interrupt handler that clears the bits therefore sees ``cfg_irq``
+low once the write's response has arrived, unless a new event has set a bit again.
 
 Tables
 ------
@@ -325,38 +333,74 @@ response, software that clears ENABLE and then polls BUSY until 0 can load table
 Where requests meet
 -------------------
 
+The slave passes one transfer at a time to the registers, and two accesses therefore
+never meet inside the block. The table gives the outcome wherever an access meets
+another access, a frame event or a reset.
+
 .. list-table::
    :header-rows: 1
 
    * - Requests
      - Outcome
-   * - A read and a write to one register, offered in the same cycle
-     - The slave serves one transfer at a time. The write is performed first, so the read
-       returns the new value
-   * - A write to ``WIDTH``, ``HEIGHT`` or ``FLAT_THRESHOLD`` and the start of a frame
-     - A write whose response has arrived before the ``pix_tuser`` transfer applies to
-       that frame. A write issued after it applies to the next frame. In between the order
-       is free. A running frame never changes size
-   * - A table access and a running engine
-     - SLVERR, no change, as above
+   * - A write and a read of one register, offered in the same cycle
+     - The slave buffers both and serves a complete write (address and data) before a
+       waiting read, so the read returns the new value and its response follows the
+       write response. A read is served first, and returns the old value, only if the
+       slave starts it before both halves of the write have arrived
+   * - A write to ``WIDTH``, ``HEIGHT`` or ``FLAT_THRESHOLD`` during a frame
+     - The running frame keeps the values sampled at its start, and each unit keeps its
+       own copy of them. The write takes effect at the next start of frame. A write whose
+       response has arrived before the ``pix_tuser`` transfer applies to that frame, and
+       a write issued after that transfer applies to the next one. In between the order
+       is free
+   * - A table access while ``CTRL.ENABLE`` or ``STATUS.BUSY`` is 1
+     - SLVERR, reads 0, no change. Table access closes at the edge that performs the
+       write setting ENABLE, and opens one cycle after the engine is idle with ENABLE at
+       0. A table access and the engine therefore never share an SRAM
    * - Clearing ENABLE and a table access
      - Transfers are serialized. A table access issued after the response to the clearing
        write sees ENABLE at 0 and succeeds once BUSY is 0
    * - Setting ENABLE and a pixel with ``pix_tuser``
      - A pixel taken before the write reaches the engine is discarded. The order within the
        response's latency is free
-   * - Clearing ENABLE in mid-frame
-     - The frame is aborted. The detail beat on the port, if any, is held until taken and
-       then the detail stream stops. Pixels are discarded. BUSY falls once the engine has
-       flushed, at most a few hundred cycles later, and not before a held detail beat has
-       been taken
+   * - Clearing ENABLE with a group in flight
+     - The frame is aborted. At the first ``core_clk`` edge with ENABLE at 0, every unit
+       drops its work, including the group being collected, the group in the search, the
+       record queue, the feature and patch buffers and the overlap-add. No patch of the
+       dropped groups reaches the detail port, and pixels are then discarded. BUSY falls
+       one cycle later, unless a detail beat is held on the port
+   * - Clearing ENABLE with a detail beat on the port
+     - The beat is held until taken, and then the detail stream stops. BUSY stays 1, and
+       table accesses end with SLVERR, until the beat has been taken. If it is the last
+       beat of its frame, FRAME_DONE is set and ``FRAME_COUNT`` counts the frame when it
+       is taken
+   * - Setting ENABLE again before a held beat of an aborted frame is taken
+     - That beat leaves first, without ``det_tuser``, and the next frame follows with
+       ``det_tuser`` on its first beat. Software that must not pass the stale beat on
+       waits for BUSY at 0 before it sets ENABLE
    * - A sticky status event and a W1C write of the same bit in one cycle
      - The event wins and the bit stays set
-   * - A transfer and a core reset
-     - Refused while the slave sees the core in reset. Accepted before that (a window of at
-       most two ``axi_clk`` cycles after ``core_rst_n`` falls), it ends with SLVERR and may or
-       may not have changed the register or table word
-   * - A transfer and an AXI reset
-     - The transfer is lost. No response is given. If it had reached the core it completes
+   * - The end of a frame and a W1C write of FRAME_DONE
+     - In the same cycle, the bit stays set and ``cfg_irq`` stays high. A write that lands
+       a cycle or more earlier clears the bit before the frame sets it again, and
+       ``cfg_irq`` can then fall for one ``axi_clk`` cycle before it rises again
+   * - The end of a frame and a ``CTRL`` write that clears IRQ_DONE_EN
+     - FRAME_DONE is set but raises no interrupt. ``cfg_irq`` rises when IRQ_DONE_EN is
+       set again while FRAME_DONE is still set
    * - ``FRAME_COUNT`` read and a frame completing
      - Order free: the read returns the old or the new count
+   * - A transfer and a core reset
+     - A transfer that completes before the slave sees the core reset has its usual
+       effect, and the reset then returns a written register to its reset value but keeps
+       a table word. From that point the readies are low, and a transfer that is buffered
+       or waiting for the core ends with SLVERR and may or may not have changed its
+       register or table word. No AW, W or AR handshake completes while the core
+       registers are in reset
+   * - A held response and a core reset
+     - The response stays on the port, unchanged, until it is taken. A transfer buffered
+       behind it ends with SLVERR
+   * - A transfer and an AXI reset
+     - The transfer is lost. No response is given. If it had reached the core it completes
+   * - A held response and an AXI reset
+     - The valid output falls at once and the response is lost. The access itself has
+       already taken effect

@@ -11,10 +11,10 @@ coefficient matrix to get a 4x4 patch of detail. Overlapping patches are summed,
 that each output pixel is the sum of four patches. Flat patches skip the search and
 the regression and contribute zero.
 
-The block is one hard macro, ``edisto_sr``, laid out flat on IHP SG13G2. It holds
-about 30,000 standard cells and eight single-port SRAMs and runs at 106 MHz at the
-slow corner (1.08 V, 125 C). The port-level behaviour, the register map and every
-case where two requests meet are given in :doc:`interface`.
+The block is one hard macro, ``edisto_sr``, laid out flat on IHP SG13G2. Synthesis
+gives 37,439 cells, eight of them single-port SRAMs (run r05), and the block runs at
+106 MHz at the slow corner (1.08 V, 125 C). The port-level behaviour, the register map
+and every case where two requests meet are given in :doc:`interface`.
 
 Data flow
 ---------
@@ -393,24 +393,35 @@ Resets
 Each domain has its own active-low reset. ``core_rst_n`` resets the engine, the
 registers and the table port. ``axi_rst_n`` resets the AXI4-Lite slave alone, and the
 engine keeps running. Each reset passes through a two-flop synchronizer of its own
-domain, which asserts and releases the domain's reset one clock edge after the raw
-reset moves. Every flop of the domain uses that synchronized reset. We do this for the
-whole domain, not only for the release, for two reasons. A flop that drives an SRAM pin
-must not change between clock edges, because an address that moves while the macro
-decodes it can open two word lines and disturb stored words, and a core reset keeps the
-tables. And a flop whose output crosses into the other domain, or feeds such a flop,
-must not change in the other domain's setup window, because the other domain keeps
-running.
+domain, so the domain's reset asserts and releases on a clock edge, the second after
+the raw reset moves. Every flop of the domain uses that synchronized reset. We do this
+for the whole domain, not only for the release, for two reasons. A flop that drives an
+SRAM pin must not change between clock edges, because an address that moves while the
+macro decodes it can open two word lines and disturb stored words, and a core reset
+keeps the tables. And a flop whose output crosses into the other domain, or feeds such
+a flop, must not change in the other domain's setup window, because the other domain
+keeps running.
+
+The core domain waits for the slave before it enters reset. The AXI4-Lite slave sees
+``core_rst_n`` through an ordinary two-flop synchronizer in ``axi_clk`` and holds its
+readies low while it sees the core in reset. The core reset asserts at the first
+``core_clk`` edge after the slave has seen the core reset and stopped accepting, or,
+while the AXI domain is itself in reset, at the first edge after the core's own
+synchronizer. The core registers therefore enter reset about two ``axi_clk`` cycles
+plus one ``core_clk`` cycle after ``core_rst_n`` falls, a few cycles later than the
+synchronizer alone would give, and no AW, W or AR handshake completes while they are in
+reset. Until the slave sees
+the reset, transfers complete as usual. A transfer that is buffered or waiting for the
+core at that point ends with SLVERR, and it may or may not have reached its register or
+table word. The release does not wait for the slave, and by the time the slave sees the
+core out of reset and accepts transfers again, the core registers have left reset.
 
 The ports still stop at once. ``pix_tready`` and ``det_tvalid`` are gated by the raw
 ``core_rst_n``, and the slave's ready and valid outputs by the raw ``axi_rst_n``, so no
-port accepts or offers a transfer from the moment its reset asserts. The AXI4-Lite
-slave also refuses transfers while it sees the core in reset, through an ordinary
-two-flop synchronizer of ``core_rst_n`` in ``axi_clk``. A transfer that the slave has
-accepted before it sees the core reset (at most two ``axi_clk`` cycles after the reset
-asserts) ends with SLVERR. In ``test_mode`` the synchronizers are bypassed, so the
-tester drives the resets directly. Each reset must be held low for at least four
-``axi_clk`` cycles with both clocks running.
+port accepts or offers a transfer from the moment its reset asserts. In ``test_mode``
+the synchronizers and the wait for the slave are bypassed, so the tester drives the
+resets directly. Each reset must be held low for at least four ``axi_clk`` cycles with
+both clocks running.
 
 Scan and clock gates
 ~~~~~~~~~~~~~~~~~~~~
@@ -475,12 +486,109 @@ anchor reads, and groups follow each other without a gap, so the sustained
 all-textured rate is 64 cycles a pixel. The specification's limit is 66 cycles
 (264 cycles a group), which leaves 3% for row and frame overheads. The throughput holds
 for widths that are a multiple of LANES, since the last group of a row may be partial.
-Three lanes would take 85.3 cycles a textured pixel, which misses 20 frames/s, so LANES
-is 4 or 5, set by the first synthesis to whichever comes nearer 30,000 cells.
+Three lanes would take 85.3 cycles a textured pixel, which misses 20 frames/s. LANES
+is therefore 4, the value nearest the estimate of about 30,000 cells that meets the
+frame rate. Five lanes gave 41,569 cells in the first synthesis (run r01, commit
+3e2d41e).
 
 The testbench prints ``FIGURE cycles_per_pixel N``: the output frame period divided by
 the frame's input pixels, in back-to-back frames with input always valid and output
 always ready.
+
+Size by unit
+~~~~~~~~~~~~
+
+The estimate before synthesis was about 30,000 cells. Synthesis of the frozen RTL
+(commit 716df25, run r05) gives 37,439 cells at LANES = 4, eight of them the SRAM
+macros, which is 25% over. We neither pad nor cut the design to meet the estimate. The
+table counts each unit's cells by the instance they sit in, as the synthesis report
+does, with the share of the whole. The plan column is the unit plan behind the
+estimate, as run r01 lists it. Its units add to about 31,300 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Share
+     - Plan
+   * - Anchor search (``u_search``)
+     - 13,087
+     - 1,631
+     - 35.0%
+     - 12,000
+   * - Regression (``u_regress``)
+     - 13,077
+     - 2,166
+     - 34.9%
+     - 10,500
+   * - Feature unit (``u_feature``)
+     - 4,337
+     - 472
+     - 11.6%
+     - 3,500
+   * - Overlap-add (``u_overlap``)
+     - 4,064
+     - 748
+     - 10.9%
+     - 2,000
+   * - Line buffer (``u_linebuf``)
+     - 879
+     - 306
+     - 2.3%
+     - 800
+   * - Registers, AXI4-Lite slave, record queue, reset synchronizers, top level
+     - 1,987
+     - 399
+     - 5.3%
+     - 2,500
+   * - SRAM macros
+     - 8
+     -
+     -
+     -
+   * - Total
+     - 37,439
+     - 5,722
+     - 100%
+     - about 31,300
+
+A unit's cells are its logic, its flops and its clock gates (145 gates in all). Against
+the plan, the regression is 2,577 cells over, the overlap-add 2,064, the search 1,087
+and the feature unit 837. The configuration, the record queue and the top level come
+out 513 under.
+
+The design is register-heavy. Every one of its 5,722 flops carries a reset pin, as
+every flop of the kit does, and the cell used (``sg13g2_dfrbpq_1``) takes 49 um2
+against 7 um2 for a two-input NAND. The flops thus hold 280,300 um2, 48% of the
+583,900 um2 of standard-cell area after synthesis. The large units break down as
+follows, with the cell counts of the run r05 netlist:
+
+- The regression has four slices, one for each bank. A slice holds its bank's input
+  registers (address, write word and byte mask), eight signed 8x8 multipliers, a 128-bit
+  product register and the rounded adder tree, about 2,500 cells and 196 flops. Beside
+  the slices sit the patch buffer, LANES x 4 entries of 60 bits (960 flops), the
+  read-data registers of the four bank wrappers (256 flops), and the multiplexers that
+  select a lane's features and a patch out of the buffer.
+- The search has LANES lanes of about 3,125 cells and 313 flops each. A lane holds its
+  slot of both feature buffers (128 flops), eight signed 8x8 multipliers with 16-bit
+  product registers (128 flops), the adder tree into the 19-bit score, and the
+  compare-and-keep with its best score and index. The dictionary wrapper keeps one
+  64-bit anchor copy for each lane (256 flops in 308 cells).
+- The feature unit multiplies 8-bit coefficients by 10-bit gradients in eight
+  multipliers. It registers the window's gradients and activity (93 flops), the held
+  gradients (80), four sums of product pairs (72), the features (64) and the projection
+  wrapper's read data (64).
+- The overlap-add keeps columns 2 and 3 of the patch on the left (120 flops), the
+  column sums (64), the packing and hold registers of the two output rows (112) and a
+  96-bit output queue, beside the SRAM's address, data and read registers and the ring
+  pointers. Its logic picks one of four sample columns for each patch row, adds the
+  pairs, and rounds and saturates two pixels a cycle.
+
+The RTL is taking a clock gate at the head of each unit for the idle power (run r06),
+which will move the count slightly. The README's figure follows the latest synthesis,
+while the figures in this section stay those of run r05.
 
 Floorplan
 ---------
