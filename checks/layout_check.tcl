@@ -50,12 +50,13 @@ set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 
 # Outline
 set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
-verdict outline [expr {abs($aspect - $die_aspect) <= 0.005 * $die_aspect}] \
-    [format "die %.2f x %.2f um, aspect %.4f for %.1f" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $aspect $die_aspect]
+verdict outline [expr {abs($die_x1 - $die_x0 - $die_width) < 0.001 && abs($die_y1 - $die_y0 - $die_height) < 0.001}] \
+    [format "die %.2f x %.2f um, aspect %.4f, fixed at %.2f x %.2f" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $aspect $die_width $die_height]
 
 # Utilization
-# The target counts the synthesized cells, so it is read from the floorplan
-# database, before scan and repair grew the netlist.
+# With the outline fixed this is a figure, not a target. It counts the
+# synthesized cells, so it is read from the floorplan database, before scan and
+# repair grew the netlist.
 proc cell_areas {target} {
     set cells 0.0
     set macros 0.0
@@ -82,8 +83,8 @@ set floorplan_block [[$floorplan_db getChip] getBlock]
 lassign [box_um [$floorplan_block getCoreArea]] fx0 fy0 fx1 fy1
 lassign [cell_areas $floorplan_block] synthesized macro_area
 set utilization [expr {($synthesized + $macro_area) / ($fx1 - $fx0) / ($fy1 - $fy0)}]
-verdict utilization [expr {abs($utilization - $target_utilization) <= 0.005}] \
-    [format "%.2f %% of the core, synthesized cells %.0f um2 and macros %.0f um2" [expr {100 * $utilization}] $synthesized $macro_area]
+puts [format "%-5s %-24s %.2f %% of the core, synthesized cells %.0f um2 and macros %.0f um2" \
+    info utilization [expr {100 * $utilization}] $synthesized $macro_area]
 
 # Placed cells stay well below routing trouble, whatever scan and repair added.
 set placed_limit 0.62

@@ -70,8 +70,10 @@ set dont_use_cells {
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
-set target_utilization 0.52
-set die_aspect 1.4
+# The outline was fixed at RTL freeze, where it gave the synthesized cells and
+# the macros 52% of the core.
+set die_width 2328.48
+set die_height 1663.20
 # core margins, whole numbers of sites and rows from the die origin
 set core_margin_x 10.08
 set core_margin_y 11.34
@@ -158,6 +160,16 @@ proc read_constraints {} {
     }
     set_case_analysis 0 [get_ports test_mode]
     source $::rc_script
+    clock_wires
+}
+
+# Clock wires
+# The trees route on Metal4 and Metal5, which have a third of Metal2's
+# resistance and, on Metal5, half its capacitance, so estimates take those layers.
+set clock_layers Metal4-Metal5
+
+proc clock_wires {} {
+    set_wire_rc -clock -layers [split $::clock_layers -]
 }
 
 proc check_endpoints {} {

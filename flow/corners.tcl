@@ -38,6 +38,7 @@ proc read_constraints_after_tree {} {
     }
     set_case_analysis 0 [get_ports test_mode]
     source $::rc_script
+    clock_wires
 }
 
 # Hold margin at the SRAMs

@@ -87,6 +87,39 @@ foreach net $trunk_nets {
     set_net_routing -layers Metal4-Metal5 [$net getName]
 }
 
+# Unit gates
+# The placer puts a unit gate among the logic of its enable, away from the units
+# it clocks. At the trunk's end instead, with the register that drives its
+# enable, the tree above the gates stays short and each unit's tree starts at
+# the middle of the core, where the sinks of the biggest units centre.
+set unit_gates {}
+foreach iterm [$tap_net getITerms] {
+    set gate [$iterm getInst]
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    set clocks_gates 0
+    foreach load [$gated getITerms] {
+        if {[$load getInst] ne $gate && [[[$load getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+            set clocks_gates 1
+        }
+    }
+    if {$clocks_gates} {
+        lappend unit_gates $gate
+    }
+}
+set spot 0
+foreach gate $unit_gates {
+    set enable_driver [[[$gate findITerm GATE] getNet] getFirstOutput]
+    foreach inst [list $gate [$enable_driver getInst]] {
+        set x [expr {$trunk_end_x + 12.0 * ($spot % 4) - 18.0}]
+        set y [expr {$trunk_end_y + 8.0 * ($spot / 4) + 6.0}]
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+        incr spot
+    }
+}
+puts "unit gates at the trunk's end: [llength $unit_gates]"
+
 detailed_placement
 foreach inst $trunk_insts {
     $inst setPlacementStatus FIRM
@@ -106,20 +139,48 @@ proc gated_nets {net} {
     return $found
 }
 
+# Gate levels
+# The unit gates hang on the trunk's tap and the AXI pin, and the leaf gates
+# mostly behind them, so the gated nets come in levels, the deepest last.
 set axi_net [[$block findBTerm $axi_clock] getNet]
-set gated [list {*}[gated_nets $tap_net] {*}[gated_nets $axi_net]]
+set levels {}
+set level [list $tap_net $axi_net]
+while {[llength $level]} {
+    set next {}
+    foreach net $level {
+        lappend next {*}[gated_nets $net]
+    }
+    if {[llength $next]} {
+        lappend levels $next
+    }
+    set level $next
+}
+puts "gated clock nets by level: [lmap nets $levels { llength $nets }]"
 
 # Trees
-# The trees behind the clock gates are built first. The builder then starts
-# again at the trunk's tap and at the AXI pin, and balances the time behind each
-# gate against the free flops and the SRAMs. IHP's Liberty limits every pin to a
-# fanout of 8, clock pins too, so the leaves drive 8 sinks at most. The skew
-# bound is half the 0.6 ns limit, the rest being left to routing.
-set tree_options [list -buf_list $tree_cells -root_buf sg13g2_buf_16 -sink_clustering_size 8 -max_skew 0.3]
-clock_tree_synthesis -clk_nets [lmap net $gated { $net getName }] {*}$tree_options
-clock_tree_synthesis -clk_nets [list [$tap_net getName] [$axi_net getName]] {*}$tree_options
+# The trees behind the deepest gates are built first, then each level above,
+# and last the trees from the trunk's tap and the AXI pin. The builder balances
+# the time behind each gate against the free flops and the SRAMs of its level.
+# IHP's Liberty limits every pin to a fanout of 8, clock pins too, so the leaves
+# drive 8 sinks at most. The skew bound is half the 0.6 ns limit, the rest being
+# left to routing.
+# Each level's bound counts its skew and a reserve for routing, and the levels'
+# skews add up, so the gated levels get a tighter bound than the top.
+set tree_options [list -buf_list $tree_cells -root_buf sg13g2_buf_16 -sink_clustering_size 8]
+foreach nets [lreverse $levels] {
+    clock_tree_synthesis -clk_nets [lmap net $nets { $net getName }] {*}$tree_options -max_skew 0.1
+}
+clock_tree_synthesis -clk_nets [list [$tap_net getName] [$axi_net getName]] {*}$tree_options -max_skew 0.3
 
 read_constraints_after_tree
+
+# Tree wiring
+# Every net of the trees keeps to the clock layers, as the estimates assume.
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [lsearch -exact $trunk_nets $net] < 0} {
+        set_net_routing -layers $clock_layers [$net getName]
+    }
+}
 estimate_parasitics -placement
 
 # AXI tree delay

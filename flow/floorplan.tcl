@@ -1,4 +1,4 @@
-# Floorplan: die from the synthesized area, macros placed from the data flow
+# Floorplan: the fixed outline, macros placed from the data flow
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count $threads
 
@@ -28,21 +28,12 @@ foreach inst [$block getInsts] {
 }
 
 # Die and core
-# A die h high and 1.4 h wide leaves a core (1.4 h - 2 mx) by (h - 2 my) inside the
-# margins, which gives a quadratic in h for the core area we need.
-set core_needed [expr {($cell_area + $macro_area) / $target_utilization}]
-set a $die_aspect
+set core_width [expr {$die_width - 2.0 * $core_margin_x}]
+set core_height [expr {$die_height - 2.0 * $core_margin_y}]
 set mx $core_margin_x
 set my $core_margin_y
-set b [expr {2.0 * ($a * $my + $mx)}]
-set c [expr {4.0 * $mx * $my - $core_needed}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set rows [expr {round(($die_height - 2.0 * $my) / $row_height)}]
-set sites [expr {round(($a * $die_height - 2.0 * $mx) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2.0 * $mx}]
-set die_height [expr {$core_height + 2.0 * $my}]
+set rows [expr {round($core_height / $row_height)}]
+set sites [expr {round($core_width / $site_width)}]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
