@@ -47,7 +47,41 @@ sim-backpressure2: PLUSARGS = +seed=2
 sim-%:
 	@mkdir -p $(BUILD)/sim
 	$(call sim_run,$(BENCH_TOP),$(BENCH) $(RTL) $(addprefix -v ,$(MODELS)),tb,+test=$(or $(TEST),$*) $(PLUSARGS)) \
-		> $(BUILD)/sim/$*.log 2>&1 || (tail -20 $(BUILD)/sim/$*.log; false)
+		> $(BUILD)/sim/$*.log 2>&1 && grep -q '^BENCH PASS' $(BUILD)/sim/$*.log || (tail -20 $(BUILD)/sim/$*.log; false)
+
+# Port traces with the unit clock gates working and with every gate held open,
+# compared cycle for cycle for each run, on the probe bench. A run that does not
+# end with BENCH PASS fails its comparison too. The bad target holds the search
+# unit's gate shut for a stretch of the workload, and passes only if the
+# comparison fails on a difference.
+PROBE_TOP = edisto_sr_tb_probes
+TRACE_DIR = $(BUILD)/trace
+TRACE_RUNS = $(TESTS) sparse
+trace_test = $(if $(filter backpressure2,$(1)),backpressure,$(1))
+trace_seed = $(if $(filter backpressure,$(1)),+seed=1)$(if $(filter backpressure2,$(1)),+seed=2)
+trace_run = $(call sim_run,$(PROBE_TOP),$(BENCH) $(RTL) $(addprefix -v ,$(MODELS)),tb,+test=$(call trace_test,$(1)) \
+	$(call trace_seed,$(1)) $(3) +trace=$(2).trace) > $(2).log 2>&1
+TRACE_COMPARE = python3 checks/trace_compare.py
+
+.PHONY: trace-compare trace-compare-bad
+
+sim: sim-sparse
+
+trace-compare: $(addprefix trace-compare-,$(TRACE_RUNS))
+
+trace-compare-%:
+	@mkdir -p $(TRACE_DIR)
+	-$(call trace_run,$*,$(TRACE_DIR)/$*.gated)
+	-$(call trace_run,$*,$(TRACE_DIR)/$*.open,+gates=open)
+	$(TRACE_COMPARE) $(TRACE_DIR)/$*.gated $(TRACE_DIR)/$*.open
+
+trace-compare-bad:
+	@mkdir -p $(TRACE_DIR)/bad
+	-$(call trace_run,workload,$(TRACE_DIR)/bad/workload.gated)
+	-$(call trace_run,workload,$(TRACE_DIR)/bad/workload.shut,+gates=shut:search)
+	$(TRACE_COMPARE) $(TRACE_DIR)/bad/workload.gated $(TRACE_DIR)/bad/workload.shut \
+		> $(TRACE_DIR)/bad/compare.log; status=$$?; cat $(TRACE_DIR)/bad/compare.log; \
+		test $$status -ne 0 && grep -q '^FAIL trace .* cycles differ' $(TRACE_DIR)/bad/compare.log
 
 # Synthesis; LANES overrides the RTL's default
 SYNTH_DIR = $(BUILD)/synth
@@ -452,8 +486,8 @@ bench:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/bench
 
 # Continuous integration; every step runs, and the tally is the last line
-CI_STEPS = model-check bench reset-check reset-check-bad place layout-check layout-check-bad \
-	eqcheck-place early scan-flush scan-flush-bad reset-xsim reset-xsim-bad
+CI_STEPS = model-check bench trace-compare trace-compare-bad reset-check reset-check-bad place layout-check \
+	layout-check-bad eqcheck-place early scan-flush scan-flush-bad reset-xsim reset-xsim-bad
 
 ci:
 	@passed=0; failed=0; \

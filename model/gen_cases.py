@@ -38,7 +38,7 @@ idle
     The stream is empty. Only the tables are loaded.
 
 The generator prints, for each case, the textured fraction (about one in four for
-quarter), a cycle estimate and how often each rounding, tie and saturation boundary is
+quarter, one in 16 or fewer for sparse), a cycle estimate and how often each rounding, tie and saturation boundary is
 hit. For arith it tries seeds in order until every boundary is hit at least three times.
 """
 
@@ -318,6 +318,20 @@ def case_quarter(tables):
     return case
 
 
+def case_sparse(tables):
+    """One patch in 32 to one in 16 textured, in clusters around single spots."""
+    rng = random.Random("edisto sparse")
+    case = Case("sparse", tables, paced=True)
+    threshold = 40
+    while len(case.geometry) < 3:
+        image = ramp(16, 8, start=rng.randint(60, 140), step_x=0.4, step_y=0.3)
+        while textured_fraction(image, threshold) < 1 / 32:
+            spot(rng, image, rng.randrange(8), rng.randrange(16), 1, 70)
+        if textured_fraction(image, threshold) <= 1 / 16:
+            case.frame(image, threshold)
+    return case
+
+
 def case_pixelrate(tables):
     rng = random.Random("edisto pixelrate")
     case = Case("pixelrate", tables, paced=True)
@@ -574,6 +588,7 @@ def build_cases():
         case_idle(standard),
         case_quarter(standard),
         case_pixelrate(standard),
+        case_sparse(standard),
         case_frames(),
         case_backpressure(standard),
         case_reset("reset_core", standard, 5),
@@ -590,7 +605,7 @@ def report(case, result):
     sizes = " ".join(f"{record.frame.width}x{record.frame.height}" for record in result.frames)
     fraction = counts["textured"] / counts["patches"] if counts["patches"] else 0.0
     budget = ""
-    if case.name in ("workload", "idle", "quarter", "pixelrate"):
+    if case.name in ("workload", "idle", "quarter", "pixelrate", "sparse"):
         budget = f" (budget {CYCLE_BUDGET})"
     print(f"{case.name}: frames {sizes or 'none'}, table writes {len(case.table_set.writes())}, "
           f"beats {len(case.beats)}, expect {sum(len(r.frame.beats) for r in result.frames)}, "

@@ -137,6 +137,21 @@ module edisto_sr_tb;
     longint progress_limit = 60000;
     longint cycle_limit = 4000000;
 
+    // Probe points
+    // The bench itself sees only the ports. The probe bench (edisto_sr_tb_probes)
+    // reads these to check the design's inside: no SRAM may be enabled while
+    // sram_quiet is set, and each change of gate_probe_count asks whether the
+    // unit gate gate_probe_unit is closed. probe_context names the step in the
+    // probe bench's reports.
+    localparam int UNIT_FEATURE = 0;
+    localparam int UNIT_SEARCH = 1;
+    localparam int UNIT_REGRESS = 2;
+
+    bit    sram_quiet = 1'b0;
+    int    gate_probe_unit = UNIT_FEATURE;
+    int    gate_probe_count = 0;
+    string probe_context = "";
+
     // Case data
     logic [47:0] table_line [TABLE_LIMIT];
     logic [47:0] rewrite_line [TABLE_LIMIT];

@@ -52,6 +52,36 @@
         return random_below(axi_random, response_delay_max + 1);
     endfunction
 
+    // Lines of idle channels
+    // AXI4-Lite lets a master drive anything on a channel whose valid is low.
+    // With axi_idle_noise set, every such channel gets new address, data and
+    // strobe values half a drive delay after each axi_clk edge.
+    bit          axi_idle_noise = 1'b0;
+    int unsigned noise_state = 32'h3C6E_F372;
+
+    function automatic logic [31:0] noise_word();
+        noise_state ^= noise_state << 13;
+        noise_state ^= noise_state >> 17;
+        noise_state ^= noise_state << 5;
+        return noise_state;
+    endfunction
+
+    always @(posedge axi_clk) begin
+        if (axi_idle_noise) begin
+            #(DRIVE_DELAY / 2.0);
+            if (!cfg_awvalid) begin
+                cfg_awaddr = 16'(noise_word());
+            end
+            if (!cfg_wvalid) begin
+                cfg_wdata = noise_word();
+                cfg_wstrb = 4'(noise_word());
+            end
+            if (!cfg_arvalid) begin
+                cfg_araddr = 16'(noise_word());
+            end
+        end
+    end
+
     // Write transfer
     // A negative hold draws the bready delay at random. The transfer is lost when
     // axi_rst_n asserts, and disturbed when a core reset touches it.

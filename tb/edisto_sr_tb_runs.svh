@@ -179,6 +179,42 @@
         check_pass("finding16_pixel_rate");
     endtask
 
+    // Sparse texture at the pixel rate
+    // At most one patch in 16 is textured, so the units idle between pixels for
+    // far longer than a unit gate takes to close, and every pixel must still be
+    // taken at the first edge. Between frames the bench waits for BUSY to fall
+    // and leaves the engine alone, with no SRAM enabled, before the next frame.
+    localparam int QUIET_CYCLES = 300;
+
+    task automatic run_sparse();
+        source_mode = SOURCE_RATE;
+        source_wait_limit = 0;
+        power_on_reset();
+        load_tables();
+        enable_engine(32'd0);
+        beat_stop = frame_start_beat[0] + frame_pixels[0];
+        start_stream();
+        progress_watch = 1'b1;
+        for (int line = 0; line < frame_count; line++) begin
+            wait_for_line(line);
+            wait_engine_idle(4000, $sformatf("after sparse frame %0d", line));
+            probe_context = $sformatf("engine idle after frame %0d", line);
+            sram_quiet = 1'b1;
+            repeat (QUIET_CYCLES) begin
+                @(posedge core_clk);
+            end
+            sram_quiet = 1'b0;
+            beat_stop = (line + 1 < frame_count)
+                      ? frame_start_beat[line + 1] + frame_pixels[line + 1] : STREAM_LIMIT;
+        end
+        while (!source_done) begin
+            @(posedge core_clk);
+        end
+        progress_watch = 1'b0;
+        $display("  worst pixel wait %0d cycles", pixel_wait_worst);
+        check_final_status(STATUS_FRAME_DONE, frame_count);
+    endtask
+
     task automatic run_frames();
         run_stream_case();
         check_final_status(STATUS_FRAME_DONE, frame_count);
@@ -189,6 +225,7 @@
         source_mode = SOURCE_RANDOM;
         sink_mode = SINK_RANDOM;
         response_delay_max = 3;
+        axi_idle_noise = 1'b1;
         run_stream_case();
         check_final_status(STATUS_FRAME_DONE, frame_count);
     endtask
@@ -210,9 +247,12 @@
         end
         window_time = $realtime;
         print_window("idle_window_ns");
+        probe_context = "idle engine";
+        sram_quiet = 1'b1;
         repeat (IDLE_CYCLES) begin
             @(posedge core_clk);
         end
+        sram_quiet = 1'b0;
         read_register(STATUS, 32'd0, OKAY, "STATUS when idle");
         read_register(FRAME_COUNT, 32'd0, OKAY, "FRAME_COUNT when idle");
         read_register(CTRL, CTRL_ENABLE, OKAY, "CTRL when idle");
@@ -426,6 +466,62 @@
         read_register(dictionary_word, 32'd0, OKAY, "zero anchor restored");
     endtask
 
+    // Table accesses after a rest
+    // Each access starts after GATE_REST cycles without one, so the unit gate of
+    // its SRAM has closed. The words are never read by the engine: projection
+    // words 8 to 63, the bank words of an anchor outside the nonzero set, and a
+    // zero anchor's dictionary word, which is restored.
+    localparam int GATE_REST = 40;
+
+    task automatic rested_access(input int unit, input logic [15:0] address,
+                                 input logic [31:0] data, input bit is_write);
+        string what;
+
+        what = $sformatf("%s of table word %04h after a rest", transfer_kind(!is_write), address);
+        repeat (GATE_REST) begin
+            @(posedge core_clk);
+        end
+        probe_context = what;
+        gate_probe_unit = unit;
+        gate_probe_count++;
+        if (is_write) begin
+            write_register(address, data, 4'hF, OKAY, what);
+        end else begin
+            read_register(address, data, OKAY, what);
+        end
+    endtask
+
+    task automatic check_rested_tables();
+        int          anchor;
+        logic [15:0] address;
+        logic [31:0] data;
+
+        anchor = 1;
+        while (anchor < 255 && table_image.exists(int'(16'h8000 | ((4 * anchor) << 3)))) begin
+            anchor++;
+        end
+
+        address = 16'h1060;
+        data = 32'h2468_ACE1;
+        rested_access(UNIT_FEATURE, address, data, 1'b1);
+        rested_access(UNIT_FEATURE, address, data, 1'b0);
+        table_image[int'(address)] = data;
+
+        for (int bank = 0; bank < 4; bank++) begin
+            address = 16'h8000 | 16'(bank << 13) | 16'((4 * anchor + 1) << 3) | 16'(4 * (bank % 2));
+            data = 32'h1357_9BDF ^ 32'(bank * 32'h0101_0101);
+            rested_access(UNIT_REGRESS, address, data, 1'b1);
+            rested_access(UNIT_REGRESS, address, data, 1'b0);
+            table_image[int'(address)] = data;
+        end
+
+        address = 16'h2000 | 16'(8 * anchor);
+        rested_access(UNIT_SEARCH, address, 32'h0102_0304, 1'b1);
+        rested_access(UNIT_SEARCH, address, 32'h0102_0304, 1'b0);
+        rested_access(UNIT_SEARCH, address, 32'd0, 1'b1);
+        rested_access(UNIT_SEARCH, address, 32'd0, 1'b0);
+    endtask
+
     // Tables, disable and interrupts
     task automatic run_tables();
         logic [31:0] sticky;
@@ -493,6 +589,7 @@
             write_table_line(rewrite_line[index], "table rewrite while idle");
         end
         verify_tables("after the rewrite", -1);
+        check_rested_tables();
         ignore_after_line = -1;
         resync_pending = 1'b1;
         beat_stop = STREAM_LIMIT;
@@ -837,6 +934,106 @@
         axi_release();
     endtask
 
+    // Core reset against a transfer at every phase
+    // The reset falls 0.3 ns after a core_clk edge that is also an axi_clk edge
+    // (fall 0) or after the core_clk edge between two (fall 1). One transfer is
+    // offered after the core_clk edge that lies offset cycles from that edge, from
+    // RESET_REACH before it to RESET_REACH after it: a register write, a register
+    // read, a table write of the word's own value, or a table read. A transfer
+    // taken before the rise must leave the register at its reset value, and one
+    // taken after it must end with OKAY.
+    localparam int RESET_REACH = 8;
+    localparam int RESET_KINDS = 4;
+    localparam logic [31:0] RESET_THRESHOLD = 32'h0000_05A3;
+
+    int reset_taken = 0;
+
+    function automatic string transfer_name(input int kind);
+        case (kind)
+            0:       return "register write";
+            1:       return "register read";
+            2:       return "table write";
+            default: return "table read";
+        endcase
+    endfunction
+
+    function automatic string fall_name(input int fall);
+        if (fall == 0) begin
+            return "after an axi_clk edge";
+        end
+        return "between axi_clk edges";
+    endfunction
+
+    task automatic reset_against_transfer(input int kind, input int fall, input int offset);
+        logic [47:0] line;
+        logic [31:0] data;
+        logic [31:0] expected;
+        logic [1:0]  response;
+        bit          lost;
+        bit          disturbed;
+        longint      accepted;
+        bit          after_rise;
+        longint      fall_cycle;
+        string       what;
+
+        line = table_line[(kind * 17 + offset + RESET_REACH) % table_count];
+        line[31:0] = table_image[int'(line[47:32])];
+        what = $sformatf("reset sweep, %s offered %0d cycles from the fall %s", transfer_name(kind),
+                         offset, fall_name(fall));
+        probe_context = what;
+        @(posedge axi_clk);
+        fork
+            begin
+                repeat (RESET_REACH + fall + offset) begin
+                    @(posedge core_clk);
+                end
+                case (kind)
+                    0: axi_write(FLAT_THRESHOLD, RESET_THRESHOLD, 4'hF, 0, response, lost,
+                                 disturbed, accepted);
+                    1: axi_read(WIDTH, 0, data, response, lost, disturbed, accepted);
+                    2: axi_write(line[47:32], line[31:0], 4'hF, 0, response, lost, disturbed,
+                                 accepted);
+                    default: axi_read(line[47:32], 0, data, response, lost, disturbed, accepted);
+                endcase
+            end
+            begin
+                repeat (RESET_REACH + fall) begin
+                    @(posedge core_clk);
+                end
+                #0.3;
+                fall_cycle = axi_cycle;
+                pulse_core_reset(PHASE_MID);
+            end
+        join
+
+        after_rise = accepted > rise_axi_cycle;
+        if (accepted > fall_cycle && !after_rise) begin
+            reset_taken++;
+        end
+        if (lost) begin
+            fail($sformatf("%s: the transfer was lost", what));
+        end else if (after_rise && response !== OKAY) begin
+            fail($sformatf("%s: taken after the rise and ended with %s", what,
+                           response_name(response)));
+        end else if (kind % 2 == 1 && response === OKAY) begin
+            expected = (kind == 1) ? 32'd320 : line[31:0];
+            if (data !== expected) begin
+                fail($sformatf("%s: read %08h, expected %08h", what, data, expected));
+            end
+        end else if (kind % 2 == 1 && data !== 32'd0) begin
+            fail($sformatf("%s: read %08h with SLVERR, expected 0", what, data));
+        end
+
+        repeat (2) begin
+            @(posedge axi_clk);
+        end
+        case (kind)
+            0: read_raw_check(FLAT_THRESHOLD, after_rise ? RESET_THRESHOLD : 32'd0, what);
+            2: read_raw_check(line[47:32], line[31:0], what);
+            default: read_raw_check(WIDTH, 32'd320, what);
+        endcase
+    endtask
+
     // Core reset at five phases
     // Each reset cuts the frames in flight. The frame sent after the engine is
     // enabled again is checked, and frame 4 is never cut.
@@ -984,6 +1181,19 @@
         // A transfer waiting behind a held response
         queued_across_reset(1'b1);
         queued_across_reset(1'b0);
+
+        // A transfer at every phase around the fall
+        axi_acquire();
+        for (int kind = 0; kind < RESET_KINDS; kind++) begin
+            for (int fall = 0; fall < 2; fall++) begin
+                for (int offset = -RESET_REACH; offset <= RESET_REACH; offset++) begin
+                    reset_against_transfer(kind, fall, offset);
+                end
+            end
+        end
+        $display("  reset sweep: %0d transfers taken while core_rst_n was low", reset_taken);
+        axi_release();
+        verify_tables("after the reset sweep", -1);
         check_pass("finding4_reset_core");
         check_pass("finding13_tables_kept");
     endtask
@@ -1040,6 +1250,63 @@
         read_raw_check(FLAT_THRESHOLD, {21'd0, shadow_threshold}, {what, ": FLAT_THRESHOLD"});
         read_raw_check(ID, BLOCK_ID, {what, ": ID"});
         give_bus();
+    endtask
+
+    // AXI reset against a table access
+    // A table read or a write of the word's own value is offered just after an
+    // axi_clk edge, and axi_rst_n falls 0.3 ns after the core_clk edge offset
+    // cycles later, so that the slave's reset meets the request at every point
+    // of the core's table access. ID is read in the first axi_clk cycle after
+    // the rise: an acknowledge left over from the cut access would answer it
+    // with table data. The word is then read back.
+    localparam int AXI_REACH = 12;
+
+    task automatic axi_reset_against_table(input bit is_read, input int offset);
+        logic [47:0] line;
+        logic [31:0] data;
+        logic [1:0]  response;
+        bit          lost;
+        bit          disturbed;
+        longint      accepted;
+        string       what;
+
+        line = table_line[(7 * offset + int'(is_read)) % table_count];
+        line[31:0] = table_image[int'(line[47:32])];
+        what = $sformatf("AXI reset %0d cycles after a table %s", offset, transfer_kind(is_read));
+        @(posedge axi_clk);
+        fork
+            begin
+                if (is_read) begin
+                    axi_read(line[47:32], 0, data, response, lost, disturbed, accepted);
+                end else begin
+                    axi_write(line[47:32], line[31:0], 4'hF, 0, response, lost, disturbed,
+                              accepted);
+                end
+            end
+            begin
+                repeat (offset) begin
+                    @(posedge core_clk);
+                end
+                #0.3;
+                axi_rst_n = 1'b0;
+                repeat (5) begin
+                    @(posedge axi_clk);
+                end
+                wait_phase(PHASE_MID);
+                axi_rst_n = 1'b1;
+            end
+        join
+        if (is_read && !lost && (response !== OKAY || data !== line[31:0])) begin
+            fail($sformatf("%s: read %08h with %s before the reset, expected %08h", what, data,
+                           response_name(response), line[31:0]));
+        end
+
+        axi_read(ID, 0, data, response, lost, disturbed, accepted);
+        if (lost || response !== OKAY || data !== BLOCK_ID) begin
+            fail($sformatf("%s: ID read %08h with %s just after the reset", what, data,
+                           response_name(response)));
+        end
+        read_raw_check(line[47:32], line[31:0], what);
     endtask
 
     // AXI reset at five phases while the engine runs every frame
@@ -1126,6 +1393,14 @@
         read_register(table_line[0][47:32], table_line[0][31:0], OKAY,
                       "table word read across the AXI reset");
 
+        // A table access cut at every phase, and a new access at once
+        axi_acquire();
+        for (int offset = 0; offset < AXI_REACH; offset++) begin
+            axi_reset_against_table(1'b1, offset);
+            axi_reset_against_table(1'b0, offset);
+        end
+        axi_release();
+
         read_sticky(sticky);
         if (sticky !== STATUS_FRAME_DONE) begin
             fail($sformatf("STATUS sticky bits %h after the AXI resets, expected FRAME_DONE alone",
@@ -1142,6 +1417,7 @@
             "idle":         run_idle();
             "quarter":      run_quarter();
             "pixelrate":    run_pixelrate();
+            "sparse":       run_sparse();
             "frames":       run_frames();
             "backpressure": run_backpressure();
             "reset_core":   run_reset_core();

@@ -1,0 +1,107 @@
+// Testbench with probes inside edisto_sr, for the project's own runs
+`timescale 1ns / 1ps
+
+module edisto_sr_tb_probes;
+
+    edisto_sr_tb tb ();
+
+    // Trace file
+    string trace_name = "";
+    int    trace_file = 0;
+
+    initial begin
+        void'($value$plusargs("trace=%s", trace_name));
+        if (trace_name != "") begin
+            trace_file = $fopen(trace_name, "w");
+            if (trace_file == 0) begin
+                tb.stop_run({"cannot open the trace file ", trace_name});
+            end
+            $fwrite(trace_file, "%s\n", {"cycle core_clk axi_clk core_rst_n axi_rst_n",
+                    " pix_tdata pix_tvalid pix_tready pix_tuser pix_tlast",
+                    " det_tdata det_tvalid det_tready det_tuser det_tlast",
+                    " cfg_awaddr cfg_awvalid cfg_awready cfg_wdata cfg_wstrb cfg_wvalid cfg_wready",
+                    " cfg_bresp cfg_bvalid cfg_bready cfg_araddr cfg_arvalid cfg_arready",
+                    " cfg_rdata cfg_rresp cfg_rvalid cfg_rready cfg_irq",
+                    " scan_en test_mode scan_in scan_out"});
+        end
+    end
+
+    // Port trace
+    // One line per core_clk cycle, taken at the falling edge, when inputs and
+    // outputs have settled.
+    always @(negedge tb.core_clk) begin
+        if (trace_file != 0) begin
+            $fwrite(trace_file, "%0d %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+                    tb.core_cycle, tb.core_clk, tb.axi_clk, tb.core_rst_n, tb.axi_rst_n,
+                    tb.pix_tdata, tb.pix_tvalid, tb.pix_tready, tb.pix_tuser, tb.pix_tlast,
+                    tb.det_tdata, tb.det_tvalid, tb.det_tready, tb.det_tuser, tb.det_tlast);
+            $fwrite(trace_file, " %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+                    tb.cfg_awaddr, tb.cfg_awvalid, tb.cfg_awready, tb.cfg_wdata, tb.cfg_wstrb,
+                    tb.cfg_wvalid, tb.cfg_wready, tb.cfg_bresp, tb.cfg_bvalid, tb.cfg_bready,
+                    tb.cfg_araddr, tb.cfg_arvalid, tb.cfg_arready, tb.cfg_rdata, tb.cfg_rresp,
+                    tb.cfg_rvalid, tb.cfg_rready, tb.cfg_irq);
+            $fwrite(trace_file, " %h %h %h %h\n", tb.dut.scan_en, tb.test_mode, tb.dut.scan_in,
+                    tb.scan_out);
+        end
+    end
+
+    final begin
+        if (trace_file != 0) begin
+            $fclose(trace_file);
+        end
+    end
+
+    // Transfers taken while the core registers are in reset
+    // The core registers may only enter reset once the slave has stopped taking
+    // transfers, so no AW, W or AR handshake may complete at an axi_clk edge
+    // while the core domain's synchronized reset is low.
+    always @(posedge tb.axi_clk) begin
+        if (tb.dut.core_reset_n !== 1'b1) begin
+            if (tb.cfg_awvalid && tb.cfg_awready === 1'b1) begin
+                tb.fail($sformatf("AW handshake while the core registers are in reset (%s)",
+                                  tb.probe_context));
+            end
+            if (tb.cfg_wvalid && tb.cfg_wready === 1'b1) begin
+                tb.fail($sformatf("W handshake while the core registers are in reset (%s)",
+                                  tb.probe_context));
+            end
+            if (tb.cfg_arvalid && tb.cfg_arready === 1'b1) begin
+                tb.fail($sformatf("AR handshake while the core registers are in reset (%s)",
+                                  tb.probe_context));
+            end
+        end
+    end
+
+    // SRAM pins while the engine has nothing to do
+    function automatic void check_macro(input string name, input logic enable,
+                                        input logic write);
+        if (enable !== 1'b0 || write !== 1'b0) begin
+            tb.fail($sformatf("%s enabled (A_MEN %b, A_WEN %b) while the engine has no access to make (%s)",
+                              name, enable, write, tb.probe_context));
+        end
+    endfunction
+
+    always @(posedge tb.core_clk) begin
+        if (tb.sram_quiet) begin
+            check_macro("u_linebuf_ram", tb.dut.u_linebuf.u_linebuf_ram.u_macro.A_MEN,
+                        tb.dut.u_linebuf.u_linebuf_ram.u_macro.A_WEN);
+            check_macro("u_proj_ram", tb.dut.u_feature.u_proj_ram.u_macro.A_MEN,
+                        tb.dut.u_feature.u_proj_ram.u_macro.A_WEN);
+            check_macro("u_dict_ram", tb.dut.u_search.u_dict_ram.u_macro.A_MEN,
+                        tb.dut.u_search.u_dict_ram.u_macro.A_WEN);
+            check_macro("u_bank0_ram", tb.dut.u_regress.u_bank0_ram.u_macro.A_MEN,
+                        tb.dut.u_regress.u_bank0_ram.u_macro.A_WEN);
+            check_macro("u_bank1_ram", tb.dut.u_regress.u_bank1_ram.u_macro.A_MEN,
+                        tb.dut.u_regress.u_bank1_ram.u_macro.A_WEN);
+            check_macro("u_bank2_ram", tb.dut.u_regress.u_bank2_ram.u_macro.A_MEN,
+                        tb.dut.u_regress.u_bank2_ram.u_macro.A_WEN);
+            check_macro("u_bank3_ram", tb.dut.u_regress.u_bank3_ram.u_macro.A_MEN,
+                        tb.dut.u_regress.u_bank3_ram.u_macro.A_WEN);
+            check_macro("u_overlap_ram", tb.dut.u_overlap.u_overlap_ram.u_macro.A_MEN,
+                        tb.dut.u_overlap.u_overlap_ram.u_macro.A_WEN);
+        end
+    end
+
+    `include "edisto_sr_tb_gates.svh"
+
+endmodule
