@@ -101,7 +101,6 @@ module edisto_axil (
             cfg_bvalid <= 1'b0;
             cfg_rvalid <= 1'b0;
             response_error <= 1'b0;
-            cfg_irq <= 1'b0;
         end else begin
             if (write_address_taken) begin
                 write_address_full <= 1'b1;
@@ -157,7 +156,15 @@ module edisto_axil (
             end else if (cfg_rready) begin
                 cfg_rvalid <= 1'b0;
             end
+        end
+    end
 
+    // The interrupt follows the registers on the free clock, so that a closed
+    // root gate does not delay it.
+    always @(posedge free_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_irq <= 1'b0;
+        end else begin
             cfg_irq <= irq_pending;
         end
     end
@@ -166,8 +173,7 @@ module edisto_axil (
 
     // Root gate wake
     assign wake = cfg_awvalid | cfg_wvalid | cfg_arvalid | write_address_full | write_data_full
-                | read_address_full | write_refused | read_refused | req | ack | cfg_bvalid | cfg_rvalid
-                | (cfg_irq != irq_pending);
+                | read_address_full | write_refused | read_refused | req | ack | cfg_bvalid | cfg_rvalid;
 
     // Channel buffers
     wire write_address_load = !write_address_full & cfg_awvalid;

@@ -4,6 +4,7 @@
 // closing pass over the last row's stored sums makes row 2H-1. Finished pixels are packed four to
 // a word into a ring at words 640..1023, from which the output stage sends one row at a time.
 module edisto_overlap (
+    input  wire         free_clk,
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
@@ -595,16 +596,22 @@ module edisto_overlap (
         if (!rst_n) begin
             ram_enable <= 1'b0;
             ram_write <= 1'b0;
-            slot_phase <= 1'b0;
             reader_tags <= 3'd0;
             writer_tags <= 3'd0;
         end else begin
             ram_enable <= any_grant;
             ram_write <= write_grant;
-            slot_phase <= ~slot_phase;
             reader_tags <= enable ? {reader_tags[1:0], reader_grant} : 3'd0;
             writer_tags <= enable ? {writer_tags[1:0], stored_grant} : 3'd0;
         end
+
+    // The slot phase counts every cycle, also while the unit gate is closed, so
+    // that the grants after a rest fall as they would with the gate open.
+    always @(posedge free_clk or negedge rst_n)
+        if (!rst_n)
+            slot_phase <= 1'b0;
+        else
+            slot_phase <= ~slot_phase;
 
     wire ram_address_clk;
     wire ram_data_clk;

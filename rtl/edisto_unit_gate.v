@@ -19,14 +19,20 @@ module edisto_unit_gate #(
     localparam BITS = $clog2(HOLD + 1);
 
     reg            open_q;
+    reg            awake_q;
     reg [BITS-1:0] hold;
 
+    // Logic that waits for the gate, such as the AXI readies, follows a copy of
+    // the enable register, so that the port's timing does not depend on the
+    // gate itself and a gate held open in a test changes no port.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             open_q <= 1'b1;
+            awake_q <= 1'b1;
             hold <= HOLD[BITS-1:0];
         end else begin
             open_q <= wake | (hold != {BITS{1'b0}});
+            awake_q <= wake | (hold != {BITS{1'b0}});
             if (wake) begin
                 hold <= HOLD[BITS-1:0];
             end else if (hold != {BITS{1'b0}}) begin
@@ -35,7 +41,7 @@ module edisto_unit_gate #(
         end
     end
 
-    assign open = open_q;
+    assign open = awake_q;
 
     edisto_clock_gate u_cell (
         .clk(clk),
