@@ -14,7 +14,7 @@ MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilo
 	$(foreach size,$(SRAMS),$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
 
 .PHONY: all cases lint sim synth eqcheck eqcheck-place eqcheck-route reset-check \
-	floorplan scan_swap pins pdn global_place scan_stitch place cts route finish \
+	floorplan scan_swap pins pdn global_place scan_stitch place cts route eco finish \
 	layout-check layout-check-bad picture picture-route gds views handoff ports-check ports-check-bad \
 	clock-report clock-report-bad early signoff feeds clean FORCE
 .DELETE_ON_ERROR:
@@ -126,6 +126,7 @@ export EDISTO_THREADS = $(THREADS)
 $(PLACE_STAGES): %: $(BUILD)/%.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
 
 $(STAMPS)/floorplan.sum: $(NETLIST)
@@ -193,19 +194,22 @@ $(ROUTE_PICTURE): $(BUILD)/final.def flow/picture.tcl $(FLOW)
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture_route.log 2>&1 \
 		|| (tail -20 $(BUILD)/logs/picture_route.log; false)
 
-# Clock tree, routing and finishing, with stamps as for the stages above. These
-# stages time both corners in one session, with the settings of flow/corners.tcl.
+# Clock tree, routing, the routing ECO and finishing, with stamps as for the
+# stages above. These stages time both corners in one session, with the settings
+# of flow/corners.tcl.
 ROUTE_FLOW = flow/corners.tcl $(FLOW_SDC)
 
 $(STAMPS)/cts.sum: $(BUILD)/place.odb $(ROUTE_FLOW)
 $(STAMPS)/route.sum: $(BUILD)/cts.odb $(ROUTE_FLOW)
-$(STAMPS)/finish.sum: $(BUILD)/route.odb $(ROUTE_FLOW)
+$(STAMPS)/eco.sum: $(BUILD)/route.odb $(ROUTE_FLOW)
+$(STAMPS)/finish.sum: $(BUILD)/eco.odb $(ROUTE_FLOW)
 
 $(BUILD)/cts.odb: $(STAMPS)/cts.sum
 $(BUILD)/route.odb: $(STAMPS)/route.sum
+$(BUILD)/eco.odb: $(STAMPS)/eco.sum
 $(BUILD)/final.odb: $(STAMPS)/finish.sum
 
-$(BUILD)/cts.odb $(BUILD)/route.odb $(BUILD)/final.odb:
+$(BUILD)/cts.odb $(BUILD)/route.odb $(BUILD)/eco.odb $(BUILD)/final.odb:
 	@mkdir -p $(BUILD)/logs
 	$(call pnr_run,flow/$(basename $(notdir $<)).tcl,$(BUILD)/logs/$(basename $(notdir $<)).log) > /dev/null \
 		|| (tail -20 $(BUILD)/logs/$(basename $(notdir $<)).log; false)

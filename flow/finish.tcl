@@ -1,7 +1,7 @@
 # Finishing: fill, final checks, final database, DEF, netlist and parasitics
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
-load_stage_corners route
+load_stage_corners eco
 set ::clock_tree_built 1
 read_constraints
 file mkdir $reports_dir
