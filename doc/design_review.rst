@@ -161,3 +161,75 @@ it tests held.
        first row is accepted into columns that the pass has read.
      - ``test=pixelrate`` (all textured, one pixel every 69 cycles, back-to-back frames, the
        bench fails if a pixel is not taken before the next one is due).
+
+Review of the unit clock gates
+------------------------------
+
+The revision that put each unit behind a unit clock gate, and fixed the outline at RTL
+freeze, was reviewed in the same way before it was built. Its findings are numbered U1
+to U5. ``make trace-compare`` runs every bench run twice, once with the unit gates
+working and once with every gate held open from the probe bench
+(``tb/edisto_sr_tb_probes.sv``), and compares the port traces cycle for cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - U1
+     - With an asynchronous reset entry, ``axi_rst_n`` falling just before a core edge
+       would clear the slave's request flops inside the setup window of the core flops
+       that sample them, and a gate enable or table write enable could go metastable.
+     - serious
+     - Each domain's reset is asserted and released on its own clock, and every flop
+       clears from that synchronized reset. No register behind a unit gate of the core
+       drives a path into the AXI domain.
+     - ``make reset-check`` (no raw reset on an asynchronous pin, and no register
+       behind one of the six unit gates feeding the AXI domain) and ``make
+       reset-check-bad``, which it must refuse; ``test=reset_core`` and
+       ``test=reset_axi`` with the gates working and held open (``make
+       trace-compare``).
+   * - U2
+     - State that another unit changes is lost while its gate is closed, and the search
+       can deadlock: the regression hands a feature buffer back after the search gate
+       has closed, and ``pix_tready`` stays low for good.
+     - serious
+     - The search's gate stays open while the regression is busy, each gate stays open
+       while a neighbour that hands it state is busy, and the few registers that count
+       on their own (the overlap-add's slot phase, the pixel port stage, the interrupt
+       output) run on the free clock.
+     - ``test=quarter`` and ``test=sparse`` (one patch in 23 textured, rests of 300
+       cycles between frames, each pixel taken at the first edge), bit-exact; ``make
+       trace-compare`` on all thirteen runs (run r08).
+   * - U3
+     - The idle saving was estimated as if the whole tree above the gates stopped, while
+       the trunk and the free flops keep running.
+     - serious
+     - The idle power of the first routed layout was split by branch before the RTL
+       changed. The free set is 39 core flops and 8 AXI flops, and the unit gates sit
+       with their enable registers at the trunk's end.
+     - ``make power-branches`` on run r05 (its run record) and on runs r07 and r08;
+       ``make power-ratios`` on the routed layout (idle / full 0.0359 in run r07).
+   * - U4
+     - A core reset during a table write could move the SRAM address inside its 0.85 ns
+       hold and write another word.
+     - minor
+     - Already prevented by the synchronous reset entry: the address registers change
+       just after a clock edge, on a timed path.
+     - ``make reset-check`` and ``test=reset_core``, which reads the tables back after
+       each reset.
+   * - U5
+     - The AXI port accepts a transfer for up to one ``axi_clk`` cycle after the
+       registers behind it have entered reset.
+     - minor
+     - The core enters reset only once the slave has seen the core reset and stopped
+       taking transfers, or is in reset itself.
+     - The reset sweep of ``test=reset_core``: 136 falls of ``core_rst_n``, on and
+       between ``axi_clk`` edges, each with a register or table transfer offered from
+       eight core cycles before to eight after. The probe bench fails any AW, W or AR
+       handshake while the core registers are in reset. It failed at 16 of the 136
+       points on the RTL of 716df25 and passes since dc4a0e4.
