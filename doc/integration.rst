@@ -4,8 +4,9 @@ Integration notes
 ``edisto_sr`` is one flat hard macro of 2328.48 x 1663.20 um with eight SRAMs inside, its
 own clock trees, a power grid up to TopMetal1 and full scan. These notes give what the chip
 team needs to place it, connect it and time it. What is seen at the ports and registers is
-in :doc:`interface`. Unless a section says otherwise, every figure here comes from run r05
-(commit d18277b, see ``runs/r05_first_full_pass.rst``).
+in :doc:`interface`. Unless a section says otherwise, every figure here comes from run r08,
+the routed layout of the RTL of commit 35cafdd built with the layout flow of commit
+7eddb8e, and from the hand-off views of that layout.
 
 Views
 -----
@@ -67,7 +68,7 @@ and VSS as supply pins in the LEF, the models and the netlist with supply pins, 
 supplies on every instance of that netlist. The hand-off fails on any mismatch or on a
 construct that the check cannot read. ``make ports-check`` runs it alone, and ``make
 ports-check-bad`` gives it a LEF with ``det_tready`` turned into an output and a netlist
-with ``pix_tuser`` renamed, and passes only if the check reports both. On run r05 all 38
+with ``pix_tuser`` renamed, and passes only if the check reports both. On run r08 all 38
 ports (36 signal ports with 11 buses, and the two supplies) agree in the six views.
 
 Outline and pins
@@ -75,18 +76,19 @@ Outline and pins
 
 The die is 2328.48 x 1663.20 um with its origin at the lower left corner, and the core
 sits 10.08 um inside the east and west edges and 11.34 um inside the north and south
-edges. Signal pins are 0.2 um wide and reach 0.72 um into the block, on Metal3 at the
-west and east edges (0.84 um apart) and on Metal2 at the south edge (0.96 um apart). The
-north edge has no pins. ``flow/pins.tcl`` places them next to the logic that serves
-them: the clocks in the lowest slots of the west edge with the resets just above, the
-AXI4-Lite port between bank 2 and the projection macro, the pixel port between the
-projection macro and the line buffer, the detail port on the east edge below the
-overlap macro, and the test ports on the south edge west of bank 2.
+edges. The outline has been fixed since the RTL freeze, and the cells and macros of run
+r08 fill 52.03% of the core. Signal pins are 0.2 um wide and reach 0.72 um into the
+block, on Metal3 at the west and east edges (0.84 um apart) and on Metal2 at the south
+edge (0.96 um apart). The north edge has no pins. ``flow/pins.tcl`` places them next to
+the logic that serves them: the clocks in the lowest slots of the west edge with the
+resets just above, the AXI4-Lite port between bank 2 and the projection macro, the pixel
+port between the projection macro and the line buffer, the detail port on the east edge
+below the overlap macro, and the test ports on the south edge west of bank 2.
 
-The table is the LEF of run r05, written by ``python3 checks/pin_table.py --top
-edisto_sr build/edisto_sr/handoff/edisto_sr.lef`` (``make handoff`` leaves the same
-output in ``pins.rst``). Positions are pin centres along the edge. They follow the macro
-placement, so a new layout needs the table generated again.
+The table was generated from the LEF of run r08 by ``python3 checks/pin_table.py --top
+edisto_sr build/edisto_sr/handoff/edisto_sr.lef``, which ``make handoff`` runs to write
+``pins.rst``. Positions are pin centres along the edge. They follow the placement of the
+macros and of the logic behind each port, so a new layout needs the table generated again.
 
 .. list-table::
    :header-rows: 1
@@ -120,142 +122,142 @@ placement, so a new layout needs the table generated again.
      - ``cfg_wdata[31:0]``
      - input
      - Metal3
-     - y = 668.22 to 780.78
+     - y = 679.98 to 795.90
    * - west
      - ``cfg_bresp[1:0]``
      - output
      - Metal3
-     - y = 698.46 to 726.18
+     - y = 690.06 to 726.18
    * - west
      - ``cfg_rresp[1:0]``
      - output
      - Metal3
-     - y = 699.30 to 725.34
-   * - west
-     - ``cfg_wvalid``
-     - input
-     - Metal3
-     - y = 711.06
-   * - west
-     - ``cfg_bready``
-     - input
-     - Metal3
-     - y = 711.90
+     - y = 703.50 to 725.34
    * - west
      - ``cfg_wready``
      - output
      - Metal3
-     - y = 712.74
+     - y = 713.58
    * - west
      - ``cfg_bvalid``
      - output
      - Metal3
-     - y = 713.58
+     - y = 714.42
    * - west
      - ``cfg_awready``
      - output
      - Metal3
-     - y = 714.42
+     - y = 715.26
    * - west
      - ``cfg_arready``
      - output
      - Metal3
-     - y = 715.26
+     - y = 716.10
    * - west
      - ``cfg_rvalid``
      - output
      - Metal3
      - y = 716.94
    * - west
-     - ``cfg_awvalid``
+     - ``cfg_bready``
      - input
      - Metal3
      - y = 717.78
    * - west
-     - ``cfg_arvalid``
+     - ``cfg_wvalid``
      - input
      - Metal3
      - y = 718.62
+   * - west
+     - ``cfg_awvalid``
+     - input
+     - Metal3
+     - y = 720.30
    * - west
      - ``cfg_rready``
      - input
      - Metal3
      - y = 721.98
    * - west
-     - ``cfg_araddr[15:0]``
+     - ``cfg_arvalid``
      - input
      - Metal3
-     - y = 732.06 to 795.06
-   * - west
-     - ``cfg_wstrb[3:0]``
-     - input
-     - Metal3
-     - y = 733.74 to 743.82
+     - y = 722.82
    * - west
      - ``cfg_awaddr[15:0]``
      - input
      - Metal3
-     - y = 737.10 to 782.46
+     - y = 731.22 to 792.54
+   * - west
+     - ``cfg_araddr[15:0]``
+     - input
+     - Metal3
+     - y = 733.74 to 799.26
+   * - west
+     - ``cfg_wstrb[3:0]``
+     - input
+     - Metal3
+     - y = 736.26 to 738.78
    * - west
      - ``cfg_irq``
      - output
      - Metal3
-     - y = 742.98
+     - y = 743.82
    * - west
      - ``cfg_rdata[31:0]``
      - output
      - Metal3
-     - y = 753.06 to 799.26
+     - y = 747.18 to 791.70
    * - west
      - ``pix_tdata[7:0]``
      - input
      - Metal3
-     - y = 1054.62 to 1060.50
+     - y = 1031.94 to 1037.82
    * - west
      - ``pix_tvalid``
      - input
      - Metal3
-     - y = 1061.34
+     - y = 1038.66
    * - west
      - ``pix_tuser``
      - input
      - Metal3
-     - y = 1062.18
+     - y = 1039.50
    * - west
      - ``pix_tlast``
      - input
      - Metal3
-     - y = 1063.02
+     - y = 1040.34
    * - west
      - ``pix_tready``
      - output
      - Metal3
-     - y = 1063.86
+     - y = 1041.18
    * - east
      - ``det_tdata[15:0]``
      - output
      - Metal3
-     - y = 1181.46 to 1194.06
+     - y = 1223.46 to 1236.06
    * - east
      - ``det_tvalid``
      - output
      - Metal3
-     - y = 1194.90
+     - y = 1236.90
    * - east
      - ``det_tready``
      - input
      - Metal3
-     - y = 1195.74
+     - y = 1237.74
    * - east
      - ``det_tuser``
      - output
      - Metal3
-     - y = 1196.58
+     - y = 1238.58
    * - east
      - ``det_tlast``
      - output
      - Metal3
-     - y = 1197.42
+     - y = 1239.42
    * - south
      - ``scan_en``
      - input
@@ -292,19 +294,20 @@ Clocks
    * - ``core_clk``
      - 9.43 ns (106 MHz)
      - 40 ns
-     - 2.058 / 0.976 ns
-     - 0.378 / 0.191 ns
+     - 2.547 / 1.189 ns
+     - 0.303 / 0.154 ns
      - 20 fF
    * - ``axi_clk``
      - 18.86 ns (53 MHz)
      - 40 ns
-     - 2.003 / 0.849 ns
-     - 0.035 / 0.017 ns
+     - 2.439 / 1.034 ns
+     - 0.137 / 0.050 ns
      - 6.6 fF
 
-Insertion and skew are those of ``make clock-report`` on run r05, with the
-``sg13g2_buf_8`` driver that the constraints assume on each clock port. The capacitance
-is the slow model's.
+Insertion and skew are those of ``make clock-report`` on run r08, with the
+``sg13g2_buf_8`` driver that the constraints assume on each clock port. They are
+measured at the flop and SRAM clock pins, behind the clock gates. The capacitance is the
+slow model's.
 
 ``axi_clk`` must be the synchronous divide-by-two of the source of ``core_clk``, with its
 rising edges on every other rising edge of ``core_clk``. Paths between the two domains are
@@ -313,7 +316,7 @@ phase at the block's ports. The block allows at most 0.2 ns of offset between th
 ports, in either direction, and is timed with that offset on every crossing path. Chip
 timing must check the offset, since the block's Liberty models have no view of the
 internal crossing paths. The two trees inside the block are built to the same insertion,
-and their mean arrivals were 0.033 ns apart at the slow corner and 0.067 ns at the fast
+and their mean arrivals were 0.014 ns apart at the slow corner and 0.077 ns at the fast
 one. In scan shift both ports carry the tester's clock in phase.
 
 The models carry the insertion as clock-tree arcs on each clock port
@@ -322,15 +325,51 @@ the mean arrival at our registers, so the chip's registers on the other side of 
 must be clocked at about the same time as ours. The chip's clock tree should take our
 clock ports as sinks with the models' insertion, which balances its registers with ours.
 
+Clock gating
+~~~~~~~~~~~~
+
+Each unit of the core (line buffer, feature unit, record queue, search, regression and
+overlap-add) runs behind a unit clock gate, and the whole AXI domain behind a root gate.
+Most of the leaf gates of the register banks sit behind these. Every gate is the kit's
+latch-based ``sg13g2_slgcp_1``. The core's clock runs free along a trunk from the pin, on
+Metal4 and Metal5, to the middle of the search lanes. The six unit gates hang on the end
+of that trunk and are placed there together with the registers that drive their
+enables. The root gate sits at the top of the ``axi_clk`` tree. A gate opens one cycle
+before work can reach its unit, from an enable register on the free clock, and stays
+open for seven more edges after the last wake.
+
+``scan_en`` drives the test enable of every gate, unit and leaf gates alike, so every
+flop is clocked in scan shift. A few flops must see every edge and run on the free
+clocks. On ``core_clk`` these are the reset synchronizer, the enable registers of the
+unit gates, the pixel port's input stage and ready, and the overlap-add's slot phase
+(40 flops). On ``axi_clk`` they are the reset synchronizer, the root gate's registers,
+the slave's synchronizer of the core reset and ``cfg_irq`` (10 flops). The other 5,702
+of the 5,752 flops are gated.
+
+Nothing changes at the clock ports. The chip drives both clocks free-running, as before,
+and has no enable to provide. The pin capacitances and the models' clock-tree arcs are
+those of the trees with their gates. The testbench compares every port, cycle for
+cycle, with the gates working and with every gate held open, and finds them equal in
+all 13 runs (Testbench, section Trace comparison).
+
+The one effect that the ports show is the rest of the AXI4-Lite slave. Its readies
+follow a copy of the root gate's enable register, so they are low after eight
+``axi_clk`` cycles in which the slave had nothing to do, whether the gate itself works or
+is held open, and the first valid raises them one ``axi_clk`` cycle later
+(:doc:`interface`, section AXI4-Lite port). A master that keeps to AXI4-Lite waits for
+ready and needs no change, but a bus monitor or a chip testbench that expects the
+readies high while the bus is idle will see them low.
+
 Resets
 ------
 
 Both resets are asynchronous and active low, and either may be asserted alone. Each must be
 held low for at least four ``axi_clk`` cycles with both clocks running, because the
 assertion as well as the release passes through a two-flop synchronizer of its domain.
-``test_mode`` bypasses the synchronizers for the tester. The ports that must stop at once
-are gated by the raw reset port through one gate each, so they fall while the reset is
-still on its way through the synchronizer.
+The core domain also waits for the AXI4-Lite slave to stop taking transfers before it
+enters reset. ``test_mode`` bypasses the synchronizers and that wait for the tester. The
+ports that must stop at once are gated by the raw reset port through one gate each, so
+they fall while the reset is still on its way through the synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -341,8 +380,8 @@ still on its way through the synchronizer.
      - Unaffected
    * - ``core_rst_n``
      - ``pix_tready``, ``det_tvalid``
-     - The engine, the registers and the table port. The AXI4-Lite slave stops taking
-       transfers once it sees the core reset
+     - The engine, the registers and the table port, once the AXI4-Lite slave has seen
+       the core reset and stopped taking transfers
      - The AXI4-Lite slave's own state, and the contents of the projection, dictionary
        and coefficient tables
    * - ``axi_rst_n``
@@ -354,15 +393,16 @@ The other outputs are not gated and change only once the synchronized reset reac
 their registers. Which transfers complete and which end with SLVERR around a reset is
 given in :doc:`interface`, section Reset behaviour of the ports.
 
-The gates from the reset ports show in the models as combinational arcs. At the slow
-corner ``core_rst_n`` reaches ``pix_tready`` in 1.88 ns and ``det_tvalid`` in 2.13 ns,
-and ``axi_rst_n`` reaches the AXI4-Lite ready and valid outputs in at most 1.01 ns (0.77,
-0.91 and 0.44 ns at the fast corner). Inside the block each reset port is timed within
+The gates from the reset ports show in the models as combinational arcs. At 0.1 ns of
+transition and the budget's load, taking the later of rise and fall, ``core_rst_n``
+reaches ``pix_tready`` in 2.46 ns and ``det_tvalid`` in 2.68 ns at the slow corner, and
+``axi_rst_n`` reaches the AXI4-Lite ready and valid outputs in at most 1.93 ns (1.03,
+1.16 and 0.82 ns at the fast corner). Inside the block each reset port is timed within
 one period of its own clock to its synchronizer and to these gates, with no hold
 requirement. The models show the paths into the synchronizers as setup arcs on the reset
-ports. At the slow corner these are -0.68 ns for ``core_rst_n`` against ``core_clk``,
--1.00 ns against ``axi_clk`` (the AXI4-Lite slave's own view of the core reset) and
--0.79 ns for ``axi_rst_n``. Because every path from a reset port ends in a synchronizer
+ports. At the slow corner these are -0.58 ns for ``core_rst_n`` against ``core_clk``,
+-0.78 ns against ``axi_clk`` (the AXI4-Lite slave's own view of the core reset) and
+-0.33 ns for ``axi_rst_n``. Because every path from a reset port ends in a synchronizer
 or in an output gate, the chip may time both resets as asynchronous inputs.
 
 Port timing
@@ -413,9 +453,9 @@ constraints give each input a driver and each output a load, as in the table.
 The models count from the clock port instead. An input budget of 3.8 / 0 ns means the
 chip may change the input from the mean arrival at our registers until 3.8 ns after it.
 The model's setup and hold at the port must then fit inside that window. For example, at
-the slow corner the pixel inputs need 1.26 ns of hold after the clock edge at the port,
-and the earliest of our registers sees the edge 1.55 ns after the port, so an input that
-keeps to its budget holds 0.30 ns longer than needed. For an output, the latest
+the slow corner the pixel inputs need 1.77 ns of hold after the clock edge at the port,
+and the earliest of our registers sees the edge 2.05 ns after the port, so an input that
+keeps to its budget holds 0.28 ns longer than needed. For an output, the latest
 clock-to-output must come at least the budget before the next mean arrival, and the
 earliest must come after the mean arrival of the same edge.
 
@@ -423,13 +463,14 @@ The table compares the slow and fast models with the budgets of
 ``signoff/edisto_sr.limits.toml``, at 0.1 ns of transition on the clock and data ports
 and with the budget's load on each output. Each figure is the worst over the
 interface's ports, and the port that sets it is named. Our registers see the clock edge
-1.55 to 1.90 ns after the ``core_clk`` port and 1.91 to 1.94 ns after the ``axi_clk`` port
-at the slow corner (0.69 to 0.87 ns and 0.83 to 0.85 ns at the fast corner), and each
-budget is taken from the end of that range which is harder to meet. The table is written
-by ``python3 checks/port_timing.py --top edisto_sr --limits
-signoff/edisto_sr.limits.toml --liberty slow=build/edisto_sr/handoff/edisto_sr_slow.lib
---liberty fast=build/edisto_sr/handoff/edisto_sr_fast.lib`` from the models of run r05
-(``port_timing.rst`` in the hand-off).
+2.05 to 2.34 ns after the ``core_clk`` port and 2.22 to 2.36 ns after the ``axi_clk`` port
+at the slow corner (0.92 to 1.05 ns and 0.97 to 1.03 ns at the fast corner), and each
+budget is taken from the end of that range which is harder to meet. The table was
+generated from the models of run r08 by ``python3 checks/port_timing.py --top edisto_sr
+--limits signoff/edisto_sr.limits.toml --liberty
+slow=build/edisto_sr/handoff/edisto_sr_slow.lib --liberty
+fast=build/edisto_sr/handoff/edisto_sr_fast.lib``, which ``make handoff`` runs to write
+``port_timing.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -446,98 +487,98 @@ signoff/edisto_sr.limits.toml --liberty slow=build/edisto_sr/handoff/edisto_sr_s
      - inputs
      - 3.8 / 0
      - setup
-     - -0.45 (``pix_tvalid``)
-     - at most 3.73 (4.18 to spare)
-     - -0.24 (``pix_tvalid``)
-     - at most 4.76 (5.00 to spare)
+     - -0.17 (``pix_tvalid``)
+     - at most 3.29 (3.45 to spare)
+     - -0.12 (``pix_tvalid``)
+     - at most 4.58 (4.70 to spare)
    * -
      - inputs
      - 3.8 / 0
      - hold
-     - 1.26 (``pix_tdata[0]``)
-     - at most 1.55 (0.30 to spare)
-     - 0.57 (``pix_tdata[0]``)
-     - at most 0.69 (0.12 to spare)
+     - 1.77 (``pix_tdata[2]``)
+     - at most 2.05 (0.28 to spare)
+     - 0.76 (``pix_tdata[2]``)
+     - at most 0.92 (0.16 to spare)
    * -
      - outputs
      - 3.8 / 0
      - clock to output, latest
-     - 2.67 (``pix_tready``)
-     - at most 7.18 (4.51 to spare)
-     - 1.16 (``pix_tready``)
-     - at most 6.32 (5.17 to spare)
+     - 3.35 (``pix_tready``)
+     - at most 7.68 (4.34 to spare)
+     - 1.42 (``pix_tready``)
+     - at most 6.55 (5.14 to spare)
    * -
      - outputs
      - 3.8 / 0
      - clock to output, earliest
-     - 2.62 (``pix_tready``)
-     - at least 1.90 (0.72 to spare)
-     - 1.14 (``pix_tready``)
-     - at least 0.87 (0.27 to spare)
+     - 3.26 (``pix_tready``)
+     - at least 2.34 (0.92 to spare)
+     - 1.38 (``pix_tready``)
+     - at least 1.05 (0.33 to spare)
    * - Detail
      - inputs
      - 4.7 / 0
      - setup
-     - 0.64 (``det_tready``)
-     - at most 2.83 (2.18 to spare)
-     - 0.21 (``det_tready``)
-     - at most 3.86 (3.65 to spare)
+     - 0.54 (``det_tready``)
+     - at most 2.39 (1.84 to spare)
+     - 0.16 (``det_tready``)
+     - at most 3.68 (3.52 to spare)
    * -
      - inputs
      - 4.7 / 0
      - hold
-     - 1.08 (``det_tready``)
-     - at most 1.55 (0.47 to spare)
-     - 0.50 (``det_tready``)
-     - at most 0.69 (0.20 to spare)
+     - 1.50 (``det_tready``)
+     - at most 2.05 (0.56 to spare)
+     - 0.70 (``det_tready``)
+     - at most 0.92 (0.22 to spare)
    * -
      - outputs
      - 4.7 / 0
      - clock to output, latest
-     - 3.03 (``det_tvalid``)
-     - at most 6.28 (3.25 to spare)
-     - 1.32 (``det_tvalid``)
-     - at most 5.42 (4.11 to spare)
+     - 3.32 (``det_tvalid``)
+     - at most 6.78 (3.46 to spare)
+     - 1.47 (``det_tvalid``)
+     - at most 5.65 (4.19 to spare)
    * -
      - outputs
      - 4.7 / 0
      - clock to output, earliest
-     - 2.51 (``det_tdata[11]``)
-     - at least 1.90 (0.61 to spare)
-     - 1.11 (``det_tdata[11]``)
-     - at least 0.87 (0.24 to spare)
+     - 3.07 (``det_tdata[8]``)
+     - at least 2.34 (0.73 to spare)
+     - 1.36 (``det_tdata[8]``)
+     - at least 1.05 (0.31 to spare)
    * - AXI4-Lite
      - inputs
      - 8.5 / 0
      - setup
-     - -0.64 (``cfg_wstrb[3]``)
-     - at most 8.42 (9.06 to spare)
-     - -0.30 (``cfg_wstrb[3]``)
-     - at most 9.51 (9.81 to spare)
+     - -0.58 (``cfg_arvalid``)
+     - at most 8.00 (8.59 to spare)
+     - -0.28 (``cfg_arvalid``)
+     - at most 9.33 (9.61 to spare)
    * -
      - inputs
      - 8.5 / 0
      - hold
-     - 1.37 (``cfg_araddr[6]``)
-     - at most 1.91 (0.54 to spare)
-     - 0.59 (``cfg_araddr[6]``)
-     - at most 0.83 (0.24 to spare)
+     - 1.77 (``cfg_wdata[6]``)
+     - at most 2.22 (0.44 to spare)
+     - 0.78 (``cfg_wdata[6]``)
+     - at most 0.97 (0.19 to spare)
    * -
      - outputs
      - 8.5 / 0
      - clock to output, latest
-     - 3.56 (``cfg_arready``)
-     - at most 12.27 (8.71 to spare)
-     - 1.51 (``cfg_arready``)
-     - at most 11.19 (9.68 to spare)
+     - 3.82 (``cfg_awready``)
+     - at most 12.58 (8.76 to spare)
+     - 1.62 (``cfg_awready``)
+     - at most 11.33 (9.71 to spare)
    * -
      - outputs
      - 8.5 / 0
      - clock to output, earliest
-     - 2.46 (``cfg_irq``)
-     - at least 1.94 (0.52 to spare)
-     - 1.06 (``cfg_irq``)
-     - at least 0.85 (0.21 to spare)
+     - 2.90 (``cfg_rresp[1]``)
+     - at least 2.36 (0.55 to spare)
+     - 1.26 (``cfg_rresp[1]``)
+     - at least 1.03 (0.23 to spare)
 
 The models hold no clock uncertainty and no offset between the clocks, which chip timing
 adds in its own constraints. ``scan_en`` and ``test_mode`` are held at 0 in the
@@ -549,7 +590,8 @@ Power and supply
 
 The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps, which run north to
 south over the whole core. TopMetal2 is left to the chip, which feeds the block from
-TopMetal2 straps crossing ours. The straps in the LEF of run r05 are:
+TopMetal2 straps crossing ours. The straps in the LEF of run r08, from the same
+``pins.rst``, are:
 
 .. list-table::
    :header-rows: 1
@@ -583,14 +625,15 @@ DEF (``checks/feed_points.py``). It assumes horizontal TopMetal2 straps of the c
 of each net every 150 um, with the VDD straps at y = 75, 225 ... 1575 um and the VSS
 straps half a pitch above them, at y = 150, 300 ... 1650 um. Each crossing with a
 TopMetal1 strap of the same net is a feed point, which gives 330 for VDD and 341 for VSS
-on the layout of run r05.
+on the layout of run r08, the same points that the committed file holds.
 
 The whole sign-off of run r05 found a static drop of 0.045% on VDD and 0.035% on VSS
-from those points, so the block takes about 0.05% of its 3%. The drop of the chip's grid
-and package down to the feed points adds to ours and is the chip's to budget. A chip
-that holds the whole path from its supply to our cells to 3% thus has about 2.95% left
-for its own grid. A chip grid coarser than the assumed pitch gives the block fewer feed
-points and more drop, and needs ``make feeds`` and the drop run again.
+from those points, so that layout took about 0.05% of its 3%. The figure of the current
+layout is in the README. The drop of the chip's grid and package down to the feed points
+adds to ours and is the chip's to budget. With the figures of run r05, a chip that holds
+the whole path from its supply to our cells to 3% has about 2.95% left for its own grid.
+A chip grid coarser than the assumed pitch gives the block fewer feed points and more
+drop, and needs ``make feeds`` and the drop run again.
 
 Test
 ----
@@ -606,24 +649,24 @@ after the first global placement.
      - Flops in each
    * - 0 to 6
      - ``core_clk``
-     - 801
+     - 804 or 805
    * - 7
      - ``axi_clk``
-     - 115
+     - 120
 
 In scan shift ``scan_en`` and ``test_mode`` are both 1 and the tester's 25 MHz clock
-drives both clock ports in phase, so a full load takes 801 cycles (32 us). ``scan_en``
-selects shift and also holds every clock gate open. ``test_mode`` bypasses the reset
-synchronizers, so that the tester drives every flop's clear directly through the reset
-ports. In functional mode ``scan_en`` and ``test_mode`` must be 0. The test ports have a
-budget of a quarter of the period against the mean arrival of their clock (``scan_en``
-and ``test_mode`` against both) in both SDC files.
+drives both clock ports in phase, so a full load takes 805 cycles (32.2 us). ``scan_en``
+selects shift and also holds every clock gate open, the unit gates included.
+``test_mode`` bypasses the reset synchronizers, so that the tester drives every flop's
+clear directly through the reset ports. In functional mode ``scan_en`` and ``test_mode``
+must be 0. The test ports have a budget of a quarter of the period against the mean
+arrival of their clock (``scan_en`` and ``test_mode`` against both) in both SDC files.
 
-Note that ``test_mode`` and ``scan_in[4]`` to ``scan_in[6]`` present 105 to 140 fF at
-their pins in the slow model, against 3 to 20 fF for every other input. Most of that
-load is wire, because the first cell on each of these nets sits far inside the block
-(``test_mode`` drives only the two reset bypass muxes). The chip's drivers of these pins
-must be sized for it.
+Note that ``test_mode``, ``scan_in[3]``, ``scan_in[5]`` and ``scan_in[6]`` present 93 to
+139 fF at their pins in the slow model, against 2 to 20 fF for every other input. Most of
+that load is wire, because the first cell on each of these nets sits far inside the
+block (``test_mode`` drives only the two reset bypass muxes). The chip's drivers of these
+pins must be sized for it.
 
 What the chip provides and keeps clear
 --------------------------------------
@@ -648,7 +691,7 @@ inside them needs the kit's SRAM netlists.
 Power figures
 -------------
 
-Power comes from the routed layout of run r05 at the typical corner (1.20 V, 25 C), with
+Power comes from the routed layout of run r08 at the typical corner (1.20 V, 25 C), with
 the extracted parasitics and the activity of three testbench runs on the routed netlist
 (``make power power-ratios``). Each run is counted from the start of its power window,
 after the first patch row, to its end.
@@ -661,20 +704,21 @@ after the first patch row, to its end.
      - Standard cells, mW
      - SRAMs, mW
    * - ``test=workload``, full load (all textured, back-to-back groups)
-     - 69,967 to 335,129
-     - 13.386
-     - 8.883
+     - 69,967 to 335,148
+     - 15.060
+     - 6.648
    * - ``test=idle``, clocks running, no valid input
-     - 70,051 to 258,878
-     - 3.208
-     - 0.319
+     - 70,051 to 258,897
+     - 0.585
+     - 0.004
    * - ``test=quarter``, one patch in four textured at the 20 frames/s pixel rate
-     - 84,320 to 357,836
-     - 5.995
-     - 3.311
+     - 84,320 to 357,855
+     - 5.911
+     - 1.773
 
-The idle standard-cell power is 23.96% of full load, against a limit of 15%, and this
-limit is not met (it is open in ``signoff/pending``). The quarter-textured power is
-44.78% of full load (limit 45%). The sign-off's own full-load figure is 25.28 mW with the
-SRAMs. ``make handoff`` copies ``power.txt`` and the output of the ratio check into the
-hand-off as they stand.
+The idle standard-cell power is 3.89% of full load (limit 15%) and the quarter-textured
+power 39.25% (limit 45%), and 99.13% of the flops sit behind clock gates (limit 90%). At
+full load the block draws 21.71 mW with the SRAMs. The sign-off computes a full-load
+figure of its own. On run r05 it was 25.28 mW with the SRAMs, and the figure of the
+current layout is in the README. ``make handoff`` copies ``power.txt`` and the output of
+the ratio check into the hand-off as they stand.

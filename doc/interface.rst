@@ -172,6 +172,21 @@ high on the first beat of a frame and ``det_tlast`` on the last beat of each row
 ``det_tready`` low the engine stalls. Detail already computed is kept, and the pixel port
 stops taking pixels once the internal buffers are full.
 
+AXI4-Lite port
+--------------
+
+The slave buffers one transfer on each of the AW, W and AR channels, and a channel's
+ready is high while its buffer is empty and the slave is awake. The slave comes to rest
+after eight ``axi_clk`` cycles with nothing to do, that is with no valid on any channel,
+nothing buffered, no access in progress and no response on the port. At rest the three
+readies are low. A valid on any channel wakes the slave at the next ``axi_clk`` edge, and
+the readies rise then, so the first transfer after a rest is accepted at the second edge
+after its valid rather than the first. For example, if ``cfg_arvalid`` rises after edge n
+while the slave rests, ``cfg_arready`` rises after edge n + 1 and the address is taken at
+edge n + 2. A valid that comes while the slave is awake meets a ready that is already
+high. Both are ordinary AXI4-Lite behaviour, since a slave may wait for valid before it
+raises ready.
+
 Reset behaviour of the ports
 ----------------------------
 
@@ -184,24 +199,31 @@ Reset behaviour of the ports
    * - ``core_rst_n`` falls
      - ``pix_tready`` and ``det_tvalid`` fall at once, through logic from the reset
        port, and stay low while the reset is held. The frame in progress is lost
-     - Transfers complete as usual until the slave sees the reset, at most two
-       ``axi_clk`` cycles after the fall. From then on the readies are low, and a
-       transfer that is buffered or waiting for the core ends with SLVERR. The core
-       registers enter reset one ``core_clk`` cycle later, about two ``axi_clk`` cycles
-       plus one ``core_clk`` cycle after the fall, so no AW, W or AR handshake completes
-       while they are in reset. A response already on the port stays valid until taken
+     - The slave sees the reset at the second ``axi_clk`` edge after the fall, and
+       transfers complete as usual until then. That edge can still complete a handshake.
+       From then on the readies are low, and a transfer that is buffered or waiting for
+       the core ends with SLVERR. The core registers enter reset at the next
+       ``core_clk`` edge, the fourth or fifth after the fall depending on its phase, so no
+       AW, W or AR handshake completes while they are in reset. While the AXI domain is
+       itself in reset, they enter reset at the third ``core_clk`` edge after the fall. A
+       response already on the port stays valid until taken
    * - ``core_rst_n`` rises
-     - The engine leaves reset disabled. ``pix_tready`` rises within four cycles and
-       pixels are discarded. The next frame starts with ``det_tuser``
-     - Transfers are accepted again within four ``axi_clk`` cycles. The first access
-       after that sees the registers at their reset values
+     - The engine leaves reset disabled at the third ``core_clk`` edge after the rise.
+       ``pix_tready`` rises at the fourth, and pixels are discarded. The next frame
+       starts with ``det_tuser``
+     - The slave sees the core running again at the second ``axi_clk`` edge after the
+       rise, by which time the core registers have left reset, and a waiting transfer is
+       accepted from the third. A valid that arrives while the slave rests waits one
+       cycle more, as in AXI4-Lite port. The first access sees the registers at their
+       reset values
    * - ``axi_rst_n`` falls
      - Unaffected. The engine keeps running
      - The ready and valid outputs fall at once. An outstanding transfer is lost. A
        write that had already reached the registers completes, otherwise it has no effect
    * - ``axi_rst_n`` rises
      - Unaffected
-     - Transfers are accepted from the third ``axi_clk`` edge after the rise
+     - Transfers are accepted from the third ``axi_clk`` edge after the rise. The slave
+       leaves reset awake
 
 A core reset keeps the projection, dictionary and coefficient tables. A table write that
 ends with SLVERR because of the reset may or may not have been made. Registers return to
@@ -299,10 +321,11 @@ bits 1 to 0 are not 0, ends with SLVERR, reads 0 and changes nothing.
      - Block identifier
 
 ``cfg_irq`` is (FRAME_DONE and IRQ_DONE_EN) or ((FRAME_ERROR or PIXEL_DROPPED) and
-IRQ_ERROR_EN), registered in ``axi_clk``. It follows a change of these bits within two
-``axi_clk`` edges, and a write that clears them has lowered ``cfg_irq`` by the time its
-response appears. An interrupt handler that clears the bits therefore sees ``cfg_irq``
-low once the write's response has arrived, unless a new event has set a bit again.
+IRQ_ERROR_EN), registered in ``axi_clk``. It follows a change of these bits at the next
+``axi_clk`` edge, one or two ``core_clk`` cycles later, whether the slave rests or not. A
+write that clears the bits lowers ``cfg_irq`` at the same edge at which its response
+appears. An interrupt handler that clears the bits therefore sees ``cfg_irq`` low once
+the write's response has arrived, unless a new event has set a bit again.
 
 Tables
 ------
@@ -382,20 +405,24 @@ another access, a frame event or a reset.
      - The event wins and the bit stays set
    * - The end of a frame and a W1C write of FRAME_DONE
      - In the same cycle, the bit stays set and ``cfg_irq`` stays high. A write that lands
-       a cycle or more earlier clears the bit before the frame sets it again, and
-       ``cfg_irq`` can then fall for one ``axi_clk`` cycle before it rises again
+       a cycle or more earlier clears the bit before the frame sets it again.
+       ``cfg_irq`` then falls at the first ``axi_clk`` edge after the write, unless the
+       frame has set the bit at an earlier ``core_clk`` edge, and rises at the first
+       ``axi_clk`` edge after the frame has set it. With one ``core_clk`` cycle between
+       the two, it stays high or falls for one ``axi_clk`` cycle, depending on the phase
    * - The end of a frame and a ``CTRL`` write that clears IRQ_DONE_EN
      - FRAME_DONE is set but raises no interrupt. ``cfg_irq`` rises when IRQ_DONE_EN is
-       set again while FRAME_DONE is still set
+       set again while FRAME_DONE is still set, at the edge that brings that write's
+       response
    * - ``FRAME_COUNT`` read and a frame completing
      - Order free: the read returns the old or the new count
    * - A transfer and a core reset
-     - A transfer that completes before the slave sees the core reset has its usual
-       effect, and the reset then returns a written register to its reset value but keeps
-       a table word. From that point the readies are low, and a transfer that is buffered
-       or waiting for the core ends with SLVERR and may or may not have changed its
-       register or table word. No AW, W or AR handshake completes while the core
-       registers are in reset
+     - A transfer that completes before the slave sees the core reset (at the second
+       ``axi_clk`` edge after ``core_rst_n`` falls) has its usual effect, and the reset
+       then returns a written register to its reset value but keeps a table word. From
+       that point the readies are low, and a transfer that is buffered or waiting for the
+       core ends with SLVERR and may or may not have changed its register or table word.
+       No AW, W or AR handshake completes while the core registers are in reset
    * - A held response and a core reset
      - The response stays on the port, unchanged, until it is taken. A transfer buffered
        behind it ends with SLVERR

@@ -431,8 +431,19 @@ stitched by location after the first global placement, chains 0 to 6 in the core
 domain and chain 7 in the AXI domain, so that no chain crosses clocks. Clock gates are
 the kit's ``sg13g2_slgcp_1`` behind the wrapper ``edisto_clock_gate``, with ``scan_en``
 on the test enable. Each gate clocks about 64 flops at most and is placed with them, so
-a lane or a slice has several. At least 90% of the flops sit behind a clock gate. Only
-the synchronizers, the pixel port's first stage and the top-level control run free.
+a lane or a slice has several. At least 90% of the flops sit behind a clock gate.
+
+Above the leaf gates, each unit of the core (line buffer, feature unit, record queue,
+search, regression, overlap-add) has one unit clock gate, and the AXI domain has one at
+its root. Every leaf gate, flop and SRAM clock pin of a unit sits behind it. A unit gate's
+enable is a register on the free clock with no logic behind it, loaded from a wake that
+is high in the cycle before the unit can get work, and the gate stays open for seven
+edges after the last wake. The unit gates and their enable registers are placed at the
+trunk's end. Only the reset synchronizers, the pixel port's register stage, the enable
+registers of the unit gates, the overlap-add's slot phase and the interrupt output run
+free, about 50 flops. The registers' other flops sit behind a control gate of their own.
+The gates change no port: every bench run gives the same port trace, cycle for cycle,
+with the gates working and with every gate held open (``make trace-compare``).
 
 Register map
 ------------
