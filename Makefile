@@ -390,7 +390,11 @@ macro-paths-bad: $(BUILD)/final.def $(BUILD)/final.spef
 early: $(BUILD)/place.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def -j $(THREADS)
 
-signoff: gds views reset-check eqcheck eqcheck-route clock-report macro-paths
+# The whole sign-off, once every stage to GDS, the hand-off views and the
+# project's own checks of the routed design have passed
+signoff: gds views handoff reset-check eqcheck eqcheck-route clock-report macro-paths layout-check \
+		power-ratios trace-compare
+	$(MAKE) --no-print-directory scan-flush reset-xsim CHECK_NETLIST=$(BUILD)/final.v
 	signoff run signoff/$(TOP).toml
 
 # Supply feed points for the static drop, from the routed DEF (a committed,

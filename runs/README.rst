@@ -71,3 +71,21 @@ standard-cell area in um2, without the SRAMs.
      - not read
      - 0 (router)
      - not read
+   * - r07
+     - ca27b69
+     - routed, project checks, partial sign-off
+     - +1.12 (sign-off)
+     - 0
+     - +0.10 (fast)
+     - not kept
+     - 0 (router); sign-off's extraction read one net as open
+     - 800,600
+   * - r08
+     - 7eddb8e (RTL of 35cafdd)
+     - routed, GDS, whole sign-off
+     - +1.040 (sign-off)
+     - 0
+     - +0.091 (fast)
+     - 32 tracks on 22 edges over adjusted capacity, none over free tracks
+     - 0 (router and sign-off deck)
+     - 801,500
