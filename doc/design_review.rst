@@ -213,7 +213,9 @@ working and once with every gate held open from the probe bench
        changed. The free set is 39 core flops and 8 AXI flops, and the unit gates sit
        with their enable registers at the trunk's end.
      - ``make power-branches`` on run r05 (its run record) and on runs r07 and r08;
-       ``make power-ratios`` on the routed layout (idle / full 0.0359 in run r07).
+       ``make power-ratios`` on the clock-tree database with parasitics estimated from
+       the placement (idle / full 0.0310, quarter / full 0.3857) and on the routed
+       layout (0.0389 and 0.3925), both of run r08.
    * - U4
      - A core reset during a table write could move the SRAM address inside its 0.85 ns
        hold and write another word.

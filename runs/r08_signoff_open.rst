@@ -90,6 +90,12 @@ Figures
      - 2.60
      - 2.57
 
+Before routing, ``make power power-ratios POWER_DIR=build/edisto_sr/power_cts
+POWER_DEF=build/edisto_sr/cts.def POWER_SPEF=`` gave the clock-tree database, with
+parasitics estimated from the placement, idle / full 0.0310 (0.429 against 13.850 mW)
+and quarter / full 0.3857. Routing raised the full-load figure by 1.2 mW and left both
+ratios within 0.008 of these.
+
 Idle power by branch (``make power-branches``), in mW: trunk 0.103, core tree above the
 gates 0.277, clock gates 0.016, 39 free core flops 0.097, AXI tree, gates and free flops
 0.078, everything else 0.014; total 0.585.
