@@ -528,3 +528,27 @@ power-branches-bad: $(POWER_DIR)/power.txt
 	$(call power_branches,$(BAD_BRANCHES),idle) > /dev/null; \
 		status=$$?; grep -E '^(FAIL|Error)' $(BAD_BRANCHES)/branches_idle.log; \
 		test $$status -ne 0 && grep -q '^FAIL idle: .* mW of standard cells here against' $(BAD_BRANCHES)/branches_idle.log
+
+# Hold-fix cells of the routed layout by the class of their endpoint, with the
+# skew and on-chip variation of each class at the fast corner, in a session that
+# loads that corner alone. The bad target reads the floorplan, which has
+# no hold-fix cell, and passes only if the report refuses it.
+HOLD_CLASSES = $(BUILD)/reports/hold_classes.txt
+HOLD_BAD = $(BUILD)/checks/hold_bad
+
+.PHONY: hold-classes hold-classes-bad
+
+hold-classes: $(HOLD_CLASSES)
+
+$(HOLD_CLASSES): $(BUILD)/final.odb $(BUILD)/final.spef checks/hold_classes.tcl $(FLOW) flow/corners.tcl $(FLOW_SDC)
+	@mkdir -p $(BUILD)/logs
+	EDISTO_HOLD_REPORT=$@ $(call pnr_run,checks/hold_classes.tcl,$(BUILD)/logs/hold_classes.log) > /dev/null \
+		|| (tail -20 $(BUILD)/logs/hold_classes.log; false)
+	sed -n '/^Class/,/^total/p' $@
+
+hold-classes-bad: $(BUILD)/floorplan.odb $(BUILD)/final.spef
+	@mkdir -p $(HOLD_BAD)
+	EDISTO_HOLD_DB=$(BUILD)/floorplan.odb EDISTO_HOLD_REPORT=$(HOLD_BAD)/hold_classes.txt \
+		$(call pnr_run,checks/hold_classes.tcl,$(HOLD_BAD)/hold_classes.log) > /dev/null; \
+		status=$$?; grep -E 'hold classes:' $(HOLD_BAD)/hold_classes.log; \
+		test $$status -ne 0 && grep -q 'hold classes: no hold-fix cell in' $(HOLD_BAD)/hold_classes.log

@@ -171,10 +171,14 @@ proc trace_clock {net domain level} {
                 lappend clock_data_pins "$name/$pin"
                 continue
             }
-            dict set branch_of $name [list $domain "clock gates" $unit]
+            # A gate with gates below it is a unit gate, the others are leaf gates.
+            dict set branch_of $name [list $domain "leaf clock gates" $unit]
             set gated [[$inst findITerm GCLK] getNet]
             if {$gated ne "NULL"} {
-                trace_clock $gated $domain below
+                set below [trace_clock $gated $domain below]
+                if {[lsearch -index 0 $below gate] >= 0} {
+                    dict set branch_of $name [list $domain "unit clock gates" $unit]
+                }
             }
             lappend sinks [list gate $unit]
         } elseif {[$master isBlock]} {
@@ -287,9 +291,12 @@ foreach iterm $sram_pins {
 # Rows
 set rows [dict create]
 set other_row {- "combinational and other cells" -}
+set hold_row {- "hold-fix cells" -}
 dict for {name mw} $power_of {
     set row $other_row
-    if {[dict exists $branch_of $name]} {
+    if {[regexp {^hold[0-9]+$} $name]} {
+        set row $hold_row
+    } elseif {[dict exists $branch_of $name]} {
         set row [dict get $branch_of $name]
     }
     if {![dict exists $rows $row]} {
@@ -302,8 +309,8 @@ dict set rows $sram_row [list [llength $sram_pins] $sram_mw]
 
 set branch_order [list trunk "tree above the gates, to gates only" "tree above the gates, to SRAMs only" \
     "tree above the gates, other" \
-    "tree above the gates" "SRAM clock pins" "tree below the gates" "clock gates" \
-    "free-running flops" "gated flops" "combinational and other cells"]
+    "tree above the gates" "SRAM clock pins" "tree below the gates" "unit clock gates" "leaf clock gates" \
+    "free-running flops" "gated flops" "hold-fix cells" "combinational and other cells"]
 set unit_order [list u_linebuf u_feature u_order u_search u_regress u_overlap u_regs \
     u_core_reset_sync u_axil u_axi_reset_sync "top level"]
 set ranked {}
@@ -337,7 +344,7 @@ proc required {domain args} {
 required $core_clock trunk
 required $core_clock "tree above the gates, to gates only" "tree above the gates, to SRAMs only" \
     "tree above the gates, other"
-required $core_clock "clock gates"
+required $core_clock "unit clock gates" "leaf clock gates"
 required $core_clock "free-running flops"
 required $core_clock "gated flops"
 required $axi_clock "tree above the gates"
@@ -413,7 +420,8 @@ set unit_columns {
     "tree above the gates" 0
     "tree above the gates, to gates only" 0
     "tree above the gates, other" 0
-    "clock gates" 1
+    "unit clock gates" 1
+    "leaf clock gates" 1
     "free-running flops" 2
 }
 set unit_rows [dict create]
@@ -435,6 +443,47 @@ dict for {key values} $unit_rows {
         [format %.4f $flops] [format %.4f [expr {$tree + $gates + $flops}]]]
 }
 
+
+# Totals by class
+# The classes of the hold-fix study: the core trunk, the core tree above the
+# unit gates, the trees below any gate, the gates, the flops, the hold-fix
+# cells and the other logic, with the AXI root tree and the SRAM clock pins
+# apart.
+set class_of_branch {
+    trunk                                  trunk
+    "tree above the gates, to gates only"  "core tree above the gates"
+    "tree above the gates, to SRAMs only"  "core tree above the gates"
+    "tree above the gates, other"          "core tree above the gates"
+    "tree above the gates"                 "AXI tree above the gates"
+    "SRAM clock pins"                      "SRAM clock pins"
+    "tree below the gates"                 "trees below the gates"
+    "unit clock gates"                     "unit clock gates"
+    "leaf clock gates"                     "leaf clock gates"
+    "free-running flops"                   flops
+    "gated flops"                          flops
+    "hold-fix cells"                       "hold-fix cells"
+    "combinational and other cells"        "other logic"
+}
+set class_order {trunk "core tree above the gates" "AXI tree above the gates" "trees below the gates" \
+    "SRAM clock pins" "unit clock gates" "leaf clock gates" flops "hold-fix cells" "other logic"}
+set classes [dict create]
+foreach class $class_order {
+    dict set classes $class {0 0.0}
+}
+dict for {row entry} $rows {
+    set class [dict get $class_of_branch [lindex $row 1]]
+    lassign [dict get $classes $class] count mw
+    dict set classes $class [list [expr {$count + [lindex $entry 0]}] [expr {$mw + [lindex $entry 1]}]]
+}
+lappend lines ""
+lappend lines "By class"
+lappend lines ""
+set class_format "%-28s %6s %10s %7s"
+lappend lines [format $class_format Class Cells "Power, mW" Share]
+foreach class $class_order {
+    lassign [dict get $classes $class] count mw
+    lappend lines [format $class_format $class $count [format %.4f $mw] [format %.1f%% [expr {100.0 * $mw / $cell_mw}]]]
+}
 
 lappend lines ""
 lappend lines [format "BRANCHES %s rows %d sum_mw %.4f stdcell_mw %.4f report_stdcell_mw %.4f" \
