@@ -199,7 +199,7 @@ $(ROUTE_PICTURE): $(BUILD)/final.def flow/picture.tcl $(FLOW)
 # of flow/corners.tcl.
 ROUTE_FLOW = flow/corners.tcl $(FLOW_SDC)
 
-$(STAMPS)/cts.sum: $(BUILD)/place.odb $(ROUTE_FLOW)
+$(STAMPS)/cts.sum: $(BUILD)/place.odb $(ROUTE_FLOW) flow/scan_order.tcl
 $(STAMPS)/route.sum: $(BUILD)/cts.odb $(ROUTE_FLOW)
 $(STAMPS)/eco.sum: $(BUILD)/route.odb $(ROUTE_FLOW)
 $(STAMPS)/finish.sum: $(BUILD)/eco.odb $(ROUTE_FLOW)
@@ -215,7 +215,7 @@ $(BUILD)/cts.odb $(BUILD)/route.odb $(BUILD)/eco.odb $(BUILD)/final.odb:
 		|| (tail -20 $(BUILD)/logs/$(basename $(notdir $<)).log; false)
 
 # Finishing also writes the final DEF, netlist and parasitics.
-$(BUILD)/cts.def: $(BUILD)/cts.odb ;
+$(BUILD)/cts.def $(BUILD)/scan_chains_cts.txt: $(BUILD)/cts.odb ;
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
 
 # Hand-off views: the GDS, a Liberty model for each corner in a session of its
@@ -406,19 +406,22 @@ clean:
 	rm -rf $(BUILD)
 
 # Scan shift through every chain, and the outputs after reset in four states.
-# CHECK_NETLIST may name any netlist with stitched chains, with the chain order
-# (scan_chains.txt) beside it. The bad targets pass only where the check fails.
+# CHECK_NETLIST may name any netlist with stitched chains, and CHECK_CHAINS its
+# chain order: the stitching stage's scan_chains.txt up to placement, and the
+# order of the clock tree stage (scan_chains_cts.txt) for a netlist after it.
+# The bad targets pass only where the check fails.
 CHECK_NETLIST ?= $(BUILD)/place.v
+CHECK_CHAINS ?= $(if $(filter %/place.v,$(CHECK_NETLIST)),$(dir $(CHECK_NETLIST))scan_chains.txt,$(dir $(CHECK_NETLIST))scan_chains_cts.txt)
 CHECKS_DIR ?= $(BUILD)/checks
 check_sim = SIM_COMMAND='$(call sim_run,$(1),$(addprefix -v ,$(MODELS)))'
 
 .PHONY: scan-flush scan-flush-bad reset-xsim reset-xsim-bad model-check reset-check-bad bench ci
 
 scan-flush: $(CHECK_NETLIST)
-	$(call check_sim,scan_flush_tb) python3 checks/scan_flush.py --work $(CHECKS_DIR)/scan_flush $(CHECK_NETLIST)
+	$(call check_sim,scan_flush_tb) python3 checks/scan_flush.py --chains $(CHECK_CHAINS) --work $(CHECKS_DIR)/scan_flush $(CHECK_NETLIST)
 
 scan-flush-bad: $(CHECK_NETLIST)
-	$(call check_sim,scan_flush_tb) python3 checks/scan_flush.py --bad --work $(CHECKS_DIR)/scan_flush_bad $(CHECK_NETLIST)
+	$(call check_sim,scan_flush_tb) python3 checks/scan_flush.py --bad --chains $(CHECK_CHAINS) --work $(CHECKS_DIR)/scan_flush_bad $(CHECK_NETLIST)
 
 reset-xsim: $(CHECK_NETLIST)
 	$(call check_sim,reset_xsim_tb) python3 checks/reset_xsim.py --work $(CHECKS_DIR)/reset_xsim $(CHECK_NETLIST)

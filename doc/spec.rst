@@ -650,6 +650,39 @@ flops by about 0.9 ns. Registers on port paths are kept within 0.3 ns of their d
 mean arrival, because sign-off allows them 500 ps and an ungated register would
 otherwise sit early in the tree.
 
+The skew that each gated level of the tree may have comes from the hold budget of a
+register-to-register link inside one branch, such as a scan link, at the fast corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term, fast corner
+     - ns
+   * - Clock to output of ``sg13g2_sdfrbpq_1`` (the shortest data path)
+     - +0.14
+   * - Library hold time at ``D`` or ``SCD`` (negative: the flop needs none)
+     - +0.09
+   * - Hold uncertainty
+     - -0.05
+   * - Margin of the hold repair on extracted wires
+     - -0.05
+   * - Left for skew and on-chip variation
+     - 0.13
+   * - OCV on the clock path that two registers of one branch do not share (run r10)
+     - -0.03 to -0.04
+   * - Left for skew
+     - 0.09 to 0.10
+
+The same tree has about half its slow-corner skew at the fast corner (r08: 0.163 ns
+against 0.303 ns), and the tree builder bounds skew at the slow corner, so each gated
+level gets 0.2 ns there. A tighter bound buys no hold cells and costs tree buffers and
+clock power at full load. The level of the unit gates and the free registers keeps 0.3
+ns, half the domain's limit. The scan chains are stitched again once the trees are
+built, in order of unit branch, leaf gate and leaf clock net, so that a scan link
+shares all but the last wires of its clock path and needs no padding (run r13). The
+leaves aim at 0.18 ns of slew at the slow corner, which gives about 80 ps at the
+typical one, where sign-off allows 150 ps.
+
 Power grid and layers
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -43,9 +43,10 @@ proc read_constraints_after_tree {} {
 
 # Hold margin at the SRAMs
 # The SRAM data, mask and address pins need up to 1.05 ns of hold at the slow
-# corner, and the plan keeps 0.1 ns in hand there at both corners. It is added
-# as hold uncertainty on the macros' clock pins for the session's repairs only.
-proc hold_margin_at_srams {} {
+# corner, and the plan keeps 0.1 ns in hand there at both corners. The part of
+# it that the repair's own margin does not give (extra) is added as hold
+# uncertainty on the macros' clock pins for the session's repairs only.
+proc hold_margin_at_srams {{extra 0.1}} {
     set clock_pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -55,6 +56,6 @@ proc hold_margin_at_srams {} {
     if {![llength $clock_pins]} {
         error "no SRAM clock pin found"
     }
-    set_clock_uncertainty -hold [expr {0.05 + 0.1}] $clock_pins
+    set_clock_uncertainty -hold [expr {0.05 + $extra}] $clock_pins
     return $clock_pins
 }

@@ -162,13 +162,22 @@ puts "gated clock nets by level: [lmap nets $levels { llength $nets }]"
 # and last the trees from the trunk's tap and the AXI pin. The builder balances
 # the time behind each gate against the free flops and the SRAMs of its level.
 # IHP's Liberty limits every pin to a fanout of 8, clock pins too, so the leaves
-# drive 8 sinks at most. The skew bound is half the 0.6 ns limit, the rest being
-# left to routing.
-# Each level's bound counts its skew and a reserve for routing, and the levels'
-# skews add up, so the gated levels get a tighter bound than the top.
-set tree_options [list -buf_list $tree_cells -root_buf sg13g2_buf_16 -sink_clustering_size 8]
+# drive 8 sinks at most.
+#
+# Slew: left to itself the builder aims the leaves at 84 ps at the slow corner,
+# the libraries' pace, which takes more and larger buffers than the sign-off's
+# limit of 150 ps at the typical corner needs. 0.18 ns at the slow corner gave
+# 80 ps at the typical one (run r15) and 0.6 mW less at full load; 0.16 and
+# 0.22 ns took more power (runs r22, r19 and r20).
+#
+# Skew: each gated level is bounded by what hold within a branch can take
+# without padding, as the specification derives it (Clock trees): 0.2 ns at the
+# slow corner, about 0.1 ns at the fast one. The top level, which carries the
+# unit gates and the free registers, keeps half the domain's 0.6 ns limit.
+set tree_options [list -buf_list $tree_cells -root_buf sg13g2_buf_16 -sink_clustering_size 8 -max_slew 0.18]
+set gated_skew 0.2
 foreach nets [lreverse $levels] {
-    clock_tree_synthesis -clk_nets [lmap net $nets { $net getName }] {*}$tree_options -max_skew 0.1
+    clock_tree_synthesis -clk_nets [lmap net $nets { $net getName }] {*}$tree_options -max_skew $gated_skew
 }
 clock_tree_synthesis -clk_nets [list [$tap_net getName] [$axi_net getName]] {*}$tree_options -max_skew 0.3
 
@@ -230,12 +239,19 @@ if {[llength $delay_buffers]} {
 }
 detailed_placement
 
+# Scan chains by clock branch
+# The chains are stitched again now that each register's clock branch is known
+# (flow/scan_order.tcl), before the repair that pads their links for hold.
+source [file join [file dirname [info script]] scan_order.tcl]
+scan_order::restitch [stage_file scan_chains_cts txt]
+detailed_placement
+
 # Timing repair
+# Setup only: hold is repaired once, on extracted wires (flow/route.tcl). Hold
+# padding on placement estimates overshot by 0.1 to 0.3 ns once the paths were
+# routed (run r10), in steps of a whole delay cell.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
-set sram_clock_pins [hold_margin_at_srams]
-repair_timing -hold -hold_margin 0.03
-unset_clock_uncertainty -hold $sram_clock_pins
 
 detailed_placement
 check_placement -verbose

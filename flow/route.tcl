@@ -49,9 +49,6 @@ puts [exec cat $timing]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.0
-set sram_clock_pins [hold_margin_at_srams]
-repair_timing -hold -hold_margin 0.03
-unset_clock_uncertainty -hold $sram_clock_pins
 detailed_placement
 check_placement -verbose
 set overflow [routed_overflow -end_incremental \
@@ -95,13 +92,32 @@ set_thread_count $route_threads
 detailed_route -output_drc $reports_dir/route_drc.rpt -droute_time_limit 3600 -verbose 1
 
 # Repair on extracted wires
-# Against the extraction at sign-off, the flow's own extraction reads some
-# hold paths up to 0.08 ns better, at the pixel input registers among them. The
-# repair on extracted wires therefore keeps 0.1 ns of hold everywhere, which
-# also gives the SRAM pins their margin, and routes the changed nets again.
-repair_routed_timing -hold_margin 0.1 \
+# Hold is repaired here alone, on the wires that sign-off will extract, against
+# a margin for what the flow's extraction reads better than sign-off's. On r08,
+# endpoint by endpoint, the flow read 95% of the hold paths within 0.045 ns of
+# sign-off, and the paths between the two clock domains up to 0.151 ns better
+# (run r10), so the margin is 0.05 ns, and 0.1 ns more on the crossing paths,
+# given as inter-clock uncertainty of this session alone. The SRAM pins keep
+# the plan's 0.1 ns, the margin and 0.05 ns more (hold_margin_at_srams). Every
+# one of these is taken off again before the reports. Padding uses the kit's
+# delay cells, so that one cell gives the delay that a path lacks: the two
+# smallest buffers, which repair had strung in chains of 0.04 ns steps (1,842
+# of r08's 2,764 hold-fix cells), are barred while it runs. Barring size 4 as
+# well took 83 cells more (run r25).
+set crossing_hold [expr {0.05 + 0.2}]
+set crossing_extra 0.1
+set hold_buffers {sg13g2_buf_1 sg13g2_buf_2}
+set sram_clock_pins [hold_margin_at_srams 0.05]
+set_clock_uncertainty -from [get_clocks $core_clock] -to [get_clocks $axi_clock] -hold [expr {$crossing_hold + $crossing_extra}]
+set_clock_uncertainty -from [get_clocks $axi_clock] -to [get_clocks $core_clock] -hold [expr {$crossing_hold + $crossing_extra}]
+set_dont_use $hold_buffers
+repair_routed_timing -hold_margin 0.05 \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args [list -droute_time_limit 1800]
+unset_dont_use $hold_buffers
+unset_clock_uncertainty -hold $sram_clock_pins
+set_clock_uncertainty -from [get_clocks $core_clock] -to [get_clocks $axi_clock] -hold $crossing_hold
+set_clock_uncertainty -from [get_clocks $axi_clock] -to [get_clocks $core_clock] -hold $crossing_hold
 set_thread_count $threads
 
 set antennas [check_antennas -report_file $reports_dir/route_antennas.txt]
