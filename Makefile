@@ -200,7 +200,7 @@ $(ROUTE_PICTURE): $(BUILD)/final.def flow/picture.tcl $(FLOW)
 ROUTE_FLOW = flow/corners.tcl $(FLOW_SDC)
 
 $(STAMPS)/cts.sum: $(BUILD)/place.odb $(ROUTE_FLOW) flow/scan_order.tcl
-$(STAMPS)/route.sum: $(BUILD)/cts.odb $(ROUTE_FLOW)
+$(STAMPS)/route.sum: $(BUILD)/cts.odb $(ROUTE_FLOW) tools/route_repair.tcl
 $(STAMPS)/eco.sum: $(BUILD)/route.odb $(ROUTE_FLOW)
 $(STAMPS)/finish.sum: $(BUILD)/eco.odb $(ROUTE_FLOW)
 

@@ -664,24 +664,36 @@ register-to-register link inside one branch, such as a scan link, at the fast co
      - +0.09
    * - Hold uncertainty
      - -0.05
-   * - Margin of the hold repair on extracted wires
-     - -0.05
-   * - Left for skew and on-chip variation
-     - 0.13
+   * - Left for skew and on-chip variation, at sign-off
+     - 0.18
    * - OCV on the clock path that two registers of one branch do not share (run r10)
      - -0.03 to -0.04
-   * - Left for skew
-     - 0.09 to 0.10
+   * - Left for skew, at sign-off
+     - 0.14 to 0.15
+   * - Margin of the hold repair on extracted wires, for the flow's extraction
+     - -0.08
+   * - Left for skew with no padding at all
+     - 0.06 to 0.07
 
 The same tree has about half its slow-corner skew at the fast corner (r08: 0.163 ns
-against 0.303 ns), and the tree builder bounds skew at the slow corner, so each gated
-level gets 0.2 ns there. A tighter bound buys no hold cells and costs tree buffers and
-clock power at full load. The level of the unit gates and the free registers keeps 0.3
-ns, half the domain's limit. The scan chains are stitched again once the trees are
-built, in order of unit branch, leaf gate and leaf clock net, so that a scan link
-shares all but the last wires of its clock path and needs no padding (run r13). The
-leaves aim at 0.18 ns of slew at the slow corner, which gives about 80 ps at the
-typical one, where sign-off allows 150 ps.
+against 0.303 ns), and the tree builder bounds skew at the slow corner. The sign-off
+budget thus allows about 0.27 ns there, and a link that needs no padding even in the
+flow's own reading about 0.12 ns. Each gated level gets 0.2 ns, which keeps the
+fast-corner skew of a level near 0.1 ns, inside the sign-off budget, and leaves the
+repair to pad the few links that fall inside its margin. The tighter bound bought no
+hold cells: built to 0.12 ns (run r38) the layout took 724 hold-fix cells against 703,
+0.52 mW more at full load and 2.685 ns of insertion against 2.621 ns, and 0.1 ns
+against 0.2 ns had cost 0.1 mW before the buffers were resized (runs r14, r15). The
+level of the unit gates and the free registers keeps 0.3 ns, half the domain's limit.
+
+The scan chains are stitched again once the trees are built, in order of unit branch,
+leaf gate and leaf clock net, so that a scan link shares all but the last wires of its
+clock path and needs no padding (run r13). The leaves aim at 0.18 ns of slew at the
+slow corner, which gives about 80 ps at the typical one, where sign-off allows 150 ps.
+The tree builder sizes nearly every buffer ``sg13g2_buf_16``. Once the trees stand,
+each buffer below the trunk that does not drive an SRAM clock pin takes the smaller
+``sg13g2_buf_8`` where the slew aim still holds, which is most of the full-load power
+saved since release 1.0 (run r34).
 
 Power grid and layers
 ~~~~~~~~~~~~~~~~~~~~~

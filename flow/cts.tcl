@@ -174,7 +174,8 @@ puts "gated clock nets by level: [lmap nets $levels { llength $nets }]"
 # without padding, as the specification derives it (Clock trees): 0.2 ns at the
 # slow corner, about 0.1 ns at the fast one. The top level, which carries the
 # unit gates and the free registers, keeps half the domain's 0.6 ns limit.
-set tree_options [list -buf_list $tree_cells -root_buf sg13g2_buf_16 -sink_clustering_size 8 -max_slew 0.18]
+set leaf_slew 0.18
+set tree_options [list -buf_list $tree_cells -root_buf sg13g2_buf_16 -sink_clustering_size 8 -max_slew $leaf_slew]
 set gated_skew 0.2
 foreach nets [lreverse $levels] {
     clock_tree_synthesis -clk_nets [lmap net $nets { $net getName }] {*}$tree_options -max_skew $gated_skew
@@ -190,6 +191,91 @@ foreach net [$block getNets] {
         set_net_routing -layers $clock_layers [$net getName]
     }
 }
+estimate_parasitics -placement
+
+# Clock buffer sizes
+# The builder gives nearly every cell of the trees sg13g2_buf_16 (1,391 of r08's
+# 1,485), although a leaf drives at most eight flops. A buf_16 has twice the
+# input capacitance of a buf_8 and switches twice its own capacitance, and the
+# trees below the gates drew 61% of the full-load power (run r10). Each tree
+# buffer below the trunk, the leaves first, takes the smallest of clock_sizes
+# that keeps the slew at every pin of its net within the tree's aim at the slow
+# corner. The trunk, the AXI delay chain and the buffers into an SRAM clock pin,
+# whose hold time follows the clock's slew, keep their cells. With buf_4 among
+# the sizes nearly every buffer took it, and the slower trees reached 2.98 ns of
+# insertion at the slow corner, over the 2.7 ns limit (run r35), so the sizes
+# are buf_8 and buf_16. All tree buffers at buf_8 met every clock limit and the
+# sign-off's slew, slack and electrical checks (run r34).
+set clock_sizes {sg13g2_buf_8 sg13g2_buf_16}
+
+proc clock_buffer_height {inst} {
+    global buffer_height
+    set name [$inst getName]
+    if {[info exists buffer_height($name)]} {
+        return $buffer_height($name)
+    }
+    set height 0
+    set net [[$inst findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$load getMaster] getName] in $::clock_sizes} {
+            set height [expr {max($height, 1 + [clock_buffer_height $load])}]
+        }
+    }
+    set buffer_height($name) $height
+    return $height
+}
+
+proc net_slew_ok {net aim} {
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        if {[get_property $pin slew_max] > $aim} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc size_clock_buffers {aim} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set candidates {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {$master ni $::clock_sizes} continue
+        if {[string match core_trunk_* [$inst getName]] || [string match axi_delay_* [$inst getName]]} continue
+        set into_sram 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+                set into_sram 1
+            }
+        }
+        if {$into_sram} continue
+        lappend candidates [list [clock_buffer_height $inst] $inst]
+    }
+    set changed [dict create]
+    foreach item [lsort -integer -index 0 $candidates] {
+        set inst [lindex $item 1]
+        set net [[$inst findITerm X] getNet]
+        set original [$inst getMaster]
+        foreach size $::clock_sizes {
+            if {$size eq [$original getName]} break
+            $inst swapMaster [$db findMaster $size]
+            if {[net_slew_ok $net $aim]} {
+                dict incr changed "[$original getName] -> $size"
+                break
+            }
+            $inst swapMaster $original
+        }
+    }
+    puts "clock buffer sizes: [llength $candidates] tree buffers, [join [lmap {k v} $changed { format {%s %d} $k $v }] {, }]"
+}
+
+size_clock_buffers $leaf_slew
+detailed_placement
 estimate_parasitics -placement
 
 # AXI tree delay

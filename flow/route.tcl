@@ -93,27 +93,28 @@ detailed_route -output_drc $reports_dir/route_drc.rpt -droute_time_limit 3600 -v
 
 # Repair on extracted wires
 # Hold is repaired here alone, on the wires that sign-off will extract, against
-# a margin for what the flow's extraction reads better than sign-off's. On r08,
+# margins for what the flow's extraction reads better than sign-off's. On r08,
 # endpoint by endpoint, the flow read 95% of the hold paths within 0.045 ns of
-# sign-off, and the paths between the two clock domains up to 0.151 ns better
-# (run r10), so the margin is 0.05 ns, and 0.1 ns more on the crossing paths,
-# given as inter-clock uncertainty of this session alone. The SRAM pins keep
-# the plan's 0.1 ns, the margin and 0.05 ns more (hold_margin_at_srams). Every
-# one of these is taken off again before the reports. Padding uses the kit's
-# delay cells, so that one cell gives the delay that a path lacks: the two
-# smallest buffers, which repair had strung in chains of 0.04 ns steps (1,842
-# of r08's 2,764 hold-fix cells), are barred while it runs. Barring size 4 as
-# well took 83 cells more (run r25).
+# sign-off, scan links that hopped between unit branches up to 0.077 ns better,
+# and the paths between the two clock domains up to 0.151 ns better (run r10).
+# The margin is 0.08 ns, the crossing paths get 0.15 ns in all as inter-clock
+# uncertainty, and the SRAM pins the plan's 0.1 ns (hold_margin_at_srams), for
+# this session alone: every one of these is taken off again before the reports.
+# With 0.05 ns the sign-off read 0.030 ns of hold at an input port (run r32).
+# Padding uses the kit's delay cells, so that one cell gives the delay that a
+# path lacks: the two smallest buffers, which repair had strung in chains of
+# 0.04 ns steps (1,842 of r08's 2,764 hold-fix cells), are barred while it runs.
+# Barring size 4 as well took more cells (runs r25 and r26).
+source [file join $project_root tools route_repair.tcl]
+set hold_margin 0.08
 set crossing_hold [expr {0.05 + 0.2}]
-set crossing_extra 0.1
+set crossing_extra [expr {0.15 - $hold_margin}]
 set hold_buffers {sg13g2_buf_1 sg13g2_buf_2}
-set sram_clock_pins [hold_margin_at_srams 0.05]
+set sram_clock_pins [hold_margin_at_srams [expr {0.1 - $hold_margin}]]
 set_clock_uncertainty -from [get_clocks $core_clock] -to [get_clocks $axi_clock] -hold [expr {$crossing_hold + $crossing_extra}]
 set_clock_uncertainty -from [get_clocks $axi_clock] -to [get_clocks $core_clock] -hold [expr {$crossing_hold + $crossing_extra}]
 set_dont_use $hold_buffers
-repair_routed_timing -hold_margin 0.05 \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    -route_args [list -droute_time_limit 1800]
+repair_on_extracted_wires $hold_margin $platform_dir/rcx_patterns.rules 1800
 unset_dont_use $hold_buffers
 unset_clock_uncertainty -hold $sram_clock_pins
 set_clock_uncertainty -from [get_clocks $core_clock] -to [get_clocks $axi_clock] -hold $crossing_hold

@@ -5,6 +5,11 @@ Each run that decided something has a record in this folder. Slacks are setup at
 the slow corner in ``func`` unless a record says otherwise, in ns. Area is the
 standard-cell area in um2, without the SRAMs.
 
+Rows r11 to r38 are trials of one change each, recorded together in
+``r11_r38_closure_trials.rst``; their slacks are those of the flow's own final timing
+report (both corners in one session, its own extraction), which reads setup several
+tenths of a ns below the sign-off on some runs and hold within a few hundredths.
+
 .. list-table::
    :header-rows: 1
 
@@ -89,3 +94,273 @@ standard-cell area in um2, without the SRAMs.
      - 32 tracks on 22 edges over adjusted capacity, none over free tracks
      - 0 (router and sign-off deck)
      - 801,500
+   * - r09
+     - 882bce8 (release 1.0)
+     - clean clone, whole sign-off, release run
+     - +1.040 (sign-off)
+     - 0
+     - +0.091 (fast)
+     - as r08
+     - 0
+     - 801,500
+   * - r10
+     - d7d8d9e (r05 and r08 databases read)
+     - reports only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 801,500 (r08)
+   * - r11
+     - 33a0dda with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +1.12
+     - 0
+     - +0.13
+     - not read
+     - 0
+     - 805,445
+   * - r12
+     - 33a0dda with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +0.97
+     - 0
+     - +0.14
+     - not read
+     - 0
+     - 806,127
+   * - r13
+     - 33a0dda with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +1.05
+     - 0
+     - +0.11
+     - not read
+     - 0
+     - 792,793
+   * - r14
+     - 33a0dda with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +1.07
+     - 0
+     - +0.13
+     - not read
+     - 0
+     - 789,157
+   * - r15
+     - 33a0dda with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +1.05
+     - 0
+     - +0.14
+     - not read
+     - 0
+     - 788,250
+   * - r16
+     - 33a0dda with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +1.08
+     - 0
+     - +0.14
+     - not read
+     - 0
+     - 790,783
+   * - r17
+     - 33a0dda with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +1.08
+     - 0
+     - +0.08
+     - not read
+     - 0
+     - 788,214
+   * - r18
+     - 33a0dda with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +1.01
+     - 0
+     - +0.15
+     - not read
+     - 0
+     - 792,053
+   * - r19
+     - 33a0dda with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +1.01
+     - 0
+     - +0.08
+     - not read
+     - 0
+     - 796,408
+   * - r20
+     - 33a0dda with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +0.78
+     - 0
+     - +0.08
+     - not read
+     - 0
+     - 788,615
+   * - r21
+     - 33a0dda with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +1.06
+     - 0
+     - +0.09
+     - not read
+     - 0
+     - 786,829
+   * - r22
+     - 33a0dda with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +0.94
+     - 0
+     - +0.10
+     - not read
+     - 0
+     - 788,177
+   * - r23
+     - 33a0dda with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +1.02
+     - 0
+     - +0.08
+     - not read
+     - 0
+     - 787,649
+   * - r24
+     - 33a0dda with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +1.02
+     - 0
+     - +0.07
+     - not read
+     - 0
+     - 788,332
+   * - r25
+     - 33a0dda with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +1.02
+     - 0
+     - +0.08
+     - not read
+     - 0
+     - 789,682
+   * - r26
+     - 2d02105
+     - routed
+     - +1.02
+     - 0
+     - +0.07
+     - not read
+     - 0
+     - 787,985
+   * - r27
+     - 2d02105 with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +1.07
+     - 0
+     - +0.07
+     - not read
+     - 0
+     - 787,854
+   * - r28
+     - 2d02105 with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +1.02
+     - 0
+     - +0.07
+     - not read
+     - 0
+     - 787,722
+   * - r29
+     - 2d02105 with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +1.10
+     - 0
+     - +0.05
+     - not read
+     - 0
+     - 791,456
+   * - r30
+     - 2d02105 with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +0.84
+     - 0
+     - +0.06
+     - not read
+     - 0
+     - 800,229
+   * - r31
+     - 2d02105 with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +1.02
+     - 0
+     - +0.07
+     - not read
+     - 0
+     - 787,985
+   * - r32
+     - 2d02105 with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +0.46
+     - 0
+     - +0.05
+     - not read
+     - 0
+     - 779,710
+   * - r33
+     - 2d02105 with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +0.25
+     - 0
+     - +0.05
+     - not read
+     - 0
+     - 760,992
+   * - r34
+     - 2d02105 with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +0.59
+     - 0
+     - +0.05
+     - not read
+     - 0
+     - 753,842
+   * - r35
+     - 2d02105 with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +0.24
+     - 0
+     - +0.05
+     - not read
+     - 0
+     - 736,160
+   * - r36
+     - 2d02105 with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +0.24
+     - 0
+     - +0.08
+     - not read
+     - 0
+     - 737,940
+   * - r37
+     - COMMIT37
+     - routed
+     - +0.983 (sign-off)
+     - 0
+     - +0.040 (sign-off, fast)
+     - not read
+     - 0
+     - 751,303
+   * - r38
+     - 2d02105 with the trial change
+     - routed (trial, runs/r11_r38_closure_trials.rst)
+     - +0.14
+     - 0
+     - +0.08
+     - not read
+     - 0
+     - 750,095
