@@ -347,7 +347,7 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
      - 0
      - 737,940
    * - r37
-     - COMMIT37
+     - e644cac
      - routed
      - +0.983 (sign-off)
      - 0
