@@ -4,9 +4,9 @@ Integration notes
 ``edisto_sr`` is one flat hard macro of 2328.48 x 1663.20 um with eight SRAMs inside, its
 own clock trees, a power grid up to TopMetal1 and full scan. These notes give what the chip
 team needs to place it, connect it and time it. What is seen at the ports and registers is
-in :doc:`interface`. Unless a section says otherwise, every figure here comes from run r08,
-the routed layout of the RTL of commit 35cafdd built with the layout flow of commit
-7eddb8e, and from the hand-off views of that layout.
+in :doc:`interface`. Unless a section says otherwise, every figure here comes from run r39
+and from the hand-off views of its layout. Run r39 is the clean-checkout build of release
+1.1, commit 6031301, with the RTL of commit 35cafdd, and its layout is that of run r37.
 
 Views
 -----
@@ -68,7 +68,7 @@ and VSS as supply pins in the LEF, the models and the netlist with supply pins, 
 supplies on every instance of that netlist. The hand-off fails on any mismatch or on a
 construct that the check cannot read. ``make ports-check`` runs it alone, and ``make
 ports-check-bad`` gives it a LEF with ``det_tready`` turned into an output and a netlist
-with ``pix_tuser`` renamed, and passes only if the check reports both. On run r08 all 38
+with ``pix_tuser`` renamed, and passes only if the check reports both. On run r39 all 38
 ports (36 signal ports with 11 buses, and the two supplies) agree in the six views.
 
 Outline and pins
@@ -76,16 +76,17 @@ Outline and pins
 
 The die is 2328.48 x 1663.20 um with its origin at the lower left corner, and the core
 sits 10.08 um inside the east and west edges and 11.34 um inside the north and south
-edges. The outline has been fixed since the RTL freeze, and the cells and macros of run
-r08 fill 52.03% of the core. Signal pins are 0.2 um wide and reach 0.72 um into the
-block, on Metal3 at the west and east edges (0.84 um apart) and on Metal2 at the south
-edge (0.96 um apart). The north edge has no pins. ``flow/pins.tcl`` places them next to
-the logic that serves them: the clocks in the lowest slots of the west edge with the
-resets just above, the AXI4-Lite port between bank 2 and the projection macro, the pixel
-port between the projection macro and the line buffer, the detail port on the east edge
-below the overlap macro, and the test ports on the south edge west of bank 2.
+edges. The outline has been fixed since the RTL freeze. The synthesized cells and the
+macros fill 52.03% of the core at the floorplan, and 56% in the routed layout of run r39.
+Signal pins are 0.2 um wide and reach 0.72 um into the block, on Metal3 at the west and
+east edges (0.84 um apart) and on Metal2 at the south edge (0.96 um apart). The north
+edge has no pins. ``flow/pins.tcl`` places them next to the logic that serves them: the
+clocks in the lowest slots of the west edge with the resets just above, the AXI4-Lite
+port between bank 2 and the projection macro, the pixel port between the projection macro
+and the line buffer, the detail port on the east edge below the overlap macro, and the
+test ports on the south edge west of bank 2.
 
-The table was generated from the LEF of run r08 by ``python3 checks/pin_table.py --top
+The table was generated from the LEF of run r39 by ``python3 checks/pin_table.py --top
 edisto_sr build/edisto_sr/handoff/edisto_sr.lef``, which ``make handoff`` runs to write
 ``pins.rst``. Positions are pin centres along the edge. They follow the placement of the
 macros and of the logic behind each port, so a new layout needs the table generated again.
@@ -294,17 +295,17 @@ Clocks
    * - ``core_clk``
      - 9.43 ns (106 MHz)
      - 40 ns
-     - 2.547 / 1.189 ns
-     - 0.303 / 0.154 ns
+     - 2.621 / 1.191 ns
+     - 0.407 / 0.184 ns
      - 20 fF
    * - ``axi_clk``
      - 18.86 ns (53 MHz)
      - 40 ns
-     - 2.439 / 1.034 ns
-     - 0.137 / 0.050 ns
-     - 6.6 fF
+     - 2.422 / 1.023 ns
+     - 0.098 / 0.039 ns
+     - 6.9 fF
 
-Insertion and skew are those of ``make clock-report`` on run r08, with the
+Insertion and skew are those of ``make clock-report`` on run r39, with the
 ``sg13g2_buf_8`` driver that the constraints assume on each clock port. They are
 measured at the flop and SRAM clock pins, behind the clock gates. The capacitance is the
 slow model's.
@@ -316,7 +317,7 @@ phase at the block's ports. The block allows at most 0.2 ns of offset between th
 ports, in either direction, and is timed with that offset on every crossing path. Chip
 timing must check the offset, since the block's Liberty models have no view of the
 internal crossing paths. The two trees inside the block are built to the same insertion,
-and their mean arrivals were 0.014 ns apart at the slow corner and 0.077 ns at the fast
+and their mean arrivals are 0.059 ns apart at the slow corner and 0.090 ns at the fast
 one. In scan shift both ports carry the tester's clock in phase.
 
 The models carry the insertion as clock-tree arcs on each clock port
@@ -395,14 +396,14 @@ given in :doc:`interface`, section Reset behaviour of the ports.
 
 The gates from the reset ports show in the models as combinational arcs. At 0.1 ns of
 transition and the budget's load, taking the later of rise and fall, ``core_rst_n``
-reaches ``pix_tready`` in 2.46 ns and ``det_tvalid`` in 2.68 ns at the slow corner, and
-``axi_rst_n`` reaches the AXI4-Lite ready and valid outputs in at most 1.93 ns (1.03,
-1.16 and 0.82 ns at the fast corner). Inside the block each reset port is timed within
+reaches ``pix_tready`` in 1.78 ns and ``det_tvalid`` in 2.53 ns at the slow corner, and
+``axi_rst_n`` reaches the AXI4-Lite ready and valid outputs in at most 1.28 ns (0.75,
+1.07 and 0.55 ns at the fast corner). Inside the block each reset port is timed within
 one period of its own clock to its synchronizer and to these gates, with no hold
 requirement. The models show the paths into the synchronizers as setup arcs on the reset
-ports. At the slow corner these are -0.58 ns for ``core_rst_n`` against ``core_clk``,
--0.78 ns against ``axi_clk`` (the AXI4-Lite slave's own view of the core reset) and
--0.33 ns for ``axi_rst_n``. Because every path from a reset port ends in a synchronizer
+ports. At the slow corner these are -1.21 ns for ``core_rst_n`` against ``core_clk``,
+-1.41 ns against ``axi_clk`` (the AXI4-Lite slave's own view of the core reset) and
+-1.08 ns for ``axi_rst_n``. Because every path from a reset port ends in a synchronizer
 or in an output gate, the chip may time both resets as asynchronous inputs.
 
 Port timing
@@ -453,9 +454,9 @@ constraints give each input a driver and each output a load, as in the table.
 The models count from the clock port instead. An input budget of 3.8 / 0 ns means the
 chip may change the input from the mean arrival at our registers until 3.8 ns after it.
 The model's setup and hold at the port must then fit inside that window. For example, at
-the slow corner the pixel inputs need 1.77 ns of hold after the clock edge at the port,
-and the earliest of our registers sees the edge 2.05 ns after the port, so an input that
-keeps to its budget holds 0.28 ns longer than needed. For an output, the latest
+the slow corner the pixel inputs need 1.63 ns of hold after the clock edge at the port,
+and the earliest of our registers sees the edge 2.02 ns after the port, so an input that
+keeps to its budget holds 0.39 ns longer than needed. For an output, the latest
 clock-to-output must come at least the budget before the next mean arrival, and the
 earliest must come after the mean arrival of the same edge.
 
@@ -463,10 +464,10 @@ The table compares the slow and fast models with the budgets of
 ``signoff/edisto_sr.limits.toml``, at 0.1 ns of transition on the clock and data ports
 and with the budget's load on each output. Each figure is the worst over the
 interface's ports, and the port that sets it is named. Our registers see the clock edge
-2.05 to 2.34 ns after the ``core_clk`` port and 2.22 to 2.36 ns after the ``axi_clk`` port
-at the slow corner (0.92 to 1.05 ns and 0.97 to 1.03 ns at the fast corner), and each
+2.02 to 2.45 ns after the ``core_clk`` port and 2.25 to 2.36 ns after the ``axi_clk`` port
+at the slow corner (0.90 to 1.08 ns and 0.98 to 1.02 ns at the fast corner), and each
 budget is taken from the end of that range which is harder to meet. The table was
-generated from the models of run r08 by ``python3 checks/port_timing.py --top edisto_sr
+generated from the models of run r39 by ``python3 checks/port_timing.py --top edisto_sr
 --limits signoff/edisto_sr.limits.toml --liberty
 slow=build/edisto_sr/handoff/edisto_sr_slow.lib --liberty
 fast=build/edisto_sr/handoff/edisto_sr_fast.lib``, which ``make handoff`` runs to write
@@ -487,98 +488,98 @@ fast=build/edisto_sr/handoff/edisto_sr_fast.lib``, which ``make handoff`` runs t
      - inputs
      - 3.8 / 0
      - setup
-     - -0.17 (``pix_tvalid``)
-     - at most 3.29 (3.45 to spare)
-     - -0.12 (``pix_tvalid``)
-     - at most 4.58 (4.70 to spare)
+     - -0.13 (``pix_tvalid``)
+     - at most 3.18 (3.30 to spare)
+     - -0.10 (``pix_tvalid``)
+     - at most 4.55 (4.65 to spare)
    * -
      - inputs
      - 3.8 / 0
      - hold
-     - 1.77 (``pix_tdata[2]``)
-     - at most 2.05 (0.28 to spare)
-     - 0.76 (``pix_tdata[2]``)
-     - at most 0.92 (0.16 to spare)
+     - 1.63 (``pix_tdata[2]``)
+     - at most 2.02 (0.39 to spare)
+     - 0.70 (``pix_tdata[2]``)
+     - at most 0.90 (0.19 to spare)
    * -
      - outputs
      - 3.8 / 0
      - clock to output, latest
-     - 3.35 (``pix_tready``)
-     - at most 7.68 (4.34 to spare)
-     - 1.42 (``pix_tready``)
-     - at most 6.55 (5.14 to spare)
+     - 4.09 (``pix_tready``)
+     - at most 7.65 (3.56 to spare)
+     - 1.70 (``pix_tready``)
+     - at most 6.53 (4.83 to spare)
    * -
      - outputs
      - 3.8 / 0
      - clock to output, earliest
-     - 3.26 (``pix_tready``)
-     - at least 2.34 (0.92 to spare)
-     - 1.38 (``pix_tready``)
-     - at least 1.05 (0.33 to spare)
+     - 3.91 (``pix_tready``)
+     - at least 2.45 (1.45 to spare)
+     - 1.61 (``pix_tready``)
+     - at least 1.08 (0.54 to spare)
    * - Detail
      - inputs
      - 4.7 / 0
      - setup
-     - 0.54 (``det_tready``)
-     - at most 2.39 (1.84 to spare)
-     - 0.16 (``det_tready``)
-     - at most 3.68 (3.52 to spare)
+     - 0.45 (``det_tready``)
+     - at most 2.28 (1.82 to spare)
+     - 0.13 (``det_tready``)
+     - at most 3.65 (3.52 to spare)
    * -
      - inputs
      - 4.7 / 0
      - hold
-     - 1.50 (``det_tready``)
-     - at most 2.05 (0.56 to spare)
-     - 0.70 (``det_tready``)
-     - at most 0.92 (0.22 to spare)
+     - 1.62 (``det_tready``)
+     - at most 2.02 (0.40 to spare)
+     - 0.75 (``det_tready``)
+     - at most 0.90 (0.15 to spare)
    * -
      - outputs
      - 4.7 / 0
      - clock to output, latest
-     - 3.32 (``det_tvalid``)
-     - at most 6.78 (3.46 to spare)
-     - 1.47 (``det_tvalid``)
-     - at most 5.65 (4.19 to spare)
+     - 3.43 (``det_tvalid``)
+     - at most 6.75 (3.32 to spare)
+     - 1.49 (``det_tvalid``)
+     - at most 5.63 (4.13 to spare)
    * -
      - outputs
      - 4.7 / 0
      - clock to output, earliest
-     - 3.07 (``det_tdata[8]``)
-     - at least 2.34 (0.73 to spare)
-     - 1.36 (``det_tdata[8]``)
-     - at least 1.05 (0.31 to spare)
+     - 2.90 (``det_tdata[13]``)
+     - at least 2.45 (0.44 to spare)
+     - 1.28 (``det_tdata[13]``)
+     - at least 1.08 (0.20 to spare)
    * - AXI4-Lite
      - inputs
      - 8.5 / 0
      - setup
-     - -0.58 (``cfg_arvalid``)
-     - at most 8.00 (8.59 to spare)
-     - -0.28 (``cfg_arvalid``)
-     - at most 9.33 (9.61 to spare)
+     - -0.72 (``cfg_wvalid``)
+     - at most 8.00 (8.73 to spare)
+     - -0.34 (``cfg_wvalid``)
+     - at most 9.34 (9.68 to spare)
    * -
      - inputs
      - 8.5 / 0
      - hold
-     - 1.77 (``cfg_wdata[6]``)
-     - at most 2.22 (0.44 to spare)
-     - 0.78 (``cfg_wdata[6]``)
-     - at most 0.97 (0.19 to spare)
+     - 1.81 (``cfg_wdata[20]``)
+     - at most 2.25 (0.44 to spare)
+     - 0.79 (``cfg_wdata[20]``)
+     - at most 0.98 (0.18 to spare)
    * -
      - outputs
      - 8.5 / 0
      - clock to output, latest
-     - 3.82 (``cfg_awready``)
-     - at most 12.58 (8.76 to spare)
-     - 1.62 (``cfg_awready``)
-     - at most 11.33 (9.71 to spare)
+     - 3.91 (``cfg_awready``)
+     - at most 12.61 (8.70 to spare)
+     - 1.66 (``cfg_awready``)
+     - at most 11.34 (9.68 to spare)
    * -
      - outputs
      - 8.5 / 0
      - clock to output, earliest
-     - 2.90 (``cfg_rresp[1]``)
-     - at least 2.36 (0.55 to spare)
-     - 1.26 (``cfg_rresp[1]``)
-     - at least 1.03 (0.23 to spare)
+     - 2.85 (``cfg_bresp[1]``)
+     - at least 2.36 (0.49 to spare)
+     - 1.22 (``cfg_bresp[1]``)
+     - at least 1.02 (0.21 to spare)
 
 The models hold no clock uncertainty and no offset between the clocks, which chip timing
 adds in its own constraints. ``scan_en`` and ``test_mode`` are held at 0 in the
@@ -590,7 +591,7 @@ Power and supply
 
 The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps, which run north to
 south over the whole core. TopMetal2 is left to the chip, which feeds the block from
-TopMetal2 straps crossing ours. The straps in the LEF of run r08, from the same
+TopMetal2 straps crossing ours. The straps in the LEF of run r39, from the same
 ``pins.rst``, are:
 
 .. list-table::
@@ -625,21 +626,25 @@ DEF (``checks/feed_points.py``). It assumes horizontal TopMetal2 straps of the c
 of each net every 150 um, with the VDD straps at y = 75, 225 ... 1575 um and the VSS
 straps half a pitch above them, at y = 150, 300 ... 1650 um. Each crossing with a
 TopMetal1 strap of the same net is a feed point, which gives 330 for VDD and 341 for VSS
-on the layout of run r08, the same points that the committed file holds.
+on the layout of run r39, the same points that the committed file holds.
 
-The whole sign-off of run r05 found a static drop of 0.045% on VDD and 0.035% on VSS
-from those points, so that layout took about 0.05% of its 3%. The figure of the current
-layout is in the README. The drop of the chip's grid and package down to the feed points
-adds to ours and is the chip's to budget. With the figures of run r05, a chip that holds
-the whole path from its supply to our cells to 3% has about 2.95% left for its own grid.
+The whole sign-off of run r39 found a static drop of 0.037% on VDD and 0.037% on VSS
+from those points, so the block takes about 0.04% of its 3%. The drop of the chip's grid
+and package down to the feed points adds to ours and is the chip's to budget. A chip that
+holds the whole path from its supply to our cells to 3% thus has about 2.96% left for its
+own grid.
 A chip grid coarser than the assumed pitch gives the block fewer feed points and more
 drop, and needs ``make feeds`` and the drop run again.
 
 Test
 ----
 
-Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, all stitched by location
-after the first global placement.
+Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched by
+location after the first global placement, and stitched again once the clock trees are
+built, in the same domains and with the same lengths. Each chain then takes its flops
+unit gate by unit gate, and within a unit by the last clock gate above each flop and by
+the leaf of the tree, so that only 20 links of all the chains pass from the branch of one
+unit gate to another.
 
 .. list-table::
    :header-rows: 1
@@ -662,8 +667,8 @@ clear directly through the reset ports. In functional mode ``scan_en`` and ``tes
 must be 0. The test ports have a budget of a quarter of the period against the mean
 arrival of their clock (``scan_en`` and ``test_mode`` against both) in both SDC files.
 
-Note that ``test_mode``, ``scan_in[3]``, ``scan_in[5]`` and ``scan_in[6]`` present 93 to
-139 fF at their pins in the slow model, against 2 to 20 fF for every other input. Most of
+Note that ``test_mode``, ``scan_in[3]``, ``scan_in[5]`` and ``scan_in[6]`` present 75 to
+121 fF at their pins in the slow model, against 2 to 20 fF for every other input. Most of
 that load is wire, because the first cell on each of these nets sits far inside the
 block (``test_mode`` drives only the two reset bypass muxes). The chip's drivers of these
 pins must be sized for it.
@@ -676,7 +681,7 @@ TopMetal1 straps from its TopMetal2, and the test ports, with ``scan_en`` and
 ``test_mode`` at 0 in functional mode. It keeps its own wiring off Metal1 to TopMetal1
 over the block, which the LEF obstructs, and may route TopMetal2 freely over it.
 
-The GDS holds the standard-cell fillers but no metal fill, and the sign-off of run r05
+The GDS holds the standard-cell fillers but no metal fill, and the sign-off of run r39
 did not check density. Metal fill over our outline is left to the chip's fill step,
 which must keep to the kit's fill rules around our shapes.
 
@@ -684,14 +689,14 @@ Each SRAM sits in a wrapper that ties its BIST inputs low and ``A_DLY`` high. Th
 has no BIST access to the SRAMs, and no port of the block reaches their BIST pins. Scan
 covers the flops but not the SRAM arrays.
 
-The sign-off's LVS of run r05 took the SRAMs as black boxes. ``edisto_sr_pg.v`` connects
+The sign-off's LVS of run r39 took the SRAMs as black boxes. ``edisto_sr_pg.v`` connects
 their ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins to VDD and VSS, so a chip LVS that looks
 inside them needs the kit's SRAM netlists.
 
 Power figures
 -------------
 
-Power comes from the routed layout of run r08 at the typical corner (1.20 V, 25 C), with
+Power comes from the routed layout of run r39 at the typical corner (1.20 V, 25 C), with
 the extracted parasitics and the activity of three testbench runs on the routed netlist
 (``make power power-ratios``). Each run is counted from the start of its power window,
 after the first patch row, to its end.
@@ -705,20 +710,20 @@ after the first patch row, to its end.
      - SRAMs, mW
    * - ``test=workload``, full load (all textured, back-to-back groups)
      - 69,967 to 335,148
-     - 15.060
-     - 6.648
+     - 11.0345
+     - 6.6482
    * - ``test=idle``, clocks running, no valid input
      - 70,051 to 258,897
-     - 0.585
-     - 0.004
+     - 0.6175
+     - 0.0039
    * - ``test=quarter``, one patch in four textured at the 20 frames/s pixel rate
      - 84,320 to 357,855
-     - 5.911
-     - 1.773
+     - 4.2225
+     - 1.7728
 
-The idle standard-cell power is 3.89% of full load (limit 15%) and the quarter-textured
-power 39.25% (limit 45%), and 99.13% of the flops sit behind clock gates (limit 90%). At
-full load the block draws 21.71 mW with the SRAMs. The sign-off computes a full-load
-figure of its own. On run r05 it was 25.28 mW with the SRAMs, and the figure of the
-current layout is in the README. ``make handoff`` copies ``power.txt`` and the output of
+The idle standard-cell power is 5.60% of full load (limit 15%) and the quarter-textured
+power 38.27% (limit 45%), and 99.13% of the flops sit behind clock gates (limit 90%). At
+full load the block draws 17.68 mW with the SRAMs. The sign-off computes a full-load
+figure of its own, from the same dump over the same window, which was 20.48 mW with the
+SRAMs on run r39. ``make handoff`` copies ``power.txt`` and the output of
 the ratio check into the hand-off as they stand.

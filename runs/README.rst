@@ -364,3 +364,12 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
      - not read
      - 0
      - 750,095
+   * - r39
+     - 6031301 (release 1.1, clean checkout)
+     - routed, GDS, whole sign-off, record and release runs
+     - +0.983 (sign-off)
+     - 0
+     - +0.040 (fast)
+     - not read
+     - 0 (router and sign-off deck)
+     - 751,300
