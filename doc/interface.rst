@@ -129,9 +129,10 @@ Pixel input
 The pixel port takes one 8-bit pixel per transfer in raster order. ``pix_tuser`` marks
 the first pixel of a frame and ``pix_tlast`` the last pixel of each row. When the engine
 is enabled, it takes a frame at the first pixel that carries ``pix_tuser`` and samples
-``WIDTH``, ``HEIGHT`` and ``FLAT_THRESHOLD`` at that transfer. The frame then runs by
-count, ``WIDTH`` x ``HEIGHT`` pixels. ``pix_tready`` falls only while the engine cannot take
-the pixel yet (a full window pipeline or a search that has fallen behind). In an
+``WIDTH``, ``HEIGHT`` and ``FLAT_THRESHOLD`` at that transfer, and in release 1.2
+``DETAIL_LIMIT`` with them. The frame then runs by count, ``WIDTH`` x ``HEIGHT``
+pixels. ``pix_tready`` falls only while the engine cannot take the pixel yet (a full
+window pipeline or a search that has fallen behind). In an
 all-textured scene at one pixel every 69 cycles, the port takes every pixel within one
 cycle of its arrival, also across the frame boundary.
 
@@ -171,6 +172,12 @@ high on the first beat of a frame and ``det_tlast`` on the last beat of each row
 ``det_tvalid`` is high, the beat and its marks hold until ``det_tready`` takes it. With
 ``det_tready`` low the engine stalls. Detail already computed is kept, and the pixel port
 stops taking pixels once the internal buffers are full.
+
+Release 1.2 limits the detail. Every sample of a frame is clamped to -L..+L, where L is
+the value of ``DETAIL_LIMIT`` that the frame sampled at its start. At the reset value of
+128 the stream is exactly that of release 1.1. At L = 0 every sample is 0, and the frame
+still leaves with all its beats, ``det_tuser`` and ``det_tlast``, so the scaler sees
+every frame. :doc:`spec` gives the rule to the bit.
 
 AXI4-Lite port
 --------------
@@ -236,7 +243,10 @@ Registers
 Registers are 32 bits wide. Writes honour ``cfg_wstrb`` byte by byte. Bits that are not
 listed read as 0 and ignore writes, and ``WIDTH`` and ``HEIGHT`` clamp only their own field,
 so writing 0xFFFFFE10 to ``WIDTH`` reads back 16. An access to an address that is not listed, or whose
-bits 1 to 0 are not 0, ends with SLVERR, reads 0 and changes nothing.
+bits 1 to 0 are not 0, ends with SLVERR, reads 0 and changes nothing. ``DETAIL_LIMIT`` at
+0x001C is new in release 1.2, and an access to it answers OKAY there. Release 1.1 has no
+register at 0x001C, so an access to it ends with SLVERR in that release. Every other
+address that is not listed ends with SLVERR in both releases.
 
 .. list-table::
    :header-rows: 1
@@ -319,6 +329,24 @@ bits 1 to 0 are not 0, ends with SLVERR, reads 0 and changes nothing.
      - RO
      - 0x45535231
      - Block identifier
+   * - 0x001C
+     - ``DETAIL_LIMIT``
+     - 7 to 0
+     - RW
+     - 128
+     - Release 1.2. Detail limit L, 0 to 128
+
+``DETAIL_LIMIT`` takes bits 7 to 0 of a write when ``cfg_wstrb[0]`` is set, and a write
+with ``cfg_wstrb[0]`` low changes nothing. A byte above 128 is stored as 128, in the way
+``WIDTH`` and ``HEIGHT`` saturate within their fields. Bits 31 to 8 are ignored and read
+as 0, so a write of 200 reads back 128, a write of 0x100 stores 0 and one of 0x180
+stores 128. ``DETAIL_LIMIT`` is sampled with ``WIDTH``, ``HEIGHT`` and ``FLAT_THRESHOLD``
+at the start of a frame, and one value holds for every beat of that frame. Where requests
+meet gives the rule for a write near the start. A core reset returns it to 128. An AXI
+reset alone resets the slave and leaves the register, as it leaves all the others. A write
+that had already reached the registers completes, otherwise it has no effect. Clearing
+ENABLE aborts the frame as usual and keeps the value, and the next frame samples it
+again.
 
 ``cfg_irq`` is (FRAME_DONE and IRQ_DONE_EN) or ((FRAME_ERROR or PIXEL_DROPPED) and
 IRQ_ERROR_EN), registered in ``axi_clk``. It follows a change of these bits at the next
@@ -370,7 +398,8 @@ another access, a frame event or a reset.
        waiting read, so the read returns the new value and its response follows the
        write response. A read is served first, and returns the old value, only if the
        slave starts it before both halves of the write have arrived
-   * - A write to ``WIDTH``, ``HEIGHT`` or ``FLAT_THRESHOLD`` during a frame
+   * - A write to ``WIDTH``, ``HEIGHT``, ``FLAT_THRESHOLD`` or, in release 1.2,
+       ``DETAIL_LIMIT`` during a frame
      - The running frame keeps the values sampled at its start, and each unit keeps its
        own copy of them. The write takes effect at the next start of frame. A write whose
        response has arrived before the ``pix_tuser`` transfer applies to that frame, and

@@ -16,6 +16,10 @@ gives 37,439 cells, eight of them single-port SRAMs (run r05), and the block run
 106 MHz at the slow corner (1.08 V, 125 C). The port-level behaviour, the register map
 and every case where two requests meet are given in :doc:`interface`.
 
+Release 1.2 adds one register, ``DETAIL_LIMIT``, and clamps every detail sample to the
+limit it holds. It is built as a functional ECO on the routed layout of release 1.1,
+whose RTL and layout stay frozen (see Release 1.2 as a functional ECO).
+
 Data flow
 ---------
 
@@ -143,11 +147,81 @@ Frame geometry
 ~~~~~~~~~~~~~~
 
 ``WIDTH``, ``HEIGHT`` and ``FLAT_THRESHOLD`` are sampled when a frame's first pixel
-is taken, and the sampled copy travels with the frame. Each unit loads its own copy
-when that frame's first record reaches it, so a frame still draining keeps its own
-size while the next one starts. A frame runs by count. Once it has ended by count,
-pixels are discarded until the next ``pix_tuser``, so a malformed frame costs at most
-one frame.
+is taken, and in release 1.2 ``DETAIL_LIMIT`` with them. The line buffer's sample
+registers load in the cycle after that pixel is accepted, and the sampled copy travels
+with the frame. Each unit loads its own copy when that frame's first record reaches it,
+so a frame still draining keeps its own size while the next one starts. A frame runs by
+count. Once it has ended by count, pixels are discarded until the next ``pix_tuser``, so
+a malformed frame costs at most one frame.
+
+Detail limit
+~~~~~~~~~~~~
+
+Regression detail can overshoot at the edge of a hot object, where a thermal image
+steps by a large part of its range, and the scaler would then draw a halo around the
+object. From release 1.2 software can hold the detail down with ``DETAIL_LIMIT``. Every
+detail sample of a frame is clamped to -L..+L with the limit L that the frame sampled,
+from 0 to 128. The reset value 128 gives the detail of release 1.1 bit for bit. The
+rule itself is given under Arithmetic.
+
+``edisto_regs`` holds the register as ``limit_code``, which is L with bit 7 inverted, so
+that the reset value 128 is stored as all zeros. The register has a leaf clock gate of
+its own, ``u_limit_gate`` (an ``edisto_clock_gate``), and a register behind its own gate
+gets no clock edge while the reset is low from time zero. A two-state simulator would
+then leave its flops at 0, and L stored as it is would start at 0 instead of 128.
+Synthesis of the patched RTL gives plain resettable flops for ``limit_code``, and the ECO
+builds the same form, so equivalence pairs the registers. The gate is enabled by the
+decoded write, that is a register write at index 7 with ``cfg_wstrb[0]`` set. The
+register cannot share an existing enable, because every existing register loads the
+write data under an enable decoded for its own index. Widening one of them to 0x001C
+would load that register too, and a write of 0x40 to ``DETAIL_LIMIT`` would then also
+set ``WIDTH`` to 64.
+
+L travels with the frame's geometry. Each copy loads with the width and height beside
+it, so a frame still draining keeps its own limit while the next one starts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Register
+     - Flops
+   * - Registers
+     - ``limit_code``
+     - 8
+   * - Line buffer
+     - ``sample_limit``, ``frame_limit`` and ``out_limit``
+     - 24
+   * - Feature unit
+     - ``frame_limit``
+     - 8
+   * - Record queue
+     - Bits 24 to 17 of both geometry entries
+     - 16
+   * - Overlap-add
+     - ``limit``, the writer's copy, loaded when the writer starts a frame
+     - 8
+   * - Total
+     -
+     - 64
+
+In the record queue L gets a field of its own above width (bits 8 to 0) and height
+(bits 16 to 9), so no existing register changes its name or index. Every new flop sits
+behind a leaf gate, so the share of gated flops does not fall.
+
+The clamp sits at the overlap-add's packer, after the saturation of the two output
+pixels, and uses the writer's copy of L. The two saturated pixels, ``first_pixel`` and
+``second_pixel`` in release 1.1, are named ``first_detail`` and ``second_detail`` in
+release 1.2. Every pixel that the packer sees belongs to the frame that the writer has
+loaded. That is not true at the detail port, where the output stage can still be
+sending the previous frame. Frame N's last two rows (640 beats) wait in the ring when
+frame N + 1's first record reaches the writer, about 321 cycles later, so a clamp at the
+port with the writer's copy would limit them with frame N + 1's L. The packer also needs
+two clamps a cycle, where the port would need four. Its path starts at the capture
+register of the ``u_overlap_ram`` wrapper and has a full cycle, unlike the macro read
+path budgeted under Read timing. In release 1.1's routed database, the path from that
+capture register through the packer to the ring write has a worst setup slack of
+FIGURE-E3 ns at the slow corner, and that slack decided the clamp's place.
 
 Disable
 ~~~~~~~
@@ -208,6 +282,9 @@ states its rules once. Rounding is to nearest with ties toward plus infinity:
    * - Detail
      - signed 8
      - sat8(round(sum of four samples, 5))
+   * - Limited detail (release 1.2)
+     - signed 8
+     - Detail clamped to -L..+L, below
 
 Byte k of a 64-bit table word is bits 8k+7 to 8k. With the window q[i][j] (row i and
 column j of the 3x3 neighbourhood, i = 0 at the top), the gradients are:
@@ -251,6 +328,33 @@ keeps the error under 1/16 of an output step. A regression sum cannot exceed
 8 x 128 x 128 = 131,072 in magnitude, so a sample cannot exceed 8,192 and never
 saturates. For example, four regression sums of 56 give samples of 4, a sum of 16 and a
 detail of round(16, 5) = 1, where a single rounding of 224 by 2^9 would give 0.
+
+Clamp to the detail limit
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 each detail d, after its rounding by 2^5 and its saturation, is clamped
+with the frame's limit L (0 to 128) from ``DETAIL_LIMIT``. The compare is made in
+9 bits, with d sign-extended and L zero-extended, and selects one of three results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Limited detail
+   * - d > L
+     - +L
+   * - d < -L
+     - -L
+   * - otherwise
+     - d
+
+An 8-bit compare would read L = 128 as -128, or would have to be unsigned, and either
+way nearly every sample would come out -128. A saturated detail lies in -128..127, so at
+L = 128 neither d > L nor d < -L can hold and every detail passes unchanged. The +L
+result is therefore taken only for L up to 127, and both +L and -L fit the 8-bit output.
+L = 0 makes every detail 0. For example,
+with L = 20 the details -37, 5 and 90 become -20, 5 and 20, and with L = 128 a detail of
+-128 stays -128. The release 1.2 model carries the clamp.
 
 Output geometry
 ~~~~~~~~~~~~~~~
@@ -478,6 +582,9 @@ the fields, reset values and access rules.
    * - 0x0018
      - ``ID``
      - 0x45535231
+   * - 0x001C
+     - ``DETAIL_LIMIT``
+     - Detail limit, 0 to 128 (release 1.2)
    * - 0x1000 to 0x11FF
      - Projection table
      - 64 words of 64 bits
@@ -716,3 +823,75 @@ comes from OpenROAD on the routed design with activity from three testbench runs
 most 50,000 cycles each. Because the window lags by a row, each run's power window opens
 after the first patch row, at a time that the run prints, and the power report states
 the window.
+
+Release 1.2 as a functional ECO
+-------------------------------
+
+Release 1.1 (commit 6031301) is frozen. Release 1.2 is made on its routed database
+rather than by a new run of the flow, so the placement, the clock trees and the routing
+of release 1.1 stay, apart from the wires to the cells that the change adds.
+
+The RTL, bench, model and case changes of release 1.2 are kept as patches in ``eco/``.
+Make applies them to a copy of the sources in the build folder, and the files of release
+1.1 are never edited. The patched RTL is synthesized with the frozen synthesis script.
+That netlist gives the form of the new registers and the count of the added logic, and
+the ECO's netlist must be equivalent to the patched RTL.
+
+The ECO itself is a script that runs on release 1.1's routed database before fill. It
+only adds cells and rewires pins, and no cell of that database is moved or removed:
+
+- New cells are placed in free sites next to the logic they serve.
+- New flops are scan flops, clocked from their own unit's leaf gate or from
+  ``u_limit_gate``, and stitched into the scan chain of their clock branch.
+- Timing is repaired with buffers and delay cells in free sites. No cell is resized.
+- Fill is placed again once the cells are in.
+
+Release 1.2 has its own sign-off configuration, ``signoff/edisto_sr_eco1.toml``, with the
+same limits as release 1.1. Its ``[frozen]`` table keeps the ports, the placement, the
+pins, the pin order and the outline of release 1.1, and its goals bound the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Bound
+   * - ``cells_moved``
+     - 0
+   * - ``cells_removed``
+     - 0
+   * - ``cells_added``
+     - FIGURE-ECO
+
+The bound on added cells is set before the first run. It is the logic that the patch
+adds, FIGURE-ECO cells from synthesis of the patched RTL against release 1.1's netlist,
+plus an allowance of FIGURE-ECO cells for repair. A difference of two synthesized
+netlists holds no repair cells, so a correct ECO could exceed a bound taken from it
+alone. ``make eco1-macro-paths`` repeats the macro-path check on the ECO's database, and
+the ECO's routed netlist is checked for equivalence with the patched RTL by its own make
+target as well as in the sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+   * - Cells added for the patch's logic
+     - FIGURE-ECO
+   * - of them scan flops
+     - FIGURE-ECO
+   * - of them clock gates
+     - FIGURE-ECO
+   * - Buffers and delay cells added by repair
+     - FIGURE-ECO
+   * - Cells added in all
+     - FIGURE-ECO
+   * - Worst setup slack, slow corner, ns
+     - FIGURE-ECO
+   * - Worst hold slack, fast corner, ns
+     - FIGURE-ECO
+   * - Setup slack through the packer to the ring write, slow corner, ns
+     - FIGURE-ECO
+   * - Worst read-path setup slack into a wrapper register, slow corner, ns
+     - FIGURE-ECO
+   * - Worst hold into the macro pins, fast corner, ns
+     - FIGURE-ECO
