@@ -235,3 +235,91 @@ working and once with every gate held open from the probe bench
        eight core cycles before to eight after. The probe bench fails any AW, W or AR
        handshake while the core registers are in reset. It failed at 16 of the 136
        points on the RTL of 716df25 and passes since dc4a0e4.
+
+Review of the revision for release 1.2
+--------------------------------------
+
+The revision that adds ``DETAIL_LIMIT`` and the clamp on the detail samples, made as a
+functional ECO on the routed database of release 1.1, was reviewed before it was built by
+one reviewer who had only the requirements and the plan and looked for faults of every
+kind. Its findings are numbered E1 to E7. The reviewer also recomputed the added flops,
+the added cells and the share of gated flops, and worked through L = 0, 1, 127 and 128,
+samples of -128, a reset of either domain alone, an abort by clearing ENABLE and the
+change of 0x001C from SLVERR to OKAY, without finding a fault there. The bench runs below
+are those of release 1.2, with its patched bench, model and cases, and the ECO's
+sign-off is ``signoff run signoff/edisto_sr_eco1.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A clamp at the detail port registers that uses the writer's copy of L clamps the
+       previous frame's last rows. Frame N runs at L = 128 and frame N + 1 samples
+       L = 0. Rows 478 and 479 of frame N still wait in the ring, 640 beats, when frame
+       N + 1's first record reaches the overlap-add about 321 cycles later, so their
+       remaining beats come out 0.
+     - serious
+     - The clamp uses the copy of L held by the stage that applies it. It sits at the
+       packer, with the writer's copy.
+     - ``test=frames``, check ``findingE1_limit_per_frame``: L changed between
+       back-to-back frames with ``det_tready`` held low across the boundary, bit-exact
+       against the model.
+   * - E2
+     - At L = 128 an 8-bit compare reads L as -128, or becomes unsigned, and almost every
+       sample comes out -128. A two-way select cannot give the three outcomes.
+     - minor
+     - The compare is made in 9 bits, with the sample sign-extended and L
+       zero-extended, and a three-way select picks the sample, +L or -L.
+     - Every existing case run on the ECO's RTL and netlists at the reset value, and
+       ``test=arith``, check ``findingE2_limit_values``: L = 0, 1, 64, 127 and 128 with
+       samples at -128 and +127.
+   * - E3
+     - The plan's figure of 1.07 ns is the margin from the macro pin to the wrapper's
+       capture register, not that of the packer path, which starts at that register with
+       a full cycle.
+     - minor
+     - The clamp's place is decided from release 1.1's routed slack on the path through
+       the packer to the ring write, with the packer preferred.
+     - The ECO's routed timing at both corners in its sign-off (``signoff run
+       signoff/edisto_sr_eco1.toml``, timing), and the macro-path check on the ECO's
+       database (``make eco1-macro-paths``).
+   * - E4
+     - No existing leaf gate can clock ``DETAIL_LIMIT``. Widening the enable of an
+       existing register, or of its gate, would load every flop behind it as well, so a
+       write of 0x40 to ``DETAIL_LIMIT`` could also set ``WIDTH`` to 64.
+     - minor
+     - ``DETAIL_LIMIT`` has a leaf gate of its own, enabled by the decoded write, in the
+       patched RTL and in the ECO alike.
+     - ``test=tables``, check ``findingE4_limit_write_alone``, and equivalence of the
+       ECO's routed netlist with the patched RTL, by its make target and in the
+       sign-off.
+   * - E5
+     - "A written value above 128" was undefined for an 8-bit field. A write of 0x100
+       could store 0 and silently remove all detail.
+     - minor
+     - A write takes bits 7 to 0 under ``cfg_wstrb[0]``, a byte above 128 is stored as
+       128, and bits 31 to 8 are ignored and read 0.
+     - ``test=tables``, check ``findingE5_limit_write_rule``: writes of 200, 0x100 and
+       0x180 and one with ``cfg_wstrb[0]`` low, each read back.
+   * - E6
+     - Joining L to the geometry vector below or between the existing fields moves every
+       existing bit, and equivalence then pairs the wrong registers. The reset value 128
+       needs bit 7 set, while the flops clear through their clear pin.
+     - minor
+     - L goes into fields of its own above the existing ones. Its reset form is the one
+       that synthesis of the patched RTL gives, and the ECO uses it as well.
+     - Equivalence of the ECO's routed netlist with the patched RTL, in the sign-off and
+       by its make target.
+   * - E7
+     - A difference of two synthesized netlists holds no repair cells, so a correct ECO
+       could exceed a cell bound set from it alone.
+     - minor
+     - The bound is the logic that the patch adds plus an allowance for repair cells, both
+       stated before the first run.
+     - The ``cells_added`` goal of ``signoff/edisto_sr_eco1.toml``.
