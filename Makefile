@@ -37,6 +37,7 @@ lint: $(BUILD)/lint/cells.v
 # Testbench runs
 BENCH_TOP = edisto_sr_tb
 BENCH = $(wildcard tb/*.sv)
+BENCH_INC = tb
 TESTS = workload idle quarter pixelrate frames backpressure backpressure2 reset_core reset_axi tables framing arith
 
 sim: $(addprefix sim-,$(TESTS))
@@ -46,7 +47,7 @@ sim-backpressure2: TEST = backpressure
 sim-backpressure2: PLUSARGS = +seed=2
 sim-%:
 	@mkdir -p $(BUILD)/sim
-	$(call sim_run,$(BENCH_TOP),$(BENCH) $(RTL) $(addprefix -v ,$(MODELS)),tb,+test=$(or $(TEST),$*) $(PLUSARGS)) \
+	$(call sim_run,$(BENCH_TOP),$(BENCH) $(RTL) $(addprefix -v ,$(MODELS)),$(BENCH_INC),+test=$(or $(TEST),$*) $(PLUSARGS)) \
 		> $(BUILD)/sim/$*.log 2>&1 && grep -q '^BENCH PASS' $(BUILD)/sim/$*.log || (tail -20 $(BUILD)/sim/$*.log; false)
 
 # Port traces with the unit clock gates working and with every gate held open,
@@ -59,7 +60,7 @@ TRACE_DIR = $(BUILD)/trace
 TRACE_RUNS = $(TESTS) sparse
 trace_test = $(if $(filter backpressure2,$(1)),backpressure,$(1))
 trace_seed = $(if $(filter backpressure,$(1)),+seed=1)$(if $(filter backpressure2,$(1)),+seed=2)
-trace_run = $(call sim_run,$(PROBE_TOP),$(BENCH) $(RTL) $(addprefix -v ,$(MODELS)),tb,+test=$(call trace_test,$(1)) \
+trace_run = $(call sim_run,$(PROBE_TOP),$(BENCH) $(RTL) $(addprefix -v ,$(MODELS)),$(BENCH_INC),+test=$(call trace_test,$(1)) \
 	$(call trace_seed,$(1)) $(3) +trace=$(2).trace) > $(2).log 2>&1
 TRACE_COMPARE = python3 checks/trace_compare.py
 
@@ -196,8 +197,11 @@ $(ROUTE_PICTURE): $(BUILD)/final.def flow/picture.tcl $(FLOW)
 
 # Clock tree, routing, the routing ECO and finishing, with stamps as for the
 # stages above. These stages time both corners in one session, with the settings
-# of flow/corners.tcl.
+# of flow/corners.tcl. A functional ECO's folder (ECO_MODE) has stages of its
+# own in their place, up to finishing (eco/eco1.mk).
 ROUTE_FLOW = flow/corners.tcl $(FLOW_SDC)
+
+ifndef ECO_MODE
 
 $(STAMPS)/cts.sum: $(BUILD)/place.odb $(ROUTE_FLOW) flow/scan_order.tcl
 $(STAMPS)/route.sum: $(BUILD)/cts.odb $(ROUTE_FLOW) tools/route_repair.tcl
@@ -217,6 +221,7 @@ $(BUILD)/cts.odb $(BUILD)/route.odb $(BUILD)/eco.odb $(BUILD)/final.odb:
 # Finishing also writes the final DEF, netlist and parasitics.
 $(BUILD)/cts.def $(BUILD)/scan_chains_cts.txt: $(BUILD)/cts.odb ;
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
+endif
 
 # Hand-off views: the GDS, a Liberty model for each corner in a session of its
 # own, and the LEF abstract and functional SDC, written in the slow corner's session
@@ -395,7 +400,8 @@ early: $(BUILD)/place.def
 signoff: gds views handoff reset-check eqcheck eqcheck-route clock-report macro-paths layout-check \
 		power-ratios trace-compare
 	$(MAKE) --no-print-directory scan-flush reset-xsim CHECK_NETLIST=$(BUILD)/final.v
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml; status=$$?; \
+		$(MAKE) --no-print-directory eco1-signoff || status=1; exit $$status
 
 # Supply feed points for the static drop, from the routed DEF (a committed,
 # generated file that the sign-off configuration includes)
@@ -447,9 +453,9 @@ power_ratios = python3 checks/power_ratios.py --report $(1) --netlist $(POWER_NE
 power: $(POWER_DIR)/power.txt
 
 # Each run leaves its log beside the dump, for the window it prints.
-$(POWER_DIR)/%.vcd: $(POWER_NETLIST) $(BENCH) $(wildcard tb/*.svh)
+$(POWER_DIR)/%.vcd: $(POWER_NETLIST) $(BENCH) $(wildcard $(BENCH_INC)/*.svh)
 	@mkdir -p $(@D)
-	$(call sim_run,$(BENCH_TOP),$(BENCH) $(POWER_NETLIST) $(addprefix -v ,$(MODELS)),tb,+test=$* $(call sim_dump,$@)) \
+	$(call sim_run,$(BENCH_TOP),$(BENCH) $(POWER_NETLIST) $(addprefix -v ,$(MODELS)),$(BENCH_INC),+test=$* $(call sim_dump,$@)) \
 		> $(POWER_DIR)/$*.log 2>&1 && grep -q '^BENCH PASS' $(POWER_DIR)/$*.log || (tail -20 $(POWER_DIR)/$*.log; false)
 
 $(POWER_DIR)/power.txt: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).vcd) $(POWER_DEF) $(POWER_SPEF) \
@@ -474,13 +480,16 @@ power-ratios-bad: $(POWER_DIR)/power.txt $(POWER_NETLIST)
 		test $$status -ne 0 && grep -q '^FAIL idle_ratio ' $(BAD_POWER)/ratios.log
 
 # Reference model: its own examples, and the committed cases against a fresh generation
-CASE_DIRS = $(filter-out tests/cases/reset_check,$(patsubst %/,%,$(wildcard tests/cases/*/)))
+# Folders with a limits.hex belong to the ECO's patched model alone.
+ECO_CASE_DIRS = $(patsubst %/,%,$(dir $(wildcard tests/cases/*/limits.hex)))
+CASE_DIRS = $(filter-out tests/cases/reset_check $(if $(ECO_MODE),,$(ECO_CASE_DIRS)),$(patsubst %/,%,$(wildcard tests/cases/*/)))
+MODEL_DIR = model
 
 model-check:
-	python3 model/test_model.py
-	python3 model/edisto_model.py $(CASE_DIRS)
+	python3 $(MODEL_DIR)/test_model.py
+	python3 $(MODEL_DIR)/edisto_model.py $(CASE_DIRS)
 	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
-	python3 model/gen_cases.py --out $(BUILD)/cases > $(BUILD)/cases.log
+	python3 $(MODEL_DIR)/gen_cases.py --out $(BUILD)/cases > $(BUILD)/cases.log
 	@for dir in $(CASE_DIRS); do diff -r -q $$dir $(BUILD)/cases/$$(basename $$dir) || exit 1; done
 	@echo "committed cases equal a fresh generation"
 
@@ -498,7 +507,8 @@ bench:
 
 # Continuous integration; every step runs, and the tally is the last line
 CI_STEPS = model-check bench trace-compare trace-compare-bad reset-check reset-check-bad place layout-check \
-	layout-check-bad eqcheck-place early scan-flush scan-flush-bad reset-xsim reset-xsim-bad
+	layout-check-bad eqcheck-place early scan-flush scan-flush-bad reset-xsim reset-xsim-bad \
+	eco1-model-check eco1-bench
 
 ci:
 	@passed=0; failed=0; \
@@ -555,3 +565,6 @@ hold-classes-bad: $(BUILD)/floorplan.odb $(BUILD)/final.spef
 		$(call pnr_run,checks/hold_classes.tcl,$(HOLD_BAD)/hold_classes.log) > /dev/null; \
 		status=$$?; grep -E 'hold classes:' $(HOLD_BAD)/hold_classes.log; \
 		test $$status -ne 0 && grep -q 'hold classes: no hold-fix cell in' $(HOLD_BAD)/hold_classes.log
+
+# Release 1.2: ECO 1 on release 1.1's routed database
+include eco/eco1.mk
