@@ -211,8 +211,9 @@ behind a leaf gate, so the share of gated flops does not fall.
 
 The clamp sits at the overlap-add's packer, after the saturation of the two output
 pixels, and uses the writer's copy of L. The two saturated pixels, ``first_pixel`` and
-``second_pixel`` in release 1.1, are named ``first_detail`` and ``second_detail`` in
-release 1.2. Every pixel that the packer sees belongs to the frame that the writer has
+``second_pixel``, pass through the clamps ``u_first_clamp`` and ``u_second_clamp``
+(``edisto_detail_clamp``), and the packer takes ``first_detail`` and ``second_detail``
+in their place. Every pixel that the packer sees belongs to the frame that the writer has
 loaded. That is not true at the detail port, where the output stage can still be
 sending the previous frame. Frame N's last two rows (640 beats) wait in the ring when
 frame N + 1's first record reaches the writer, about 321 cycles later, so a clamp at the
@@ -221,7 +222,9 @@ two clamps a cycle, where the port would need four. Its path starts at the captu
 register of the ``u_overlap_ram`` wrapper and has a full cycle, unlike the macro read
 path budgeted under Read timing. In release 1.1's routed database, the path from that
 capture register through the packer to the ring write has a worst setup slack of
-FIGURE-E3 ns at the slow corner, and that slack decided the clamp's place.
+2.81 ns at the slow corner, and 2.35 ns from any start point (the overlap-add's pass
+registers, through the adders), in the flow's final timing of that database. That
+slack decided the clamp's place, and 0.43 ns of it is left in release 1.2.
 
 Disable
 ~~~~~~~
@@ -832,19 +835,78 @@ rather than by a new run of the flow, so the placement, the clock trees and the 
 of release 1.1 stay, apart from the wires to the cells that the change adds.
 
 The RTL, bench, model and case changes of release 1.2 are kept as patches in ``eco/``.
-Make applies them to a copy of the sources in the build folder, and the files of release
-1.1 are never edited. The patched RTL is synthesized with the frozen synthesis script.
-That netlist gives the form of the new registers and the count of the added logic, and
-the ECO's netlist must be equivalent to the patched RTL.
+Make applies them to a copy of the sources in the ECO's build folder, and the files of
+release 1.1 are never edited. The patched RTL is synthesized with the frozen synthesis
+script. That netlist gives the form of the new registers and the count of the added
+logic, and the ECO's netlist must be equivalent to the patched RTL and to it.
 
-The ECO itself is a script that runs on release 1.1's routed database before fill. It
-only adds cells and rewires pins, and no cell of that database is moved or removed:
+The ECO is one stage, ``eco/eco1.tcl``, run by ``make eco1`` on release 1.1's routed
+database before fill. It only adds cells and rewires pins, and no cell of that database
+is moved, resized or removed. It saves a database after the logic, the placement and the
+routing, and the flow's own finishing stage then places fill and writes the final views.
 
-- New cells are placed in free sites next to the logic they serve.
-- New flops are scan flops, clocked from their own unit's leaf gate or from
-  ``u_limit_gate``, and stitched into the scan chain of their clock branch.
-- Timing is repaired with buffers and delay cells in free sites. No cell is resized.
-- Fill is placed again once the cells are in.
+Logic
+~~~~~
+
+Synthesis spreads the patch over whole modules, and even modules that the patch does not
+touch come out of it with other gate names, so the ECO does not copy the patched netlist.
+It adds the new registers under the names that synthesis of the patched RTL gives them,
+and the new logic as three small modules, each synthesized alone with the frozen
+script's libraries and rules and copied in cell by cell:
+
+- ``edisto_eco1_registers`` decodes an access to 0x001C from the slave's request
+  registers, and gives the next value of ``limit_code``, L itself, and the next values
+  of the response registers ``ack_rdata[7:0]`` and ``ack_error``. It takes the frozen
+  logic's next values of these and overrides them for 0x001C alone, so the ECO only
+  moves the D pins of these nine registers to the module's outputs.
+- ``edisto_eco1_limit_select`` picks the head frame's limit from the two geometry
+  entries of the record queue, for the writer's copy.
+- ``edisto_detail_clamp``, the patched RTL's own clamp module, once for each row. It is
+  built for 0.5 ns from the sample to the clamped sample, with L given the whole cycle,
+  because it sits on the packer's path.
+
+The saturated sample of each row is the net at bit 24 + i of that row's hold register.
+The saturation logic reads some of these nets itself, bit 7 through an inverter, so the
+clamp goes in beside it: everything in the fan-in of the eight sample nets keeps the
+saturated sample, and every other load of them, which is the packer's position
+multiplexers and hold register, moves to the clamped sample, or to an inverter of it
+where the cone's inverter fed that load.
+
+Each new register sits beside a frozen one of the same always block (``limit_code``
+beside ``threshold_value``, ``sample_limit`` beside ``sample_width``, and so on) and
+takes that register's reset and scan enable. Each group of eight hangs on a copy of the
+leaf buffer that clocks its neighbour, on the same parent net, so that its clock arrives
+as its neighbours' does. ``u_limit_gate`` takes the clock of the threshold register's
+gate, and below it a copy of that gate's two buffer levels.
+
+Scan and placement
+~~~~~~~~~~~~~~~~~~
+
+Each new register joins the scan chain right after the register beside it. The new
+registers gather in a few unit branches, so 56 of them land in one chain. The ECO then
+moves the boundaries between the seven core chains until they are as even as the
+stitching made them (813 and 814 flops), with three pins rewired at each boundary, and
+writes the chain order that the scan flush reads.
+
+New registers start beside their neighbours, except the writer's copy of L, which serves
+the clamps alone and starts at the packer. Each new logic cell then moves, over twenty
+rounds, to the mean place of the pins on its signal nets, leaving out the clock, reset
+and scan enable trees, and clock buffers go among their registers. With every start
+cell locked, legal placement puts each new cell in the nearest free sites. Most land
+within a few um of their place, and the farthest about 100 um away, in a crowded row.
+
+Routing and repair
+~~~~~~~~~~~~~~~~~~
+
+Global routing runs in its incremental mode, with the routing stage's layer capacity,
+on the nets whose pins changed, after their old wires are taken out. Antennas are
+repaired, and detailed routing follows. The repair on extracted wires then adds buffers
+and delay cells and sizes the new cells alone, with every start cell locked and under
+``dont_touch``. Its hold margins are the routing stage's, and its setup margin is
+0.3 ns, which the sign-off reads about 0.2 ns lower on this path (run e04).
+
+Bound and results
+~~~~~~~~~~~~~~~~~
 
 Release 1.2 has its own sign-off configuration, ``signoff/edisto_sr_eco1.toml``, with the
 same limits as release 1.1. Its ``[frozen]`` table keeps the ports, the placement, the
@@ -860,38 +922,59 @@ pins, the pin order and the outline of release 1.1, and its goals bound the chan
    * - ``cells_removed``
      - 0
    * - ``cells_added``
-     - FIGURE-ECO
+     - 410
 
-The bound on added cells is set before the first run. It is the logic that the patch
-adds, FIGURE-ECO cells from synthesis of the patched RTL against release 1.1's netlist,
-plus an allowance of FIGURE-ECO cells for repair. A difference of two synthesized
-netlists holds no repair cells, so a correct ECO could exceed a bound taken from it
-alone. ``make eco1-macro-paths`` repeats the macro-path check on the ECO's database, and
-the ECO's routed netlist is checked for equivalence with the patched RTL by its own make
-target as well as in the sign-off.
+The bound on added cells is the logic that the patch adds in the modules it changes,
+240 cells by ``make eco1-count``
+(175 logic cells, 64 flops and one clock gate, from the unit tables of the two
+syntheses), plus an allowance of 170 cells: one delay cell or buffer for the data input
+and one for the scan input of each new register (128), a clock buffer for each group of
+new registers and level of its branch (10), and 32 buffers for the slew and fanout of
+the new nets and of the nets that they load. A difference of two synthesized netlists
+holds no repair cells, so a correct ECO could exceed a bound taken from it alone. The
+bound was written down while the stage was being written, after its first trial runs
+(e01 to e07 added 307 to 540 cells), and the allowance follows from the rule above, not
+from those runs.
+
+Results of run e08, by the ECO's sign-off (logic, timing and layout groups) and the
+project's own checks:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Release 1.1
      - Release 1.2
-   * - Cells added for the patch's logic
-     - FIGURE-ECO
-   * - of them scan flops
-     - FIGURE-ECO
-   * - of them clock gates
-     - FIGURE-ECO
-   * - Buffers and delay cells added by repair
-     - FIGURE-ECO
-   * - Cells added in all
-     - FIGURE-ECO
-   * - Worst setup slack, slow corner, ns
-     - FIGURE-ECO
-   * - Worst hold slack, fast corner, ns
-     - FIGURE-ECO
-   * - Setup slack through the packer to the ring write, slow corner, ns
-     - FIGURE-ECO
+   * - Cells added for the patch's logic: logic, flops and gate
+     -
+     - 216, 64 and 1
+   * - Clock buffers, fanout buffers, delay cells and antenna diodes added
+     -
+     - 9, 44, 8 and 1
+   * - Cells added in all (sign-off's count)
+     -
+     - 342
+   * - Cells moved, resized or removed
+     -
+     - 0
+   * - Worst setup slack, slow corner, ns (sign-off)
+     - +0.983
+     - +0.243, through the clamp
+   * - Worst hold slack, fast corner, ns (sign-off)
+     - +0.040
+     - +0.034
+   * - Setup slack through the packer, slow corner, ns (flow)
+     - +2.35
+     - +0.43
+   * - Of it from the overlap macro's capture register, ns (flow)
+     - +2.81
+     - +0.91
    * - Worst read-path setup slack into a wrapper register, slow corner, ns
-     - FIGURE-ECO
+     - 
+     - +1.003 (bank 3)
    * - Worst hold into the macro pins, fast corner, ns
-     - FIGURE-ECO
+     - 
+     - +0.102 (bank 1)
+   * - core_clk insertion and skew, slow corner, ns
+     - 2.621 and 0.407
+     - 2.632 and 0.417

@@ -769,7 +769,7 @@ save_stage eco1_route
 # and delay cells and sizing the new cells: every start cell is kept from
 # changes and locked in place. The packer's path through the clamp is aimed
 # 0.3 ns past its setup requirement, which the sign-off reads about 0.2 ns
-# lower (run e01).
+# lower (run e04).
 source [file join $project_root tools eco_repair.tcl]
 set setup_margin 0.3
 set hold_margin 0.08
