@@ -260,7 +260,7 @@ for {set i 0} {$i < 8} {incr i} {
 # Copies of the limit that travel with a frame
 # Line buffer: sampled with the geometry, then the frame's and the window
 # stream's copies. Feature unit: the frame copy. Record queue: bits 24 to 17 of
-# each geometry entry. Overlap-add: the writer's copy.
+# each geometry entry. Overlap-add: the writer's copy and the combine stage's.
 proc add_copies {group names besides sources} {
     set outputs {}
     foreach name $names beside $besides source $sources {
@@ -309,7 +309,11 @@ add_module $logic_dir/select.v u_order.eco1_limit_select. $ports
 set writer [add_copies overlap_writer [bits u_overlap.limit 0 \$_DFF_PP0_] \
     [bits u_overlap.height 0 \$_DFF_PP0_] $head]
 
-# The writer's copy serves the clamps alone, so it goes to the packer.
+# The combine stage keeps the limit of the column that it holds, since the
+# writer can start the next frame while the last column waits for its stored
+# read. That copy serves the clamps alone, so it goes to the packer.
+set combine [add_copies overlap_combine [bits u_overlap.combine_limit 0 \$_DFF_PP0_] \
+    [bits u_overlap.combine_column 0 \$_DFF_PP0_] $writer]
 set packer {}
 foreach row {first second} {
     for {set i 24} {$i < 32} {incr i} {
@@ -317,7 +321,7 @@ foreach row {first second} {
     }
 }
 lassign [centroid $packer] x y
-foreach inst [dict get $register_groups overlap_writer] {
+foreach inst [dict get $register_groups overlap_combine] {
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     set targets([$inst getName]) [list [expr {round($x)}] [expr {round($y)}]]
 }
@@ -398,7 +402,7 @@ foreach row {first second} {
         }
         set detail [new_net [bit u_overlap.eco1_${row}_detail $i]]
         dict set ports "sample\[$i\]" $sample_net
-        dict set ports "limit\[$i\]" [lindex $writer $i]
+        dict set ports "limit\[$i\]" [lindex $combine $i]
         dict set ports "detail\[$i\]" $detail
         lappend moves $detail $loads
     }

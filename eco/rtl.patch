@@ -222,7 +222,7 @@ diff -ruN a/rtl/edisto_order.v b/rtl/edisto_order.v
  
 diff -ruN a/rtl/edisto_overlap.v b/rtl/edisto_overlap.v
 --- a/rtl/edisto_overlap.v	2026-12-23 06:46:50.511130969 +0000
-+++ b/rtl/edisto_overlap.v	2026-12-23 06:49:52.780876557 +0000
++++ b/rtl/edisto_overlap.v	2026-12-23 07:36:59.553164231 +0000
 @@ -19,6 +19,7 @@
      input  wire         ord_frame_last,
      input  wire [8:0]   ord_width,
@@ -253,30 +253,55 @@ diff -ruN a/rtl/edisto_overlap.v b/rtl/edisto_overlap.v
              last_column <= {ord_width, 1'b0} - 10'd1;
              ring_limit <= 9'd384 - {1'b0, start_row_words};
          end
-@@ -462,6 +466,22 @@
+@@ -400,6 +404,7 @@
+     reg  [9:0]  combine_column;
+     reg         combine_completes;
+     reg         combine_last;
++    reg  [7:0]  combine_limit;
+     wire        sums_clk;
+     wire        descriptor_clk;
+ 
+@@ -430,12 +435,14 @@
+             combine_writes <= 1'b0;
+             combine_completes <= 1'b0;
+             combine_last <= 1'b0;
++            combine_limit <= 8'd0;
+         end else begin
+             combine_column <= column;
+             combine_read <= column_needs_read;
+             combine_writes <= column_writes;
+             combine_completes <= column_completes;
+             combine_last <= column_last;
++            combine_limit <= limit;
+         end
+ 
+     always @(posedge clk or negedge rst_n)
+@@ -462,6 +469,24 @@
      wire [7:0] first_pixel = (first_scaled > 12'sd127) ? 8'h7f : ((first_scaled < -12'sd128) ? 8'h80 : first_scaled[7:0]);
      wire [7:0] second_pixel = (second_scaled > 12'sd127) ? 8'h7f : ((second_scaled < -12'sd128) ? 8'h80 : second_scaled[7:0]);
  
 +    // detail limit
++    // The combine stage keeps the limit of the column that it holds: the writer
++    // can start the next frame while the last column waits for its stored read.
 +    wire [7:0] first_detail;
 +    wire [7:0] second_detail;
 +
 +    edisto_detail_clamp u_first_clamp (
 +        .sample(first_pixel),
-+        .limit(limit),
++        .limit(combine_limit),
 +        .detail(first_detail)
 +    );
 +
 +    edisto_detail_clamp u_second_clamp (
 +        .sample(second_pixel),
-+        .limit(limit),
++        .limit(combine_limit),
 +        .detail(second_detail)
 +    );
 +
      // packing, four pixels a word
      reg  [23:0] first_pack;
      reg  [23:0] second_pack;
-@@ -470,14 +490,14 @@
+@@ -470,14 +495,14 @@
      reg         second_last;
      wire [1:0]  position = combine_column[1:0];
  

@@ -17,7 +17,7 @@ gds = "$build/final.gds"
 
 # Release 1.1's routed database before fill. Ports, cell places, pins, their
 # order and the outline stay as they were. The logic changes by the patch, and
-# the clock tree changes because the 64 new registers hang on copies of their
+# the clock tree changes because the 72 new registers hang on copies of their
 # neighbours' leaf buffers and DETAIL_LIMIT's gate gets a branch of its own.
 [frozen]
 start = "$build/start.def"
@@ -25,8 +25,8 @@ keep = ["ports", "placement", "pins", "pin_order", "outline"]
 reason = "a functional ECO adds cells and rewires pins on release 1.1's routed database, and moves or removes none of its cells"
 
 # No start cell moves or goes, and the cells added stay within the logic that
-# the patch adds in the modules it changes (240 cells by make eco1-count) and
-# an allowance of 170 for repair and the clock (doc/spec.rst, Release 1.2 as a
+# the patch adds in the modules it changes (237 cells by make eco1-count) and
+# an allowance of 186 for repair and the clock (doc/spec.rst, Release 1.2 as a
 # functional ECO).
 [[goal]]
 figure = "cells_moved"
@@ -38,7 +38,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 410
+max = 423
 
 # The kit's own Liberty of the SRAMs: the flow platform's copies give A_DOUT a
 # capacitance limit a thousand times too small (6.4e-14 pF against 0.064 pF).
