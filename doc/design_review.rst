@@ -266,10 +266,14 @@ sign-off is ``signoff run signoff/edisto_sr_eco1.toml``.
        remaining beats come out 0.
      - serious
      - The clamp uses the copy of L held by the stage that applies it. It sits at the
-       packer, with the writer's copy.
+       packer. The writer's copy proved one step early: the limit cases of the bench
+       found the last beat of a frame clamped with the next frame's L, because the
+       writer can start a frame while its last column waits for its stored word. The
+       combine stage now keeps its own copy, loaded with each column.
      - ``test=frames``, check ``findingE1_limit_per_frame``: L changed between
        back-to-back frames with ``det_tready`` held low across the boundary, bit-exact
-       against the model.
+       against the model. ``test=arith`` and ``test=reset_axi`` cover the last beat at
+       back-to-back frames as well.
    * - E2
      - At L = 128 an 8-bit compare reads L as -128, or becomes unsigned, and almost every
        sample comes out -128. A two-way select cannot give the three outcomes.

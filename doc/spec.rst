@@ -199,22 +199,28 @@ it, so a frame still draining keeps its own limit while the next one starts:
      - Bits 24 to 17 of both geometry entries
      - 16
    * - Overlap-add
-     - ``limit``, the writer's copy, loaded when the writer starts a frame
-     - 8
+     - ``limit``, the writer's copy, loaded when the writer starts a frame, and
+       ``combine_limit``, the combine stage's copy, loaded with each column
+     - 16
    * - Total
      -
-     - 64
+     - 72
 
 In the record queue L gets a field of its own above width (bits 8 to 0) and height
 (bits 16 to 9), so no existing register changes its name or index. Every new flop sits
 behind a leaf gate, so the share of gated flops does not fall.
 
 The clamp sits at the overlap-add's packer, after the saturation of the two output
-pixels, and uses the writer's copy of L. The two saturated pixels, ``first_pixel`` and
+pixels, and uses the combine stage's copy of L, which it loads from the writer's with
+each column. The writer's own copy is one step too early: the writer can start the next
+frame in the cycle after the closing pass's last column, while that column still waits
+three cycles for its stored word, so with the writer's copy the last beat of a frame was
+clamped with the next frame's L. The bench's limit cases at back-to-back frames showed
+it, two beats in each of three runs. The two saturated pixels, ``first_pixel`` and
 ``second_pixel``, pass through the clamps ``u_first_clamp`` and ``u_second_clamp``
 (``edisto_detail_clamp``), and the packer takes ``first_detail`` and ``second_detail``
-in their place. Every pixel that the packer sees belongs to the frame that the writer has
-loaded. That is not true at the detail port, where the output stage can still be
+in their place. Every pixel that the combine stage holds belongs to the frame of its
+copy. That is not true at the detail port, where the output stage can still be
 sending the previous frame. Frame N's last two rows (640 beats) wait in the ring when
 frame N + 1's first record reaches the writer, about 321 cycles later, so a clamp at the
 port with the writer's copy would limit them with frame N + 1's L. The packer also needs
@@ -861,6 +867,8 @@ script's libraries and rules and copied in cell by cell:
   moves the D pins of these nine registers to the module's outputs.
 - ``edisto_eco1_limit_select`` picks the head frame's limit from the two geometry
   entries of the record queue, for the writer's copy.
+
+The combine stage's copy serves the two clamps alone, so it starts at the packer.
 - ``edisto_detail_clamp``, the patched RTL's own clamp module, once for each row. It is
   built for 0.5 ns from the sample to the clamped sample, with L given the whole cycle,
   because it sits on the packer's path.
@@ -883,13 +891,13 @@ Scan and placement
 ~~~~~~~~~~~~~~~~~~
 
 Each new register joins the scan chain right after the register beside it. The new
-registers gather in a few unit branches, so 56 of them land in one chain. The ECO then
+registers gather in a few unit branches, so most of them land in one chain. The ECO then
 moves the boundaries between the seven core chains until they are as even as the
 stitching made them (813 and 814 flops), with three pins rewired at each boundary, and
 writes the chain order that the scan flush reads.
 
-New registers start beside their neighbours, except the writer's copy of L, which serves
-the clamps alone and starts at the packer. Each new logic cell then moves, over twenty
+New registers start beside their neighbours, except the combine stage's copy of L,
+which serves the clamps alone and starts at the packer. Each new logic cell then moves, over twenty
 rounds, to the mean place of the pins on its signal nets, leaving out the clock, reset
 and scan enable trees, and clock buffers go among their registers. With every start
 cell locked, legal placement puts each new cell in the nearest free sites. Most land
