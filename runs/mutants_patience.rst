@@ -74,3 +74,9 @@ these two limits, so no analysis ran for ten minutes, and survivors 2, 15 and 18
 without a verdict however it is set. The draw stays at 25 of 30 against the 26 that
 85% needs (control: 19 of 20), and ``patience`` is not kept in the configuration. The
 pending row of ``mutants`` gives this as a fault of the command.
+
+The check was run again alone with signoff 1.6d on release 1.1's layout rebuilt on a new
+machine (``signoff run signoff/edisto_sr.toml --only mutants -j 4``, its own ``--out``).
+It gave the same draw and the same five survivors, 25 of 30 caught (1 proved
+equivalent, 2 set aside) and the control 19 of 20, and its command lines still hold
+``prlimit --cpu=15`` (14 of them) and ``prlimit --cpu=20`` (54), so the row stays open.
