@@ -99,6 +99,17 @@ $(BUILD)/final.odb: $(STAMPS)/finish.sum
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
 
+# Layout picture with the new cells bright, and a close view of the packer
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+ECO_PICTURE_LEF = $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	$(foreach size,$(SRAMS),$(firstword $(wildcard $(PLATFORM_LEF)/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef) \
+		$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef))
+
+eco-picture: $(BUILD)/eco.def $(BUILD)/start.def eco/eco1_picture.py
+	@mkdir -p $(BUILD)/reports
+	python3 eco/eco1_picture.py --start $(BUILD)/start.def --eco $(BUILD)/eco.def --lef $(ECO_PICTURE_LEF) \
+		--picture $(BUILD)/reports/eco1.png --close $(BUILD)/reports/eco1_packer.png
+
 # Floorplan and scan targets on the routed ECO layout before fill
 eco-layout-check: $(BUILD)/eco.def
 	EDISTO_CHECK_DEF=$(BUILD)/eco.def EDISTO_CHECK_FLOORPLAN=$(BASE_BUILD)/floorplan.def $(LAYOUT_CHECK)
