@@ -8,6 +8,31 @@ in :doc:`interface`. Unless a section says otherwise, every figure here comes fr
 and from the hand-off views of its layout. Run r39 is the clean-checkout build of release
 1.1, commit 6031301, with the RTL of commit 35cafdd, and its layout is that of run r37.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the register ``DETAIL_LIMIT`` at 0x001C, which limits the detail
+samples (:doc:`interface`). Its reset value 128 gives the detail stream of release 1.1
+bit for bit, so a driver that never writes it sees no change, except that an access to
+0x001C now ends with OKAY where release 1.1 answered SLVERR. It is made as a functional
+ECO on release 1.1's routed layout, and ``make eco1-handoff`` writes its views, the same
+set as below, to ``build/edisto_sr_eco1/handoff/``. For the chip:
+
+- The outline, the pins, their order and shapes and the ports are those of release 1.1,
+  which the ECO's sign-off checks (``frozen``), and the LEF's pins are unchanged. The
+  ports of all six views agree, as for release 1.1.
+- The models' port figures moved by 0.04 ns at most. The insertion of core_clk is
+  2.627 ns at the slow corner (2.621 in release 1.1), so the clock-tree arcs change by
+  a few ps.
+- The scan chains hold 72 more flops, and their order changed: the core chains have 814
+  or 815 flops, so a full load takes 815 cycles. A test program must take the chain
+  order of the ECO's build (``build/edisto_sr_eco1/scan_chains_cts.txt``).
+- Full-load power of the standard cells rose from 11.035 to 11.044 mW, and the static
+  drop and the supply pins are unchanged.
+
+Every figure below this section is still that of release 1.1 (run r39) unless it says
+otherwise. Run e09 and ``runs/e10_release.rst`` give those of release 1.2.
+
 Views
 -----
 

@@ -944,8 +944,7 @@ bound was written down while the stage was being written, after its first trial 
 (e01 to e07 added 307 to 540 cells), and the allowance follows from the rule above, not
 from those runs.
 
-Results of run e08, by the ECO's sign-off (logic, timing and layout groups) and the
-project's own checks:
+Results of run e09, by the ECO's sign-off and the project's own checks:
 
 .. list-table::
    :header-rows: 1
@@ -955,34 +954,34 @@ project's own checks:
      - Release 1.2
    * - Cells added for the patch's logic: logic, flops and gate
      -
-     - 216, 64 and 1
+     - 216, 72 and 1
    * - Clock buffers, fanout buffers, delay cells and antenna diodes added
      -
-     - 9, 44, 8 and 1
-   * - Cells added in all (sign-off's count)
+     - 10, 52, 2 and 1
+   * - Cells added in all
      -
-     - 342
+     - 354
    * - Cells moved, resized or removed
      -
      - 0
    * - Worst setup slack, slow corner, ns (sign-off)
      - +0.983
-     - +0.243, through the clamp
+     - +0.382, through the clamp
    * - Worst hold slack, fast corner, ns (sign-off)
      - +0.040
-     - +0.034
+     - +0.038
    * - Setup slack through the packer, slow corner, ns (flow)
      - +2.35
-     - +0.43
-   * - Of it from the overlap macro's capture register, ns (flow)
-     - +2.81
-     - +0.91
+     - +0.55
    * - Worst read-path setup slack into a wrapper register, slow corner, ns
      - 
-     - +1.003 (bank 3)
+     - +1.000 (bank 3)
    * - Worst hold into the macro pins, fast corner, ns
      - 
-     - +0.102 (bank 1)
+     - +0.101 (bank 1)
    * - core_clk insertion and skew, slow corner, ns
      - 2.621 and 0.407
-     - 2.632 and 0.417
+     - 2.627 and 0.414
+   * - Full-load standard-cell power, mW; idle and quarter against it
+     - 11.035; 5.60% and 38.27%
+     - 11.044; 5.63% and 38.30%

@@ -1,4 +1,4 @@
-ECO 1 runs e01 to e08: the detail limit on release 1.1's routed database
+ECO 1 runs e01 to e09: the detail limit on release 1.1's routed database
 =========================================================================
 
 The ECO stage (``eco/eco1.tcl``) was written and tried on release 1.1's routed database
@@ -127,6 +127,45 @@ utilization 56.60%, chains 813 to 814), ``eco1-eqcheck`` and ``eco1-eqcheck-rout
 (equivalent), ``eco1-reset-check``, ``eco1-scan-flush`` (eight chains) and
 ``eco1-reset-xsim`` all passed.
 
+e09: the combine stage's copy of the limit
+------------------------------------------
+
+The patched bench (its limit cases first ran after e08) failed three runs on the RTL of
+e01 to e08, with two wrong beats in each, both the last beat of a frame:
+
+::
+
+    test=arith, limit_values: frame 0 (L = 0) gave -1 for 0, frame 1 (L = 1) -27 for -1
+    test=frames, limit_frames: frame 0 (L = 12) gave 46 for 12, frame 2 (L = 100) 12 for 59
+    test=reset_axi, limit_reset: frames 0 and 1, before the AXI reset
+
+The writer loads the next frame's limit at its start, which can come in the cycle after
+the closing pass's last column, while that column still waits three cycles for its
+stored word in the combine stage. The clamp then took the next frame's L. The patched
+RTL now gives the combine stage its own copy, ``combine_limit``, loaded with each
+column's descriptor, and the clamps use it. The ECO adds these eight flops beside
+``combine_column`` and places them at the packer, and the writer's copy stays beside
+the writer's height register. With it the thirteen bench runs pass on the patched RTL
+and print the seven new checks, and ``make eco1-count`` gives 237 cells (164 logic,
+72 flops, one gate), so the bound became 423.
+
+::
+
+    ECO: 354 cells added, 0 moved, 0 resized, 0 removed, 0 antenna violations
+    signoff run signoff/edisto_sr_eco1.toml --only logic,timing,layout,lock,design,bench,coverage,gatesim
+    SIGNOFF PARTIAL edisto_sr_eco1 (not signed off): 26 passed; not run: mutants, drc, lvs, rebuilt,
+      levels, goals, faults, record
+    figures: bench_cycles_per_pixel=64 power_mw=20.486 setup_slack_ns=0.38175 hold_slack_ns=0.037935
+
+The project's checks on e09 all passed: clock report (core_clk 2.627 ns and 0.414 ns at
+the slow corner, port registers within 0.121 ns), macro paths (read path +1.000 ns,
+hold into the macro pins +0.101 ns), layout check (56.61%, chains 814 to 815),
+equivalence of the synthesized and routed netlists, reset structure, scan flush, the
+four-state reset run, the trace comparison of all thirteen runs with the gates working
+and held open, the power ratios (idle 5.63%, quarter 38.30%, 99.14% of flops gated) and
+the hand-off, whose 38 ports agree in six views. Against release 1.1 the models' port
+figures moved by 0.04 ns at most.
+
 =====  ===========  ===========  ===========  ========================================
 Run    Cells added  Setup        Hold         Decided
 =====  ===========  ===========  ===========  ========================================
@@ -137,8 +176,10 @@ e04    335          +0.035 s/o   +0.036 s/o   names, module placement, chain bal
 e05    342          -0.29 flow   +0.08 flow   the writer's copy goes to the packer
 e06    540          +0.94 flow   +0.08 flow   registers stay by their neighbours
 e07    342          +0.43 flow   +0.08 flow   the scan output walk
-e08    342          +0.243 s/o   +0.034 s/o   passed
+e08    342          +0.243 s/o   +0.034 s/o   passed, with the writer's copy
+e09    354          +0.382 s/o   +0.038 s/o   passed, with the combine stage's copy
 =====  ===========  ===========  ===========  ========================================
 
-Not run on e08: the ECO's bench, gate simulation, coverage, mutants, DRC and LVS, which
-need the patched bench or a whole sign-off.
+The partial runs of e08 and e09 left out the mutants, DRC and LVS, and e08 the bench,
+gate simulation and coverage as well. The whole sign-off of the release is recorded in
+``runs/e10_release.rst``.
