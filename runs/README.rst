@@ -5,6 +5,9 @@ Each run that decided something has a record in this folder. Slacks are setup at
 the slow corner in ``func`` unless a record says otherwise, in ns. Area is the
 standard-cell area in um2, without the SRAMs.
 
+Rows e01 to e09 are the runs of the ECO stage of release 1.2 on release 1.1's routed
+database (``e01_e09_eco1.rst``). Its routing is incremental, so no overflow is read.
+
 Rows r11 to r38 are trials of one change each, recorded together in
 ``r11_r38_closure_trials.rst``; their slacks are those of the flow's own final timing
 report (both corners in one session, its own extraction), which reads setup several
@@ -373,3 +376,84 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
      - not read
      - 0 (router and sign-off deck)
      - 751,300
+   * - e01
+     - before 9de0106
+     - ECO stage on r39's database, routed
+     - -2.20 (flow)
+     - not read
+     - +0.08 (flow)
+     - not read
+     - 0 (router)
+     - not read
+   * - e02
+     - before 9de0106
+     - ECO stage, routed
+     - +0.16 (flow)
+     - 0
+     - +0.08 (flow)
+     - not read
+     - 0 (router)
+     - not read
+   * - e03
+     - before 9de0106
+     - ECO stage, routed, GDS, views
+     - +0.61 (flow)
+     - 0
+     - +0.08 (flow)
+     - not read
+     - 0 (router)
+     - not read
+   * - e04
+     - before 9de0106
+     - ECO stage to views, partial sign-off
+     - +0.035 (sign-off)
+     - 0
+     - +0.036 (sign-off)
+     - not read
+     - 0 (router)
+     - 758,150
+   * - e05
+     - before 9de0106
+     - ECO stage, routed
+     - -0.29 (flow)
+     - not read
+     - +0.08 (flow)
+     - not read
+     - 0 (router)
+     - not read
+   * - e06
+     - before 9de0106
+     - ECO stage, routed
+     - +0.94 (flow)
+     - 0
+     - +0.08 (flow)
+     - not read
+     - 0 (router)
+     - not read
+   * - e07
+     - before 9de0106
+     - ECO stage to views, partial sign-off
+     - +0.43 (flow)
+     - 0
+     - +0.08 (flow)
+     - not read
+     - 0 (router)
+     - 758,250
+   * - e08
+     - 9de0106
+     - ECO stage to views, partial sign-off
+     - +0.243 (sign-off)
+     - 0
+     - +0.034 (sign-off)
+     - not read
+     - 0 (router)
+     - 758,267
+   * - e09
+     - d9f15c7
+     - ECO stage to views, hand-off, partial sign-off
+     - +0.382 (sign-off)
+     - 0
+     - +0.038 (sign-off)
+     - not read
+     - 0 (router)
+     - 758,830
