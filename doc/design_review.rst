@@ -289,7 +289,9 @@ sign-off is ``signoff run signoff/edisto_sr_eco1.toml``.
        a full cycle.
      - minor
      - The clamp's place is decided from release 1.1's routed slack on the path through
-       the packer to the ring write, with the packer preferred.
+       the packer to the ring write, with the packer preferred. That slack was 2.81 ns
+       from the capture register and 2.35 ns from any start, so the clamp went to the
+       packer.
      - The ECO's routed timing at both corners in its sign-off (``signoff run
        signoff/edisto_sr_eco1.toml``, timing), and the macro-path check on the ECO's
        database (``make eco1-macro-paths``).
@@ -324,6 +326,8 @@ sign-off is ``signoff run signoff/edisto_sr_eco1.toml``.
      - A difference of two synthesized netlists holds no repair cells, so a correct ECO
        could exceed a cell bound set from it alone.
      - minor
-     - The bound is the logic that the patch adds plus an allowance for repair cells, both
-       stated before the first run.
-     - The ``cells_added`` goal of ``signoff/edisto_sr_eco1.toml``.
+     - The bound is the logic that the patch adds plus an allowance for repair cells,
+       each from a rule that the specification states. The bound was written down
+       during the ECO stage's trial runs, not before them.
+     - The ``cells_added`` goal of ``signoff/edisto_sr_eco1.toml``: 353 of 423 in run
+       e10.
