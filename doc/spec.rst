@@ -944,7 +944,8 @@ bound was written down while the stage was being written, after its first trial 
 (e01 to e07 added 307 to 540 cells), and the allowance follows from the rule above, not
 from those runs.
 
-Results of run e09, by the ECO's sign-off and the project's own checks:
+Results of run e09, by the ECO's sign-off and the project's own checks. Run e10, the
+clean-checkout build of release 1.2, gave the same layout byte for byte:
 
 .. list-table::
    :header-rows: 1

@@ -457,3 +457,12 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
      - not read
      - 0 (router)
      - 758,830
+   * - e10
+     - 8704812 (release 1.2, clean checkout)
+     - release 1.1 and the ECO to GDS, both whole sign-offs, record and release runs
+     - +0.382 (sign-off)
+     - 0
+     - +0.038 (fast)
+     - not read
+     - 0 (router and sign-off deck)
+     - 758,827

@@ -17,3 +17,21 @@ edisto_sr,setup_slack_ns,0.982785
 edisto_sr,synth_cells,37461
 edisto_sr,timed_endpoints,36794
 edisto_sr,wire_length_um,2.68358e+06
+edisto_sr_eco1,bench_cycles,35541
+edisto_sr_eco1,bench_cycles_per_pixel,64
+edisto_sr_eco1,bench_idle_window_ns,70051
+edisto_sr_eco1,bench_quarter_window_ns,84320
+edisto_sr_eco1,bench_workload_window_ns,69967
+edisto_sr_eco1,cell_area_um2,758827
+edisto_sr_eco1,core_area_um2,3.78685e+06
+edisto_sr_eco1,die_area_um2,3.87273e+06
+edisto_sr_eco1,excepted_endpoints,11682
+edisto_sr_eco1,exceptions,7
+edisto_sr_eco1,hold_slack_ns,0.037935
+edisto_sr_eco1,max_delays_ns,68.29
+edisto_sr_eco1,period_ns,9.43
+edisto_sr_eco1,power_mw,20.4864
+edisto_sr_eco1,setup_slack_ns,0.381753
+edisto_sr_eco1,synth_cells,37737
+edisto_sr_eco1,timed_endpoints,37228
+edisto_sr_eco1,wire_length_um,2.73358e+06
