@@ -17,6 +17,7 @@
     "rtl/edisto_search.v",
     "rtl/edisto_regress_slice.v",
     "rtl/edisto_regress.v",
+    "rtl/edisto_detail_clamp.v",
     "rtl/edisto_overlap.v",
     "rtl/edisto_axil.v",
     "rtl/edisto_regs.v",

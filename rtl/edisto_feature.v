@@ -20,6 +20,7 @@ module edisto_feature (
     input  wire [8:0]  win_width,
     input  wire [7:0]  win_height,
     input  wire [10:0] win_threshold,
+    input  wire [7:0]  win_limit,
 
     output wire        rec_valid,
     input  wire        rec_ready,
@@ -30,6 +31,7 @@ module edisto_feature (
     output wire        rec_frame_last,
     output wire [8:0]  rec_width,
     output wire [7:0]  rec_height,
+    output wire [7:0]  rec_limit,
 
     input  wire        tbl_mode,
     input  wire        tbl_valid,
@@ -154,6 +156,7 @@ module edisto_feature (
     reg  [8:0]  frame_width;
     reg  [7:0]  frame_height;
     reg  [10:0] frame_threshold;
+    reg  [7:0]  frame_limit;
 
     edisto_clock_gate u_frame_gate (
         .clk(clk),
@@ -167,10 +170,12 @@ module edisto_feature (
             frame_width <= 9'd0;
             frame_height <= 8'd0;
             frame_threshold <= 11'd0;
+            frame_limit <= 8'd0;
         end else begin
             frame_width <= win_width;
             frame_height <= win_height;
             frame_threshold <= win_threshold;
+            frame_limit <= win_limit;
         end
     end
 
@@ -492,6 +497,7 @@ module edisto_feature (
     assign rec_frame_last = record_frame_last;
     assign rec_width = frame_width;
     assign rec_height = frame_height;
+    assign rec_limit = frame_limit;
 
     assign idle = ~window_valid & ~proj_busy & ~record_valid;
 

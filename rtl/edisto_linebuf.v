@@ -15,6 +15,7 @@ module edisto_linebuf (
     input  wire [8:0]  width,
     input  wire [7:0]  height,
     input  wire [10:0] threshold,
+    input  wire [7:0]  detail_limit,
 
     input  wire [7:0]  pix_tdata,
     input  wire        pix_tvalid,
@@ -31,6 +32,7 @@ module edisto_linebuf (
     output wire [8:0]  win_width,
     output wire [7:0]  win_height,
     output wire [10:0] win_threshold,
+    output wire [7:0]  win_limit,
 
     output reg         frame_error,
     output reg         pixel_dropped,
@@ -72,6 +74,7 @@ module edisto_linebuf (
     reg  [8:0]  sample_width;
     reg  [7:0]  sample_height;
     reg  [10:0] sample_threshold;
+    reg  [7:0]  sample_limit;
 
     edisto_clock_gate u_sample_gate (
         .clk(clk),
@@ -85,10 +88,12 @@ module edisto_linebuf (
             sample_width <= 9'd0;
             sample_height <= 8'd0;
             sample_threshold <= 11'd0;
+            sample_limit <= 8'd0;
         end else begin
             sample_width <= width;
             sample_height <= height;
             sample_threshold <= threshold;
+            sample_limit <= detail_limit;
         end
     end
 
@@ -134,11 +139,13 @@ module edisto_linebuf (
     reg  [8:0] frame_width;
     reg  [7:0] frame_height;
     reg  [10:0] frame_threshold;
+    reg  [7:0]  frame_limit;
 
     // Output frame copy, also the geometry of the bottom-row pass
     reg  [8:0] out_width;
     reg  [7:0] out_height;
     reg  [10:0] out_threshold;
+    reg  [7:0]  out_limit;
 
     // Bottom-row pass
     reg        pass_busy;
@@ -266,10 +273,12 @@ module edisto_linebuf (
             frame_width <= 9'd0;
             frame_height <= 8'd0;
             frame_threshold <= 11'd0;
+            frame_limit <= 8'd0;
         end else begin
             frame_width <= sample_width;
             frame_height <= sample_height;
             frame_threshold <= sample_threshold;
+            frame_limit <= sample_limit;
         end
     end
 
@@ -569,10 +578,12 @@ module edisto_linebuf (
             out_width <= 9'd0;
             out_height <= 8'd0;
             out_threshold <= 11'd0;
+            out_limit <= 8'd0;
         end else begin
             out_width <= frame_width;
             out_height <= frame_height;
             out_threshold <= frame_threshold;
+            out_limit <= frame_limit;
         end
     end
 
@@ -587,6 +598,7 @@ module edisto_linebuf (
     assign win_width = out_width;
     assign win_height = out_height;
     assign win_threshold = out_threshold;
+    assign win_limit = out_limit;
 
     // A running frame with no pixel in hand changes nothing until the next pixel,
     // so the unit gate waits on the work in hand and on the port.

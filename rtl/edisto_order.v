@@ -19,6 +19,7 @@ module edisto_order #(
     input  wire        rec_frame_last,
     input  wire [8:0]  rec_width,
     input  wire [7:0]  rec_height,
+    input  wire [7:0]  rec_limit,
 
     output wire        load_valid,
     input  wire        load_ready,
@@ -35,6 +36,7 @@ module edisto_order #(
     output wire        ord_frame_last,
     output wire [8:0]  ord_width,
     output wire [7:0]  ord_height,
+    output wire [7:0]  ord_limit,
 
     output wire        load_wake,
     output wire        record_wake,
@@ -106,14 +108,14 @@ module edisto_order #(
     endgenerate
 
     // Geometry entries
-    wire [16:0] geometry [0:1];
+    wire [24:0] geometry [0:1];
     genvar      side;
 
     generate
         for (side = 0; side < 2; side = side + 1) begin : g_geometry
             localparam SIDE = side;
             wire       geometry_clk;
-            reg [16:0] held;
+            reg [24:0] held;
 
             edisto_clock_gate u_geometry_gate (
                 .clk(clk),
@@ -124,9 +126,9 @@ module edisto_order #(
 
             always @(posedge geometry_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    held <= 17'd0;
+                    held <= 25'd0;
                 end else begin
-                    held <= {rec_height, rec_width};
+                    held <= {rec_limit, rec_height, rec_width};
                 end
             end
 
@@ -233,7 +235,7 @@ module edisto_order #(
     end
 
     // Overlap-add stream
-    wire [16:0] head_geometry = geometry[geometry_read];
+    wire [24:0] head_geometry = geometry[geometry_read];
 
     assign ord_valid = (count != {(POINTER_BITS + 1){1'b0}});
     assign ord_textured = head[0];
@@ -242,6 +244,7 @@ module edisto_order #(
     assign ord_frame_last = head[3];
     assign ord_width = head_geometry[8:0];
     assign ord_height = head_geometry[16:9];
+    assign ord_limit = head_geometry[24:17];
 
     assign idle = ~ord_valid & ~request_valid;
 

@@ -19,6 +19,7 @@ module edisto_overlap (
     input  wire         ord_frame_last,
     input  wire [8:0]   ord_width,
     input  wire [7:0]   ord_height,
+    input  wire [7:0]   ord_limit,
 
     // patches of textured records
     input  wire         patch_valid,
@@ -50,6 +51,7 @@ module edisto_overlap (
     reg  [1:0] state;
     reg  [8:0] width;
     reg  [7:0] height;
+    reg  [7:0] limit;
     reg  [9:0] last_column;
     reg  [8:0] ring_limit;
     reg  [7:0] row_index;
@@ -205,11 +207,13 @@ module edisto_overlap (
         if (!rst_n) begin
             width <= 9'd0;
             height <= 8'd0;
+            limit <= 8'd0;
             last_column <= 10'd0;
             ring_limit <= 9'd0;
         end else begin
             width <= ord_width;
             height <= ord_height;
+            limit <= ord_limit;
             last_column <= {ord_width, 1'b0} - 10'd1;
             ring_limit <= 9'd384 - {1'b0, start_row_words};
         end
@@ -400,6 +404,7 @@ module edisto_overlap (
     reg  [9:0]  combine_column;
     reg         combine_completes;
     reg         combine_last;
+    reg  [7:0]  combine_limit;
     wire        sums_clk;
     wire        descriptor_clk;
 
@@ -430,12 +435,14 @@ module edisto_overlap (
             combine_writes <= 1'b0;
             combine_completes <= 1'b0;
             combine_last <= 1'b0;
+            combine_limit <= 8'd0;
         end else begin
             combine_column <= column;
             combine_read <= column_needs_read;
             combine_writes <= column_writes;
             combine_completes <= column_completes;
             combine_last <= column_last;
+            combine_limit <= limit;
         end
 
     always @(posedge clk or negedge rst_n)
@@ -462,6 +469,24 @@ module edisto_overlap (
     wire [7:0] first_pixel = (first_scaled > 12'sd127) ? 8'h7f : ((first_scaled < -12'sd128) ? 8'h80 : first_scaled[7:0]);
     wire [7:0] second_pixel = (second_scaled > 12'sd127) ? 8'h7f : ((second_scaled < -12'sd128) ? 8'h80 : second_scaled[7:0]);
 
+    // detail limit
+    // The combine stage keeps the limit of the column that it holds: the writer
+    // can start the next frame while the last column waits for its stored read.
+    wire [7:0] first_detail;
+    wire [7:0] second_detail;
+
+    edisto_detail_clamp u_first_clamp (
+        .sample(first_pixel),
+        .limit(combine_limit),
+        .detail(first_detail)
+    );
+
+    edisto_detail_clamp u_second_clamp (
+        .sample(second_pixel),
+        .limit(combine_limit),
+        .detail(second_detail)
+    );
+
     // packing, four pixels a word
     reg  [23:0] first_pack;
     reg  [23:0] second_pack;
@@ -470,14 +495,14 @@ module edisto_overlap (
     reg         second_last;
     wire [1:0]  position = combine_column[1:0];
 
-    wire [31:0] first_word = {first_pixel,
-                              (position == 2'd2) ? first_pixel : first_pack[23:16],
-                              (position == 2'd1) ? first_pixel : first_pack[15:8],
-                              (position == 2'd0) ? first_pixel : first_pack[7:0]};
-    wire [31:0] second_word = {second_pixel,
-                               (position == 2'd2) ? second_pixel : second_pack[23:16],
-                               (position == 2'd1) ? second_pixel : second_pack[15:8],
-                               (position == 2'd0) ? second_pixel : second_pack[7:0]};
+    wire [31:0] first_word = {first_detail,
+                              (position == 2'd2) ? first_detail : first_pack[23:16],
+                              (position == 2'd1) ? first_detail : first_pack[15:8],
+                              (position == 2'd0) ? first_detail : first_pack[7:0]};
+    wire [31:0] second_word = {second_detail,
+                               (position == 2'd2) ? second_detail : second_pack[23:16],
+                               (position == 2'd1) ? second_detail : second_pack[15:8],
+                               (position == 2'd0) ? second_detail : second_pack[7:0]};
 
     wire first_pack_clk;
     wire second_pack_clk;

@@ -27,6 +27,7 @@ module edisto_regs (
     output wire [8:0]   width,
     output wire [7:0]   height,
     output wire [10:0]  threshold,
+    output wire [7:0]   detail_limit,
     input  wire         idle,
     input  wire         frame_done,
     input  wire         frame_error,
@@ -56,6 +57,7 @@ module edisto_regs (
     localparam [2:0] INDEX_THRESHOLD   = 3'd4;
     localparam [2:0] INDEX_FRAME_COUNT = 3'd5;
     localparam [2:0] INDEX_ID          = 3'd6;
+    localparam [2:0] INDEX_DETAIL_LIMIT = 3'd7;
 
     localparam [31:0] BLOCK_ID = 32'h4553_5231;
 
@@ -77,7 +79,7 @@ module edisto_regs (
     // Address decode
     wire [2:0] index = req_address[4:2];
     wire aligned = req_address[1:0] == 2'b00;
-    wire in_registers = req_address[15:5] == 11'd0 && index != 3'd7;
+    wire in_registers = req_address[15:5] == 11'd0;
     wire in_projection = req_address[15:9] == 7'b0001_000;
     wire in_dictionary = req_address[15:11] == 5'b00100;
     wire in_banks = req_address[15];
@@ -104,6 +106,7 @@ module edisto_regs (
     wire write_width = register_write && index == INDEX_WIDTH;
     wire write_height = register_write && index == INDEX_HEIGHT;
     wire write_threshold = register_write && index == INDEX_THRESHOLD;
+    wire write_limit = register_write && index == INDEX_DETAIL_LIMIT && req_strb[0];
 
     // Control gate
     // Every register of this block waits for a request, a frame event or a
@@ -226,8 +229,11 @@ module edisto_regs (
     assign threshold_next[7:0] = req_strb[0] ? req_wdata[7:0] : threshold_value[7:0];
     assign threshold_next[10:8] = req_strb[1] ? req_wdata[10:8] : threshold_value[10:8];
 
+    wire [7:0] limit_next = req_wdata[7:0] > 8'd128 ? 8'd128 : req_wdata[7:0];
+
     wire threshold_clk;
     wire count_clk;
+    wire limit_clk;
 
     edisto_clock_gate u_threshold_gate (
         .clk(clk),
@@ -241,6 +247,13 @@ module edisto_regs (
         .enable(frame_done),
         .test_enable(scan_en),
         .gated_clk(count_clk)
+    );
+
+    edisto_clock_gate u_limit_gate (
+        .clk(clk),
+        .enable(write_limit),
+        .test_enable(scan_en),
+        .gated_clk(limit_clk)
     );
 
     // WIDTH and HEIGHT keep plain enables behind the control gate. A bank
@@ -277,9 +290,26 @@ module edisto_regs (
         end
     end
 
+    // DETAIL_LIMIT is held with bit 7 inverted, so that its reset value of 128
+    // is all zeros. Behind a gate of its own the register sees no clock edge
+    // while the reset is low from time zero, and a two-state simulator would
+    // leave a set bit clear.
+    reg [7:0] limit_code;
+
+    always @(posedge limit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            limit_code <= 8'd0;
+        end else begin
+            limit_code <= limit_next ^ 8'h80;
+        end
+    end
+
+    wire [7:0] limit_value = limit_code ^ 8'h80;
+
     assign width = width_value;
     assign height = height_value;
     assign threshold = threshold_value;
+    assign detail_limit = limit_value;
 
     // Read data
     reg [31:0] register_value;
@@ -293,7 +323,7 @@ module edisto_regs (
             INDEX_THRESHOLD:   register_value = {21'd0, threshold_value};
             INDEX_FRAME_COUNT: register_value = {16'd0, frame_count};
             INDEX_ID:          register_value = BLOCK_ID;
-            default:           register_value = 32'd0;
+            default:           register_value = {24'd0, limit_value};
         endcase
     end
 

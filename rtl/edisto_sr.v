@@ -161,6 +161,7 @@ module edisto_sr #(
     wire [8:0]   width;
     wire [7:0]   height;
     wire [10:0]  threshold;
+    wire [7:0]   detail_limit;
     wire         engine_idle;
     wire         frame_done;
     wire         frame_error;
@@ -198,6 +199,7 @@ module edisto_sr #(
         .width(width),
         .height(height),
         .threshold(threshold),
+        .detail_limit(detail_limit),
         .idle(engine_idle),
         .frame_done(frame_done),
         .frame_error(frame_error),
@@ -313,6 +315,7 @@ module edisto_sr #(
     wire [8:0]  win_width;
     wire [7:0]  win_height;
     wire [10:0] win_threshold;
+    wire [7:0]  win_limit;
 
     edisto_linebuf u_linebuf (
         .free_clk(core_clk),
@@ -323,6 +326,7 @@ module edisto_sr #(
         .width(width),
         .height(height),
         .threshold(threshold),
+        .detail_limit(detail_limit),
         .pix_tdata(pix_tdata),
         .pix_tvalid(pix_tvalid),
         .pix_tready(linebuf_ready),
@@ -337,6 +341,7 @@ module edisto_sr #(
         .win_width(win_width),
         .win_height(win_height),
         .win_threshold(win_threshold),
+        .win_limit(win_limit),
         .frame_error(frame_error),
         .pixel_dropped(pixel_dropped),
         .port_wake(port_wake),
@@ -356,6 +361,7 @@ module edisto_sr #(
     wire        rec_frame_last;
     wire [8:0]  rec_width;
     wire [7:0]  rec_height;
+    wire [7:0]  rec_limit;
 
     edisto_feature u_feature (
         .clk(feature_clk),
@@ -371,6 +377,7 @@ module edisto_sr #(
         .win_width(win_width),
         .win_height(win_height),
         .win_threshold(win_threshold),
+        .win_limit(win_limit),
         .rec_valid(rec_valid),
         .rec_ready(rec_ready),
         .rec_textured(rec_textured),
@@ -380,6 +387,7 @@ module edisto_sr #(
         .rec_frame_last(rec_frame_last),
         .rec_width(rec_width),
         .rec_height(rec_height),
+        .rec_limit(rec_limit),
         .tbl_mode(tbl_mode),
         .tbl_valid(tbl_valid),
         .tbl_write(tbl_write),
@@ -407,6 +415,7 @@ module edisto_sr #(
     wire        ord_frame_last;
     wire [8:0]  ord_width;
     wire [7:0]  ord_height;
+    wire [7:0]  ord_limit;
 
     edisto_order u_order (
         .clk(order_clk),
@@ -422,6 +431,7 @@ module edisto_sr #(
         .rec_frame_last(rec_frame_last),
         .rec_width(rec_width),
         .rec_height(rec_height),
+        .rec_limit(rec_limit),
         .load_valid(load_valid),
         .load_ready(load_ready),
         .load_textured(load_textured),
@@ -436,6 +446,7 @@ module edisto_sr #(
         .ord_frame_last(ord_frame_last),
         .ord_width(ord_width),
         .ord_height(ord_height),
+        .ord_limit(ord_limit),
         .load_wake(load_wake),
         .record_wake(record_wake),
         .idle(order_idle)
@@ -535,6 +546,7 @@ module edisto_sr #(
         .ord_frame_last(ord_frame_last),
         .ord_width(ord_width),
         .ord_height(ord_height),
+        .ord_limit(ord_limit),
         .patch_valid(patch_valid),
         .patch_ready(patch_ready),
         .patch_samples(patch_samples),
