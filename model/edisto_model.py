@@ -13,6 +13,7 @@ DETAIL_SHIFT = 5
 
 WIDTH_RANGE = (2, 320)
 HEIGHT_RANGE = (2, 240)
+LIMIT_RESET = 128
 ANCHORS = 256
 BANKS = 4
 
@@ -263,6 +264,11 @@ def detail_from_sums(total):
     return np.clip((total + (1 << (DETAIL_SHIFT - 1))) >> DETAIL_SHIFT, -128, 127)
 
 
+def limit_detail(detail, limit):
+    """Detail samples clamped to -L..+L. At L = 128 every sample passes."""
+    return np.clip(detail, -limit, limit)
+
+
 def detail_beats(detail):
     """Beats (data, tuser, tlast) of one frame, raster order, two pixels a beat."""
     beats = []
@@ -308,9 +314,10 @@ class Frame:
     detail_sums: np.ndarray
     detail: np.ndarray
     beats: list
+    limit: int = LIMIT_RESET
 
 
-def process_frame(tables, image, threshold):
+def process_frame(tables, image, threshold, limit=LIMIT_RESET):
     """Every stage of one frame, from an image of H rows of W pixels."""
     height = len(image)
     width = len(image[0])
@@ -348,8 +355,9 @@ def process_frame(tables, image, threshold):
             samples[y, x] = patch.samples
 
     total = detail_sums(samples, width, height)
-    detail = detail_from_sums(total)
-    return Frame(width, height, threshold, image, patches, total, detail, detail_beats(detail))
+    detail = limit_detail(detail_from_sums(total), limit)
+    return Frame(width, height, threshold, image, patches, total, detail, detail_beats(detail),
+                 limit)
 
 
 # Pixel port framing
@@ -361,6 +369,7 @@ class FrameRecord:
     frame: Frame
     errors: list = field(default_factory=list)
     dropped_before: int = 0
+    limit: int = LIMIT_RESET
 
 
 @dataclass
@@ -383,13 +392,22 @@ def encode_geometry(width, height, threshold):
     return (width & 0x1FF) | ((height & 0xFF) << 9) | ((threshold & 0x7FF) << 17)
 
 
-def run_stream(tables, beats, geometry, disables=(), rewrites=()):
+def decode_limit(value):
+    """DETAIL_LIMIT as stored from a write: bits 7..0, and any byte above 128 as 128."""
+    return min(value & 0xFF, LIMIT_RESET)
+
+
+def run_stream(tables, beats, geometry, disables=(), rewrites=(), limits=None):
     """Frames that complete from a pixel stream.
 
     beats are (pixel, tuser, tlast), and geometry holds one register word per tuser
-    beat. disables lists beat counts after which ENABLE is cleared and set again before
-    the next beat. rewrites are table writes made at the first of them.
+    beat. limits, if given, holds the DETAIL_LIMIT value written with each geometry
+    word, and without it every frame runs at 128. disables lists beat counts after
+    which ENABLE is cleared and set again before the next beat. rewrites are table
+    writes made at the first of them.
     """
+    if limits and len(limits) != len(geometry):
+        raise ValueError(f"{len(limits)} limit lines for {len(geometry)} geometry lines")
     tables = tables.copy()
     disables = sorted(disables)
     frames = []
@@ -413,6 +431,7 @@ def run_stream(tables, beats, geometry, disables=(), rewrites=()):
             if tuser_count >= len(geometry):
                 raise ValueError(f"beat {index}: tuser without a geometry line")
             registers = decode_geometry(geometry[tuser_count])
+            limit = decode_limit(limits[tuser_count]) if limits else LIMIT_RESET
             tuser_count += 1
 
         # Waiting for a start of frame
@@ -421,7 +440,7 @@ def run_stream(tables, beats, geometry, disables=(), rewrites=()):
                 dropped.append(index)
                 dropped_since += 1
                 continue
-            running = {"start": index, "geometry": registers, "pixels": [],
+            running = {"start": index, "geometry": registers, "limit": limit, "pixels": [],
                        "errors": [], "dropped": dropped_since}
             dropped_since = 0
             tuser = 0
@@ -444,9 +463,9 @@ def run_stream(tables, beats, geometry, disables=(), rewrites=()):
 
         if count + 1 == width * height:
             image = [running["pixels"][row * width:(row + 1) * width] for row in range(height)]
-            frame = process_frame(tables, image, threshold)
+            frame = process_frame(tables, image, threshold, running["limit"])
             frames.append(FrameRecord(running["start"], running["geometry"], frame,
-                                      running["errors"], running["dropped"]))
+                                      running["errors"], running["dropped"], running["limit"]))
             running = None
 
     if tuser_count != len(geometry):
@@ -487,6 +506,7 @@ class Case:
     rewrites: list
     disables: list
     frames: list
+    limits: list
 
 
 def read_case(directory):
@@ -505,6 +525,7 @@ def read_case(directory):
         rewrites=[decode_table_line(row[0]) for row in optional("tables2.hex")],
         disables=[row[0] for row in optional("disable.hex")],
         frames=optional("frames.hex"),
+        limits=[row[0] for row in optional("limits.hex")],
     )
 
 
@@ -528,7 +549,8 @@ def expected_values(result):
 
 def run_case(case):
     tables = Tables().apply(case.writes)
-    return run_stream(tables, case.beats, case.geometry, case.disables, case.rewrites)
+    return run_stream(tables, case.beats, case.geometry, case.disables, case.rewrites,
+                      case.limits or None)
 
 
 def check_case(directory):

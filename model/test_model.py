@@ -242,5 +242,47 @@ class Framing(unittest.TestCase):
         self.assertEqual(result.frames[0].frame.image, [[5, 6], [7, 8]])
 
 
+class Limits(unittest.TestCase):
+
+    detail = np.array([-128, -127, -65, -64, -2, -1, 0, 1, 2, 64, 65, 127])
+
+    def test_clamp(self):
+        self.assertEqual(model.limit_detail(self.detail, 0).tolist(), [0] * 12)
+        self.assertEqual(model.limit_detail(self.detail, 1).tolist(),
+                         [-1, -1, -1, -1, -1, -1, 0, 1, 1, 1, 1, 1])
+        self.assertEqual(model.limit_detail(self.detail, 64).tolist(),
+                         [-64, -64, -64, -64, -2, -1, 0, 1, 2, 64, 64, 64])
+        self.assertEqual(model.limit_detail(self.detail, 127).tolist(),
+                         [-127, -127, -65, -64, -2, -1, 0, 1, 2, 64, 65, 127])
+        self.assertEqual(model.limit_detail(self.detail, 128).tolist(), self.detail.tolist())
+
+    def test_register_rule(self):
+        self.assertEqual(model.decode_limit(200), 128)
+        self.assertEqual(model.decode_limit(0x100), 0)
+        self.assertEqual(model.decode_limit(0x180), 128)
+        self.assertEqual(model.decode_limit(0x80), 128)
+        self.assertEqual(model.decode_limit(0x7F), 127)
+        self.assertEqual(model.decode_limit(0xFFFFFF05), 5)
+
+    def test_zero_limit_keeps_marks(self):
+        frame = model.process_frame(small_tables(), [[0, 64], [0, 64]], 192, 0)
+        self.assertTrue((frame.detail == 0).all())
+        values = [model.beat_value(beat) for beat in frame.beats]
+        self.assertEqual(values, [0x10000, 0x20000, 0x00000, 0x20000,
+                                  0x00000, 0x20000, 0x00000, 0x20000])
+
+    def test_limit_per_frame(self):
+        beats = [(0, 1, 0), (64, 0, 1), (0, 0, 0), (64, 0, 1)] * 2
+        geometry = [model.encode_geometry(2, 2, 192)] * 2
+        result = model.run_stream(small_tables(), beats, geometry, limits=[0, 0x80])
+        self.assertEqual([record.limit for record in result.frames], [0, 128])
+        self.assertTrue((result.frames[0].frame.detail == 0).all())
+        self.assertTrue((result.frames[1].frame.detail == 1).all())
+        result = model.run_stream(small_tables(), beats, geometry)
+        self.assertTrue(all((record.frame.detail == 1).all() for record in result.frames))
+        with self.assertRaises(ValueError):
+            model.run_stream(small_tables(), beats, geometry, limits=[0])
+
+
 if __name__ == "__main__":
     unittest.main()
