@@ -18,6 +18,7 @@ module edisto_sr_tb;
     localparam logic [15:0] FLAT_THRESHOLD = 16'h0010;
     localparam logic [15:0] FRAME_COUNT = 16'h0014;
     localparam logic [15:0] ID = 16'h0018;
+    localparam logic [15:0] DETAIL_LIMIT = 16'h001C;
 
     localparam logic [31:0] CTRL_ENABLE = 32'h1;
     localparam logic [31:0] CTRL_IRQ_DONE = 32'h2;
@@ -28,6 +29,7 @@ module edisto_sr_tb;
     localparam logic [31:0] STATUS_PIXEL_DROPPED = 32'h8;
     localparam logic [31:0] STATUS_STICKY = 32'hE;
     localparam logic [31:0] BLOCK_ID = 32'h4553_5231;
+    localparam logic [7:0]  LIMIT_RESET = 8'd128;
 
     localparam logic [1:0] OKAY = 2'b00;
     localparam logic [1:0] SLVERR = 2'b10;
@@ -140,9 +142,11 @@ module edisto_sr_tb;
     // Probe points
     // The bench itself sees only the ports. The probe bench (edisto_sr_tb_probes)
     // reads these to check the design's inside: no SRAM may be enabled while
-    // sram_quiet is set, and each change of gate_probe_count asks whether the
-    // unit gate gate_probe_unit is closed. probe_context names the step in the
-    // probe bench's reports.
+    // sram_quiet is set, each change of gate_probe_count asks whether the
+    // unit gate gate_probe_unit is closed, and each change of limit_probe_count
+    // asks whether the overlap-add has started the next frame, at limit
+    // limit_probe_value, while the previous one still waits for the detail port.
+    // probe_context names the step in the probe bench's reports.
     localparam int UNIT_FEATURE = 0;
     localparam int UNIT_SEARCH = 1;
     localparam int UNIT_REGRESS = 2;
@@ -150,6 +154,8 @@ module edisto_sr_tb;
     bit    sram_quiet = 1'b0;
     int    gate_probe_unit = UNIT_FEATURE;
     int    gate_probe_count = 0;
+    int    limit_probe_count = 0;
+    logic [7:0] limit_probe_value = LIMIT_RESET;
     string probe_context = "";
 
     // Case data
@@ -157,6 +163,7 @@ module edisto_sr_tb;
     logic [47:0] rewrite_line [TABLE_LIMIT];
     logic [11:0] stream_line [STREAM_LIMIT];
     logic [31:0] geometry_line [GEOMETRY_LIMIT];
+    logic [7:0]  limit_line [GEOMETRY_LIMIT];
     logic [19:0] expect_line [EXPECT_LIMIT];
     logic [31:0] count_line [8];
     logic [31:0] frame_word [6 * FRAME_LIMIT];
@@ -294,6 +301,12 @@ module edisto_sr_tb;
         if (geometry_count > 0) begin
             $readmemh({case_dir, "geometry.hex"}, geometry_line);
         end
+        for (int line = 0; line < GEOMETRY_LIMIT; line++) begin
+            limit_line[line] = LIMIT_RESET;
+        end
+        if (geometry_count > 0 && file_exists({case_dir, "limits.hex"})) begin
+            $readmemh({case_dir, "limits.hex"}, limit_line);
+        end
         if (expect_count > 0) begin
             $readmemh({case_dir, "expect.hex"}, expect_line);
         end
@@ -324,6 +337,8 @@ module edisto_sr_tb;
         for (int line = 0; line < FRAME_LIMIT; line++) begin
             line_done[line] = 1'b0;
             line_open_cycle[line] = 0;
+            frame_alternate[line] = -1;
+            frame_outcome[line] = OUTCOME_NONE;
         end
         lines = 0;
         while (frame_count < FRAME_LIMIT && frame_word[6 * frame_count] !== '1) begin
@@ -403,6 +418,7 @@ module edisto_sr_tb;
         core_reset_epoch++;
         engine_enabled = 1'b0;
         shadow_valid = 1'b0;
+        shadow_limit = LIMIT_RESET;
         checker_abort();
         #0.01;
         if (reset_checks_on) begin

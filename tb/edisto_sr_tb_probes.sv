@@ -102,6 +102,54 @@ module edisto_sr_tb_probes;
         end
     end
 
+    // DETAIL_LIMIT and its copies in a core reset
+    // While the core registers are in reset, DETAIL_LIMIT reads 128 (its flops
+    // hold 0 with bit 7 inverted) and every copy that carries the limit with a
+    // frame holds its reset value of 0.
+    function automatic void check_limit_flop(input string name, input logic [7:0] value,
+                                             input logic [7:0] expected);
+        if (value !== expected) begin
+            tb.fail($sformatf("%s is %h in a core reset, expected %h (%s)", name, value, expected,
+                              tb.probe_context));
+        end
+    endfunction
+
+    always @(posedge tb.core_clk) begin
+        if (tb.dut.core_reset_n === 1'b0) begin
+            check_limit_flop("u_regs.limit_code", tb.dut.u_regs.limit_code, 8'h00);
+            check_limit_flop("u_regs.detail_limit", tb.dut.u_regs.detail_limit, 8'd128);
+            check_limit_flop("u_linebuf.sample_limit", tb.dut.u_linebuf.sample_limit, 8'h00);
+            check_limit_flop("u_linebuf.frame_limit", tb.dut.u_linebuf.frame_limit, 8'h00);
+            check_limit_flop("u_linebuf.out_limit", tb.dut.u_linebuf.out_limit, 8'h00);
+            check_limit_flop("u_feature.frame_limit", tb.dut.u_feature.frame_limit, 8'h00);
+            check_limit_flop("u_order geometry entry 0", tb.dut.u_order.g_geometry[0].held[24:17], 8'h00);
+            check_limit_flop("u_order geometry entry 1", tb.dut.u_order.g_geometry[1].held[24:17], 8'h00);
+            check_limit_flop("u_overlap.limit", tb.dut.u_overlap.limit, 8'h00);
+        end
+    end
+
+    // Next frame in the overlap-add behind a held frame
+    // When the bench releases det_tready after holding it across a frame
+    // boundary, the writer of the overlap-add must already have started the
+    // next frame, with that frame's limit, while the reader is still on the
+    // previous one and its rows wait in the ring.
+    always @(tb.limit_probe_count) begin
+        if (tb.limit_probe_count > 0) begin
+            if (tb.dut.u_overlap.writer_frame === tb.dut.u_overlap.reader_frame
+                    || tb.dut.u_overlap.ring_count === 9'd0) begin
+                tb.fail($sformatf("the overlap-add has not started the next frame behind waiting rows (writer %b, reader %b, ring %0d words, %s)",
+                                  tb.dut.u_overlap.writer_frame, tb.dut.u_overlap.reader_frame,
+                                  tb.dut.u_overlap.ring_count, tb.probe_context));
+            end else if (tb.dut.u_overlap.limit !== tb.limit_probe_value) begin
+                tb.fail($sformatf("the overlap-add's writer holds limit %0d, expected %0d (%s)",
+                                  tb.dut.u_overlap.limit, tb.limit_probe_value, tb.probe_context));
+            end else begin
+                $display("PROBE overlap-add on the next frame at limit %0d with %0d ring words waiting (%s)",
+                         tb.dut.u_overlap.limit, tb.dut.u_overlap.ring_count, tb.probe_context);
+            end
+        end
+    end
+
     `include "edisto_sr_tb_gates.svh"
 
 endmodule

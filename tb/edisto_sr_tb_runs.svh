@@ -219,6 +219,7 @@
         run_stream_case();
         check_final_status(STATUS_FRAME_DONE, frame_count);
         check_pass("finding5_geometry_change");
+        run_limit_frames(frame_count);
     endtask
 
     task automatic run_backpressure();
@@ -234,6 +235,7 @@
         run_stream_case();
         check_final_status(STATUS_FRAME_DONE, frame_count);
         check_pass("finding2_rounding");
+        run_limit_values(frame_count);
     endtask
 
     // Idle scene
@@ -332,6 +334,7 @@
         read_register(FLAT_THRESHOLD, 32'd0, OKAY, "FLAT_THRESHOLD reset value");
         read_register(FRAME_COUNT, 32'd0, OKAY, "FRAME_COUNT reset value");
         read_register(ID, BLOCK_ID, OKAY, "ID");
+        read_register(DETAIL_LIMIT, 32'(LIMIT_RESET), OKAY, "DETAIL_LIMIT reset value");
 
         // WIDTH clamping, strobes and unlisted bits
         write_register(WIDTH, 32'd16, 4'hF, OKAY, "WIDTH write");
@@ -371,6 +374,7 @@
         write_register(FLAT_THRESHOLD, 32'h0000_0555, 4'hF, OKAY, "FLAT_THRESHOLD write");
         write_register(FLAT_THRESHOLD, 32'h0000_0200, 4'b0010, OKAY, "FLAT_THRESHOLD byte 1");
         read_register(FLAT_THRESHOLD, 32'h0000_0255, OKAY, "FLAT_THRESHOLD after a byte 1 write");
+        check_limit_writes();
 
         // CTRL without ENABLE, STATUS and the read-only registers
         write_register(CTRL, 32'h0000_0006, 4'hF, OKAY, "CTRL write");
@@ -388,9 +392,10 @@
         axi_release();
         read_register(FRAME_COUNT, 32'd0, OKAY, "FRAME_COUNT after a write");
         read_register(ID, BLOCK_ID, OKAY, "ID after a write");
+        check_limit_alone();
 
         // Unlisted and misaligned addresses
-        check_refused(16'h001C);
+        check_refused(16'h003C);
         check_refused(16'h0020);
         check_refused(16'h0FFC);
         check_refused(16'h1200);
@@ -420,6 +425,87 @@
                            response_name(write_response), response_name(read_response), data));
         end
         shadow_valid = 1'b0;
+    endtask
+
+    // DETAIL_LIMIT write rule
+    // Bits 7..0 are taken under cfg_wstrb[0], a byte above 128 is stored as 128
+    // and bits 31..8 are ignored.
+    task automatic write_limit(input logic [31:0] data, input logic [3:0] strobe,
+                               input logic [7:0] expected);
+        string what;
+
+        what = $sformatf("DETAIL_LIMIT after a write of %08h with strobes %b", data, strobe);
+        write_register(DETAIL_LIMIT, data, strobe, OKAY, what);
+        read_register(DETAIL_LIMIT, {24'd0, expected}, OKAY, what);
+    endtask
+
+    task automatic check_limit_writes();
+        write_limit(32'h0000_0055, 4'hF, 8'h55);
+        write_limit(32'd200, 4'hF, 8'd128);
+        write_limit(32'h0000_0100, 4'hF, 8'd0);
+        write_limit(32'h0000_0180, 4'hF, 8'd128);
+        write_limit(32'h0000_007F, 4'hF, 8'd127);
+        write_limit(32'h0000_0081, 4'hF, 8'd128);
+        write_limit(32'h0000_0001, 4'hF, 8'd1);
+        write_limit(32'h0000_00FF, 4'hF, 8'd128);
+        write_limit(32'hFFFF_FF05, 4'hF, 8'd5);
+        write_limit(32'h0000_0040, 4'b1110, 8'd5);
+        write_limit(32'h0000_0040, 4'b0000, 8'd5);
+        write_limit(32'h0000_0040, 4'b0001, 8'd64);
+        write_limit(32'h0000_0000, 4'b0001, 8'd0);
+        write_limit(32'h0000_0080, 4'hF, 8'd128);
+    endtask
+
+    // DETAIL_LIMIT beside the other registers
+    // With every writable register away from its reset value, a write of
+    // DETAIL_LIMIT must change no other register, and writes of the others must
+    // leave DETAIL_LIMIT as it is. CTRL and DETAIL_LIMIT are restored after.
+    task automatic read_all_registers(input logic [31:0] width, input logic [31:0] height,
+                                      input logic [31:0] threshold, input logic [31:0] control,
+                                      input logic [7:0] limit, input string what);
+        read_register(CTRL, control, OKAY, {what, ": CTRL"});
+        read_register(STATUS, 32'd0, OKAY, {what, ": STATUS"});
+        read_register(WIDTH, width, OKAY, {what, ": WIDTH"});
+        read_register(HEIGHT, height, OKAY, {what, ": HEIGHT"});
+        read_register(FLAT_THRESHOLD, threshold, OKAY, {what, ": FLAT_THRESHOLD"});
+        read_register(FRAME_COUNT, 32'd0, OKAY, {what, ": FRAME_COUNT"});
+        read_register(ID, BLOCK_ID, OKAY, {what, ": ID"});
+        read_register(DETAIL_LIMIT, {24'd0, limit}, OKAY, {what, ": DETAIL_LIMIT"});
+    endtask
+
+    task automatic check_limit_alone();
+        logic [1:0] response;
+        bit         lost;
+        bit         disturbed;
+        longint     accepted;
+
+        write_register(CTRL, CTRL_IRQ_DONE | CTRL_IRQ_ERROR, 4'hF, OKAY, "CTRL write");
+        write_register(WIDTH, 32'd77, 4'hF, OKAY, "WIDTH write");
+        write_register(HEIGHT, 32'd55, 4'hF, OKAY, "HEIGHT write");
+        write_register(FLAT_THRESHOLD, 32'h0000_03A5, 4'hF, OKAY, "FLAT_THRESHOLD write");
+        write_register(DETAIL_LIMIT, 32'd42, 4'hF, OKAY, "DETAIL_LIMIT write");
+        read_all_registers(32'd77, 32'd55, 32'h0000_03A5, CTRL_IRQ_DONE | CTRL_IRQ_ERROR, 8'd42,
+                           "after a DETAIL_LIMIT write");
+        write_register(DETAIL_LIMIT, 32'hFFFF_FF13, 4'hF, OKAY, "DETAIL_LIMIT write");
+        read_all_registers(32'd77, 32'd55, 32'h0000_03A5, CTRL_IRQ_DONE | CTRL_IRQ_ERROR, 8'h13,
+                           "after a DETAIL_LIMIT write with high bits set");
+
+        write_register(CTRL, CTRL_IRQ_DONE, 4'hF, OKAY, "CTRL write");
+        write_register(WIDTH, 32'd99, 4'hF, OKAY, "WIDTH write");
+        write_register(HEIGHT, 32'd33, 4'hF, OKAY, "HEIGHT write");
+        write_register(FLAT_THRESHOLD, 32'h0000_0111, 4'hF, OKAY, "FLAT_THRESHOLD write");
+        write_register(STATUS, 32'hFFFF_FFFF, 4'hF, OKAY, "STATUS write of ones");
+        axi_acquire();
+        axi_write(FRAME_COUNT, 32'h0000_00FF, 4'hF, 0, response, lost, disturbed, accepted);
+        axi_write(ID, 32'h0000_00FF, 4'hF, 0, response, lost, disturbed, accepted);
+        axi_release();
+        read_all_registers(32'd99, 32'd33, 32'h0000_0111, CTRL_IRQ_DONE, 8'h13,
+                           "after writes of the other registers");
+
+        write_register(CTRL, 32'd0, 4'hF, OKAY, "CTRL restored");
+        write_register(DETAIL_LIMIT, 32'(LIMIT_RESET), 4'hF, OKAY, "DETAIL_LIMIT restored");
+        read_register(DETAIL_LIMIT, 32'(LIMIT_RESET), OKAY, "DETAIL_LIMIT restored");
+        shadow_limit = LIMIT_RESET;
     endtask
 
     task automatic check_refused(input logic [15:0] address);
@@ -622,6 +708,8 @@
         progress_watch = 1'b0;
         read_register(FRAME_COUNT, 32'(frame_count), OKAY, "FRAME_COUNT at the end");
         check_pass("finding3_disable_flush");
+        check_pass("findingE5_limit_write_rule");
+        check_pass("findingE4_limit_write_alone");
     endtask
 
     // Disable at many points of a flat frame
@@ -1196,6 +1284,7 @@
         verify_tables("after the reset sweep", -1);
         check_pass("finding4_reset_core");
         check_pass("finding13_tables_kept");
+        run_limit_reset_core();
     endtask
 
     // AXI reset pulse from now, released at a phase, then the first access
@@ -1409,6 +1498,349 @@
         read_register(FRAME_COUNT, 32'(frame_count), OKAY, "FRAME_COUNT after the AXI resets");
         check_pass("finding4_reset_axi");
         check_pass("finding14_axi_reset");
+        run_limit_reset_axi(frame_count);
+    endtask
+
+    // Detail limit
+    // Each of these follows its run's own case with a folder of its own, whose
+    // limits.hex gives DETAIL_LIMIT for each frame.
+
+    // Next case of a run
+    // The engine is disabled, and once it is idle the folder's tables are
+    // loaded. The source and the checker start again at its first beat and
+    // frame, and the run enables the engine when it is ready.
+    task automatic next_case(input string name);
+        disable_engine(32'd0);
+        wait_engine_idle(4000, {"before the case ", name});
+        case_dir = {"tests/cases/", name, "/"};
+        frame_count = 0;
+        rewrite_count = 0;
+        disable_beat = -1;
+        read_case();
+        beat_next = 0;
+        beat_stop = STREAM_LIMIT;
+        tuser_next = 0;
+        tuser_stop = GEOMETRY_LIMIT;
+        source_done = 1'b0;
+        resync_pending = 1'b0;
+        check_line = 0;
+        check_offset = 0;
+        check_state = CHECK_IDLE;
+        ignore_after_line = -1;
+        shadow_valid = 1'b0;
+        programmed_line = -1;
+        table_image.delete();
+        load_tables();
+    endtask
+
+    // Limits 0, 1, 64, 127 and 128 on samples that reach -128 and +127
+    task automatic run_limit_values(input int frames_before);
+        bit found [5];
+        int wanted [5] = '{0, 1, 64, 127, 128};
+
+        next_case("limit_values");
+        foreach (wanted[index]) begin
+            found[index] = 1'b0;
+            for (int line = 0; line < geometry_count; line++) begin
+                found[index] |= limit_line[line] == 8'(wanted[index]);
+            end
+            if (!found[index]) begin
+                stop_run($sformatf("the limit_values case has no frame at limit %0d", wanted[index]));
+            end
+        end
+        enable_engine(32'd0);
+        start_stream();
+        wait_all_frames();
+        check_final_status(STATUS_FRAME_DONE, frames_before + frame_count);
+        read_register(DETAIL_LIMIT, {24'd0, limit_line[geometry_count - 1]}, OKAY,
+                      "DETAIL_LIMIT after the limit frames");
+        check_pass("findingE2_limit_values");
+    endtask
+
+    // Limit written around a pix_tuser transfer
+    // Frames WINDOW_FIRST onwards of limit_frames share one image and geometry,
+    // with limits that alternate between two values, and each starts once the
+    // frame before has left. The first is written as usual. For the next the
+    // write's response arrives just before its tuser beat is offered, and the
+    // write for the one after is issued just after that beat is taken. For each
+    // frame of the sweep that follows, the tuser beat is offered one cycle later
+    // after the write than for the frame before, from the write's own cycle on,
+    // so that the transfer falls before the response at first and after it at
+    // last. While it falls before, the frame may take the old limit or the new
+    // one, and so match the lines of the frame before or its own.
+    localparam int WINDOW_FIRST = 4;
+    localparam int WINDOW_REST = 20;
+
+    real limit_write_time [GEOMETRY_LIMIT];
+    real limit_response_time [GEOMETRY_LIMIT];
+    bit  limit_written = 1'b0;
+
+    task automatic window_write(input int line);
+        logic [1:0] response;
+        bit         lost;
+        bit         disturbed;
+        longint     accepted;
+
+        axi_acquire();
+        leave_edge();
+        limit_write_time[line] = $realtime;
+        limit_written = 1'b1;
+        axi_write(DETAIL_LIMIT, {24'd0, limit_line[line]}, 4'hF, 0, response, lost, disturbed,
+                  accepted);
+        limit_response_time[line] = core_edge_time;
+        axi_release();
+        if (lost || response !== OKAY) begin
+            fail($sformatf("DETAIL_LIMIT write for frame %0d ended %s", line,
+                           lost ? "lost" : response_name(response)));
+        end
+        shadow_limit = limit_line[line];
+    endtask
+
+    task automatic limit_before_tuser(input int line);
+        if (line < WINDOW_FIRST) begin
+            return;
+        end
+        wait_for_line(line - 1);
+        repeat (WINDOW_REST) begin
+            @(posedge core_clk);
+        end
+        if (line == WINDOW_FIRST) begin
+            limit_writes_off = 1'b1;
+        end else if (line == WINDOW_FIRST + 1) begin
+            window_write(line);
+        end else if (line > WINDOW_FIRST + 2) begin
+            frame_alternate[line] = line - 1;
+            limit_written = 1'b0;
+            fork
+                window_write(line);
+            join_none
+            wait (limit_written);
+            repeat (line - WINDOW_FIRST - 3) begin
+                @(posedge core_clk);
+            end
+        end
+    endtask
+
+    task automatic limit_after_tuser(input int line);
+        if (line == WINDOW_FIRST + 1) begin
+            window_write(line + 1);
+        end
+    endtask
+
+    task automatic check_limit_windows();
+        int    answered_first;
+        int    issued_after;
+        int    in_between;
+        int    took_old;
+        int    took_new;
+        int    reference;
+        real   issued;
+        real   response;
+        string window;
+
+        answered_first = 0;
+        issued_after = 0;
+        in_between = 0;
+        took_old = 0;
+        took_new = 0;
+        for (int line = WINDOW_FIRST + 1; line < frame_count; line++) begin
+            reference = (line == WINDOW_FIRST + 2) ? line - 1 : line;
+            issued = (limit_write_time[line] - tuser_edge_time[reference]) / period_ns;
+            response = (limit_response_time[line] - tuser_edge_time[reference]) / period_ns;
+            if (line == WINDOW_FIRST + 2 && issued > 0.0) begin
+                window = "issued after the tuser transfer of the frame before";
+                issued_after++;
+            end else if (line != WINDOW_FIRST + 2 && response < 0.0) begin
+                window = "answered before the tuser transfer";
+                answered_first++;
+                if (frame_outcome[line] == OUTCOME_ALTERNATE) begin
+                    fail($sformatf("frame %0d took the old limit although the write was answered first",
+                                   line));
+                end
+            end else if (line != WINDOW_FIRST + 2 && issued < 0.0) begin
+                window = "issued before the tuser transfer and answered after it";
+                in_between++;
+                took_old += int'(frame_outcome[line] == OUTCOME_ALTERNATE);
+                took_new += int'(frame_outcome[line] == OUTCOME_OWN);
+            end else begin
+                window = "not placed as planned";
+                fail($sformatf("frame %0d: the DETAIL_LIMIT write was %s", line, window));
+            end
+            $display("LIMIT frame %0d at %0d: write issued at %.1f and answered at %.1f cycles, %s, %s",
+                     line, limit_line[line], issued, response, window,
+                     frame_outcome[line] == OUTCOME_ALTERNATE ? "took the old limit"
+                     : frame_outcome[line] == OUTCOME_NEITHER ? "took neither" : "took the new limit");
+        end
+        $display("  %0d writes answered first, %0d issued after, %0d in between (%0d took the old limit, %0d the new)",
+                 answered_first, issued_after, in_between, took_old, took_new);
+        if (answered_first == 0 || issued_after == 0 || in_between == 0) begin
+            fail("the limit writes did not reach every window around a start of frame");
+        end
+        check_pass("limit_frame_start_windows");
+    endtask
+
+    // Limit changed between back-to-back frames
+    // Frames 0 to 3 are two pairs of a large frame and a small one, with another
+    // limit for each frame of a pair. For the first pair det_tready falls half way
+    // through frame 0 and stays low until frame 1 has been taken whole and has had
+    // LIMIT_HOLD cycles more, so that the overlap-add starts frame 1 while the last
+    // rows of frame 0 wait in its ring. The probe bench checks that it did. For
+    // the second pair det_tready falls after the first beat of frame 2, the ring
+    // fills inside that frame and the pixel port stops, and det_tready rises
+    // LIMIT_STALL cycles after the last pixel was taken.
+    localparam int LIMIT_HOLD = 4000;
+    localparam int LIMIT_STALL = 2000;
+
+    task automatic wait_output(input int line, input int beats);
+        while (!(check_line > line || check_line == line && check_state == CHECK_FRAME
+                 && check_offset >= beats)) begin
+            @(posedge core_clk);
+        end
+    endtask
+
+    task automatic wait_pixels_stopped(input int cycles);
+        longint last_count;
+        int     still;
+
+        last_count = pixels_taken;
+        still = 0;
+        while (still < cycles) begin
+            @(posedge core_clk);
+            if (pixels_taken != last_count) begin
+                last_count = pixels_taken;
+                still = 0;
+            end else begin
+                still++;
+            end
+        end
+    endtask
+
+    task automatic run_limit_frames(input int frames_before);
+        longint hold_start;
+
+        next_case("limit_frames");
+        if (frame_count < WINDOW_FIRST + 4 || limit_line[0] == limit_line[1]
+                || limit_line[2] == limit_line[3]) begin
+            stop_run("the limit_frames case needs two pairs with a limit change and the window frames");
+        end
+        progress_watch = 1'b1;
+        enable_engine(32'd0);
+        beat_stop = frame_start_beat[2];
+        tuser_hooks = 1'b1;
+        start_stream();
+
+        // First pair, frame 1 started behind frame 0's waiting rows
+        wait_output(0, frame_expect_lines[0] / 2);
+        sink_hold = 1'b1;
+        hold_start = core_cycle;
+        while (beat_next < frame_start_beat[1] + frame_pixels[1]) begin
+            @(posedge core_clk);
+        end
+        repeat (LIMIT_HOLD) begin
+            @(posedge core_clk);
+        end
+        probe_context = "det_tready released after frame 1 of limit_frames";
+        limit_probe_value = limit_line[1];
+        limit_probe_count++;
+        sink_hold = 1'b0;
+        $display("LIMIT det_tready held low for %0d cycles across frames 0 and 1", core_cycle - hold_start);
+        wait_lines(0, 1);
+
+        // Second pair, the ring full inside frame 2
+        beat_stop = frame_start_beat[WINDOW_FIRST];
+        wait_output(2, 1);
+        sink_hold = 1'b1;
+        hold_start = core_cycle;
+        wait_pixels_stopped(LIMIT_STALL);
+        sink_hold = 1'b0;
+        $display("LIMIT det_tready held low for %0d cycles across frames 2 and 3, %0d pixels of them taken",
+                 core_cycle - hold_start, beat_next - frame_start_beat[2]);
+        wait_lines(2, 3);
+        check_pass("findingE1_limit_per_frame");
+
+        // Writes around a start of frame
+        beat_stop = STREAM_LIMIT;
+        wait_all_frames();
+        tuser_hooks = 1'b0;
+        limit_writes_off = 1'b0;
+        check_limit_windows();
+
+        // ENABLE cleared, the limit kept
+        check_final_status(STATUS_FRAME_DONE, frames_before + frame_count);
+        disable_engine(32'd0);
+        wait_engine_idle(4000, "after the limit frames");
+        read_register(DETAIL_LIMIT, {24'd0, shadow_limit}, OKAY,
+                      "DETAIL_LIMIT after ENABLE was cleared");
+    endtask
+
+    // Limit through a core reset
+    // Frame 0 runs at a limit away from 128 and is cut by a core reset half way
+    // through its pixels. DETAIL_LIMIT must read 128 after it, and frame 1, whose
+    // limit is 128, starts without a write of it. Frames 2 and 3 are at the low
+    // limit again. The registers of the next frame are written only at its tuser
+    // beat here, so that DETAIL_LIMIT still holds frame 0's limit at the reset.
+    task automatic run_limit_reset_core();
+        next_case("limit_reset");
+        if (frame_count < 4 || limit_line[0] == LIMIT_RESET || limit_line[1] != LIMIT_RESET) begin
+            stop_run("the limit_reset case needs a low limit for frame 0 and 128 for frame 1");
+        end
+        progress_watch = 1'b1;
+        early_program_off = 1'b1;
+        tuser_stop = 1;
+        enable_engine(32'd0);
+        start_stream();
+        while (beat_next < frame_start_beat[0] + frame_pixels[0] / 2) begin
+            @(posedge core_clk);
+        end
+        take_bus();
+        read_raw_check(DETAIL_LIMIT, {24'd0, limit_line[0]}, "DETAIL_LIMIT before the core reset");
+        @(posedge axi_clk);
+        wait_phase(PHASE_AFTER_EDGE);
+        pulse_core_reset(PHASE_MID);
+        repeat (4) begin
+            @(posedge axi_clk);
+        end
+        read_raw_check(DETAIL_LIMIT, 32'(LIMIT_RESET), "DETAIL_LIMIT after the core reset");
+        resume_after_core_reset(2);
+        give_bus();
+        wait_lines(1, 1);
+        early_program_off = 1'b0;
+        tuser_stop = GEOMETRY_LIMIT;
+        wait_lines(2, frame_count - 1);
+        while (!source_done) begin
+            @(posedge core_clk);
+        end
+        repeat (300) begin
+            @(posedge core_clk);
+        end
+        progress_watch = 1'b0;
+        read_register(FRAME_COUNT, 32'(frame_count - 1), OKAY, "FRAME_COUNT after the limit frames");
+        check_pass("limit_reset_core");
+    endtask
+
+    // Limit through an AXI reset
+    // The AXI reset falls half way through frame 2, whose limit is away from 128.
+    // DETAIL_LIMIT must keep it, and frame 3 runs at it without a new write.
+    task automatic run_limit_reset_axi(input int frames_before);
+        next_case("limit_reset");
+        if (frame_count < 4 || limit_line[2] == LIMIT_RESET || limit_line[3] != limit_line[2]) begin
+            stop_run("the limit_reset case needs frames 2 and 3 at one low limit");
+        end
+        progress_watch = 1'b1;
+        enable_engine(32'd0);
+        start_stream();
+        while (beat_next < frame_start_beat[2] + frame_pixels[2] / 2) begin
+            @(posedge core_clk);
+        end
+        take_bus();
+        read_raw_check(DETAIL_LIMIT, {24'd0, limit_line[2]}, "DETAIL_LIMIT before the AXI reset");
+        @(posedge axi_clk);
+        wait_phase(PHASE_AFTER_EDGE);
+        pulse_axi_reset(PHASE_MID, CTRL_ENABLE, "AXI reset at a low limit");
+        read_register(DETAIL_LIMIT, {24'd0, limit_line[2]}, OKAY, "DETAIL_LIMIT after the AXI reset");
+        wait_all_frames();
+        check_final_status(STATUS_FRAME_DONE, frames_before + frame_count);
+        check_pass("limit_reset_axi");
     endtask
 
     task automatic run_test();

@@ -18,6 +18,9 @@
     int     tuser_stop = GEOMETRY_LIMIT;
     bit     resync_pending = 1'b0;
     bit     source_done = 1'b0;
+    bit     early_program_off = 1'b0;
+    bit     tuser_hooks = 1'b0;
+    real    tuser_edge_time [GEOMETRY_LIMIT];
     longint pixels_taken = 0;
     int     pixel_wait_worst = 0;
     real    window_time = -1.0;
@@ -31,6 +34,15 @@
     bit          hold_programming = 1'b0;
     int          programmed_line = -1;
     int          programmed_epoch = -1;
+
+    // DETAIL_LIMIT as last written
+    // Unlike the geometry it starts from its reset value, also after a core
+    // reset, so a case without limits.hex never writes it. A write that a core
+    // reset touched leaves the value unknown, and the next line writes it again.
+    // A run that writes the limit itself sets limit_writes_off.
+    logic [7:0]  shadow_limit = LIMIT_RESET;
+    bit          limit_unknown = 1'b0;
+    bit          limit_writes_off = 1'b0;
 
     // Program the registers for one tuser beat
     // Only fields that differ from the last written value are written. A core
@@ -75,8 +87,19 @@
                 shadow_threshold = value[27:17];
             end
         end
+        if (epoch == core_reset_epoch && !limit_writes_off
+                && (limit_unknown || shadow_limit != limit_line[line])) begin
+            write_setting(DETAIL_LIMIT, {24'd0, limit_line[line]}, done);
+            if (done) begin
+                shadow_limit = limit_line[line];
+                limit_unknown = 1'b0;
+            end else begin
+                limit_unknown = 1'b1;
+            end
+        end
         if (epoch == core_reset_epoch && shadow_width == value[8:0]
-                && shadow_height == value[16:9] && shadow_threshold == value[27:17]) begin
+                && shadow_height == value[16:9] && shadow_threshold == value[27:17]
+                && (limit_writes_off || !limit_unknown && shadow_limit == limit_line[line])) begin
             shadow_valid = 1'b1;
             programmed_line = line;
             programmed_epoch = epoch;
@@ -170,7 +193,16 @@
                 end
             end
 
+            if (beat[8] && tuser_hooks) begin
+                limit_before_tuser(tuser_next);
+            end
             send_beat(beat, waited);
+            if (beat[8]) begin
+                tuser_edge_time[tuser_next] = core_edge_time;
+            end
+            if (beat[8] && tuser_hooks) begin
+                limit_after_tuser(tuser_next);
+            end
             if (waited > pixel_wait_worst) begin
                 pixel_wait_worst = waited;
             end
@@ -189,7 +221,7 @@
             // The next frame's registers may be written once this tuser is taken.
             if (beat[8]) begin
                 tuser_next++;
-                if (tuser_next < geometry_count && !programming) begin
+                if (tuser_next < geometry_count && !programming && !early_program_off) begin
                     automatic int line = tuser_next;
                     fork
                         program_geometry(line);
@@ -255,6 +287,20 @@
     longint beats_ignored = 0;
     int     mismatch_count = 0;
 
+    // Frames with two allowed outcomes
+    // A frame whose frame_alternate names an earlier frame of the same geometry
+    // may match either its own lines or that frame's, but one of them exactly.
+    // frame_outcome records which.
+    localparam int OUTCOME_NONE = 0;
+    localparam int OUTCOME_OWN = 1;
+    localparam int OUTCOME_ALTERNATE = 2;
+    localparam int OUTCOME_NEITHER = 3;
+
+    int     frame_alternate [FRAME_LIMIT];
+    int     frame_outcome [FRAME_LIMIT];
+    bit     own_match = 1'b1;
+    bit     alternate_match = 1'b1;
+
     function automatic void report_mismatch(input logic [17:0] got, input logic [17:0] expected);
         int width;
         int row;
@@ -304,15 +350,30 @@
             check_state = CHECK_FRAME;
             check_offset = 0;
             line_open_cycle[check_line] = core_cycle;
+            own_match = 1'b1;
+            alternate_match = 1'b1;
         end
 
         expected = expect_line[frame_expect_first[check_line] + check_offset][17:0];
-        if (got !== expected) begin
+        if (frame_alternate[check_line] >= 0) begin
+            own_match &= got === expected;
+            alternate_match &= got === expect_line[frame_expect_first[frame_alternate[check_line]]
+                                                   + check_offset][17:0];
+        end else if (got !== expected) begin
             report_mismatch(got, expected);
         end
         beats_checked++;
         check_offset++;
         if (check_offset == frame_expect_lines[check_line]) begin
+            if (frame_alternate[check_line] >= 0) begin
+                frame_outcome[check_line] = own_match ? OUTCOME_OWN
+                                          : alternate_match ? OUTCOME_ALTERNATE : OUTCOME_NEITHER;
+                if (!own_match && !alternate_match) begin
+                    mismatch_count++;
+                    fail($sformatf("frame %0d matches neither its own lines nor those of frame %0d",
+                                   check_line, frame_alternate[check_line]));
+                end
+            end
             line_done[check_line] = 1'b1;
             frames_checked++;
             check_state = (check_line == ignore_after_line) ? CHECK_IGNORE : CHECK_IDLE;
