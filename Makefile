@@ -197,11 +197,8 @@ $(ROUTE_PICTURE): $(BUILD)/final.def flow/picture.tcl $(FLOW)
 
 # Clock tree, routing, the routing ECO and finishing, with stamps as for the
 # stages above. These stages time both corners in one session, with the settings
-# of flow/corners.tcl. A functional ECO's folder (ECO_MODE) has stages of its
-# own in their place, up to finishing (eco/eco1.mk).
+# of flow/corners.tcl.
 ROUTE_FLOW = flow/corners.tcl $(FLOW_SDC)
-
-ifndef ECO_MODE
 
 $(STAMPS)/cts.sum: $(BUILD)/place.odb $(ROUTE_FLOW) flow/scan_order.tcl
 $(STAMPS)/route.sum: $(BUILD)/cts.odb $(ROUTE_FLOW) tools/route_repair.tcl
@@ -221,7 +218,6 @@ $(BUILD)/cts.odb $(BUILD)/route.odb $(BUILD)/eco.odb $(BUILD)/final.odb:
 # Finishing also writes the final DEF, netlist and parasitics.
 $(BUILD)/cts.def $(BUILD)/scan_chains_cts.txt: $(BUILD)/cts.odb ;
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
-endif
 
 # Hand-off views: the GDS, a Liberty model for each corner in a session of its
 # own, and the LEF abstract and functional SDC, written in the slow corner's session
@@ -400,8 +396,7 @@ early: $(BUILD)/place.def
 signoff: gds views handoff reset-check eqcheck eqcheck-route clock-report macro-paths layout-check \
 		power-ratios trace-compare
 	$(MAKE) --no-print-directory scan-flush reset-xsim CHECK_NETLIST=$(BUILD)/final.v
-	signoff run signoff/$(TOP).toml; status=$$?; \
-		$(MAKE) --no-print-directory eco1-signoff || status=1; exit $$status
+	signoff run signoff/$(TOP).toml
 
 # Supply feed points for the static drop, from the routed DEF (a committed,
 # generated file that the sign-off configuration includes)
@@ -480,9 +475,7 @@ power-ratios-bad: $(POWER_DIR)/power.txt $(POWER_NETLIST)
 		test $$status -ne 0 && grep -q '^FAIL idle_ratio ' $(BAD_POWER)/ratios.log
 
 # Reference model: its own examples, and the committed cases against a fresh generation
-# Folders with a limits.hex belong to the ECO's patched model alone.
-ECO_CASE_DIRS = $(patsubst %/,%,$(dir $(wildcard tests/cases/*/limits.hex)))
-CASE_DIRS = $(filter-out tests/cases/reset_check $(if $(ECO_MODE),,$(ECO_CASE_DIRS)),$(patsubst %/,%,$(wildcard tests/cases/*/)))
+CASE_DIRS = $(filter-out tests/cases/reset_check,$(patsubst %/,%,$(wildcard tests/cases/*/)))
 MODEL_DIR = model
 
 model-check:
@@ -507,8 +500,7 @@ bench:
 
 # Continuous integration; every step runs, and the tally is the last line
 CI_STEPS = model-check bench trace-compare trace-compare-bad reset-check reset-check-bad place layout-check \
-	layout-check-bad eqcheck-place early scan-flush scan-flush-bad reset-xsim reset-xsim-bad \
-	eco1-model-check eco1-bench
+	layout-check-bad eqcheck-place early scan-flush scan-flush-bad reset-xsim reset-xsim-bad
 
 ci:
 	@passed=0; failed=0; \
@@ -565,6 +557,3 @@ hold-classes-bad: $(BUILD)/floorplan.odb $(BUILD)/final.spef
 		$(call pnr_run,checks/hold_classes.tcl,$(HOLD_BAD)/hold_classes.log) > /dev/null; \
 		status=$$?; grep -E 'hold classes:' $(HOLD_BAD)/hold_classes.log; \
 		test $$status -ne 0 && grep -q 'hold classes: no hold-fix cell in' $(HOLD_BAD)/hold_classes.log
-
-# Release 1.2: ECO 1 on release 1.1's routed database
-include eco/eco1.mk
