@@ -27,6 +27,3 @@ equiv_run = tclsh tools/equiv.tcl -threads $(THREADS) -work $(1) -netlist $(2) \
 
 # Dump of every signal of a simulation run, for power: $(call sim_dump,FILE)
 sim_dump = -vcd $(1)
-
-# New logic of a functional ECO, one module: $(call eco_logic_run,TOP,OUT,SOURCES,OPTIONS)
-eco_logic_run = $(SYNTH) tools/eco_logic.tcl -threads $(THREADS) -top $(1) -out $(2) $(4) $(3)
