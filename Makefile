@@ -14,7 +14,7 @@ MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilo
 	$(foreach size,$(SRAMS),$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
 
 .PHONY: all cases lint sim synth eqcheck eqcheck-place eqcheck-route reset-check \
-	floorplan scan_swap pins pdn global_place scan_stitch place cts route eco finish \
+	floorplan scan_swap pins pdn global_place spares scan_stitch place cts route eco finish \
 	layout-check layout-check-bad picture picture-route gds views handoff ports-check ports-check-bad \
 	clock-report clock-report-bad early signoff feeds clean FORCE
 .DELETE_ON_ERROR:
@@ -117,7 +117,7 @@ eqcheck-route: $(BUILD)/final.v
 FLOW = flow/common.tcl
 FLOW_SDC = constraints/func.sdc constraints/common.sdc
 STAMPS = $(BUILD)/stamps
-PLACE_STAGES = floorplan scan_swap pins pdn global_place scan_stitch place
+PLACE_STAGES = floorplan scan_swap pins pdn global_place spares scan_stitch place
 export EDISTO_NETLIST = $(NETLIST)
 export EDISTO_SDC = constraints/func.sdc
 export EDISTO_RESULTS = $(BUILD)
@@ -135,7 +135,8 @@ $(STAMPS)/scan_swap.sum: $(BUILD)/floorplan.odb
 $(STAMPS)/pins.sum: $(BUILD)/scan_swap.odb
 $(STAMPS)/pdn.sum: $(BUILD)/pins.odb
 $(STAMPS)/global_place.sum: $(BUILD)/pdn.odb $(FLOW_SDC)
-$(STAMPS)/scan_stitch.sum: $(BUILD)/global_place.odb $(FLOW_SDC)
+$(STAMPS)/spares.sum: $(BUILD)/global_place.odb
+$(STAMPS)/scan_stitch.sum: $(BUILD)/spares.odb $(FLOW_SDC)
 $(STAMPS)/place.sum: $(BUILD)/scan_stitch.odb $(FLOW_SDC)
 
 FORCE:

@@ -125,6 +125,49 @@ set axi_clock axi_clk
 set async_reset_ports {core_rst_n axi_rst_n}
 set scan_out_buffer sg13g2_buf_2
 
+# Spare cells
+# Clusters of spare cells for a later fix in the metal layers alone, placed
+# after global placement (flow/spares.tcl). Every spare's name starts with the
+# prefix, and the scripts that take every scan flop for a chain member or a
+# clock sink leave such cells out. The clusters are shared among the units in
+# proportion to their cells, with at least spare_unit_min in each.
+set spare_prefix spare_
+set spare_clusters 35
+set spare_unit_min 2
+set spare_units {u_regress u_search u_feature u_overlap u_linebuf u_order u_regs u_axil}
+# One cluster: master and count. The logic gates are kinds of the design's own
+# netlist, which the stage checks; the two flops are the design's scan flop.
+set spare_mix {
+    sg13g2_sdfrbpq_1      2
+    sg13g2_slgcp_1        1
+    sg13g2_inv_1          2
+    sg13g2_nand2_1        2
+    sg13g2_nor2_1         1
+    sg13g2_and2_1         1
+    sg13g2_or2_1          1
+    sg13g2_xor2_1         1
+    sg13g2_xnor2_1        1
+    sg13g2_mux2_1         1
+    sg13g2_a21oi_1        1
+    sg13g2_o21ai_1        1
+    sg13g2_a22oi_1        1
+    sg13g2_buf_8          1
+    sg13g2_buf_4          1
+    sg13g2_buf_2          1
+    sg13g2_dlygate4sd3_1  1
+    sg13g2_antennanp      1
+}
+# Inputs held high: the flops' clear, inactive. Every other input is tied low.
+set spare_high_pins {RESET_B}
+# Pins on one tie cell, within the fanout limit of 8
+set spare_tie_pins 8
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+# A cluster's box, in sites and rows, and the search radius around its target
+set spare_box_sites 100
+set spare_box_rows 3
+set spare_search_radius 250.0
+
 # Placement
 set place_density 0.65
 # repair margins: percent of the slew and capacitance limits, and setup slack in ns

@@ -156,9 +156,15 @@ proc scan_order::restitch {chain_file} {
     set block [ord::get_db_block]
 
     # Current chains, from each scan input through the SCD pins
+    # Spare flops (spare_prefix) are on no chain and are left out.
     set next_of [dict create]
+    set spare_flops 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ni $::scan_masters} continue
+        if {[string match "${::spare_prefix}*" [$inst getName]]} {
+            incr spare_flops
+            continue
+        }
         set scd [[$inst findITerm SCD] getNet]
         if {$scd eq "NULL"} {
             error "scan order: [$inst getName] has no scan input"
@@ -205,8 +211,10 @@ proc scan_order::restitch {chain_file} {
     }
     set all 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] in $::scan_masters} { incr all }
+        if {[[$inst getMaster] getName] in $::scan_masters
+                && ![string match "${::spare_prefix}*" [$inst getName]]} { incr all }
     }
+    puts "scan order: $all scan flops, $spare_flops spare flops left out"
     if {$flop_count != $all} {
         error "scan order: the chains hold $flop_count of $all scan flops"
     }
@@ -311,8 +319,11 @@ proc scan_order::restitch {chain_file} {
         if {$buffer eq "NULL"} {
             error "scan order: no scan_out${index}_buffer"
         }
+        # dont_touch since stitching, so that repair keeps it
+        $buffer setDoNotTouch 0
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $previous
+        $buffer setDoNotTouch 1
     }
 
     # Buffers left without loads

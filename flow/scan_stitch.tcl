@@ -1,6 +1,6 @@
 # Scan stitching by location after the first global placement
 source [file join [file dirname [info script]] common.tcl]
-load_stage global_place
+load_stage spares
 read_constraints
 set_dont_use $dont_use_cells
 
@@ -59,12 +59,20 @@ proc source_port {net {through_gates 0}} {
 }
 
 # Scan flops by clock domain
+# Spare flops (spare_prefix) are on no chain: their clock, data and scan pins
+# stay tied.
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $scan_masters} {
+        if {[string match "${spare_prefix}*" [$inst getName]]} {
+            incr spare_flops
+            continue
+        }
         lappend flops $inst
     }
 }
+puts "scan stitching: [llength $flops] scan flops, $spare_flops spare flops left out"
 
 set domain {}
 foreach flop $flops {
@@ -254,6 +262,10 @@ foreach chain $chains {
     lassign [[lindex $chain end] getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    # The re-stitch after the tree finds each chain's end by this buffer, and
+    # setup repair of the placement stage had removed two of them (the tree
+    # stage stopped on "no scan_out3_buffer" once the spares were in).
+    $buffer setDoNotTouch 1
     incr index
 }
 
