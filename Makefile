@@ -196,6 +196,22 @@ $(ROUTE_PICTURE): $(BUILD)/final.def flow/picture.tcl $(FLOW)
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture_route.log 2>&1 \
 		|| (tail -20 $(BUILD)/logs/picture_route.log; false)
 
+# Layout picture of the routed design with the spare cells bright, and a close
+# view of the first cluster
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+PICTURE_LEF = $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	$(foreach size,$(SRAMS),$(firstword $(wildcard $(PLATFORM_LEF)/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef) \
+		$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef))
+SPARES_PICTURE = $(BUILD)/reports/spares.png
+
+.PHONY: spares-picture
+
+spares-picture: $(SPARES_PICTURE)
+
+$(SPARES_PICTURE): $(BUILD)/final.def flow/spares_picture.py
+	@mkdir -p $(@D)
+	python3 flow/spares_picture.py --def $< --lef $(PICTURE_LEF) --picture $@ --close $(@:.png=_close.png)
+
 # Clock tree, routing, the routing ECO and finishing, with stamps as for the
 # stages above. These stages time both corners in one session, with the settings
 # of flow/corners.tcl.
