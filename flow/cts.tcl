@@ -288,12 +288,16 @@ proc mean_arrival {clock corner} {
     set pattern [format {\(%s \^\) r (-?[0-9.]+):(-?[0-9.]+)} $clock]
     set sum 0.0
     set count 0
+    set ::latest($clock) [list 0.0 ""]
     foreach pin [all_registers -clock_pins] {
         if {[get_property [get_cells -of_objects $pin] is_macro]} continue
         with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
         if {[regexp $pattern $text - early late]} {
             set sum [expr {$sum + ($early + $late) / 2}]
             incr count
+            if {$late > [lindex $::latest($clock) 0]} {
+                set ::latest($clock) [list $late [get_full_name $pin]]
+            }
         }
     }
     return [expr {$sum / $count}]
@@ -308,6 +312,13 @@ set delay_y [expr {0.5 * ([$pin_box yMin] + [$pin_box yMax]) / $dbu}]
 set core_mean [mean_arrival $core_clock slow]
 set axi_mean [mean_arrival $axi_clock slow]
 puts [format "mean arrival at the slow corner: core_clk %.3f ns, axi_clk %.3f ns" $core_mean $axi_mean]
+# The routed tree reads about 0.1 ns later than this estimate, so a core
+# insertion within 0.15 ns of the limit calls for the trunk or the unit gates
+# to move first.
+set insertion_limit 2.7
+lassign $latest($core_clock) core_latest core_latest_pin
+puts [format "core_clk insertion at the slow corner: %.3f ns at %s, %.3f ns below the limit" \
+    $core_latest $core_latest_pin [expr {$insertion_limit - $core_latest}]]
 set delay_buffers {}
 while {$axi_mean < $core_mean + $axi_offset && [llength $delay_buffers] < 40} {
     set index [llength $delay_buffers]
