@@ -239,7 +239,7 @@ set low_pins 0
 set high_pins 0
 foreach master $cluster_cells {
     foreach mterm [[$db findMaster $master] getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
         if {[$mterm getName] in $spare_high_pins} { incr high_pins } else { incr low_pins }
     }
 }
@@ -324,7 +324,7 @@ foreach target $targets {
         if {$master eq $spare_tie_high} { lappend tie_highs $inst; continue }
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
-            if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+            if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
             if {[$mterm getName] in $spare_high_pins} { lappend highs $iterm } else { lappend lows $iterm }
         }
     }
