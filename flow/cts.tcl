@@ -168,19 +168,39 @@ puts "gated clock nets by level: [lmap nets $levels { llength $nets }]"
 # the libraries' pace, which takes more and larger buffers than the sign-off's
 # limit of 150 ps at the typical corner needs. 0.18 ns at the slow corner gave
 # 80 ps at the typical one (run r15) and 0.6 mW less at full load; 0.16 and
-# 0.22 ns took more power (runs r22, r19 and r20).
+# 0.22 ns took more power (runs r22, r19 and r20). With the detail limit's
+# registers and the spare cells, 0.18 ns left the core insertion at 2.59 ns
+# even with the unit gates on the tap, 0.11 ns under the limit, and 0.15 ns
+# brought it to 2.43 ns (run b05).
 #
 # Skew: each gated level is bounded by what hold within a branch can take
 # without padding, as the specification derives it (Clock trees): 0.2 ns at the
 # slow corner, about 0.1 ns at the fast one. The top level, which carries the
 # unit gates and the free registers, keeps half the domain's 0.6 ns limit.
-set leaf_slew 0.18
+set leaf_slew 0.15
 set tree_options [list -buf_list $tree_cells -root_buf sg13g2_buf_16 -sink_clustering_size 8 -max_slew $leaf_slew]
 set gated_skew 0.2
 foreach nets [lreverse $levels] {
     clock_tree_synthesis -clk_nets [lmap net $nets { $net getName }] {*}$tree_options -max_skew $gated_skew
 }
-clock_tree_synthesis -clk_nets [list [$tap_net getName] [$axi_net getName]] {*}$tree_options -max_skew 0.3
+
+# Top of the core tree
+# The unit gates hang straight on the trunk's tap. Built as one tree with the
+# free registers, they sat two buffer levels down, and the unit branches reached
+# 2.76 ns against the limit of 2.7 (run b04). Every other load of the tap, the
+# free registers and the gates of u_regs among them, moves behind a root buffer
+# of its own, whose tree is built without the unit branches and delayed below.
+set top_loads {}
+foreach iterm [$tap_net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $unit_gates [$iterm getInst]] < 0} {
+        lappend top_loads [get_full_name [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]]
+    }
+}
+puts "top loads: [llength $top_loads]"
+set top_root [insert_buffer -buffer_cell sg13g2_buf_16 -net [$tap_net getName] -load_pins $top_loads \
+    -location [list $trunk_end_x [expr {$trunk_end_y - 6.0}]] -buffer_name core_top_root -net_name core_top_net]
+set top_net [[[$block findInst [get_full_name $top_root]] findITerm X] getNet]
+clock_tree_synthesis -clk_nets [list [$top_net getName] [$axi_net getName]] {*}$tree_options -max_skew 0.3
 
 read_constraints_after_tree
 
@@ -191,6 +211,74 @@ foreach net [$block getNets] {
         set_net_routing -layers $clock_layers [$net getName]
     }
 }
+estimate_parasitics -placement
+
+# Top tree delay
+# Delay cells between the tap and the top tree's root until the top registers'
+# mean arrival at the slow corner meets that of the unit branches.
+proc sinks_below {net} {
+    set found {}
+    set todo [list $net]
+    while {[llength $todo]} {
+        set todo [lassign $todo current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master getName] ne "sg13g2_slgcp_1" && [$master isSequential] && ![$master isBlock]} {
+                if {[[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend found "[$inst getName]/CLK"
+                }
+                continue
+            }
+            if {![string match sg13g2_buf_* [$master getName]] && [$master getName] ne "sg13g2_slgcp_1"} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend todo [$out getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+proc subset_mean {pins corner} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 4 [get_pins $pin]]
+        if {[regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text - early late]} {
+            set sum [expr {$sum + ($early + $late) / 2}]
+            incr count
+        }
+    }
+    return [expr {$sum / $count}]
+}
+set top_pins [sinks_below $top_net]
+set unit_pins {}
+foreach gate $unit_gates {
+    lappend unit_pins {*}[sinks_below [[$gate findITerm GCLK] getNet]]
+}
+set top_mean [subset_mean $top_pins slow]
+set unit_mean [subset_mean $unit_pins slow]
+puts [format "top tree: %d registers at %.3f ns, unit branches: %d at %.3f ns" [llength $top_pins] $top_mean [llength $unit_pins] $unit_mean]
+set top_delays {}
+while {$top_mean < $unit_mean - 0.05} {
+    if {[llength $top_delays] == 20} {
+        error [format "top tree still at %.3f ns after 20 delay buffers, unit branches at %.3f ns" $top_mean $unit_mean]
+    }
+    set index [llength $top_delays]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [$tap_net getName] -load_pins [list [get_full_name $top_root]/A] \
+        -location [list [expr {$trunk_end_x + 4.0 * $index}] [expr {$trunk_end_y - 10.0}]] \
+        -buffer_name core_top_delay_$index -net_name core_top_delay_net_$index]
+    lappend top_delays [get_full_name $buffer]
+    estimate_parasitics -placement
+    set top_mean [subset_mean $top_pins slow]
+}
+puts [format "top tree delayed by %d buffers to %.3f ns" [llength $top_delays] $top_mean]
+if {[llength $top_delays]} {
+    set_dont_touch $top_delays
+}
+detailed_placement
 estimate_parasitics -placement
 
 # Clock buffer sizes
