@@ -11,6 +11,7 @@
 
     string gates = "";
     bit    held_open [string];
+    bit    forced [string];
 
     task automatic open_gate(input string unit);
         case (unit)
@@ -24,6 +25,7 @@
             default:   tb.stop_run({"unknown unit in +gates=", gates});
         endcase
         held_open[unit] = 1'b1;
+        forced[unit] = 1'b1;
         $display("GATES u_%s_gate held open", unit);
     endtask
 
@@ -40,6 +42,7 @@
     endtask
 
     task automatic shut_gate(input string unit);
+        forced[unit] = 1'b1;
         case (unit)
             "linebuf": force tb.dut.u_linebuf_gate.open_q = 1'b0;
             "feature": force tb.dut.u_feature_gate.open_q = 1'b0;
@@ -97,4 +100,64 @@
                 default:         check_gate_closed("regress", tb.dut.u_regress_gate.open_q);
             endcase
         end
+    end
+
+    // Hold of the unit gates
+    // A gate's enable register is high after every edge that samples a wake
+    // and after the seven edges that follow the last one, and low after any
+    // other edge. A reset counts as a wake. The wake is taken at the edge, before
+    // the edge's own loads, and the register half a cycle later. A gate that an
+    // option forces is left out from the start of the run.
+    localparam int GATE_HOLD = 7;
+
+    int edges_since_wake [string];
+
+    function automatic void count_wake(input string unit, input logic rst_n, input logic wake);
+        if (rst_n !== 1'b1 || wake === 1'b1) begin
+            edges_since_wake[unit] = 0;
+        end else if (edges_since_wake[unit] <= GATE_HOLD) begin
+            edges_since_wake[unit]++;
+        end
+    endfunction
+
+    function automatic void check_gate_hold(input string unit, input logic rst_n, input logic open);
+        logic expected;
+
+        if (rst_n !== 1'b1 || forced.exists(unit) || !edges_since_wake.exists(unit)) begin
+            return;
+        end
+        expected = edges_since_wake[unit] <= GATE_HOLD;
+        if (open !== expected) begin
+            tb.fail($sformatf("u_%s_gate enable register is %b %0s after its last wake, expected %b (%s)",
+                              unit, open,
+                              edges_since_wake[unit] > GATE_HOLD ? "more than seven edges"
+                                  : $sformatf("%0d edges", edges_since_wake[unit]),
+                              expected, tb.probe_context));
+        end
+    endfunction
+
+    always @(posedge tb.core_clk) begin
+        count_wake("linebuf", tb.dut.u_linebuf_gate.rst_n, tb.dut.u_linebuf_gate.wake);
+        count_wake("feature", tb.dut.u_feature_gate.rst_n, tb.dut.u_feature_gate.wake);
+        count_wake("order", tb.dut.u_order_gate.rst_n, tb.dut.u_order_gate.wake);
+        count_wake("search", tb.dut.u_search_gate.rst_n, tb.dut.u_search_gate.wake);
+        count_wake("regress", tb.dut.u_regress_gate.rst_n, tb.dut.u_regress_gate.wake);
+        count_wake("overlap", tb.dut.u_overlap_gate.rst_n, tb.dut.u_overlap_gate.wake);
+    end
+
+    always @(negedge tb.core_clk) begin
+        check_gate_hold("linebuf", tb.dut.u_linebuf_gate.rst_n, tb.dut.u_linebuf_gate.open_q);
+        check_gate_hold("feature", tb.dut.u_feature_gate.rst_n, tb.dut.u_feature_gate.open_q);
+        check_gate_hold("order", tb.dut.u_order_gate.rst_n, tb.dut.u_order_gate.open_q);
+        check_gate_hold("search", tb.dut.u_search_gate.rst_n, tb.dut.u_search_gate.open_q);
+        check_gate_hold("regress", tb.dut.u_regress_gate.rst_n, tb.dut.u_regress_gate.open_q);
+        check_gate_hold("overlap", tb.dut.u_overlap_gate.rst_n, tb.dut.u_overlap_gate.open_q);
+    end
+
+    always @(posedge tb.axi_clk) begin
+        count_wake("axi", tb.dut.u_axi_gate.rst_n, tb.dut.u_axi_gate.wake);
+    end
+
+    always @(negedge tb.axi_clk) begin
+        check_gate_hold("axi", tb.dut.u_axi_gate.rst_n, tb.dut.u_axi_gate.open_q);
     end
