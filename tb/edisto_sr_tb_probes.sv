@@ -102,6 +102,41 @@ module edisto_sr_tb_probes;
         end
     end
 
+    // Coefficient banks in step
+    // Outside table mode the four banks are only read, all four together and
+    // at the same word, since bank c holds column c of each patch row.
+    function automatic void check_bank(input string name, input logic enable, input logic write,
+                                       input logic [9:0] address);
+        logic       first_enable;
+        logic [9:0] first_address;
+
+        first_enable = tb.dut.u_regress.u_bank0_ram.u_macro.A_MEN;
+        first_address = tb.dut.u_regress.u_bank0_ram.u_macro.A_ADDR;
+        if (write !== 1'b0 || enable !== first_enable
+                || (enable === 1'b1 && address !== first_address)) begin
+            tb.fail($sformatf("%s out of step with u_bank0_ram outside table mode: A_MEN %b, A_WEN %b, A_ADDR %h against A_MEN %b, A_ADDR %h (%s)",
+                              name, enable, write, address, first_enable, first_address,
+                              tb.probe_context));
+        end
+    endfunction
+
+    always @(negedge tb.core_clk) begin
+        if (tb.dut.tbl_mode === 1'b0) begin
+            check_bank("u_bank0_ram", tb.dut.u_regress.u_bank0_ram.u_macro.A_MEN,
+                       tb.dut.u_regress.u_bank0_ram.u_macro.A_WEN,
+                       tb.dut.u_regress.u_bank0_ram.u_macro.A_ADDR);
+            check_bank("u_bank1_ram", tb.dut.u_regress.u_bank1_ram.u_macro.A_MEN,
+                       tb.dut.u_regress.u_bank1_ram.u_macro.A_WEN,
+                       tb.dut.u_regress.u_bank1_ram.u_macro.A_ADDR);
+            check_bank("u_bank2_ram", tb.dut.u_regress.u_bank2_ram.u_macro.A_MEN,
+                       tb.dut.u_regress.u_bank2_ram.u_macro.A_WEN,
+                       tb.dut.u_regress.u_bank2_ram.u_macro.A_ADDR);
+            check_bank("u_bank3_ram", tb.dut.u_regress.u_bank3_ram.u_macro.A_MEN,
+                       tb.dut.u_regress.u_bank3_ram.u_macro.A_WEN,
+                       tb.dut.u_regress.u_bank3_ram.u_macro.A_ADDR);
+        end
+    end
+
     // DETAIL_LIMIT and its copies in a core reset
     // While the core registers are in reset, DETAIL_LIMIT reads 128 (its flops
     // hold 0 with bit 7 inverted) and every copy that carries the limit with a
