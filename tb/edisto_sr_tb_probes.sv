@@ -137,6 +137,104 @@ module edisto_sr_tb_probes;
         end
     end
 
+    // Read-data registers of the SRAM wrappers
+    // A wrapper's register may load only at the edge after a read of its macro,
+    // so after a reset it holds 0 until the first read comes back. The read is
+    // taken from the macro's pins at its clock edge, and the register half a
+    // cycle later, both on the macro's own gated clock.
+    bit           read_at_edge [string];
+    bit           load_allowed [string];
+    logic [255:0] read_data_seen [string];
+
+    function automatic void note_macro_edge(input string name, input logic rst_n, input logic enable,
+                                            input logic write);
+        load_allowed[name] = read_at_edge.exists(name) && read_at_edge[name];
+        read_at_edge[name] = rst_n === 1'b1 && enable === 1'b1 && write === 1'b0;
+    endfunction
+
+    function automatic void check_read_data(input string name, input logic rst_n,
+                                            input logic [255:0] value);
+        if (rst_n === 1'b1 && read_data_seen.exists(name) && value !== read_data_seen[name]
+                && !(load_allowed.exists(name) && load_allowed[name])) begin
+            tb.fail($sformatf("%s read-data register changed from %0h to %0h with no read at the edge before (%s)",
+                              name, read_data_seen[name], value, tb.probe_context));
+        end
+        read_data_seen[name] = value;
+        if (rst_n !== 1'b1) begin
+            load_allowed[name] = 1'b0;
+        end
+    endfunction
+
+    always @(posedge tb.dut.u_linebuf.u_linebuf_ram.clk) begin
+        note_macro_edge("u_linebuf_ram", tb.dut.u_linebuf.u_linebuf_ram.rst_n,
+                        tb.dut.u_linebuf.u_linebuf_ram.u_macro.A_MEN,
+                        tb.dut.u_linebuf.u_linebuf_ram.u_macro.A_WEN);
+    end
+
+    always @(negedge tb.dut.u_linebuf.u_linebuf_ram.clk) begin
+        check_read_data("u_linebuf_ram", tb.dut.u_linebuf.u_linebuf_ram.rst_n,
+                        tb.dut.u_linebuf.u_linebuf_ram.read_data);
+    end
+
+    always @(posedge tb.dut.u_feature.u_proj_ram.clk) begin
+        note_macro_edge("u_proj_ram", tb.dut.u_feature.u_proj_ram.rst_n,
+                        tb.dut.u_feature.u_proj_ram.u_macro.A_MEN,
+                        tb.dut.u_feature.u_proj_ram.u_macro.A_WEN);
+    end
+
+    always @(negedge tb.dut.u_feature.u_proj_ram.clk) begin
+        check_read_data("u_proj_ram", tb.dut.u_feature.u_proj_ram.rst_n,
+                        tb.dut.u_feature.u_proj_ram.read_data);
+    end
+
+    always @(posedge tb.dut.u_search.u_dict_ram.clk) begin
+        note_macro_edge("u_dict_ram", tb.dut.u_search.u_dict_ram.rst_n,
+                        tb.dut.u_search.u_dict_ram.u_macro.A_MEN,
+                        tb.dut.u_search.u_dict_ram.u_macro.A_WEN);
+    end
+
+    always @(negedge tb.dut.u_search.u_dict_ram.clk) begin
+        check_read_data("u_dict_ram", tb.dut.u_search.u_dict_ram.rst_n,
+                        tb.dut.u_search.u_dict_ram.read_data);
+    end
+
+    always @(posedge tb.dut.u_regress.u_bank0_ram.clk) begin
+        note_macro_edge("u_bank0_ram", tb.dut.u_regress.u_bank0_ram.rst_n,
+                        tb.dut.u_regress.u_bank0_ram.u_macro.A_MEN,
+                        tb.dut.u_regress.u_bank0_ram.u_macro.A_WEN);
+        note_macro_edge("u_bank1_ram", tb.dut.u_regress.u_bank1_ram.rst_n,
+                        tb.dut.u_regress.u_bank1_ram.u_macro.A_MEN,
+                        tb.dut.u_regress.u_bank1_ram.u_macro.A_WEN);
+        note_macro_edge("u_bank2_ram", tb.dut.u_regress.u_bank2_ram.rst_n,
+                        tb.dut.u_regress.u_bank2_ram.u_macro.A_MEN,
+                        tb.dut.u_regress.u_bank2_ram.u_macro.A_WEN);
+        note_macro_edge("u_bank3_ram", tb.dut.u_regress.u_bank3_ram.rst_n,
+                        tb.dut.u_regress.u_bank3_ram.u_macro.A_MEN,
+                        tb.dut.u_regress.u_bank3_ram.u_macro.A_WEN);
+    end
+
+    always @(negedge tb.dut.u_regress.u_bank0_ram.clk) begin
+        check_read_data("u_bank0_ram", tb.dut.u_regress.u_bank0_ram.rst_n,
+                        tb.dut.u_regress.u_bank0_ram.read_data);
+        check_read_data("u_bank1_ram", tb.dut.u_regress.u_bank1_ram.rst_n,
+                        tb.dut.u_regress.u_bank1_ram.read_data);
+        check_read_data("u_bank2_ram", tb.dut.u_regress.u_bank2_ram.rst_n,
+                        tb.dut.u_regress.u_bank2_ram.read_data);
+        check_read_data("u_bank3_ram", tb.dut.u_regress.u_bank3_ram.rst_n,
+                        tb.dut.u_regress.u_bank3_ram.read_data);
+    end
+
+    always @(posedge tb.dut.u_overlap.u_overlap_ram.clk) begin
+        note_macro_edge("u_overlap_ram", tb.dut.u_overlap.u_overlap_ram.rst_n,
+                        tb.dut.u_overlap.u_overlap_ram.u_macro.A_MEN,
+                        tb.dut.u_overlap.u_overlap_ram.u_macro.A_WEN);
+    end
+
+    always @(negedge tb.dut.u_overlap.u_overlap_ram.clk) begin
+        check_read_data("u_overlap_ram", tb.dut.u_overlap.u_overlap_ram.rst_n,
+                        tb.dut.u_overlap.u_overlap_ram.read_data);
+    end
+
     // DETAIL_LIMIT and its copies in a core reset
     // While the core registers are in reset, DETAIL_LIMIT reads 128 (its flops
     // hold 0 with bit 7 inverted) and every copy that carries the limit with a
