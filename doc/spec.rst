@@ -16,10 +16,6 @@ gives 37,439 cells, eight of them single-port SRAMs (run r05), and the block run
 106 MHz at the slow corner (1.08 V, 125 C). The port-level behaviour, the register map
 and every case where two requests meet are given in :doc:`interface`.
 
-Release 1.2 adds one register, ``DETAIL_LIMIT``, and clamps every detail sample to the
-limit it holds. It is built as a functional ECO on the routed layout of release 1.1,
-whose RTL and layout stay frozen (see Release 1.2 as a functional ECO).
-
 Data flow
 ---------
 
@@ -168,14 +164,12 @@ rule itself is given under Arithmetic.
 that the reset value 128 is stored as all zeros. The register has a leaf clock gate of
 its own, ``u_limit_gate`` (an ``edisto_clock_gate``), and a register behind its own gate
 gets no clock edge while the reset is low from time zero. A two-state simulator would
-then leave its flops at 0, and L stored as it is would start at 0 instead of 128.
-Synthesis of the patched RTL gives plain resettable flops for ``limit_code``, and the ECO
-builds the same form, so equivalence pairs the registers. The gate is enabled by the
-decoded write, that is a register write at index 7 with ``cfg_wstrb[0]`` set. The
-register cannot share an existing enable, because every existing register loads the
-write data under an enable decoded for its own index. Widening one of them to 0x001C
-would load that register too, and a write of 0x40 to ``DETAIL_LIMIT`` would then also
-set ``WIDTH`` to 64.
+then leave its flops at 0, and L stored as it is would start at 0 instead of 128. The
+gate is enabled by the decoded write, that is a register write at index 7 with
+``cfg_wstrb[0]`` set. The register cannot share an existing enable, because every
+existing register loads the write data under an enable decoded for its own index.
+Widening one of them to 0x001C would load that register too, and a write of 0x40 to
+``DETAIL_LIMIT`` would then also set ``WIDTH`` to 64.
 
 L travels with the frame's geometry. Each copy loads with the width and height beside
 it, so a frame still draining keeps its own limit while the next one starts:
@@ -206,9 +200,9 @@ it, so a frame still draining keeps its own limit while the next one starts:
      -
      - 72
 
-In the record queue L gets a field of its own above width (bits 8 to 0) and height
-(bits 16 to 9), so no existing register changes its name or index. Every new flop sits
-behind a leaf gate, so the share of gated flops does not fall.
+In the record queue L has a field of its own, bits 24 to 17, above width (bits 8 to 0)
+and height (bits 16 to 9). Every new flop sits behind a leaf gate, so the share of gated
+flops does not fall.
 
 The clamp sits at the overlap-add's packer, after the saturation of the two output
 pixels, and uses the combine stage's copy of L, which it loads from the writer's with
@@ -226,11 +220,9 @@ frame N + 1's first record reaches the writer, about 321 cycles later, so a clam
 port with the writer's copy would limit them with frame N + 1's L. The packer also needs
 two clamps a cycle, where the port would need four. Its path starts at the capture
 register of the ``u_overlap_ram`` wrapper and has a full cycle, unlike the macro read
-path budgeted under Read timing. In release 1.1's routed database, the path from that
-capture register through the packer to the ring write has a worst setup slack of
-2.81 ns at the slow corner, and 2.35 ns from any start point (the overlap-add's pass
-registers, through the adders), in the flow's final timing of that database. That
-slack decided the clamp's place, and 0.43 ns of it is left in release 1.2.
+path budgeted under Read timing. Release 1.2 added the limit as a functional ECO on
+release 1.1's routed layout, where the slack of this path put the clamp at the packer
+(run e11, "Release 1.2 as a functional ECO").
 
 Disable
 ~~~~~~~
@@ -832,157 +824,3 @@ comes from OpenROAD on the routed design with activity from three testbench runs
 most 50,000 cycles each. Because the window lags by a row, each run's power window opens
 after the first patch row, at a time that the run prints, and the power report states
 the window.
-
-Release 1.2 as a functional ECO
--------------------------------
-
-Release 1.1 (commit 6031301) is frozen. Release 1.2 is made on its routed database
-rather than by a new run of the flow, so the placement, the clock trees and the routing
-of release 1.1 stay, apart from the wires to the cells that the change adds.
-
-The RTL, bench, model and case changes of release 1.2 are kept as patches in ``eco/``.
-Make applies them to a copy of the sources in the ECO's build folder, and the files of
-release 1.1 are never edited. The patched RTL is synthesized with the frozen synthesis
-script. That netlist gives the form of the new registers and the count of the added
-logic, and the ECO's netlist must be equivalent to the patched RTL and to it.
-
-The ECO is one stage, ``eco/eco1.tcl``, run by ``make eco1`` on release 1.1's routed
-database before fill. It only adds cells and rewires pins, and no cell of that database
-is moved, resized or removed. It saves a database after the logic, the placement and the
-routing, and the flow's own finishing stage then places fill and writes the final views.
-
-Logic
-~~~~~
-
-Synthesis spreads the patch over whole modules, and even modules that the patch does not
-touch come out of it with other gate names, so the ECO does not copy the patched netlist.
-It adds the new registers under the names that synthesis of the patched RTL gives them,
-and the new logic as three small modules, each synthesized alone with the frozen
-script's libraries and rules and copied in cell by cell:
-
-- ``edisto_eco1_registers`` decodes an access to 0x001C from the slave's request
-  registers, and gives the next value of ``limit_code``, L itself, and the next values
-  of the response registers ``ack_rdata[7:0]`` and ``ack_error``. It takes the frozen
-  logic's next values of these and overrides them for 0x001C alone, so the ECO only
-  moves the D pins of these nine registers to the module's outputs.
-- ``edisto_eco1_limit_select`` picks the head frame's limit from the two geometry
-  entries of the record queue, for the writer's copy.
-
-The combine stage's copy serves the two clamps alone, so it starts at the packer.
-- ``edisto_detail_clamp``, the patched RTL's own clamp module, once for each row. It is
-  built for 0.5 ns from the sample to the clamped sample, with L given the whole cycle,
-  because it sits on the packer's path.
-
-The saturated sample of each row is the net at bit 24 + i of that row's hold register.
-The saturation logic reads some of these nets itself, bit 7 through an inverter, so the
-clamp goes in beside it: everything in the fan-in of the eight sample nets keeps the
-saturated sample, and every other load of them, which is the packer's position
-multiplexers and hold register, moves to the clamped sample, or to an inverter of it
-where the cone's inverter fed that load.
-
-Each new register sits beside a frozen one of the same always block (``limit_code``
-beside ``threshold_value``, ``sample_limit`` beside ``sample_width``, and so on) and
-takes that register's reset and scan enable. Each group of eight hangs on a copy of the
-leaf buffer that clocks its neighbour, on the same parent net, so that its clock arrives
-as its neighbours' does. ``u_limit_gate`` takes the clock of the threshold register's
-gate, and below it a copy of that gate's two buffer levels.
-
-Scan and placement
-~~~~~~~~~~~~~~~~~~
-
-Each new register joins the scan chain right after the register beside it. The new
-registers gather in a few unit branches, so most of them land in one chain. The ECO then
-moves the boundaries between the seven core chains until they are as even as the
-stitching made them (813 and 814 flops), with three pins rewired at each boundary, and
-writes the chain order that the scan flush reads.
-
-New registers start beside their neighbours, except the combine stage's copy of L,
-which serves the clamps alone and starts at the packer. Each new logic cell then moves, over twenty
-rounds, to the mean place of the pins on its signal nets, leaving out the clock, reset
-and scan enable trees, and clock buffers go among their registers. With every start
-cell locked, legal placement puts each new cell in the nearest free sites. Most land
-within a few um of their place, and the farthest about 100 um away, in a crowded row.
-
-Routing and repair
-~~~~~~~~~~~~~~~~~~
-
-Global routing runs in its incremental mode, with the routing stage's layer capacity,
-on the nets whose pins changed, after their old wires are taken out. Antennas are
-repaired, and detailed routing follows. The repair on extracted wires then adds buffers
-and delay cells and sizes the new cells alone, with every start cell locked and under
-``dont_touch``. Its hold margins are the routing stage's, and its setup margin is
-0.3 ns, which the sign-off reads about 0.2 ns lower on this path (run e04).
-
-Bound and results
-~~~~~~~~~~~~~~~~~
-
-Release 1.2 has its own sign-off configuration, ``signoff/edisto_sr_eco1.toml``, with the
-same limits as release 1.1. Its ``[frozen]`` table keeps the ports, the placement, the
-pins, the pin order and the outline of release 1.1, and its goals bound the change:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Goal
-     - Bound
-   * - ``cells_moved``
-     - 0
-   * - ``cells_removed``
-     - 0
-   * - ``cells_added``
-     - 410
-
-The bound on added cells is the logic that the patch adds in the modules it changes,
-240 cells by ``make eco1-count``
-(175 logic cells, 64 flops and one clock gate, from the unit tables of the two
-syntheses), plus an allowance of 170 cells: one delay cell or buffer for the data input
-and one for the scan input of each new register (128), a clock buffer for each group of
-new registers and level of its branch (10), and 32 buffers for the slew and fanout of
-the new nets and of the nets that they load. A difference of two synthesized netlists
-holds no repair cells, so a correct ECO could exceed a bound taken from it alone. The
-bound was written down while the stage was being written, after its first trial runs
-(e01 to e07 added 307 to 540 cells), and the allowance follows from the rule above, not
-from those runs.
-
-Results of run e09, by the ECO's sign-off and the project's own checks. Run e10, the
-clean-checkout build of release 1.2, gave the same layout byte for byte:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.1
-     - Release 1.2
-   * - Cells added for the patch's logic: logic, flops and gate
-     -
-     - 216, 72 and 1
-   * - Clock buffers, fanout buffers, delay cells and antenna diodes added
-     -
-     - 10, 52, 2 and 1
-   * - Cells added in all
-     -
-     - 354
-   * - Cells moved, resized or removed
-     -
-     - 0
-   * - Worst setup slack, slow corner, ns (sign-off)
-     - +0.983
-     - +0.382, through the clamp
-   * - Worst hold slack, fast corner, ns (sign-off)
-     - +0.040
-     - +0.038
-   * - Setup slack through the packer, slow corner, ns (flow)
-     - +2.35
-     - +0.55
-   * - Worst read-path setup slack into a wrapper register, slow corner, ns
-     - 
-     - +1.000 (bank 3)
-   * - Worst hold into the macro pins, fast corner, ns
-     - 
-     - +0.101 (bank 1)
-   * - core_clk insertion and skew, slow corner, ns
-     - 2.621 and 0.407
-     - 2.627 and 0.414
-   * - Full-load standard-cell power, mW; idle and quarter against it
-     - 11.035; 5.60% and 38.27%
-     - 11.044; 5.63% and 38.30%

@@ -7,6 +7,8 @@ standard-cell area in um2, without the SRAMs.
 
 Rows e01 to e09 are the runs of the ECO stage of release 1.2 on release 1.1's routed
 database (``e01_e09_eco1.rst``). Its routing is incremental, so no overflow is read.
+Row e11 is no new run but release 1.2's record of the ECO's method, bound and results
+(``e11_release_1_2_eco.rst``), with run e10's figures.
 
 Rows r11 to r38 are trials of one change each, recorded together in
 ``r11_r38_closure_trials.rst``; their slacks are those of the flow's own final timing
@@ -466,3 +468,12 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
      - not read
      - 0 (router and sign-off deck)
      - 758,827
+   * - e11
+     - 8704812 (release 1.2)
+     - record of the ECO's method, bound and results, moved from the specification
+     - as e10
+     - as e10
+     - as e10
+     - as e10
+     - as e10
+     - as e10
