@@ -129,12 +129,11 @@ Pixel input
 The pixel port takes one 8-bit pixel per transfer in raster order. ``pix_tuser`` marks
 the first pixel of a frame and ``pix_tlast`` the last pixel of each row. When the engine
 is enabled, it takes a frame at the first pixel that carries ``pix_tuser`` and samples
-``WIDTH``, ``HEIGHT`` and ``FLAT_THRESHOLD`` at that transfer, and in release 1.2
-``DETAIL_LIMIT`` with them. The frame then runs by count, ``WIDTH`` x ``HEIGHT``
-pixels. ``pix_tready`` falls only while the engine cannot take the pixel yet (a full
-window pipeline or a search that has fallen behind). In an
-all-textured scene at one pixel every 69 cycles, the port takes every pixel within one
-cycle of its arrival, also across the frame boundary.
+``WIDTH``, ``HEIGHT``, ``FLAT_THRESHOLD`` and ``DETAIL_LIMIT`` at that transfer. The
+frame then runs by count, ``WIDTH`` x ``HEIGHT`` pixels. ``pix_tready`` falls only while
+the engine cannot take the pixel yet (a full window pipeline or a search that has fallen
+behind). In an all-textured scene at one pixel every 69 cycles, the port takes every
+pixel within one cycle of its arrival, also across the frame boundary.
 
 A frame narrower than the one before it is the exception. Its second row can only enter
 once the previous frame's bottom-row pass has read the columns it needs, so at the sensor's
@@ -173,11 +172,12 @@ high on the first beat of a frame and ``det_tlast`` on the last beat of each row
 ``det_tready`` low the engine stalls. Detail already computed is kept, and the pixel port
 stops taking pixels once the internal buffers are full.
 
-Release 1.2 limits the detail. Every sample of a frame is clamped to -L..+L, where L is
-the value of ``DETAIL_LIMIT`` that the frame sampled at its start. At the reset value of
-128 the stream is exactly that of release 1.1. At L = 0 every sample is 0, and the frame
-still leaves with all its beats, ``det_tuser`` and ``det_tlast``, so the scaler sees
-every frame. :doc:`spec` gives the rule to the bit.
+Every detail sample of a frame is clamped to -L..+L, where L is the value of
+``DETAIL_LIMIT`` that the frame sampled at its start. At the reset value of 128 no
+sample is changed, so software that never writes the register gets the detail without a
+limit. At L = 0 every sample is 0, and the frame still leaves with all its beats,
+``det_tuser`` and ``det_tlast``, so the scaler sees every frame. :doc:`spec` gives the
+rule to the bit.
 
 AXI4-Lite port
 --------------
@@ -243,10 +243,7 @@ Registers
 Registers are 32 bits wide. Writes honour ``cfg_wstrb`` byte by byte. Bits that are not
 listed read as 0 and ignore writes, and ``WIDTH`` and ``HEIGHT`` clamp only their own field,
 so writing 0xFFFFFE10 to ``WIDTH`` reads back 16. An access to an address that is not listed, or whose
-bits 1 to 0 are not 0, ends with SLVERR, reads 0 and changes nothing. ``DETAIL_LIMIT`` at
-0x001C is new in release 1.2, and an access to it answers OKAY there. Release 1.1 has no
-register at 0x001C, so an access to it ends with SLVERR in that release. Every other
-address that is not listed ends with SLVERR in both releases.
+bits 1 to 0 are not 0, ends with SLVERR, reads 0 and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +331,7 @@ address that is not listed ends with SLVERR in both releases.
      - 7 to 0
      - RW
      - 128
-     - Release 1.2. Detail limit L, 0 to 128
+     - Detail limit L, 0 to 128
 
 ``DETAIL_LIMIT`` takes bits 7 to 0 of a write when ``cfg_wstrb[0]`` is set, and a write
 with ``cfg_wstrb[0]`` low changes nothing. A byte above 128 is stored as 128, in the way
@@ -398,8 +395,8 @@ another access, a frame event or a reset.
        waiting read, so the read returns the new value and its response follows the
        write response. A read is served first, and returns the old value, only if the
        slave starts it before both halves of the write have arrived
-   * - A write to ``WIDTH``, ``HEIGHT``, ``FLAT_THRESHOLD`` or, in release 1.2,
-       ``DETAIL_LIMIT`` during a frame
+   * - A write to ``WIDTH``, ``HEIGHT``, ``FLAT_THRESHOLD`` or ``DETAIL_LIMIT`` during a
+       frame
      - The running frame keeps the values sampled at its start, and each unit keeps its
        own copy of them. The write takes effect at the next start of frame. A write whose
        response has arrived before the ``pix_tuser`` transfer applies to that frame, and

@@ -9,7 +9,8 @@ textured patch to eight signed 8-bit features, find the dictionary anchor with t
 largest absolute correlation, and multiply the features by that anchor's 16x8
 coefficient matrix to get a 4x4 patch of detail. Overlapping patches are summed, so
 that each output pixel is the sum of four patches. Flat patches skip the search and
-the regression and contribute zero.
+the regression and contribute zero. Software can limit the detail with the register
+``DETAIL_LIMIT``, and every output sample is then clamped to that limit.
 
 The block is one hard macro, ``edisto_sr``, laid out flat on IHP SG13G2. Synthesis
 gives 37,439 cells, eight of them single-port SRAMs (run r05), and the block runs at
@@ -54,7 +55,7 @@ enabled.
    * - Overlap-add
      - ``edisto_overlap``
      - 1024x32
-     - Sums four patches per output pixel and orders the output rows
+     - Sums four patches per output pixel, clamps the detail and orders the output rows
    * - Configuration
      - ``edisto_axil``, ``edisto_regs``
      - none
@@ -136,29 +137,31 @@ Overlap-add
 The overlap-add takes records in raster order, reading a flat record as a patch of
 zeros and a textured record as the next patch from the patch buffer. Horizontal
 overlap is summed in registers. The lower two output rows of each patch row wait in
-the 1024x32 SRAM as partial sums for the next patch row. The finished row pair also
-passes through that SRAM, because output leaves one row at a time.
+the 1024x32 SRAM as partial sums for the next patch row. Two finished pixels a cycle
+are rounded, saturated and clamped to the frame's limit, and the packer writes them four
+to a word. The finished row pair also passes through that SRAM, because output leaves
+one row at a time.
 
 Frame geometry
 ~~~~~~~~~~~~~~
 
-``WIDTH``, ``HEIGHT`` and ``FLAT_THRESHOLD`` are sampled when a frame's first pixel
-is taken, and in release 1.2 ``DETAIL_LIMIT`` with them. The line buffer's sample
-registers load in the cycle after that pixel is accepted, and the sampled copy travels
-with the frame. Each unit loads its own copy when that frame's first record reaches it,
-so a frame still draining keeps its own size while the next one starts. A frame runs by
-count. Once it has ended by count, pixels are discarded until the next ``pix_tuser``, so
-a malformed frame costs at most one frame.
+``WIDTH``, ``HEIGHT``, ``FLAT_THRESHOLD`` and ``DETAIL_LIMIT`` are sampled when a
+frame's first pixel is taken. The line buffer's sample registers load in the cycle after
+that pixel is accepted, and the sampled copy travels with the frame. Each unit loads its
+own copy when that frame's first record reaches it, so a frame still draining keeps its
+own size while the next one starts. A frame runs by count. Once it has ended by count,
+pixels are discarded until the next ``pix_tuser``, so a malformed frame costs at most
+one frame.
 
 Detail limit
 ~~~~~~~~~~~~
 
 Regression detail can overshoot at the edge of a hot object, where a thermal image
 steps by a large part of its range, and the scaler would then draw a halo around the
-object. From release 1.2 software can hold the detail down with ``DETAIL_LIMIT``. Every
-detail sample of a frame is clamped to -L..+L with the limit L that the frame sampled,
-from 0 to 128. The reset value 128 gives the detail of release 1.1 bit for bit. The
-rule itself is given under Arithmetic.
+object. Software can hold the detail down with ``DETAIL_LIMIT``. Every detail sample of
+a frame is clamped to -L..+L with the limit L that the frame sampled, from 0 to 128. At
+the reset value 128 no sample changes, so the detail is that of the engine without a
+limit, bit for bit. The rule itself is given under Arithmetic.
 
 ``edisto_regs`` holds the register as ``limit_code``, which is L with bit 7 inverted, so
 that the reset value 128 is stored as all zeros. The register has a leaf clock gate of
@@ -166,9 +169,9 @@ its own, ``u_limit_gate`` (an ``edisto_clock_gate``), and a register behind its 
 gets no clock edge while the reset is low from time zero. A two-state simulator would
 then leave its flops at 0, and L stored as it is would start at 0 instead of 128. The
 gate is enabled by the decoded write, that is a register write at index 7 with
-``cfg_wstrb[0]`` set. The register cannot share an existing enable, because every
-existing register loads the write data under an enable decoded for its own index.
-Widening one of them to 0x001C would load that register too, and a write of 0x40 to
+``cfg_wstrb[0]`` set. The register cannot share the enable of another register, because
+each register loads the write data under an enable decoded for its own index. Widening
+one of them to 0x001C would load that register too, and a write of 0x40 to
 ``DETAIL_LIMIT`` would then also set ``WIDTH`` to 64.
 
 L travels with the frame's geometry. Each copy loads with the width and height beside
@@ -201,26 +204,28 @@ it, so a frame still draining keeps its own limit while the next one starts:
      - 72
 
 In the record queue L has a field of its own, bits 24 to 17, above width (bits 8 to 0)
-and height (bits 16 to 9). Every new flop sits behind a leaf gate, so the share of gated
-flops does not fall.
+and height (bits 16 to 9). All 72 flops sit behind leaf gates.
 
 The clamp sits at the overlap-add's packer, after the saturation of the two output
-pixels, and uses the combine stage's copy of L, which it loads from the writer's with
-each column. The writer's own copy is one step too early: the writer can start the next
-frame in the cycle after the closing pass's last column, while that column still waits
-three cycles for its stored word, so with the writer's copy the last beat of a frame was
-clamped with the next frame's L. The bench's limit cases at back-to-back frames showed
-it, two beats in each of three runs. The two saturated pixels, ``first_pixel`` and
-``second_pixel``, pass through the clamps ``u_first_clamp`` and ``u_second_clamp``
-(``edisto_detail_clamp``), and the packer takes ``first_detail`` and ``second_detail``
-in their place. Every pixel that the combine stage holds belongs to the frame of its
-copy. That is not true at the detail port, where the output stage can still be
+pixels. The saturated pixels, ``first_pixel`` and ``second_pixel``, pass through the
+clamps ``u_first_clamp`` and ``u_second_clamp`` (``edisto_detail_clamp``), and the
+packer takes their outputs, ``first_detail`` and ``second_detail``. Both clamps use the
+combine stage's copy of L, which that stage loads from the writer's with each column.
+
+The writer's own copy is one step too early. The writer can start the next frame in the
+cycle after the closing pass's last column, while that column still waits three cycles
+for its stored word, and with the writer's copy the last beat of a frame would be
+clamped with the next frame's L. The bench's limit cases at back-to-back frames caught
+this (two wrong beats in each of three runs). Every pixel that the combine stage holds
+belongs to the frame of its copy.
+
+At the detail port a clamp would be wrong, because the output stage there can still be
 sending the previous frame. Frame N's last two rows (640 beats) wait in the ring when
 frame N + 1's first record reaches the writer, about 321 cycles later, so a clamp at the
-port with the writer's copy would limit them with frame N + 1's L. The packer also needs
-two clamps a cycle, where the port would need four. Its path starts at the capture
-register of the ``u_overlap_ram`` wrapper and has a full cycle, unlike the macro read
-path budgeted under Read timing. Release 1.2 added the limit as a functional ECO on
+port with the writer's copy would limit them with frame N + 1's L. The port would also
+need four clamps a cycle, where the packer needs two. The packer's path starts at the
+capture register of the ``u_overlap_ram`` wrapper and has a full cycle, unlike the macro
+read path budgeted under Read timing. Release 1.2 added the limit as a functional ECO on
 release 1.1's routed layout, where the slack of this path put the clamp at the packer
 (run e11, "Release 1.2 as a functional ECO").
 
@@ -283,7 +288,7 @@ states its rules once. Rounding is to nearest with ties toward plus infinity:
    * - Detail
      - signed 8
      - sat8(round(sum of four samples, 5))
-   * - Limited detail (release 1.2)
+   * - Limited detail
      - signed 8
      - Detail clamped to -L..+L, below
 
@@ -333,9 +338,9 @@ detail of round(16, 5) = 1, where a single rounding of 224 by 2^9 would give 0.
 Clamp to the detail limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.2 each detail d, after its rounding by 2^5 and its saturation, is clamped
-with the frame's limit L (0 to 128) from ``DETAIL_LIMIT``. The compare is made in
-9 bits, with d sign-extended and L zero-extended, and selects one of three results:
+Each detail d, after its rounding by 2^5 and its saturation, is clamped with the frame's
+limit L (0 to 128) from ``DETAIL_LIMIT``. The compare is made in 9 bits, with d
+sign-extended and L zero-extended, and selects one of three results:
 
 .. list-table::
    :header-rows: 1
@@ -353,9 +358,8 @@ An 8-bit compare would read L = 128 as -128, or would have to be unsigned, and e
 way nearly every sample would come out -128. A saturated detail lies in -128..127, so at
 L = 128 neither d > L nor d < -L can hold and every detail passes unchanged. The +L
 result is therefore taken only for L up to 127, and both +L and -L fit the 8-bit output.
-L = 0 makes every detail 0. For example,
-with L = 20 the details -37, 5 and 90 become -20, 5 and 20, and with L = 128 a detail of
--128 stays -128. The release 1.2 model carries the clamp.
+L = 0 makes every detail 0. For example, with L = 20 the details -37, 5 and 90 become
+-20, 5 and 20, and with L = 128 a detail of -128 stays -128. The model carries the clamp.
 
 Output geometry
 ~~~~~~~~~~~~~~~
@@ -585,7 +589,7 @@ the fields, reset values and access rules.
      - 0x45535231
    * - 0x001C
      - ``DETAIL_LIMIT``
-     - Detail limit, 0 to 128 (release 1.2)
+     - Detail limit, 0 to 128
    * - 0x1000 to 0x11FF
      - Projection table
      - 64 words of 64 bits
