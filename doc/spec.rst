@@ -750,6 +750,237 @@ Pins are placed by edge: both clocks at the south-west corner, the resets next t
 them on the west edge, ``pix_*`` and ``cfg_*`` on the west edge, ``det_*`` on the east
 edge, and the test ports on the south edge, west half.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells, so that a later fix can be made in the metal layers
+alone. They come in 35 clusters of 28 cells. A cluster is a box of 100 sites by three
+rows (48 um by 11.34 um) and holds two scan flops of the design's own kind, a clock gate
+of the leaf gates' kind, 13 small gates, three buffers, a delay cell, an antenna diode
+and seven tie cells. Every logic gate of the mix is a kind that the synthesized netlist
+already uses, and the spare stage stops if one is not.
+
+The spares are placed by a stage of their own right after the first global placement.
+Each cluster goes near the unit it serves. The clusters are shared among the units in proportion to their
+cells, with at least two a unit. Every unit first gets two. The other 19 go in
+proportion to the amount by which a unit's share of the cells, counted in clusters,
+exceeds two, whole clusters first and the rest to the largest remainders. The first run
+of the stage gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clusters
+     - Cells a cluster serves
+   * - ``u_regress``
+     - 10
+     - about 1,280
+   * - ``u_search``
+     - 10
+     - about 1,300
+   * - ``u_feature``
+     - 4
+     - 1,099
+   * - ``u_overlap``
+     - 3
+     - 1,378
+   * - ``u_linebuf``
+     - 2
+     - 454 and 455
+   * - ``u_order``
+     - 2
+     - 280
+   * - ``u_regs``
+     - 2
+     - 354
+   * - ``u_axil``
+     - 2
+     - 101
+
+The two clusters of ``u_axil`` sit beside the AXI registers at the west edge, so a fix
+in the AXI domain finds spares there too. To place a unit's clusters, the stage cuts the
+unit's cells into as many groups of equal size as the unit has clusters, each cut across
+the longer side of the group, and puts each cluster at the free spot nearest the centre
+of its group. A spot is free if it lies in whole rows and clear of the macros and their
+halos, the blockages, the read register fences and the other clusters. Within 250 um of
+the centre the stage takes the box with the least cell area of the global placement in
+it, counting distance against that area. The clusters are then fixed, so placement,
+repair and legalization move around them.
+
+Every input of a spare other than a clock pin is tied. The flops' clear (``RESET_B``)
+goes to a tie-high, so that the flops stay out of reset, and every other such input to a
+tie-low. One tie cell drives at most eight pins, within the fanout limit of eight.
+Outputs are left open, and so are the clock pins of the two flops and of the gate, which
+the stage does not count among the inputs to tie. The tie cells and their nets, the
+gates, the buffers, the diode and the clock gate are all ``dont_touch``, so that repair
+neither removes nor resizes them. The two flops are fixed but not ``dont_touch``, because
+the tree builder stops at a ``dont_touch`` flop.
+
+Every spare's name begins with ``spare_`` (``spare_c00_00_sdfrbpq_1`` is the first cell
+of cluster 0). The scripts that take every scan flop for a chain member or a clock sink
+use the prefix to leave the spares out: scan stitching, the re-stitch after the tree, the
+layout check's scan coverage and the clock report. The share of gated flops counts the
+70 spare flops as ungated.
+
+The mix is set against the cells that release 1.2's ECO added to release 1.1's layout
+(354 cells in its DEF, run e10), the one functional fix that the block has had. Every
+kind that the ECO used is in the mix or can be built from it. The table gives each
+kind's width, its count in one cluster and in all 35, and the count that the ECO added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Width, um
+     - One cluster
+     - 35 clusters
+     - Release 1.2's ECO
+   * - ``sg13g2_sdfrbpq_1``
+     - 16.80
+     - 2
+     - 70
+     - 71
+   * - ``sg13g2_slgcp_1``
+     - 8.16
+     - 1
+     - 35
+     - 1
+   * - ``sg13g2_inv_1``
+     - 1.44
+     - 2
+     - 70
+     - 46
+   * - ``sg13g2_a22oi_1``
+     - 2.88
+     - 1
+     - 35
+     - 34
+   * - ``sg13g2_o21ai_1``
+     - 2.40
+     - 1
+     - 35
+     - 23
+   * - ``sg13g2_nor2_1``
+     - 1.92
+     - 1
+     - 35
+     - 22
+   * - ``sg13g2_a21oi_1``
+     - 2.40
+     - 1
+     - 35
+     - 10
+   * - ``sg13g2_nand2_1``
+     - 1.92
+     - 2
+     - 70
+     - 9
+   * - ``sg13g2_and2_1``
+     - 2.40
+     - 1
+     - 35
+     - 8
+   * - ``sg13g2_xor2_1``
+     - 3.84
+     - 1
+     - 35
+     - 4
+   * - ``sg13g2_or2_1``
+     - 2.40
+     - 1
+     - 35
+     - 2
+   * - ``sg13g2_mux2_1``
+     - 4.80
+     - 1
+     - 35
+     - 1
+   * - ``sg13g2_xnor2_1``
+     - 3.84
+     - 1
+     - 35
+     -
+   * - ``sg13g2_buf_8``
+     - 6.24
+     - 1
+     - 35
+     - 10
+   * - ``sg13g2_buf_4``
+     - 3.84
+     - 1
+     - 35
+     - 53
+   * - ``sg13g2_buf_2``
+     - 2.40
+     - 1
+     - 35
+     -
+   * - ``sg13g2_dlygate4sd3_1``
+     - 4.32
+     - 1
+     - 35
+     - 1
+   * - ``sg13g2_antennanp``
+     - 1.44
+     - 1
+     - 35
+     - 1
+   * - ``sg13g2_tielo``
+     - 1.92
+     - 6
+     - 210
+     -
+   * - ``sg13g2_tiehi``
+     - 1.92
+     - 1
+     - 35
+     -
+   * - Kinds of the ECO that the mix lacks (below)
+     -
+     -
+     -
+     - 58
+   * - Total
+     - 107.04 for one cluster
+     - 28
+     - 980
+     - 354
+
+Before the ties, a cluster holds 21 cells. Their inputs are 42 pins held low and the two
+clear pins held high, so at eight pins a tie they need six tie-lows and one tie-high,
+and the cluster comes to 28 cells. The widths of one cluster add to 107.04 um, which at
+the row height of 3.78 um is 404.6 um2, about 36 um of each 48 um row of the box. The
+35 clusters therefore hold 980 cells and 14,161 um2, as the spare stage reported in the
+first run. The plan estimated about 875 cells and 14,000 um2. The ties make the count
+105 higher, while the area is about 1% over, since a tie is among the smallest cells.
+
+The mix matches the ECO by kind, not by count. A fix of the ECO's whole size would need
+72 flops against the 70 spare ones and 53 ``sg13g2_buf_4`` against 35 (with
+``sg13g2_buf_8`` and ``sg13g2_buf_2`` to take up the rest), so the spares serve fixes
+smaller than it. The ECO's other kinds (58 cells) are built from the mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind of the ECO, without ``sg13g2_`` (cells)
+     - Built from
+   * - ``sdfrbpq_2`` (1), ``inv_2`` (10), ``nand2_2`` (4), ``a21oi_2`` (2)
+     - The same function in drive strength 1, with a buffer after it where the load
+       needs the drive
+   * - ``nand3_1`` (9), ``nand4_1`` (2)
+     - ``and2`` into ``nand2``, with two ``and2`` for four inputs
+   * - ``nor3_1`` (6), ``nor4_1`` (6)
+     - ``or2`` into ``nor2``, with two ``or2`` for four inputs
+   * - ``and3_1`` (1), ``or4_1`` (1)
+     - Two ``and2``, or three ``or2``
+   * - ``a21o_1`` (8)
+     - ``a21oi`` and an inverter
+   * - ``a221oi_1`` (2)
+     - ``a22oi``, an inverter and a ``nor2`` that takes the fifth input
+   * - ``nand2b_1`` (4), ``nor2b_1`` (2)
+     - An inverter on the inverted input, into ``nand2`` or ``nor2``
+
 Clock trees
 ~~~~~~~~~~~
 

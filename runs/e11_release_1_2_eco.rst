@@ -202,6 +202,7 @@ clean-checkout build of release 1.2, gave the same layout byte for byte:
      - 11.035; 5.60% and 38.27%
      - 11.044; 5.63% and 38.30%
 
-The runs that led to the stage are in the record "ECO 1 runs e01 to e09", and the
+The specification's section "Spare cells" gives the 354 cells by kind, beside the spare
+mix. The runs that led to the stage are in the record "ECO 1 runs e01 to e09", and the
 release's whole sign-off in "Run e10: release 1.2 from a clean checkout". As for release
 1.1, metal density was not checked, since the sign-off's deck does not run it.
