@@ -808,11 +808,11 @@ the centre the stage takes the box with the least cell area of the global placem
 it, counting distance against that area. The clusters are then fixed, so placement,
 repair and legalization move around them.
 
-Every input of a spare other than a clock pin is tied. The flops' clear (``RESET_B``)
-goes to a tie-high, so that the flops stay out of reset, and every other such input to a
-tie-low. One tie cell drives at most eight pins, within the fanout limit of eight.
-Outputs are left open, and so are the clock pins of the two flops and of the gate, which
-the stage does not count among the inputs to tie. The tie cells and their nets, the
+Every input of a spare is tied, clock pins included. The flops' clear (``RESET_B``)
+goes to a tie-high, so that the flops stay out of reset, and every other input to a
+tie-low, so a spare flop has its clock, data, scan enable and scan input low and sits on
+no chain and no clock net. One tie cell drives at most eight pins, within the fanout
+limit of eight. Outputs are left open. The tie cells and their nets, the
 gates, the buffers, the diode and the clock gate are all ``dont_touch``, so that repair
 neither removes nor resizes them. The two flops are fixed but not ``dont_touch``, because
 the tree builder stops at a ``dont_touch`` flop.
@@ -947,8 +947,9 @@ kind's width, its count in one cluster and in all 35, and the count that the ECO
      - 980
      - 354
 
-Before the ties, a cluster holds 21 cells. Their inputs are 42 pins held low and the two
-clear pins held high, so at eight pins a tie they need six tie-lows and one tie-high,
+Before the ties, a cluster holds 21 cells. Their inputs are 45 pins held low (three of
+them the clock pins of the flops and the gate) and the two clear pins held high, so at
+eight pins a tie they need six tie-lows and one tie-high,
 and the cluster comes to 28 cells. The widths of one cluster add to 107.04 um, which at
 the row height of 3.78 um is 404.6 um2, about 36 um of each 48 um row of the box. The
 35 clusters therefore hold 980 cells and 14,161 um2, as the spare stage reported in the
