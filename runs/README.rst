@@ -10,6 +10,10 @@ database (``e01_e09_eco1.rst``). Its routing is incremental, so no overflow is r
 Row e11 is no new run but release 1.2's record of the ECO's method, bound and results
 (``e11_release_1_2_eco.rst``), with run e10's figures.
 
+Rows b01 to b06 built the release 1.3 base from the folded RTL, first alone and then
+with spare cells (``b01_b06_base.rst``). Row b05 is a set of trials of the tree stage
+alone, whose figure is the core insertion.
+
 Rows r11 to r38 are trials of one change each, recorded together in
 ``r11_r38_closure_trials.rst``; their slacks are those of the flow's own final timing
 report (both corners in one session, its own extraction), which reads setup several
@@ -477,3 +481,57 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
      - as e10
      - as e10
      - as e10
+   * - b01
+     - f5312b8
+     - routed, GDS; clock report fails core insertion (2.800 ns)
+     - +0.04 (flow)
+     - 0
+     - +0.08 (flow)
+     - not read
+     - 0 (router)
+     - not read
+   * - b02
+     - abaaf01 (first spare stage)
+     - tree stage stopped (scan output buffer removed by repair, then ODB-0370)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - b03
+     - 0ccafe8
+     - routed, GDS; spare clock pins open
+     - +1.148 (sign-off)
+     - 0
+     - +0.032 (sign-off)
+     - not read
+     - 0 (router)
+     - not read
+   * - b04
+     - c90d85a
+     - tree stage: core insertion 2.757 ns, over 2.7
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - b05
+     - c90d85a with trial tree stages
+     - tree stage only, 16 trials (insertion 2.431 to 3.026 ns)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - b06
+     - 6224c91
+     - routed, GDS; insertion 2.420 ns routed
+     - +1.076 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - not read
+     - 0 (router)
+     - 771,728 (757,566 without spares)
