@@ -374,7 +374,7 @@ CLOCK_BAD = $(BUILD)/checks/clock_bad
 clock-report: $(BUILD)/final.def
 	@mkdir -p $(BUILD)/logs
 	EDISTO_CLOCK_DEF=$(BUILD)/final.def $(CLOCK_REPORT) > $(BUILD)/logs/clock_report.log 2>&1; \
-		status=$$?; grep -E '^(ok|FAIL|clock report)' $(BUILD)/logs/clock_report.log; exit $$status
+		status=$$?; grep -E '^(ok|FAIL|info|clock report)' $(BUILD)/logs/clock_report.log; exit $$status
 
 clock-report-bad: $(BUILD)/place.def
 	@mkdir -p $(CLOCK_BAD)

@@ -30,6 +30,10 @@ proc verdict {ok text} {
     }
 }
 
+proc note {text} {
+    lappend ::lines [format "%-5s %s" info $text]
+}
+
 proc finish {} {
     file mkdir [file dirname $::report_file]
     set out [open $::report_file w]
@@ -100,11 +104,19 @@ proc arrivals {pin corner} {
 }
 
 # Sinks
-# Flop and SRAM clock pins; the clock gates are not sinks.
-set sinks [all_registers -clock_pins]
+# Flop and SRAM clock pins; the clock gates are not sinks. Spare flops have
+# their clock pins tied off, so they are left out here, and the layout check
+# sees to their ties.
+set sinks {}
+set spare_pins 0
 set macro_pins {}
-foreach pin $sinks {
+foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
+    if {[string match "${spare_prefix}*" [get_full_name $cell]]} {
+        incr spare_pins
+        continue
+    }
+    lappend sinks $pin
     if {[get_property $cell is_macro]} {
         lappend macro_pins [get_full_name $pin]
     }
@@ -132,8 +144,62 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
     }
 }
 
+# Clock branches
+# A sink's branch is the unit clock gate (u_*_gate) that its clock passes on
+# the way from the port, or "ungated" where it passes none. The clock nets are
+# walked back from each sink through buffers and leaf gates, a net at a time.
+set branch_of_net [dict create]
+
+proc net_branch {net} {
+    set start $net
+    set passed {}
+    set branch ungated
+    for {set depth 0} {$depth < 200 && $net ne "NULL"} {incr depth} {
+        if {[dict exists $::branch_of_net [$net getName]]} {
+            set branch [dict get $::branch_of_net [$net getName]]
+            break
+        }
+        lappend passed [$net getName]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+            set top [lindex [split [$inst getName] .] 0]
+            if {[string match u_*_gate $top]} {
+                set branch $top
+                break
+            }
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
+        set next NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set next [$iterm getNet]
+            }
+        }
+        set net $next
+    }
+    foreach name $passed {
+        dict set ::branch_of_net $name $branch
+    }
+    return $branch
+}
+
+set branch_of_pin [dict create]
+foreach pin $sinks {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set branch ungated
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set branch [net_branch [$iterm getNet]]
+    }
+    dict set branch_of_pin [get_full_name $pin] $branch
+}
+
 # Figures by domain and corner
 foreach corner $corners {
+    note "$corner: $spare_pins clock pins of spare cells ($spare_prefix*) left out"
     set times {}
     set means {}
     set unclocked 0
@@ -176,6 +242,21 @@ foreach corner $corners {
             "%s %s: skew %.3f ns (limit %.1f) over %d pins, %.3f at %s to %.3f at %s, mean %.3f" \
             $corner $clock $skew $skew_limit [llength $pins] [lindex $first 1] [lindex $first 0] \
             [lindex $last 1] [lindex $last 0] $mean]
+
+        # Insertion by branch
+        set branches [dict create]
+        foreach entry $pins {
+            dict lappend branches [dict get $branch_of_pin [lindex $entry 0]] $entry
+        }
+        foreach branch [lsort [dict keys $branches]] {
+            set members [dict get $branches $branch]
+            set arrivals [lmap entry $members { lindex $entry 1 }]
+            set branch_latest [lindex [lsort -real -decreasing -index 2 $members] 0]
+            set srams [llength [lmap entry $members { expr {[lindex $entry 0] in $macro_pins ? 1 : [continue]} }]]
+            note [format "%s %s: branch %-16s %5d pins (%d SRAM), insertion %.3f ns, mean %.3f ns" \
+                $corner $clock $branch [llength $members] $srams [lindex $branch_latest 2] \
+                [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+        }
 
         set spread 0.0
         set worst ""
