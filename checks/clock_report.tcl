@@ -117,7 +117,8 @@ foreach pin [all_registers -clock_pins] {
         continue
     }
     lappend sinks $pin
-    if {[get_property $cell is_macro]} {
+    # The timer's is_macro reads 0 on the SRAMs, so the database tells them.
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
         lappend macro_pins [get_full_name $pin]
     }
 }
