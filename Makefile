@@ -162,10 +162,10 @@ $(BUILD)/place.v $(BUILD)/place.def: $(BUILD)/place.odb ;
 LAYOUT_CHECK = openroad -no_init -no_splash -exit checks/layout_check.tcl
 BAD_LAYOUT = $(BUILD)/checks/layout/place_bad.def
 
-layout-check: $(BUILD)/place.def $(BUILD)/floorplan.def
+layout-check: $(BUILD)/place.def
 	EDISTO_CHECK_DEF=$(BUILD)/place.def $(LAYOUT_CHECK)
 
-layout-check-bad: $(BUILD)/place.def $(BUILD)/floorplan.def
+layout-check-bad: $(BUILD)/place.def
 	@mkdir -p $(dir $(BAD_LAYOUT))
 	EDISTO_CHECK_DEF=$(BUILD)/place.def EDISTO_BAD_DEF=$(BAD_LAYOUT) \
 		openroad -no_init -no_splash -exit checks/bad_layout.tcl > $(dir $(BAD_LAYOUT))bad_layout.log

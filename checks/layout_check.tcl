@@ -1,11 +1,9 @@
 # Placed layout and flow settings against the floorplan and scan targets (openroad)
 #
 #   EDISTO_CHECK_DEF         layout to check, default RESULTS/place.def
-#   EDISTO_CHECK_FLOORPLAN   floorplan DEF with the synthesized cells, default RESULTS/floorplan.def
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
 
 set def_file [setting_from_env EDISTO_CHECK_DEF [stage_file place def]]
-set floorplan_def [setting_from_env EDISTO_CHECK_FLOORPLAN [stage_file floorplan def]]
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -54,44 +52,39 @@ verdict outline [expr {abs($die_x1 - $die_x0 - $die_width) < 0.001 && abs($die_y
     [format "die %.2f x %.2f um, aspect %.4f, fixed at %.2f x %.2f" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $aspect $die_width $die_height]
 
 # Utilization
-# With the outline fixed this is a figure, not a target. It counts the
-# synthesized cells, so it is read from the floorplan database, before scan and
-# repair grew the netlist.
-proc cell_areas {target} {
-    set cells 0.0
-    set macros 0.0
-    foreach inst [$target getInsts] {
-        set master [$inst getMaster]
-        set area [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
-        if {[$master isBlock]} {
-            set macros [expr {$macros + $area}]
-        } else {
-            set cells [expr {$cells + $area}]
-        }
+# With the outline fixed this is a figure, not a target. It is read from the
+# placed layout, so the synthesized cells already carry scan and repair, and the
+# spare cells are counted apart.
+proc is_spare {inst} {
+    return [string match "${::spare_prefix}*" [$inst getName]]
+}
+
+set synthesized 0.0
+set spare_area 0.0
+set spare_cells 0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[is_spare $inst]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spare_cells
+    } else {
+        set synthesized [expr {$synthesized + $area}]
     }
-    return [list $cells $macros]
 }
+set placed [expr {($synthesized + $spare_area + $macro_area) / $core_area}]
+puts [format "%-5s %-24s %.2f %% of the core, %.2f %% without spares, synthesized cells %.0f um2 (with scan and repair), spare cells %.0f um2 (%d), macros %.0f um2" \
+    info utilization [expr {100 * $placed}] [expr {100 * ($synthesized + $macro_area) / $core_area}] \
+    $synthesized $spare_area $spare_cells $macro_area]
 
-set floorplan_db [odb::dbDatabase_create]
-odb::read_lef $floorplan_db $tech_lef
-odb::read_lef $floorplan_db $cell_lef
-foreach lef $macro_lefs {
-    odb::read_lef $floorplan_db $lef
-}
-odb::read_def [$floorplan_db getTech] $floorplan_def
-set floorplan_block [[$floorplan_db getChip] getBlock]
-lassign [box_um [$floorplan_block getCoreArea]] fx0 fy0 fx1 fy1
-lassign [cell_areas $floorplan_block] synthesized macro_area
-set utilization [expr {($synthesized + $macro_area) / ($fx1 - $fx0) / ($fy1 - $fy0)}]
-puts [format "%-5s %-24s %.2f %% of the core, synthesized cells %.0f um2 and macros %.0f um2" \
-    info utilization [expr {100 * $utilization}] $synthesized $macro_area]
-
-# Placed cells stay well below routing trouble, whatever scan and repair added.
+# Placed cells stay well below routing trouble, whatever scan, repair and the
+# spares added.
 set placed_limit 0.62
-lassign [cell_areas $block] placed_cells placed_macros
-set placed [expr {($placed_cells + $placed_macros) / $core_area}]
 verdict placed_utilization [expr {$placed <= $placed_limit}] \
-    [format "%.2f %% with scan and repair, limit %.0f %%" [expr {100 * $placed}] [expr {100 * $placed_limit}]]
+    [format "%.2f %% with scan, repair and spares, limit %.0f %%" [expr {100 * $placed}] [expr {100 * $placed_limit}]]
 
 # Macros
 # North row facing south (R0), south row and dictionary facing north (MX), line
