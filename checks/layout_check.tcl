@@ -404,18 +404,25 @@ proc reset_port {net} {
     return ""
 }
 
+# Spare flops belong on no chain and are left out here; the spare checks
+# below see that they stay off the chains.
 set scan_flops {}
 set plain_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {$name in $scan_masters} {
-        lappend scan_flops $inst
+        if {[is_spare $inst]} {
+            lappend spare_flops $inst
+        } else {
+            lappend scan_flops $inst
+        }
     } elseif {[string match sg13g2_df* $name]} {
         lappend plain_flops [$inst getName]
     }
 }
 verdict scan_flops [expr {![llength $plain_flops] && [llength $scan_flops]}] \
-    "[llength $scan_flops] scan flops, [llength $plain_flops] without scan [lrange $plain_flops 0 4]"
+    "[llength $scan_flops] scan flops, [llength $spare_flops] spare flops left out, [llength $plain_flops] without scan [lrange $plain_flops 0 4]"
 
 set chain_count [expr {$core_chains + 1}]
 set on_chain {}
@@ -479,20 +486,29 @@ set shortest [tcl::mathfunc::min {*}$core_lengths]
 set longest [tcl::mathfunc::max {*}$core_lengths]
 verdict scan_balance [expr {$shortest > 0 && $longest <= 1.05 * $shortest}] \
     "core chains $shortest to $longest flops"
-verdict scan_coverage [expr {[dict size $on_chain] == [llength $scan_flops]}] \
-    "[dict size $on_chain] of [llength $scan_flops] scan flops on a chain"
+set covered [llength [lmap inst $scan_flops { expr {[dict exists $on_chain [$inst getName]] ? 1 : [continue]} }]]
+verdict scan_coverage [expr {$covered == [llength $scan_flops]}] \
+    "$covered of [llength $scan_flops] scan flops on a chain, [llength $spare_flops] spare flops left out"
 
 # Scan enable
 # Every SCE pin of a scan flop or clock gate hangs on scan_en through buffers, and
-# the port drives a tree rather than thousands of pins.
+# the port drives a tree rather than thousands of pins. Spare cells have theirs
+# tied and are left out.
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 set sce_pins 0
+set spare_sce 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCE] ne "NULL"} {
-        incr sce_pins
+        if {[is_spare $inst]} {
+            incr spare_sce
+        } else {
+            incr sce_pins
+        }
     }
 }
-set reached_sce [llength [reached $enable_net SCE]]
+set reached_sce [llength [lmap found [reached $enable_net SCE] {
+    expr {[string match scan_out* $found] || ![is_spare $found] ? $found : [continue]}
+}]]
 set port_loads [llength [$enable_net getITerms]]
 set widest 0
 set queue [list $enable_net]
@@ -510,7 +526,7 @@ while {[llength $queue]} {
     set widest [expr {max($widest, $fanout)}]
 }
 verdict scan_enable [expr {$reached_sce == $sce_pins && $port_loads <= 8}] \
-    "$reached_sce of $sce_pins SCE pins reached, port drives $port_loads pins, widest net $widest"
+    "$reached_sce of $sce_pins SCE pins reached, $spare_sce spare SCE pins left out, port drives $port_loads pins, widest net $widest"
 
 if {$failures} {
     puts "layout check: $failures failed"
