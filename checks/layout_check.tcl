@@ -1,4 +1,4 @@
-# Placed layout and flow settings against the floorplan and scan targets (openroad)
+# Placed layout and flow settings against the floorplan, scan and spare cell targets (openroad)
 #
 #   EDISTO_CHECK_DEF         layout to check, default RESULTS/place.def
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
@@ -527,6 +527,253 @@ while {[llength $queue]} {
 }
 verdict scan_enable [expr {$reached_sce == $sce_pins && $port_loads <= 8}] \
     "$reached_sce of $sce_pins SCE pins reached, $spare_sce spare SCE pins left out, port drives $port_loads pins, widest net $widest"
+
+# Spare cells
+# Each spare check is a verdict, and a failing one lists its problems below it,
+# one a line. A layout without spares fails every one of them.
+source [file join [file dirname [file normalize [info script]]] spare_clusters.tcl]
+
+proc spare_verdict {name problems detail} {
+    verdict $name [expr {![llength $problems]}] $detail
+    foreach problem [lrange $problems 0 499] {
+        puts "  $name: $problem"
+    }
+    if {[llength $problems] > 500} {
+        puts "  $name: [expr {[llength $problems] - 500}] more"
+    }
+}
+
+set clusters [spare_clusters $block]
+set spares {}
+foreach inst [$block getInsts] {
+    if {[is_spare $inst]} {
+        lappend spares $inst
+    }
+}
+set tie_masters [list $spare_tie_low $spare_tie_high]
+
+proc cluster_of {inst} {
+    if {[regexp "^([string map {. \\.} $::spare_prefix]c\[0-9\]+)_" [$inst getName] - cluster]} {
+        return $cluster
+    }
+    return ""
+}
+
+# What keeps a spare input from a tie of its own cluster at the pin's level,
+# or "" where nothing does
+proc tie_problem {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return open
+    }
+    set high [expr {[[$iterm getMTerm] getName] in $::spare_high_pins}]
+    set drivers [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? [$other getInst] : [continue]} }]
+    if {[llength $drivers] != 1} {
+        set ports [lmap bterm [$net getBTerms] { $bterm getName }]
+        if {[llength $ports] && ![llength $drivers]} {
+            return "on [$net getName] from port [join $ports]"
+        }
+        return "on [$net getName] with [llength $drivers] drivers"
+    }
+    set driver [lindex $drivers 0]
+    set master [[$driver getMaster] getName]
+    if {$master ni $::tie_masters} {
+        return "on [$net getName] from [$driver getName]"
+    }
+    if {[cluster_of $driver] ne [cluster_of [$iterm getInst]]} {
+        return "on [$net getName] from [$driver getName] of another cluster"
+    }
+    if {$master ne [expr {$high ? $::spare_tie_high : $::spare_tie_low}]} {
+        return "on [$net getName] from [$driver getName], tied [expr {$high ? "low" : "high"}]"
+    }
+    return ""
+}
+
+proc pin_label {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc input_pins {inst} {
+    return [lmap iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        expr {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND} ? $iterm : [continue]}
+    }]
+}
+
+proc load_count {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    return [expr {[llength [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : 1} }]] \
+        + [llength [$net getBTerms]]}]
+}
+
+if {![llength $spares]} {
+    set none [list "no spare cells (${spare_prefix}*) in [file tail $def_file]"]
+    foreach name {spare_clusters spare_mix spare_ties spare_tie_loads spare_scan spare_clock spare_fixed} {
+        spare_verdict $name $none "nothing to check"
+    }
+} else {
+    # Clusters by unit
+    set problems {}
+    set by_unit [dict create]
+    foreach unit $spare_units {
+        dict set by_unit $unit 0
+    }
+    dict for {cluster entry} $clusters {
+        lassign $entry unit
+        if {$cluster eq ""} {
+            lappend problems "[llength [lindex $entry 3]] spare cells outside any cluster, [[lindex $entry 3 0] getName] first"
+            continue
+        }
+        if {$unit eq "none"} {
+            lappend problems "$cluster has no unit cell within $spare_unit_reach um"
+            continue
+        }
+        dict incr by_unit $unit
+    }
+    set named [expr {[dict size $clusters] - [dict exists $clusters ""]}]
+    if {$named != $spare_clusters} {
+        lappend problems "$named clusters, $spare_clusters planned"
+    }
+    dict for {unit count} $by_unit {
+        if {$count < $spare_unit_min} {
+            lappend problems "$unit has $count clusters, at least $spare_unit_min"
+        }
+    }
+    spare_verdict spare_clusters $problems \
+        "$named clusters by unit cells within $spare_unit_reach um, [join [lmap {unit count} $by_unit { list $unit $count }] {, }]"
+
+    # Cell mix, with the ties that the inputs of the mix need
+    set planned [dict create]
+    set low_pins 0
+    set high_pins 0
+    foreach {master count} $spare_mix {
+        dict incr planned $master $count
+        foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+            if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+            if {[$mterm getName] in $spare_high_pins} {
+                incr high_pins $count
+            } else {
+                incr low_pins $count
+            }
+        }
+    }
+    dict incr planned $spare_tie_low [expr {($low_pins + $spare_tie_pins - 1) / $spare_tie_pins}]
+    dict incr planned $spare_tie_high [expr {($high_pins + $spare_tie_pins - 1) / $spare_tie_pins}]
+    set cluster_size [tcl::mathop::+ {*}[dict values $planned]]
+    set problems {}
+    dict for {cluster entry} $clusters {
+        if {$cluster eq ""} continue
+        set found [dict create]
+        foreach inst [lindex $entry 3] {
+            dict incr found [[$inst getMaster] getName]
+        }
+        foreach master [lsort -unique [concat [dict keys $planned] [dict keys $found]]] {
+            set want [expr {[dict exists $planned $master] ? [dict get $planned $master] : 0}]
+            set have [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+            if {$have != $want} {
+                lappend problems "$cluster has $have $master, $want planned"
+            }
+        }
+    }
+    spare_verdict spare_mix $problems \
+        "$cluster_size cells a cluster, [dict get $planned $spare_tie_low] tie-low and [dict get $planned $spare_tie_high] tie-high for $low_pins and $high_pins pins"
+
+    # Ties of every input
+    set problems {}
+    set tied 0
+    foreach inst $spares {
+        foreach iterm [input_pins $inst] {
+            set problem [tie_problem $iterm]
+            if {$problem eq ""} {
+                incr tied
+            } else {
+                lappend problems "[pin_label $iterm] $problem"
+            }
+        }
+    }
+    spare_verdict spare_ties $problems "$tied of [expr {$tied + [llength $problems]}] input pins on a tie of their own cluster"
+
+    # Loads of each tie
+    set problems {}
+    set ties 0
+    set most 0
+    foreach inst $spares {
+        if {[[$inst getMaster] getName] ni $tie_masters} continue
+        incr ties
+        set net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
+        set loads [load_count $net]
+        set most [expr {max($most, $loads)}]
+        if {$loads > $spare_tie_pins} {
+            lappend problems "[$inst getName] drives $loads pins on [$net getName], at most $spare_tie_pins"
+        }
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[cluster_of [$iterm getInst]] ne [cluster_of $inst]} {
+                lappend problems "[$inst getName] drives [pin_label $iterm] outside its cluster"
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend problems "[$inst getName] drives port [$bterm getName]"
+        }
+    }
+    spare_verdict spare_tie_loads $problems "$ties ties, at most $most loads on one (limit $spare_tie_pins)"
+
+    # Spare flops off the chains
+    set problems {}
+    foreach inst $spare_flops {
+        foreach pin {SCD D} {
+            set problem [tie_problem [$inst findITerm $pin]]
+            if {$problem ne ""} {
+                lappend problems "[$inst getName]/$pin $problem"
+            }
+        }
+        set loads [load_count [[$inst findITerm Q] getNet]]
+        if {$loads} {
+            lappend problems "[$inst getName]/Q drives $loads pins"
+        }
+        if {[dict exists $on_chain [$inst getName]]} {
+            lappend problems "[$inst getName] on scan chain [dict get $on_chain [$inst getName]]"
+        }
+    }
+    spare_verdict spare_scan $problems "[llength $spare_flops] spare flops with SCD and D tied and Q open"
+
+    # Spare clock pins
+    set problems {}
+    set gates 0
+    set clock_pins 0
+    foreach inst $spares {
+        set master [[$inst getMaster] getName]
+        if {$master eq "sg13g2_slgcp_1"} {
+            incr gates
+            set loads [load_count [[$inst findITerm GCLK] getNet]]
+            if {$loads} {
+                lappend problems "[$inst getName]/GCLK drives $loads pins"
+            }
+        } elseif {$master ni $scan_masters} {
+            continue
+        }
+        incr clock_pins
+        set problem [tie_problem [$inst findITerm CLK]]
+        if {$problem ne ""} {
+            lappend problems "[$inst getName]/CLK $problem"
+        }
+    }
+    set open_clocks [llength [lmap problem $problems { expr {[string match */CLK* $problem] ? 1 : [continue]} }]]
+    spare_verdict spare_clock $problems \
+        "[expr {$clock_pins - $open_clocks}] of $clock_pins CLK pins on ties ([llength $spare_flops] flops, $gates clock gates)"
+
+    # Fixed placement
+    set problems {}
+    foreach inst $spares {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend problems "[$inst getName] [$inst getPlacementStatus]"
+        }
+    }
+    spare_verdict spare_fixed $problems "[expr {[llength $spares] - [llength $problems]}] of [llength $spares] spare cells fixed"
+}
 
 if {$failures} {
     puts "layout check: $failures failed"
