@@ -174,6 +174,19 @@ layout-check-bad: $(BUILD)/place.def
 		test $$status -ne 0 && grep -q '^FAIL  *macro_u_bank0_ram ' $(dir $(BAD_LAYOUT))layout_check.log \
 			&& grep -q '^FAIL  *pins ' $(dir $(BAD_LAYOUT))layout_check.log
 
+# Dont_touch of the spare cells and their tie nets, which DEF does not carry,
+# read by the router from the placed and the final database
+.PHONY: spare-dont-touch
+
+spare-dont-touch: $(BUILD)/place.odb $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/logs
+	@failed=0; for stage in place final; do \
+		EDISTO_SPARE_DB=$(BUILD)/$$stage.odb \
+			$(call pnr_run,checks/spare_dont_touch.tcl,$(BUILD)/logs/spare_dont_touch_$$stage.log) > /dev/null \
+			|| failed=$$((failed + 1)); \
+		grep -E '^(ok|FAIL|info|  spare|spare dont_touch)' $(BUILD)/logs/spare_dont_touch_$$stage.log; \
+	done; test $$failed -eq 0
+
 # Layout picture of the placed design
 PICTURE = $(BUILD)/reports/place.png
 
