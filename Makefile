@@ -156,11 +156,14 @@ $(BUILD)/pdn.def: $(BUILD)/pdn.odb ;
 $(BUILD)/scan_chains.txt: $(BUILD)/scan_stitch.odb ;
 $(BUILD)/place.v $(BUILD)/place.def: $(BUILD)/place.odb ;
 
-# Placed layout against the floorplan and scan targets. The bad copy turns bank
-# 0 by 90 degrees and moves det_tdata[0] to the west edge, and its target passes
-# only if the check fails on both.
+# Placed layout against the floorplan, scan and spare cell targets. The first
+# bad copy turns bank 0 by 90 degrees and moves det_tdata[0] to the west edge,
+# and the bad target passes only if the check fails on both. Each spare fault
+# of checks/bad_layout.tcl then has a copy of its own, on which the check must
+# fail with the problem lines that the script expects.
 LAYOUT_CHECK = openroad -no_init -no_splash -exit checks/layout_check.tcl
 BAD_LAYOUT = $(BUILD)/checks/layout/place_bad.def
+SPARE_FAULTS = untied tie_loads clock_net chain unit mix unfixed
 
 layout-check: $(BUILD)/place.def
 	EDISTO_CHECK_DEF=$(BUILD)/place.def $(LAYOUT_CHECK)
@@ -173,10 +176,25 @@ layout-check-bad: $(BUILD)/place.def
 		status=$$?; grep -E '^(FAIL|layout check)' $(dir $(BAD_LAYOUT))layout_check.log; \
 		test $$status -ne 0 && grep -q '^FAIL  *macro_u_bank0_ram ' $(dir $(BAD_LAYOUT))layout_check.log \
 			&& grep -q '^FAIL  *pins ' $(dir $(BAD_LAYOUT))layout_check.log
+	@failed=0; for fault in $(SPARE_FAULTS); do \
+		copy=$(dir $(BAD_LAYOUT))spare_$$fault; \
+		EDISTO_CHECK_DEF=$(BUILD)/place.def EDISTO_BAD_DEF=$$copy.def EDISTO_BAD_FAULT=$$fault \
+			openroad -no_init -no_splash -exit checks/bad_layout.tcl > $$copy.bad.log 2>&1 \
+			|| { tail -5 $$copy.bad.log; exit 1; }; \
+		EDISTO_CHECK_DEF=$$copy.def $(LAYOUT_CHECK) > $$copy.log 2>&1; status=$$?; \
+		missing=$$(grep -vxF -f $$copy.log $$copy.expect); \
+		echo "$$fault: check exit $$status"; grep -xF -f $$copy.expect $$copy.log; \
+		if test $$status -eq 0 || ! test -s $$copy.expect || test -n "$$missing"; then \
+			echo "$$fault: expected and not found:"; echo "$$missing"; failed=$$((failed + 1)); fi; \
+	done; test $$failed -eq 0
 
 # Dont_touch of the spare cells and their tie nets, which DEF does not carry,
-# read by the router from the placed and the final database
-.PHONY: spare-dont-touch
+# read by the router from the placed and the final database. The bad copy of
+# the placed database has it cleared on one spare gate, and its target passes
+# only if the check fails with the problem line that the copy expects.
+SPARE_BAD = $(BUILD)/checks/spare_bad
+
+.PHONY: spare-dont-touch spare-dont-touch-bad
 
 spare-dont-touch: $(BUILD)/place.odb $(BUILD)/final.odb
 	@mkdir -p $(BUILD)/logs
@@ -186,6 +204,17 @@ spare-dont-touch: $(BUILD)/place.odb $(BUILD)/final.odb
 			|| failed=$$((failed + 1)); \
 		grep -E '^(ok|FAIL|info|  spare|spare dont_touch)' $(BUILD)/logs/spare_dont_touch_$$stage.log; \
 	done; test $$failed -eq 0
+
+spare-dont-touch-bad: $(BUILD)/place.odb
+	@mkdir -p $(SPARE_BAD)
+	EDISTO_SPARE_DB=$(BUILD)/place.odb EDISTO_BAD_DB=$(SPARE_BAD)/place_bad.odb \
+		$(call pnr_run,checks/bad_spare_db.tcl,$(SPARE_BAD)/bad_spare_db.log) > /dev/null \
+		|| (tail -5 $(SPARE_BAD)/bad_spare_db.log; false)
+	EDISTO_SPARE_DB=$(SPARE_BAD)/place_bad.odb \
+		$(call pnr_run,checks/spare_dont_touch.tcl,$(SPARE_BAD)/spare_dont_touch.log) > /dev/null; \
+		status=$$?; grep -E '^(FAIL|  spare|spare dont_touch)' $(SPARE_BAD)/spare_dont_touch.log; \
+		test $$status -ne 0 && test -s $(SPARE_BAD)/place_bad.expect \
+			&& ! grep -vxF -f $(SPARE_BAD)/spare_dont_touch.log $(SPARE_BAD)/place_bad.expect
 
 # Layout picture of the placed design
 PICTURE = $(BUILD)/reports/place.png
