@@ -6,6 +6,8 @@ import re
 import sys
 from collections import Counter
 
+from flow_settings import SettingError, spare_prefix
+
 IDLE_RATIO_LIMIT = 0.15
 QUARTER_RATIO_LIMIT = 0.45
 GATED_SHARE_LIMIT = 0.90
@@ -225,8 +227,13 @@ def read_netlist(path):
     return instances, input_ports, assigns
 
 
-def gated_flops(instances, input_ports, assigns, cells):
-    """Returns (flop count, gated flop names, ungated flop names, gate count)."""
+def gated_flops(instances, input_ports, assigns, cells, prefix):
+    """Returns (flop count, gated flop names, ungated flop names, gate count, spare flop and gate counts).
+
+    Spare cells (names starting with prefix) are counted as they stand: their
+    flops as ungated, whatever their clock pin holds, and their clock gates
+    apart from the design's own.
+    """
     alias = {}
 
     def root(net):
@@ -252,13 +259,23 @@ def gated_flops(instances, input_ports, assigns, cells):
     gated = []
     ungated = []
     gates = 0
+    spare_flops = 0
+    spare_gates = 0
     for name, (master, pins) in instances.items():
         cell = cells.get(master)
         if cell is None:
             continue
+        spare = name.startswith(prefix)
         if cell["gate"]:
-            gates += 1
+            if spare:
+                spare_gates += 1
+            else:
+                gates += 1
         if cell["clock"] is None:
+            continue
+        if spare:
+            spare_flops += 1
+            ungated.append(name)
             continue
         net = pins.get(cell["clock"])
         if net is None:
@@ -287,7 +304,7 @@ def gated_flops(instances, input_ports, assigns, cells):
                 break
             hint = f" (cells without Liberty: {', '.join(sorted(unknown))})" if unknown else ""
             raise CheckError(f"the clock net {net} of {name} has no driver{hint}")
-    return len(gated) + len(ungated), gated, ungated, gates
+    return len(gated) + len(ungated), gated, ungated, gates, spare_flops, spare_gates
 
 
 def unit(name):
@@ -302,11 +319,13 @@ def main():
     arguments = parser.parse_args()
 
     try:
+        prefix = spare_prefix()
         runs = read_power(arguments.report)
         cells = read_cells(arguments.liberty)
         instances, input_ports, assigns = read_netlist(arguments.netlist)
-        flops, gated, ungated, gates = gated_flops(instances, input_ports, assigns, cells)
-    except CheckError as error:
+        flops, gated, ungated, gates, spare_flops, spare_gates = gated_flops(
+            instances, input_ports, assigns, cells, prefix)
+    except (CheckError, SettingError) as error:
         print(f"POWER RATIOS FAIL: {error}")
         return 1
     if flops == 0 or gates == 0:
@@ -324,7 +343,8 @@ def main():
     print(f"FIGURE power_quarter_ratio {quarter_ratio:.4f}")
     print(f"FIGURE gated_flop_share {share:.4f}")
     print(f"  {len(gated)} of {flops} flops behind {gates} clock gates")
-    for name, count in sorted(Counter(unit(name) for name in ungated).items()):
+    print(f"  spare flops ({prefix}*), counted as ungated: {spare_flops}, spare clock gates: {spare_gates}")
+    for name, count in sorted(Counter(unit(name) for name in ungated if not name.startswith(prefix)).items()):
         print(f"  ungated in {name}: {count}")
 
     verdicts = [
