@@ -9,6 +9,8 @@ import subprocess
 import sys
 import time
 
+from flow_settings import SettingError, read_settings, spare_prefix, words
+
 PASS, FAIL, CANNOT_RUN = 0, 1, 2
 CHECK_DIR = os.path.dirname(os.path.abspath(__file__))
 TESTBENCH = os.path.join(CHECK_DIR, "scan_flush_tb.sv")
@@ -170,13 +172,28 @@ def judge(chain, pattern, seen):
     return False, "FAIL: %d bits differ, the first at cycle %d" % (len(wrong), wrong[0])
 
 
-def structure(netlist, chains):
+def structure(netlist, chains, prefix):
+    """Scan and spare flop counts, and the problems of the chain order against the netlist.
+
+    Spare flops (names starting with prefix) belong on no chain, so they are
+    left out of the unchained count, and a listed one is a problem. They are
+    found by their master, because the pin test of Netlist.flops misses a
+    spare flop whose clock pin is left open.
+    """
+    scan_masters = set(words(read_settings()["scan_twins"])[1::2])
+    spares = [name for name, (master, _, _) in netlist.instances.items()
+              if name.startswith(prefix) and master in scan_masters]
     scan, plain = netlist.flops()
+    scan = [name for name in scan if not name.startswith(prefix)]
+    plain = [name for name in plain if not name.startswith(prefix)]
     listed = [name for chain in chains for name in chain["flops"]]
     missing = [name for name in listed if name not in netlist.instances]
     twice = len(listed) - len(set(listed))
     unchained = sorted(set(scan) - set(listed))
     problems = []
+    listed_spares = [name for name in listed if name.startswith(prefix)]
+    if listed_spares:
+        problems.append("%d spare flops are listed on a chain, e.g. %s" % (len(listed_spares), listed_spares[0]))
     if missing:
         problems.append("%d listed flops are not in the netlist, e.g. %s" % (len(missing), missing[0]))
     if twice:
@@ -185,7 +202,7 @@ def structure(netlist, chains):
         problems.append("%d scan flops are on no chain, e.g. %s" % (len(unchained), unchained[0]))
     if plain:
         problems.append("%d flops have no scan input, e.g. %s" % (len(plain), plain[0]))
-    return len(scan), problems
+    return len(scan), len(spares), problems
 
 
 def flush(netlist_path, chains_path, work, quiet=False):
@@ -200,7 +217,7 @@ def flush(netlist_path, chains_path, work, quiet=False):
 
     chains = read_chains(chains_path)
     netlist = Netlist(netlist_path)
-    flop_count, problems = structure(netlist, chains)
+    flop_count, spare_count, problems = structure(netlist, chains, spare_prefix())
 
     longest = max(chain["length"] for chain in chains)
     cycles = 2 * longest + 128
@@ -216,6 +233,7 @@ def flush(netlist_path, chains_path, work, quiet=False):
     say("Scan flush of %s" % netlist_path)
     say("%d chains, %d scan flops, %d shift cycles at %d MHz, simulation %.1f s"
         % (len(chains), flop_count, cycles, SHIFT_MHZ, seconds))
+    say("%d spare flops left out" % spare_count)
     failing = {}
     for chain, pattern, seen in zip(chains, patterns, columns):
         passed, verdict = judge(chain, pattern, seen)
@@ -293,7 +311,7 @@ def main():
         if args.bad:
             return demonstrate(args.netlist, chains, args.work)
         return flush(args.netlist, chains, args.work)[0]
-    except (CannotRun, OSError, ValueError) as error:
+    except (CannotRun, SettingError, OSError, ValueError) as error:
         print("SCAN FLUSH FAIL: the check could not run: %s" % error)
         return CANNOT_RUN
 
