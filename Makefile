@@ -308,7 +308,7 @@ $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP).sdc: $(BUILD)/views/$(TOP)_slow.
 HANDOFF = $(BUILD)/handoff
 MODES = func shift
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _pg.v .spef $(CORNERS:%=_%.lib) $(MODES:%=_%.sdc))
-HANDOFF_TABLES = $(addprefix $(HANDOFF)/,power.txt power_ratios.txt pins.rst port_timing.rst)
+HANDOFF_TABLES = $(addprefix $(HANDOFF)/,power.txt power_ratios.txt pins.rst port_timing.rst spare_list.csv)
 ports_check = python3 checks/ports_check.py --top $(TOP) --lef $(1)/$(TOP).lef --netlist $(1)/$(TOP).v \
 	--supply-netlist $(1)/$(TOP)_pg.v $(foreach corner,$(CORNERS),--liberty $(1)/$(TOP)_$(corner).lib)
 
@@ -328,7 +328,8 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_TABLES)
 		power.txt "power of the workload, idle and quarter runs at the typical corner" \
 		power_ratios.txt "idle and quarter power against full load, and the share of gated flops" \
 		ports_check.txt "ports of the LEF, both netlists and the three models compared" \
-		"pins.rst, port_timing.rst" "pin and port timing tables of the integration notes"; \
+		"pins.rst, port_timing.rst" "pin and port timing tables of the integration notes" \
+		spare_list.csv "spare cells of the final layout by cluster and unit, with cell, kind and place"; \
 	echo; \
 	printf '%s\n' "The SPEF was extracted once, with the flow platform's rcx_patterns.rules. These" \
 		"extraction rules of the kit are nominal only. The flow's final timing reads the SPEF" \
@@ -350,8 +351,9 @@ $(HANDOFF)/$(TOP).gds: $(BUILD)/final.gds
 $(HANDOFF)/$(TOP).v: $(BUILD)/final.v
 $(HANDOFF)/$(TOP).spef: $(BUILD)/final.spef
 $(HANDOFF)/power.txt: $(BUILD)/power/power.txt
+$(HANDOFF)/spare_list.csv: $(BUILD)/reports/spare_list.csv
 
-$(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef $(HANDOFF)/power.txt:
+$(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef $(HANDOFF)/power.txt $(HANDOFF)/spare_list.csv:
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -386,6 +388,26 @@ $(HANDOFF)/port_timing.rst: $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_fast.li
 		checks/port_timing.py checks/ports_check.py
 	python3 checks/port_timing.py --top $(TOP) --limits signoff/$(TOP).limits.toml \
 		--liberty slow=$(HANDOFF)/$(TOP)_slow.lib --liberty fast=$(HANDOFF)/$(TOP)_fast.lib > $@
+
+# Spare cells of the final layout, one row a cell with its cluster, unit, cell,
+# kind and place. The bad target gives the floorplan, which has no spares, and
+# passes only if the list refuses it.
+SPARE_LIST = $(BUILD)/reports/spare_list.csv
+CELL_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+spare_list = python3 checks/spare_list.py --lef $(CELL_LEF) --def $(1) --out $(2)
+
+.PHONY: spare-list spare-list-bad
+
+spare-list: $(SPARE_LIST)
+
+$(SPARE_LIST): $(BUILD)/final.def checks/spare_list.py checks/flow_settings.py $(FLOW)
+	$(call spare_list,$<,$@)
+
+spare-list-bad: $(BUILD)/floorplan.def
+	@mkdir -p $(BUILD)/checks/spare_list_bad
+	$(call spare_list,$<,$(BUILD)/checks/spare_list_bad/spare_list.csv) > $(BUILD)/checks/spare_list_bad/spare_list.log; \
+		status=$$?; cat $(BUILD)/checks/spare_list_bad/spare_list.log; \
+		test $$status -ne 0 && grep -q '^SPARE LIST FAIL: .*: no spare cells' $(BUILD)/checks/spare_list_bad/spare_list.log
 
 # Ports of the hand-off views. The bad copy turns det_tready into an output in
 # the LEF and renames pix_tuser in the netlist, and its target passes only if

@@ -1,0 +1,192 @@
+#!/usr/bin/env python3
+"""List of the spare cells of a placed or routed layout, one CSV row per cell."""
+
+import argparse
+import csv
+import math
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+from flow_settings import SettingError, read_settings, spare_prefix, words
+
+# The unit rule of checks/spare_clusters.tcl, which the layout check applies
+UNIT_REACH_UM = 100.0
+TURNED = {"W", "E", "FW", "FE"}
+COLUMNS = ["cluster", "unit", "instance", "cell", "kind", "x_um", "y_um", "orientation"]
+
+
+class ListError(Exception):
+    pass
+
+
+# Cell sizes
+def read_sizes(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise ListError(f"cannot read {path}: {error.strerror}")
+    sizes = {}
+    for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.M | re.S):
+        size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", match.group(2), re.M)
+        if size:
+            sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    if not sizes:
+        raise ListError(f"{path}: no cell sizes")
+    return sizes
+
+
+# Placed components
+def read_components(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise ListError(f"cannot read {path}: {error.strerror}")
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    section = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS", text, re.M | re.S)
+    if not units or not section:
+        raise ListError(f"{path}: no UNITS or COMPONENTS section")
+    scale = float(units.group(1))
+    components = []
+    for statement in section.group(2).split(";"):
+        tokens = statement.split()
+        if not tokens:
+            continue
+        if tokens[0] != "-" or len(tokens) < 3:
+            raise ListError(f"{path}: unreadable component: {' '.join(tokens[:6])}")
+        name, master = tokens[1].replace("\\", ""), tokens[2]
+        place = re.search(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", statement)
+        if place is None:
+            components.append((name, master, None, None, None, None))
+            continue
+        components.append((name, master, place.group(1), int(place.group(2)) / scale,
+                           int(place.group(3)) / scale, place.group(4)))
+    if len(components) != int(section.group(1)):
+        raise ListError(f"{path}: {len(components)} components read, {section.group(1)} declared")
+    return components
+
+
+def box(component, sizes):
+    _, master, _, x, y, orientation = component
+    width, height = sizes[master]
+    if orientation in TURNED:
+        width, height = height, width
+    return x, y, x + width, y + height
+
+
+def kind_of(master, settings):
+    if master in words(settings["scan_twins"])[1::2]:
+        return "flop"
+    if master == "sg13g2_slgcp_1":
+        return "clock gate"
+    if master == settings["spare_tie_low"]:
+        return "tie-low"
+    if master == settings["spare_tie_high"]:
+        return "tie-high"
+    if master.startswith("sg13g2_antenna"):
+        return "diode"
+    if master.startswith("sg13g2_dlygate"):
+        return "delay"
+    if master.startswith("sg13g2_buf_"):
+        return "buffer"
+    return "logic"
+
+
+def spare_rows(components, sizes, settings, prefix):
+    cluster_pattern = re.compile(r"^(%sc\d+)_" % re.escape(prefix))
+    units = words(settings["spare_units"])
+
+    # Clusters and their centres
+    clusters = defaultdict(list)
+    for component in components:
+        name, master = component[0], component[1]
+        if not name.startswith(prefix):
+            continue
+        match = cluster_pattern.match(name)
+        if match is None:
+            raise ListError(f"spare cell {name} follows no cluster's name")
+        if component[3] is None:
+            raise ListError(f"spare cell {name} is not placed")
+        if master not in sizes:
+            raise ListError(f"spare cell {name}: no size for {master}")
+        clusters[match.group(1)].append(component)
+    if not clusters:
+        raise ListError(f"no spare cells ({prefix}*)")
+    centres = {}
+    for cluster, members in clusters.items():
+        boxes = [box(member, sizes) for member in members]
+        centres[cluster] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                            (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+
+    # Unit cells within reach of each centre
+    counts = defaultdict(Counter)
+    for component in components:
+        name, master = component[0], component[1]
+        unit = name.split(".")[0]
+        if unit not in units or component[3] is None or master not in sizes:
+            continue
+        x0, y0, x1, y1 = box(component, sizes)
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        for cluster, (cx, cy) in centres.items():
+            if abs(x - cx) <= UNIT_REACH_UM and abs(y - cy) <= UNIT_REACH_UM \
+                    and math.hypot(x - cx, y - cy) <= UNIT_REACH_UM:
+                counts[cluster][unit] += 1
+    unit_of = {}
+    for cluster in clusters:
+        best, most = "none", 0
+        for unit in units:
+            if counts[cluster][unit] > most:
+                best, most = unit, counts[cluster][unit]
+        unit_of[cluster] = best
+
+    rows = []
+    for cluster in sorted(clusters):
+        for name, master, _, x, y, orientation in sorted(clusters[cluster]):
+            rows.append([cluster, unit_of[cluster], name, master, kind_of(master, settings),
+                         f"{x:.2f}", f"{y:.2f}", orientation])
+    return rows, unit_of
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
+    parser.add_argument("--lef", required=True, help="LEF of the standard cells, for their sizes")
+    parser.add_argument("--out", required=True, help="CSV to write")
+    arguments = parser.parse_args()
+
+    try:
+        settings = read_settings()
+        prefix = spare_prefix()
+        for name in ("scan_twins", "spare_units", "spare_tie_low", "spare_tie_high"):
+            if name not in settings:
+                raise ListError(f"flow/common.tcl has no setting {name}")
+        sizes = read_sizes(arguments.lef)
+        components = read_components(arguments.def_file)
+        rows, unit_of = spare_rows(components, sizes, settings, prefix)
+    except (ListError, SettingError) as error:
+        print(f"SPARE LIST FAIL: {arguments.def_file}: {error}")
+        return 1
+
+    os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
+    with open(arguments.out, "w", newline="") as handle:
+        handle.write(f"# Generated by make spare-list (checks/spare_list.py) from {arguments.def_file}\n")
+        handle.write(f"# A cluster's unit has the most cells within {UNIT_REACH_UM:.0f} um of its centre,"
+                     " and x_um and y_um give a cell's lower-left corner\n")
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(COLUMNS)
+        writer.writerows(rows)
+
+    by_unit = Counter(unit_of.values())
+    kinds = Counter(row[4] for row in rows)
+    print(f"{len(rows)} spare cells in {len(unit_of)} clusters written to {arguments.out}")
+    listed = words(settings["spare_units"]) + (["none"] if by_unit["none"] else [])
+    print("clusters by unit: " + ", ".join(f"{unit} {by_unit[unit]}" for unit in listed))
+    print("cells by kind: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
