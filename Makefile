@@ -14,7 +14,7 @@ MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilo
 	$(foreach size,$(SRAMS),$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
 
 .PHONY: all cases lint sim synth eqcheck eqcheck-place eqcheck-route reset-check \
-	floorplan scan_swap pins pdn global_place spares scan_stitch place cts route eco finish \
+	floorplan scan_swap pins pdn global_place scan_stitch spares place cts route eco finish \
 	layout-check layout-check-bad picture picture-route gds views handoff ports-check ports-check-bad \
 	clock-report clock-report-bad early signoff feeds clean FORCE
 .DELETE_ON_ERROR:
@@ -117,7 +117,7 @@ eqcheck-route: $(BUILD)/final.v
 FLOW = flow/common.tcl
 FLOW_SDC = constraints/func.sdc constraints/common.sdc
 STAMPS = $(BUILD)/stamps
-PLACE_STAGES = floorplan scan_swap pins pdn global_place spares scan_stitch place
+PLACE_STAGES = floorplan scan_swap pins pdn global_place scan_stitch spares place
 export EDISTO_NETLIST = $(NETLIST)
 export EDISTO_SDC = constraints/func.sdc
 export EDISTO_RESULTS = $(BUILD)
@@ -135,9 +135,9 @@ $(STAMPS)/scan_swap.sum: $(BUILD)/floorplan.odb
 $(STAMPS)/pins.sum: $(BUILD)/scan_swap.odb
 $(STAMPS)/pdn.sum: $(BUILD)/pins.odb
 $(STAMPS)/global_place.sum: $(BUILD)/pdn.odb $(FLOW_SDC)
-$(STAMPS)/spares.sum: $(BUILD)/global_place.odb
-$(STAMPS)/scan_stitch.sum: $(BUILD)/spares.odb $(FLOW_SDC)
-$(STAMPS)/place.sum: $(BUILD)/scan_stitch.odb $(FLOW_SDC)
+$(STAMPS)/scan_stitch.sum: $(BUILD)/global_place.odb $(FLOW_SDC)
+$(STAMPS)/spares.sum: $(BUILD)/scan_stitch.odb
+$(STAMPS)/place.sum: $(BUILD)/spares.odb $(FLOW_SDC)
 
 FORCE:
 
@@ -475,7 +475,7 @@ early: $(BUILD)/place.def
 # The whole sign-off, once every stage to GDS, the hand-off views and the
 # project's own checks of the routed design have passed
 signoff: gds views handoff reset-check eqcheck eqcheck-route clock-report macro-paths layout-check \
-		power-ratios trace-compare
+		power-ratios trace-compare spare-dont-touch spare-list
 	$(MAKE) --no-print-directory scan-flush reset-xsim CHECK_NETLIST=$(BUILD)/final.v
 	signoff run signoff/$(TOP).toml
 
@@ -581,7 +581,7 @@ bench:
 
 # Continuous integration; every step runs, and the tally is the last line
 CI_STEPS = model-check bench trace-compare trace-compare-bad reset-check reset-check-bad place layout-check \
-	layout-check-bad eqcheck-place early scan-flush scan-flush-bad reset-xsim reset-xsim-bad
+	layout-check-bad spare-dont-touch-bad eqcheck-place early scan-flush scan-flush-bad reset-xsim reset-xsim-bad
 
 ci:
 	@passed=0; failed=0; \

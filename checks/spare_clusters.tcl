@@ -5,7 +5,6 @@
 # of the cluster's centre, the middle of its cells' bounding box. Ties go to
 # the unit listed first, and a cluster with no unit cell in reach gets "none".
 # checks/spare_list.py applies the same rule to the final DEF.
-set spare_unit_reach 100.0
 
 proc inst_centre {inst} {
     set box [$inst getBBox]

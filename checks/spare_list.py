@@ -9,10 +9,10 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from flow_settings import SettingError, read_settings, spare_prefix, words
+from flow_settings import SettingError, read_settings, setting, spare_prefix, words
 
 # The unit rule of checks/spare_clusters.tcl, which the layout check applies
-UNIT_REACH_UM = 100.0
+UNIT_REACH_UM = float(setting("spare_unit_reach"))
 TURNED = {"W", "E", "FW", "FE"}
 COLUMNS = ["cluster", "unit", "instance", "cell", "kind", "x_um", "y_um", "orientation"]
 

@@ -167,6 +167,11 @@ set spare_tie_high sg13g2_tiehi
 set spare_box_sites 100
 set spare_box_rows 3
 set spare_search_radius 250.0
+# A cluster's unit has the most cells within the reach of its centre, here by
+# the lead factor over any other unit, since legal placement and repair still
+# move cells after the stage
+set spare_unit_reach 100.0
+set spare_unit_lead 1.5
 
 # Placement
 set place_density 0.65

@@ -1,10 +1,8 @@
-# Placement: global placement again with the chains, repair, legal placement
+# Placement: repair and legal placement around the fixed spares
 source [file join [file dirname [info script]] common.tcl]
-load_stage scan_stitch
+load_stage spares
 read_constraints
 set_dont_use $dont_use_cells
-
-global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # Port buffers
 # Every port that switches gets a buffer of its own, so that the block's pins see

@@ -1,6 +1,6 @@
 # Scan stitching by location after the first global placement
 source [file join [file dirname [info script]] common.tcl]
-load_stage spares
+load_stage global_place
 read_constraints
 set_dont_use $dont_use_cells
 
@@ -309,5 +309,8 @@ foreach chain $chains {
     incr index
 }
 close $order
+
+# Global placement again with the chains, before the spares take their places
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 save_stage scan_stitch

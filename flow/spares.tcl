@@ -1,19 +1,20 @@
-# Spare cells: clusters placed after the first global placement and fixed
+# Spare cells: clusters placed after the last global placement and fixed
 #
 # Each cluster is the mix of common.tcl (spare_mix) with its tie cells. The
 # clusters are shared among the units in proportion to their cells, with at
 # least spare_unit_min each. A unit's cells are cut into as many groups of equal
 # size as it has clusters, by cuts across the longer side, and each cluster goes
-# to the free spot nearest its group's centre: the box of spare_box_sites by
-# spare_box_rows with the least cell area of the global placement in it, near
-# the centre, clear of macros and their halos, blockages, the read fences and
-# the other clusters. Every input is tied, the flops' clear high and all else
+# to the free spot of the unit's region nearest its group's centre: the box of
+# spare_box_sites by spare_box_rows with the least cell area of the global
+# placement in it, near the centre, clear of macros and their halos, blockages,
+# the read fences and the other clusters, where the unit leads the cell count
+# within spare_unit_reach. Every input is tied, the flops' clear high and all else
 # low, with at most spare_tie_pins pins on one tie cell. Outputs stay open.
 # Gates, buffers, ties, the diode and the clock gate are dont_touch; the flops
 # are fixed but not dont_touch, since the tree builder stops at a dont_touch
 # flop.
 source [file join [file dirname [info script]] common.tcl]
-load_stage global_place
+load_stage scan_stitch
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -175,12 +176,52 @@ proc rows_free {x0 y0 x1} {
     return 1
 }
 
-# The free spot nearest a centre: occupied share of the box plus the distance
-# over the search radius
-proc find_spot {cx cy taken} {
+# Unit cells by bins of the reach, for the count of units around a spot
+set reach [expr {round($spare_unit_reach * $dbu)}]
+set reach_bins [dict create]
+dict for {unit points} $unit_cells {
+    foreach p $points {
+        lassign $p x y
+        dict lappend reach_bins [list [expr {$x / $reach}] [expr {$y / $reach}]] [list $x $y $unit]
+    }
+}
+
+# A spot lies in a unit's region where the unit has the most cells within the
+# reach of its centre, by spare_unit_lead over any other, so that legal
+# placement and repair do not tip it over.
+proc in_region {unit cx cy} {
+    set counts [dict create]
+    set bx [expr {int($cx) / $::reach}]
+    set by [expr {int($cy) / $::reach}]
+    for {set i -1} {$i <= 1} {incr i} {
+        for {set j -1} {$j <= 1} {incr j} {
+            set key [list [expr {$bx + $i}] [expr {$by + $j}]]
+            if {![dict exists $::reach_bins $key]} continue
+            foreach p [dict get $::reach_bins $key] {
+                lassign $p x y other
+                if {hypot($x - $cx, $y - $cy) <= $::reach} {
+                    dict incr counts $other
+                }
+            }
+        }
+    }
+    if {![dict exists $counts $unit]} {
+        return 0
+    }
+    set own [dict get $counts $unit]
+    dict for {other count} $counts {
+        if {$other ne $unit && $own < $::spare_unit_lead * $count} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The free spot in the unit's region nearest a centre: occupied share of the box
+# plus the distance over the search radius
+proc find_spot {unit cx cy taken} {
     set radius [expr {round($::spare_search_radius * $::dbu)}]
-    set best {}
-    set best_cost 1e9
+    set spots {}
     set tx0 [expr {max(0, ($cx - $radius - $::core_x0) / $::tile_w)}]
     set tx1 [expr {($cx + $radius - $::core_x0) / $::tile_w}]
     set ty0 [expr {max(0, ($cy - $radius - $::core_y0) / $::tile_h)}]
@@ -205,13 +246,16 @@ proc find_spot {cx cy taken} {
                 if {[dict exists $::tiles $key]} { incr used [dict get $::tiles $key] }
             }
             set cost [expr {double($used) / ($::box_w * $::box_h) + $dist / $radius}]
-            if {$cost < $best_cost} {
-                set best_cost $cost
-                set best [list $x0 $y0 [expr {double($used) / ($::box_w * $::box_h)}]]
-            }
+            lappend spots [list $cost $x0 $y0 [expr {double($used) / ($::box_w * $::box_h)}]]
         }
     }
-    return $best
+    foreach spot [lsort -real -index 0 $spots] {
+        lassign $spot cost x0 y0 used
+        if {[in_region $unit [expr {$x0 + $::box_w / 2}] [expr {$y0 + $::box_h / 2}]]} {
+            return [list $x0 $y0 $used]
+        }
+    }
+    return {}
 }
 
 # Targets of every cluster, unit by unit in the order of spare_units
@@ -275,9 +319,9 @@ set gap_dbu [expr {$tile_w}]
 set index 0
 foreach target $targets {
     lassign $target unit cx cy group_cells
-    set spot [find_spot $cx $cy $taken]
+    set spot [find_spot $unit $cx $cy $taken]
     if {![llength $spot]} {
-        error "spare cluster $index of $unit: no free spot within $spare_search_radius um of ([um $cx], [um $cy])"
+        error "spare cluster $index of $unit: no free spot of its region within $spare_search_radius um of ([um $cx], [um $cy])"
     }
     lassign $spot x0 y0 occupied
     lappend taken [list [expr {$x0 - $gap_dbu}] [expr {$y0 - $row_dbu}] \
