@@ -247,7 +247,10 @@ the added cells and the share of gated flops, and worked through L = 0, 1, 127 a
 samples of -128, a reset of either domain alone, an abort by clearing ENABLE and the
 change of 0x001C from SLVERR to OKAY, without finding a fault there. The bench runs below
 are those of release 1.2, with its patched bench, model and cases, and the ECO's
-sign-off is ``signoff run signoff/edisto_sr_eco1.toml``.
+sign-off is ``signoff run signoff/edisto_sr_eco1.toml``. The ECO's make targets
+(``eco1-*``) and its configuration remain at commit 8704812. The bench checks named
+below have been part of the bench since the patches were folded into the RTL, model and
+bench for release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -331,3 +334,99 @@ sign-off is ``signoff run signoff/edisto_sr_eco1.toml``.
        during the ECO stage's trial runs, not before them.
      - The ``cells_added`` goal of ``signoff/edisto_sr_eco1.toml``: 353 of 423 in run
        e10.
+
+Review of the revision for release 1.3
+--------------------------------------
+
+The revision that folds release 1.2's patches into the RTL, model and bench and gives
+the base layout spare-cell clusters was reviewed before it was built by one reviewer
+who had only the requirements, the plan and the implementation of release 1.2. The
+reviewer found the folded RTL to be the function that the ECO was proved against and
+recomputed the standard-cell area, the utilization and the kept targets without finding
+a fault there. The findings are numbered S1 to S7. Runs b01 to b06 are in
+``runs/b01_b07_base.rst`` and the release run b08 in ``runs/b08_release.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Every spare fixed and ``dont_touch`` after global placement: a ``dont_touch``
+       flop stops the tree builder, so the first tree build of the base stops.
+     - serious
+     - Only the spare gates, buffers, ties, diode and clock gate are ``dont_touch``. The
+       spare flops are fixed and free, and the clock gate was tried ``dont_touch`` in the
+       same first run.
+     - The first tree build with the spares placed, run b03, which ran without a stop,
+       and every build since. ``make spare-dont-touch`` reads the placed and the final
+       database and fails unless every spare but the flops is ``dont_touch``;
+       ``make spare-dont-touch-bad`` clears the mark on one spare gate and passes only
+       if the check names it.
+   * - S2
+     - The project's scripts take every scan flop for a chain member or a clock sink.
+       With 70 tie-clocked spare flops, stitching stops, the re-stitch after the tree
+       counts N of N + 70, the layout check fails scan coverage and the clock report
+       fails on 70 clock pins without an edge.
+     - serious
+     - Every spare carries the prefix ``spare_``, and the four scripts leave spares out
+       by it, each printing how many it left out.
+     - Stitching and the re-stitch in every run since b02 (70 spare flops left out).
+       The clock report failed on the 70 pins in run b03 and passes since it leaves
+       them out; the layout check's scan coverage and the scan flush likewise. Their
+       bad targets (``make clock-report-bad``, ``layout-check-bad``,
+       ``scan-flush-bad``) still fail as they must, in run b08.
+   * - S3
+     - The mix had none of the cells that ECO 1 needed beside logic: clock-buffer
+       copies, fanout buffers, delay cells and an antenna diode. A status bit made from
+       a spare flop must join the clock, reset and scan-enable trees, each at the fanout
+       limit of 8.
+     - serious
+     - Each cluster has one ``buf_8``, a ``buf_4`` and a ``buf_2``, a
+       ``dlygate4sd3_1`` and an antenna diode, and the mix is set against all 354 cells
+       that ECO 1 added.
+     - The table of the spare mix against ECO 1's cells in the specification (Spare
+       cells) and the spare list. A metal-only ECO on this base is the next release
+       and has not been made.
+   * - S4
+     - One tie-low a cluster drives about 20 pins against the fanout limit of 8, and
+       repair after the spares exist either buffers the spare tie nets or misses the
+       limit at sign-off.
+     - minor
+     - At most eight pins a tie cell, six tie-lows and one tie-high a cluster, the tie
+       nets ``dont_touch``.
+     - The sign-off's fanout check (electrical) in run b08, the layout check's
+       ``spare_tie_loads`` verdict and its bad copy with a tie of nine loads, and the
+       spare list's 245 tie cells, in run b08.
+   * - S5
+     - The plan named ``sg13g2_sdfrbp_1``, while the design's flops are
+       ``sg13g2_sdfrbpq_1``, whose hold and area the budgets assume.
+     - minor
+     - Spare flops are ``sg13g2_sdfrbpq_1``.
+     - The spare list (70 ``sg13g2_sdfrbpq_1``) and the layout check's
+       ``spare_mix`` verdict.
+   * - S6
+     - The 72 new flops land in five branches, and extraction reads the core tree about
+       0.1 ns later than the tree step, so a trigger of 50 ps at the first build is too
+       late.
+     - minor
+     - The margin is judged on the routed clock report. At the first build the trunk or
+       the unit gates move first if the tree stage leaves less than 0.15 ns.
+     - The tree stage read 2.757 ns in run b04. The unit gates moved onto the trunk's
+       tap (0.113 ns left), then the leaf slew went to 0.15 ns, for 2.431 ns at the
+       tree stage and 2.420 ns on the routed clock report (run b06), which now also
+       gives the insertion of each branch. Run b07, with the spares moved, read 2.513
+       and 2.486 ns.
+   * - S7
+     - The layout check read utilization from the floorplan, before any spare exists,
+       and the power check counts a tie-clocked flop as ungated.
+     - minor
+     - Utilization is read from the placed layout with the spares. The gated share is
+       counted over every flop, the spare flops as ungated.
+     - The layout check (55.73% of the core with the spares, 55.36% without, run b07)
+       and the power-ratio check (97.96% gated, run b06).
+

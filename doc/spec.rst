@@ -760,7 +760,9 @@ of the leaf gates' kind, 13 small gates, three buffers, a delay cell, an antenna
 and seven tie cells. Every logic gate of the mix is a kind that the synthesized netlist
 already uses, and the spare stage stops if one is not.
 
-The spares are placed by a stage of their own right after the first global placement.
+The spares are placed by a stage of their own after the last global placement, the
+incremental one that follows scan stitching, so that only repair and legal placement move
+cells after them.
 Each cluster goes near the unit it serves. The clusters are shared among the units in proportion to their
 cells, with at least two a unit. Every unit first gets two. The other 19 go in
 proportion to the amount by which a unit's share of the cells, counted in clusters,
@@ -803,10 +805,14 @@ in the AXI domain finds spares there too. To place a unit's clusters, the stage 
 unit's cells into as many groups of equal size as the unit has clusters, each cut across
 the longer side of the group, and puts each cluster at the free spot nearest the centre
 of its group. A spot is free if it lies in whole rows and clear of the macros and their
-halos, the blockages, the read register fences and the other clusters. Within 250 um of
-the centre the stage takes the box with the least cell area of the global placement in
-it, counting distance against that area. The clusters are then fixed, so placement,
-repair and legalization move around them.
+halos, the blockages, the read register fences and the other clusters, and if it lies
+in the unit's region: within 100 um of the spot's centre the unit must have 1.5 times
+as many cells as any other unit. The layout check counts a cluster for the unit with
+the most cells within 100 um, and the margin keeps legal placement and repair from
+tipping a cluster over to a neighbour. Within 250 um of the group's centre the stage
+takes the box with the least cell area of the global placement in it, counting distance
+against that area. The clusters are then fixed, so repair and legalization move around
+them.
 
 Every input of a spare is tied, clock pins included. The flops' clear (``RESET_B``)
 goes to a tie-high, so that the flops stay out of reset, and every other input to a

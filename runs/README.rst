@@ -10,8 +10,8 @@ database (``e01_e09_eco1.rst``). Its routing is incremental, so no overflow is r
 Row e11 is no new run but release 1.2's record of the ECO's method, bound and results
 (``e11_release_1_2_eco.rst``), with run e10's figures.
 
-Rows b01 to b06 built the release 1.3 base from the folded RTL, first alone and then
-with spare cells (``b01_b06_base.rst``). Row b05 is a set of trials of the tree stage
+Rows b01 to b07 built the release 1.3 base from the folded RTL, first alone and then
+with spare cells (``b01_b07_base.rst``). Row b05 is a set of trials of the tree stage
 alone, whose figure is the core insertion.
 
 Rows r11 to r38 are trials of one change each, recorded together in
@@ -535,3 +535,12 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
      - not read
      - 0 (router)
      - 771,728 (757,566 without spares)
+   * - b07
+     - 64b57a0
+     - routed, GDS; every spare verdict of the layout check passes
+     - see b08
+     - 0
+     - see b08
+     - not read
+     - 0 (router)
+     - see b08

@@ -1,4 +1,4 @@
-Runs b01 to b06: the release 1.3 base, with the detail limit in the RTL and spare cells
+Runs b01 to b07: the release 1.3 base, with the detail limit in the RTL and spare cells
 ========================================================================================
 
 These runs built the new base from the folded RTL (release 1.2's function) through every
@@ -178,9 +178,47 @@ Commit 6224c91 builds the tree so, and run b06 is the full flow on it:
      - 771,728 and 757,566
 
 The routed clock report reads the core tree 0.011 ns earlier than the tree stage here,
-not later, so the stage's figure held. The insertion by branch on the routed layout, and
-every check of the release, are in the release run's record.
+not later, so the stage's figure held.
 
-Not checked in these runs: the whole sign-off, which the release run makes, and the
-spare list and the layout check's spare verdicts, which came with the checks of the
-release.
+b07: spares after the last global placement
+-------------------------------------------
+
+The layout check's spare verdicts, which came next, counted each cluster for the unit
+with the most cells within 100 um, and b06 failed there:
+
+.. code-block:: text
+
+   FAIL  spare_clusters  35 clusters by unit cells within 100.0 um, u_regress 9, u_search 11,
+                         u_feature 5, u_overlap 3, u_linebuf 0, u_order 3, u_regs 2, u_axil 2
+
+The stage had chosen its spots on the first global placement, often in empty space at a
+unit's edge, and the incremental global placement of the placement stage then moved the
+units' cells about them. Requiring the unit to lead within 100 um at the stage (first by
+1.2, then by 2.0 times any other unit) still left one or two clusters to a neighbour, and
+one of ``u_axil``'s with no unit cell near it at all. So the incremental global placement
+now ends the stitching stage, the spare stage reads that database, and the placement stage
+keeps repair and legal placement alone. With a lead of 1.5 every verdict passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - b06
+     - b07
+   * - Clusters by unit in the layout check (regress, search, feature, overlap, line
+       buffer, order, registers, AXI)
+     - 9, 11, 5, 3, 0, 3, 2, 2
+     - 10, 10, 4, 3, 2, 2, 2, 2
+   * - Core insertion, tree stage and routed, slow corner, ns
+     - 2.431 and 2.420
+     - 2.513 and 2.486
+   * - Core skew, routed, slow corner, ns
+     - 0.388
+     - 0.526
+   * - Utilization with and without the spares (layout check)
+     - 55.68% and 55.31%
+     - 55.73% and 55.36%
+
+The skew of b07 is set by the dictionary's SRAM clock pin, the earliest sink at 1.841 ns,
+against a latest register at 2.367 ns. It is within the limit of 0.6 ns, with less
+margin than b06 had. Every check of the release is in the release run's record.
