@@ -111,12 +111,40 @@ set crossing_hold [expr {0.05 + 0.2}]
 set crossing_extra [expr {0.15 - $hold_margin}]
 set hold_buffers {sg13g2_buf_1 sg13g2_buf_2}
 set sram_clock_pins [hold_margin_at_srams [expr {0.1 - $hold_margin}]]
+
+# Input capture registers
+# The sign-off read -0.030 ns of hold from pix_tdata[0] to its register where this
+# repair had held 0.08 ns (run b07): each corner's budget counts from the register
+# at that corner's mean arrival, and the input registers hang on the top tree,
+# which sits later against that mean at the fast corner than here. Their clock
+# pins get 0.1 ns more hold uncertainty for this session.
+set input_extra 0.1
+set data_inputs {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in [list $core_clock $axi_clock $scan_enable_port test_mode {*}$async_reset_ports]} continue
+    if {[string match scan_in* $name]} continue
+    lappend data_inputs $port
+}
+set input_clock_pins {}
+foreach inst [lsort -unique [lmap pin [get_fanout -from $data_inputs -endpoints_only] {
+    [ord::get_db_block] findInst [file dirname [get_full_name $pin]]
+}]] {
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} continue
+    lappend input_clock_pins [get_pins [$inst getName]/CLK]
+}
+if {![llength $input_clock_pins]} {
+    error "no register behind the data inputs"
+}
+puts "input capture registers: [llength $input_clock_pins]"
+set_clock_uncertainty -hold [expr {0.05 + $input_extra}] $input_clock_pins
 set_clock_uncertainty -from [get_clocks $core_clock] -to [get_clocks $axi_clock] -hold [expr {$crossing_hold + $crossing_extra}]
 set_clock_uncertainty -from [get_clocks $axi_clock] -to [get_clocks $core_clock] -hold [expr {$crossing_hold + $crossing_extra}]
 set_dont_use $hold_buffers
 repair_on_extracted_wires $hold_margin $platform_dir/rcx_patterns.rules 1800
 unset_dont_use $hold_buffers
 unset_clock_uncertainty -hold $sram_clock_pins
+unset_clock_uncertainty -hold $input_clock_pins
 set_clock_uncertainty -from [get_clocks $core_clock] -to [get_clocks $axi_clock] -hold $crossing_hold
 set_clock_uncertainty -from [get_clocks $axi_clock] -to [get_clocks $core_clock] -hold $crossing_hold
 set_thread_count $threads
