@@ -4,9 +4,69 @@ Integration notes
 ``edisto_sr`` is one flat hard macro of 2328.48 x 1663.20 um with eight SRAMs inside, its
 own clock trees, a power grid up to TopMetal1 and full scan. These notes give what the chip
 team needs to place it, connect it and time it. What is seen at the ports and registers is
-in :doc:`interface`. Unless a section says otherwise, every figure here comes from run r39
-and from the hand-off views of its layout. Run r39 is the clean-checkout build of release
-1.1, commit 6031301, with the RTL of commit 35cafdd, and its layout is that of run r37.
+in :doc:`interface`. The current release is 1.3, and the sections Release 1.3, Clocks and
+Port timing give the figures of its clean-checkout build (run b08). Other figures below
+come from run r39, the clean-checkout build of release 1.1 (commit 6031301), where a
+section says so; release 1.3 has the same outline, pins, grid and supply pins.
+
+Release 1.3
+-----------
+
+Release 1.3 is the next base. Its RTL holds ``DETAIL_LIMIT`` and the clamp of the detail
+samples, so its function at the ports and registers is exactly that of release 1.2, and
+its outline, pins and their order, macro places, grid, clocks, modes and constraints are
+those of releases 1.1 and 1.2. Unlike release 1.2 it was built again from the RTL
+through every stage, so every cell is placed and every net routed anew, and every view
+changes. Its base layers carry spare cells for a later fix in the metal layers alone.
+For the chip, against release 1.2:
+
+- The LEF's outline, pins and supply straps are unchanged, and the ports of all six
+  views agree (``ports_check.txt``). The GDS, netlists, SPEF and models are new.
+- The core tree is built differently (:doc:`spec`, section Clock trees): ``core_clk``
+  reaches our registers 1.81 to 2.34 ns after its port at the slow corner, with an
+  insertion of 2.486 ns (2.627 ns in release 1.2), and the models' clock-tree arcs and
+  port figures change accordingly. The tables of Clocks and Port timing below are
+  those of release 1.3.
+- The scan chains are stitched again: seven core chains of 814 or 815 flops and the AXI
+  chain of 120, so a full load still takes 815 cycles. A test program must take the
+  chain order of this build, ``build/edisto_sr/scan_chains_cts.txt``, which ``make``
+  writes. The 70 spare flops are on no chain.
+- Full-load power of the standard cells is 10.941 mW (11.044 mW in release 1.2), with
+  idle at 6.50% and quarter-textured at 37.99% of it (``power_ratios.txt``).
+- The hand-off adds ``spare_list.csv``.
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 35 clusters of 28 spare cells, 980 cells and 14,161 um2 in all, spread
+over the units in proportion to their cells (:doc:`spec`, section Spare cells). Each
+cluster has two ``sg13g2_sdfrbpq_1`` flops, an ``sg13g2_slgcp_1`` clock gate, 13 small
+gates, a ``buf_8``, a ``buf_4`` and a ``buf_2``, a ``dlygate4sd3_1``, an
+``sg13g2_antennanp`` diode and seven tie cells. Every input is tied (the flops' clear
+high, all else low, clock pins included), every output is open, and the cells are fixed.
+``spare_list.csv`` gives each spare cell with its cluster, the unit whose region it
+lies in, its cell, its kind (flop, clock gate, logic, buffer, delay, diode, tie-low,
+tie-high), the lower-left corner in um and the orientation. It is generated from the
+final DEF by ``make spare-list`` and committed as ``doc/spare_list.csv``.
+
+A fix in the metal layers alone, at the block or from the top, takes spares from the
+cluster nearest the logic it changes and keeps the base layers as they are:
+
+- Take a spare's input off its tie net and connect it to the new driver. A tie net that
+  loses all its loads may stay, since its tie cell only drives it.
+- A spare flop needs a clock from a leaf buffer of the branch whose registers it joins,
+  or from the spare clock gate, and a clear from the reset tree. The clock, reset and
+  scan-enable trees are built to the fanout limit of 8, so each join takes one of the
+  cluster's buffers (``buf_8`` on a clock). A new flop stays off the scan chains unless
+  the fix stitches it, and then the chain file changes.
+- Use the delay cell for a hold miss on a new path, and the antenna diode on a long new
+  net into a gate.
+- Inside the block the spare gates, buffers, ties, diode and clock gate are
+  ``dont_touch`` and the spare flops are not. A chip-level flow that repairs timing or
+  removes unused cells must leave every cell named ``spare_*`` in place.
+
+Unused spares draw leakage alone: their clocks are tied, so the flops never switch. The
+share of gated flops (97.96%) counts the spare flops as ungated.
 
 Release 1.2
 -----------
@@ -15,8 +75,8 @@ Release 1.2 adds the register ``DETAIL_LIMIT`` at 0x001C, which limits the detai
 samples (:doc:`interface`). Its reset value 128 gives the detail stream of release 1.1
 bit for bit, so a driver that never writes it sees no change, except that an access to
 0x001C now ends with OKAY where release 1.1 answered SLVERR. It is made as a functional
-ECO on release 1.1's routed layout, and ``make eco1-handoff`` writes its views, the same
-set as below, to ``build/edisto_sr_eco1/handoff/``. For the chip:
+ECO on release 1.1's routed layout, and ``make eco1-handoff`` at its commit, 8704812,
+writes its views, the same set as below without the spare list. For the chip:
 
 - The outline, the pins, their order and shapes and the ports are those of release 1.1,
   which the ECO's sign-off checks (``frozen``), and the LEF's pins are unchanged. The
@@ -30,8 +90,10 @@ set as below, to ``build/edisto_sr_eco1/handoff/``. For the chip:
 - Full-load power of the standard cells rose from 11.035 to 11.044 mW, and the static
   drop and the supply pins are unchanged.
 
-Every figure below this section is still that of release 1.1 (run r39) unless it says
-otherwise. Run e09 and ``runs/e10_release.rst`` give those of release 1.2.
+Outside the sections Clocks and Port timing, which give release 1.3's figures, every
+figure below is that of release 1.1 (run r39) unless it says otherwise. Run e09 and
+``runs/e10_release.rst`` give those of release 1.2, and ``runs/b08_release.rst`` those
+of release 1.3.
 
 Views
 -----
@@ -67,6 +129,8 @@ repository.
      - Ports of the LEF, both netlists and the three models compared
    * - ``pins.rst``, ``port_timing.rst``
      - The pin and port timing tables below, generated from the views
+   * - ``spare_list.csv``
+     - The spare cells, by cluster, unit, cell, kind and place
    * - ``README.txt``
      - The commit the views were built from, and the notes of this section in short
 
@@ -320,17 +384,17 @@ Clocks
    * - ``core_clk``
      - 9.43 ns (106 MHz)
      - 40 ns
-     - 2.621 / 1.191 ns
-     - 0.407 / 0.184 ns
+     - 2.486 / 1.120 ns
+     - 0.526 / 0.227 ns
      - 20 fF
    * - ``axi_clk``
      - 18.86 ns (53 MHz)
      - 40 ns
-     - 2.422 / 1.023 ns
-     - 0.098 / 0.039 ns
-     - 6.9 fF
+     - 2.232 / 0.942 ns
+     - 0.113 / 0.047 ns
+     - 6.3 fF
 
-Insertion and skew are those of ``make clock-report`` on run r39, with the
+Insertion and skew are those of ``make clock-report`` on release 1.3 (run b08), with the
 ``sg13g2_buf_8`` driver that the constraints assume on each clock port. They are
 measured at the flop and SRAM clock pins, behind the clock gates. The capacitance is the
 slow model's.
@@ -342,8 +406,8 @@ phase at the block's ports. The block allows at most 0.2 ns of offset between th
 ports, in either direction, and is timed with that offset on every crossing path. Chip
 timing must check the offset, since the block's Liberty models have no view of the
 internal crossing paths. The two trees inside the block are built to the same insertion,
-and their mean arrivals are 0.059 ns apart at the slow corner and 0.090 ns at the fast
-one. In scan shift both ports carry the tester's clock in phase.
+and their mean arrivals are 0.030 ns apart at the slow corner and 0.047 ns at the fast
+one (run b08). In scan shift both ports carry the tester's clock in phase.
 
 The models carry the insertion as clock-tree arcs on each clock port
 (``min_clock_tree_path`` and ``max_clock_tree_path``). The port budgets below count from
@@ -358,9 +422,10 @@ Each unit of the core (line buffer, feature unit, record queue, search, regressi
 overlap-add) runs behind a unit clock gate, and the whole AXI domain behind a root gate.
 Most of the leaf gates of the register banks sit behind these. Every gate is the kit's
 latch-based ``sg13g2_slgcp_1``. The core's clock runs free along a trunk from the pin, on
-Metal4 and Metal5, to the middle of the search lanes. The six unit gates hang on the end
-of that trunk and are placed there together with the registers that drive their
-enables. The root gate sits at the top of the ``axi_clk`` tree. A gate opens one cycle
+Metal4 and Metal5, to the middle of the search lanes. The six unit gates hang straight
+on the end of that trunk and are placed there together with the registers that drive
+their enables. The free registers and the register gates of ``u_regs`` hang behind a
+root buffer of their own there, delayed to the unit branches' mean arrival. The root gate sits at the top of the ``axi_clk`` tree. A gate opens one cycle
 before work can reach its unit, from an enable register on the free clock, and stays
 open for seven more edges after the last wake.
 
@@ -369,8 +434,8 @@ flop is clocked in scan shift. A few flops must see every edge and run on the fr
 clocks. On ``core_clk`` these are the reset synchronizer, the enable registers of the
 unit gates, the pixel port's input stage and ready, and the overlap-add's slot phase
 (40 flops). On ``axi_clk`` they are the reset synchronizer, the root gate's registers,
-the slave's synchronizer of the core reset and ``cfg_irq`` (10 flops). The other 5,702
-of the 5,752 flops are gated.
+the slave's synchronizer of the core reset and ``cfg_irq`` (10 flops). The other 5,774
+of the 5,824 functional flops are gated. The 70 spare flops have their clocks tied low.
 
 Nothing changes at the clock ports. The chip drives both clocks free-running, as before,
 and has no enable to provide. The pin capacitances and the models' clock-tree arcs are
@@ -479,9 +544,9 @@ constraints give each input a driver and each output a load, as in the table.
 The models count from the clock port instead. An input budget of 3.8 / 0 ns means the
 chip may change the input from the mean arrival at our registers until 3.8 ns after it.
 The model's setup and hold at the port must then fit inside that window. For example, at
-the slow corner the pixel inputs need 1.63 ns of hold after the clock edge at the port,
-and the earliest of our registers sees the edge 2.02 ns after the port, so an input that
-keeps to its budget holds 0.39 ns longer than needed. For an output, the latest
+the slow corner the pixel inputs need 1.54 ns of hold after the clock edge at the port,
+and the earliest of our registers sees the edge 1.81 ns after the port, so an input that
+keeps to its budget holds 0.26 ns longer than needed. For an output, the latest
 clock-to-output must come at least the budget before the next mean arrival, and the
 earliest must come after the mean arrival of the same edge.
 
@@ -489,10 +554,10 @@ The table compares the slow and fast models with the budgets of
 ``signoff/edisto_sr.limits.toml``, at 0.1 ns of transition on the clock and data ports
 and with the budget's load on each output. Each figure is the worst over the
 interface's ports, and the port that sets it is named. Our registers see the clock edge
-2.02 to 2.45 ns after the ``core_clk`` port and 2.25 to 2.36 ns after the ``axi_clk`` port
-at the slow corner (0.90 to 1.08 ns and 0.98 to 1.02 ns at the fast corner), and each
+1.81 to 2.34 ns after the ``core_clk`` port and 2.06 to 2.17 ns after the ``axi_clk`` port
+at the slow corner (0.80 to 1.03 ns and 0.89 to 0.94 ns at the fast corner), and each
 budget is taken from the end of that range which is harder to meet. The table was
-generated from the models of run r39 by ``python3 checks/port_timing.py --top edisto_sr
+generated from the models of release 1.3 (run b08) by ``python3 checks/port_timing.py --top edisto_sr
 --limits signoff/edisto_sr.limits.toml --liberty
 slow=build/edisto_sr/handoff/edisto_sr_slow.lib --liberty
 fast=build/edisto_sr/handoff/edisto_sr_fast.lib``, which ``make handoff`` runs to write
@@ -513,98 +578,98 @@ fast=build/edisto_sr/handoff/edisto_sr_fast.lib``, which ``make handoff`` runs t
      - inputs
      - 3.8 / 0
      - setup
-     - -0.13 (``pix_tvalid``)
-     - at most 3.18 (3.30 to spare)
-     - -0.10 (``pix_tvalid``)
-     - at most 4.55 (4.65 to spare)
+     - 0.45 (``pix_tvalid``)
+     - at most 3.29 (2.84 to spare)
+     - 0.13 (``pix_tvalid``)
+     - at most 4.60 (4.46 to spare)
    * -
      - inputs
      - 3.8 / 0
      - hold
-     - 1.63 (``pix_tdata[2]``)
-     - at most 2.02 (0.39 to spare)
-     - 0.70 (``pix_tdata[2]``)
-     - at most 0.90 (0.19 to spare)
+     - 1.54 (``pix_tlast``)
+     - at most 1.81 (0.26 to spare)
+     - 0.70 (``pix_tlast``)
+     - at most 0.80 (0.10 to spare)
    * -
      - outputs
      - 3.8 / 0
      - clock to output, latest
-     - 4.09 (``pix_tready``)
-     - at most 7.65 (3.56 to spare)
-     - 1.70 (``pix_tready``)
-     - at most 6.53 (4.83 to spare)
+     - 3.23 (``pix_tready``)
+     - at most 7.44 (4.20 to spare)
+     - 1.38 (``pix_tready``)
+     - at most 6.43 (5.05 to spare)
    * -
      - outputs
      - 3.8 / 0
      - clock to output, earliest
-     - 3.91 (``pix_tready``)
-     - at least 2.45 (1.45 to spare)
-     - 1.61 (``pix_tready``)
-     - at least 1.08 (0.54 to spare)
+     - 3.14 (``pix_tready``)
+     - at least 2.34 (0.80 to spare)
+     - 1.34 (``pix_tready``)
+     - at least 1.03 (0.31 to spare)
    * - Detail
      - inputs
      - 4.7 / 0
      - setup
-     - 0.45 (``det_tready``)
-     - at most 2.28 (1.82 to spare)
-     - 0.13 (``det_tready``)
-     - at most 3.65 (3.52 to spare)
+     - 0.73 (``det_tready``)
+     - at most 2.39 (1.66 to spare)
+     - 0.24 (``det_tready``)
+     - at most 3.70 (3.45 to spare)
    * -
      - inputs
      - 4.7 / 0
      - hold
-     - 1.62 (``det_tready``)
-     - at most 2.02 (0.40 to spare)
-     - 0.75 (``det_tready``)
-     - at most 0.90 (0.15 to spare)
+     - 1.40 (``det_tready``)
+     - at most 1.81 (0.40 to spare)
+     - 0.64 (``det_tready``)
+     - at most 0.80 (0.16 to spare)
    * -
      - outputs
      - 4.7 / 0
      - clock to output, latest
-     - 3.43 (``det_tvalid``)
-     - at most 6.75 (3.32 to spare)
-     - 1.49 (``det_tvalid``)
-     - at most 5.63 (4.13 to spare)
+     - 3.17 (``det_tdata[12]``)
+     - at most 6.54 (3.37 to spare)
+     - 1.38 (``det_tdata[12]``)
+     - at most 5.53 (4.15 to spare)
    * -
      - outputs
      - 4.7 / 0
      - clock to output, earliest
-     - 2.90 (``det_tdata[13]``)
-     - at least 2.45 (0.44 to spare)
-     - 1.28 (``det_tdata[13]``)
-     - at least 1.08 (0.20 to spare)
+     - 2.93 (``det_tuser``)
+     - at least 2.34 (0.59 to spare)
+     - 1.27 (``det_tuser``)
+     - at least 1.03 (0.24 to spare)
    * - AXI4-Lite
      - inputs
      - 8.5 / 0
      - setup
-     - -0.72 (``cfg_wvalid``)
-     - at most 8.00 (8.73 to spare)
-     - -0.34 (``cfg_wvalid``)
-     - at most 9.34 (9.68 to spare)
+     - -0.44 (``cfg_arvalid``)
+     - at most 8.19 (8.63 to spare)
+     - -0.22 (``cfg_arvalid``)
+     - at most 9.42 (9.64 to spare)
    * -
      - inputs
      - 8.5 / 0
      - hold
-     - 1.81 (``cfg_wdata[20]``)
-     - at most 2.25 (0.44 to spare)
-     - 0.79 (``cfg_wdata[20]``)
-     - at most 0.98 (0.18 to spare)
+     - 1.41 (``cfg_awvalid``)
+     - at most 2.06 (0.64 to spare)
+     - 0.62 (``cfg_awvalid``)
+     - at most 0.89 (0.27 to spare)
    * -
      - outputs
      - 8.5 / 0
      - clock to output, latest
-     - 3.91 (``cfg_awready``)
-     - at most 12.61 (8.70 to spare)
-     - 1.66 (``cfg_awready``)
-     - at most 11.34 (9.68 to spare)
+     - 3.63 (``cfg_awready``)
+     - at most 12.42 (8.79 to spare)
+     - 1.53 (``cfg_awready``)
+     - at most 11.25 (9.71 to spare)
    * -
      - outputs
      - 8.5 / 0
      - clock to output, earliest
-     - 2.85 (``cfg_bresp[1]``)
-     - at least 2.36 (0.49 to spare)
-     - 1.22 (``cfg_bresp[1]``)
-     - at least 1.02 (0.21 to spare)
+     - 2.81 (``cfg_rdata[9]``)
+     - at least 2.17 (0.64 to spare)
+     - 1.20 (``cfg_rdata[9]``)
+     - at least 0.94 (0.26 to spare)
 
 The models hold no clock uncertainty and no offset between the clocks, which chip timing
 adds in its own constraints. ``scan_en`` and ``test_mode`` are held at 0 in the
