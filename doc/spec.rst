@@ -1034,12 +1034,26 @@ repair to pad the few links that fall inside its margin. The tighter bound bough
 hold cells: built to 0.12 ns (run r38) the layout took 724 hold-fix cells against 703,
 0.52 mW more at full load and 2.685 ns of insertion against 2.621 ns, and 0.1 ns
 against 0.2 ns had cost 0.1 mW before the buffers were resized (runs r14, r15). The
-level of the unit gates and the free registers keeps 0.3 ns, half the domain's limit.
+free registers' level keeps 0.3 ns, half the domain's limit.
+
+The six unit gates hang straight on the trunk's last buffer. The free registers and the
+gates of ``u_regs`` hang behind a root buffer of their own beside them, whose tree is
+built without the unit branches and then delayed, by ``sg13g2_buf_2`` cells between the
+trunk and that root, until its mean arrival at the slow corner is within 0.05 ns of the
+unit branches'. Built as one tree with the free registers, the unit gates sat two
+buffer levels down, and with the detail limit's flops and the spares in place the
+regression branch reached 2.757 ns (run b04). The regression unit's own tree crosses the
+whole core, from bank 0 at the north-west to the slices at the east, so it takes five
+buffer levels wherever its gate stands, and the two levels above the gate were the
+part that could go.
 
 The scan chains are stitched again once the trees are built, in order of unit branch,
 leaf gate and leaf clock net, so that a scan link shares all but the last wires of its
-clock path and needs no padding (run r13). The leaves aim at 0.18 ns of slew at the
-slow corner, which gives about 80 ps at the typical one, where sign-off allows 150 ps.
+clock path and needs no padding (run r13). The leaves aim at 0.15 ns of slew at the
+slow corner, where sign-off allows 150 ps at the typical one. Release 1.1 aimed at
+0.18 ns, which used the least power, but with the unit gates on the trunk that left the
+core insertion at 2.59 ns, 0.11 ns under the limit, and 0.15 ns gave 2.43 ns (run b05),
+at 10.94 mW of full-load power against 11.04 mW in release 1.2 (run b08).
 The tree builder sizes nearly every buffer ``sg13g2_buf_16``. Once the trees stand,
 each buffer below the trunk that does not drive an SRAM clock pin takes the smaller
 ``sg13g2_buf_8`` where the slew aim still holds, which is most of the full-load power
