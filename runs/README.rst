@@ -10,7 +10,8 @@ database (``e01_e09_eco1.rst``). Its routing is incremental, so no overflow is r
 Row e11 is no new run but release 1.2's record of the ECO's method, bound and results
 (``e11_release_1_2_eco.rst``), with run e10's figures.
 
-Rows b01 to b07 built the release 1.3 base from the folded RTL, first alone and then
+Row b08 is release 1.3, commit 0c49148, built from a clean checkout
+(``b08_release.rst``). Rows b01 to b07 built the release 1.3 base from the folded RTL, first alone and then
 with spare cells (``b01_b07_base.rst``). Row b05 is a set of trials of the tree stage
 alone, whose figure is the core insertion.
 
@@ -537,10 +538,19 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
      - 771,728 (757,566 without spares)
    * - b07
      - 64b57a0
-     - routed, GDS; every spare verdict of the layout check passes
-     - see b08
+     - routed, GDS; every spare verdict of the layout check passes; sign-off hold -0.030 at inputs
+     - +1.120 (sign-off)
      - 0
-     - see b08
+     - -0.030 (fast, sign-off)
      - not read
      - 0 (router)
-     - see b08
+     - not read
+   * - b08
+     - 0c49148 (release 1.3, clean checkout)
+     - routed, GDS, whole sign-off, record and release runs
+     - +1.120 (sign-off)
+     - 0
+     - +0.025 (fast, sign-off)
+     - not read
+     - 0 (router and sign-off deck)
+     - 771,670 (757,509 without spares)

@@ -4,19 +4,19 @@ edisto_sr,bench_cycles_per_pixel,64
 edisto_sr,bench_idle_window_ns,70051
 edisto_sr,bench_quarter_window_ns,84320
 edisto_sr,bench_workload_window_ns,69967
-edisto_sr,cell_area_um2,751303
+edisto_sr,cell_area_um2,771666
 edisto_sr,core_area_um2,3.78685e+06
 edisto_sr,die_area_um2,3.87273e+06
-edisto_sr,excepted_endpoints,11538
+edisto_sr,excepted_endpoints,11682
 edisto_sr,exceptions,7
-edisto_sr,hold_slack_ns,0.040069
+edisto_sr,hold_slack_ns,0.024638
 edisto_sr,max_delays_ns,68.29
 edisto_sr,period_ns,9.43
-edisto_sr,power_mw,20.4762
-edisto_sr,setup_slack_ns,0.982785
-edisto_sr,synth_cells,37461
-edisto_sr,timed_endpoints,36794
-edisto_sr,wire_length_um,2.68358e+06
+edisto_sr,power_mw,20.3772
+edisto_sr,setup_slack_ns,1.11984
+edisto_sr,synth_cells,37737
+edisto_sr,timed_endpoints,37228
+edisto_sr,wire_length_um,2.81277e+06
 edisto_sr_eco1,bench_cycles,35541
 edisto_sr_eco1,bench_cycles_per_pixel,64
 edisto_sr_eco1,bench_idle_window_ns,70051
