@@ -42,8 +42,9 @@ figures of release 1.1's row had moved (cell area 771,670 against 751,300 um2, w
 length 2.81 against 2.68 m, excepted endpoints 11,682 against 11,538).
 
 ``signoff run signoff/edisto_sr.toml --record`` on the same clone then ended SIGNOFF PASS,
-29 checks passed, and wrote release 1.3's row of ``runs/signoff.csv``. The release run
-followed with its own ``--out`` (verdict below). ``runs/b08_release_signoff.txt`` has an excerpt of the sign-off's
+29 checks passed, and wrote release 1.3's row of ``runs/signoff.csv``. ``signoff run
+signoff/edisto_sr.toml --release``, with its own ``--out``, then ended SIGNOFF PASS with
+30 checks passed and record 20 of 20 equal, so release 1.3 is signed off. ``runs/b08_release_signoff.txt`` has an excerpt of the sign-off's
 lines.
 
 Figures
