@@ -378,8 +378,9 @@ a fault there. The findings are numbered S1 to S7. Runs b01 to b06 are in
      - Stitching and the re-stitch in every run since b02 (70 spare flops left out).
        The clock report failed on the 70 pins in run b03 and passes since it leaves
        them out; the layout check's scan coverage and the scan flush likewise. Their
-       bad targets (``make clock-report-bad``, ``layout-check-bad``,
-       ``scan-flush-bad``) still fail as they must, in run b08.
+       bad inputs still fail as they must: ``make clock-report-bad`` on run b08's
+       layout, and ``layout-check-bad`` and ``scan-flush-bad`` in CI on the release
+       commit.
    * - S3
      - The mix had none of the cells that ECO 1 needed beside logic: clock-buffer
        copies, fanout buffers, delay cells and an antenna diode. A status bit made from
