@@ -638,3 +638,6 @@ hold-classes-bad: $(BUILD)/floorplan.odb $(BUILD)/final.spef
 		$(call pnr_run,checks/hold_classes.tcl,$(HOLD_BAD)/hold_classes.log) > /dev/null; \
 		status=$$?; grep -E 'hold classes:' $(HOLD_BAD)/hold_classes.log; \
 		test $$status -ne 0 && grep -q 'hold classes: no hold-fix cell in' $(HOLD_BAD)/hold_classes.log
+
+# Release 1.4: the limit flag as a metal-only ECO
+include eco/eco2.mk
