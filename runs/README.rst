@@ -13,7 +13,11 @@ Row e11 is no new run but release 1.2's record of the ECO's method, bound and re
 Row b08 is release 1.3, commit 0c49148, built from a clean checkout
 (``b08_release.rst``). Rows b01 to b07 built the release 1.3 base from the folded RTL, first alone and then
 with spare cells (``b01_b07_base.rst``). Row b05 is a set of trials of the tree stage
-alone, whose figure is the core insertion.
+alone, whose figure is the core insertion. The overflow of the routed runs among them
+is read from the routing stage's log, as the tracks by which gcell edges exceed the global
+router's adjusted capacity and the number of those edges, at the global route and after
+the incremental reroute of each repair, and every routed run from now on carries these
+figures.
 
 Rows r11 to r38 are trials of one change each, recorded together in
 ``r11_r38_closure_trials.rst``; their slacks are those of the flow's own final timing
@@ -488,7 +492,9 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
      - +0.04 (flow)
      - 0
      - +0.08 (flow)
-     - not read
+     - 87 tracks on 49 edges over adjusted capacity at global route, 67 on 40 after
+       repair on global-route wires (35 left by its incremental reroute), 91 on 60 after
+       repair on extracted wires (34 left by its reroute), none over free tracks
      - 0 (router)
      - not read
    * - b02
@@ -506,7 +512,10 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
      - +1.148 (sign-off)
      - 0
      - +0.032 (sign-off)
-     - not read
+     - 113 tracks on 74 edges over adjusted capacity at global route, 110 on 72 after
+       repair on global-route wires (48 left by its incremental reroute), 146 on 97
+       after repair on extracted wires (43 left by its reroute, the same after its
+       second round), none over free tracks
      - 0 (router)
      - not read
    * - b04
@@ -533,7 +542,10 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
      - +1.076 (sign-off)
      - 0
      - +0.050 (sign-off)
-     - not read
+     - 122 tracks on 79 edges over adjusted capacity at global route, 115 on 76 after
+       repair on global-route wires (85 left by its incremental reroute), 138 on 91
+       after repair on extracted wires (50 left by its reroute, the same after its
+       second round), none over free tracks
      - 0 (router)
      - 771,728 (757,566 without spares)
    * - b07
@@ -542,7 +554,10 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
      - +1.120 (sign-off)
      - 0
      - -0.030 (fast, sign-off)
-     - not read
+     - 105 tracks on 67 edges over adjusted capacity at global route, 89 on 51 after
+       repair on global-route wires (80 left by its incremental reroute), 127 on 85
+       after repair on extracted wires (35 left by its reroute, the same after its
+       second round), none over free tracks
      - 0 (router)
      - not read
    * - b08
@@ -551,6 +566,9 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
      - +1.120 (sign-off)
      - 0
      - +0.025 (fast, sign-off)
-     - not read
+     - 105 tracks on 67 edges over adjusted capacity at global route, 89 on 51 after
+       repair on global-route wires (80 left by its incremental reroute), 120 on 77
+       after repair on extracted wires (35 left by its reroute, the same after its
+       second round), none over free tracks
      - 0 (router and sign-off deck)
      - 771,670 (757,509 without spares)
