@@ -212,8 +212,9 @@ Reset behaviour of the ports
        the core ends with SLVERR. The core registers enter reset at the next
        ``core_clk`` edge, the fourth or fifth after the fall depending on its phase, so no
        AW, W or AR handshake completes while they are in reset. While the AXI domain is
-       itself in reset, they enter reset at the third ``core_clk`` edge after the fall. A
-       response already on the port stays valid until taken
+       itself in reset, they enter reset at the third ``core_clk`` edge after the fall.
+       The reset clears LIMITED with the other sticky bits. A response already on the
+       port stays valid until taken
    * - ``core_rst_n`` rises
      - The engine leaves reset disabled at the third ``core_clk`` edge after the rise.
        ``pix_tready`` rises at the fourth, and pixels are discarded. The next frame
@@ -226,7 +227,8 @@ Reset behaviour of the ports
    * - ``axi_rst_n`` falls
      - Unaffected. The engine keeps running
      - The ready and valid outputs fall at once. An outstanding transfer is lost. A
-       write that had already reached the registers completes, otherwise it has no effect
+       write that had already reached the registers completes, otherwise it has no effect.
+       The registers keep their values, LIMITED and the other sticky bits included
    * - ``axi_rst_n`` rises
      - Unaffected
      - Transfers are accepted from the third ``axi_clk`` edge after the rise. The slave
@@ -296,6 +298,12 @@ bits 1 to 0 are not 0, ends with SLVERR, reads 0 and changes nothing.
      - W1C
      - 0
      - Set when an enabled engine discards a pixel outside a frame
+   * -
+     -
+     - 4 LIMITED
+     - W1C
+     - 0
+     - Set when the packer clamps a detail sample to the frame's limit L
    * - 0x0008
      - ``WIDTH``
      - 8 to 0
@@ -345,12 +353,27 @@ that had already reached the registers completes, otherwise it has no effect. Cl
 ENABLE aborts the frame as usual and keeps the value, and the next frame samples it
 again.
 
+``STATUS.LIMITED`` tells software that the limit has changed the detail. The bit is set
+when the combine stage of the overlap-add (``u_overlap``) finishes a pixel above +L or
+below -L, with L the ``DETAIL_LIMIT`` that the pixel's frame sampled, and the packer
+clamps that sample. At L = 128 it is never set, and at L = 0 every nonzero sample sets
+it. It is set when the pixel is finished, not when its beat leaves the port, and Where
+requests meet gives what follows from that. Like the other sticky bits it holds until a
+W1C write of bit 4 or a core reset clears it. Only a register read of 0x0004 returns
+the bit. A read of an upper table half at 0x1004, 0x2004 or 0x8004 returns table data,
+and a refused read returns 0.
+
+Release 1.4 adds LIMITED as a metal-only change. In release 1.3 bit 4 of ``STATUS``
+reads 0, and every other port and register bit behaves in release 1.4 as it does in
+release 1.3.
+
 ``cfg_irq`` is (FRAME_DONE and IRQ_DONE_EN) or ((FRAME_ERROR or PIXEL_DROPPED) and
 IRQ_ERROR_EN), registered in ``axi_clk``. It follows a change of these bits at the next
 ``axi_clk`` edge, one or two ``core_clk`` cycles later, whether the slave rests or not. A
 write that clears the bits lowers ``cfg_irq`` at the same edge at which its response
 appears. An interrupt handler that clears the bits therefore sees ``cfg_irq`` low once
-the write's response has arrived, unless a new event has set a bit again.
+the write's response has arrived, unless a new event has set a bit again. LIMITED takes
+no part in ``cfg_irq``, whose rule is unchanged, and software reads it from ``STATUS``.
 
 Tables
 ------
@@ -417,7 +440,9 @@ another access, a frame event or a reset.
        drops its work, including the group being collected, the group in the search, the
        record queue, the feature and patch buffers and the overlap-add. No patch of the
        dropped groups reaches the detail port, and pixels are then discarded. BUSY falls
-       one cycle later, unless a detail beat is held on the port
+       one cycle later, unless a detail beat is held on the port. The aborted frame
+       can have set LIMITED, also for a sample whose beat is dropped, and the bit stays
+       set
    * - Clearing ENABLE with a detail beat on the port
      - The beat is held until taken, and then the detail stream stops. BUSY stays 1, and
        table accesses end with SLVERR, until the beat has been taken. If it is the last
@@ -428,7 +453,21 @@ another access, a frame event or a reset.
        ``det_tuser`` on its first beat. Software that must not pass the stale beat on
        waits for BUSY at 0 before it sets ENABLE
    * - A sticky status event and a W1C write of the same bit in one cycle
-     - The event wins and the bit stays set
+     - The event wins and the bit stays set. A clamp in the cycle of a W1C write of
+       bit 4 likewise leaves LIMITED set
+   * - A ``STATUS`` read and a sticky status event in one cycle
+     - The read data is taken from the register in the cycle in which the access
+       starts at the registers, and the event sets its bit at the end of that cycle.
+       The read therefore returns the value from before the event, and the event shows
+       on the next read
+   * - LIMITED and the beat that carries the clamped sample
+     - Finished rows wait in the ring before they leave, so LIMITED is set two output
+       rows or more before that beat leaves the detail port, and longer under
+       back-pressure from ``det_tready``
+   * - The end of a frame and LIMITED
+     - When FRAME_DONE of one frame is set, the combine stage can already be working
+       on the next frame's first pass, so LIMITED can already hold an event of the
+       next frame. A W1C write of bit 4 at FRAME_DONE clears such an event too
    * - The end of a frame and a W1C write of FRAME_DONE
      - In the same cycle, the bit stays set and ``cfg_irq`` stays high. A write that lands
        a cycle or more earlier clears the bit before the frame sets it again.
