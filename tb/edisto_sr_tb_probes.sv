@@ -72,6 +72,22 @@ module edisto_sr_tb_probes;
         end
     end
 
+    // Write address register of the AXI slave
+    // Its leaf gate may open only at an AW handshake. The one exception is an
+    // address offered to an empty buffer while the slave holds its readies low,
+    // which happens while it sees the core in reset, and under +gates while the
+    // root gate runs and the slave rests. Nothing reads the register then.
+    always @(posedge tb.dut.u_axil.write_address_clk) begin
+        if (tb.dut.u_axil.rst_n === 1'b1
+                && !(tb.cfg_awvalid && tb.cfg_awready === 1'b1)
+                && !(tb.cfg_awvalid && tb.dut.u_axil.write_address_full === 1'b0
+                     && tb.dut.u_axil.accepting === 1'b0)) begin
+            tb.fail($sformatf("write address register loaded without an AW handshake: awvalid %b, awready %b, buffer full %b (%s)",
+                              tb.cfg_awvalid, tb.cfg_awready, tb.dut.u_axil.write_address_full,
+                              tb.probe_context));
+        end
+    end
+
     // SRAM pins while the engine has nothing to do
     function automatic void check_macro(input string name, input logic enable,
                                         input logic write);
