@@ -3,9 +3,11 @@
 #   EDISTO_CLOCK_DEF      layout to measure, default RESULTS/final.def
 #   EDISTO_CLOCK_SPEF     parasitics for both corners; else extracted from a routed layout, or estimated from a placed one
 #   EDISTO_CLOCK_REPORT   report file, default REPORTS/clock_report.txt
+#   EDISTO_SPARES_USED    spares that an ECO wired up (CSV), default none
 set flow_dir [file join [file dirname [file dirname [file normalize [info script]]]] flow]
 source $flow_dir/common.tcl
 source $flow_dir/corners.tcl
+source [file join [file dirname [file normalize [info script]]] spare_clusters.tcl]
 
 set def_file [setting_from_env EDISTO_CLOCK_DEF [stage_file final def]]
 set spef_file [setting_from_env EDISTO_CLOCK_SPEF ""]
@@ -79,6 +81,7 @@ if {[catch {
         read_spef $spef_file
     } elseif {$routed} {
         set spef_file [file rootname $report_file].spef
+        file mkdir [file dirname $spef_file]
         extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
         write_spef $spef_file
         read_spef $spef_file
@@ -88,6 +91,24 @@ if {[catch {
 } message]} {
     verdict 0 "design not read: $message"
     finish
+}
+
+# Spares in use
+# A spare that the ECO wired up is an ordinary sink of its clock. The others
+# must stay off the clocks.
+if {[catch {spares_used [ord::get_db_block]} used]} {
+    verdict 0 "spares in use: $used"
+    finish
+}
+set spare_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "${spare_prefix}*" [$inst getName]]} {
+        incr spare_count
+    }
+}
+note "spares: [dict size $used] in use, [expr {$spare_count - [dict size $used]}] unused ([spares_used_source])"
+foreach problem [spares_used_idle [ord::get_db_block] $used] {
+    verdict 0 "spares in use: $problem"
 }
 
 # Arrivals
@@ -104,17 +125,22 @@ proc arrivals {pin corner} {
 }
 
 # Sinks
-# Flop and SRAM clock pins; the clock gates are not sinks. Spare flops have
-# their clock pins tied off, so they are left out here, and the layout check
-# sees to their ties.
+# Flop and SRAM clock pins; the clock gates are not sinks. Unused spare flops
+# have their clock pins tied off, so they are left out here, and the layout
+# check sees to their ties.
 set sinks {}
-set spare_pins 0
+set spare_pins {}
+set used_pins 0
 set macro_pins {}
 foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[string match "${spare_prefix}*" [get_full_name $cell]]} {
-        incr spare_pins
-        continue
+    set name [get_full_name $cell]
+    if {[string match "${spare_prefix}*" $name]} {
+        if {![dict exists $used $name]} {
+            lappend spare_pins $pin
+            continue
+        }
+        incr used_pins
     }
     lappend sinks $pin
     # The timer's is_macro reads 0 on the SRAMs, so the database tells them.
@@ -200,7 +226,19 @@ foreach pin $sinks {
 
 # Figures by domain and corner
 foreach corner $corners {
-    note "$corner: $spare_pins clock pins of spare cells ($spare_prefix*) left out"
+    note "$corner: [llength $spare_pins] clock pins of unused spares ($spare_prefix*) left out, $used_pins of spares in use counted"
+    set clocked {}
+    foreach pin $spare_pins {
+        set found [arrivals $pin $corner]
+        if {[llength $found]} {
+            lappend clocked "[get_full_name $pin] ([lindex $found 0])"
+        }
+    }
+    set text "$corner: [llength $clocked] of [llength $spare_pins] clock pins of spares off the list reached by a clock"
+    if {[llength $clocked]} {
+        append text ": [join [lrange $clocked 0 4] {, }]"
+    }
+    verdict [expr {![llength $clocked]}] $text
     set times {}
     set means {}
     set unclocked 0

@@ -1,7 +1,9 @@
 # Placed layout and flow settings against the floorplan, scan and spare cell targets (openroad)
 #
 #   EDISTO_CHECK_DEF         layout to check, default RESULTS/place.def
+#   EDISTO_SPARES_USED       spares that an ECO wired up (CSV), default none
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
+source [file join [file dirname [file normalize [info script]]] spare_clusters.tcl]
 
 set def_file [setting_from_env EDISTO_CHECK_DEF [stage_file place def]]
 
@@ -51,24 +53,41 @@ set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
 verdict outline [expr {abs($die_x1 - $die_x0 - $die_width) < 0.001 && abs($die_y1 - $die_y0 - $die_height) < 0.001}] \
     [format "die %.2f x %.2f um, aspect %.4f, fixed at %.2f x %.2f" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $aspect $die_width $die_height]
 
-# Utilization
-# With the outline fixed this is a figure, not a target. It is read from the
-# placed layout, so the synthesized cells already carry scan and repair, and the
-# spare cells are counted apart.
+# Spares in use
+# A spare that the ECO wired up counts as a cell of the design from here on,
+# and the spare checks below judge only the others.
+if {[catch {spares_used $block} used]} {
+    verdict spares_used 0 $used
+    puts "layout check: $failures failed"
+    exit 1
+}
+
 proc is_spare {inst} {
     return [string match "${::spare_prefix}*" [$inst getName]]
 }
 
+proc is_unused_spare {inst} {
+    return [expr {[is_spare $inst] && ![dict exists $::used [$inst getName]]}]
+}
+
+# Utilization
+# With the outline fixed this is a figure, not a target. It is read from the
+# placed layout, so the synthesized cells already carry scan and repair, and the
+# unused spare cells are counted apart. Fill cells of a finished layout are
+# left out.
 set synthesized 0.0
 set spare_area 0.0
 set spare_cells 0
 set macro_area 0.0
+set fill_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } elseif {[is_spare $inst]} {
+    } elseif {[string match sg13g2_fill_* [$master getName]]} {
+        set fill_area [expr {$fill_area + $area}]
+    } elseif {[is_unused_spare $inst]} {
         set spare_area [expr {$spare_area + $area}]
         incr spare_cells
     } else {
@@ -79,6 +98,9 @@ set placed [expr {($synthesized + $spare_area + $macro_area) / $core_area}]
 puts [format "%-5s %-24s %.2f %% of the core, %.2f %% without spares, synthesized cells %.0f um2 (with scan and repair), spare cells %.0f um2 (%d), macros %.0f um2" \
     info utilization [expr {100 * $placed}] [expr {100 * ($synthesized + $macro_area) / $core_area}] \
     $synthesized $spare_area $spare_cells $macro_area]
+if {$fill_area > 0} {
+    puts [format "%-5s %-24s %.0f um2 of fill cells left out" info fill $fill_area]
+}
 
 # Placed cells stay well below routing trouble, whatever scan, repair and the
 # spares added.
@@ -404,15 +426,15 @@ proc reset_port {net} {
     return ""
 }
 
-# Spare flops belong on no chain and are left out here; the spare checks
-# below see that they stay off the chains.
+# Unused spare flops belong on no chain and are left out here; the spare
+# checks below see that they stay off the chains.
 set scan_flops {}
 set plain_flops {}
 set spare_flops {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {$name in $scan_masters} {
-        if {[is_spare $inst]} {
+        if {[is_unused_spare $inst]} {
             lappend spare_flops $inst
         } else {
             lappend scan_flops $inst
@@ -492,14 +514,14 @@ verdict scan_coverage [expr {$covered == [llength $scan_flops]}] \
 
 # Scan enable
 # Every SCE pin of a scan flop or clock gate hangs on scan_en through buffers, and
-# the port drives a tree rather than thousands of pins. Spare cells have theirs
-# tied and are left out.
+# the port drives a tree rather than thousands of pins. Unused spare cells have
+# theirs tied and are left out.
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 set sce_pins 0
 set spare_sce 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCE] ne "NULL"} {
-        if {[is_spare $inst]} {
+        if {[is_unused_spare $inst]} {
             incr spare_sce
         } else {
             incr sce_pins
@@ -507,7 +529,7 @@ foreach inst [$block getInsts] {
     }
 }
 set reached_sce [llength [lmap found [reached $enable_net SCE] {
-    expr {[string match scan_out* $found] || ![is_spare $found] ? $found : [continue]}
+    expr {[string match scan_out* $found] || ![is_unused_spare $found] ? $found : [continue]}
 }]]
 set port_loads [llength [$enable_net getITerms]]
 set widest 0
@@ -530,9 +552,9 @@ verdict scan_enable [expr {$reached_sce == $sce_pins && $port_loads <= 8}] \
 
 # Spare cells
 # Each spare check is a verdict, and a failing one lists its problems below it,
-# one a line. A layout without spares fails every one of them.
-source [file join [file dirname [file normalize [info script]]] spare_clusters.tcl]
-
+# one a line. A layout without spares fails every one of them. The clusters,
+# their mix and the fixed placement take every spare, the others only the
+# unused ones.
 proc spare_verdict {name problems detail} {
     verdict $name [expr {![llength $problems]}] $detail
     foreach problem [lrange $problems 0 499] {
@@ -545,19 +567,19 @@ proc spare_verdict {name problems detail} {
 
 set clusters [spare_clusters $block]
 set spares {}
+set unused {}
 foreach inst [$block getInsts] {
     if {[is_spare $inst]} {
         lappend spares $inst
+        if {![dict exists $used [$inst getName]]} {
+            lappend unused $inst
+        }
     }
 }
 set tie_masters [list $spare_tie_low $spare_tie_high]
 
-proc cluster_of {inst} {
-    if {[regexp "^([string map {. \\.} $::spare_prefix]c\[0-9\]+)_" [$inst getName] - cluster]} {
-        return $cluster
-    }
-    return ""
-}
+spare_verdict spares_used [spares_used_idle $block $used] \
+    "[dict size $used] spares in use, [llength $unused] unused ([spares_used_source])"
 
 # What keeps a spare input from a tie of its own cluster at the pin's level,
 # or "" where nothing does
@@ -580,7 +602,7 @@ proc tie_problem {iterm} {
     if {$master ni $::tie_masters} {
         return "on [$net getName] from [$driver getName]"
     }
-    if {[cluster_of $driver] ne [cluster_of [$iterm getInst]]} {
+    if {[spare_cluster_of $driver] ne [spare_cluster_of [$iterm getInst]]} {
         return "on [$net getName] from [$driver getName] of another cluster"
     }
     if {$master ne [expr {$high ? $::spare_tie_high : $::spare_tie_low}]} {
@@ -683,7 +705,7 @@ if {![llength $spares]} {
     # Ties of every input
     set problems {}
     set tied 0
-    foreach inst $spares {
+    foreach inst $unused {
         foreach iterm [input_pins $inst] {
             set problem [tie_problem $iterm]
             if {$problem eq ""} {
@@ -699,7 +721,7 @@ if {![llength $spares]} {
     set problems {}
     set ties 0
     set most 0
-    foreach inst $spares {
+    foreach inst $unused {
         if {[[$inst getMaster] getName] ni $tie_masters} continue
         incr ties
         set net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
@@ -711,7 +733,7 @@ if {![llength $spares]} {
         if {$net eq "NULL"} continue
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
-            if {[cluster_of [$iterm getInst]] ne [cluster_of $inst]} {
+            if {[spare_cluster_of [$iterm getInst]] ne [spare_cluster_of $inst]} {
                 lappend problems "[$inst getName] drives [pin_label $iterm] outside its cluster"
             }
         }
@@ -744,7 +766,7 @@ if {![llength $spares]} {
     set problems {}
     set gates 0
     set clock_pins 0
-    foreach inst $spares {
+    foreach inst $unused {
         set master [[$inst getMaster] getName]
         if {$master eq "sg13g2_slgcp_1"} {
             incr gates

@@ -2,11 +2,13 @@
 """Power ratios of the idle and quarter runs against full load, and the share of gated flops."""
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter
 
-from flow_settings import SettingError, spare_prefix
+from flow_settings import SettingError, setting, spare_prefix
+from spare_list import ListError, cluster_of, idle_spares, read_spares_used
 
 IDLE_RATIO_LIMIT = 0.15
 QUARTER_RATIO_LIMIT = 0.45
@@ -227,12 +229,13 @@ def read_netlist(path):
     return instances, input_ports, assigns
 
 
-def gated_flops(instances, input_ports, assigns, cells, prefix):
+def gated_flops(instances, input_ports, assigns, cells, prefix, used, tie_cells):
     """Returns (flop count, gated flop names, ungated flop names, gate count, spare flop and gate counts).
 
-    Spare cells (names starting with prefix) are counted as they stand: their
-    flops as ungated, whatever their clock pin holds, and their clock gates
-    apart from the design's own.
+    Unused spare cells (names starting with prefix, not in used) are counted as
+    they stand: their flops as ungated, and their clock gates apart from the
+    design's own. Their clock pins must be open or tied within their cluster.
+    A spare in use counts by its clock like any other cell.
     """
     alias = {}
 
@@ -265,7 +268,7 @@ def gated_flops(instances, input_ports, assigns, cells, prefix):
         cell = cells.get(master)
         if cell is None:
             continue
-        spare = name.startswith(prefix)
+        spare = name.startswith(prefix) and name not in used
         if cell["gate"]:
             if spare:
                 spare_gates += 1
@@ -274,6 +277,12 @@ def gated_flops(instances, input_ports, assigns, cells, prefix):
         if cell["clock"] is None:
             continue
         if spare:
+            net = pins.get(cell["clock"])
+            driver = drivers.get(root(net)) if net is not None else None
+            if net is not None and (driver is None or driver[1] not in tie_cells
+                                    or cluster_of(driver[0], prefix) != cluster_of(name, prefix)):
+                raise CheckError(f"spare flop {name} has its clock pin {cell['clock']} on {net}, "
+                                 "but it is not on the list of spares in use")
             spare_flops += 1
             ungated.append(name)
             continue
@@ -307,7 +316,9 @@ def gated_flops(instances, input_ports, assigns, cells, prefix):
     return len(gated) + len(ungated), gated, ungated, gates, spare_flops, spare_gates
 
 
-def unit(name):
+def unit(name, prefix):
+    if name.startswith(prefix):
+        return "spares in use"
     return name.split(".")[0] if "." in name else "top"
 
 
@@ -316,16 +327,25 @@ def main():
     parser.add_argument("--report", required=True, help="power report with a POWER line for each run")
     parser.add_argument("--netlist", required=True, help="flat netlist of the same layout")
     parser.add_argument("--liberty", required=True, help="Liberty of the standard cells")
+    parser.add_argument("--spares-used", metavar="FILE",
+                        help="spares that an ECO wired up (CSV); without it no spare is in use")
     arguments = parser.parse_args()
 
     try:
         prefix = spare_prefix()
+        tie_cells = {setting("spare_tie_low"), setting("spare_tie_high")}
         runs = read_power(arguments.report)
         cells = read_cells(arguments.liberty)
         instances, input_ports, assigns = read_netlist(arguments.netlist)
+        used = read_spares_used(arguments.spares_used,
+                                dict((name, master) for name, (master, _) in instances.items()), prefix)
+        spares = dict((name, entry) for name, entry in instances.items() if name.startswith(prefix))
+        idle = idle_spares(used, spares, prefix, tie_cells)
+        if idle:
+            raise CheckError(idle[0] + (f", and {len(idle) - 1} more" if len(idle) > 1 else ""))
         flops, gated, ungated, gates, spare_flops, spare_gates = gated_flops(
-            instances, input_ports, assigns, cells, prefix)
-    except (CheckError, SettingError) as error:
+            instances, input_ports, assigns, cells, prefix, used, tie_cells)
+    except (CheckError, ListError, SettingError) as error:
         print(f"POWER RATIOS FAIL: {error}")
         return 1
     if flops == 0 or gates == 0:
@@ -343,8 +363,11 @@ def main():
     print(f"FIGURE power_quarter_ratio {quarter_ratio:.4f}")
     print(f"FIGURE gated_flop_share {share:.4f}")
     print(f"  {len(gated)} of {flops} flops behind {gates} clock gates")
-    print(f"  spare flops ({prefix}*), counted as ungated: {spare_flops}, spare clock gates: {spare_gates}")
-    for name, count in sorted(Counter(unit(name) for name in ungated if not name.startswith(prefix)).items()):
+    source = os.path.basename(arguments.spares_used) if arguments.spares_used else "no list of spares in use"
+    print(f"  spares ({prefix}*): {len(used)} in use, {len(spares) - len(used)} unused ({source})")
+    print(f"  unused spare flops, counted as ungated: {spare_flops}, unused spare clock gates: {spare_gates}")
+    counted = [name for name in ungated if not name.startswith(prefix) or name in used]
+    for name, count in sorted(Counter(unit(name, prefix) for name in counted).items()):
         print(f"  ungated in {name}: {count}")
 
     verdicts = [

@@ -10,6 +10,7 @@ import sys
 import time
 
 from flow_settings import SettingError, read_settings, spare_prefix, words
+from spare_list import ListError, idle_spares, read_spares_used
 
 PASS, FAIL, CANNOT_RUN = 0, 1, 2
 CHECK_DIR = os.path.dirname(os.path.abspath(__file__))
@@ -172,26 +173,30 @@ def judge(chain, pattern, seen):
     return False, "FAIL: %d bits differ, the first at cycle %d" % (len(wrong), wrong[0])
 
 
-def structure(netlist, chains, prefix):
+def structure(netlist, chains, prefix, used):
     """Scan and spare flop counts, and the problems of the chain order against the netlist.
 
-    Spare flops (names starting with prefix) belong on no chain, so they are
-    left out of the unchained count, and a listed one is a problem. They are
-    found by their master, because the pin test of Netlist.flops misses a
-    spare flop whose clock pin is left open.
+    Unused spare flops (names starting with prefix, not in used) belong on no
+    chain, so they are left out of the unchained count, and a listed one is a
+    problem. They are found by their master, because the pin test of
+    Netlist.flops misses a spare flop whose clock pin is left open. A spare in
+    use is a scan flop like any other.
     """
+    def unused(name):
+        return name.startswith(prefix) and name not in used
+
     scan_masters = set(words(read_settings()["scan_twins"])[1::2])
     spares = [name for name, (master, _, _) in netlist.instances.items()
-              if name.startswith(prefix) and master in scan_masters]
+              if unused(name) and master in scan_masters]
     scan, plain = netlist.flops()
-    scan = [name for name in scan if not name.startswith(prefix)]
-    plain = [name for name in plain if not name.startswith(prefix)]
+    scan = [name for name in scan if not unused(name)]
+    plain = [name for name in plain if not unused(name)]
     listed = [name for chain in chains for name in chain["flops"]]
     missing = [name for name in listed if name not in netlist.instances]
     twice = len(listed) - len(set(listed))
     unchained = sorted(set(scan) - set(listed))
     problems = []
-    listed_spares = [name for name in listed if name.startswith(prefix)]
+    listed_spares = [name for name in listed if unused(name)]
     if listed_spares:
         problems.append("%d spare flops are listed on a chain, e.g. %s" % (len(listed_spares), listed_spares[0]))
     if missing:
@@ -205,7 +210,17 @@ def structure(netlist, chains, prefix):
     return len(scan), len(spares), problems
 
 
-def flush(netlist_path, chains_path, work, quiet=False):
+def spares_in_use(netlist, used_path, prefix):
+    """Spares in use by the list, with the problems of listed spares that are still idle."""
+    settings = read_settings()
+    masters = dict((name, master) for name, (master, _, _) in netlist.instances.items())
+    used = read_spares_used(used_path, masters, prefix)
+    spares = dict((name, (master, netlist.pins(name))) for name, master in masters.items() if name.startswith(prefix))
+    idle = idle_spares(used, spares, prefix, {settings["spare_tie_low"], settings["spare_tie_high"]})
+    return used, len(spares), idle
+
+
+def flush(netlist_path, chains_path, work, used_path=None, quiet=False):
     """Runs the check and returns the exit status and the verdicts of failing chains."""
     lines = []
     say = lines.append if quiet else print
@@ -217,7 +232,10 @@ def flush(netlist_path, chains_path, work, quiet=False):
 
     chains = read_chains(chains_path)
     netlist = Netlist(netlist_path)
-    flop_count, spare_count, problems = structure(netlist, chains, spare_prefix())
+    prefix = spare_prefix()
+    used, spare_cells, idle = spares_in_use(netlist, used_path, prefix)
+    flop_count, spare_count, problems = structure(netlist, chains, prefix, used)
+    problems += idle
 
     longest = max(chain["length"] for chain in chains)
     cycles = 2 * longest + 128
@@ -234,6 +252,8 @@ def flush(netlist_path, chains_path, work, quiet=False):
     say("%d chains, %d scan flops, %d shift cycles at %d MHz, simulation %.1f s"
         % (len(chains), flop_count, cycles, SHIFT_MHZ, seconds))
     say("%d spare flops left out" % spare_count)
+    say("spares: %d in use, %d unused (%s)" % (len(used), spare_cells - len(used),
+                                               os.path.basename(used_path) if used_path else "no list of spares in use"))
     failing = {}
     for chain, pattern, seen in zip(chains, patterns, columns):
         passed, verdict = judge(chain, pattern, seen)
@@ -276,11 +296,11 @@ def broken_copies(netlist_path, chains_path, work):
     return copies
 
 
-def demonstrate(netlist_path, chains_path, work):
+def demonstrate(netlist_path, chains_path, work, used_path=None):
     os.makedirs(work, exist_ok=True)
     status = PASS
     for name, path, broken, what in broken_copies(netlist_path, chains_path, work):
-        result, failing = flush(path, chains_path, os.path.join(work, name), quiet=True)
+        result, failing = flush(path, chains_path, os.path.join(work, name), used_path, quiet=True)
         refused = result == FAIL and list(failing) == [broken]
         print("bad input %s: in chain %d %s" % (name, broken, what))
         for line in failing.values():
@@ -300,6 +320,8 @@ def main():
     parser.add_argument("--chains", default=os.environ.get("CHAINS"),
                         help="chain order (default: scan_chains.txt beside the netlist)")
     parser.add_argument("--work", default="build/checks/scan_flush", help="folder of the run")
+    parser.add_argument("--spares-used", metavar="FILE",
+                        help="spares that an ECO wired up (CSV); without it no spare is in use")
     parser.add_argument("--bad", action="store_true",
                         help="run the check on broken copies, which it must refuse")
     args = parser.parse_args()
@@ -309,9 +331,9 @@ def main():
     chains = args.chains or os.path.join(os.path.dirname(args.netlist), "scan_chains.txt")
     try:
         if args.bad:
-            return demonstrate(args.netlist, chains, args.work)
-        return flush(args.netlist, chains, args.work)[0]
-    except (CannotRun, SettingError, OSError, ValueError) as error:
+            return demonstrate(args.netlist, chains, args.work, args.spares_used)
+        return flush(args.netlist, chains, args.work, args.spares_used)[0]
+    except (CannotRun, ListError, SettingError, OSError, ValueError) as error:
         print("SCAN FLUSH FAIL: the check could not run: %s" % error)
         return CANNOT_RUN
 

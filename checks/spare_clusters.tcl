@@ -1,4 +1,4 @@
-# Spare clusters of a layout and the unit of each, for the layout checks
+# Spare clusters of a layout, the unit of each and the spares in use, for the checks
 
 # A cluster is named by its prefix (spare_c00 for spare_c00_05_nand2_1). Its
 # unit is the one of spare_units with the most cells within spare_unit_reach
@@ -90,4 +90,122 @@ proc spare_clusters {block} {
         dict set result $cluster [list $best $cx $cy [dict get $members $cluster]]
     }
     return $result
+}
+
+proc spare_cluster_of {inst} {
+    if {[regexp "^([string map {. \\.} $::spare_prefix]c\[0-9\]+)_" [$inst getName] - cluster]} {
+        return $cluster
+    }
+    return ""
+}
+
+# A spare is idle while every pin that has a net sits on a tie net of its own
+# cluster, so its inputs are tied and its outputs open.
+proc spare_idle {inst} {
+    set cluster [spare_cluster_of $inst]
+    set ties [list $::spare_tie_low $::spare_tie_high]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} {
+            return 0
+        }
+        set tied 0
+        foreach other [$net getITerms] {
+            set driver [$other getInst]
+            if {[$other isOutputSignal] && [[$driver getMaster] getName] in $ties
+                    && [spare_cluster_of $driver] eq $cluster} {
+                set tied 1
+            }
+        }
+        if {!$tied} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Spares in use
+# The ECO stage lists the spares that it wires up, one row each under the
+# header instance,cell,cluster,use, and EDISTO_SPARES_USED names that file.
+# Without it no spare is in use. Returns a dict of instance name to use, and
+# stops with an error on a list that cannot stand for the layout.
+proc spares_used {block} {
+    set used [dict create]
+    if {![info exists ::env(EDISTO_SPARES_USED)] || $::env(EDISTO_SPARES_USED) eq ""} {
+        return $used
+    }
+    set path $::env(EDISTO_SPARES_USED)
+    if {![file isfile $path]} {
+        error "no list of spares in use at $path"
+    }
+    if {[catch {open $path} channel]} {
+        error "cannot read $path: $channel"
+    }
+    set lines [split [read $channel] \n]
+    close $channel
+
+    set header ""
+    set number 0
+    foreach line $lines {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {$header eq ""} {
+            set header $line
+            if {$header ne "instance,cell,cluster,use"} {
+                error "$path: header '$header', expected instance,cell,cluster,use"
+            }
+            continue
+        }
+        set fields [split $line ,]
+        if {[llength $fields] < 4} {
+            error "$path line $number: '$line' has fewer than four fields"
+        }
+        lassign $fields name cell cluster
+        set use [string trim [join [lrange $fields 3 end] ,] {" }]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "$path line $number: $name is not in the layout"
+        }
+        if {![string match "${::spare_prefix}*" $name]} {
+            error "$path line $number: $name is not a spare (${::spare_prefix}*)"
+        }
+        if {[[$inst getMaster] getName] ne $cell} {
+            error "$path line $number: $name is a [[$inst getMaster] getName], listed as $cell"
+        }
+        if {[spare_cluster_of $inst] ne $cluster} {
+            error "$path line $number: $name belongs to [spare_cluster_of $inst], listed under $cluster"
+        }
+        if {[dict exists $used $name]} {
+            error "$path line $number: $name is listed twice"
+        }
+        dict set used $name $use
+    }
+    if {$header eq ""} {
+        error "$path is empty"
+    }
+    if {![dict size $used]} {
+        error "$path lists no spare"
+    }
+    return $used
+}
+
+# Listed spares that are still idle
+proc spares_used_idle {block used} {
+    set idle {}
+    foreach name [dict keys $used] {
+        if {[spare_idle [$block findInst $name]]} {
+            lappend idle "$name is listed as in use ([dict get $used $name]) but its inputs are tied and its outputs open"
+        }
+    }
+    return $idle
+}
+
+proc spares_used_source {} {
+    if {![info exists ::env(EDISTO_SPARES_USED)] || $::env(EDISTO_SPARES_USED) eq ""} {
+        return "no list of spares in use"
+    }
+    return [file tail $::env(EDISTO_SPARES_USED)]
 }

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""List of the spare cells of a placed or routed layout, one CSV row per cell."""
+"""List of the spare cells of a placed or routed layout, one CSV row per cell.
+
+The list of spares that an ECO uses is read here too, for the checks.
+"""
 
 import argparse
 import csv
@@ -9,12 +12,11 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from flow_settings import SettingError, read_settings, setting, spare_prefix, words
+from flow_settings import SettingError, read_settings, spare_prefix, words
 
-# The unit rule of checks/spare_clusters.tcl, which the layout check applies
-UNIT_REACH_UM = float(setting("spare_unit_reach"))
 TURNED = {"W", "E", "FW", "FE"}
 COLUMNS = ["cluster", "unit", "instance", "cell", "kind", "x_um", "y_um", "orientation"]
+USED_COLUMNS = ["instance", "cell", "cluster", "use"]
 
 
 class ListError(Exception):
@@ -98,6 +100,8 @@ def kind_of(master, settings):
 def spare_rows(components, sizes, settings, prefix):
     cluster_pattern = re.compile(r"^(%sc\d+)_" % re.escape(prefix))
     units = words(settings["spare_units"])
+    # The unit rule of checks/spare_clusters.tcl, which the layout check applies
+    reach = float(settings["spare_unit_reach"])
 
     # Clusters and their centres
     clusters = defaultdict(list)
@@ -131,8 +135,7 @@ def spare_rows(components, sizes, settings, prefix):
         x0, y0, x1, y1 = box(component, sizes)
         x, y = (x0 + x1) / 2, (y0 + y1) / 2
         for cluster, (cx, cy) in centres.items():
-            if abs(x - cx) <= UNIT_REACH_UM and abs(y - cy) <= UNIT_REACH_UM \
-                    and math.hypot(x - cx, y - cy) <= UNIT_REACH_UM:
+            if abs(x - cx) <= reach and abs(y - cy) <= reach and math.hypot(x - cx, y - cy) <= reach:
                 counts[cluster][unit] += 1
     unit_of = {}
     for cluster in clusters:
@@ -150,6 +153,75 @@ def spare_rows(components, sizes, settings, prefix):
     return rows, unit_of
 
 
+# Spares in use
+def cluster_of(name, prefix):
+    match = re.match(r"^(%sc\d+)_" % re.escape(prefix), name)
+    return match.group(1) if match else ""
+
+
+def read_spares_used(path, masters, prefix):
+    """Spares that an ECO wired up, from its list: a dict of instance name to use.
+
+    masters maps every instance of the layout to its cell. Without a path no
+    spare is in use. A list that cannot stand for the layout raises ListError.
+    """
+    if path is None:
+        return {}
+    if not os.path.isfile(path):
+        raise ListError(f"no list of spares in use at {path}")
+    try:
+        with open(path, newline="") as handle:
+            lines = [(number, line) for number, line in enumerate(handle, 1)
+                     if line.strip() and not line.lstrip().startswith("#")]
+    except (OSError, UnicodeDecodeError) as error:
+        raise ListError(f"cannot read {path}: {error}")
+    if not lines:
+        raise ListError(f"{path} is empty")
+    header = next(csv.reader([lines[0][1]]))
+    if [field.strip() for field in header] != USED_COLUMNS:
+        raise ListError(f"{path}: header '{','.join(header)}', expected {','.join(USED_COLUMNS)}")
+    used = {}
+    for number, line in lines[1:]:
+        row = next(csv.reader([line]))
+        if len(row) < len(USED_COLUMNS):
+            raise ListError(f"{path} line {number}: '{line.strip()}' has fewer than four fields")
+        name, cell, cluster = (field.strip() for field in row[:3])
+        use = ",".join(row[3:]).strip()
+        if name not in masters:
+            raise ListError(f"{path} line {number}: {name} is not in the layout")
+        if not name.startswith(prefix):
+            raise ListError(f"{path} line {number}: {name} is not a spare ({prefix}*)")
+        if masters[name] != cell:
+            raise ListError(f"{path} line {number}: {name} is a {masters[name]}, listed as {cell}")
+        if cluster_of(name, prefix) != cluster:
+            raise ListError(f"{path} line {number}: {name} belongs to {cluster_of(name, prefix)}, listed under {cluster}")
+        if name in used:
+            raise ListError(f"{path} line {number}: {name} is listed twice")
+        used[name] = use
+    if not used:
+        raise ListError(f"{path} lists no spare")
+    return used
+
+
+def idle_spares(used, spares, prefix, tie_cells):
+    """Problems of listed spares that are still idle.
+
+    spares maps each spare to its cell and its pins' nets, as a netlist gives
+    them. A spare is idle while each of its pins is on a net of a tie cell of
+    its own cluster, since the netlist leaves open outputs out.
+    """
+    tie_nets = defaultdict(set)
+    for name, (master, pins) in spares.items():
+        if master in tie_cells:
+            tie_nets[cluster_of(name, prefix)].update(pins.values())
+    problems = []
+    for name, use in used.items():
+        _, pins = spares[name]
+        if all(net in tie_nets[cluster_of(name, prefix)] for net in pins.values()):
+            problems.append(f"{name} is listed as in use ({use}) but its inputs are tied and its outputs open")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
@@ -160,7 +232,7 @@ def main():
     try:
         settings = read_settings()
         prefix = spare_prefix()
-        for name in ("scan_twins", "spare_units", "spare_tie_low", "spare_tie_high"):
+        for name in ("scan_twins", "spare_units", "spare_unit_reach", "spare_tie_low", "spare_tie_high"):
             if name not in settings:
                 raise ListError(f"flow/common.tcl has no setting {name}")
         sizes = read_sizes(arguments.lef)
@@ -173,7 +245,8 @@ def main():
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     with open(arguments.out, "w", newline="") as handle:
         handle.write(f"# Generated by make spare-list (checks/spare_list.py) from {arguments.def_file}\n")
-        handle.write(f"# A cluster's unit has the most cells within {UNIT_REACH_UM:.0f} um of its centre,"
+        reach = float(settings["spare_unit_reach"])
+        handle.write(f"# A cluster's unit has the most cells within {reach:.0f} um of its centre,"
                      " and x_um and y_um give a cell's lower-left corner\n")
         writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(COLUMNS)
