@@ -256,8 +256,11 @@ $(SPARES_PICTURE): $(BUILD)/final.def flow/spares_picture.py
 
 # Clock tree, routing, the routing ECO and finishing, with stamps as for the
 # stages above. These stages time both corners in one session, with the settings
-# of flow/corners.tcl.
+# of flow/corners.tcl. The release 1.4 ECO's folder (ECO_MODE) has its own
+# final stage in their place (eco/eco2.mk).
 ROUTE_FLOW = flow/corners.tcl $(FLOW_SDC)
+
+ifndef ECO_MODE
 
 $(STAMPS)/cts.sum: $(BUILD)/place.odb $(ROUTE_FLOW) flow/scan_order.tcl
 $(STAMPS)/route.sum: $(BUILD)/cts.odb $(ROUTE_FLOW) tools/route_repair.tcl
@@ -277,6 +280,7 @@ $(BUILD)/cts.odb $(BUILD)/route.odb $(BUILD)/eco.odb $(BUILD)/final.odb:
 # Finishing also writes the final DEF, netlist and parasitics.
 $(BUILD)/cts.def $(BUILD)/scan_chains_cts.txt: $(BUILD)/cts.odb ;
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
+endif
 
 # Hand-off views: the GDS, a Liberty model for each corner in a session of its
 # own, and the LEF abstract and functional SDC, written in the slow corner's session

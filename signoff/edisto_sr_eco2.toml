@@ -37,6 +37,14 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Nets routed again: the 33 signal nets whose pins the plan changes (17 new, 16
+# existing), the tie nets of the six clusters that supply the spares (7 each),
+# and one neighbour for each new net that the router may move aside
+# (doc/spec.rst, Release 1.4 as a metal-only ECO)
+[[goal]]
+figure = "nets_rerouted"
+max = 92
+
 # The kit's own Liberty of the SRAMs: the flow platform's copies give A_DOUT a
 # capacitance limit a thousand times too small (6.4e-14 pF against 0.064 pF).
 [[macro]]
