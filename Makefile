@@ -312,7 +312,7 @@ $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP).sdc: $(BUILD)/views/$(TOP)_slow.
 HANDOFF = $(BUILD)/handoff
 MODES = func shift
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _pg.v .spef $(CORNERS:%=_%.lib) $(MODES:%=_%.sdc))
-HANDOFF_TABLES = $(addprefix $(HANDOFF)/,power.txt power_ratios.txt pins.rst port_timing.rst spare_list.csv)
+HANDOFF_TABLES = $(addprefix $(HANDOFF)/,power.txt power_ratios.txt pins.rst port_timing.rst spare_list.csv scan_chains.txt)
 ports_check = python3 checks/ports_check.py --top $(TOP) --lef $(1)/$(TOP).lef --netlist $(1)/$(TOP).v \
 	--supply-netlist $(1)/$(TOP)_pg.v $(foreach corner,$(CORNERS),--liberty $(1)/$(TOP)_$(corner).lib)
 
@@ -333,7 +333,8 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_TABLES)
 		power_ratios.txt "idle and quarter power against full load, and the share of gated flops" \
 		ports_check.txt "ports of the LEF, both netlists and the three models compared" \
 		"pins.rst, port_timing.rst" "pin and port timing tables of the integration notes" \
-		spare_list.csv "spare cells of the final layout by cluster and unit, with cell, kind and place"; \
+		spare_list.csv "spare cells of the final layout by cluster and unit, with cell, kind, place and use" \
+		scan_chains.txt "scan chains of the final netlist, each from its scan_in to its scan_out port"; \
 	echo; \
 	printf '%s\n' "The SPEF was extracted once, with the flow platform's rcx_patterns.rules. These" \
 		"extraction rules of the kit are nominal only. The flow's final timing reads the SPEF" \
@@ -356,8 +357,10 @@ $(HANDOFF)/$(TOP).v: $(BUILD)/final.v
 $(HANDOFF)/$(TOP).spef: $(BUILD)/final.spef
 $(HANDOFF)/power.txt: $(BUILD)/power/power.txt
 $(HANDOFF)/spare_list.csv: $(BUILD)/reports/spare_list.csv
+$(HANDOFF)/scan_chains.txt: $(if $(ECO_MODE),$(BUILD)/scan_chains_eco.txt,$(BUILD)/scan_chains_cts.txt)
 
-$(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef $(HANDOFF)/power.txt $(HANDOFF)/spare_list.csv:
+$(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef $(HANDOFF)/power.txt $(HANDOFF)/spare_list.csv \
+		$(HANDOFF)/scan_chains.txt:
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -398,7 +401,7 @@ $(HANDOFF)/port_timing.rst: $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_fast.li
 # passes only if the list refuses it.
 SPARE_LIST = $(BUILD)/reports/spare_list.csv
 CELL_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-spare_list = python3 checks/spare_list.py --lef $(CELL_LEF) --def $(1) --out $(2)
+spare_list = python3 checks/spare_list.py --lef $(CELL_LEF) --def $(1) --out $(2) $(if $(SPARES_USED),--spares-used $(SPARES_USED))
 
 .PHONY: spare-list spare-list-bad
 
@@ -477,11 +480,13 @@ early: $(BUILD)/place.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def -j $(THREADS)
 
 # The whole sign-off, once every stage to GDS, the hand-off views and the
-# project's own checks of the routed design have passed
+# project's own checks of the routed design have passed; then release 1.4's ECO
+# on that layout, with its own checks and sign-off
 signoff: gds views handoff reset-check eqcheck eqcheck-route clock-report macro-paths layout-check \
 		power-ratios trace-compare spare-dont-touch spare-list
 	$(MAKE) --no-print-directory scan-flush reset-xsim CHECK_NETLIST=$(BUILD)/final.v
 	signoff run signoff/$(TOP).toml
+	$(MAKE) --no-print-directory eco2-signoff
 
 # Supply feed points for the static drop, from the routed DEF (a committed,
 # generated file that the sign-off configuration includes)
@@ -526,7 +531,8 @@ POWER_RUNS = workload idle quarter
 POWER_LIBERTY = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 power_report = EDISTO_POWER_DIR=$(1) EDISTO_POWER_DEF=$(POWER_DEF) EDISTO_POWER_SPEF=$(POWER_SPEF) \
 	$(call pnr_run,checks/power.tcl,$(1)/report.log) > /dev/null || (tail -20 $(1)/report.log; false)
-power_ratios = python3 checks/power_ratios.py --report $(1) --netlist $(POWER_NETLIST) --liberty $(POWER_LIBERTY)
+power_ratios = python3 checks/power_ratios.py --report $(1) --netlist $(POWER_NETLIST) --liberty $(POWER_LIBERTY) \
+	$(if $(SPARES_USED),--spares-used $(SPARES_USED))
 
 .PHONY: power power-ratios power-ratios-bad
 
@@ -585,7 +591,8 @@ bench:
 
 # Continuous integration; every step runs, and the tally is the last line
 CI_STEPS = model-check bench trace-compare trace-compare-bad reset-check reset-check-bad place layout-check \
-	layout-check-bad spare-dont-touch-bad eqcheck-place early scan-flush scan-flush-bad reset-xsim reset-xsim-bad
+	layout-check-bad spare-dont-touch-bad eqcheck-place early scan-flush scan-flush-bad reset-xsim reset-xsim-bad \
+	eco2-model-check eco2-bench
 
 ci:
 	@passed=0; failed=0; \

@@ -11,7 +11,7 @@ ECO_PATCHES = $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/*.v)))
 ECO_BENCH = $(patsubst tb/%,$(ECO_SRC)/tb/%,$(wildcard tb/*.sv))
 ECO_VARS = ECO_MODE=1 BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" BENCH="$(ECO_BENCH)" BENCH_INC=$(ECO_SRC)/tb \
-	MODEL_DIR=$(ECO_SRC)/model
+	MODEL_DIR=$(ECO_SRC)/model SPARES_USED=$(ECO_BUILD)/reports/spares_used.csv
 
 .PHONY: eco2-src eco2-bench
 
@@ -48,7 +48,7 @@ $(ECO_BUILD)/terms.tcl: $(BUILD)/final.v eco/find_terms.py
 		|| (cat $(@:.tcl=.log); false)
 	cat $(@:.tcl=.log)
 
-.PHONY: eco2 eco2-terms-bad
+.PHONY: eco2 eco2-terms-bad eco2-signoff
 
 eco2-terms-bad: $(BUILD)/final.v
 	@mkdir -p $(ECO_BUILD)/checks
@@ -80,6 +80,16 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds.py
 		|| (tail -20 $(ECO_BUILD)/logs/gds.log; false)
 
 eco2: $(ECO_BUILD)/final.gds
+
+# The ECO's project checks on its layout, with those of the spares in use and
+# their bad inputs, then its sign-off
+ECO_CHECKS = reset-check eqcheck eqcheck-route macro-paths trace-compare handoff
+
+eco2-signoff: eco2 $(ECO_SRC)/patched
+	$(MAKE) --no-print-directory $(ECO_VARS) $(ECO_CHECKS)
+	$(MAKE) --no-print-directory eco2-checks eco2-checks-bad eco2-terms-bad
+	$(MAKE) --no-print-directory $(ECO_VARS) reset-xsim CHECK_NETLIST=$(ECO_BUILD)/final.v
+	signoff run signoff/$(TOP)_eco2.toml
 
 include eco/eco2_checks.mk
 

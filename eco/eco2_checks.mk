@@ -13,9 +13,9 @@ ECO2_CHECKS = $(ECO2_DIR)/checks
 ECO2_LOGS = $(ECO2_DIR)/logs
 ECO2_POWER = $(ECO2_DIR)/power
 
-# Spares left off the bad copies of the list: the first flop and the first OR gate
+# Spares left off the bad copies of the list: the first flop and the first NAND gate
 ECO2_FLOP_CELL = sg13g2_sdfrbpq_1
-ECO2_GATE_CELL = sg13g2_or2_1
+ECO2_GATE_CELL = sg13g2_nand2_1
 ECO2_NO_FLOP = $(ECO2_CHECKS)/spares_used_no_flop.csv
 ECO2_NO_GATE = $(ECO2_CHECKS)/spares_used_no_gate.csv
 
