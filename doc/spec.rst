@@ -571,7 +571,7 @@ the fields, reset values and access rules.
      - ENABLE and the two interrupt enables
    * - 0x0004
      - ``STATUS``
-     - BUSY and three sticky event bits
+     - BUSY and four sticky event bits (three before release 1.4)
    * - 0x0008
      - ``WIDTH``
      - Frame width, 2 to 320
@@ -988,6 +988,9 @@ smaller than it. The ECO's other kinds (58 cells) are built from the mix:
    * - ``nand2b_1`` (4), ``nor2b_1`` (2)
      - An inverter on the inverted input, into ``nand2`` or ``nor2``
 
+Release 1.4 is the first fix made from the spares. It takes 17 of them, as the section
+Release 1.4 as a metal-only ECO gives.
+
 Clock trees
 ~~~~~~~~~~~
 
@@ -1067,6 +1070,258 @@ straps, with the block's supply pins on TopMetal1 for the chip's TopMetal2, whic
 block leaves free. Each macro gets Metal5 straps across its Metal4 supply pins. Static
 drop is at most 3% on each rail, fed at the points where the chip's TopMetal2 straps
 would cross.
+
+Release 1.4 as a metal-only ECO
+-------------------------------
+
+Release 1.4 adds ``STATUS.LIMITED`` (bit 4, sticky, W1C), which is set when the packer
+clamps a detail sample (:doc:`interface`, section Registers). We make it on release
+1.3's final database (commit 0c49148), fill included, from the spare cells that release
+1.3 placed. No cell is added, removed, moved or resized. The ECO connects spare and
+existing pins to new or existing nets and routes the changed nets again, so the base
+layers stay those of release 1.3 and only metal and via masks change.
+
+The function is release 1.3's RTL with ``eco/rtl.patch``, which ``make eco2-src``
+applies to a copy of the sources in ``build/edisto_sr_eco2/src``. The ECO's bench runs
+on that copy, and the ECO's routed netlist must be equivalent to it. The patch gives the
+overlap-add one output and the registers one flop:
+
+::
+
+    detail_clamped = combining & (first_clamped | (pass_two_rows & second_clamped))
+    status_limited <= detail_clamped | (status_limited & !(write_status & req_wdata[4]))
+
+``status_limited`` sits on ``control_clk`` with the other sticky bits, so
+``detail_clamped`` also joins the enable of ``u_control_gate``. A register read of
+``STATUS`` returns it as bit 4.
+
+The stage is ``eco/eco2.tcl``, run by ``make eco2``. Besides the final database, DEF,
+netlist and parasitics it writes three lists into ``build/edisto_sr_eco2``. The change
+list ``reports/eco2_changes.csv`` has every spare taken, net created, pin moved and
+``dont_touch`` cleared. ``reports/spares_used.csv`` names the spares in use, and the
+spare checks read it. ``scan_chains_eco.txt`` is the new chain order.
+
+Terms in the netlist
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's netlist is flat, and synthesis and repair gave most of its nets made-up
+names, so the stage cannot find the clamp and decode terms by name.
+``eco/find_terms.py`` finds them by function. It sets the registers of the combine stage
+and of the register decode to 16,384 random states at once, evaluates every net in the
+cones of the registers that use a term, and compares each net with the term as the RTL
+computes it. A net matches if it equals the term, in the polarity asked for, on every
+state, and of several matches the one with the fewest loads is taken. ``make
+eco2-terms-bad`` searches with a limit one too high and with a register access that never
+happens, and passes only if the search fails. On release 1.3's netlist it found
+(``build/edisto_sr_eco2/terms.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Net
+     - Loads in release 1.3
+   * - First sample clamped, inverted
+     - ``u_overlap._0929_``
+     - 2
+   * - Second sample clamped
+     - ``u_overlap._1161_``
+     - 7
+   * - Register access
+     - ``net12349``, the output of a repair buffer (``u_regs._0012_`` and ``net10426``
+       match too, with 2 and 8 loads)
+     - 1
+   * - Write to ``STATUS`` with ``cfg_wstrb[0]``, inverted
+     - ``u_regs._0653_``
+     - 3
+
+The other nets are found by instance. ``combining`` is the enable of
+``u_overlap.u_first_pack_gate`` (net ``_2740_``), and ``combining & pass_two_rows`` is
+the enable of ``u_overlap.u_second_pack_gate`` (``u_overlap.u_second_pack_gate._01_``).
+The old enable of ``u_regs.u_control_gate`` is ``u_regs.u_control_gate._04_``, and bit 4
+of ``u_axil.req_wdata`` and bits 2 to 4 of ``u_axil.read_address`` are register outputs
+(``_0484_`` and ``_0462_`` to ``_0464_``).
+
+Event
+~~~~~
+
+The event is taken in the combine stage, in the cycle in which the packer takes the two
+clamped pixels. The second pixel is written only in a pass over two rows, and in the
+first and the closing pass its clamp term comes from sums that are never written, so it
+must be masked. The enable of ``u_second_pack_gate`` is exactly ``combining &
+pass_two_rows``, so one ``a22oi`` forms the inverted event from the two gate enables and
+the two clamp terms. The first term is taken in the inverted form in which the search
+found it, through a spare inverter. Both cells are in ``spare_c25``, at the overlap-add.
+The inverted event then runs about 1.2 mm west to ``u_regs`` through four ``buf_4``
+repeaters, in ``spare_c25``, ``spare_c24``, ``spare_c07`` and ``spare_c32``.
+
+Flag, clear and read
+~~~~~~~~~~~~~~~~~~~~
+
+The flag is the spare flop ``spare_c31_00_sdfrbpq_1``. Its clear goes to the nearest
+core reset net of ``u_regs`` with a free load (``net7524``), and its scan enable to the
+nearest net of the scan-enable tree with one (``net4305``). An inverter on
+``req_wdata[4]`` and an ``o21ai`` with the inverted ``STATUS`` write give the held flag,
+inverted, and a ``nand2`` of that and the inverted event drives the flag's D. An event in
+the cycle of a clear therefore leaves the bit set, as for the other sticky bits.
+
+The read changes the D input of ``u_regs.ack_rdata[4]`` to its old value
+(``u_regs._0189_``) or the flag when a register access reads index 1. The response
+register loads only for reads (the enable of ``u_response_gate`` holds ``!req_write``),
+so the index can come from the read address alone, and the stage needs neither the
+write address nor the request's direction. Register access needs the idle state and a
+table read completes in the table state, so the two are never high together. The upper
+table halves at 0x1004, 0x2004 and 0x8004, whose bits 4 to 2 are those of ``STATUS``,
+and refused reads therefore never show the bit. A ``nor2`` of address bits 4 and 3, an
+``and2`` of register access and bit 2 and a second ``and2`` form the select, and an
+``a21oi`` with an inverter forms the new D.
+
+Clock of the flag
+~~~~~~~~~~~~~~~~~
+
+``control_clk`` only runs while ``control_active`` is high, so an event alone would find
+``u_control_gate`` shut. The gate's enable becomes ``control_active`` or the event,
+through a spare inverter on the old enable and a ``nand2`` with the inverted event. The
+two cells are in ``spare_c11``, the cluster beside the gate. The gate hangs on the free
+registers' tree and sees the clock 1.40 ns after the edge at the slow corner, against
+2.07 ns at the combine stage, and the event arrives late in the cycle, so this enable is
+the ECO's one tight path. With the enable formed in ``spare_c31`` beside the flag, the
+extra wire to the gate and back left -0.02 ns there in the flow's timing (run e12).
+
+A new sink must keep the core skew within 0.6 ns on both sides. Release 1.3's core sinks
+arrive from 1.841 ns (the dictionary's clock pin) to 2.367 ns at the slow corner, so a
+new sink may arrive from 2.367 - 0.6 = 1.767 ns to 1.841 + 0.6 = 2.441 ns. The stage
+takes the leaf of ``control_clk`` nearest the flag with fewer than eight loads whose
+arrival lies in that window, and refuses to go on if there is none. The leaf is
+``clknet_leaf_4_u_regs__0002_``, with its driver 37 um from the flag and six loads. It
+arrives at 2.205 ns, measured on release 1.3's layout before the ECO was routed.
+
+Scan
+~~~~
+
+Six core chains of release 1.3 have 815 flops and one, chain 3, has 814. The flag joins
+chain 3, so every core chain has 815 flops and a full load still takes 815 cycles. The
+stage puts it into the link of chain 3 nearest to it, between
+``u_order_gate.hold[0]`` and ``u_order_gate.open_q`` (133 um of links), and moves two scan
+inputs: the flag's takes the Q net of ``hold[0]`` and that of ``open_q`` takes the
+flag's Q. No spare clock gate is used, so no gate's test enable has to join
+``scan_en``.
+
+Spare cells in use
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Spare cells
+     - Cluster
+   * - Event
+     - ``inv_1`` on the first clamp term, ``a22oi_1``
+     - ``spare_c25``
+   * - Repeaters of the event
+     - four ``buf_4``
+     - ``spare_c25``, ``spare_c24``, ``spare_c07``, ``spare_c32``
+   * - Enable of ``u_control_gate``
+     - ``inv_1`` on the old enable, ``nand2_1``
+     - ``spare_c11``
+   * - Flag and its next state
+     - ``sdfrbpq_1``, ``inv_1`` on ``req_wdata[4]``, ``o21ai_1``, ``nand2_1``
+     - ``spare_c31``
+   * - Read select
+     - ``nor2_1`` and ``and2_1``, then ``and2_1``
+     - ``spare_c31``, then ``spare_c32``
+   * - Response bit 4
+     - ``a21oi_1``, then ``inv_1``
+     - ``spare_c31``, then ``spare_c32``
+
+That is 17 of the 980 spares, from six clusters: ``spare_c25`` and ``spare_c24`` in the
+overlap-add's region, ``spare_c07`` in the regression's, ``spare_c31`` and ``spare_c32``
+in that of ``u_regs`` and ``spare_c11`` in the search's. The other 963 stay tied. The
+stage clears the ``dont_touch`` of each spare it takes and of the tie nets that the
+spare's inputs come off, 17 of the 245 tie nets.
+
+Every connection must keep its net within the fanout limit of 8, and the stage refuses a
+connection to a net that already has eight loads. After the ECO two existing nets are at
+the limit, the second clamp term ``u_overlap._1161_`` and the scan-enable net
+``net4305``, each 7 before. The clock leaf and the reset net have 7, and no new net has
+more than 3 (the flag's output).
+
+Timing
+~~~~~~
+
+The event's path ends at the gate's enable. It starts at the combine stage's
+``u_overlap.combine_read``, runs through the clamp logic to the second clamp term, which
+goes to the ``a22oi`` without a buffer, and through the four repeaters to the
+``nand2``. In the sign-off's timing of run e13, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - ns
+   * - Clock at ``u_overlap.combine_read``
+     - 2.069
+   * - Second clamp term (``u_overlap._1161_``)
+     - 8.470
+   * - Inverted event (``a22oi``)
+     - 8.716
+   * - After the four repeaters
+     - 9.753
+   * - Arrival at ``u_regs.u_control_gate.u_cell/GATE``
+     - 10.017
+   * - Next edge 9.43 plus the gate's clock 1.401
+     - 10.831
+   * - Required, after 0.300 of uncertainty, 0.055 of reconvergence and 0.250 of setup
+     - 10.336
+   * - Slack
+     - +0.319
+
+The flow's own timing of the routed ECO reads +0.46 ns on this path. The flag's D has
++1.22 ns there, because its clock arrives later, behind the gate and the leaf.
+
+The new short paths are the two scan links, the three inputs of the ``o21ai`` into the
+flag and the two into the ``a21oi`` before ``ack_rdata[4]``. The stage times each at the
+fast corner on placement estimates and puts a spare delay cell in front of an endpoint
+that has less than the routing stage's margin of 0.08 ns, counting the cells per path.
+The clusters of ``u_regs`` hold only one delay cell each, so ``spare_c30``, ``spare_c22``
+and ``spare_c23`` supply after them. No path needed one. The least hold was 0.134 ns, at
+the flag's scan input, and the routed layout gives 0.13 ns there in the flow's timing.
+
+Routing and its bound
+~~~~~~~~~~~~~~~~~~~~~
+
+The stage takes out the wires of every net whose pins changed, routes those nets
+incrementally with the routing stage's layer adjustments and routes them in detail. The
+antenna check found no violation, so no spare diode was used. The stage then compares
+every cell's master, place, orientation and status with release 1.3's database and stops
+on any difference.
+
+The sign-off of the ECO (``signoff/edisto_sr_eco2.toml``) holds the base layers, pins,
+pin order and outline of release 1.3's final DEF, allows no cell added, removed, moved
+or resized, and bounds the nets routed again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets that may be routed again
+     - Count
+   * - New signal nets
+     - 17
+   * - Existing signal nets whose pins change
+     - 16
+   * - Tie nets of the six clusters that supply spares, seven each
+     - 42
+   * - A neighbour for each new net, which the router may move aside
+     - 17
+   * - Bound (``nets_rerouted``)
+     - 92
+
+The first three rows are the plan's counts of the nets it changes or may change, and the
+last allows one neighbour per new net. The bound was written down after the stage's first
+two trial runs (runs e12 and e13), which measured 60 nets, and not before the first run.
+It is derived from the plan's counts alone, not from those runs. The 60 nets are the 33
+signal nets, the 17 tie nets that lost a load and 10 neighbours.
 
 Power
 -----
