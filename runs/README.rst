@@ -10,6 +10,10 @@ database (``e01_e09_eco1.rst``). Its routing is incremental, so no overflow is r
 Row e11 is no new run but release 1.2's record of the ECO's method, bound and results
 (``e11_release_1_2_eco.rst``), with run e10's figures.
 
+Rows e12 to e14 are the runs of release 1.4's ECO stage on release 1.3's final layout
+(``e12_e14_eco2.rst``). Its routing is incremental, so the overflow column gives what the
+incremental global route reported.
+
 Row b08 is release 1.3, commit 0c49148, built from a clean checkout
 (``b08_release.rst``). Rows b01 to b07 built the release 1.3 base from the folded RTL, first alone and then
 with spare cells (``b01_b07_base.rst``). Row b05 is a set of trials of the tree stage
@@ -572,3 +576,30 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
        second round), none over free tracks
      - 0 (router and sign-off deck)
      - 771,670 (757,509 without spares)
+   * - e12
+     - working tree before 2778399, not committed
+     - ECO stage on release 1.3's final layout: 18 spares, 50 nets routed again
+     - -0.02 (flow, at ``u_control_gate``'s enable)
+     - -0.02
+     - +0.08 (flow)
+     - none reported by the incremental route
+     - 0 (router)
+     - 771,670 (no cell changed)
+   * - e13
+     - working tree before 2778399, not committed (2778399 adds e14's window check)
+     - ECO stage, enable in ``spare_c11``: 17 spares, 50 nets; partial sign-off
+     - +0.319 (sign-off)
+     - 0
+     - +0.022 (sign-off)
+     - none reported by the incremental route
+     - 0 (router)
+     - 771,670 (no cell changed)
+   * - e14
+     - 2778399
+     - ECO stage with the clock window check (same wires as e13); spare checks
+     - +0.319 (sign-off, e13)
+     - 0
+     - +0.022 (sign-off, e13)
+     - none reported by the incremental route
+     - 0 (router)
+     - 771,670 (no cell changed)
