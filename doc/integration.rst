@@ -4,10 +4,84 @@ Integration notes
 ``edisto_sr`` is one flat hard macro of 2328.48 x 1663.20 um with eight SRAMs inside, its
 own clock trees, a power grid up to TopMetal1 and full scan. These notes give what the chip
 team needs to place it, connect it and time it. What is seen at the ports and registers is
-in :doc:`interface`. The current release is 1.3, and the sections Release 1.3, Clocks and
-Port timing give the figures of its clean-checkout build (run b08). Other figures below
+in :doc:`interface`. The current release is 1.3, and release 1.4 changes it in the metal
+layers alone (section Release 1.4). The sections Release 1.3, Clocks and Port timing give
+the figures of release 1.3's clean-checkout build (run b08). Other figures below
 come from run r39, the clean-checkout build of release 1.1 (commit 6031301), where a
 section says so; release 1.3 has the same outline, pins, grid and supply pins.
+
+Release 1.4
+-----------
+
+Release 1.4 adds ``STATUS.LIMITED``, bit 4, which is set when the packer clamps a detail
+sample and cleared by a W1C write of bit 4 or a core reset (:doc:`interface`, section
+Registers). ``cfg_irq`` keeps its rule, and every other port and register bit behaves as
+in release 1.3, so a driver that never reads bit 4 sees no change. The bit is made on
+release 1.3's final layout from its spare cells (:doc:`spec`, section Release 1.4 as a
+metal-only ECO). For the chip, against release 1.3:
+
+- Only metal and via masks change. Every cell keeps its master, place and orientation,
+  and the outline, the pins and their order and the supply straps are those of release
+  1.3, which the ECO's sign-off checks (``frozen``). Against release 1.3's DEF only
+  the nets differ, 17 new ones and 43 whose pins or wires changed. Their wires run on
+  Metal2 to Metal5 through Via1 to Via4, and Metal1 changes only where a Via1 lands on
+  a cell pin. TopVia1, TopMetal1 and the power grid are unchanged, so the masks that
+  change are Metal1 to Metal5 and Via1 to Via4.
+- The flag joins scan chain 3, which goes from 814 to 815 flops. Every core chain now
+  has 815 flops and chain 7 has 120, so a full load still takes 815 cycles. A test
+  program must take the chain order of the ECO, which the hand-off carries as
+  ``scan_chains.txt`` (``build/edisto_sr_eco2/scan_chains_eco.txt``).
+- ``spare_list.csv`` gains a column ``use``, which names what each spare taken by the
+  ECO does and is empty for the others. 17 spares are in use, in clusters
+  ``spare_c07``, ``spare_c11``, ``spare_c24``, ``spare_c25``, ``spare_c31`` and
+  ``spare_c32``, and 963 are unused. A later fix takes its cells from the unused ones.
+  The spares in use are no longer ``dont_touch`` inside the block, but a chip-level flow
+  must still leave every cell named ``spare_*`` in place, since those in use now carry
+  the bit.
+
+The ECO's trial runs have measured the figures below on the layout that release 1.4
+takes. Run e12 formed the gate enable in ``spare_c31`` beside the flag, and the flow's
+timing read -0.02 ns at the enable of ``u_regs.u_control_gate``. Run e13 formed it in
+``spare_c11`` beside the gate and took the second clamp term without a buffer, and run
+e14 added the stage's check of the clock window and gave the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (b08)
+     - Release 1.4
+     - Run
+   * - Worst setup slack, slow corner, sign-off
+     - +1.120 ns
+     - +0.319 ns, at the enable of ``u_regs.u_control_gate``
+     - e13
+   * - Worst hold slack, fast corner, sign-off
+     - +0.025 ns
+     - +0.022 ns
+     - e13
+   * - Cells added, removed, moved or resized
+     -
+     - 0
+     - e13
+   * - Nets routed again
+     -
+     - 60 (bound 92)
+     - e13
+   * - Slow arrival of the flag's clock leaf, before the ECO
+     -
+     - 2.205 ns (window 1.767 to 2.441 ns)
+     - e13, e14
+
+The other figures of release 1.4 come with its release run. Until then the sections
+Clocks and Port timing give those of release 1.3.
+
+``make eco2-handoff`` writes the views of the ECO's layout into
+``build/edisto_sr_eco2/handoff``, the same set as for release 1.3 (section Views): the
+GDS, the LEF, both netlists, the slow, typical and fast Liberty models, the SPEF, the SDC
+of each mode, ``power.txt`` with its three activity sets (netlist runs of the ECO's own
+testbench), ``power_ratios.txt``, ``ports_check.txt``, the pin and port timing tables,
+``scan_chains.txt``, ``spare_list.csv`` with its column ``use``, and ``README.txt``.
 
 Release 1.3
 -----------
@@ -130,7 +204,10 @@ repository.
    * - ``pins.rst``, ``port_timing.rst``
      - The pin and port timing tables below, generated from the views
    * - ``spare_list.csv``
-     - The spare cells, by cluster, unit, cell, kind and place
+     - The spare cells, by cluster, unit, cell, kind and place, and from release 1.4 the
+       use of each spare in use
+   * - ``scan_chains.txt``
+     - The order of each scan chain, from its ``scan_in`` to its ``scan_out`` port
    * - ``README.txt``
      - The commit the views were built from, and the notes of this section in short
 
