@@ -431,3 +431,115 @@ a fault there. The findings are numbered S1 to S7. Runs b01 to b06 are in
      - The layout check (55.73% of the core with the spares, 55.36% without, run b07)
        and the power-ratio check (97.96% gated, run b06).
 
+
+Review of the revision for release 1.4
+--------------------------------------
+
+Release 1.4 adds ``STATUS.LIMITED`` as a metal-only ECO on release 1.3's final database,
+made from its spare cells. The plan of the revision lists its own findings, numbered M1
+to M8, each with the fix and the test or run that covers it. The bench runs named
+``limited_*`` belong to the ECO's testbench, which ``make eco2-bench`` runs on the
+patched RTL, bench, model and cases in ``build/edisto_sr_eco2/src``. They run one after
+another in the bench run ``test=framing +then=limited``, and each prints ``CHECK NAME
+ok`` when it passes. Equivalence of the ECO's routed netlist with the patched RTL, in the
+ECO's sign-off (``signoff/edisto_sr_eco2.toml``), ties the layout to what the bench ran.
+Runs e12 to e14 are trial runs of the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - An event taken where the detail output register loads loses events and sets the
+       bit on stale terms. That register does not load in step with the combine stage,
+       so a clamp finished between two loads is missed, and a load reads clamp terms
+       that belong to no pixel being stored.
+     - serious
+     - The event is ``combining`` and (first pixel clamped, or ``pass_two_rows`` and
+       second pixel clamped), all from existing nets: the enables of the two pack
+       gates and the two clamp terms that ``eco/find_terms.py`` matched by function.
+     - ``limited_rate`` (one clamped sample at the sensor's pixel rate, with ``STATUS``
+       read through the frame), ``limited_within`` (frames within ±L leave the bit
+       clear), ``limited_abort`` (ENABLE cleared before the clamp's pixel, after it and
+       after its beat) and ``limited_pressure`` (order against FRAME_DONE, with the next
+       frame's clamp kept over the previous frame's end). Equivalence in the ECO's
+       sign-off, which proved 5,830 registers and 62 outputs equal to the synthesized
+       patched RTL.
+   * - M2
+     - The project's checks took every cell named ``spare_`` for an unused spare. On the
+       ECO's layout they would fail on each spare it wires, or leave the new flop out as
+       a clock sink and a chain member.
+     - serious
+     - The ECO stage writes the list of spares in use (``reports/spares_used.csv``,
+       release 1.4's spare list). The clock report, layout check, spare ``dont_touch``
+       check, scan flush and power-ratio check read it, judge a listed spare as an
+       ordinary cell and fail on a wired spare that the list lacks.
+     - Each check on the ECO's layout (``make eco2-checks``), and a bad input of each
+       with a spare in use left off the list, the flag or ``spare_c11_13_nand2_1``,
+       which must fail on that spare (``make eco2-checks-bad``).
+   * - M3
+     - The new flop's clock arrival was guarded on the late side only. An early sink
+       breaks the core skew limit as well.
+     - serious
+     - A window of 1.767 to 2.441 ns at the slow corner, from release 1.3's earliest and
+       latest core sinks and the limit of 0.6 ns. The flag is on ``control_clk``, and the
+       event joins the enable of ``u_control_gate`` through a spare inverter and
+       ``nand2`` in ``spare_c11`` beside the gate. Setup at the gate's enable is
+       budgeted in the specification.
+     - ``make eco2-clock-report`` on the ECO's layout, with the flag's clock pin counted
+       (core skew 0.530 ns, insertion 2.490 ns, slow corner). The sign-off's clocks and
+       slack checks, with setup +0.319 ns at the gate's enable (run e13). The stage
+       refuses a leaf outside the window since run e14.
+   * - M4
+     - A read selected by the index alone would show bit 4 on the upper table halves at
+       0x1004, 0x2004 and 0x8004, whose bits 4 to 2 are those of ``STATUS``, and on
+       refused reads.
+     - minor
+     - The select is qualified with register access. Register access needs the idle
+       state and a table read completes in the table state, so ``table_read_done`` is
+       low whenever it is high and needs no term of its own.
+     - ``limited_tables``: each upper half read as loaded, as zeros and as ones with
+       LIMITED set, refused reads at 0x0024, 0x0005, 0x1204 and 0x2804, and the halves
+       read while enabled.
+   * - M5
+     - In the first and the closing pass the second pixel is not written, but its clamp
+       term is still computed, from stored sums of a row that reaches no output, and
+       would set the bit.
+     - minor
+     - The second term is masked with ``pass_two_rows``. The ECO takes the enable of
+       ``u_second_pack_gate``, which is ``combining & pass_two_rows``.
+     - ``limited_within`` (a closing pass whose unwritten second pixel lies beyond L)
+       and ``limited_rows`` (first and last rows within L and the others beyond, the
+       reverse, and either row alone beyond).
+   * - M6
+     - A spare clock gate keeps its test enable tied, so flops behind a used one would
+       not be clocked in shift and their chain would break.
+     - minor
+     - A spare clock gate that is used takes ``scan_en`` on its test enable. This ECO
+       uses none, since the flag sits on the existing ``control_clk``, so the case does
+       not arise.
+     - Not applicable to release 1.4. The scan flush of the ECO's netlist (``make
+       eco2-scan-flush``) covers the chain with the flag.
+   * - M7
+     - Joining a chain of 815 flops makes one of 816, and a full load then takes a
+       cycle more.
+     - minor
+     - The flag joins chain 3, the one chain of 814 flops, which now has 815. The stage
+       stops unless exactly one chain has 814.
+     - The ECO's chain file ``scan_chains_eco.txt`` (chains 0 to 6 at 815 flops, chain
+       7 at 120) and ``make eco2-scan-flush``.
+   * - M8
+     - The clusters of ``u_regs`` hold only two delay cells, which may not cover hold on
+       the new short paths.
+     - minor
+     - Delay cells are counted per path, and ``spare_c30``, ``spare_c22`` and
+       ``spare_c23`` supply after ``spare_c31`` and ``spare_c32``. No delay cell was
+       needed. On placement estimates every new short path had at least 0.134 ns of
+       fast-corner hold against the margin of 0.08 ns.
+     - The change list, which takes no delay cell, the stage's log of each path's hold,
+       and the sign-off's hold check (worst +0.022 ns, run e13).
