@@ -1185,8 +1185,9 @@ through a spare inverter on the old enable and a ``nand2`` with the inverted eve
 two cells are in ``spare_c11``, the cluster beside the gate. The gate hangs on the free
 registers' tree and sees the clock 1.40 ns after the edge at the slow corner, against
 2.07 ns at the combine stage, and the event arrives late in the cycle, so this enable is
-the ECO's one tight path. With the enable formed in ``spare_c31`` beside the flag, the
-extra wire to the gate and back left -0.02 ns there in the flow's timing (run e12).
+the ECO's one tight path. Formed by a spare OR in ``spare_c31`` beside the flag, the
+enable had to be driven about 240 um to the gate with a slow slew, and the flow's timing
+read -0.02 ns there (run e12).
 
 A new sink must keep the core skew within 0.6 ns on both sides. Release 1.3's core sinks
 arrive from 1.841 ns (the dictionary's clock pin) to 2.367 ns at the slow corner, so a
@@ -1319,9 +1320,10 @@ or resized, and bounds the nets routed again:
 
 The first three rows are the plan's counts of the nets it changes or may change, and the
 last allows one neighbour per new net. The bound was written down after the stage's first
-two trial runs (runs e12 and e13), which measured 60 nets, and not before the first run.
-It is derived from the plan's counts alone, not from those runs. The 60 nets are the 33
-signal nets, the 17 tie nets that lost a load and 10 neighbours.
+two trial runs (runs e12 and e13, record "Runs e12 to e14: the ECO stage of release
+1.4"), where run e13 measured 60 nets, and not before the first run. It is derived from
+the plan's counts alone, not from those runs. The 60 nets are the 33 signal nets, the 17
+tie nets that lost a load and 10 neighbours.
 
 Power
 -----
