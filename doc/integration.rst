@@ -43,7 +43,8 @@ The ECO's trial runs have measured the figures below on the layout that release 
 takes. Run e12 formed the gate enable in ``spare_c31`` beside the flag, and the flow's
 timing read -0.02 ns at the enable of ``u_regs.u_control_gate``. Run e13 formed it in
 ``spare_c11`` beside the gate and took the second clamp term without a buffer, and run
-e14 added the stage's check of the clock window and gave the same layout.
+e14 added the stage's check of the clock window and gave the same layout (record "Runs
+e12 to e14: the ECO stage of release 1.4").
 
 .. list-table::
    :header-rows: 1
@@ -68,10 +69,14 @@ e14 added the stage's check of the clock window and gave the same layout.
      -
      - 60 (bound 92)
      - e13
+   * - Core insertion and skew, slow corner, ``make clock-report``
+     - 2.486 and 0.526 ns
+     - 2.490 and 0.530 ns
+     - e13
    * - Slow arrival of the flag's clock leaf, before the ECO
      -
      - 2.205 ns (window 1.767 to 2.441 ns)
-     - e13, e14
+     - e14
 
 The other figures of release 1.4 come with its release run. Until then the sections
 Clocks and Port timing give those of release 1.3.
