@@ -443,7 +443,8 @@ patched RTL, bench, model and cases in ``build/edisto_sr_eco2/src``. They run on
 another in the bench run ``test=framing +then=limited``, and each prints ``CHECK NAME
 ok`` when it passes. Equivalence of the ECO's routed netlist with the patched RTL, in the
 ECO's sign-off (``signoff/edisto_sr_eco2.toml``), ties the layout to what the bench ran.
-Runs e12 to e14 are trial runs of the ECO stage.
+Runs e12 to e14 are trial runs of the ECO stage (record "Runs e12 to e14: the ECO stage
+of release 1.4").
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +482,7 @@ Runs e12 to e14 are trial runs of the ECO stage.
        ordinary cell and fail on a wired spare that the list lacks.
      - Each check on the ECO's layout (``make eco2-checks``), and a bad input of each
        with a spare in use left off the list, the flag or ``spare_c11_13_nand2_1``,
-       which must fail on that spare (``make eco2-checks-bad``).
+       which must fail on that spare (``make eco2-checks-bad``), in run e14.
    * - M3
      - The new flop's clock arrival was guarded on the late side only. An early sink
        breaks the core skew limit as well.
@@ -492,9 +493,9 @@ Runs e12 to e14 are trial runs of the ECO stage.
        ``nand2`` in ``spare_c11`` beside the gate. Setup at the gate's enable is
        budgeted in the specification.
      - ``make eco2-clock-report`` on the ECO's layout, with the flag's clock pin counted
-       (core skew 0.530 ns, insertion 2.490 ns, slow corner). The sign-off's clocks and
-       slack checks, with setup +0.319 ns at the gate's enable (run e13). The stage
-       refuses a leaf outside the window since run e14.
+       (core skew 0.530 ns, insertion 2.490 ns, slow corner, run e14). The sign-off's
+       clocks and slack checks, with setup +0.319 ns at the gate's enable (run e13). The
+       stage refuses a leaf outside the window since run e14.
    * - M4
      - A read selected by the index alone would show bit 4 on the upper table halves at
        0x1004, 0x2004 and 0x8004, whose bits 4 to 2 are those of ``STATUS``, and on
