@@ -826,13 +826,13 @@ unit gate to another.
      - Flops in each
    * - 0 to 6
      - ``core_clk``
-     - 804 or 805
+     - 815 (release 1.3: chain 3 holds 814)
    * - 7
      - ``axi_clk``
      - 120
 
 In scan shift ``scan_en`` and ``test_mode`` are both 1 and the tester's 25 MHz clock
-drives both clock ports in phase, so a full load takes 805 cycles (32.2 us). ``scan_en``
+drives both clock ports in phase, so a full load takes 815 cycles (32.6 us). ``scan_en``
 selects shift and also holds every clock gate open, the unit gates included.
 ``test_mode`` bypasses the reset synchronizers, so that the tester drives every flop's
 clear directly through the reset ports. In functional mode ``scan_en`` and ``test_mode``
