@@ -92,5 +92,6 @@ eco2-signoff: eco2 $(ECO_SRC)/patched
 	signoff run signoff/$(TOP)_eco2.toml
 
 include eco/eco2_checks.mk
+include eco/eco2_picture.mk
 
 endif
