@@ -71,7 +71,7 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=tables",
-      "+test=framing",
+      "+test=framing +then=limited",
       "+test=arith",
       "+test=backpressure +seed=2"
     ]
