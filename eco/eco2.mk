@@ -82,14 +82,19 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds.py
 eco2: $(ECO_BUILD)/final.gds
 
 # The ECO's project checks on its layout, with those of the spares in use and
-# their bad inputs, then its sign-off
+# their bad inputs, then its sign-off. Every step runs, a failed one is named,
+# and the target fails if any step or the sign-off failed.
 ECO_CHECKS = reset-check eqcheck eqcheck-route macro-paths trace-compare handoff
 
 eco2-signoff: eco2 $(ECO_SRC)/patched
-	$(MAKE) --no-print-directory $(ECO_VARS) $(ECO_CHECKS)
-	$(MAKE) --no-print-directory eco2-checks eco2-checks-bad eco2-terms-bad
-	$(MAKE) --no-print-directory $(ECO_VARS) reset-xsim CHECK_NETLIST=$(ECO_BUILD)/final.v
-	signoff run signoff/$(TOP)_eco2.toml
+	@failed=""; \
+	for step in $(ECO_CHECKS); do \
+		$(MAKE) --no-print-directory $(ECO_VARS) $$step || failed="$$failed eco2-$$step"; done; \
+	for step in eco2-checks eco2-checks-bad eco2-terms-bad; do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	$(MAKE) --no-print-directory $(ECO_VARS) reset-xsim CHECK_NETLIST=$(ECO_BUILD)/final.v || failed="$$failed eco2-reset-xsim"; \
+	signoff run signoff/$(TOP)_eco2.toml || failed="$$failed sign-off"; \
+	if test -n "$$failed"; then echo "release 1.4 failed:$$failed"; exit 1; fi
 
 include eco/eco2_checks.mk
 include eco/eco2_picture.mk
