@@ -11,7 +11,8 @@ Row e11 is no new run but release 1.2's record of the ECO's method, bound and re
 (``e11_release_1_2_eco.rst``), with run e10's figures.
 
 Rows e12 to e14 are the runs of release 1.4's ECO stage on release 1.3's final layout
-(``e12_e14_eco2.rst``). Its routing is incremental, so the overflow column gives what the
+(``e12_e14_eco2.rst``), and row e15 is release 1.4's clean-checkout run
+(``e15_release.rst``). The ECO's routing is incremental, so the overflow column gives what the
 incremental global route reported.
 
 Row b08 is release 1.3, commit 0c49148, built from a clean checkout
@@ -602,4 +603,13 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
      - +0.022 (sign-off, e13)
      - none reported by the incremental route
      - 0 (router)
+     - 771,670 (no cell changed)
+   * - e15
+     - 9028567 (release 1.4, clean checkout)
+     - release 1.3 rebuilt and signed off (SIGNOFF PASS); ECO, its checks and its sign-off (30 pass, record fails); record and release runs not yet run
+     - +0.319 (sign-off)
+     - 0
+     - +0.022 (fast, sign-off)
+     - release 1.3's stage as b08; none reported by the ECO's incremental route
+     - 0 (router and sign-off deck)
      - 771,670 (no cell changed)
