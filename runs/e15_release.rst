@@ -77,3 +77,10 @@ DRC, LVS, antennas                      clean           clean
 Not yet run: ``signoff run signoff/edisto_sr_eco2.toml --record`` and ``--release``
 on this layout, each with its own ``--out``. Until they pass, release 1.4 is not
 signed off.
+
+Also open: ``make eco2-lint`` fails on the patched copy. Synthesis's lint passes, but
+Verilator stops on four MULTIDRIVEN warnings for ``products`` in
+``edisto_regress_slice.v``, whose two halves are written under two gated clocks. That
+code is release 1.3's and lints clean there; the warning appears only with the event
+added to ``u_control_gate``'s enable. Lint is in neither ``make ci`` nor ``make
+signoff``, and the warning is not waived.
