@@ -53,15 +53,15 @@ nets rerouted (``eco2_t3``), and with ``--only equiv,rtl,structure,crossings`` p
 all four (``eco2_t4``; rtl's 946 of 19,496 points rest on random cycles, as in release
 1.3).
 
-========================================  ============  =============
-Figure                                    Release 1.3   Run e13
-========================================  ============  =============
-Setup slack, sign-off, ns                 +1.120        +0.319
-Hold slack, sign-off, ns                  +0.025        +0.022
-Core insertion / skew, slow, ns           2.486 / 0.526 2.490 / 0.530
-Cells added, removed, moved, resized      --            0, 0, 0, 0
-Nets rerouted                             --            60
-========================================  ============  =============
+========================================  =============  =============
+Figure                                    Release 1.3    Run e13
+========================================  =============  =============
+Setup slack, sign-off, ns                 +1.120         +0.319
+Hold slack, sign-off, ns                  +0.025         +0.022
+Core insertion / skew, slow, ns           2.486 / 0.526  2.490 / 0.530
+Cells added, removed, moved, resized      --             0, 0, 0, 0
+Nets rerouted                             --             60
+========================================  =============  =============
 
 The worst setup path is now the event into ``u_control_gate``'s enable, from
 ``u_overlap.combine_read`` through the clamp terms, the a22oi in ``spare_c25``, the four

@@ -1,5 +1,5 @@
 r07: unit clock gates, routed
-============================
+=============================
 
 Commit ca27b69 (RTL of dc4a0e4), built with ``make finish gds views`` (four threads),
 then ``make clock-report macro-paths power power-ratios power-branches eqcheck-route

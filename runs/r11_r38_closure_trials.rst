@@ -1,5 +1,5 @@
 r11 to r38: trials of the clock tree and hold repair against the r10 tables
-==========================================================================
+===========================================================================
 
 Each run is the whole layout flow (``make finish``, four threads) of the RTL of release
 1.0 from its synthesized netlist, in a folder of its own, with one change to the flow
