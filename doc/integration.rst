@@ -39,8 +39,8 @@ metal-only ECO). For the chip, against release 1.3:
   must still leave every cell named ``spare_*`` in place, since those in use now carry
   the bit.
 
-The ECO's trial runs have measured the figures below on the layout that release 1.4
-takes. Run e12 formed the gate enable in ``spare_c31`` beside the flag, and the flow's
+Release 1.4 is signed off: its release run (e16) passed on the layout of its
+clean-checkout build (e15), which equals that of the trial runs e13 and e14. Run e12 formed the gate enable in ``spare_c31`` beside the flag, and the flow's
 timing read -0.02 ns at the enable of ``u_regs.u_control_gate``. Run e13 formed it in
 ``spare_c11`` beside the gate and took the second clamp term without a buffer, and run
 e14 added the stage's check of the clock window and gave the same layout (record "Runs
@@ -56,30 +56,51 @@ e12 to e14: the ECO stage of release 1.4").
    * - Worst setup slack, slow corner, sign-off
      - +1.120 ns
      - +0.319 ns, at the enable of ``u_regs.u_control_gate``
-     - e13
+     - e13, e15, e16
    * - Worst hold slack, fast corner, sign-off
      - +0.025 ns
      - +0.022 ns
-     - e13
+     - e13, e15, e16
    * - Cells added, removed, moved or resized
      -
      - 0
-     - e13
+     - e13, e15, e16
    * - Nets routed again
      -
      - 60 (bound 92)
-     - e13
+     - e13, e15, e16
    * - Core insertion and skew, slow corner, ``make clock-report``
      - 2.486 and 0.526 ns
      - 2.490 and 0.530 ns
-     - e13
+     - e13, e15
    * - Slow arrival of the flag's clock leaf, before the ECO
      -
      - 2.205 ns (window 1.767 to 2.441 ns)
-     - e14
+     - e14, e15
+   * - Port registers against their domain's mean arrival, sign-off
+     - 0.137 ns
+     - 0.141 ns
+     - e15, e16
+   * - Block power with the SRAMs, full load, sign-off
+     - 20.38 mW
+     - 20.38 mW
+     - e15, e16
+   * - Idle and quarter-textured power against full load, standard cells
+     - 6.50% and 37.99%
+     - 6.51% and 37.99%
+     - e15
+   * - Static drop, each rail
+     - 0.038%
+     - 0.038%
+     - e15, e16
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - e15, e16
 
-The other figures of release 1.4 come with its release run. Until then the sections
-Clocks and Port timing give those of release 1.3.
+Every other figure of the sections Clocks and Port timing is release 1.3's and was not
+measured again one by one; the sign-off's port budgets and clock checks passed on the
+ECO's layout in runs e15 and e16.
 
 ``make eco2-handoff`` writes the views of the ECO's layout into
 ``build/edisto_sr_eco2/handoff``, the same set as for release 1.3 (section Views): the

@@ -12,7 +12,8 @@ Row e11 is no new run but release 1.2's record of the ECO's method, bound and re
 
 Rows e12 to e14 are the runs of release 1.4's ECO stage on release 1.3's final layout
 (``e12_e14_eco2.rst``), and row e15 is release 1.4's clean-checkout run
-(``e15_release.rst``). The ECO's routing is incremental, so the overflow column gives what the
+(``e15_release.rst``). Row e16 is the record and release runs of the ECO's configuration
+on run e15's build (``e16_record_release.rst``). The ECO's routing is incremental, so the overflow column gives what the
 incremental global route reported.
 
 Row b08 is release 1.3, commit 0c49148, built from a clean checkout
@@ -606,10 +607,19 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
      - 771,670 (no cell changed)
    * - e15
      - 9028567 (release 1.4, clean checkout)
-     - release 1.3 rebuilt and signed off (SIGNOFF PASS); ECO, its checks and its sign-off (30 pass, record fails); record and release runs not yet run
+     - release 1.3 rebuilt and signed off (SIGNOFF PASS); ECO, its checks and its sign-off (30 pass, record fails, no row yet); record and release in e16
      - +0.319 (sign-off)
      - 0
      - +0.022 (fast, sign-off)
      - release 1.3's stage as b08; none reported by the ECO's incremental route
      - 0 (router and sign-off deck)
+     - 771,670 (no cell changed)
+   * - e16
+     - 9028567 (release 1.4), on e15's build
+     - sign-off of the ECO's configuration: ``--record`` (SIGNOFF PASS, 30 checks, row written), then ``--release`` (SIGNOFF PASS, 31 checks, record 20 of 20)
+     - +0.319 (sign-off)
+     - 0
+     - +0.022 (fast, sign-off)
+     - no new routing (e15's layout)
+     - 0 (sign-off deck, with the kit's extra rules in the record run)
      - 771,670 (no cell changed)

@@ -57,26 +57,26 @@ The ECO's whole sign-off passed 30 checks and failed ``record`` alone, since
 after the start, and failed, naming the ECO's routed-netlist equivalence and the
 sign-off's record.
 
-======================================  ==============  ==============
-Figure                                  Release 1.3     Release 1.4
-======================================  ==============  ==============
-Setup / hold, sign-off, ns              +1.120 / +0.025 +0.319 / +0.022
-Shift setup, slow, ns                   +27.53          +27.53
-Core skew, sign-off, ns                 0.538           0.542
-Port registers, sign-off, ns            0.137           0.141
-Cells added, removed, moved, resized    --              0, 0, 0, 0
-Nets rerouted (bound 92)                --              60
-Block power with SRAMs, mW              20.38           20.38
-Static drop                             0.038%          0.038%
-Line / branch coverage                  100 / 100       100 / 100
-Mutants, all / control                  27/30, 19/20    27/30, 19/20
-Cycles a pixel                          64.0            64.0
-DRC, LVS, antennas                      clean           clean
-======================================  ==============  ==============
+======================================  =================  =================
+Figure                                  Release 1.3        Release 1.4
+======================================  =================  =================
+Setup / hold, sign-off, ns              +1.120 / +0.025    +0.319 / +0.022
+Shift setup, slow, ns                   +27.53             +27.53
+Core skew, sign-off, ns                 0.538              0.542
+Port registers, sign-off, ns            0.137              0.141
+Cells added, removed, moved, resized    --                 0, 0, 0, 0
+Nets rerouted (bound 92)                --                 60
+Block power with SRAMs, mW              20.38              20.38
+Static drop                             0.038%             0.038%
+Line / branch coverage                  100 / 100          100 / 100
+Mutants, all / control                  27/30, 19/20       27/30, 19/20
+Cycles a pixel                          64.0               64.0
+DRC, LVS, antennas                      clean              clean
+======================================  =================  =================
 
-Not yet run: ``signoff run signoff/edisto_sr_eco2.toml --record`` and ``--release``
-on this layout, each with its own ``--out``. Until they pass, release 1.4 is not
-signed off.
+The record and release runs of ``signoff/edisto_sr_eco2.toml`` on this build, each with
+its own ``--out``, are run e16 (``e16_record_release.rst``): both ended SIGNOFF PASS,
+and release 1.4 is signed off.
 
 Also open: ``make eco2-lint`` fails on the patched copy. Synthesis's lint passes, but
 Verilator stops on four MULTIDRIVEN warnings for ``products`` in

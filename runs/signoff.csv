@@ -35,3 +35,21 @@ edisto_sr_eco1,setup_slack_ns,0.381753
 edisto_sr_eco1,synth_cells,37737
 edisto_sr_eco1,timed_endpoints,37228
 edisto_sr_eco1,wire_length_um,2.73358e+06
+edisto_sr_eco2,bench_cycles,35541
+edisto_sr_eco2,bench_cycles_per_pixel,64
+edisto_sr_eco2,bench_idle_window_ns,70051
+edisto_sr_eco2,bench_quarter_window_ns,84320
+edisto_sr_eco2,bench_workload_window_ns,69967
+edisto_sr_eco2,cell_area_um2,771666
+edisto_sr_eco2,core_area_um2,3.78685e+06
+edisto_sr_eco2,die_area_um2,3.87273e+06
+edisto_sr_eco2,excepted_endpoints,11684
+edisto_sr_eco2,exceptions,7
+edisto_sr_eco2,hold_slack_ns,0.022386
+edisto_sr_eco2,max_delays_ns,68.29
+edisto_sr_eco2,period_ns,9.43
+edisto_sr_eco2,power_mw,20.3823
+edisto_sr_eco2,setup_slack_ns,0.318772
+edisto_sr_eco2,synth_cells,38113
+edisto_sr_eco2,timed_endpoints,37234
+edisto_sr_eco2,wire_length_um,2.81963e+06
