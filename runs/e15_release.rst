@@ -39,10 +39,11 @@ Four-state reset run on the ECO netlist                pass
 
 The project's equivalence of the ECO's routed netlist with the patched RTL ended
 undecided after 24 minutes: the checker found no pairing of the registers and named
-about 70 registers of the reference without a partner, with seven points of
-``u_feature``'s products left open. The same check passes on release 1.3's routed
+about 70 registers of the reference without a partner, with seven points of the
+products of ``u_regress.slice[0]`` left open. The same check passes on release 1.3's routed
 netlist in this run, and a second try on run e14's layout with release 1.3's synthesis
-hints also ended undecided. It stays a listed miss. The ECO netlist is covered in two
+hints also ended undecided. Seven more tries in run e16 ended the same way
+(``e16_record_release.rst``). It stays a listed miss. The ECO netlist is covered in two
 steps that pass: the project's proof of the patched synthesis against the patched RTL,
 and the sign-off's ``equiv`` check of the ECO netlist against that synthesis (5,830
 registers), with the sign-off's ``rtl`` check against the patched RTL (946 of 19,496

@@ -56,19 +56,58 @@ Equivalence of the ECO's routed netlist, tried again
 ----------------------------------------------------
 
 The project's check ``eco2-eqcheck-route``, which ended undecided in run e15, was tried
-twice more on run e15's inputs, each with 4 threads beside the sign-off runs:
+seven more times on run e15's inputs (the reference from the patched RTL and the ECO's
+``final.v``), each with 4 threads and a budget of 3,600 s, beside the sign-off runs or
+after them. Only the hints and the reset changed:
 
-- With release 1.3's synthesis stages as hints in place of the patched synthesis's: no
-  verdict after 15 minutes, and the try was stopped, as the same setting had ended
-  undecided on run e14's layout.
-- With both resets named (``core_rst_n`` and ``axi_rst_n`` at 0 for 4 cycles), as the
-  checker's diagnosis proposed: **undecided** after 38 minutes, when the search for a
-  register relation used up its share of the budget. The diagnosis is the same as in run
-  e15: 68 registers of the reference without a partner, and eight compare points open:
-  seven bits of ``u_regress.slice[0].u_slice.products`` (a multiplier's high product
-  bits) and bit 4 of ``u_regs.ack_rdata``, the read of the new flag.
+.. list-table::
+   :header-rows: 1
 
-A third try, with the stages of both syntheses as hints, is recorded below. The ECO
-netlist stays covered in two passing steps: the project's proof of the patched synthesis
-against the patched RTL (run e15) and the sign-off's ``equiv`` check of the ECO netlist
-against that synthesis (runs e15 and e16). The direct check stays a listed miss.
+   * - Setting against run e15's
+     - Wall time
+     - Verdict
+   * - Release 1.3's synthesis stages as hints, in place of the patched synthesis's
+     - 15 min
+     - stopped, no verdict
+   * - Both resets named (``core_rst_n`` and ``axi_rst_n`` at 0 for 4 cycles)
+     - 38 min
+     - undecided, the search's budget used up
+   * - The stages of both syntheses as hints
+     - 26 min
+     - undecided; the second set was refused, as both name their middle netlists alike
+   * - The stages of both syntheses, the second set's middle netlists renamed
+     - 25 min
+     - undecided
+   * - Release 1.3's synthesis stages alone, to the end of the budget
+     - 28 min
+     - undecided; the hints' ladder leaves only the ECO's two points open, bit 4 of
+       ``u_regs.ack_rdata`` and the enable of ``u_regs.u_control_gate``
+   * - Release 1.3's synthesis stages alone, both resets named as above
+     - 39 min
+     - undecided, the search's budget used up; the same two points open
+   * - As the last, with ``unset_registers: chosen_after_reset``, as the checker proposed
+     - 39 min
+     - undecided, the search's budget used up; the same two points open
+
+Every undecided try ended as run e15 did: no relation between the registers was found,
+and 68 registers of the reference have no partner. These are ``window_frame_last`` of
+``u_linebuf`` and ``u_feature``, ``record_frame_last`` and ``proj_frame_last`` of
+``u_feature``, and bits 2 and 3 of each word of ``u_order``'s ``held``, which both
+syntheses drop as unread. With the patched synthesis's stages as hints, eight compare
+points stay open: seven high product bits of one multiplier of ``u_regress.slice[0]``,
+and bit 4 of ``u_regs.ack_rdata``, the read of the new flag. With release 1.3's stages,
+whose multipliers are those of the ECO's netlist, only the ECO's own two points stay
+open: that bit and the enable of ``u_regs.u_control_gate``. No try found a run in which
+the designs part.
+
+The same check on release 1.3's netlist passes in under a minute. The ECO's few gates
+therefore leave the checker without the register relation that it finds there, at
+exactly the two points that the ECO changed; why it finds none is not known. The run
+folders of these tries are not kept. The job files differed from the one that
+``tools/equiv.tcl`` writes only in the lines named in the table.
+
+The ECO netlist stays covered in two passing steps: the project's proof of the patched
+synthesis against the patched RTL (run e15) and the sign-off's ``equiv`` check of the ECO
+netlist against that synthesis (runs e15 and e16), with the sign-off's ``rtl`` check
+against the patched RTL. The direct check stays a listed miss, and ``make signoff``
+fails on it.
