@@ -39,15 +39,18 @@ BENCH_TOP = edisto_sr_tb
 BENCH = $(wildcard tb/*.sv)
 BENCH_INC = tb
 TESTS = workload idle quarter pixelrate frames backpressure backpressure2 reset_core reset_axi tables framing arith
+# Every run reads its cases from tests/cases, the LIMITED expectations included
+BENCH_ARGS = +eco_cases=tests/cases/
 
 sim: $(addprefix sim-,$(TESTS))
 
 sim-backpressure: PLUSARGS = +seed=1
 sim-backpressure2: TEST = backpressure
 sim-backpressure2: PLUSARGS = +seed=2
+sim-framing: PLUSARGS = +then=limited
 sim-%:
 	@mkdir -p $(BUILD)/sim
-	$(call sim_run,$(BENCH_TOP),$(BENCH) $(RTL) $(addprefix -v ,$(MODELS)),$(BENCH_INC),+test=$(or $(TEST),$*) $(PLUSARGS)) \
+	$(call sim_run,$(BENCH_TOP),$(BENCH) $(RTL) $(addprefix -v ,$(MODELS)),$(BENCH_INC),+test=$(or $(TEST),$*) $(PLUSARGS) $(BENCH_ARGS)) \
 		> $(BUILD)/sim/$*.log 2>&1 && grep -q '^BENCH PASS' $(BUILD)/sim/$*.log || (tail -20 $(BUILD)/sim/$*.log; false)
 
 # Port traces with the unit clock gates working and with every gate held open,
@@ -59,9 +62,9 @@ PROBE_TOP = edisto_sr_tb_probes
 TRACE_DIR = $(BUILD)/trace
 TRACE_RUNS = $(TESTS) sparse
 trace_test = $(if $(filter backpressure2,$(1)),backpressure,$(1))
-trace_seed = $(if $(filter backpressure,$(1)),+seed=1)$(if $(filter backpressure2,$(1)),+seed=2)
+trace_seed = $(if $(filter backpressure,$(1)),+seed=1)$(if $(filter backpressure2,$(1)),+seed=2)$(if $(filter framing,$(1)),+then=limited)
 trace_run = $(call sim_run,$(PROBE_TOP),$(BENCH) $(RTL) $(addprefix -v ,$(MODELS)),$(BENCH_INC),+test=$(call trace_test,$(1)) \
-	$(call trace_seed,$(1)) $(3) +trace=$(2).trace) > $(2).log 2>&1
+	$(call trace_seed,$(1)) $(3) $(BENCH_ARGS) +trace=$(2).trace) > $(2).log 2>&1
 TRACE_COMPARE = python3 checks/trace_compare.py
 
 .PHONY: trace-compare trace-compare-bad
@@ -256,11 +259,8 @@ $(SPARES_PICTURE): $(BUILD)/final.def flow/spares_picture.py
 
 # Clock tree, routing, the routing ECO and finishing, with stamps as for the
 # stages above. These stages time both corners in one session, with the settings
-# of flow/corners.tcl. The release 1.4 ECO's folder (ECO_MODE) has its own
-# final stage in their place (eco/eco2.mk).
+# of flow/corners.tcl.
 ROUTE_FLOW = flow/corners.tcl $(FLOW_SDC)
-
-ifndef ECO_MODE
 
 $(STAMPS)/cts.sum: $(BUILD)/place.odb $(ROUTE_FLOW) flow/scan_order.tcl
 $(STAMPS)/route.sum: $(BUILD)/cts.odb $(ROUTE_FLOW) tools/route_repair.tcl
@@ -280,7 +280,6 @@ $(BUILD)/cts.odb $(BUILD)/route.odb $(BUILD)/eco.odb $(BUILD)/final.odb:
 # Finishing also writes the final DEF, netlist and parasitics.
 $(BUILD)/cts.def $(BUILD)/scan_chains_cts.txt: $(BUILD)/cts.odb ;
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
-endif
 
 # Hand-off views: the GDS, a Liberty model for each corner in a session of its
 # own, and the LEF abstract and functional SDC, written in the slow corner's session
@@ -357,7 +356,7 @@ $(HANDOFF)/$(TOP).v: $(BUILD)/final.v
 $(HANDOFF)/$(TOP).spef: $(BUILD)/final.spef
 $(HANDOFF)/power.txt: $(BUILD)/power/power.txt
 $(HANDOFF)/spare_list.csv: $(BUILD)/reports/spare_list.csv
-$(HANDOFF)/scan_chains.txt: $(if $(ECO_MODE),$(BUILD)/scan_chains_eco.txt,$(BUILD)/scan_chains_cts.txt)
+$(HANDOFF)/scan_chains.txt: $(BUILD)/scan_chains_cts.txt
 
 $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef $(HANDOFF)/power.txt $(HANDOFF)/spare_list.csv \
 		$(HANDOFF)/scan_chains.txt:
@@ -480,13 +479,11 @@ early: $(BUILD)/place.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def -j $(THREADS)
 
 # The whole sign-off, once every stage to GDS, the hand-off views and the
-# project's own checks of the routed design have passed; then release 1.4's ECO
-# on that layout, with its own checks and sign-off
+# project's own checks of the routed design have passed
 signoff: gds views handoff reset-check eqcheck eqcheck-route clock-report macro-paths layout-check \
 		power-ratios trace-compare spare-dont-touch spare-list
 	$(MAKE) --no-print-directory scan-flush reset-xsim CHECK_NETLIST=$(BUILD)/final.v
 	signoff run signoff/$(TOP).toml
-	$(MAKE) --no-print-directory eco2-signoff
 
 # Supply feed points for the static drop, from the routed DEF (a committed,
 # generated file that the sign-off configuration includes)
@@ -541,7 +538,7 @@ power: $(POWER_DIR)/power.txt
 # Each run leaves its log beside the dump, for the window it prints.
 $(POWER_DIR)/%.vcd: $(POWER_NETLIST) $(BENCH) $(wildcard $(BENCH_INC)/*.svh)
 	@mkdir -p $(@D)
-	$(call sim_run,$(BENCH_TOP),$(BENCH) $(POWER_NETLIST) $(addprefix -v ,$(MODELS)),$(BENCH_INC),+test=$* $(call sim_dump,$@)) \
+	$(call sim_run,$(BENCH_TOP),$(BENCH) $(POWER_NETLIST) $(addprefix -v ,$(MODELS)),$(BENCH_INC),+test=$* $(BENCH_ARGS) $(call sim_dump,$@)) \
 		> $(POWER_DIR)/$*.log 2>&1 && grep -q '^BENCH PASS' $(POWER_DIR)/$*.log || (tail -20 $(POWER_DIR)/$*.log; false)
 
 $(POWER_DIR)/power.txt: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).vcd) $(POWER_DEF) $(POWER_SPEF) \
@@ -566,7 +563,8 @@ power-ratios-bad: $(POWER_DIR)/power.txt $(POWER_NETLIST)
 		test $$status -ne 0 && grep -q '^FAIL idle_ratio ' $(BAD_POWER)/ratios.log
 
 # Reference model: its own examples, and the committed cases against a fresh generation
-CASE_DIRS = $(filter-out tests/cases/reset_check,$(patsubst %/,%,$(wildcard tests/cases/*/)))
+# limited/ holds each folder's LIMITED expectations, which the model reads with that folder
+CASE_DIRS = $(filter-out tests/cases/reset_check tests/cases/limited,$(patsubst %/,%,$(wildcard tests/cases/*/)))
 MODEL_DIR = model
 
 model-check:
@@ -574,7 +572,7 @@ model-check:
 	python3 $(MODEL_DIR)/edisto_model.py $(CASE_DIRS)
 	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	python3 $(MODEL_DIR)/gen_cases.py --out $(BUILD)/cases > $(BUILD)/cases.log
-	@for dir in $(CASE_DIRS); do diff -r -q $$dir $(BUILD)/cases/$$(basename $$dir) || exit 1; done
+	@for dir in $(CASE_DIRS) tests/cases/limited; do diff -r -q $$dir $(BUILD)/cases/$$(basename $$dir) || exit 1; done
 	@echo "committed cases equal a fresh generation"
 
 # The reset check must refuse a netlist whose flop takes a raw reset
@@ -591,8 +589,7 @@ bench:
 
 # Continuous integration; every step runs, and the tally is the last line
 CI_STEPS = model-check bench trace-compare trace-compare-bad reset-check reset-check-bad place layout-check \
-	layout-check-bad spare-dont-touch-bad eqcheck-place early scan-flush scan-flush-bad reset-xsim reset-xsim-bad \
-	eco2-model-check eco2-bench
+	layout-check-bad spare-dont-touch-bad eqcheck-place early scan-flush scan-flush-bad reset-xsim reset-xsim-bad
 
 ci:
 	@passed=0; failed=0; \
@@ -649,6 +646,3 @@ hold-classes-bad: $(BUILD)/floorplan.odb $(BUILD)/final.spef
 		$(call pnr_run,checks/hold_classes.tcl,$(HOLD_BAD)/hold_classes.log) > /dev/null; \
 		status=$$?; grep -E 'hold classes:' $(HOLD_BAD)/hold_classes.log; \
 		test $$status -ne 0 && grep -q 'hold classes: no hold-fix cell in' $(HOLD_BAD)/hold_classes.log
-
-# Release 1.4: the limit flag as a metal-only ECO
-include eco/eco2.mk

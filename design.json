@@ -62,18 +62,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=quarter",
-      "+test=pixelrate",
-      "+test=frames",
-      "+test=backpressure +seed=1",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=tables",
-      "+test=framing",
-      "+test=arith",
-      "+test=backpressure +seed=2"
+      "+test=workload +eco_cases=tests/cases/",
+      "+test=idle +eco_cases=tests/cases/",
+      "+test=quarter +eco_cases=tests/cases/",
+      "+test=pixelrate +eco_cases=tests/cases/",
+      "+test=frames +eco_cases=tests/cases/",
+      "+test=backpressure +seed=1 +eco_cases=tests/cases/",
+      "+test=reset_core +eco_cases=tests/cases/",
+      "+test=reset_axi +eco_cases=tests/cases/",
+      "+test=tables +eco_cases=tests/cases/",
+      "+test=framing +then=limited +eco_cases=tests/cases/",
+      "+test=arith +eco_cases=tests/cases/",
+      "+test=backpressure +seed=2 +eco_cases=tests/cases/"
     ]
   },
   "spec": "doc/spec.rst",

@@ -269,6 +269,29 @@ def limit_detail(detail, limit):
     return np.clip(detail, -limit, limit)
 
 
+def finishing_pass(row, height):
+    """Pass of the overlap-add that finishes an output row: pass 0 makes row 0, pass y
+    rows 2y - 1 and 2y, and the closing pass H makes row 2H - 1."""
+    if row == 0:
+        return 0
+    if row == 2 * height - 1:
+        return height
+    return (row + 1) // 2
+
+
+def clamp_events(clamped):
+    """Count of the clamped samples of a frame, the first of them that the engine
+    finishes, by pass and then by column, and the first in raster order. Each is
+    (row, column), or None when no sample is clamped."""
+    rows, columns = np.nonzero(clamped)
+    if rows.size == 0:
+        return 0, None, None
+    height = clamped.shape[0] // 2
+    finished = min(zip(rows.tolist(), columns.tolist()),
+                   key=lambda sample: (finishing_pass(sample[0], height), sample[1], sample[0]))
+    return int(rows.size), finished, (int(rows[0]), int(columns[0]))
+
+
 def detail_beats(detail):
     """Beats (data, tuser, tlast) of one frame, raster order, two pixels a beat."""
     beats = []
@@ -315,6 +338,12 @@ class Frame:
     detail: np.ndarray
     beats: list
     limit: int = LIMIT_RESET
+    clamped: np.ndarray = None
+
+    @property
+    def limited(self):
+        """STATUS.LIMITED is set by the frame: a sample lies beyond -L..+L."""
+        return bool(self.clamped.any())
 
 
 def process_frame(tables, image, threshold, limit=LIMIT_RESET):
@@ -355,9 +384,10 @@ def process_frame(tables, image, threshold, limit=LIMIT_RESET):
             samples[y, x] = patch.samples
 
     total = detail_sums(samples, width, height)
-    detail = limit_detail(detail_from_sums(total), limit)
+    unlimited = detail_from_sums(total)
+    detail = limit_detail(unlimited, limit)
     return Frame(width, height, threshold, image, patches, total, detail, detail_beats(detail),
-                 limit)
+                 limit, detail != unlimited)
 
 
 # Pixel port framing
@@ -543,6 +573,23 @@ def frame_lines(result):
     return rows
 
 
+NO_SAMPLE = 0xFFFFFFFF
+
+
+def limited_lines(result):
+    """One row per completed frame for STATUS.LIMITED: clamped samples, row and column of
+    the first clamped sample that the engine finishes, and row and column of the first
+    in raster order, whose beat leaves first. NO_SAMPLE fills a frame without one."""
+    rows = []
+    for record in result.frames:
+        count, finished, first = clamp_events(record.frame.clamped)
+        row = [count]
+        for sample in (finished, first):
+            row.extend(sample if sample is not None else (NO_SAMPLE, NO_SAMPLE))
+        rows.append(row)
+    return rows
+
+
 def expected_values(result):
     return [beat_value(beat) for record in result.frames for beat in record.frame.beats]
 
@@ -574,6 +621,10 @@ def check_case(directory):
 
     if case.frames and case.frames != frame_lines(result):
         problems.append("frames.hex differs from the model")
+
+    flags = directory.parent / "limited" / f"{directory.name}.hex"
+    if flags.exists() and read_hex(flags) != limited_lines(result):
+        problems.append(f"{flags} differs from the model")
     return problems
 
 

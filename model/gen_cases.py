@@ -63,6 +63,38 @@ limit_reset
     the limit. reset_axi raises an AXI reset inside frame 2, and frame 3 runs on the
     limit kept through it.
 
+limited
+    One file for each case folder with frames, NAME.hex, with a line for each frame of
+    frames.hex: the clamped samples, then output row and column of the first clamped
+    sample that the engine finishes and of the first in raster order (all ones where
+    the frame clamps none). STATUS.LIMITED is set by a frame exactly when it has a
+    clamped sample, and the bench reads its expectation of the bit from here.
+
+limited_one
+    Sent by the LIMITED runs. One 12x8 textured image at a limit one below its largest
+    unlimited sample, which it reaches once, so exactly one sample is clamped, away
+    from the first and last output rows. Then the same image at that largest value,
+    which clamps none.
+
+limited_off
+    A textured 12x12 image at 128, at half its largest sample, and at 128 again.
+
+limited_zero
+    At L = 0 a flat image, whose detail is all zero, then a textured one.
+
+limited_within
+    Tables whose regression rows 0 to 2 are small and row 3 large, and 12x6 images
+    whose last row alone is textured. Row 3 of the bottom patch row reaches no output
+    row, but it is in the overlap-add's stored sums for the closing pass, which
+    computes a second pixel beyond the limit and does not write it. Two images at
+    L = 20 with every sample within it, and one at one below its largest sample.
+
+limited_rows
+    8x6 images textured in their first or last patch row or both, at limits that
+    leave the first and last output rows within the limit and the others beyond it,
+    then the first and last rows beyond and the others within, the last row alone
+    beyond, a frame with none beyond, and the first row alone beyond.
+
 The generator prints, for each case, the textured fraction (about one in four for
 quarter, one in 16 or fewer for sparse), a cycle estimate and how often each rounding, tie and saturation boundary is
 hit. For arith it tries seeds in order until every boundary is hit at least three times.
@@ -650,6 +682,146 @@ def case_limit_reset(tables):
     return case
 
 
+# STATUS.LIMITED cases
+
+def unlimited_detail(tables, image, threshold):
+    return model.detail_from_sums(model.process_frame(tables, image, threshold).detail_sums)
+
+
+def case_limited_one(tables):
+    """A limit one below the largest sample, which only one sample reaches."""
+    rng = random.Random("edisto limited one")
+    for _ in range(200):
+        image = add_noise(rng, mixed_image(rng, 12, 8), 40)
+        raw = np.abs(unlimited_detail(tables.tables(), image, 0))
+        largest = int(raw.max())
+        rows = np.nonzero(raw == largest)[0]
+        if 2 <= largest <= 127 and rows.size == 1 and 2 <= rows[0] <= 13:
+            case = Case("limited_one", tables)
+            case.frame(image, 0, limit=largest - 1)
+            case.frame(image, 0, limit=largest)
+            case.note = f"largest sample {largest} in output row {rows[0]}"
+            return case
+    raise RuntimeError("no image with a single largest sample")
+
+
+def case_limited_off(tables):
+    rng = random.Random("edisto limited off")
+    image = noise(rng, 12, 12)
+    largest = int(np.abs(unlimited_detail(tables.tables(), image, 0)).max())
+    case = Case("limited_off", tables)
+    for limit in (model.LIMIT_RESET, largest // 2, model.LIMIT_RESET):
+        case.frame(image, 0, limit=limit)
+    return case
+
+
+def case_limited_zero(tables):
+    rng = random.Random("edisto limited zero")
+    case = Case("limited_zero", tables)
+    case.frame(noise(rng, 10, 6), 2047, limit=0)
+    case.frame(noise(rng, 10, 6), 0, limit=0)
+    return case
+
+
+def edge_row_image(rng, width, height, rows, spread):
+    """A level image whose listed rows carry noise, and the threshold that leaves every
+    window flat but those centred on a noisy first or last row."""
+    level = rng.randint(60, 190)
+    image = [[level] * width for _ in range(height)]
+    for y in rows:
+        image[y] = [limit(level + rng.randint(-spread, spread)) for _ in range(width)]
+    values = np.array(activities(image)).reshape(height, width)
+    inner = values[1:height - 1]
+    threshold = int(inner.max()) + 1
+    return image, threshold
+
+
+def stored_beyond(frame):
+    """Largest second pixel of the closing pass from row 3 of the bottom patch row,
+    which the overlap-add keeps in its stored sums and never writes."""
+    samples = np.zeros((frame.width, 4, 4), dtype=np.int64)
+    for patch in frame.patches:
+        if patch.y == frame.height - 1 and patch.textured:
+            samples[patch.x] = patch.samples
+    total = np.zeros(2 * frame.width, dtype=np.int64)
+    for x, c in model.covering(frame.width):
+        total += samples[x, 3, c]
+    return int(np.abs(model.detail_from_sums(total)).max())
+
+
+WITHIN_LIMIT = 20
+
+
+def within_tables(rng):
+    """Regression rows 0 to 2 small and row 3 large."""
+    table_set = sparse_tables(rng)
+    for anchor in table_set.anchors:
+        matrix = table_set.regression[anchor]
+        for r in range(4):
+            spread = 127 if r == 3 else 10
+            matrix[r] = [random_row(rng, spread) for _ in range(4)]
+    return table_set
+
+
+def case_limited_within():
+    rng = random.Random("edisto limited within")
+    tables = within_tables(rng)
+    case = Case("limited_within", tables)
+    found = []
+    for _ in range(400):
+        image, threshold = edge_row_image(rng, 12, 6, [5], 100)
+        frame = model.process_frame(tables.tables(), image, threshold)
+        largest = int(np.abs(model.detail_from_sums(frame.detail_sums)).max())
+        beyond = stored_beyond(frame)
+        if 8 <= largest <= WITHIN_LIMIT and beyond > 2 * WITHIN_LIMIT:
+            found.append((image, threshold, largest, beyond))
+            if len(found) == 2:
+                break
+    else:
+        raise RuntimeError("no bottom-row image with stored sums beyond the limit")
+    for image, threshold, _, _ in found:
+        case.frame(image, threshold, limit=WITHIN_LIMIT)
+    image, threshold, largest, _ = found[0]
+    case.frame(image, threshold, limit=largest - 1)
+    case.note = "largest samples " + " ".join(str(entry[2]) for entry in found) + \
+        ", stored second pixels " + " ".join(str(entry[3]) for entry in found)
+    return case
+
+
+def row_bands(raw):
+    magnitude = np.abs(raw)
+    return int(magnitude[0].max()), int(magnitude[1:-1].max()), int(magnitude[-1].max())
+
+
+def case_limited_rows(tables):
+    """Limits that put the first and last output rows and the others on either side.
+    Each rule gives the limit from the largest samples of the first row, the inner rows
+    and the last row, and whether the frame is wanted."""
+    rng = random.Random("edisto limited rows")
+    wanted = [
+        ("inner", None, lambda top, inner, bottom: (max(top, bottom), inner > max(top, bottom))),
+        ("outer", [0, 5], lambda top, inner, bottom: (inner, min(top, bottom) > inner)),
+        ("last", [5], lambda top, inner, bottom: (max(top, inner), bottom > max(top, inner))),
+        ("none", [0, 5], lambda top, inner, bottom: (max(top, inner, bottom), True)),
+        ("first", [0], lambda top, inner, bottom: (max(inner, bottom), top > max(inner, bottom))),
+    ]
+    case = Case("limited_rows", tables)
+    for name, rows, rule in wanted:
+        for _ in range(2000):
+            if rows is None:
+                image, threshold = add_noise(rng, mixed_image(rng, 8, 6), 30), 0
+            else:
+                image, threshold = edge_row_image(rng, 8, 6, rows, rng.randint(20, 90))
+            raw = unlimited_detail(tables.tables(), image, threshold)
+            limit_value, good = rule(*row_bands(raw))
+            if good and 1 <= limit_value <= 126:
+                case.frame(image, threshold, limit=limit_value)
+                break
+        else:
+            raise RuntimeError(f"no image for the limited_rows frame {name}")
+    return case
+
+
 # Output
 
 def hex_lines(values, digits):
@@ -678,6 +850,13 @@ def write_case(case, result, directory):
         (directory / "disable.hex").write_text(hex_lines(case.disables, 8))
     if case.limited:
         (directory / "limits.hex").write_text(hex_lines(case.limits, 2))
+
+
+def write_limited(result, directory):
+    if not result.frames:
+        return
+    (directory.parent / "limited" / f"{directory.name}.hex").write_text("".join(
+        " ".join(f"{word:08x}" for word in row) + "\n" for row in model.limited_lines(result)))
 
 
 README = """\
@@ -709,7 +888,13 @@ frames.hex        6 x 8          One line per completed frame: tuser beat, beats
                                  pulses, pixel_dropped pulses before the tuser
 tables2.hex       12             Writes made while idle (tables only)
 disable.hex       8              Beats sent before ENABLE is cleared (tables only)
+limits.hex        2              DETAIL_LIMIT written with each geometry line
+                                 (limit_* and limited_* only)
 ================  =============  ==================================================
+
+``limited/NAME.hex`` holds, for folder NAME, one line of five 8-digit words per line of
+frames.hex: the clamped samples, then row and column of the first clamped sample that
+the engine finishes and of the first in raster order, all ones where there is none.
 
 ``python3 model/edisto_model.py tests/cases/*/`` checks each folder against the model.
 """
@@ -734,6 +919,11 @@ def build_cases():
         case_limit_values(arith.table_set),
         case_limit_frames(standard),
         case_limit_reset(standard),
+        case_limited_one(standard),
+        case_limited_off(standard),
+        case_limited_zero(standard),
+        case_limited_within(),
+        case_limited_rows(standard),
     ]
 
 
@@ -768,10 +958,12 @@ def main(argv=None):
     arguments.out.mkdir(parents=True, exist_ok=True)
     (arguments.out / "README.rst").write_text(README)
     failed = False
+    (arguments.out / "limited").mkdir(exist_ok=True)
     for case in build_cases():
         result = case.run()
         directory = arguments.out / case.name
         write_case(case, result, directory)
+        write_limited(result, directory)
         report(case, result)
         problems = model.check_case(directory)
         if problems:

@@ -1,6 +1,10 @@
 """Hand-computed checks of the reference model."""
 
+import contextlib
+import filecmp
+import io
 import sys
+import tempfile
 import unittest
 from pathlib import Path
 
@@ -9,6 +13,7 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import edisto_model as model
+import gen_cases
 
 
 def zero_matrix(rows, columns):
@@ -282,6 +287,56 @@ class Limits(unittest.TestCase):
         self.assertTrue(all((record.frame.detail == 1).all() for record in result.frames))
         with self.assertRaises(ValueError):
             model.run_stream(small_tables(), beats, geometry, limits=[0])
+
+
+class Limited(unittest.TestCase):
+
+    def test_finishing_pass(self):
+        self.assertEqual([model.finishing_pass(row, 3) for row in range(6)], [0, 1, 1, 2, 2, 3])
+
+    def test_events(self):
+        clamped = np.zeros((6, 4), dtype=bool)
+        self.assertEqual(model.clamp_events(clamped), (0, None, None))
+        # row 5 comes from the closing pass, after row 2 of pass 1
+        clamped[5, 0] = clamped[2, 3] = True
+        self.assertEqual(model.clamp_events(clamped), (2, (2, 3), (2, 3)))
+        # rows 1 and 2 share pass 1, so the lower column is finished first
+        clamped[2, 1] = True
+        clamped[1, 2] = True
+        self.assertEqual(model.clamp_events(clamped), (4, (2, 1), (1, 2)))
+
+    def test_flag(self):
+        frame = model.process_frame(small_tables(), [[0, 64], [0, 64]], 192)
+        self.assertFalse(frame.limited)
+        self.assertTrue(model.process_frame(small_tables(), [[0, 64], [0, 64]], 192, 0).limited)
+        self.assertFalse(model.process_frame(small_tables(), [[0, 64], [0, 64]], 192, 1).limited)
+        self.assertFalse(model.process_frame(small_tables(), [[0, 64], [0, 64]], 193, 0).limited)
+
+    def test_lines(self):
+        beats = [(0, 1, 0), (64, 0, 1), (0, 0, 0), (64, 0, 1)] * 2
+        geometry = [model.encode_geometry(2, 2, 192)] * 2
+        result = model.run_stream(small_tables(), beats, geometry, limits=[0, 0x80])
+        none = model.NO_SAMPLE
+        self.assertEqual(model.limited_lines(result),
+                         [[16, 0, 0, 0, 0], [0, none, none, none, none]])
+
+
+class CommittedLimited(unittest.TestCase):
+    """The LIMITED folders beside this model equal a fresh generation."""
+
+    def test_equal(self):
+        committed = Path(__file__).resolve().parents[1] / "tests" / "cases"
+        folders = sorted(path for path in committed.glob("limited*") if path.is_dir())
+        self.assertIn(committed / "limited", folders, f"no LIMITED folders in {committed}")
+        with tempfile.TemporaryDirectory() as fresh:
+            with contextlib.redirect_stdout(io.StringIO()):
+                self.assertEqual(gen_cases.main(["--out", fresh]), 0)
+            for folder in folders:
+                names = sorted(path.name for path in folder.iterdir())
+                other = Path(fresh) / folder.name
+                self.assertEqual(names, sorted(path.name for path in other.iterdir()), folder.name)
+                _, mismatch, errors = filecmp.cmpfiles(folder, other, names, shallow=False)
+                self.assertEqual(mismatch + errors, [], folder.name)
 
 
 if __name__ == "__main__":

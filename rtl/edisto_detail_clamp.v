@@ -5,7 +5,8 @@
 module edisto_detail_clamp (
     input  wire [7:0] sample,
     input  wire [7:0] limit,
-    output wire [7:0] detail
+    output wire [7:0] detail,
+    output wire       clamped
 );
 
     wire signed [8:0] sample_wide = {sample[7], sample};
@@ -13,5 +14,6 @@ module edisto_detail_clamp (
     wire signed [8:0] limit_low = -limit_high;
 
     assign detail = (sample_wide > limit_high) ? limit : ((sample_wide < limit_low) ? limit_low[7:0] : sample);
+    assign clamped = (sample_wide > limit_high) | (sample_wide < limit_low);
 
 endmodule

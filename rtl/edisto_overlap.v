@@ -34,6 +34,7 @@ module edisto_overlap (
     output reg          det_tlast,
 
     output reg          frame_done,
+    output wire         detail_clamped,
     output wire         idle
 );
 
@@ -474,17 +475,21 @@ module edisto_overlap (
     // can start the next frame while the last column waits for its stored read.
     wire [7:0] first_detail;
     wire [7:0] second_detail;
+    wire       first_clamped;
+    wire       second_clamped;
 
     edisto_detail_clamp u_first_clamp (
         .sample(first_pixel),
         .limit(combine_limit),
-        .detail(first_detail)
+        .detail(first_detail),
+        .clamped(first_clamped)
     );
 
     edisto_detail_clamp u_second_clamp (
         .sample(second_pixel),
         .limit(combine_limit),
-        .detail(second_detail)
+        .detail(second_detail),
+        .clamped(second_clamped)
     );
 
     // packing, four pixels a word
@@ -509,6 +514,10 @@ module edisto_overlap (
     wire first_hold_clk;
     wire second_hold_clk;
     wire complete_word = combining & combine_completes;
+
+    // The second pixel is written only in a pass over two rows, so its clamp
+    // is stale in the first and the closing pass.
+    assign detail_clamped = combining & (first_clamped | (pass_two_rows & second_clamped));
 
     edisto_clock_gate u_first_pack_gate (
         .clk(clk),

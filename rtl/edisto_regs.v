@@ -32,6 +32,7 @@ module edisto_regs (
     input  wire         frame_done,
     input  wire         frame_error,
     input  wire         pixel_dropped,
+    input  wire         detail_clamped,
 
     output reg          tbl_mode,
     output reg          tbl_valid,
@@ -71,6 +72,7 @@ module edisto_regs (
     reg         status_done;
     reg         status_error;
     reg         status_dropped;
+    reg         status_limited;
     reg  [8:0]  width_value;
     reg  [7:0]  height_value;
     reg  [10:0] threshold_value;
@@ -115,7 +117,8 @@ module edisto_regs (
     wire enable_next = write_ctrl ? req_wdata[0] : ctrl_enable;
     wire mode_next = !ctrl_enable & !enable_next & idle;
     wire control_active = req | ack | !armed | (state != STATE_IDLE) | tbl_valid
-                        | frame_done | frame_error | pixel_dropped | (tbl_mode != mode_next);
+                        | frame_done | frame_error | pixel_dropped | detail_clamped
+                        | (tbl_mode != mode_next);
     wire control_clk;
 
     edisto_clock_gate u_control_gate (
@@ -187,6 +190,7 @@ module edisto_regs (
     wire clear_done = write_status && req_wdata[1];
     wire clear_error = write_status && req_wdata[2];
     wire clear_dropped = write_status && req_wdata[3];
+    wire clear_limited = write_status && req_wdata[4];
 
     always @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -196,6 +200,7 @@ module edisto_regs (
             status_done <= 1'b0;
             status_error <= 1'b0;
             status_dropped <= 1'b0;
+            status_limited <= 1'b0;
             tbl_mode <= 1'b0;
         end else begin
             if (write_ctrl) begin
@@ -206,6 +211,7 @@ module edisto_regs (
             status_done <= frame_done | (status_done & !clear_done);
             status_error <= frame_error | (status_error & !clear_error);
             status_dropped <= pixel_dropped | (status_dropped & !clear_dropped);
+            status_limited <= detail_clamped | (status_limited & !clear_limited);
             // Table mode drops with the write that sets ENABLE and rises
             // only a cycle after ENABLE has fallen, once the units have
             // seen it low and report idle.
@@ -317,7 +323,7 @@ module edisto_regs (
     always @(*) begin
         case (index)
             INDEX_CTRL:        register_value = {29'd0, ctrl_irq_error, ctrl_irq_done, ctrl_enable};
-            INDEX_STATUS:      register_value = {28'd0, status_dropped, status_error, status_done, !idle};
+            INDEX_STATUS:      register_value = {27'd0, status_limited, status_dropped, status_error, status_done, !idle};
             INDEX_WIDTH:       register_value = {23'd0, width_value};
             INDEX_HEIGHT:      register_value = {24'd0, height_value};
             INDEX_THRESHOLD:   register_value = {21'd0, threshold_value};

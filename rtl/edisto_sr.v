@@ -166,6 +166,7 @@ module edisto_sr #(
     wire         frame_done;
     wire         frame_error;
     wire         pixel_dropped;
+    wire         detail_clamped;
     wire         tbl_mode;
     wire         tbl_valid;
     wire         tbl_write;
@@ -204,6 +205,7 @@ module edisto_sr #(
         .frame_done(frame_done),
         .frame_error(frame_error),
         .pixel_dropped(pixel_dropped),
+        .detail_clamped(detail_clamped),
         .tbl_mode(tbl_mode),
         .tbl_valid(tbl_valid),
         .tbl_write(tbl_write),
@@ -556,6 +558,7 @@ module edisto_sr #(
         .det_tuser(det_tuser),
         .det_tlast(det_tlast),
         .frame_done(frame_done),
+        .detail_clamped(detail_clamped),
         .idle(overlap_idle)
     );
 

@@ -27,7 +27,8 @@ module edisto_sr_tb;
     localparam logic [31:0] STATUS_FRAME_DONE = 32'h2;
     localparam logic [31:0] STATUS_FRAME_ERROR = 32'h4;
     localparam logic [31:0] STATUS_PIXEL_DROPPED = 32'h8;
-    localparam logic [31:0] STATUS_STICKY = 32'hE;
+    localparam logic [31:0] STATUS_LIMITED = 32'h10;
+    localparam logic [31:0] STATUS_STICKY = 32'h1E;
     localparam logic [31:0] BLOCK_ID = 32'h4553_5231;
     localparam logic [7:0]  LIMIT_RESET = 8'd128;
 
@@ -40,6 +41,11 @@ module edisto_sr_tb;
     real   period_ns = 9.43;
     real   axi_period_ns = 18.86;
     string case_dir = "";
+    string case_name = "";
+    string then_name = "";
+
+    // The release 1.4 case folders come with the ECO's patches, in its copy.
+    string eco_cases = "build/edisto_sr_eco2/src/tests/cases/";
 
     // Clocks and resets
     logic   core_clk = 1'b0;
@@ -167,6 +173,7 @@ module edisto_sr_tb;
     logic [19:0] expect_line [EXPECT_LIMIT];
     logic [31:0] count_line [8];
     logic [31:0] frame_word [6 * FRAME_LIMIT];
+    logic [31:0] limited_word [5 * FRAME_LIMIT + 5];
     logic [31:0] disable_line [8];
 
     int table_count = 0;
@@ -253,11 +260,14 @@ module edisto_sr_tb;
 
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("then=%s", then_name));
+        void'($value$plusargs("eco_cases=%s", eco_cases));
         if ($value$plusargs("period_ns=%s", text)) begin
             period_ns = text.atoreal();
         end
         axi_period_ns = 2.0 * period_ns;
-        case_dir = {"tests/cases/", test_name, "/"};
+        case_name = (test_name.len() >= 7 && test_name.substr(0, 6) == "limited") ? "limited_one" : test_name;
+        case_dir = case_folder(case_name);
         source_random ^= 32'(seed) * 32'h9E37_79B9;
         sink_random ^= 32'(seed) * 32'h85EB_CA6B;
         axi_random ^= 32'(seed) * 32'hC2B2_AE35;
@@ -272,6 +282,13 @@ module edisto_sr_tb;
         end
         $fclose(handle);
         return 1'b1;
+    endfunction
+
+    function automatic string case_folder(input string name);
+        if (file_exists({eco_cases, name, "/counts.hex"})) begin
+            return {eco_cases, name, "/"};
+        end
+        return {"tests/cases/", name, "/"};
     endfunction
 
     // Case files
@@ -366,6 +383,7 @@ module edisto_sr_tb;
         if (lines != expect_count) begin
             stop_run("frames.hex and counts.hex disagree on the expected beats");
         end
+        read_limited();
 
         tusers = 0;
         for (int index = 0; index < stream_count; index++) begin
@@ -420,10 +438,15 @@ module edisto_sr_tb;
         shadow_valid = 1'b0;
         shadow_limit = LIMIT_RESET;
         checker_abort();
+        limited_core_reset();
         #0.01;
         if (reset_checks_on) begin
             check_core_ports("just after core_rst_n fell");
         end
+    end
+
+    always @(posedge core_rst_n) begin
+        limited_core_release();
     end
 
     // A master in reset drops its valids at once.
@@ -561,6 +584,7 @@ module edisto_sr_tb;
     end
 
     `include "edisto_sr_tb_runs.svh"
+    `include "edisto_sr_tb_limited.svh"
 
     initial begin
         read_options();

@@ -30,6 +30,24 @@
         endcase
     endfunction
 
+    // Transfers noted for the STATUS checks, in the order they end
+    // The AXI tasks are copied into every caller, so they only queue the facts,
+    // and one process of edisto_sr_tb_limited.svh checks them.
+    typedef struct {
+        bit          is_read;
+        logic [15:0] address;
+        logic [31:0] data;
+        logic [3:0]  strobe;
+        real         issued;
+        real         answered;
+        bit          uncertain;
+        logic        irq_issued;
+        logic        irq_answered;
+    } transfer_note;
+
+    transfer_note transfer_notes [$];
+    event         transfer_noted;
+
     // Handshake during a core reset
     // A transfer may be taken for at most two axi_clk cycles after core_rst_n
     // falls, and such a transfer must end with SLVERR.
@@ -100,6 +118,7 @@
         bit  drop_data;
         bit  finished;
         bit  raise_ready;
+        real issued;
 
         axi_epoch = axi_reset_epoch;
         core_epoch = core_reset_epoch;
@@ -113,6 +132,7 @@
         lost = 1'b0;
         accepted = -1;
         leave_edge();
+        issued = $realtime;
         if (axi_rst_n !== 1'b1) begin
             lost = 1'b1;
             disturbed = 1'b1;
@@ -186,6 +206,11 @@
             fail($sformatf("write to %04h taken during a core reset ended with %s, not SLVERR",
                            address, response_name(response)));
         end
+        if (address == STATUS || address == CTRL) begin
+            transfer_notes.push_back('{1'b0, address, data, strobe, issued, $realtime,
+                                       lost || disturbed || response !== OKAY, 1'bx, 1'bx});
+            ->transfer_noted;
+        end
         progress_cycle = core_cycle;
     endtask
 
@@ -202,6 +227,9 @@
         bit  drop_address;
         bit  finished;
         bit  raise_ready;
+        real issued;
+        logic irq_issued;
+        logic irq_answered;
 
         axi_epoch = axi_reset_epoch;
         core_epoch = core_reset_epoch;
@@ -210,11 +238,14 @@
         address_done = 1'b0;
         in_core_reset = 1'b0;
         finished = 1'b0;
+        irq_answered = 1'bx;
         data = 32'hxxxx_xxxx;
         response = 2'bxx;
         lost = 1'b0;
         accepted = -1;
         leave_edge();
+        issued = $realtime;
+        irq_issued = cfg_irq;
         if (axi_rst_n !== 1'b1) begin
             lost = 1'b1;
             disturbed = 1'b1;
@@ -241,6 +272,7 @@
             if (cfg_rvalid === 1'b1 && cfg_rready && address_done) begin
                 data = cfg_rdata;
                 response = cfg_rresp;
+                irq_answered = cfg_irq;
                 finished = 1'b1;
             end else if (cfg_rvalid === 1'b1 && !cfg_rready) begin
                 if (delay > 0) begin
@@ -275,6 +307,11 @@
         if (in_core_reset && !lost && response !== SLVERR) begin
             fail($sformatf("read of %04h taken during a core reset ended with %s, not SLVERR",
                            address, response_name(response)));
+        end
+        if (!disturbed && response === OKAY && address == STATUS) begin
+            transfer_notes.push_back('{1'b1, address, data, 4'h0, issued, $realtime, 1'b0, irq_issued,
+                                       irq_answered});
+            ->transfer_noted;
         end
         progress_cycle = core_cycle;
     endtask

@@ -299,6 +299,28 @@ module edisto_sr_tb_probes;
         end
     end
 
+    // LIMITED event and a clear of the bit in one cycle
+    // The clear sweep of limited_clear aims a W1C of LIMITED at the cycle of a
+    // clamp, after core resets released on both phases of axi_clk, and must hit
+    // it at least once.
+    int limited_both = 0;
+
+    always @(posedge tb.core_clk) begin
+        if (tb.dut.u_regs.detail_clamped === 1'b1 && tb.dut.u_regs.clear_limited === 1'b1) begin
+            limited_both++;
+        end
+    end
+
+    always @(tb.same_cycle_sweeps) begin
+        if (tb.same_cycle_sweeps > 0) begin
+            if (limited_both == 0) begin
+                tb.fail("no clear of LIMITED met a clamp in its own cycle in the clear sweep");
+            end else begin
+                $display("PROBE %0d clears of LIMITED met a clamp in their own cycle", limited_both);
+            end
+        end
+    end
+
     `include "edisto_sr_tb_gates.svh"
 
 endmodule

@@ -70,10 +70,31 @@
         progress_watch = 1'b0;
     endtask
 
+    // LIMITED is expected where the model has a clamped sample in a frame since
+    // the last clear. A frame whose events may fall either side of that clear
+    // leaves the bit to the check of each STATUS read.
     task automatic check_final_status(input logic [31:0] sticky, input int frames);
-        wait_engine_idle(4000, "end of run");
-        read_register(STATUS, sticky, OKAY, "STATUS at the end");
+        check_status_at_end(sticky);
         read_register(FRAME_COUNT, 32'(frames % 65536), OKAY, "FRAME_COUNT at the end");
+    endtask
+
+    task automatic check_status_at_end(input logic [31:0] sticky);
+        logic [31:0] data;
+        logic [31:0] expected;
+        logic [31:0] mask;
+        logic [1:0]  response;
+        bit          required;
+        bit          allowed;
+
+        wait_engine_idle(4000, "end of run");
+        read_value(STATUS, data, response);
+        limited_bounds($realtime, $realtime, required, allowed);
+        expected = sticky | (required ? STATUS_LIMITED : 32'd0);
+        mask = (allowed && !required) ? ~STATUS_LIMITED : '1;
+        if (response !== OKAY || (data & mask) !== (expected & mask)) begin
+            fail($sformatf("STATUS at the end read %08h with %s, expected %08h", data,
+                           response_name(response), expected));
+        end
     endtask
 
     task automatic print_window(input string name);
@@ -1512,7 +1533,9 @@
     task automatic next_case(input string name);
         disable_engine(32'd0);
         wait_engine_idle(4000, {"before the case ", name});
-        case_dir = {"tests/cases/", name, "/"};
+        limited_carry();
+        case_name = name;
+        case_dir = case_folder(name);
         frame_count = 0;
         rewrite_count = 0;
         disable_beat = -1;
@@ -1857,7 +1880,15 @@
             "tables":       run_tables();
             "framing":      run_framing();
             "arith":        run_arith();
-            default:        stop_run({"unknown test ", test_name});
+            default: begin
+                if (then_name != "") begin
+                    stop_run({"unknown test ", test_name});
+                end
+                then_name = test_name;
+            end
         endcase
+        if (then_name != "") begin
+            run_limited(then_name);
+        end
         finish_run();
     endtask

@@ -197,6 +197,7 @@
                 limit_before_tuser(tuser_next);
             end
             send_beat(beat, waited);
+            limited_pixel(beat_next);
             if (beat[8]) begin
                 tuser_edge_time[tuser_next] = core_edge_time;
             end
@@ -362,6 +363,7 @@
         end else if (got !== expected) begin
             report_mismatch(got, expected);
         end
+        limited_beat(check_line, check_offset);
         beats_checked++;
         check_offset++;
         if (check_offset == frame_expect_lines[check_line]) begin
@@ -375,6 +377,7 @@
                 end
             end
             line_done[check_line] = 1'b1;
+            limited_frame_left(check_line);
             frames_checked++;
             check_state = (check_line == ignore_after_line) ? CHECK_IGNORE : CHECK_IDLE;
             check_line++;

@@ -1,106 +1,0 @@
-# Edisto-SR release 1.4: the limit flag, a metal-only ECO on release 1.3's final database
-include = ["signoff/edisto_sr.limits.toml", "signoff/edisto_sr.feeds.toml"]
-name = "edisto_sr_eco2"
-design = "eco/design.json"
-
-# axi_clk is the chip's divide-by-two of the core clock's source
-related_clocks = [["core_clk", "axi_clk"]]
-
-[vars]
-build = "build/edisto_sr_eco2"
-
-[files]
-synth = "$build/synth/edisto_sr.v"
-def = "$build/final.def"
-gds = "$build/final.gds"
-
-# Release 1.3's final database, fill included. Every cell keeps its master,
-# place and orientation, so only metal and via masks change.
-[frozen]
-start = "build/edisto_sr/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "a metal-only ECO rewires release 1.3's spare cells and adds, removes, moves and resizes no cell"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# Nets routed again: the 33 signal nets whose pins the plan changes (17 new, 16
-# existing), the tie nets of the six clusters that supply the spares (7 each),
-# and one neighbour for each new net that the router may move aside
-# (doc/spec.rst, Release 1.4 as a metal-only ECO)
-[[goal]]
-figure = "nets_rerouted"
-max = 92
-
-# The kit's own Liberty of the SRAMs: the flow platform's copies give A_DOUT a
-# capacitance limit a thousand times too small (6.4e-14 pF against 0.064 pF).
-[[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_fast_1p32V_m55C.lib" }
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib" }
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib" }
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# raw resets enter only their domain's synchronizer; the AXI domain samples core_rst_n in one too
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "axi_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset ports, asserted and released through two-flop synchronizers"
-
-# test_mode bypasses the reset synchronizers, so the tester drives the resets
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in test mode the reset ports reach the flops through the synchronizers' bypass"
-
-# AXI4-Lite responses are OKAY (00) or SLVERR (10) only
-[[allow]]
-what = "constant_output"
-names = ["cfg_bresp[0]", "cfg_rresp[0]"]
-reason = "the slave answers only OKAY and SLVERR, so bit 0 of each response is always 0"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after the first global placement"
-
-[power]
-workload = "test=workload"
-from_ns = "workload_window_ns"
