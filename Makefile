@@ -588,7 +588,7 @@ bench:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/bench
 
 # Continuous integration; every step runs, and the tally is the last line
-CI_STEPS = model-check bench trace-compare trace-compare-bad reset-check reset-check-bad place layout-check \
+CI_STEPS = model-check lint bench trace-compare trace-compare-bad reset-check reset-check-bad place layout-check \
 	layout-check-bad spare-dont-touch-bad eqcheck-place early scan-flush scan-flush-bad reset-xsim reset-xsim-bad
 
 ci:

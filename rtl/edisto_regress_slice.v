@@ -91,7 +91,9 @@ module edisto_regress_slice (
     wire [127:0] next_products;
     wire         product_low_clk;
     wire         product_high_clk;
-    reg  [127:0] products;
+    reg  [63:0]  products_low;
+    reg  [63:0]  products_high;
+    wire [127:0] products = {products_high, products_low};
     reg          product_valid;
 
     genvar k;
@@ -120,15 +122,15 @@ module edisto_regress_slice (
 
     always @(posedge product_low_clk or negedge rst_n)
         if (!rst_n)
-            products[63:0] <= 64'd0;
+            products_low <= 64'd0;
         else
-            products[63:0] <= next_products[63:0];
+            products_low <= next_products[63:0];
 
     always @(posedge product_high_clk or negedge rst_n)
         if (!rst_n)
-            products[127:64] <= 64'd0;
+            products_high <= 64'd0;
         else
-            products[127:64] <= next_products[127:64];
+            products_high <= next_products[127:64];
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
