@@ -4,6 +4,10 @@ include tools/tools.mk
 
 TOP = edisto_sr
 BUILD = build/$(TOP)
+
+# Speed grade: 125 MHz core, AXI4-Lite at half that
+LEVEL = edisto_sr_125
+CORE_PERIOD = 8.0
 RTL = $(sort $(wildcard rtl/*.v))
 SDC = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
@@ -39,8 +43,9 @@ BENCH_TOP = edisto_sr_tb
 BENCH = $(wildcard tb/*.sv)
 BENCH_INC = tb
 TESTS = workload idle quarter pixelrate frames backpressure backpressure2 reset_core reset_axi tables framing arith
-# Every run reads its cases from tests/cases, the LIMITED expectations included
-BENCH_ARGS = +eco_cases=tests/cases/
+# Every run reads its cases from tests/cases, the LIMITED expectations included,
+# and runs at the grade's clock
+BENCH_ARGS = +eco_cases=tests/cases/ +period_ns=$(CORE_PERIOD)
 
 sim: $(addprefix sim-,$(TESTS))
 
@@ -390,9 +395,9 @@ $(HANDOFF)/power_ratios.txt: $(BUILD)/power/power.txt $(BUILD)/final.v checks/po
 $(HANDOFF)/pins.rst: $(HANDOFF)/$(TOP).lef checks/pin_table.py checks/ports_check.py
 	python3 checks/pin_table.py --top $(TOP) $< > $@
 
-$(HANDOFF)/port_timing.rst: $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_fast.lib signoff/$(TOP).limits.toml \
+$(HANDOFF)/port_timing.rst: $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_fast.lib signoff/$(LEVEL).limits.toml \
 		checks/port_timing.py checks/ports_check.py
-	python3 checks/port_timing.py --top $(TOP) --limits signoff/$(TOP).limits.toml \
+	python3 checks/port_timing.py --top $(TOP) --limits signoff/$(LEVEL).limits.toml \
 		--liberty slow=$(HANDOFF)/$(TOP)_slow.lib --liberty fast=$(HANDOFF)/$(TOP)_fast.lib > $@
 
 # Spare cells of the final layout, one row a cell with its cluster, unit, cell,
@@ -476,14 +481,14 @@ macro-paths-bad: $(BUILD)/final.def $(BUILD)/final.spef
 
 # Sign-off
 early: $(BUILD)/place.def
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def -j $(THREADS)
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place.def -j $(THREADS)
 
 # The whole sign-off, once every stage to GDS, the hand-off views and the
 # project's own checks of the routed design have passed
 signoff: gds views handoff reset-check eqcheck eqcheck-route clock-report macro-paths layout-check \
 		power-ratios trace-compare spare-dont-touch spare-list
 	$(MAKE) --no-print-directory scan-flush reset-xsim CHECK_NETLIST=$(BUILD)/final.v
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(LEVEL).toml
 
 # Supply feed points for the static drop, from the routed DEF (a committed,
 # generated file that the sign-off configuration includes)
@@ -585,7 +590,7 @@ reset-check-bad:
 SIGNOFF_CHECKS = lock,design,bench,mutants,coverage
 
 bench:
-	signoff run signoff/$(TOP).toml --only $(SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/bench
+	signoff run signoff/$(LEVEL).toml --only $(SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/bench
 
 # Continuous integration; every step runs, and the tally is the last line
 CI_STEPS = model-check lint bench trace-compare trace-compare-bad reset-check reset-check-bad place layout-check \

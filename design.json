@@ -27,13 +27,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 9.43,
-      "target_ns": 9.43
+      "period_ns": 8.0,
+      "target_ns": 8.0
     },
     {
       "port": "axi_clk",
-      "period_ns": 18.86,
-      "target_ns": 18.86
+      "period_ns": 16.0,
+      "target_ns": 16.0
     }
   ],
   "reset": {

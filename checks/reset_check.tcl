@@ -16,8 +16,8 @@ foreach macro {512x16 64x64 256x64 1024x64 1024x32} {
 read_verilog $::env(NETLIST)
 link_design $::env(TOP)
 
-create_clock -name core_clk -period 9.43 [get_ports core_clk]
-create_clock -name axi_clk -period 18.86 [get_ports axi_clk]
+create_clock -name core_clk -period 8.0 [get_ports core_clk]
+create_clock -name axi_clk -period 16.0 [get_ports axi_clk]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -1,7 +1,7 @@
 # Edisto-SR functional mode
 
-set core_period 9.43
-set axi_period 18.86
+set core_period 8.0
+set axi_period 16.0
 
 # Clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]

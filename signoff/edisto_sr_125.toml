@@ -1,5 +1,5 @@
-# Edisto-SR block: the implementation's part of the sign-off configuration
-include = ["signoff/edisto_sr.limits.toml", "signoff/edisto_sr.feeds.toml"]
+# Edisto-SR block, 125 MHz speed grade: the implementation's part of the sign-off configuration
+include = ["signoff/edisto_sr_125.limits.toml", "signoff/edisto_sr.feeds.toml"]
 design = "design.json"
 
 # axi_clk is the chip's divide-by-two of the core clock's source
