@@ -19,6 +19,8 @@ set axi_screen [expr {[info exists ::env(EDISTO_CLASSES_AXI)] ? $::env(EDISTO_CL
 set report_file [setting_from_env EDISTO_CLASSES_REPORT $reports_dir/path_classes_$stage.txt]
 
 load_stage $stage
+# Clocks are propagated from the tree stage on
+set ::clock_tree_built [expr {$stage in {cts route eco final}}]
 read_constraints
 set_case_analysis 0 [get_ports $scan_enable_port]
 estimate_parasitics -placement

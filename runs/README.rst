@@ -16,6 +16,9 @@ Rows e12 to e14 are the runs of release 1.4's ECO stage on release 1.3's final l
 on run e15's build (``e16_record_release.rst``). The ECO's routing is incremental, so the overflow column gives what the
 incremental global route reported.
 
+Rows from s01 on are the runs of release 2.0, the 125 MHz grade at core_clk 8.0 ns.
+Row s01 is the folded RTL of release 1.4 through the flow at 8.0 ns (``s01_trial.rst``).
+
 Row b08 is release 1.3, commit 0c49148, built from a clean checkout
 (``b08_release.rst``). Rows b01 to b07 built the release 1.3 base from the folded RTL, first alone and then
 with spare cells (``b01_b07_base.rst``). Row b05 is a set of trials of the tree stage
@@ -623,3 +626,14 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
      - no new routing (e15's layout)
      - 0 (sign-off deck, with the kit's extra rules in the record run)
      - 771,670 (no cell changed)
+   * - s01
+     - 345670b (folded RTL at 8.0 ns)
+     - routed (trial; read by class at placement and after the tree)
+     - -0.31 (placement), -0.35 (tree), -0.39 (routed, flow); all in the five 1024-word macro reads
+     - -81.4 (placement), -72.6 (routed, flow)
+     - +0.08 (fast, flow)
+     - 424 tracks on 281 edges over adjusted capacity at global route, 487 on 400 after
+       repair on global-route wires, 1,367 on 823 after repair on extracted wires, none
+       over free tracks
+     - 0 (router)
+     - 727,994 at placement
