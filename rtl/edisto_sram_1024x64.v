@@ -1,4 +1,8 @@
-// Single-port 1024x64 SRAM with the read data registered at the macro pins
+// Single-port 1024x64 SRAM read over two cycles. The macro's clock-to-data at the slow corner
+// (7.25 to 7.58 ns) does not fit one 8.0 ns cycle, so a read made at edge n is captured at edge n+2,
+// and the macro is left unclocked (A_MEN low) at edge n+1 so that A_DOUT holds its word until then.
+// The engine must not ask for an access in the cycle after a read, and the constraints time the
+// capture as a two-cycle path.
 module edisto_sram_1024x64 (
     input  wire        clk,
     input  wire        rst_n,
@@ -13,11 +17,13 @@ module edisto_sram_1024x64 (
 
     wire [63:0] macro_data;
     wire        read_clk;
-    reg         read_pending;
+    reg         read_first;
+    reg         read_second;
+    wire        macro_enable = enable & ~read_first;
 
     RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
         .A_CLK(clk),
-        .A_MEN(enable),
+        .A_MEN(macro_enable),
         .A_WEN(write),
         .A_REN(~write),
         .A_ADDR(address),
@@ -35,16 +41,24 @@ module edisto_sram_1024x64 (
         .A_BIST_BM(64'd0)
     );
 
-    // read data capture
+    // read strobes, one and two edges after the read
     always @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            read_pending <= 1'b0;
-        else
-            read_pending <= enable & ~write;
+        if (!rst_n) begin
+            read_first <= 1'b0;
+            read_second <= 1'b0;
+        end else begin
+            read_first <= macro_enable & ~write;
+            read_second <= read_first;
+        end
 
+    always @(posedge clk)
+        if (rst_n)
+            assert (!(enable && read_first));
+
+    // read data capture at the second edge
     edisto_clock_gate u_read_gate (
         .clk(clk),
-        .enable(read_pending),
+        .enable(read_second),
         .test_enable(scan_en),
         .gated_clk(read_clk)
     );
