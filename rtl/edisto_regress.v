@@ -1,8 +1,8 @@
 // Regression. For every textured patch of a group we form the 4x4 high-resolution patch from the
 // coefficients of its winning anchor. At grp_start we copy the winning indices, then read one patch
-// row per cycle from all four banks in parallel (bank c holds patch column c at word 4a + r). Each
-// slice multiplies its word by the lane's features and rounds the row sum, and the samples fill a
-// buffer of LANES patches that the overlap-add takes in order.
+// row every other cycle from all four banks in parallel (bank c holds patch column c at word 4a + r),
+// because a bank read takes two cycles. Each slice multiplies its word by the lane's features and
+// rounds the row sum. The samples fill a buffer of LANES patches that the overlap-add takes in order.
 module edisto_regress #(
     parameter LANES = 4
 ) (
@@ -66,14 +66,18 @@ module edisto_regress #(
             group_count <= grp_count;
 
     // matrix read sequence
+    // A bank takes a read every other cycle, so a row is asked for only while
+    // the address stage is empty.
     reg       running;
     reg [2:0] lane;
     reg [1:0] row;
     reg [7:0] lane_index;
+    reg       address_valid;
     integer   j;
     integer   k;
     integer   m;
 
+    wire       matrix_read = running & enable & ~address_valid;
     wire       last_read = (lane == group_count - 3'd1) & (row == 2'd3);
     wire [9:0] matrix_address = {lane_index, row};
 
@@ -97,7 +101,7 @@ module edisto_regress #(
             running <= 1'b1;
             lane <= 3'd0;
             row <= 2'd0;
-        end else if (running) begin
+        end else if (matrix_read) begin
             row <= row + 2'd1;
             if (row == 2'd3)
                 lane <= lane + 3'd1;
@@ -106,7 +110,8 @@ module edisto_regress #(
         end
 
     // stage tags
-    reg       address_valid;
+    // A read spends two cycles in its bank, the macro stage and the data stage,
+    // and the wrapper captures the word at the end of the data stage.
     reg [2:0] address_lane;
     reg [1:0] address_row;
     reg       address_last;
@@ -114,6 +119,10 @@ module edisto_regress #(
     reg [2:0] macro_lane;
     reg [1:0] macro_row;
     reg       macro_last;
+    reg       data_valid;
+    reg [2:0] data_lane;
+    reg [1:0] data_row;
+    reg       data_last;
     reg       coefficient_valid;
     reg [2:0] coefficient_lane;
     reg [1:0] coefficient_row;
@@ -135,6 +144,10 @@ module edisto_regress #(
             macro_lane <= 3'd0;
             macro_row <= 2'd0;
             macro_last <= 1'b0;
+            data_valid <= 1'b0;
+            data_lane <= 3'd0;
+            data_row <= 2'd0;
+            data_last <= 1'b0;
             coefficient_valid <= 1'b0;
             coefficient_lane <= 3'd0;
             coefficient_row <= 2'd0;
@@ -148,7 +161,7 @@ module edisto_regress #(
             first_matrix_read <= 1'b0;
             grp_release <= 1'b0;
         end else begin
-            address_valid <= running & enable;
+            address_valid <= matrix_read;
             address_lane <= lane;
             address_row <= row;
             address_last <= last_read;
@@ -156,30 +169,34 @@ module edisto_regress #(
             macro_lane <= address_lane;
             macro_row <= address_row;
             macro_last <= address_last;
-            coefficient_valid <= macro_valid & enable;
-            coefficient_lane <= macro_lane;
-            coefficient_row <= macro_row;
-            coefficient_last <= macro_last;
+            data_valid <= macro_valid & enable;
+            data_lane <= macro_lane;
+            data_row <= macro_row;
+            data_last <= macro_last;
+            coefficient_valid <= data_valid & enable;
+            coefficient_lane <= data_lane;
+            coefficient_row <= data_row;
+            coefficient_last <= data_last;
             product_valid <= coefficient_valid & enable;
             product_lane <= coefficient_lane;
             product_row <= coefficient_row;
             sample_valid <= product_valid & enable;
             sample_lane <= product_lane;
             sample_row <= product_row;
-            first_matrix_read <= running & enable & (lane == 3'd0) & (row == 2'd0);
+            first_matrix_read <= matrix_read & (lane == 3'd0) & (row == 2'd0);
             grp_release <= coefficient_valid & coefficient_last & enable;
         end
 
     // features of the lane, registered as its first coefficients leave the banks
     reg  [63:0] selected_features;
     reg  [63:0] lane_features;
-    wire        features_load = macro_valid & (macro_row == 2'd0) & enable;
+    wire        features_load = data_valid & (data_row == 2'd0) & enable;
     wire        features_clk;
 
     always @* begin
         selected_features = grp_features[63:0];
         for (k = 1; k < LANES; k = k + 1)
-            if (macro_lane == k[2:0])
+            if (data_lane == k[2:0])
                 selected_features = grp_features[64*k +: 64];
     end
 
@@ -214,7 +231,7 @@ module edisto_regress #(
                 .clk(clk),
                 .rst_n(rst_n),
                 .scan_en(scan_en),
-                .matrix_read(running & enable),
+                .matrix_read(matrix_read),
                 .matrix_address(matrix_address),
                 .coefficient_valid(coefficient_valid),
                 .coefficients(bank_rdata[64*c +: 64]),

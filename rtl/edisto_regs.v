@@ -3,7 +3,7 @@
 // The AXI4-Lite slave hands us one access at a time over a four-phase req/ack
 // handshake. A register access completes in the cycle that sees req, a table
 // access goes out as a one-cycle tbl_valid pulse to the SRAM owner, and reads
-// wait four cycles for the wrapper's read-data register. After our own reset
+// wait five cycles for the wrapper's read-data register. After our own reset
 // we serve a request only once req has been seen low, so a request that was
 // outstanding across the reset is answered with an error and has no effect.
 module edisto_regs (
@@ -63,7 +63,7 @@ module edisto_regs (
     localparam [31:0] BLOCK_ID = 32'h4553_5231;
 
     reg  [1:0]  state;
-    reg  [1:0]  read_delay;
+    reg  [2:0]  read_delay;
     reg         armed;
 
     reg         ctrl_enable;
@@ -101,7 +101,7 @@ module edisto_regs (
     wire table_access = accept && in_tables && tbl_mode;
     wire access_error = !(register_access || table_access);
     wire register_write = register_access && req_write;
-    wire table_read_done = state == STATE_TABLE && read_delay == 2'd3;
+    wire table_read_done = state == STATE_TABLE && read_delay == 3'd4;
 
     wire write_ctrl = register_write && index == INDEX_CTRL && req_strb[0];
     wire write_status = register_write && index == INDEX_STATUS && req_strb[0];
@@ -136,7 +136,7 @@ module edisto_regs (
     always @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
-            read_delay <= 2'd0;
+            read_delay <= 3'd0;
             armed <= 1'b0;
             ack <= 1'b0;
             ack_error <= 1'b0;
@@ -149,7 +149,7 @@ module edisto_regs (
                         armed <= 1'b1;
                     end else if (table_access && !req_write) begin
                         armed <= 1'b0;
-                        read_delay <= 2'd0;
+                        read_delay <= 3'd0;
                         state <= STATE_TABLE;
                     end else begin
                         armed <= 1'b0;
@@ -159,7 +159,7 @@ module edisto_regs (
                     end
                 end
                 STATE_TABLE: begin
-                    read_delay <= read_delay + 2'd1;
+                    read_delay <= read_delay + 3'd1;
                     if (!req) begin
                         armed <= 1'b1;
                     end
@@ -334,7 +334,7 @@ module edisto_regs (
     end
 
     // Table read select
-    // Copied from the request as a table read starts, so that the read-data multiplexer four
+    // Copied from the request as a table read starts, so that the read-data multiplexer five
     // cycles later hangs on core registers and not on the request from the AXI domain.
     reg [2:0] read_target;
     reg       read_upper;
