@@ -593,8 +593,8 @@ bench:
 	signoff run signoff/$(LEVEL).toml --only $(SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/bench
 
 # Continuous integration; every step runs, and the tally is the last line
-CI_STEPS = model-check lint bench trace-compare trace-compare-bad reset-check reset-check-bad place layout-check \
-	layout-check-bad spare-dont-touch-bad eqcheck-place early scan-flush scan-flush-bad reset-xsim reset-xsim-bad
+CI_STEPS = model-check lint bench trace-compare trace-compare-bad wrapper-check wrapper-check-bad reset-check reset-check-bad \
+	place layout-check layout-check-bad spare-dont-touch-bad eqcheck-place early scan-flush scan-flush-bad reset-xsim reset-xsim-bad
 
 ci:
 	@passed=0; failed=0; \
@@ -651,3 +651,37 @@ hold-classes-bad: $(BUILD)/floorplan.odb $(BUILD)/final.spef
 		$(call pnr_run,checks/hold_classes.tcl,$(HOLD_BAD)/hold_classes.log) > /dev/null; \
 		status=$$?; grep -E 'hold classes:' $(HOLD_BAD)/hold_classes.log; \
 		test $$status -ne 0 && grep -q 'hold classes: no hold-fix cell in' $(HOLD_BAD)/hold_classes.log
+
+# Two-cycle reads of the 1024x64 and 1024x32 wrappers on the kit's models: a read at
+# edge n must find A_MEN low at n+1 and load the read-data register at n+2 with the
+# word read, and at no other edge. The timer and the bench cannot see a capture one
+# edge early, since the models change A_DOUT at the edge. The bad target makes two
+# copies of the 1024x64 wrapper, one that captures at the first edge and one that
+# lets an access through at the edge after a read, and passes only if the check
+# fails on each with the line that the copy expects.
+WRAPPER_TB = checks/sram_two_cycle_tb.sv
+WRAPPER_DIR = $(BUILD)/checks/wrapper
+WRAPPER_RTL = rtl/edisto_sram_1024x64.v rtl/edisto_sram_1024x32.v rtl/edisto_clock_gate.v
+wrapper_check = $(call sim_run,sram_two_cycle_tb,$(WRAPPER_TB) $(1) $(addprefix -v ,$(MODELS)),,+seed=1) > $(2) 2>&1
+wrapper_edit_first_edge = s/\.enable(read_second)/.enable(read_first)/
+wrapper_edit_unmasked = s/macro_enable = enable & ~read_first;/macro_enable = enable;/
+wrapper_expect_first_edge = ^FAIL 1024x64 edge [0-9]*: read_data loaded 1 edge after a read
+wrapper_expect_unmasked = ^FAIL 1024x64 edge [0-9]*: A_MEN high 1 edge after a read
+
+.PHONY: wrapper-check wrapper-check-bad
+
+wrapper-check: $(WRAPPER_TB) $(WRAPPER_RTL)
+	@mkdir -p $(WRAPPER_DIR)
+	$(call wrapper_check,$(WRAPPER_RTL),$(WRAPPER_DIR)/check.log); \
+		status=$$?; grep -E '^(FAIL|WRAPPER)' $(WRAPPER_DIR)/check.log; \
+		test $$status -eq 0 && grep -q '^WRAPPER CHECK PASS$$' $(WRAPPER_DIR)/check.log
+
+wrapper-check-bad: wrapper-check-bad-first_edge wrapper-check-bad-unmasked
+
+wrapper-check-bad-%: $(WRAPPER_TB) $(WRAPPER_RTL)
+	@mkdir -p $(WRAPPER_DIR)/$*
+	sed -e '$(wrapper_edit_$*)' rtl/edisto_sram_1024x64.v > $(WRAPPER_DIR)/$*/edisto_sram_1024x64.v
+	! cmp -s rtl/edisto_sram_1024x64.v $(WRAPPER_DIR)/$*/edisto_sram_1024x64.v
+	$(call wrapper_check,$(WRAPPER_DIR)/$*/edisto_sram_1024x64.v $(filter-out %_1024x64.v,$(WRAPPER_RTL)),$(WRAPPER_DIR)/$*/check.log); \
+		grep -E '^(FAIL|WRAPPER)' $(WRAPPER_DIR)/$*/check.log | head -3; \
+		grep -q '^WRAPPER CHECK FAIL' $(WRAPPER_DIR)/$*/check.log && grep -q '$(wrapper_expect_$*)' $(WRAPPER_DIR)/$*/check.log
