@@ -155,10 +155,17 @@ module edisto_sr_tb_probes;
 
     // Read-data registers of the SRAM wrappers
     // A wrapper's register may load only at the edge after a read of its macro,
-    // so after a reset it holds 0 until the first read comes back. The read is
-    // taken from the macro's pins at its clock edge, and the register half a
-    // cycle later, both on the macro's own gated clock.
+    // so after a reset it holds 0 until the first read comes back. The five
+    // 1024-word macros read over two cycles instead: their register may load
+    // only at the second edge after a read, with A_MEN low at the edge between.
+    // The kit's model changes A_DOUT at the clock edge, so a capture one edge
+    // early still gets the right word in simulation, and only this check sees
+    // it. The read is taken from the macro's pins at its clock edge, and the
+    // register half a cycle later, both on the macro's own gated clock.
     bit           read_at_edge [string];
+    bit           read_edge_before [string];
+    bit           enabled_at_edge [string];
+    bit           two_cycle [string];
     bit           load_allowed [string];
     logic [255:0] read_data_seen [string];
 
@@ -168,16 +175,36 @@ module edisto_sr_tb_probes;
         read_at_edge[name] = rst_n === 1'b1 && enable === 1'b1 && write === 1'b0;
     endfunction
 
+    function automatic void note_two_cycle_edge(input string name, input logic rst_n,
+                                                input logic enable, input logic write);
+        bit read_before;
+
+        read_before = read_at_edge.exists(name) && read_at_edge[name];
+        if (rst_n === 1'b1 && read_before && enable !== 1'b0) begin
+            tb.fail($sformatf("%s enabled at the edge after a read (A_MEN %b, %s)", name, enable,
+                              tb.probe_context));
+        end
+        two_cycle[name] = 1'b1;
+        load_allowed[name] = read_edge_before.exists(name) && read_edge_before[name]
+                             && !enabled_at_edge[name];
+        read_edge_before[name] = read_before;
+        enabled_at_edge[name] = enable !== 1'b0;
+        read_at_edge[name] = rst_n === 1'b1 && enable === 1'b1 && write === 1'b0;
+    endfunction
+
     function automatic void check_read_data(input string name, input logic rst_n,
                                             input logic [255:0] value);
         if (rst_n === 1'b1 && read_data_seen.exists(name) && value !== read_data_seen[name]
                 && !(load_allowed.exists(name) && load_allowed[name])) begin
-            tb.fail($sformatf("%s read-data register changed from %0h to %0h with no read at the edge before (%s)",
-                              name, read_data_seen[name], value, tb.probe_context));
+            tb.fail($sformatf("%s read-data register changed from %0h to %0h with no read at the %s (%s)",
+                              name, read_data_seen[name], value,
+                              two_cycle.exists(name) ? "second edge before" : "edge before",
+                              tb.probe_context));
         end
         read_data_seen[name] = value;
         if (rst_n !== 1'b1) begin
             load_allowed[name] = 1'b0;
+            read_edge_before[name] = 1'b0;
         end
     endfunction
 
@@ -215,18 +242,18 @@ module edisto_sr_tb_probes;
     end
 
     always @(posedge tb.dut.u_regress.u_bank0_ram.clk) begin
-        note_macro_edge("u_bank0_ram", tb.dut.u_regress.u_bank0_ram.rst_n,
-                        tb.dut.u_regress.u_bank0_ram.u_macro.A_MEN,
-                        tb.dut.u_regress.u_bank0_ram.u_macro.A_WEN);
-        note_macro_edge("u_bank1_ram", tb.dut.u_regress.u_bank1_ram.rst_n,
-                        tb.dut.u_regress.u_bank1_ram.u_macro.A_MEN,
-                        tb.dut.u_regress.u_bank1_ram.u_macro.A_WEN);
-        note_macro_edge("u_bank2_ram", tb.dut.u_regress.u_bank2_ram.rst_n,
-                        tb.dut.u_regress.u_bank2_ram.u_macro.A_MEN,
-                        tb.dut.u_regress.u_bank2_ram.u_macro.A_WEN);
-        note_macro_edge("u_bank3_ram", tb.dut.u_regress.u_bank3_ram.rst_n,
-                        tb.dut.u_regress.u_bank3_ram.u_macro.A_MEN,
-                        tb.dut.u_regress.u_bank3_ram.u_macro.A_WEN);
+        note_two_cycle_edge("u_bank0_ram", tb.dut.u_regress.u_bank0_ram.rst_n,
+                            tb.dut.u_regress.u_bank0_ram.u_macro.A_MEN,
+                            tb.dut.u_regress.u_bank0_ram.u_macro.A_WEN);
+        note_two_cycle_edge("u_bank1_ram", tb.dut.u_regress.u_bank1_ram.rst_n,
+                            tb.dut.u_regress.u_bank1_ram.u_macro.A_MEN,
+                            tb.dut.u_regress.u_bank1_ram.u_macro.A_WEN);
+        note_two_cycle_edge("u_bank2_ram", tb.dut.u_regress.u_bank2_ram.rst_n,
+                            tb.dut.u_regress.u_bank2_ram.u_macro.A_MEN,
+                            tb.dut.u_regress.u_bank2_ram.u_macro.A_WEN);
+        note_two_cycle_edge("u_bank3_ram", tb.dut.u_regress.u_bank3_ram.rst_n,
+                            tb.dut.u_regress.u_bank3_ram.u_macro.A_MEN,
+                            tb.dut.u_regress.u_bank3_ram.u_macro.A_WEN);
     end
 
     always @(negedge tb.dut.u_regress.u_bank0_ram.clk) begin
@@ -241,9 +268,9 @@ module edisto_sr_tb_probes;
     end
 
     always @(posedge tb.dut.u_overlap.u_overlap_ram.clk) begin
-        note_macro_edge("u_overlap_ram", tb.dut.u_overlap.u_overlap_ram.rst_n,
-                        tb.dut.u_overlap.u_overlap_ram.u_macro.A_MEN,
-                        tb.dut.u_overlap.u_overlap_ram.u_macro.A_WEN);
+        note_two_cycle_edge("u_overlap_ram", tb.dut.u_overlap.u_overlap_ram.rst_n,
+                            tb.dut.u_overlap.u_overlap_ram.u_macro.A_MEN,
+                            tb.dut.u_overlap.u_overlap_ram.u_macro.A_WEN);
     end
 
     always @(negedge tb.dut.u_overlap.u_overlap_ram.clk) begin
