@@ -169,6 +169,13 @@ module sram_two_cycle_tb;
                 end
             endtask
 
+            // A reset clears the register and the reads in flight, even when no
+            // clock edge sees it.
+            always @(negedge rst_n) begin
+                read_at = '{default: 1'b0};
+                held = '0;
+            end
+
             always @(posedge clk) begin
                 check_register();
                 edge_count++;
@@ -282,6 +289,18 @@ module sram_two_cycle_tb;
                 @(negedge clk);
                 rst_n = 1'b1;
                 read(10'd13);
+
+                // A reset pulse that no clock edge sees, as a tester can give in test
+                // mode. The read before it is void, so a request at the next edge is
+                // taken.
+                idle();
+                request(1'b1, 1'b0, 10'd14, '0);
+                @(posedge clk);
+                #(PERIOD / 8);
+                rst_n = 1'b0;
+                #(PERIOD / 8);
+                rst_n = 1'b1;
+                read(10'd15);
 
                 // random requests, none in the cycle after a read
                 for (int cycle = 0; cycle < RANDOM_CYCLES; cycle++) begin
