@@ -3,8 +3,9 @@
 // that the row above left in SRAM words 0..639. Patch row y finishes output rows 2y-1 and 2y, and a
 // closing pass over the last row's stored sums makes row 2H-1. Finished pixels are packed four to
 // a word into a ring at words 640..1023, from which the output stage sends one row at a time.
+// The SRAM reads over two cycles and rests in the cycle after a read, and the writer and the
+// output stage take turns at it.
 module edisto_overlap (
-    input  wire         free_clk,
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
@@ -108,35 +109,38 @@ module edisto_overlap (
 
     // column admission
     reg  [8:0] ring_count;
-    reg        slot_phase;
-    reg  [2:0] reader_tags;
-    reg  [2:0] writer_tags;
-    reg  [1:0] fifo_count;
+    reg        reader_turn;
+    reg  [3:0] reader_tags;
+    reg  [3:0] writer_tags;
+    reg  [2:0] fifo_count;
     reg        combine_read;
     reg        combine_writes;
 
     wire record_pass = ~pass_final;
     wire record_present = pass_final | (ord_valid & (~ord_textured | patch_valid));
     wire column_writes = record_pass & (texture_any | ord_textured);
-    wire combining = combine_valid & (~combine_read | writer_tags[2]);
+    wire combining = combine_valid & (~combine_read | writer_tags[3]);
     wire combine_free = ~combine_valid | combining;
     wire space_ok = pass_two_rows ? (ring_count < ring_limit) : (ring_count < 9'd383);
 
     wire column_ready = (state == STATE_COLUMNS) & enable & combine_free;
 
-    // A stored read may go ahead of a waiting partial-sum write. The write then drains in one of the
-    // two latency cycles, because one of them is a writer slot and partial sums outrank detail words.
+    // A stored read may go ahead of a waiting partial-sum write. The write then drains two cycles
+    // later, because the writer keeps its turn over a stored read and partial sums outrank detail words.
     wire read_ready = column_ready & column_needs_read & ~first_pending & ~second_pending
                       & (~column_completes | space_ok);
     wire read_wanted = read_ready & record_present;
 
-    // SRAM arbitration. Even cycles favour the output stage and odd cycles the writer, and either
-    // side may take a cycle that the other leaves.
-    wire [2:0] credits_used = {1'b0, fifo_count} + {2'd0, reader_tags[0]} + {2'd0, reader_tags[1]} + {2'd0, reader_tags[2]};
-    wire reader_request = enable & (ring_count != 9'd0) & (credits_used < 3'd3);
-    wire writer_request = enable & (partial_pending | first_pending | second_pending | read_wanted);
-    wire reader_grant = reader_request & (~writer_request | ~slot_phase);
-    wire writer_grant = writer_request & (~reader_request | slot_phase);
+    // SRAM arbitration
+    // Nothing is granted in the cycle after a read, while the macro rests. The output stage and the
+    // writer take turns, and either side may take a cycle that the other leaves.
+    wire port_rest = reader_tags[0] | writer_tags[0];
+    wire [2:0] credits_used = fifo_count + {2'd0, reader_tags[0]} + {2'd0, reader_tags[1]}
+                            + {2'd0, reader_tags[2]} + {2'd0, reader_tags[3]};
+    wire reader_request = enable & ~port_rest & (ring_count != 9'd0) & (credits_used < 3'd4);
+    wire writer_request = enable & ~port_rest & (partial_pending | first_pending | second_pending | read_wanted);
+    wire reader_grant = reader_request & (~writer_request | reader_turn);
+    wire writer_grant = writer_request & (~reader_request | ~reader_turn);
     wire stored_grant = writer_grant & read_wanted;
     wire partial_grant = writer_grant & ~read_wanted & partial_pending;
     wire first_grant = writer_grant & ~read_wanted & ~partial_pending & first_pending;
@@ -146,7 +150,7 @@ module edisto_overlap (
     // The record and the patch valid arrive late from the queue and the regression. We form the
     // step for a flat and for a textured record from local state, and the record only selects.
     // A column without a stored read sees the grants of a cycle without one.
-    wire writer_slot = enable & (~reader_request | slot_phase);
+    wire writer_slot = enable & ~port_rest & (~reader_request | ~reader_turn);
     wire partial_free = ~partial_pending | writer_slot;
     wire partial_clear = partial_free & ~(combining & combine_writes);
     wire first_free = ~first_pending | (writer_slot & ~partial_pending);
@@ -630,22 +634,26 @@ module edisto_overlap (
         if (!rst_n) begin
             ram_enable <= 1'b0;
             ram_write <= 1'b0;
-            reader_tags <= 3'd0;
-            writer_tags <= 3'd0;
+            reader_tags <= 4'd0;
+            writer_tags <= 4'd0;
         end else begin
             ram_enable <= any_grant;
             ram_write <= write_grant;
-            reader_tags <= enable ? {reader_tags[1:0], reader_grant} : 3'd0;
-            writer_tags <= enable ? {writer_tags[1:0], stored_grant} : 3'd0;
+            reader_tags <= enable ? {reader_tags[2:0], reader_grant} : 4'd0;
+            writer_tags <= enable ? {writer_tags[2:0], stored_grant} : 4'd0;
         end
 
-    // The slot phase counts every cycle, also while the unit gate is closed, so
-    // that the grants after a rest fall as they would with the gate open.
-    always @(posedge free_clk or negedge rst_n)
+    // The writer keeps the turn over its stored read, so that a partial sum waiting behind the
+    // read drains before the column's sums come back.
+    always @(posedge clk or negedge rst_n)
         if (!rst_n)
-            slot_phase <= 1'b0;
-        else
-            slot_phase <= ~slot_phase;
+            reader_turn <= 1'b0;
+        else if (!enable)
+            reader_turn <= 1'b0;
+        else if (reader_grant | stored_grant)
+            reader_turn <= 1'b0;
+        else if (write_grant)
+            reader_turn <= 1'b1;
 
     wire ram_address_clk;
     wire ram_data_clk;
@@ -768,6 +776,8 @@ module edisto_overlap (
             second_address <= second_address + 10'd1;
 
     // output stage
+    // Four words of queue cover the read latency, so the port can send a beat every cycle while
+    // the writer leaves the SRAM alone.
     reg  [1:0]  fifo_head;
     reg  [1:0]  fifo_tail;
     reg  [31:0] head_word;
@@ -778,18 +788,18 @@ module edisto_overlap (
     reg  [8:0]  row_final;
     reg         det_frame_end;
 
-    wire [95:0] fifo_words;
-    wire push = reader_tags[2];
-    wire geometry_load = enable & needs_geometry & (fifo_count != 2'd0);
+    wire [127:0] fifo_words;
+    wire push = reader_tags[3];
+    wire geometry_load = enable & needs_geometry & (fifo_count != 3'd0);
     wire det_free = ~det_tvalid | det_tready;
-    wire det_load = enable & ~needs_geometry & (fifo_count != 2'd0) & det_free;
+    wire det_load = enable & ~needs_geometry & (fifo_count != 3'd0) & det_free;
     wire beat_last = (beat == beat_final);
     wire frame_last = beat_last & (out_row == row_final);
     wire pop = det_load & (beat[0] | beat_last);
 
     genvar f;
     generate
-        for (f = 0; f < 3; f = f + 1) begin : fifo_entry
+        for (f = 0; f < 4; f = f + 1) begin : fifo_entry
             wire       entry_clk;
             reg [31:0] entry_word;
 
@@ -814,6 +824,7 @@ module edisto_overlap (
         case (fifo_head)
             2'd1: head_word = fifo_words[63:32];
             2'd2: head_word = fifo_words[95:64];
+            2'd3: head_word = fifo_words[127:96];
             default: head_word = fifo_words[31:0];
         endcase
     end
@@ -822,21 +833,21 @@ module edisto_overlap (
         if (!rst_n) begin
             fifo_head <= 2'd0;
             fifo_tail <= 2'd0;
-            fifo_count <= 2'd0;
+            fifo_count <= 3'd0;
             needs_geometry <= 1'b1;
             reader_frame <= 1'b0;
         end else if (!enable) begin
             fifo_head <= 2'd0;
             fifo_tail <= 2'd0;
-            fifo_count <= 2'd0;
+            fifo_count <= 3'd0;
             needs_geometry <= 1'b1;
             reader_frame <= 1'b0;
         end else begin
             if (push)
-                fifo_tail <= (fifo_tail == 2'd2) ? 2'd0 : fifo_tail + 2'd1;
+                fifo_tail <= fifo_tail + 2'd1;
             if (pop)
-                fifo_head <= (fifo_head == 2'd2) ? 2'd0 : fifo_head + 2'd1;
-            fifo_count <= fifo_count + {1'b0, push} - {1'b0, pop};
+                fifo_head <= fifo_head + 2'd1;
+            fifo_count <= fifo_count + {2'd0, push} - {2'd0, pop};
             if (geometry_load) begin
                 needs_geometry <= 1'b0;
                 reader_frame <= ~reader_frame;
@@ -923,8 +934,8 @@ module edisto_overlap (
         end
 
     assign idle = (state == STATE_IDLE) & ~combine_valid & ~partial_pending & ~first_pending & ~second_pending
-                  & (ring_count == 9'd0) & (reader_tags == 3'd0) & (writer_tags == 3'd0)
-                  & (fifo_count == 2'd0) & needs_geometry & ~det_tvalid;
+                  & (ring_count == 9'd0) & (reader_tags == 4'd0) & (writer_tags == 4'd0)
+                  & (fifo_count == 3'd0) & needs_geometry & ~det_tvalid;
 
     // hold use and record framing
     always @(posedge clk)

@@ -535,7 +535,6 @@ module edisto_sr #(
     wire overlap_valid;
 
     edisto_overlap u_overlap (
-        .free_clk(core_clk),
         .clk(overlap_clk),
         .rst_n(core_reset_n),
         .scan_en(scan_en),
