@@ -687,3 +687,28 @@ wrapper-check-bad-%: $(WRAPPER_TB) $(WRAPPER_RTL)
 	$(call wrapper_check,$(WRAPPER_DIR)/$*/edisto_sram_1024x64.v $(filter-out %_1024x64.v,$(WRAPPER_RTL)),$(WRAPPER_DIR)/$*/check.log); \
 		grep -E '^(FAIL|WRAPPER)' $(WRAPPER_DIR)/$*/check.log | head -3; \
 		grep -q '^WRAPPER CHECK FAIL' $(WRAPPER_DIR)/$*/check.log && grep -q '$(wrapper_expect_$*)' $(WRAPPER_DIR)/$*/check.log
+
+# Pixel rate of the 125 MHz grade: the pixelrate run at 65 cycles a pixel, which is
+# 25 frames/s at 8.0 ns, on a top of its own that sets the held bench's pacing. The
+# bad target paces it at 40 cycles, faster than the engine can take pixels, and
+# passes only if the bench fails on a pixel kept waiting.
+RATE_TOP = edisto_sr_tb_rate
+RATE_ARGS = +test=pixelrate $(BENCH_ARGS)
+rate_run = $(call sim_run,$(RATE_TOP),$(BENCH) $(RTL) $(addprefix -v ,$(MODELS)),$(BENCH_INC),$(RATE_ARGS) $(2)) > $(1) 2>&1
+
+.PHONY: sim-rate65 sim-rate65-bad
+
+sim-rate65:
+	@mkdir -p $(BUILD)/sim
+	$(call rate_run,$(BUILD)/sim/rate65.log) && grep -q '^BENCH PASS' $(BUILD)/sim/rate65.log \
+		|| (tail -20 $(BUILD)/sim/rate65.log; false)
+	grep '^RATE' $(BUILD)/sim/rate65.log
+
+sim-rate65-bad:
+	@mkdir -p $(BUILD)/sim
+	-$(call rate_run,$(BUILD)/sim/rate65_bad.log,+source_interval=40)
+	grep -m 1 'cycles for pix_tready' $(BUILD)/sim/rate65_bad.log; \
+		! grep -q '^BENCH PASS' $(BUILD)/sim/rate65_bad.log \
+		&& grep -q 'waited [0-9]* cycles for pix_tready' $(BUILD)/sim/rate65_bad.log
+
+CI_STEPS += sim-rate65 sim-rate65-bad
