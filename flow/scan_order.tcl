@@ -291,11 +291,14 @@ proc scan_order::restitch {chain_file} {
     for {set index 0} {$index < $chain_count} {incr index} {
         set chain [lindex $new_chains $index]
         # from the port's input buffer, where it has one
+        # Repair may have put an inverter there instead, whose output carries
+        # the complement, so only a buffer is taken (run s02 stitched chain 5 to
+        # an inverter's output and inverted its whole pattern).
         set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
         set port_loads [lmap iterm [$previous getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
         if {[llength $port_loads] == 1} {
             set load [[lindex $port_loads 0] getInst]
-            if {[passing $load]} {
+            if {[passing $load] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
                 set previous [[passing_output $load] getNet]
             }
         }
