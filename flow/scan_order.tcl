@@ -290,17 +290,31 @@ proc scan_order::restitch {chain_file} {
     set links 0
     for {set index 0} {$index < $chain_count} {incr index} {
         set chain [lindex $new_chains $index]
-        # from the port's input buffer, where it has one
-        # Repair may have put an inverter there instead, whose output carries
-        # the complement, so only a buffer is taken (run s02 stitched chain 5 to
-        # an inverter's output and inverted its whole pattern).
-        set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+        # from the port's input buffer
+        # Repair may have put an inverter there instead, whose output carries the
+        # complement (run s02 stitched chain 5 to one and inverted its pattern).
+        # The chain then gets a buffer of its own at the port, and the inverters
+        # go with the other buffers left without loads.
+        set port [$block findBTerm "scan_in\[$index\]"]
+        set previous [$port getNet]
         set port_loads [lmap iterm [$previous getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-        if {[llength $port_loads] == 1} {
-            set load [[lindex $port_loads 0] getInst]
-            if {[passing $load] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
-                set previous [[passing_output $load] getNet]
+        set load [expr {[llength $port_loads] == 1 ? [[lindex $port_loads 0] getInst] : "NULL"}]
+        if {$load ne "NULL" && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+            set previous [[passing_output $load] getNet]
+        } else {
+            set box [$port getBBox]
+            set dbu [$block getDbUnitsPerMicron]
+            set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+                [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [$previous getName] -location $location \
+                -buffer_name scan_in${index}_buffer -net_name scan_in${index}_net]
+            set previous [[passing_output [$block findInst [get_full_name $buffer]]] getNet]
+            foreach iterm [$previous getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend old_drivers [$iterm getInst]
+                }
             }
+            puts "scan order: scan_in\[$index\] had no buffer of its own, [get_full_name $buffer] added"
         }
         set previous_unit ""
         foreach flop $chain {
