@@ -46,9 +46,12 @@ report_tns -max >> $timing
 puts [exec cat $timing]
 
 # Repair on global-route wires
+# Repair keeps the logic as it is here. A cone of the feature products that it
+# rebuilt read +0.52 ns to the repair and -1.58 ns once its nets were routed
+# again (run s04's first try), while sizing and buffering alone left +0.40 ns.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 detailed_placement
 check_placement -verbose
 set overflow [routed_overflow -end_incremental \
