@@ -64,6 +64,7 @@ module edisto_regs (
 
     reg  [1:0]  state;
     reg  [2:0]  read_delay;
+    reg         table_read_done;
     reg         armed;
 
     reg         ctrl_enable;
@@ -101,7 +102,9 @@ module edisto_regs (
     wire table_access = accept && in_tables && tbl_mode;
     wire access_error = !(register_access || table_access);
     wire register_write = register_access && req_write;
-    wire table_read_done = state == STATE_TABLE && read_delay == 3'd4;
+    // The response mux takes its select from a flop, so that the select's
+    // long wire to the table read data starts at a register.
+    wire table_read_next = state == STATE_TABLE && read_delay == 3'd3;
 
     wire write_ctrl = register_write && index == INDEX_CTRL && req_strb[0];
     wire write_status = register_write && index == INDEX_STATUS && req_strb[0];
@@ -137,12 +140,14 @@ module edisto_regs (
         if (!rst_n) begin
             state <= STATE_IDLE;
             read_delay <= 3'd0;
+            table_read_done <= 1'b0;
             armed <= 1'b0;
             ack <= 1'b0;
             ack_error <= 1'b0;
             tbl_valid <= 1'b0;
         end else begin
             tbl_valid <= table_access;
+            table_read_done <= table_read_next;
             case (state)
                 STATE_IDLE: begin
                     if (!req) begin
