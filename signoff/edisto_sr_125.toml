@@ -72,5 +72,5 @@ stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
 [power]
-workload = "test=workload"
+workload = "+test=workload +eco_cases=tests/cases/"
 from_ns = "workload_window_ns"
