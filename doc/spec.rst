@@ -13,9 +13,11 @@ the regression and contribute zero. Software can limit the detail with the regis
 ``DETAIL_LIMIT``, and every output sample is then clamped to that limit.
 
 The block is one hard macro, ``edisto_sr``, laid out flat on IHP SG13G2. Synthesis
-gives 37,439 cells, eight of them single-port SRAMs (run r05), and the block runs at
-106 MHz at the slow corner (1.08 V, 125 C). The port-level behaviour, the register map
-and every case where two requests meet are given in :doc:`interface`.
+gives 37,812 cells, eight of them single-port SRAMs (run s02), and the block runs at
+125 MHz (``core_clk`` 8.0 ns) at the slow corner (1.08 V, 125 C), fast enough for 25
+frames/s. This is release 2.0. Release 1.4, the same function at 106 MHz, rebuilds from
+commit 9028567. The port-level behaviour, the register map and every case where two
+requests meet are given in Edisto-SR interface (``doc/interface.rst``).
 
 Data flow
 ---------
@@ -51,7 +53,7 @@ enabled.
    * - Regression
      - ``edisto_regress``, ``edisto_regress_slice``
      - 4 x 1024x64
-     - Four cycles per textured patch, one patch row per cycle
+     - Eight cycles per textured patch, one patch row every other cycle
    * - Overlap-add
      - ``edisto_overlap``
      - 1024x32
@@ -72,9 +74,10 @@ After the last pixel of a frame it makes the whole bottom row of windows in a
 separate pass, with its own column counter and its own copy of the frame's geometry.
 During that pass it already accepts the next frame's first row, writing each new
 pixel into a column that the pass has read. The pass needs 64 cycles a window in an
-all-textured scene and the sensor delivers a pixel every 69 cycles, so the pass stays
-ahead and the AGC is not stalled at the frame boundary. Every input pixel gets
-exactly one window, in raster order.
+all-textured scene and at 25 frames/s the sensor delivers a pixel every 65.1 cycles, so
+the pass stays ahead and the AGC is not stalled at the frame boundary. The margin is
+only 1.1 cycles a pixel (Throughput and sizing). Every input pixel gets exactly one
+window, in raster order.
 
 Feature unit
 ~~~~~~~~~~~~
@@ -104,9 +107,11 @@ Anchor search
 
 The search streams the dictionary once per group, one 64-bit anchor per cycle, and
 every lane correlates its own features with it. The anchor word is registered once
-for each lane at the dictionary's pins, so each copy drives only its own lane's eight
-multipliers. The lane pipeline is anchor register, products, adder tree, and
-compare-and-keep. The compare-and-keep takes the magnitude of the signed correlation and
+for each lane straight from the dictionary's pins, with each copy placed in its lane's
+strip, so each copy drives only its own lane's eight multipliers. The dictionary's
+one-cycle read still reaches the farthest copy at 8.0 ns (Read timing), so the word has
+a single register stage. The lane pipeline is anchor register, products, adder tree,
+and compare-and-keep. The compare-and-keep takes the magnitude of the signed correlation and
 compares it with the best score in one cycle, with a strict greater-than, so that ties
 keep the lower index. Lanes without a patch in a partial
 group are clock-gated for the whole group, with their gate enables computed a cycle
@@ -116,20 +121,37 @@ groups follow each other every 256 cycles.
 At a group's last compare-and-keep, each lane's winning index is copied into a
 register of the regression, because the next group's first compare follows one cycle
 later. The group's feature buffer goes back to the loader only after the regression's
-last product, about 8 + 4 x LANES cycles after the last anchor read. The loader then
-still has about 230 cycles to fill it before the next group starts.
+last product, 41 cycles after the last anchor read at LANES = 4 (about 9 + 8 x LANES).
+The loader then still has about 214 cycles to fill it before the next group starts.
 
 Regression and patch buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The four banks are read in parallel, each holding one column of the 4x4 patch, and
-each bank has its own slice of eight multipliers placed at its pin edge. The first
-bank read follows the group's last anchor read by seven cycles (the plan allows
-eight). The group's patches go into a patch buffer of LANES patches. If the previous
-group's patches are still there, the search holds before its last anchor read, so the
+each bank has its own slice of eight multipliers placed at its pin edge. A bank read
+takes two cycles (Read timing), so the regression asks for a patch row every other
+cycle. A row is asked for only while the address stage is empty, and its tags then pass
+through a macro stage and a data stage, at whose end the wrapper captures the word. The
+lane's features load at that same edge with the lane's first row. A patch thus takes
+eight cycles and a group of four lanes 32.
+
+The first bank read follows the group's last anchor read by seven cycles (the plan allows
+eight). The group's 16 row reads are two cycles apart, and the last product and
+``grp_release`` come 41 cycles after the last anchor read (25 in release 1.4, which read
+a row every cycle). Groups still start every 256 cycles. On the workload at 8.0 ns all
+107 intervals between group starts are 256 cycles, and a feature buffer is ready at
+least 182 cycles before its group starts (198 in release 1.4).
+
+The group's patches go into a patch buffer of LANES patches. If the previous group's
+patches are still there, the search holds before its last anchor read, so the
 eight-cycle rule holds under back-pressure too. Both rules are RTL assertions: one
 counts the cycles from the last anchor read to the first matrix read, the other fires
 if a feature buffer is written while the regression holds it.
+
+Table reads of the banks use the same wrappers, so ``edisto_regs`` waits five core
+cycles for the read-data register instead of four. The wait is the same for every
+table, the projection and the dictionary included. With four cycles the ``tables`` run
+read the previous word in 192 places.
 
 Overlap-add
 ~~~~~~~~~~~
@@ -141,6 +163,67 @@ the 1024x32 SRAM as partial sums for the next patch row. Two finished pixels a c
 are rounded, saturated and clamped to the frame's limit, and the packer writes them four
 to a word. The finished row pair also passes through that SRAM, because output leaves
 one row at a time.
+
+SRAM schedule
+~~~~~~~~~~~~~
+
+The 1024x32 SRAM reads over two cycles, as the banks do. The unit registers a granted
+address at the end of the grant's cycle, the macro reads at the next edge and rests at
+the edge after, and the wrapper captures the word at the third edge. A word read in
+cycle k is therefore used in cycle k + 4. Nothing is granted in the cycle after a read,
+so a read holds the port for two cycles and a write for one.
+
+The writer and the output stage take turns at the port. The turn passes to the writer
+after a ring read and to the output stage after a write, and either side takes a cycle
+that the other leaves. After a stored read the writer keeps the turn. The partial-sum
+write of the previous column, which may wait behind that read, then goes two cycles
+after it, because partial sums outrank detail words, and it has drained before the
+read's sums come back. The turn is a register on the unit's clock. Release 1.4 gave even
+cycles to the output stage and odd ones to the writer with a free-running slot phase,
+which is gone.
+
+In a pass over two rows each patch needs six accesses in nine port cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Accesses a patch
+     - Port cycles a patch
+   * - Stored read of a column's partial sums
+     - 2
+     - 4
+   * - Partial-sum write
+     - 2
+     - 2
+   * - Detail word write (one for each row every two patches)
+     - 1
+     - 1
+   * - Ring read by the output stage
+     - 1
+     - 2
+   * - Total
+     - 6
+     - 9
+
+The workload measures exactly 6.00 accesses a patch, with one-cycle and with two-cycle
+reads. While its records wait, a column with a stored read takes four cycles: the read,
+the macro's rest, the partial-sum write of the column before, and one free cycle. A
+column that completes a word leaves two detail words to write, and the next read waits
+for them. That column takes five cycles, or eight when the output stage reads the new
+word in between. Two patches thus take 17 to 20 cycles, 8.5 to 10 cycles a patch
+against the 64 of the anchor search. A column of the first pass reads nothing and takes
+two cycles.
+
+The output stage holds four words. A word reaches the queue four cycles after its read
+and its two beats leave in the next two cycles, so its place comes back seven cycles
+after the read, and four places let the stage read every other cycle. The detail port
+can therefore send one beat every cycle while the writer leaves the SRAM alone (512 in a
+row on the ``frames`` run). While the writer works, at most five cycles pass between two
+ring reads (a ring read, a stored read and one write). With ``det_tready`` high and
+words in the ring, the port then sends at least two beats every five cycles, and two
+every three while the writer only writes detail words. In release 1.4 a beat could
+leave every cycle whatever the writer did.
 
 Frame geometry
 ~~~~~~~~~~~~~~
@@ -213,7 +296,7 @@ packer takes their outputs, ``first_detail`` and ``second_detail``. Both clamps 
 combine stage's copy of L, which that stage loads from the writer's with each column.
 
 The writer's own copy is one step too early. The writer can start the next frame in the
-cycle after the closing pass's last column, while that column still waits three cycles
+cycle after the closing pass's last column, while that column still waits four cycles
 for its stored word, and with the writer's copy the last beat of a frame would be
 clamped with the next frame's L. The bench's limit cases at back-to-back frames caught
 this (two wrong beats in each of three runs). Every pixel that the combine stage holds
@@ -423,7 +506,7 @@ neither read nor written.
    * - ``u_overlap_ram``
      - RM_IHPSG13_1P_1024x32_c2_bm_bist
      - Partial sums in words 0 to 639, output rows from word 640
-     - About seven accesses per patch
+     - Six accesses per patch
 
 The 384 words from 640 up hold 1,536 detail bytes, which is more than one finished row
 pair (two rows of 640 bytes, 320 words). The projection, dictionary and coefficient
@@ -433,34 +516,69 @@ while the engine is disabled and idle.
 Read timing
 ~~~~~~~~~~~
 
-An owner registers the address and enable at one edge, the macro is clocked at the
-next, and the wrapper's register captures the data at the edge after that. The
-1024-word macros need 7.35 ns from clock to data at the slow corner. The budget of
-the read path is:
+An owner registers the address and enable at one edge and the macro is clocked at the
+next. A one-cycle read's clock-to-data, plus its wire to the capture register, must fit
+in the period less 0.3 ns of setup uncertainty, about 0.4 ns of OCV on the access and
+the two clocks, and the 0.34 ns setup of the scan flop. At 8.0 ns that leaves about
+6.96 ns, against the macros' clock-to-data at the slow corner (the Liberty's range over
+slew and load):
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - ns
-   * - Period
-     - 9.43
-   * - Setup uncertainty
-     - -0.30
-   * - Clock to data, 1024x64
-     - -7.35
-   * - 5% OCV on the access and the capture clock
-     - -0.37
-   * - Setup of the scan flop
-     - -0.34
-   * - Left for the wire to the register
-     - 1.07
+   * - Macro
+     - Clock to data, ns
+     - Left for the wire at 8.0 ns, ns
+     - Read
+   * - 1024x64 (banks 0 to 3), 1024x32 (overlap-add)
+     - 7.25 to 7.58
+     - none (-0.3 to -0.6)
+     - Two cycles
+   * - 512x16 (line buffer)
+     - 6.25 to 6.56
+     - 0.4 to 0.7
+     - One cycle
+   * - 256x64 (dictionary), 64x64 (projection)
+     - 5.15 to 5.46
+     - 1.5 to 1.8
+     - One cycle
 
-The dictionary's 5.4 ns access leaves about 3.7 ns for the wire to the farthest lane
-strip, which is why the anchor copies sit in the lane strips and not at one central
-register. Hold into the SRAMs is repaired from the Liberty at both corners against a
-margin of 0.1 ns. The data and mask pins need 1.05 ns of hold at the slow corner and
-the address pins 0.85 ns.
+The five 1024-word macros therefore read over two cycles. A read made at edge n is
+captured at edge n + 2. The wrapper holds ``A_MEN`` low at edge n + 1 whatever its owner
+asks, so the macro is not clocked there and ``A_DOUT`` keeps the word, which it holds
+only until the next access. Two strobe flops follow the read, and the second enables the
+capture register's gate at edge n + 2. The owner must not ask for an access in the cycle
+after a read, and the wrapper carries an assertion on that. Each bank is therefore read
+at most every other cycle, and so is the overlap macro.
+
+The constraints time the data pins of these macros as a multicycle path of two cycles
+for setup, with hold checked at the launching edge as for a one-cycle path
+(``constraints/common.sdc``), so a new access at the capture edge must still not race
+the capture. Neither the timer nor the bench can see a capture made one edge too early.
+The multicycle path times edge n + 2 whatever the gate's enable does, and the kit's
+simulation model changes ``A_DOUT`` at the clock edge with no delay, so a wrapper that
+captures at n + 1 gets the right word in simulation and would fail only in silicon. The
+two-edge rule is therefore checked on its own:
+
+- ``make wrapper-check`` (``checks/sram_two_cycle_tb.sv``) drives both wrappers on the
+  kit's models through a fill, directed sequences and 20,000 random cycles, and requires
+  ``A_MEN`` low at the edge after each read and a load of the word read at the second
+  edge and at no other. ``make wrapper-check-bad`` runs it on three bad copies of the
+  1024x64 wrapper (a capture at the first edge, ``A_MEN`` not masked, ``read_first``
+  not reset) and passes only if each fails with its own message. Both are in CI.
+- The probe bench's read-data check applies the same rule to the five wrappers in every
+  run (``tb/README.rst``, section Probe bench).
+
+The other three macros keep one-cycle reads, with the capture register at the macro's
+pins. In run s01 at 8.0 ns, after the tree, the dictionary reached its farthest lane
+copy with +0.692 ns, the line buffer its register with +0.787 ns and the projection with
++1.573 ns. The anchor word thus needs no second register stage. The same run read the
+1024-word macros at one cycle with -0.354 ns at worst, and those were the only failing
+paths (record "Run s01: the folded RTL at 8.0 ns").
+
+Hold into the SRAMs is repaired from the Liberty at both corners against a margin of
+0.1 ns. The data and mask pins need 1.05 ns of hold at the slow corner and the address
+pins 0.85 ns.
 
 Clocks, resets and modes
 ------------------------
@@ -475,12 +593,12 @@ Clocks, resets and modes
      - Setup / hold uncertainty
    * - ``core_clk``
      - ``core_clk``
-     - 9.43 ns (106 MHz)
+     - 8.0 ns (125 MHz)
      - 40 ns
      - 0.3 / 0.05 ns
    * - ``axi_clk``
      - ``axi_clk``
-     - 18.86 ns (53 MHz)
+     - 16.0 ns (62.5 MHz)
      - 40 ns
      - 0.5 / 0.05 ns
 
@@ -493,6 +611,12 @@ with it, for setup and hold, on top of the uncertainty above. The integration no
 state the same figure for chip timing to check. The two trees inside the block are
 built to the same insertion delay, with mean arrivals within 0.2 ns. In scan shift
 both ports carry the tester's 25 MHz clock in phase.
+
+The uncertainties, port budgets, scan shift clock and tree limits are those of the
+106 MHz grade. The ``cfg_*`` ports keep their 8.5 ns budget, so after the 0.5 ns of
+uncertainty a ``cfg_*`` input has 7.0 ns inside the block, where it had 9.86 ns at
+106 MHz. The one timing exception of the block is the two-cycle read of the 1024-word
+macros (Read timing).
 
 The modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift`` (both at 1).
 
@@ -549,16 +673,18 @@ enable is a register on the free clock with no logic behind it, loaded from a wa
 is high in the cycle before the unit can get work, and the gate stays open for seven
 edges after the last wake. The unit gates and their enable registers are placed at the
 trunk's end. Only the reset synchronizers, the pixel port's register stage, the enable
-registers of the unit gates, the overlap-add's slot phase and the interrupt output run
-free, about 50 flops. The registers' other flops sit behind a control gate of their own.
+registers of the unit gates and the interrupt output run free, about 50 flops. The
+registers' other flops sit behind a control gate of their own. The two read strobes of
+each 1024-word wrapper (ten flops) run on the clock of their unit, the regression or the
+overlap-add, beside the wrapper's capture gate, and sit on that unit's chains.
 The gates change no port: every bench run gives the same port trace, cycle for cycle,
 with the gates working and with every gate held open (``make trace-compare``).
 
 Register map
 ------------
 
-The AXI4-Lite slave has a 16-bit byte address and 32-bit data. :doc:`interface` gives
-the fields, reset values and access rules.
+The AXI4-Lite slave has a 16-bit byte address and 32-bit data. Edisto-SR interface,
+section Registers, gives the fields, reset values and access rules.
 
 .. list-table::
    :header-rows: 1
@@ -603,20 +729,33 @@ the fields, reset values and access rules.
 Throughput and sizing
 ---------------------
 
-At 20 frames/s the sensor delivers 320 x 240 x 20 = 1.536 million pixels a second, one
-pixel every 69.0 core cycles. A group of four textured patches takes 256 cycles of
-anchor reads, and groups follow each other without a gap, so the sustained
-all-textured rate is 64 cycles a pixel. The specification's limit is 66 cycles
-(264 cycles a group), which leaves 3% for row and frame overheads. The throughput holds
-for widths that are a multiple of LANES, since the last group of a row may be partial.
-Three lanes would take 85.3 cycles a textured pixel, which misses 20 frames/s. LANES
-is therefore 4, the value nearest the estimate of about 30,000 cells that meets the
-frame rate. Five lanes gave 41,569 cells in the first synthesis (run r01, commit
-3e2d41e).
+At 25 frames/s the sensor delivers 320 x 240 x 25 = 1.92 million pixels a second, one
+pixel every 65.1 core cycles at 125 MHz. That is the throughput limit of this grade,
+and the sign-off holds the bench's figure to it (goal ``bench_cycles_per_pixel`` at most
+65.1). A group of four textured patches takes 256 cycles of anchor reads, and groups
+follow each other without a gap, so the sustained all-textured rate is 64 cycles a pixel
+(64.00 on the workload at 8.0 ns). The margin is 1.1 cycles a pixel, 1.7% for row and
+frame overheads, where the 106 MHz grade had 5 cycles. The two-cycle reads take none of
+it: a group's regression ends 41 cycles after its last anchor read, and the overlap-add
+needs 8.5 to 10 cycles a patch. The throughput holds for widths that are a multiple of
+LANES, since the last group of a row may be partial. Three lanes would take 85.3 cycles
+a textured pixel, which misses the frame rate. LANES is therefore 4, the value nearest
+the estimate of about 30,000 cells that meets the frame rate. Five lanes gave 41,569
+cells in the first synthesis (run r01, commit 3e2d41e).
 
 The testbench prints ``FIGURE cycles_per_pixel N``: the output frame period divided by
 the frame's input pixels, in back-to-back frames with input always valid and output
-always ready.
+always ready. Its own throughput check passes any figure up to 66, the limit of the
+106 MHz grade, so the sign-off's goal of 65.1 is the one that binds.
+
+The testbench is held for this grade, and it paces its pixel-rate, sparse, idle and
+quarter-textured scenes at one pixel every 69 cycles, the 20 frames/s of the 106 MHz
+grade, which at 125 MHz is 23.6 frames/s. The grade's own rate is therefore run on a
+top of its own, ``tb/edisto_sr_tb_rate.sv``, which sets the bench's pixel interval to
+65 cycles. ``make sim-rate65`` takes every pixel of the ``pixelrate`` scene within a
+cycle of its arrival (429 pixels paced, 36,987 cycles against 38,699 at 69 cycles), and
+``make sim-rate65-bad`` paces at 40 cycles and must fail on a pixel kept waiting. Both
+run in CI.
 
 Size by unit
 ~~~~~~~~~~~~
@@ -709,9 +848,54 @@ follows, with the cell counts of the run r05 netlist:
   pointers. Its logic picks one of four sample columns for each patch row, adds the
   pairs, and rounds and saturates two pixels a cycle.
 
-The RTL is taking a clock gate at the head of each unit for the idle power (run r06),
-which will move the count slightly. The README's figure follows the latest synthesis,
-while the figures in this section stay those of run r05.
+The figures in this section stay those of run r05. Release 2.0's RTL synthesizes to
+37,812 cells with 5,873 flops and 155 clock gates (run s02), and the area that release
+2.0 adds is derived under Area budget.
+
+Area budget
+~~~~~~~~~~~
+
+The standard-cell area of this grade is bounded at 810,000 um2, 5% above release 1.3's
+routed 771,666 um2, which leaves 38,334 um2 for what release 2.0 adds. The table counts
+a flop as the scan flop it becomes (63.5 um2) and a clock gate as one ``slgcp_1``
+(30.8 um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addition
+     - Cells
+     - um2
+   * - Read strobes, two flops in each 1024-word wrapper, one more than the one-cycle
+       wrapper had
+     - 5 flops (10 in all)
+     - 318
+   * - Data stage of the regression's read tags
+     - 7 flops
+     - 445
+   * - Overlap-add schedule: the fourth queue word with its gate, a longer read tag on
+       each side and a wider queue count (the turn register replaces the slot phase)
+     - 35 flops, 1 gate
+     - 2,253
+   * - Fifth cycle of the table read wait
+     - 1 flop
+     - 64
+   * - Second anchor stage (256 flops and four gates of its own), not needed
+     - none
+     - 0 of 16,400
+   * - Fixes of failing path classes, none needed (run s01)
+     - none
+     - 0
+   * - Total
+     - 48 flops, 1 gate
+     - about 3,080
+
+In synthesis the two-cycle reads cost 48 flops, one gate, 238 cells and 3,312 um2,
+from 37,574 cells for release 1.4's RTL at 8.0 ns (run s01) to 37,812 (run s02). Release 1.3 synthesized to
+37,737 cells at 9.43 ns. The flops and gate above are thus under a tenth of the
+headroom, and about 35,000 um2 remain for the upsizing and buffering that repair needs
+at 8.0 ns and for hold-fix cells. The routed standard-cell area and the hold-fix cell
+count of the release run are in the run record (``runs/README.rst``).
 
 Floorplan
 ---------
@@ -988,8 +1172,9 @@ smaller than it. The ECO's other kinds (58 cells) are built from the mix:
    * - ``nand2b_1`` (4), ``nor2b_1`` (2)
      - An inverter on the inverted input, into ``nand2`` or ``nor2``
 
-Release 1.4 is the first fix made from the spares. It takes 17 of them, as the section
-Release 1.4 as a metal-only ECO gives.
+Release 1.4 was the first fix made from the spares. It took 17 of them, as the section
+Release 1.4 as a metal-only ECO gives. Release 2.0 is laid out again from its own RTL,
+and its 980 spares are all unused.
 
 Clock trees
 ~~~~~~~~~~~
@@ -1001,7 +1186,10 @@ domain has an insertion delay of at most 2.7 ns and a skew of at most 0.6 ns, me
 over its flop and SRAM clock pins, not over clock gates, since a gate leads its own
 flops by about 0.9 ns. Registers on port paths are kept within 0.3 ns of their domain's
 mean arrival, because sign-off allows them 500 ps and an ungated register would
-otherwise sit early in the tree.
+otherwise sit early in the tree. These limits are the same at 125 MHz. On release 2.0's
+routed layout the slow corner gives a core insertion of 2.528 ns and a skew of
+0.543 ns, with the port registers within 0.201 ns of the mean, and 2.252 ns, 0.141 ns
+and 0.105 ns for the AXI clock.
 
 The skew that each gated level of the tree may have comes from the hold budget of a
 register-to-register link inside one branch, such as a scan link, at the fast corner:
@@ -1074,12 +1262,16 @@ would cross.
 Release 1.4 as a metal-only ECO
 -------------------------------
 
-Release 1.4 adds ``STATUS.LIMITED`` (bit 4, sticky, W1C), which is set when the packer
-clamps a detail sample (:doc:`interface`, section Registers). We make it on release
-1.3's final database (commit 0c49148), fill included, from the spare cells that release
-1.3 placed. No cell is added, removed, moved or resized. The ECO connects spare and
-existing pins to new or existing nets and routes the changed nets again, so the base
-layers stay those of release 1.3 and only metal and via masks change.
+Release 1.4 added ``STATUS.LIMITED`` (bit 4, sticky, W1C) as a metal-only ECO on release
+1.3's final database (commit 0c49148), fill included, made from the spare cells that
+release 1.3 placed. The flag is now part of the RTL, the model and the bench, and the ECO's stage,
+patches and configuration have left the build. Release 1.4 rebuilds from commit
+9028567, and the files and ``make`` targets named below are those of that commit. The
+rest of this section is the record of the ECO.
+
+The ECO added, removed, moved or resized no cell. It connected spare and existing pins
+to new or existing nets and routed the changed nets again, so the base layers stayed
+those of release 1.3 and only metal and via masks changed.
 
 The function is release 1.3's RTL with ``eco/rtl.patch``, which ``make eco2-src``
 applies to a copy of the sources in ``build/edisto_sr_eco2/src``. The ECO's bench runs
@@ -1329,11 +1521,15 @@ Power
 -----
 
 Full load is the sustained all-textured workload. The 32 search multipliers and their
-adder trees switch every cycle there, and they are most of the standard-cell power. The
-idle scene (clocks running, no valid input) must stay under 15% of full load, and the
-quarter-textured scene at the 20 frames/s pixel rate under 45%. Every register bank with
-an enable uses a clock gate, and SRAM enables are low whenever a macro is idle. Power
-comes from OpenROAD on the routed design with activity from three testbench runs of at
-most 50,000 cycles each. Because the window lags by a row, each run's power window opens
-after the first patch row, at a time that the run prints, and the power report states
-the window.
+adder trees switch every cycle there, and they are most of the standard-cell power. Full
+load must stay under 16.7 mW, release 1.1's 14.2 mW scaled by 125/106. The idle scene
+(clocks running, no valid input) must stay under 15% of full load, and the
+quarter-textured scene at the 20 frames/s pixel rate under 45%. The held bench runs that
+scene at one pixel every 69 cycles, which at 125 MHz is 23.6 frames/s and faster than
+the 81.4 cycles of 20 frames/s, so the ratio it gives reads higher than the rule's.
+Every register bank with an enable uses a clock gate, and SRAM enables are low whenever
+a macro is idle. Power comes from OpenROAD on the routed design with activity from three
+testbench runs at 8.0 ns of at most 50,000 cycles each. Because the window lags by a
+row, each run's power window opens after the first patch row, at a time that the run
+prints, and the power report states the window. On release 2.0's routed layout idle is
+5.60% and quarter-textured 37.78% of full load, with 98.00% of the flops gated.
