@@ -3,8 +3,8 @@ Edisto-SR interface
 
 This document gives what is seen at each port and register of ``edisto_sr``, and the
 outcome wherever two requests meet on one address or resource. The design behind it is
-in :doc:`spec`. Cycle counts are in ``core_clk`` cycles unless a port belongs to
-``axi_clk``.
+in Edisto-SR specification (``doc/spec.rst``). Cycle counts are in ``core_clk`` cycles
+unless a port belongs to ``axi_clk``.
 
 Ports
 -----
@@ -21,12 +21,12 @@ Ports
      - in
      - 1
      -
-     - Engine clock, 106 MHz
+     - Engine clock, 125 MHz
    * - ``axi_clk``
      - in
      - 1
      -
-     - Configuration clock, 53 MHz, rising on every other rising edge of ``core_clk``
+     - Configuration clock, 62.5 MHz, rising on every other rising edge of ``core_clk``
    * - ``core_rst_n``
      - in
      - 1
@@ -132,8 +132,9 @@ is enabled, it takes a frame at the first pixel that carries ``pix_tuser`` and s
 ``WIDTH``, ``HEIGHT``, ``FLAT_THRESHOLD`` and ``DETAIL_LIMIT`` at that transfer. The
 frame then runs by count, ``WIDTH`` x ``HEIGHT`` pixels. ``pix_tready`` falls only while
 the engine cannot take the pixel yet (a full window pipeline or a search that has fallen
-behind). In an all-textured scene at one pixel every 69 cycles, the port takes every
-pixel within one cycle of its arrival, also across the frame boundary.
+behind). In an all-textured scene at one pixel every 65 cycles, just above the 25
+frames/s of the sensor at 125 MHz, the port takes every pixel within one cycle of its
+arrival, also across the frame boundary.
 
 A frame narrower than the one before it is the exception. Its second row can only enter
 once the previous frame's bottom-row pass has read the columns it needs, so at the sensor's
@@ -172,12 +173,20 @@ high on the first beat of a frame and ``det_tlast`` on the last beat of each row
 ``det_tready`` low the engine stalls. Detail already computed is kept, and the pixel port
 stops taking pixels once the internal buffers are full.
 
+The detail rows wait in the overlap-add's SRAM, which the output stage shares with the
+writer that makes the rows. With ``det_tready`` high and finished rows waiting, a beat can
+leave every cycle while the writer leaves the SRAM alone. While the writer works on a
+patch row, at least two beats leave every five cycles, and two every three while it only
+writes finished words. A scaler that takes a beat every cycle therefore sees gaps in
+``det_tvalid`` within a row. Each input pixel makes two beats, so even the slower rate is
+well above the engine's output at 64 cycles a pixel.
+
 Every detail sample of a frame is clamped to -L..+L, where L is the value of
 ``DETAIL_LIMIT`` that the frame sampled at its start. At the reset value of 128 no
 sample is changed, so software that never writes the register gets the detail without a
 limit. At L = 0 every sample is 0, and the frame still leaves with all its beats,
-``det_tuser`` and ``det_tlast``, so the scaler sees every frame. :doc:`spec` gives the
-rule to the bit.
+``det_tuser`` and ``det_tlast``, so the scaler sees every frame. Edisto-SR specification,
+section Clamp to the detail limit, gives the rule to the bit.
 
 AXI4-Lite port
 --------------
@@ -363,9 +372,10 @@ W1C write of bit 4 or a core reset clears it. Only a register read of 0x0004 ret
 the bit. A read of an upper table half at 0x1004, 0x2004 or 0x8004 returns table data,
 and a refused read returns 0.
 
-Release 1.4 adds LIMITED as a metal-only change. In release 1.3 bit 4 of ``STATUS``
-reads 0, and every other port and register bit behaves in release 1.4 as it does in
-release 1.3.
+LIMITED came with release 1.4, and in release 1.3 bit 4 of ``STATUS`` reads 0. Release
+2.0 behaves at every port and register as release 1.4 does, apart from its clocks, the
+rate at which detail beats can leave (Detail output) and a table read's extra core
+cycle (Tables).
 
 ``cfg_irq`` is (FRAME_DONE and IRQ_DONE_EN) or ((FRAME_ERROR or PIXEL_DROPPED) and
 IRQ_ERROR_EN), registered in ``axi_clk``. It follows a change of these bits at the next
@@ -399,7 +409,9 @@ half (bits 63 to 32). A write changes only the bytes whose strobes are set, thro
 SRAM bit mask. A read returns the half as stored. Table accesses are allowed only while
 ``CTRL.ENABLE`` is 0 and ``STATUS.BUSY`` is 0. At any other time the access ends with
 SLVERR, reads 0 and changes nothing. Because every access waits for the previous one's
-response, software that clears ENABLE and then polls BUSY until 0 can load tables.
+response, software that clears ENABLE and then polls BUSY until 0 can load tables. A
+table read waits five ``core_clk`` cycles inside the block for the SRAM word, one more
+than in release 1.4, because the coefficient banks now read over two cycles.
 
 Where requests meet
 -------------------
