@@ -544,3 +544,92 @@ of release 1.4").
        fast-corner hold against the margin of 0.08 ns.
      - The change list, which takes no delay cell, the stage's log of each path's hold,
        and the sign-off's hold check (worst +0.022 ns, run e13).
+
+
+Review of the revision for release 2.0
+--------------------------------------
+
+The revision for release 2.0 runs the same function at 8.0 ns and 16.0 ns. It folds
+release 1.4 into the sources, reads the five 1024-word macros over two cycles and holds
+the bench. It was reviewed before it was built by one reviewer who had only the
+requirements, the plan and the implementation of release 1.4, looking for faults in
+ordinary operation, at limits and against the budgets. The plan was changed where the
+table shows. The findings are numbered R1 to R5. Run s01 is in ``runs/s01_trial.rst``,
+and the bench runs and targets named below are described in ``tb/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Release 1.4's patches do not fold in as they are. The patched bench reads its
+       cases, and the LIMITED expectations of every run, from the ECO's build folder
+       unless ``+eco_cases=`` names another, and that folder is no longer made.
+       ``test=workload`` stops with "no LIMITED lines for the case in
+       build/edisto_sr_eco2/src/tests/cases/limited/workload.hex", and so do 11 of 12
+       sign-off entries. The runs of the flag were the ECO description's ``test=framing
+       +then=limited``, which the main description lacks, so they would leave sign-off
+       without a failure. The model patch creates ``tests/cases/README.rst``, which
+       exists.
+     - serious
+     - The grade's bench entries are the ECO's, pointed at ``tb/`` and given
+       ``+eco_cases=tests/cases/``, with no bench file changed. The cases README is
+       merged by hand, and the bench is shown to pass from a clean checkout.
+     - The sign-off's bench check on a clean checkout of the fold, with every entry of
+       release 1.4's, ``+then=limited`` included (16 of 16 items; sign-off run
+       ``level_bench`` at commit 345670b and the clean-checkout CI of the fold), and
+       ``make model-check``.
+   * - R2
+     - The probe bench's read-data check lets a capture register load only one edge
+       after a read, so a correct two-cycle wrapper (read at n, ``A_MEN`` low at n + 1,
+       capture at n + 2) fails every probe run. A wrapper that still captures at n + 1
+       passes the probe bench, the bench (the kit's model changes ``A_DOUT`` at the edge
+       with no delay) and the timer (the multicycle path times n + 2), while silicon
+       needs 7.25 to 7.58 ns against about 6.96 ns. The planned wrapper check's only bad
+       input, two reads in consecutive cycles, is one that the bench already catches.
+     - serious
+     - The probe check takes the two-edge rule for the five wrappers. The probe bench is
+       not held, since it looks inside the design. The wrapper check fails on a wrapper
+       that captures at the first edge as well as on one that reads in consecutive
+       cycles, and on one whose strobe is not reset.
+     - ``make wrapper-check`` and ``make wrapper-check-bad`` in CI, and ``make
+       trace-compare`` on the new RTL (13 runs, every cycle equal, probe checks with the
+       two-edge rule).
+   * - R3
+     - The held bench paces the pixel-rate, sparse, idle and quarter scenes at 69 cycles
+       a pixel, 23.6 frames/s at 125 MHz. The grade's 25 frames/s is 65.1 cycles and the
+       bottom-row pass needs 64 cycles a window, so the margin falls from 5 cycles a
+       pixel to 1.1 and no run checks it. The bench's throughput check passes any figure
+       up to 66.
+     - minor
+     - A pixel-rate run at 65 cycles a pixel is added without changing a held file. The
+       specification states that the quarter-textured power ratio at 69 cycles reads
+       higher than at 20 frames/s, and the goal of 65.1 on the figure binds the
+       throughput.
+     - ``make sim-rate65`` and ``make sim-rate65-bad`` in CI, and the sign-off's goal
+       ``bench_cycles_per_pixel`` <= 65.1 (measured 64).
+   * - R4
+     - The plan screened paths at 1.43 ns of slack for every clock. AXI paths lose
+       18.86 - 16.0 = 2.86 ns, and a ``cfg_*`` input has 7.0 ns inside the block instead
+       of 9.86 ns, so a ``cfg_wdata`` path with 2.0 ns of slack at 106 MHz misses by
+       0.86 ns.
+     - minor
+     - The screen is 1.43 ns for core and crossing paths and 2.86 ns for AXI and
+       ``cfg_*`` port paths.
+     - Run s01's class report against both screens (``runs/s01_trial.rst``). No AXI or
+       ``cfg_*`` path lay under its screen.
+   * - R5
+     - A second anchor stage cannot join the lane copy gates, each of which already
+       clocks 64 flops, and it takes 256 x 63.5 + 4 x 30.8 = 16,400 um2, 43% of the
+       38,300 um2 between release 1.3's area and the bound of 810,000 um2.
+     - minor
+     - The stage gets four gates of its own if it is needed. The specification derives
+       the area of the stage, the read strobes and the class fixes, and what is left
+       for upsizing and hold cells (section Area budget).
+     - Run s01 (no second anchor stage: the dictionary reaches its farthest lane copy
+       with +0.692 ns after the tree) and the area figures of the routed run.
