@@ -485,19 +485,19 @@ Clocks
      - Skew, slow / fast
      - Pin capacitance
    * - ``core_clk``
-     - 9.43 ns (106 MHz)
+     - 8.0 ns (125 MHz)
      - 40 ns
-     - 2.486 / 1.120 ns
-     - 0.526 / 0.227 ns
+     - 2.456 / 1.115 ns
+     - 0.485 / 0.204 ns
      - 20 fF
    * - ``axi_clk``
-     - 18.86 ns (53 MHz)
+     - 16.0 ns (62.5 MHz)
      - 40 ns
-     - 2.232 / 0.942 ns
-     - 0.113 / 0.047 ns
-     - 6.3 fF
+     - 2.227 / 0.938 ns
+     - 0.130 / 0.048 ns
+     - 6.2 fF
 
-Insertion and skew are those of ``make clock-report`` on release 1.3 (run b08), with the
+Insertion and skew are those of ``make clock-report`` on release 2.0 (run s06), with the
 ``sg13g2_buf_8`` driver that the constraints assume on each clock port. They are
 measured at the flop and SRAM clock pins, behind the clock gates. The capacitance is the
 slow model's.
@@ -509,8 +509,8 @@ phase at the block's ports. The block allows at most 0.2 ns of offset between th
 ports, in either direction, and is timed with that offset on every crossing path. Chip
 timing must check the offset, since the block's Liberty models have no view of the
 internal crossing paths. The two trees inside the block are built to the same insertion,
-and their mean arrivals are 0.030 ns apart at the slow corner and 0.047 ns at the fast
-one (run b08). In scan shift both ports carry the tester's clock in phase.
+and their mean arrivals are 0.025 ns apart at the slow corner and 0.077 ns at the fast
+one (run s06). In scan shift both ports carry the tester's clock in phase.
 
 The models carry the insertion as clock-tree arcs on each clock port
 (``min_clock_tree_path`` and ``max_clock_tree_path``). The port budgets below count from
@@ -654,14 +654,14 @@ clock-to-output must come at least the budget before the next mean arrival, and 
 earliest must come after the mean arrival of the same edge.
 
 The table compares the slow and fast models with the budgets of
-``signoff/edisto_sr.limits.toml``, at 0.1 ns of transition on the clock and data ports
+``signoff/edisto_sr_125.limits.toml``, at 0.1 ns of transition on the clock and data ports
 and with the budget's load on each output. Each figure is the worst over the
 interface's ports, and the port that sets it is named. Our registers see the clock edge
-1.81 to 2.34 ns after the ``core_clk`` port and 2.06 to 2.17 ns after the ``axi_clk`` port
-at the slow corner (0.80 to 1.03 ns and 0.89 to 0.94 ns at the fast corner), and each
+1.83 to 2.28 ns after the ``core_clk`` port and 2.03 to 2.16 ns after the ``axi_clk`` port
+at the slow corner (0.83 to 1.00 ns and 0.88 to 0.93 ns at the fast corner), and each
 budget is taken from the end of that range which is harder to meet. The table was
-generated from the models of release 1.3 (run b08) by ``python3 checks/port_timing.py --top edisto_sr
---limits signoff/edisto_sr.limits.toml --liberty
+generated from the models of release 2.0 (run s06) by ``python3 checks/port_timing.py --top edisto_sr
+--limits signoff/edisto_sr_125.limits.toml --liberty
 slow=build/edisto_sr/handoff/edisto_sr_slow.lib --liberty
 fast=build/edisto_sr/handoff/edisto_sr_fast.lib``, which ``make handoff`` runs to write
 ``port_timing.rst``.
@@ -681,98 +681,98 @@ fast=build/edisto_sr/handoff/edisto_sr_fast.lib``, which ``make handoff`` runs t
      - inputs
      - 3.8 / 0
      - setup
-     - 0.45 (``pix_tvalid``)
-     - at most 3.29 (2.84 to spare)
-     - 0.13 (``pix_tvalid``)
-     - at most 4.60 (4.46 to spare)
+     - 0.18 (``pix_tvalid``)
+     - at most 1.92 (1.74 to spare)
+     - 0.01 (``pix_tvalid``)
+     - at most 3.20 (3.19 to spare)
    * -
      - inputs
      - 3.8 / 0
      - hold
-     - 1.54 (``pix_tlast``)
-     - at most 1.81 (0.26 to spare)
-     - 0.70 (``pix_tlast``)
-     - at most 0.80 (0.10 to spare)
+     - 1.19 (``pix_tdata[5]``)
+     - at most 1.83 (0.63 to spare)
+     - 0.54 (``pix_tdata[5]``)
+     - at most 0.83 (0.29 to spare)
    * -
      - outputs
      - 3.8 / 0
      - clock to output, latest
-     - 3.23 (``pix_tready``)
-     - at most 7.44 (4.20 to spare)
-     - 1.38 (``pix_tready``)
-     - at most 6.43 (5.05 to spare)
+     - 3.16 (``pix_tready``)
+     - at most 6.03 (2.86 to spare)
+     - 1.36 (``pix_tready``)
+     - at most 5.03 (3.67 to spare)
    * -
      - outputs
      - 3.8 / 0
      - clock to output, earliest
-     - 3.14 (``pix_tready``)
-     - at least 2.34 (0.80 to spare)
-     - 1.34 (``pix_tready``)
-     - at least 1.03 (0.31 to spare)
+     - 3.07 (``pix_tready``)
+     - at least 2.28 (0.79 to spare)
+     - 1.31 (``pix_tready``)
+     - at least 1.00 (0.31 to spare)
    * - Detail
      - inputs
      - 4.7 / 0
      - setup
-     - 0.73 (``det_tready``)
-     - at most 2.39 (1.66 to spare)
-     - 0.24 (``det_tready``)
-     - at most 3.70 (3.45 to spare)
+     - 0.13 (``det_tready``)
+     - at most 1.02 (0.89 to spare)
+     - -0.01 (``det_tready``)
+     - at most 2.30 (2.30 to spare)
    * -
      - inputs
      - 4.7 / 0
      - hold
-     - 1.40 (``det_tready``)
-     - at most 1.81 (0.40 to spare)
-     - 0.64 (``det_tready``)
-     - at most 0.80 (0.16 to spare)
+     - 1.14 (``det_tready``)
+     - at most 1.83 (0.68 to spare)
+     - 0.54 (``det_tready``)
+     - at most 0.83 (0.29 to spare)
    * -
      - outputs
      - 4.7 / 0
      - clock to output, latest
-     - 3.17 (``det_tdata[12]``)
-     - at most 6.54 (3.37 to spare)
-     - 1.38 (``det_tdata[12]``)
-     - at most 5.53 (4.15 to spare)
+     - 3.04 (``det_tvalid``)
+     - at most 5.13 (2.09 to spare)
+     - 1.33 (``det_tvalid``)
+     - at most 4.13 (2.80 to spare)
    * -
      - outputs
      - 4.7 / 0
      - clock to output, earliest
-     - 2.93 (``det_tuser``)
-     - at least 2.34 (0.59 to spare)
-     - 1.27 (``det_tuser``)
-     - at least 1.03 (0.24 to spare)
+     - 2.47 (``det_tdata[7]``)
+     - at least 2.28 (0.19 to spare)
+     - 1.09 (``det_tdata[7]``)
+     - at least 1.00 (0.09 to spare)
    * - AXI4-Lite
      - inputs
      - 8.5 / 0
      - setup
-     - -0.44 (``cfg_arvalid``)
-     - at most 8.19 (8.63 to spare)
-     - -0.22 (``cfg_arvalid``)
-     - at most 9.42 (9.64 to spare)
+     - -0.31 (``cfg_arvalid``)
+     - at most 5.34 (5.64 to spare)
+     - -0.14 (``cfg_arvalid``)
+     - at most 6.57 (6.71 to spare)
    * -
      - inputs
      - 8.5 / 0
      - hold
-     - 1.41 (``cfg_awvalid``)
-     - at most 2.06 (0.64 to spare)
-     - 0.62 (``cfg_awvalid``)
-     - at most 0.89 (0.27 to spare)
+     - 1.35 (``cfg_awaddr[7]``)
+     - at most 2.03 (0.68 to spare)
+     - 0.58 (``cfg_wvalid``)
+     - at most 0.88 (0.30 to spare)
    * -
      - outputs
      - 8.5 / 0
      - clock to output, latest
-     - 3.63 (``cfg_awready``)
-     - at most 12.42 (8.79 to spare)
-     - 1.53 (``cfg_awready``)
-     - at most 11.25 (9.71 to spare)
+     - 3.29 (``cfg_wready``)
+     - at most 9.53 (6.24 to spare)
+     - 1.40 (``cfg_wready``)
+     - at most 8.38 (6.99 to spare)
    * -
      - outputs
      - 8.5 / 0
      - clock to output, earliest
-     - 2.81 (``cfg_rdata[9]``)
-     - at least 2.17 (0.64 to spare)
-     - 1.20 (``cfg_rdata[9]``)
-     - at least 0.94 (0.26 to spare)
+     - 2.62 (``cfg_rdata[17]``)
+     - at least 2.16 (0.46 to spare)
+     - 1.12 (``cfg_rdata[17]``)
+     - at least 0.93 (0.19 to spare)
 
 The models hold no clock uncertainty and no offset between the clocks, which chip timing
 adds in its own constraints. ``scan_en`` and ``test_mode`` are held at 0 in the

@@ -18,6 +18,9 @@ incremental global route reported.
 
 Rows from s01 on are the runs of release 2.0, the 125 MHz grade at core_clk 8.0 ns.
 Row s01 is the folded RTL of release 1.4 through the flow at 8.0 ns (``s01_trial.rst``).
+Rows s02 to s04 took the two-cycle reads through every stage and fixed the scan head and
+the routing repair (``s02_s04_closure.rst``). Rows s05 and s06 are clean-checkout builds
+of the release, the first stopped by the sign-off (``s05_s06_release.rst``).
 
 Row b08 is release 1.3, commit 0c49148, built from a clean checkout
 (``b08_release.rst``). Rows b01 to b07 built the release 1.3 base from the folded RTL, first alone and then
@@ -637,3 +640,43 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
        over free tracks
      - 0 (router)
      - 727,994 at placement
+   * - s02
+     - bbaa865 (two-cycle reads)
+     - routed, project checks up to the scan flush, which failed (chain 5 inverted)
+     - +0.11 (flow)
+     - 0
+     - +0.08 (fast, flow)
+     - not read
+     - 0 (router)
+     - 732,303 at placement
+   * - s03
+     - cbabfe8 (scan head behind a buffer), from the tree at eight threads
+     - routed, every project check, whole sign-off (26 pass; electrical on ``scan_in[5]``,
+       power and static drop on the configuration's run name, record)
+     - +0.04 (flow), +0.432 (sign-off)
+     - 0
+     - +0.08 (fast, flow), +0.051 (fast, sign-off)
+     - 298 tracks on edges over adjusted capacity at global route, 288 after repair on
+       global-route wires, 1,063 after repair on extracted wires, none over free tracks
+     - 0 (router and sign-off deck)
+     - 780,920 (sign-off)
+   * - s04
+     - 2cc66e0 (trial build; routing repair without rebuilt logic)
+     - routed, scan flush
+     - -1.58 at global route before the fix, +0.07 (flow) after
+     - 0
+     - +0.08 (fast, flow)
+     - 285 tracks over adjusted capacity at global route after repair before the fix, 298
+       after it, none over free tracks
+     - 0 (router)
+     - not read
+   * - s05
+     - 2cc66e0, clean checkout
+     - routed, every project check, sign-off stopped after slack
+     - -0.307 (sign-off, ``u_regs.ack_rdata[26]``)
+     - -0.307
+     - not read
+     - not read
+     - not read
+     - not read
+
