@@ -140,7 +140,7 @@ finish: $(BUILD)/final.odb
 
 $(STAMPS)/floorplan.sum: $(NETLIST)
 $(STAMPS)/scan_swap.sum: $(BUILD)/floorplan.odb
-$(STAMPS)/pins.sum: $(BUILD)/scan_swap.odb
+$(STAMPS)/pins.sum: $(BUILD)/scan_swap.odb flow/pins_release_1_3.txt
 $(STAMPS)/pdn.sum: $(BUILD)/pins.odb
 $(STAMPS)/global_place.sum: $(BUILD)/pdn.odb $(FLOW_SDC)
 $(STAMPS)/scan_stitch.sum: $(BUILD)/global_place.odb $(FLOW_SDC)
