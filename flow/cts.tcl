@@ -253,6 +253,48 @@ proc subset_mean {pins corner} {
     }
     return [expr {$sum / $count}]
 }
+# Unit branch balance
+# Each unit's tree is balanced within itself, but not against the other units,
+# and their mean arrivals spread by up to 0.55 ns at the slow corner, which
+# took the core skew to 0.802 ns (run s07). Delay cells go in front of the
+# earlier unit gates until each branch's mean is within unit_balance of the
+# latest one. That keeps the latest branch, and with it the insertion, as it
+# is. A branch spreads by about 0.35 ns in itself, so 0.2 ns between the means
+# stays inside the 0.6 ns skew limit, where balancing to 0.08 ns lifted two
+# branches to 2.78 ns of insertion, over the 2.7 ns limit.
+set unit_balance 0.2
+set unit_means {}
+foreach gate $unit_gates {
+    dict set unit_means [$gate getName] [subset_mean [sinks_below [[$gate findITerm GCLK] getNet]] slow]
+}
+set latest_mean [tcl::mathfunc::max {*}[dict values $unit_means]]
+set unit_delays {}
+foreach gate $unit_gates {
+    set name [$gate getName]
+    set mean [dict get $unit_means $name]
+    set count 0
+    lassign [$gate getLocation] gate_x gate_y
+    while {$mean < $latest_mean - $unit_balance} {
+        if {$count == 12} {
+            error [format "unit branch %s still at %.3f ns after 12 delay buffers, latest at %.3f ns" $name $mean $latest_mean]
+        }
+        set clock_net [[$gate findITerm CLK] getNet]
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [$clock_net getName] -load_pins [list $name/CLK] \
+            -location [list [expr {double($gate_x) / $dbu - 3.0 * ($count + 1)}] [expr {double($gate_y) / $dbu - 4.0}]] \
+            -buffer_name ${name}_delay_$count -net_name ${name}_delay_net_$count]
+        lappend unit_delays [get_full_name $buffer]
+        incr count
+        estimate_parasitics -placement
+        set mean [subset_mean [sinks_below [[$gate findITerm GCLK] getNet]] slow]
+    }
+    puts [format "unit branch %s: %d delay buffers, mean %.3f ns against the latest %.3f ns" $name $count $mean $latest_mean]
+}
+if {[llength $unit_delays]} {
+    set_dont_touch $unit_delays
+}
+detailed_placement
+estimate_parasitics -placement
+
 set top_pins [sinks_below $top_net]
 set unit_pins {}
 foreach gate $unit_gates {
@@ -363,6 +405,31 @@ proc size_clock_buffers {aim} {
 }
 
 size_clock_buffers $leaf_slew
+
+# The builder also leaves some sg13g2_buf_2 and buf_4 in the trees, and where
+# such a buffer misses the slew aim it is the slowest stage of its branch: one
+# buf_2 below u_feature's unit gate drove 70 fF at 0.23 ns of slew and took
+# 0.29 ns, and that branch reached 2.73 ns of insertion (run s07). Each of
+# these takes the smallest of clock_sizes that meets the aim.
+proc upsize_slow_clock_buffers {aim} {
+    set db [ord::get_db]
+    set upsized 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set original [$inst getMaster]
+        if {[$original getName] ni {sg13g2_buf_2 sg13g2_buf_4} || [net_slew_ok $net $aim]} continue
+        foreach size $::clock_sizes {
+            $inst swapMaster [$db findMaster $size]
+            if {[net_slew_ok $net $aim]} break
+        }
+        incr upsized
+    }
+    puts "clock buffers upsized for slew: $upsized"
+}
+upsize_slow_clock_buffers $leaf_slew
 detailed_placement
 estimate_parasitics -placement
 
