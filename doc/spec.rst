@@ -880,6 +880,9 @@ a flop as the scan flop it becomes (63.5 um2) and a clock gate as one ``slgcp_1`
    * - Fifth cycle of the table read wait
      - 1 flop
      - 64
+   * - Done flag of the table read as a register, for the response select (run s05)
+     - 1 flop
+     - 64
    * - Second anchor stage (256 flops and four gates of its own), not needed
      - none
      - 0 of 16,400
@@ -887,8 +890,8 @@ a flop as the scan flop it becomes (63.5 um2) and a clock gate as one ``slgcp_1`
      - none
      - 0
    * - Total
-     - 48 flops, 1 gate
-     - about 3,080
+     - 49 flops, 1 gate
+     - about 3,140
 
 In synthesis the two-cycle reads cost 48 flops, one gate, 238 cells and 3,312 um2,
 from 37,574 cells for release 1.4's RTL at 8.0 ns (run s01) to 37,812 (run s02). Release 1.3 synthesized to
@@ -932,7 +935,11 @@ least 40 um wide, and the placer is kept out of them.
 
 Pins are placed by edge: both clocks at the south-west corner, the resets next to
 them on the west edge, ``pix_*`` and ``cfg_*`` on the west edge, ``det_*`` on the east
-edge, and the test ports on the south edge, west half.
+edge, and the test ports on the south edge, west half. Release 2.0 keeps every signal
+pin of release 1.3 at its layer, place and size, from a table read off release 1.3's
+final DEF (``flow/pins_release_1_3.txt``), so that it takes the same place in the chip.
+Placed by the edge constraints alone, 133 of the 169 pins moved along their edges with
+the netlist of run s06.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1187,9 +1194,9 @@ over its flop and SRAM clock pins, not over clock gates, since a gate leads its 
 flops by about 0.9 ns. Registers on port paths are kept within 0.3 ns of their domain's
 mean arrival, because sign-off allows them 500 ps and an ungated register would
 otherwise sit early in the tree. These limits are the same at 125 MHz. On release 2.0's
-routed layout the slow corner gives a core insertion of 2.528 ns and a skew of
-0.543 ns, with the port registers within 0.201 ns of the mean, and 2.252 ns, 0.141 ns
-and 0.105 ns for the AXI clock.
+routed layout the slow corner gives a core insertion of 2.526 ns and a skew of
+0.343 ns, with the port registers within 0.086 ns of the mean, and 2.467 ns, 0.145 ns
+and 0.086 ns for the AXI clock (run s08).
 
 The skew that each gated level of the tree may have comes from the hold budget of a
 register-to-register link inside one branch, such as a scan link, at the fast corner:
@@ -1238,6 +1245,15 @@ whole core, from bank 0 at the north-west to the slices at the east, so it takes
 buffer levels wherever its gate stands, and the two levels above the gate were the
 part that could go.
 
+Nothing in the builder balances one unit branch against another, and their mean
+arrivals spread by 0.2 to 0.55 ns from one build to the next. Delay cells therefore go
+in front of each unit gate whose branch's mean arrival at the slow corner lies more
+than 0.2 ns before the latest branch's. A branch spreads by about 0.35 ns in itself, so
+0.2 ns between the means keeps the domain inside its 0.6 ns, and no branch is lifted
+above the latest one, which sets the insertion. Without this step one build read
+0.802 ns of core skew, and balancing to 0.08 ns lifted two branches to 2.78 ns of
+insertion (run s07).
+
 The scan chains are stitched again once the trees are built, in order of unit branch,
 leaf gate and leaf clock net, so that a scan link shares all but the last wires of its
 clock path and needs no padding (run r13). The leaves aim at 0.15 ns of slew at the
@@ -1248,7 +1264,10 @@ at 10.94 mW of full-load power against 11.04 mW in release 1.2 (run b08).
 The tree builder sizes nearly every buffer ``sg13g2_buf_16``. Once the trees stand,
 each buffer below the trunk that does not drive an SRAM clock pin takes the smaller
 ``sg13g2_buf_8`` where the slew aim still holds, which is most of the full-load power
-saved since release 1.0 (run r34).
+saved since release 1.0 (run r34). The few ``sg13g2_buf_2`` and ``buf_4`` that the
+builder uses and that miss the slew aim are raised to the smallest of ``buf_8`` and
+``buf_16`` that meets it. One such ``buf_2`` had cost the feature branch 0.29 ns and
+taken it to 2.73 ns of insertion (run s07).
 
 Power grid and layers
 ~~~~~~~~~~~~~~~~~~~~~
