@@ -4,11 +4,73 @@ Integration notes
 ``edisto_sr`` is one flat hard macro of 2328.48 x 1663.20 um with eight SRAMs inside, its
 own clock trees, a power grid up to TopMetal1 and full scan. These notes give what the chip
 team needs to place it, connect it and time it. What is seen at the ports and registers is
-in :doc:`interface`. The current release is 1.3, and release 1.4 changes it in the metal
-layers alone (section Release 1.4). The sections Release 1.3, Clocks and Port timing give
-the figures of release 1.3's clean-checkout build (run b08). Other figures below
-come from run r39, the clean-checkout build of release 1.1 (commit 6031301), where a
-section says so; release 1.3 has the same outline, pins, grid and supply pins.
+in :doc:`interface`. The current release is 2.0, the 125 MHz speed grade (section Release
+2.0). The sections Clocks and Port timing give the figures of its clean-checkout build
+(run s08). Other figures below come from earlier clean-checkout builds where a section
+says so: run r39 (release 1.1, commit 6031301) and run b08 (release 1.3); release 2.0
+has the same outline, pins, grid and supply pins.
+
+Release 2.0
+-----------
+
+Release 2.0 runs ``core_clk`` at 8.0 ns (125 MHz) and ``axi_clk`` at 16.0 ns (62.5 MHz),
+which must still be the synchronous divide-by-two of the same source, with at most
+0.2 ns of offset at our ports. Scan shift stays at 25 MHz on both ports. The function is
+release 1.4's at every port and register, ``STATUS.LIMITED`` included, now built from the
+RTL. For the chip, against release 1.3 and 1.4:
+
+- The outline, the 169 signal pins with their layers, places and sizes, the supply
+  straps on TopMetal1 and the macro places are release 1.3's, so the block drops into the
+  same place. Every mask changes, since the cells are placed and routed anew.
+- Every hand-off view is rebuilt at 8.0 ns (section Views): the Liberty models at the
+  slow, typical and fast corners, each written in a session of its own, the LEF, both
+  netlists, the SPEF and the SDC of each mode. The models' clock-to-output and setup
+  arcs change with the new trees, and the port timing table below is that of release 2.0.
+- The clock trees are new. The core insertion is 2.526 ns at the slow corner against
+  2.486 ns in release 1.3, and the AXI insertion 2.467 ns against 2.232 ns, so the
+  chip's tree must take the models' new insertion at our clock ports.
+- A detail beat can no longer leave in every cycle while the overlap-add writes its SRAM:
+  the port sends one beat a cycle while the writer rests and at least two in five
+  cycles while it works (:doc:`interface`). A table read over AXI4-Lite takes one more
+  core cycle. Neither changes a protocol rule.
+- The scan chains are stitched anew: seven core chains of 821 to 823 flops and one of
+  120 in the AXI domain, 5,874 flops in all, so a full load takes 823 cycles.
+  A test program must take the order of ``scan_chains.txt`` of this hand-off.
+- The 35 spare clusters keep release 1.3's cell mix and are placed again by the spare
+  stage, so their places differ. ``spare_list.csv`` of this hand-off (``doc/spare_list.csv``,
+  run s08) replaces release 1.3's list and release 1.4's use column, and no spare is in
+  use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, release 2.0
+     - Value
+     - Run
+   * - Worst setup slack, slow corner, sign-off
+     - +0.327 ns
+     - s08
+   * - Worst hold slack, fast corner, sign-off
+     - +0.062 ns
+     - s08
+   * - Core and AXI insertion and skew, slow corner, ``make clock-report``
+     - 2.526 / 0.343 ns and 2.467 / 0.145 ns
+     - s08
+   * - Port registers against their domain's mean arrival, ``make clock-report``
+     - 0.086 ns (core_clk), 0.086 ns (axi_clk)
+     - s08
+   * - Block power with the SRAMs, full load, sign-off
+     - 24.42 mW
+     - s08
+   * - Idle and quarter-textured power against full load, standard cells
+     - 5.81% and 38.64% (the quarter scene paced at 69 cycles, 23.6 frames/s)
+     - s08
+   * - Static drop, each rail
+     - 0.049% at most (0.58 mV)
+     - s08
+   * - DRC, LVS, antennas
+     - clean (kit deck with its extra rules; LVS; the router's antenna check)
+     - s08
 
 Release 1.4
 -----------
@@ -102,7 +164,7 @@ Every other figure of the sections Clocks and Port timing is release 1.3's and w
 measured again one by one; the sign-off's port budgets and clock checks passed on the
 ECO's layout in runs e15 and e16.
 
-``make eco2-handoff`` writes the views of the ECO's layout into
+At commit 9028567, ``make eco2-handoff`` writes the views of the ECO's layout into
 ``build/edisto_sr_eco2/handoff``, the same set as for release 1.3 (section Views): the
 GDS, the LEF, both netlists, the slow, typical and fast Liberty models, the SPEF, the SDC
 of each mode, ``power.txt`` with its three activity sets (netlist runs of the ECO's own
@@ -272,16 +334,18 @@ edges. The outline has been fixed since the RTL freeze. The synthesized cells an
 macros fill 52.03% of the core at the floorplan, and 56% in the routed layout of run r39.
 Signal pins are 0.2 um wide and reach 0.72 um into the block, on Metal3 at the west and
 east edges (0.84 um apart) and on Metal2 at the south edge (0.96 um apart). The north
-edge has no pins. ``flow/pins.tcl`` places them next to the logic that serves them: the
+edge has no pins. They were placed next to the logic that serves them: the
 clocks in the lowest slots of the west edge with the resets just above, the AXI4-Lite
 port between bank 2 and the projection macro, the pixel port between the projection macro
 and the line buffer, the detail port on the east edge below the overlap macro, and the
 test ports on the south edge west of bank 2.
 
-The table was generated from the LEF of run r39 by ``python3 checks/pin_table.py --top
-edisto_sr build/edisto_sr/handoff/edisto_sr.lef``, which ``make handoff`` runs to write
-``pins.rst``. Positions are pin centres along the edge. They follow the placement of the
-macros and of the logic behind each port, so a new layout needs the table generated again.
+The table was generated from the LEF of release 2.0 (run s08) by ``python3
+checks/pin_table.py --top edisto_sr build/edisto_sr/handoff/edisto_sr.lef``, which ``make
+handoff`` runs to write ``pins.rst``. Positions are pin centres along the edge. Since
+release 2.0 the pins stage places every signal pin from ``flow/pins_release_1_3.txt``,
+release 1.3's pins as ``flow/pin_freeze.py`` read them from its final DEF, so the table
+holds from release 1.3 on.
 
 .. list-table::
    :header-rows: 1
@@ -315,142 +379,142 @@ macros and of the logic behind each port, so a new layout needs the table genera
      - ``cfg_wdata[31:0]``
      - input
      - Metal3
-     - y = 679.98 to 795.90
+     - y = 677.46 to 773.22
    * - west
      - ``cfg_bresp[1:0]``
      - output
      - Metal3
-     - y = 690.06 to 726.18
+     - y = 695.10 to 727.02
    * - west
      - ``cfg_rresp[1:0]``
      - output
      - Metal3
-     - y = 703.50 to 725.34
+     - y = 696.78 to 726.18
    * - west
      - ``cfg_wready``
      - output
      - Metal3
-     - y = 713.58
-   * - west
-     - ``cfg_bvalid``
-     - output
-     - Metal3
-     - y = 714.42
+     - y = 705.18
    * - west
      - ``cfg_awready``
      - output
      - Metal3
-     - y = 715.26
+     - y = 706.02
    * - west
-     - ``cfg_arready``
+     - ``cfg_bvalid``
      - output
      - Metal3
-     - y = 716.10
+     - y = 706.86
    * - west
      - ``cfg_rvalid``
      - output
      - Metal3
-     - y = 716.94
+     - y = 707.70
+   * - west
+     - ``cfg_arready``
+     - output
+     - Metal3
+     - y = 708.54
    * - west
      - ``cfg_bready``
      - input
      - Metal3
-     - y = 717.78
+     - y = 709.38
    * - west
      - ``cfg_wvalid``
      - input
      - Metal3
-     - y = 718.62
+     - y = 711.06
    * - west
      - ``cfg_awvalid``
      - input
      - Metal3
-     - y = 720.30
-   * - west
-     - ``cfg_rready``
-     - input
-     - Metal3
-     - y = 721.98
+     - y = 711.90
    * - west
      - ``cfg_arvalid``
      - input
      - Metal3
-     - y = 722.82
+     - y = 714.42
+   * - west
+     - ``cfg_rready``
+     - input
+     - Metal3
+     - y = 716.10
    * - west
      - ``cfg_awaddr[15:0]``
      - input
      - Metal3
-     - y = 731.22 to 792.54
+     - y = 722.82 to 799.26
    * - west
      - ``cfg_araddr[15:0]``
      - input
      - Metal3
-     - y = 733.74 to 799.26
+     - y = 736.26 to 790.86
    * - west
      - ``cfg_wstrb[3:0]``
      - input
      - Metal3
-     - y = 736.26 to 738.78
+     - y = 738.78 to 747.18
    * - west
      - ``cfg_irq``
      - output
      - Metal3
-     - y = 743.82
+     - y = 742.98
    * - west
      - ``cfg_rdata[31:0]``
      - output
      - Metal3
-     - y = 747.18 to 791.70
+     - y = 755.58 to 797.58
    * - west
      - ``pix_tdata[7:0]``
      - input
      - Metal3
-     - y = 1031.94 to 1037.82
+     - y = 1053.78 to 1059.66
    * - west
      - ``pix_tvalid``
      - input
      - Metal3
-     - y = 1038.66
+     - y = 1060.50
    * - west
      - ``pix_tuser``
      - input
      - Metal3
-     - y = 1039.50
+     - y = 1061.34
    * - west
      - ``pix_tlast``
      - input
      - Metal3
-     - y = 1040.34
+     - y = 1062.18
    * - west
      - ``pix_tready``
      - output
      - Metal3
-     - y = 1041.18
+     - y = 1063.02
    * - east
      - ``det_tdata[15:0]``
      - output
      - Metal3
-     - y = 1223.46 to 1236.06
+     - y = 1176.42 to 1189.02
    * - east
      - ``det_tvalid``
      - output
      - Metal3
-     - y = 1236.90
+     - y = 1189.86
    * - east
      - ``det_tready``
      - input
      - Metal3
-     - y = 1237.74
+     - y = 1190.70
    * - east
      - ``det_tuser``
      - output
      - Metal3
-     - y = 1238.58
+     - y = 1191.54
    * - east
      - ``det_tlast``
      - output
      - Metal3
-     - y = 1239.42
+     - y = 1192.38
    * - south
      - ``scan_en``
      - input
@@ -472,6 +536,31 @@ macros and of the logic behind each port, so a new layout needs the table genera
      - Metal2
      - x = 218.88 to 232.32
 
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - Straps
+     - Width, um
+     - Pitch, um
+     - Strap centres, um
+     - Strap ends, um
+   * - ``VDD``
+     - TopMetal1
+     - 30 vertical
+     - 4
+     - 75.6
+     - x = 66.78 to 2259.18
+     - y = 11.12 to 1652.08
+   * - ``VSS``
+     - TopMetal1
+     - 31 vertical
+     - 4
+     - 75.6
+     - x = 28.98 to 2296.98
+     - y = 10.71 to 1652.08; y = 10.71 to 1652.49; y = 11.12 to 1652.08
+
 Clocks
 ------
 
@@ -487,17 +576,17 @@ Clocks
    * - ``core_clk``
      - 8.0 ns (125 MHz)
      - 40 ns
-     - 2.456 / 1.115 ns
-     - 0.485 / 0.204 ns
+     - 2.526 / 1.141 ns
+     - 0.343 / 0.182 ns
      - 20 fF
    * - ``axi_clk``
      - 16.0 ns (62.5 MHz)
      - 40 ns
-     - 2.227 / 0.938 ns
-     - 0.130 / 0.048 ns
-     - 6.2 fF
+     - 2.467 / 1.040 ns
+     - 0.145 / 0.054 ns
+     - 6.6 fF
 
-Insertion and skew are those of ``make clock-report`` on release 2.0 (run s06), with the
+Insertion and skew are those of ``make clock-report`` on release 2.0 (run s08), with the
 ``sg13g2_buf_8`` driver that the constraints assume on each clock port. They are
 measured at the flop and SRAM clock pins, behind the clock gates. The capacitance is the
 slow model's.
@@ -509,8 +598,8 @@ phase at the block's ports. The block allows at most 0.2 ns of offset between th
 ports, in either direction, and is timed with that offset on every crossing path. Chip
 timing must check the offset, since the block's Liberty models have no view of the
 internal crossing paths. The two trees inside the block are built to the same insertion,
-and their mean arrivals are 0.025 ns apart at the slow corner and 0.077 ns at the fast
-one (run s06). In scan shift both ports carry the tester's clock in phase.
+and their mean arrivals are 0.004 ns apart at the slow corner and 0.053 ns at the fast
+one (run s08). In scan shift both ports carry the tester's clock in phase.
 
 The models carry the insertion as clock-tree arcs on each clock port
 (``min_clock_tree_path`` and ``max_clock_tree_path``). The port budgets below count from
@@ -657,10 +746,10 @@ The table compares the slow and fast models with the budgets of
 ``signoff/edisto_sr_125.limits.toml``, at 0.1 ns of transition on the clock and data ports
 and with the budget's load on each output. Each figure is the worst over the
 interface's ports, and the port that sets it is named. Our registers see the clock edge
-1.83 to 2.28 ns after the ``core_clk`` port and 2.03 to 2.16 ns after the ``axi_clk`` port
-at the slow corner (0.83 to 1.00 ns and 0.88 to 0.93 ns at the fast corner), and each
+2.05 to 2.38 ns after the ``core_clk`` port and 2.24 to 2.39 ns after the ``axi_clk`` port
+at the slow corner (0.89 to 1.05 ns and 0.97 to 1.03 ns at the fast corner), and each
 budget is taken from the end of that range which is harder to meet. The table was
-generated from the models of release 2.0 (run s06) by ``python3 checks/port_timing.py --top edisto_sr
+generated from the models of release 2.0 (run s08) by ``python3 checks/port_timing.py --top edisto_sr
 --limits signoff/edisto_sr_125.limits.toml --liberty
 slow=build/edisto_sr/handoff/edisto_sr_slow.lib --liberty
 fast=build/edisto_sr/handoff/edisto_sr_fast.lib``, which ``make handoff`` runs to write
@@ -681,98 +770,98 @@ fast=build/edisto_sr/handoff/edisto_sr_fast.lib``, which ``make handoff`` runs t
      - inputs
      - 3.8 / 0
      - setup
-     - 0.18 (``pix_tvalid``)
-     - at most 1.92 (1.74 to spare)
-     - 0.01 (``pix_tvalid``)
-     - at most 3.20 (3.19 to spare)
+     - 0.17 (``pix_tvalid``)
+     - at most 1.82 (1.65 to spare)
+     - 0.02 (``pix_tvalid``)
+     - at most 3.15 (3.13 to spare)
    * -
      - inputs
      - 3.8 / 0
      - hold
-     - 1.19 (``pix_tdata[5]``)
-     - at most 1.83 (0.63 to spare)
-     - 0.54 (``pix_tdata[5]``)
-     - at most 0.83 (0.29 to spare)
+     - 1.52 (``pix_tdata[4]``)
+     - at most 2.05 (0.53 to spare)
+     - 0.66 (``pix_tdata[4]``)
+     - at most 0.89 (0.23 to spare)
    * -
      - outputs
      - 3.8 / 0
      - clock to output, latest
-     - 3.16 (``pix_tready``)
-     - at most 6.03 (2.86 to spare)
-     - 1.36 (``pix_tready``)
-     - at most 5.03 (3.67 to spare)
+     - 3.40 (``pix_tready``)
+     - at most 6.25 (2.85 to spare)
+     - 1.45 (``pix_tready``)
+     - at most 5.09 (3.64 to spare)
    * -
      - outputs
      - 3.8 / 0
      - clock to output, earliest
-     - 3.07 (``pix_tready``)
-     - at least 2.28 (0.79 to spare)
-     - 1.31 (``pix_tready``)
-     - at least 1.00 (0.31 to spare)
+     - 3.31 (``pix_tready``)
+     - at least 2.38 (0.93 to spare)
+     - 1.42 (``pix_tready``)
+     - at least 1.05 (0.37 to spare)
    * - Detail
      - inputs
      - 4.7 / 0
      - setup
-     - 0.13 (``det_tready``)
-     - at most 1.02 (0.89 to spare)
-     - -0.01 (``det_tready``)
-     - at most 2.30 (2.30 to spare)
+     - 0.08 (``det_tready``)
+     - at most 0.92 (0.84 to spare)
+     - -0.04 (``det_tready``)
+     - at most 2.25 (2.29 to spare)
    * -
      - inputs
      - 4.7 / 0
      - hold
-     - 1.14 (``det_tready``)
-     - at most 1.83 (0.68 to spare)
-     - 0.54 (``det_tready``)
-     - at most 0.83 (0.29 to spare)
+     - 1.34 (``det_tready``)
+     - at most 2.05 (0.71 to spare)
+     - 0.63 (``det_tready``)
+     - at most 0.89 (0.26 to spare)
    * -
      - outputs
      - 4.7 / 0
      - clock to output, latest
-     - 3.04 (``det_tvalid``)
-     - at most 5.13 (2.09 to spare)
-     - 1.33 (``det_tvalid``)
-     - at most 4.13 (2.80 to spare)
+     - 3.21 (``det_tvalid``)
+     - at most 5.35 (2.14 to spare)
+     - 1.41 (``det_tvalid``)
+     - at most 4.19 (2.79 to spare)
    * -
      - outputs
      - 4.7 / 0
      - clock to output, earliest
-     - 2.47 (``det_tdata[7]``)
-     - at least 2.28 (0.19 to spare)
-     - 1.09 (``det_tdata[7]``)
-     - at least 1.00 (0.09 to spare)
+     - 2.86 (``det_tdata[15]``)
+     - at least 2.38 (0.48 to spare)
+     - 1.26 (``det_tdata[15]``)
+     - at least 1.05 (0.21 to spare)
    * - AXI4-Lite
      - inputs
      - 8.5 / 0
      - setup
+     - -0.66 (``cfg_arvalid``)
+     - at most 5.11 (5.77 to spare)
      - -0.31 (``cfg_arvalid``)
-     - at most 5.34 (5.64 to spare)
-     - -0.14 (``cfg_arvalid``)
-     - at most 6.57 (6.71 to spare)
+     - at most 6.47 (6.78 to spare)
    * -
      - inputs
      - 8.5 / 0
      - hold
-     - 1.35 (``cfg_awaddr[7]``)
-     - at most 2.03 (0.68 to spare)
-     - 0.58 (``cfg_wvalid``)
-     - at most 0.88 (0.30 to spare)
+     - 1.63 (``cfg_bready``)
+     - at most 2.24 (0.62 to spare)
+     - 0.71 (``cfg_bready``)
+     - at most 0.97 (0.27 to spare)
    * -
      - outputs
      - 8.5 / 0
      - clock to output, latest
-     - 3.29 (``cfg_wready``)
-     - at most 9.53 (6.24 to spare)
-     - 1.40 (``cfg_wready``)
-     - at most 8.38 (6.99 to spare)
+     - 4.15 (``cfg_arready``)
+     - at most 9.74 (5.59 to spare)
+     - 1.76 (``cfg_arready``)
+     - at most 8.47 (6.71 to spare)
    * -
      - outputs
      - 8.5 / 0
      - clock to output, earliest
-     - 2.62 (``cfg_rdata[17]``)
-     - at least 2.16 (0.46 to spare)
-     - 1.12 (``cfg_rdata[17]``)
-     - at least 0.93 (0.19 to spare)
+     - 3.06 (``cfg_rdata[14]``)
+     - at least 2.39 (0.67 to spare)
+     - 1.30 (``cfg_rdata[4]``)
+     - at least 1.03 (0.27 to spare)
 
 The models hold no clock uncertainty and no offset between the clocks, which chip timing
 adds in its own constraints. ``scan_en`` and ``test_mode`` are held at 0 in the

@@ -13,7 +13,7 @@ the regression and contribute zero. Software can limit the detail with the regis
 ``DETAIL_LIMIT``, and every output sample is then clamped to that limit.
 
 The block is one hard macro, ``edisto_sr``, laid out flat on IHP SG13G2. Synthesis
-gives 37,812 cells, eight of them single-port SRAMs (run s02), and the block runs at
+gives 37,754 cells, eight of them single-port SRAMs (run s08), and the block runs at
 125 MHz (``core_clk`` 8.0 ns) at the slow corner (1.08 V, 125 C), fast enough for 25
 frames/s. This is release 2.0. Release 1.4, the same function at 106 MHz, rebuilds from
 commit 9028567. The port-level behaviour, the register map and every case where two
@@ -897,8 +897,9 @@ In synthesis the two-cycle reads cost 48 flops, one gate, 238 cells and 3,312 um
 from 37,574 cells for release 1.4's RTL at 8.0 ns (run s01) to 37,812 (run s02). Release 1.3 synthesized to
 37,737 cells at 9.43 ns. The flops and gate above are thus under a tenth of the
 headroom, and about 35,000 um2 remain for the upsizing and buffering that repair needs
-at 8.0 ns and for hold-fix cells. The routed standard-cell area and the hold-fix cell
-count of the release run are in the run record (``runs/README.rst``).
+at 8.0 ns and for hold-fix cells. The routed layout of the release (run s08) has
+778,804 um2 of standard cells in the sign-off's sum, spares included, 31,196 um2 under
+the bound, with 762 hold-fix cells.
 
 Floorplan
 ---------

@@ -19,8 +19,9 @@ incremental global route reported.
 Rows from s01 on are the runs of release 2.0, the 125 MHz grade at core_clk 8.0 ns.
 Row s01 is the folded RTL of release 1.4 through the flow at 8.0 ns (``s01_trial.rst``).
 Rows s02 to s04 took the two-cycle reads through every stage and fixed the scan head and
-the routing repair (``s02_s04_closure.rst``). Rows s05 and s06 are clean-checkout builds
-of the release, the first stopped by the sign-off (``s05_s06_release.rst``).
+the routing repair (``s02_s04_closure.rst``). Rows s05 to s08 are clean-checkout builds
+of the release (``s05_s08_release.rst``): s05 stopped at the sign-off's slack, s06 met
+every check but moved the pins, s07 failed the clock report, and s08 is release 2.0.
 
 Row b08 is release 1.3, commit 0c49148, built from a clean checkout
 (``b08_release.rst``). Rows b01 to b07 built the release 1.3 base from the folded RTL, first alone and then
@@ -679,4 +680,36 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
      - not read
      - not read
      - not read
+   * - s06
+     - efea5f2, clean checkout
+     - routed, every project check, whole sign-off (28 pass, record without a row); pins
+       found moved against release 1.3
+     - +0.392 (sign-off)
+     - 0
+     - +0.051 (fast, sign-off)
+     - 187 tracks on 149 edges over adjusted capacity at global route, 150 on 119 after
+       repair on global-route wires, 968 on 594 after repair on extracted wires, none over
+       free tracks
+     - 0 (router and sign-off deck)
+     - 783,609 (sign-off)
+   * - s07
+     - e0743c3, clean checkout (release 1.3's pins)
+     - routed; clock report failed (core skew 0.802 ns, port registers 0.319 ns)
+     - +0.01 (flow)
+     - 0
+     - +0.08 (fast, flow)
+     - not read
+     - 0 (router)
+     - not read
+   * - s08
+     - 830a493, clean checkout (release 2.0)
+     - routed, GDS, every project check, whole sign-off, record and release runs
+     - +0.327 (sign-off)
+     - 0
+     - +0.062 (fast, sign-off)
+     - 290 tracks on 230 edges over adjusted capacity at global route, 257 on 208 after
+       repair on global-route wires, 1,086 on 637 after repair on extracted wires, none
+       over free tracks
+     - 0 (router and sign-off deck)
+     - 778,804 (sign-off)
 
