@@ -17,6 +17,25 @@ edisto_sr,setup_slack_ns,1.11984
 edisto_sr,synth_cells,37737
 edisto_sr,timed_endpoints,37228
 edisto_sr,wire_length_um,2.81277e+06
+edisto_sr_125,bench_cycles,35589
+edisto_sr_125,bench_cycles_per_pixel,64
+edisto_sr_125,bench_idle_window_ns,59428
+edisto_sr_125,bench_quarter_window_ns,71533
+edisto_sr_125,bench_workload_window_ns,59357
+edisto_sr_125,cell_area_um2,778804
+edisto_sr_125,core_area_um2,3.78685e+06
+edisto_sr_125,die_area_um2,3.87273e+06
+edisto_sr_125,excepted_endpoints,12934
+edisto_sr_125,exceptions,9
+edisto_sr_125,hold_slack_ns,0.061915
+edisto_sr_125,max_delays_ns,64
+edisto_sr_125,multicycles,3
+edisto_sr_125,period_ns,8
+edisto_sr_125,power_mw,24.4219
+edisto_sr_125,setup_slack_ns,0.326817
+edisto_sr_125,synth_cells,37746
+edisto_sr_125,timed_endpoints,37530
+edisto_sr_125,wire_length_um,2.85e+06
 edisto_sr_eco1,bench_cycles,35541
 edisto_sr_eco1,bench_cycles_per_pixel,64
 edisto_sr_eco1,bench_idle_window_ns,70051
