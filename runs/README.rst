@@ -703,7 +703,8 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
      - not read
    * - s08
      - 830a493, clean checkout (release 2.0)
-     - routed, GDS, every project check, whole sign-off, record and release runs
+     - routed, GDS, every project check, whole sign-off (28 pass, record without a row),
+       record run (SIGNOFF PASS, 29 checks), release run (SIGNOFF PASS, 30 checks)
      - +0.327 (sign-off)
      - 0
      - +0.062 (fast, sign-off)

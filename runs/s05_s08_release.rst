@@ -125,7 +125,16 @@ yet:
    SIGNOFF FAIL edisto_sr_125 (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
 
 ``lock`` is not applicable in a clone outside the project's own folder. The record and
-release runs were made from a second clone of the same commit beside it, on this build.
+release runs were made, one after the other and each with its own ``--out``, from a
+second clone beside the project's folder, on this build. The record run passed 29
+checks, ``lock`` included, and wrote the level's 19 figures to ``runs/signoff.csv``
+(commit ba02656). The release run then passed 30 checks with record 21 of 21
+(``s08_record_signoff.txt`` and ``s08_release_signoff.txt``):
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS edisto_sr_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
