@@ -3,11 +3,26 @@
 include tools/tools.mk
 
 TOP = edisto_sr
-BUILD = build/$(TOP)
 
-# Speed grade: 125 MHz core, AXI4-Lite at half that
-LEVEL = edisto_sr_125
+# Speed grade: 125 MHz core, AXI4-Lite at half that. LEVEL picks the outline:
+# edisto_sr_125_compact (release 2.1, the default) builds in build/edisto_sr, and
+# edisto_sr_125 builds release 2.0's outline, pins and floorplan in build/edisto_sr_125.
+LEVEL = edisto_sr_125_compact
 CORE_PERIOD = 8.0
+ifeq ($(LEVEL),edisto_sr_125)
+OUTLINE = release_2_0
+BUILD = build/edisto_sr_125
+FEEDS = signoff/$(TOP).feeds.toml
+PIN_TABLE = flow/pins_release_1_3.txt
+else ifeq ($(LEVEL),edisto_sr_125_compact)
+OUTLINE = compact
+BUILD = build/$(TOP)
+FEEDS = signoff/$(LEVEL).feeds.toml
+PIN_TABLE = flow/pins_compact.txt
+else
+$(error LEVEL must be edisto_sr_125_compact or edisto_sr_125)
+endif
+export EDISTO_OUTLINE = $(OUTLINE)
 RTL = $(sort $(wildcard rtl/*.v))
 SDC = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
@@ -138,9 +153,9 @@ route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
 
-$(STAMPS)/floorplan.sum: $(NETLIST)
+$(STAMPS)/floorplan.sum: $(NETLIST) flow/macros_$(OUTLINE).tcl
 $(STAMPS)/scan_swap.sum: $(BUILD)/floorplan.odb
-$(STAMPS)/pins.sum: $(BUILD)/scan_swap.odb flow/pins_release_1_3.txt
+$(STAMPS)/pins.sum: $(BUILD)/scan_swap.odb $(PIN_TABLE)
 $(STAMPS)/pdn.sum: $(BUILD)/pins.odb
 $(STAMPS)/global_place.sum: $(BUILD)/pdn.odb $(FLOW_SDC)
 $(STAMPS)/scan_stitch.sum: $(BUILD)/global_place.odb $(FLOW_SDC)
@@ -151,7 +166,7 @@ FORCE:
 
 $(STAMPS)/%.sum: flow/%.tcl $(FLOW) FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(call pnr_run,flow/$*.tcl,$(BUILD)/logs/$*.log)'; sha256sum $(sort $(filter-out FORCE,$^)); } > $@.new
+	@{ echo 'outline $(OUTLINE): $(call pnr_run,flow/$*.tcl,$(BUILD)/logs/$*.log)'; sha256sum $(sort $(filter-out FORCE,$^)); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(addprefix $(BUILD)/,$(addsuffix .odb,$(PLACE_STAGES))): $(BUILD)/%.odb: $(STAMPS)/%.sum
@@ -493,7 +508,7 @@ signoff: gds views handoff reset-check eqcheck eqcheck-route clock-report macro-
 # Supply feed points for the static drop, from the routed DEF (a committed,
 # generated file that the sign-off configuration includes)
 feeds: $(BUILD)/final.def
-	python3 checks/feed_points.py $< signoff/$(TOP).feeds.toml
+	python3 checks/feed_points.py $< $(FEEDS)
 
 clean:
 	rm -rf $(BUILD)

@@ -70,10 +70,6 @@ set dont_use_cells {
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
-# The outline was fixed at RTL freeze, where it gave the synthesized cells and
-# the macros 52% of the core.
-set die_width 2328.48
-set die_height 1663.20
 # core margins, whole numbers of sites and rows from the die origin
 set core_margin_x 10.08
 set core_margin_y 11.34
@@ -84,10 +80,40 @@ set macro_halo 10.0
 set closed_gap 60.0
 # free south-west corner for the clock entry, at least this wide
 set clock_corner 200.0
-# dictionary lower edge above the core south edge
-set dictionary_offset 430.0
-# depth left for the window and feature logic between line buffer and projection
-set feature_depth 200.0
+
+# Outline
+# EDISTO_OUTLINE picks the outline and its macro plan (flow/macros_OUTLINE.tcl).
+# Release 2.0's outline was fixed at RTL freeze, where it gave the synthesized
+# cells and the macros 52% of the core. The compact outline is 1.4:1 on the row
+# and site grid, 4,401 sites by 397 rows inside the same margins.
+set outline compact
+if {[info exists ::env(EDISTO_OUTLINE)] && $::env(EDISTO_OUTLINE) ne ""} {
+    set outline $::env(EDISTO_OUTLINE)
+}
+switch -- $outline {
+    release_2_0 {
+        set die_width 2328.48
+        set die_height 1663.20
+        set pin_table pins_release_1_3.txt
+        # dictionary lower edge above the core south edge
+        set dictionary_offset 430.0
+        # depth left for the window and feature logic between line buffer and projection
+        set feature_depth 200.0
+    }
+    compact {
+        set die_width 2132.64
+        set die_height 1523.34
+        set pin_table pins_compact.txt
+        # depth of the regression slices between a bank row and the band's logic,
+        # release 2.0's gap from the south row to the dictionary
+        set slice_depth 93.54
+        # gap from bank 1 down to the overlap macro's pin edge
+        set overlap_gap 120.0
+    }
+    default {
+        error "unknown outline $outline"
+    }
+}
 
 # Pin edges, by port pattern
 set pin_edges {

@@ -7,7 +7,7 @@ related_clocks = [["core_clk", "axi_clk"]]
 
 # -D build=FOLDER -D stage=place judges an earlier database while working
 [vars]
-build = "build/edisto_sr"
+build = "build/edisto_sr_125"
 stage = "final"
 
 [files]

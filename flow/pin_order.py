@@ -1,0 +1,124 @@
+#!/usr/bin/env python3
+"""Write the compact outline's pin table from release 2.0's pins: edge, interface group and order kept.
+
+Each row gives a pin's edge, its group, its offset along the edge from the group's
+first pin, and its layer and size. flow/pins.tcl places each group where the
+floorplan puts the logic that it serves, so the pins keep their sequence and their
+spacing within a group.
+"""
+
+import argparse
+import re
+import sys
+
+GROUPS = [
+    ("clock", re.compile(r"^(core_clk|axi_clk|core_rst_n|axi_rst_n)$")),
+    ("cfg", re.compile(r"^cfg_")),
+    ("pix", re.compile(r"^pix_")),
+    ("det", re.compile(r"^det_")),
+    ("test", re.compile(r"^(scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\])$")),
+]
+PORT = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*[,;)]?", re.M)
+
+
+def fail(message):
+    sys.exit("pin order: " + message)
+
+
+def rtl_ports(path, top):
+    text = open(path).read()
+    match = re.search(r"\bmodule\s+%s\b(.*?)\);" % re.escape(top), text, re.S)
+    if not match:
+        fail("no module %s in %s" % (top, path))
+    ports = []
+    for _, high, low, name in PORT.findall(match.group(1)):
+        if high:
+            step = -1 if int(high) >= int(low) else 1
+            ports += ["%s[%d]" % (name, index) for index in range(int(high), int(low) + step, step)]
+        else:
+            ports.append(name)
+    if not ports:
+        fail("no ports read from %s" % path)
+    return ports
+
+
+def group_of(port):
+    for name, pattern in GROUPS:
+        if pattern.match(port):
+            return name
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--release", required=True, help="release 2.0's pin table (port layer x y width height)")
+    parser.add_argument("--rtl", required=True, help="top-level RTL, for its port list")
+    parser.add_argument("--top", default="edisto_sr")
+    parser.add_argument("--die", required=True, nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="release 2.0's die, to find each pin's edge")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    width, height = arguments.die
+    rows = {}
+    for number, line in enumerate(open(arguments.release), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 6:
+            fail("%s line %d: expected port layer x y width height" % (arguments.release, number))
+        port, layer = fields[0], fields[1]
+        x, y, pin_width, pin_height = (float(value) for value in fields[2:])
+        if port in rows:
+            fail("%s line %d: %s listed twice" % (arguments.release, number, port))
+        edges = [edge for edge, on in (("west", x <= pin_width), ("east", x >= width - pin_width),
+                                       ("south", y <= pin_height), ("north", y >= height - pin_height)) if on]
+        if len(edges) != 1:
+            fail("%s line %d: %s at (%.3f, %.3f) is on no single edge of the die" % (arguments.release, number, port, x, y))
+        group = group_of(port)
+        if group is None:
+            fail("%s line %d: %s belongs to no interface group" % (arguments.release, number, port))
+        rows[port] = (edges[0], group, layer, x, y, pin_width, pin_height)
+
+    ports = rtl_ports(arguments.rtl, arguments.top)
+    missing = [port for port in ports if port not in rows]
+    unknown = [port for port in rows if port not in ports]
+    if missing:
+        fail("ports without a row: " + " ".join(missing))
+    if unknown:
+        fail("rows that are no port of %s: %s" % (arguments.top, " ".join(unknown)))
+
+    # Order along each edge, and each group in one unbroken run on one edge
+    lines = []
+    for edge in ("west", "south", "east", "north"):
+        along = 4 if edge in ("west", "east") else 3
+        pins = sorted((row[along], port) for port, row in rows.items() if row[0] == edge)
+        runs = []
+        for _, port in pins:
+            if not runs or runs[-1] != rows[port][1]:
+                if rows[port][1] in runs:
+                    fail("group %s is split along the %s edge" % (rows[port][1], edge))
+                runs.append(rows[port][1])
+        starts = {}
+        for order, (position, port) in enumerate(pins):
+            edge_name, group, layer, _, _, pin_width, pin_height = rows[port]
+            starts.setdefault(group, position)
+            lines.append("%s %s %s %d %.3f %s %.3f %.3f" % (port, edge, group, order, position - starts[group],
+                                                          layer, pin_width, pin_height))
+    groups = {}
+    for port, row in rows.items():
+        groups.setdefault(row[1], set()).add(row[0])
+    for group, edges in groups.items():
+        if len(edges) != 1:
+            fail("group %s lies on the edges %s" % (group, " ".join(sorted(edges))))
+
+    with open(arguments.out, "w") as handle:
+        handle.write("# Generated by flow/pin_order.py from %s and the ports of %s\n" % (arguments.release, arguments.rtl))
+        handle.write("# port edge group order offset_um layer width_um height_um; order counts along the edge\n")
+        handle.write("# from its south or west end, offset from the group's first pin\n")
+        handle.write("\n".join(lines) + "\n")
+    print("pin order: %d pins in %d groups written to %s" % (len(lines), len(groups), arguments.out))
+
+
+if __name__ == "__main__":
+    main()
