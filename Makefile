@@ -545,13 +545,17 @@ POWER_NETLIST ?= $(BUILD)/final.v
 POWER_DEF ?= $(BUILD)/final.def
 POWER_SPEF ?= $(BUILD)/final.spef
 POWER_RUNS = workload idle quarter
+# Runs of the rate top (edisto_sr_tb_rate, the held bench as its instance tb):
+# quarter81 is the quarter run paced at 81 cycles a pixel, 20 frames/s at 125 MHz
+POWER_RATE_RUNS = quarter81
+power_rate_test = $(if $(filter quarter81,$(1)),+test=quarter +source_interval=81)
 POWER_LIBERTY = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 power_report = EDISTO_POWER_DIR=$(1) EDISTO_POWER_DEF=$(POWER_DEF) EDISTO_POWER_SPEF=$(POWER_SPEF) \
-	$(call pnr_run,checks/power.tcl,$(1)/report.log) > /dev/null || (tail -20 $(1)/report.log; false)
+	EDISTO_POWER_RUNS="$(POWER_RUNS) $(POWER_RATE_RUNS)" $(call pnr_run,checks/power.tcl,$(1)/report.log) > /dev/null || (tail -20 $(1)/report.log; false)
 power_ratios = python3 checks/power_ratios.py --report $(1) --netlist $(POWER_NETLIST) --liberty $(POWER_LIBERTY) \
 	$(if $(SPARES_USED),--spares-used $(SPARES_USED))
 
-.PHONY: power power-ratios power-ratios-bad
+.PHONY: power power-ratios power-ratios-bad power-ratios81-bad
 
 power: $(POWER_DIR)/power.txt
 
@@ -561,7 +565,12 @@ $(POWER_DIR)/%.vcd: $(POWER_NETLIST) $(BENCH) $(wildcard $(BENCH_INC)/*.svh)
 	$(call sim_run,$(BENCH_TOP),$(BENCH) $(POWER_NETLIST) $(addprefix -v ,$(MODELS)),$(BENCH_INC),+test=$* $(BENCH_ARGS) $(call sim_dump,$@)) \
 		> $(POWER_DIR)/$*.log 2>&1 && grep -q '^BENCH PASS' $(POWER_DIR)/$*.log || (tail -20 $(POWER_DIR)/$*.log; false)
 
-$(POWER_DIR)/power.txt: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).vcd) $(POWER_DEF) $(POWER_SPEF) \
+$(POWER_RATE_RUNS:%=$(POWER_DIR)/%.vcd): $(POWER_DIR)/%.vcd: $(POWER_NETLIST) $(BENCH) $(wildcard $(BENCH_INC)/*.svh)
+	@mkdir -p $(@D)
+	$(call sim_run,$(RATE_TOP),$(BENCH) $(POWER_NETLIST) $(addprefix -v ,$(MODELS)),$(BENCH_INC),$(call power_rate_test,$*) $(BENCH_ARGS) $(call sim_dump,$@)) \
+		> $(POWER_DIR)/$*.log 2>&1 && grep -q '^BENCH PASS' $(POWER_DIR)/$*.log || (tail -20 $(POWER_DIR)/$*.log; false)
+
+$(POWER_DIR)/power.txt: $(foreach run,$(POWER_RUNS) $(POWER_RATE_RUNS),$(POWER_DIR)/$(run).vcd) $(POWER_DEF) $(POWER_SPEF) \
 		checks/power.tcl $(SDC)
 	$(call power_report,$(POWER_DIR))
 
@@ -570,17 +579,35 @@ power-ratios: $(POWER_DIR)/power.txt $(POWER_NETLIST)
 
 # The bad set takes the workload's dump as the idle one, over the idle run's
 # window, and its target passes only if the ratio check fails on the idle ratio.
+# The 81-cycle bad set takes it as the quarter81 one, over that run's window, and
+# passes only if the check fails on quarter81_ratio; a report without the
+# quarter81 run must make the check fail too, as one that cannot run.
 BAD_POWER = $(POWER_DIR)/bad
+BAD_POWER81 = $(POWER_DIR)/bad81
 
 power-ratios-bad: $(POWER_DIR)/power.txt $(POWER_NETLIST)
 	@mkdir -p $(BAD_POWER)
-	for file in workload.vcd workload.log idle.log quarter.vcd quarter.log; do \
+	for file in workload.vcd workload.log idle.log quarter.vcd quarter.log quarter81.vcd quarter81.log; do \
 		ln -sf $(abspath $(POWER_DIR))/$$file $(BAD_POWER)/$$file; done
 	ln -sf $(abspath $(POWER_DIR))/workload.vcd $(BAD_POWER)/idle.vcd
 	$(call power_report,$(BAD_POWER))
 	$(call power_ratios,$(BAD_POWER)/power.txt) > $(BAD_POWER)/ratios.log; \
 		status=$$?; cat $(BAD_POWER)/ratios.log; \
 		test $$status -ne 0 && grep -q '^FAIL idle_ratio ' $(BAD_POWER)/ratios.log
+
+power-ratios81-bad: $(POWER_DIR)/power.txt $(POWER_NETLIST)
+	@mkdir -p $(BAD_POWER81)
+	for file in workload.vcd workload.log idle.vcd idle.log quarter.vcd quarter.log quarter81.log; do \
+		ln -sf $(abspath $(POWER_DIR))/$$file $(BAD_POWER81)/$$file; done
+	ln -sf $(abspath $(POWER_DIR))/workload.vcd $(BAD_POWER81)/quarter81.vcd
+	$(call power_report,$(BAD_POWER81))
+	$(call power_ratios,$(BAD_POWER81)/power.txt) > $(BAD_POWER81)/ratios.log; \
+		status=$$?; cat $(BAD_POWER81)/ratios.log; \
+		test $$status -ne 0 && grep -q '^FAIL quarter81_ratio ' $(BAD_POWER81)/ratios.log
+	grep -v '^POWER quarter81 ' $(POWER_DIR)/power.txt > $(BAD_POWER81)/no_quarter81.txt
+	$(call power_ratios,$(BAD_POWER81)/no_quarter81.txt) > $(BAD_POWER81)/no_quarter81.log; \
+		status=$$?; cat $(BAD_POWER81)/no_quarter81.log; \
+		test $$status -ne 0 && grep -qx 'POWER RATIOS FAIL: .*: no power of the quarter81 run' $(BAD_POWER81)/no_quarter81.log
 
 # Reference model: its own examples, and the committed cases against a fresh generation
 # limited/ holds each folder's LIMITED expectations, which the model reads with that folder

@@ -1,15 +1,29 @@
-# Power of the workload, idle and quarter runs at the typical corner (openroad)
+# Power of the workload, idle and quarter runs, and of the quarter run paced at
+# 81 cycles a pixel on the rate top, at the typical corner (openroad)
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
 
 set def_file [setting_from_env EDISTO_POWER_DEF [stage_file final def]]
 set spef_file [setting_from_env EDISTO_POWER_SPEF ""]
 set power_dir [setting_from_env EDISTO_POWER_DIR $results_dir/power]
-set runs {workload idle quarter}
+set runs {workload idle quarter quarter81}
 if {[info exists ::env(EDISTO_POWER_RUNS)] && $::env(EDISTO_POWER_RUNS) ne ""} {
     set runs $::env(EDISTO_POWER_RUNS)
 }
 set report_file $power_dir/power.txt
-set scope edisto_sr_tb/dut
+# Each run: the held bench's test that it runs, and the pixel interval that the
+# rate top (edisto_sr_tb_rate) set for it, or "" for a run of the held bench's
+# own top. The window figure in its log is the test's.
+set run_specs {
+    workload  {workload ""}
+    idle      {idle ""}
+    quarter   {quarter ""}
+    quarter81 {quarter 81}
+}
+# The design under each top that a dump may have
+set dut_scopes {
+    edisto_sr_tb      edisto_sr_tb/dut
+    edisto_sr_tb_rate edisto_sr_tb_rate/tb/dut
+}
 set cycle_limit 50000
 set annotated_share_limit 0.95
 
@@ -65,6 +79,49 @@ proc log_figure {log name} {
     return $value
 }
 
+# The log must be of the run's test, and of the rate top at the run's interval,
+# with pixels seen paced at it, or of the held top with no RATE line at all
+proc check_log_run {log test interval} {
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^TEST (\S+),} $text - logged]} {
+        error "$log: no TEST line"
+    }
+    if {$logged ne $test} {
+        error "$log: a run of $logged, not of $test"
+    }
+    if {$interval eq ""} {
+        if {[regexp -line {^RATE } $text]} {
+            error "$log: a run of the rate top, not of the held bench's own"
+        }
+        return
+    }
+    if {![regexp -line {^RATE source interval ([0-9]+) cycles a pixel$} $text - set_interval]} {
+        error "$log: no RATE source interval line"
+    }
+    if {$set_interval != $interval} {
+        error "$log: paced at $set_interval cycles a pixel, not $interval"
+    }
+    if {![regexp -line {^RATE ([0-9]+) pixels taken within one cycle} $text - paced] || $paced == 0} {
+        error "$log: no pixel seen paced at $interval cycles"
+    }
+}
+
+# Scope of the design in a dump, by the top that its header opens with
+proc dump_scope {dump scopes} {
+    set channel [open $dump]
+    set header [read $channel 4096]
+    close $channel
+    if {![regexp {\$scope\s+module\s+(\S+)\s+\$end} $header - top]} {
+        error "$dump: no scope in the header"
+    }
+    if {![dict exists $scopes $top]} {
+        error "$dump: top $top is not a bench top ([join [dict keys $scopes] {, }])"
+    }
+    return [dict get $scopes $top]
+}
+
 # Seconds per time step of a dump, from its header
 proc dump_step {dump} {
     set channel [open $dump]
@@ -105,14 +162,19 @@ puts $report "Layout       $def_file"
 puts $report "Corner       $corner ([file tail $cell_lib] and the SRAMs' $corner views)"
 puts $report "Parasitics   $parasitics"
 puts $report "Clocks       $clocks"
-puts $report "Activity     each run's dump under $scope, from its power window figure to its end"
+puts $report "Activity     each run's dump under its scope, from its power window figure to its end"
 
 foreach run $runs {
     set log $power_dir/$run.log
     set dump $power_dir/$run.vcd
 
-    # Window
-    set start_ns [log_figure $log ${run}_window_ns]
+    # Run and window
+    if {![dict exists $run_specs $run]} {
+        error "$run: not a power run ([join [dict keys $run_specs] {, }])"
+    }
+    lassign [dict get $run_specs $run] test interval
+    check_log_run $log $test $interval
+    set start_ns [log_figure $log ${test}_window_ns]
     set cycles [log_figure $log cycles]
     if {$cycles > $cycle_limit} {
         error "$run: $cycles cycles, more than $cycle_limit"
@@ -126,6 +188,7 @@ foreach run $runs {
     set end_ns [expr {$end * $step * 1e9}]
 
     # Activity
+    set scope [dump_scope $dump $dut_scopes]
     read_vcd -scope $scope -begin_time $begin $dump
     with_output_to_variable annotation { report_activity_annotation }
     set pins 0
@@ -156,6 +219,10 @@ foreach run $runs {
     puts $report "Run $run"
     puts $report ""
     puts $report [format "Dump         %s, %d cycles" [file tail $dump] $cycles]
+    if {$interval ne ""} {
+        puts $report [format "Bench        %s on the rate top, %d cycles a pixel" $test $interval]
+    }
+    puts $report "Scope        $scope"
     puts $report [format "Window       %d ns to %.0f ns (%.0f ns)" $start_ns $end_ns [expr {$end_ns - $start_ns}]]
     puts $report [format "Pins         %d of %d annotated from the dump" $annotated $pins]
     puts $report ""

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Power ratios of the idle and quarter runs against full load, and the share of gated flops."""
+"""Power ratios of the idle and quarter runs against full load, and the share of gated flops.
+
+The quarter run is judged twice: at the held bench's 69 cycles a pixel (quarter)
+and at 81 cycles a pixel (quarter81, 20 frames/s at 125 MHz, on the rate top).
+A report without any of the runs fails the check.
+"""
 
 import argparse
 import os
@@ -13,7 +18,7 @@ from spare_list import ListError, cluster_of, idle_spares, read_spares_used
 IDLE_RATIO_LIMIT = 0.15
 QUARTER_RATIO_LIMIT = 0.45
 GATED_SHARE_LIMIT = 0.90
-RUNS = ("workload", "idle", "quarter")
+RUNS = ("workload", "idle", "quarter", "quarter81")
 POWER_KEYS = ("window_ns", "total_mw", "macro_mw", "pad_mw", "stdcell_mw")
 
 
@@ -355,12 +360,14 @@ def main():
     full = runs["workload"]["stdcell_mw"]
     idle_ratio = runs["idle"]["stdcell_mw"] / full
     quarter_ratio = runs["quarter"]["stdcell_mw"] / full
+    quarter81_ratio = runs["quarter81"]["stdcell_mw"] / full
     share = len(gated) / flops
 
     for run in RUNS:
         print(f"FIGURE power_{run}_stdcell_mw {runs[run]['stdcell_mw']:.4f}")
     print(f"FIGURE power_idle_ratio {idle_ratio:.4f}")
     print(f"FIGURE power_quarter_ratio {quarter_ratio:.4f}")
+    print(f"FIGURE power_quarter81_ratio {quarter81_ratio:.4f}")
     print(f"FIGURE gated_flop_share {share:.4f}")
     print(f"  {len(gated)} of {flops} flops behind {gates} clock gates")
     source = os.path.basename(arguments.spares_used) if arguments.spares_used else "no list of spares in use"
@@ -373,6 +380,8 @@ def main():
     verdicts = [
         ("idle_ratio", idle_ratio <= IDLE_RATIO_LIMIT, f"{idle_ratio:.4f}", f"<= {IDLE_RATIO_LIMIT}"),
         ("quarter_ratio", quarter_ratio <= QUARTER_RATIO_LIMIT, f"{quarter_ratio:.4f}", f"<= {QUARTER_RATIO_LIMIT}"),
+        ("quarter81_ratio", quarter81_ratio <= QUARTER_RATIO_LIMIT, f"{quarter81_ratio:.4f}",
+         f"<= {QUARTER_RATIO_LIMIT}"),
         ("gated_flop_share", share >= GATED_SHARE_LIMIT, f"{share:.4f}", f">= {GATED_SHARE_LIMIT}"),
     ]
     for name, passed, value, limit in verdicts:

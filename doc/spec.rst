@@ -1546,10 +1546,16 @@ load must stay under 16.7 mW, release 1.1's 14.2 mW scaled by 125/106. The idle 
 (clocks running, no valid input) must stay under 15% of full load, and the
 quarter-textured scene at the 20 frames/s pixel rate under 45%. The held bench runs that
 scene at one pixel every 69 cycles, which at 125 MHz is 23.6 frames/s and faster than
-the 81.4 cycles of 20 frames/s, so the ratio it gives reads higher than the rule's.
+the 81.4 cycles of 20 frames/s. The quarter scene is therefore also run at 81 cycles a
+pixel (20.0 frames/s at 125 MHz) on the rate top ``tb/edisto_sr_tb_rate.sv``
+(``+test=quarter +source_interval=81``, run ``quarter81``), and both quarter ratios are
+judged against 45%.
 Every register bank with an enable uses a clock gate, and SRAM enables are low whenever
-a macro is idle. Power comes from OpenROAD on the routed design with activity from three
-testbench runs at 8.0 ns of at most 50,000 cycles each. Because the window lags by a
-row, each run's power window opens after the first patch row, at a time that the run
-prints, and the power report states the window. On release 2.0's routed layout idle is
-5.60% and quarter-textured 37.78% of full load, with 98.00% of the flops gated.
+a macro is idle. Power comes from OpenROAD on the routed design with activity from four
+testbench runs at 8.0 ns of at most 50,000 cycles each (workload, idle, quarter and
+quarter81). Because the window lags by a row, each run's power window opens after the
+first patch row, at a time that the run prints (``quarter81`` prints the quarter run's
+figure), and the power report states the window. On release 2.0's routed layout (run
+s08), with full load at 13.109 mW of standard-cell power, idle is 5.81% of full load,
+quarter-textured 38.64% at 69 cycles a pixel and 35.11% at 81, with 98.00% of the flops
+gated.
