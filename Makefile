@@ -199,6 +199,16 @@ layout-check-bad: $(BUILD)/place.def
 		status=$$?; grep -E '^(FAIL|layout check)' $(dir $(BAD_LAYOUT))layout_check.log; \
 		test $$status -ne 0 && grep -q '^FAIL  *macro_u_bank0_ram ' $(dir $(BAD_LAYOUT))layout_check.log \
 			&& grep -q '^FAIL  *pins ' $(dir $(BAD_LAYOUT))layout_check.log
+	@plan=$(dir $(BAD_LAYOUT))release_plan; \
+	if test $(OUTLINE) = compact; then \
+		EDISTO_CHECK_DEF=$(BUILD)/place.def EDISTO_BAD_DEF=$$plan.def EDISTO_BAD_FAULT=release_plan \
+			openroad -no_init -no_splash -exit checks/bad_layout.tcl > $$plan.bad.log 2>&1 \
+			|| { tail -5 $$plan.bad.log; exit 1; }; \
+		EDISTO_CHECK_DEF=$$plan.def $(LAYOUT_CHECK) > $$plan.log 2>&1; status=$$?; \
+		echo "release_plan: check exit $$status"; grep -E '^(FAIL|layout check)' $$plan.log; \
+		test $$status -ne 0 && grep -q '^FAIL  *macro_u_overlap_ram ' $$plan.log \
+			&& grep -q '^FAIL  *macro_u_dict_ram ' $$plan.log; \
+	else echo "release_plan: release 2.0's plan is this outline's own, not a bad input here"; fi
 	@failed=0; for fault in $(SPARE_FAULTS); do \
 		copy=$(dir $(BAD_LAYOUT))spare_$$fault; \
 		EDISTO_CHECK_DEF=$(BUILD)/place.def EDISTO_BAD_DEF=$$copy.def EDISTO_BAD_FAULT=$$fault \

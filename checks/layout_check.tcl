@@ -2,6 +2,7 @@
 #
 #   EDISTO_CHECK_DEF         layout to check, default RESULTS/place.def
 #   EDISTO_SPARES_USED       spares that an ECO wired up (CSV), default none
+#   EDISTO_OUTLINE           outline whose floorplan targets apply, default compact
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
 source [file join [file dirname [file normalize [info script]]] spare_clusters.tcl]
 
@@ -102,24 +103,139 @@ if {$fill_area > 0} {
     puts [format "%-5s %-24s %.0f um2 of fill cells left out" info fill $fill_area]
 }
 
-# Placed cells stay well below routing trouble, whatever scan, repair and the
-# spares added.
-set placed_limit 0.62
-verdict placed_utilization [expr {$placed <= $placed_limit}] \
-    [format "%.2f %% with scan, repair and spares, limit %.0f %%" [expr {100 * $placed}] [expr {100 * $placed_limit}]]
+# Free rows
+# Row segments left once the hard placement blockages are taken out. The
+# floorplan already cuts the rows under macros, halos and closed gaps, and a
+# blockage that still lies on a row takes the whole row height off.
+set blocked {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        lappend blocked [box_um [$blockage getBBox]]
+    }
+}
+set row_area 0.0
+set free_segments {}
+foreach row [$block getRows] {
+    lassign [box_um [$row getBBox]] x0 y0 x1 y1
+    set row_area [expr {$row_area + ($x1 - $x0) * ($y1 - $y0)}]
+    set cuts {}
+    foreach box $blocked {
+        if {[overlaps [list $x0 $y0 $x1 $y1] $box]} {
+            lappend cuts [list [expr {max($x0, [lindex $box 0])}] [expr {min($x1, [lindex $box 2])}]]
+        }
+    }
+    set x $x0
+    foreach cut [lsort -real -index 0 $cuts] {
+        lassign $cut cut_x0 cut_x1
+        if {$cut_x0 > $x} {
+            lappend free_segments [list $x $y0 $cut_x0 $y1]
+        }
+        set x [expr {max($x, $cut_x1)}]
+    }
+    if {$x < $x1} {
+        lappend free_segments [list $x $y0 $x1 $y1]
+    }
+}
+
+proc free_area {region} {
+    lassign $region rx0 ry0 rx1 ry1
+    set area 0.0
+    foreach segment $::free_segments {
+        lassign $segment x0 y0 x1 y1
+        set width [expr {min($x1, $rx1) - max($x0, $rx0)}]
+        set height [expr {min($y1, $ry1) - max($y0, $ry0)}]
+        if {$width > 0 && $height > 0} {
+            set area [expr {$area + $width * $height}]
+        }
+    }
+    return $area
+}
+set free_rows [free_area [list $core_x0 $core_y0 $core_x1 $core_y1]]
+
+switch -- $outline {
+    release_2_0 {
+        # Placed cells stay well below routing trouble, whatever scan, repair
+        # and the spares added. The outline gave 52% at RTL freeze.
+        set placed_limit 0.62
+        verdict placed_utilization [expr {$placed <= $placed_limit}] \
+            [format "%.2f %% with scan, repair and spares, limit %.0f %%" [expr {100 * $placed}] [expr {100 * $placed_limit}]]
+    }
+    compact {
+        # The standard cells must not exceed the placer's target density on
+        # average over the rows that the floorplan leaves them.
+        set placed_limit [expr {($macro_area + $place_density * $free_rows) / $core_area}]
+        puts [format "%-5s %-24s (macros %.0f um2 + %.2f x free rows %.0f um2) / core %.0f um2 = %.2f %%, rows %.0f um2 less %.0f um2 under blockages" \
+            info placed_limit $macro_area $place_density $free_rows $core_area [expr {100 * $placed_limit}] \
+            $row_area [expr {$row_area - $free_rows}]]
+        verdict placed_utilization [expr {$placed <= $placed_limit}] \
+            [format "%.2f %% with scan, repair and spares, limit %.2f %%" [expr {100 * $placed}] [expr {100 * $placed_limit}]]
+    }
+}
 
 # Macros
-# North row facing south (R0), south row and dictionary facing north (MX), line
-# buffer and projection at the west edge.
-set macro_plan {
-    u_linebuf_ram {R0 MX} west
-    u_proj_ram    {R0 MX} west
-    u_dict_ram    MX      dictionary
-    u_bank0_ram   R0      north
-    u_bank1_ram   R0      north
-    u_bank2_ram   MX      south
-    u_bank3_ram   MX      south
-    u_overlap_ram R0      {north east}
+# Each plan entry gives the wrapper, its orientations and the edges that it must
+# lie on: the side of the macro box (x0 y0 x1 y1), the target expression, the
+# tolerance in um and what the target is.
+proc macro_edge {wrapper side} {
+    set index [lsearch -exact {x0 y0 x1 y1} $side]
+    return [lindex [box_um [[find_macro $wrapper] getBBox]] $index]
+}
+
+switch -- $outline {
+    release_2_0 {
+        # North row facing south (R0), south row and dictionary facing north
+        # (MX), line buffer and projection at the west edge.
+        set macro_plan {
+            u_linebuf_ram {R0 MX} {x0 {$core_x0} 0.01 {the west edge}}
+            u_proj_ram    {R0 MX} {x0 {$core_x0} 0.01 {the west edge}}
+            u_dict_ram    MX      {y0 {$core_y0 + $dictionary_offset} 0.01 {the dictionary edge}}
+            u_bank0_ram   R0      {y1 {$core_y1} 0.01 {the north edge}}
+            u_bank1_ram   R0      {y1 {$core_y1} 0.01 {the north edge}}
+            u_bank2_ram   MX      {y0 {$core_y0} 0.01 {the south edge}}
+            u_bank3_ram   MX      {y0 {$core_y0} 0.01 {the south edge}}
+            u_overlap_ram R0      {y1 {$core_y1} 0.01 {the north edge} x1 {$core_x1} 0.01 {the east edge}}
+        }
+    }
+    compact {
+        # Two banks a row at the east edge, the overlap macro mirrored under
+        # bank 1, and the dictionary and projection one slice depth from the
+        # bank rows at the west edge. The banks lie on the site grid, so their
+        # east edges get one site.
+        set macro_plan {
+            u_linebuf_ram R0 {
+                x0 {$core_x0} 0.01 {the west edge}
+                y1 {$core_y1} 0.01 {the north edge}
+            }
+            u_proj_ram MX {
+                x0 {$core_x0} 0.01 {the west edge}
+                y1 {[macro_edge u_bank0_ram y0] - $slice_depth} 0.01 {slice_depth under bank 0}
+            }
+            u_dict_ram MX {
+                x0 {$core_x0} 0.01 {the west edge}
+                y0 {[macro_edge u_bank2_ram y1] + $slice_depth} 0.01 {slice_depth over bank 2}
+            }
+            u_bank0_ram R0 {
+                y1 {$core_y1} 0.01 {the north edge}
+                x1 {[macro_edge u_bank1_ram x0] - $macro_channel} $site_width {a channel west of bank 1}
+            }
+            u_bank1_ram R0 {
+                y1 {$core_y1} 0.01 {the north edge}
+                x1 {$core_x1} $site_width {the east edge}
+            }
+            u_bank2_ram MX {
+                y0 {$core_y0} 0.01 {the south edge}
+                x1 {[macro_edge u_bank3_ram x0] - $macro_channel} $site_width {a channel west of bank 3}
+            }
+            u_bank3_ram MX {
+                y0 {$core_y0} 0.01 {the south edge}
+                x1 {$core_x1} $site_width {the east edge}
+            }
+            u_overlap_ram MX {
+                x1 {$core_x1} 0.01 {the east edge}
+                y1 {[macro_edge u_bank1_ram y0] - $overlap_gap} 0.01 {overlap_gap under bank 1}
+            }
+        }
+    }
 }
 set macros {}
 foreach {wrapper orientations edges} $macro_plan {
@@ -129,7 +245,8 @@ foreach {wrapper orientations edges} $macro_plan {
     }
     lappend macros $inst
     set orientation [$inst getOrient]
-    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set box [box_um [$inst getBBox]]
+    lassign $box x0 y0 x1 y1
     set problems {}
     if {$orientation ni $orientations} {
         lappend problems "orientation $orientation, planned $orientations"
@@ -140,16 +257,16 @@ foreach {wrapper orientations edges} $macro_plan {
     if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} {
         lappend problems "outside the core"
     }
-    foreach edge $edges {
-        switch $edge {
-            north { set off [expr {$core_y1 - $y1}] }
-            south { set off [expr {$y0 - $core_y0}] }
-            east { set off [expr {$core_x1 - $x1}] }
-            west { set off [expr {$x0 - $core_x0}] }
-            dictionary { set off [expr {$y0 - $core_y0 - $dictionary_offset}] }
+    # The offset counts inward from the target, as from a core edge.
+    foreach {side target tolerance label} $edges {
+        if {[catch {expr $target} value]} {
+            lappend problems "no target for $label: $value"
+            continue
         }
-        if {abs($off) > 0.01} {
-            lappend problems [format "%.2f um off the %s edge" $off $edge]
+        set actual [lindex $box [lsearch -exact {x0 y0 x1 y1} $side]]
+        set off [expr {$side in {x0 y0} ? $actual - $value : $value - $actual}]
+        if {abs($off) > [expr $tolerance]} {
+            lappend problems [format "%.2f um off %s" $off $label]
         }
     }
     set halo [$inst getHalo]
@@ -239,6 +356,94 @@ verdict supplies [expr {![llength $unpowered]}] \
 verdict keepouts [expr {![llength $intruders] && !$unplaced && $macro_halo >= 10.0}] \
     [format "%d keep-out boxes, %d cells inside, %d unplaced %s" [llength $keepouts] [llength $intruders] $unplaced [lrange $intruders 0 4]]
 
+# Region densities
+# The compact outline packs the logic into a few strips between the macros, and
+# each strip must stay placeable on its own. The density of a region is the
+# area of the standard cells whose centre lies in it over its free rows; fill
+# and decap cells are left out and spares count. The 100 um tiles lie on the
+# die grid of the placement picture and are for information only, taking
+# tiles with at least half a tile of free rows.
+if {$outline eq "compact"} {
+    set region_limit 0.75
+    # overlap-add reserve west of the overlap macro, as the compact plan has it
+    set overlap_reserve 300.0
+    set tile 100.0
+    set regions {}
+    if {[catch {
+        lassign [box_um [[find_macro u_bank0_ram] getBBox]] bank0_x0 bank0_y0
+        lassign [box_um [[find_macro u_bank1_ram] getBBox]] - bank1_y0
+        lassign [box_um [[find_macro u_bank2_ram] getBBox]] bank2_x0 - - bank2_y1
+        lassign [box_um [[find_macro u_overlap_ram] getBBox]] overlap_x0 - - overlap_y1
+    } message]} {
+        verdict regions 0 "no region boxes: $message"
+    } else {
+        set north_y0 [expr {$bank0_y0 - $slice_depth}]
+        set south_y1 [expr {$bank2_y1 + $slice_depth}]
+        set reserve_x0 [expr {$overlap_x0 - $overlap_reserve}]
+        set regions [list \
+            west [list $core_x0 $core_y0 $bank0_x0 $core_y1] \
+            north_slices [list $bank0_x0 $north_y0 $core_x1 $bank0_y0] \
+            south_slices [list $bank2_x0 $bank2_y1 $core_x1 $south_y1] \
+            band [list $bank0_x0 $south_y1 $reserve_x0 $north_y0] \
+            east_end [list $reserve_x0 $south_y1 $core_x1 $north_y0] \
+            output_gap [list $overlap_x0 $overlap_y1 $core_x1 $bank1_y0]]
+    }
+    set region_cells [dict create]
+    foreach {name box} $regions {
+        dict set region_cells $name 0.0
+    }
+    set tile_cells [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced] || [string match sg13g2_fill_* [$master getName]] \
+                || [string match sg13g2_decap_* [$master getName]]} continue
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        foreach {name box} $regions {
+            lassign $box rx0 ry0 rx1 ry1
+            if {$x >= $rx0 && $x < $rx1 && $y >= $ry0 && $y < $ry1} {
+                dict set region_cells $name [expr {[dict get $region_cells $name] + $area}]
+            }
+        }
+        set key [list [expr {int(floor(($x - $die_x0) / $tile))}] [expr {int(floor(($y - $die_y0) / $tile))}]]
+        dict set tile_cells $key [expr {([dict exists $tile_cells $key] ? [dict get $tile_cells $key] : 0.0) + $area}]
+    }
+    foreach {name box} $regions {
+        set free [free_area $box]
+        set cells [dict get $region_cells $name]
+        lassign $box rx0 ry0 rx1 ry1
+        set detail [format "(cells %.0f um2, free rows %.0f um2) in x %.2f to %.2f, y %.2f to %.2f, limit %.0f %%" \
+            $cells $free $rx0 $rx1 $ry0 $ry1 [expr {100 * $region_limit}]]
+        # A region that the macros leave without rows has no density, and fails.
+        if {$free <= 0} {
+            verdict region_$name 0 "no free rows $detail"
+            continue
+        }
+        set density [expr {$cells / $free}]
+        verdict region_$name [expr {$density <= $region_limit}] [format "%.1f %% %s" [expr {100 * $density}] $detail]
+    }
+    set densest {}
+    set densest_value -1.0
+    dict for {key cells} $tile_cells {
+        lassign $key column row
+        set x0 [expr {$die_x0 + $column * $tile}]
+        set y0 [expr {$die_y0 + $row * $tile}]
+        set free [free_area [list $x0 $y0 [expr {$x0 + $tile}] [expr {$y0 + $tile}]]]
+        if {$free < $tile * $tile / 2} continue
+        if {$cells / $free > $densest_value} {
+            set densest_value [expr {$cells / $free}]
+            set densest [list $x0 $y0 $cells $free]
+        }
+    }
+    if {[llength $densest]} {
+        lassign $densest x0 y0 cells free
+        puts [format "%-5s %-24s %.1f %% in the 100 um tile at (%.0f, %.0f), cells %.0f um2, free rows %.0f um2" \
+            info densest_tile [expr {100 * $densest_value}] $x0 $y0 $cells $free]
+    }
+}
+
 # Pins
 proc pin_edge {bterm} {
     set edges {}
@@ -303,6 +508,83 @@ foreach reset {core_rst_n axi_rst_n} {
     }
 }
 verdict pins [expr {![llength $wrong]}] "$signal_pins signal pins [join [lrange $wrong 0 5] {; }]"
+
+# Pin order and detail port
+# The compact outline keeps each edge's pin order from its table, counted from
+# the south or west end, and the detail port sits in the gap between the
+# overlap macro and bank 1, beside the output stage.
+if {$outline eq "compact"} {
+    set table_file [file join $project_root flow $pin_table]
+    set problems {}
+    set by_edge [dict create]
+    set table_pins {}
+    if {[catch {open $table_file} channel]} {
+        lappend problems "no pin table: $channel"
+    } else {
+        foreach line [split [read $channel] \n] {
+            if {[string match #* $line] || [string trim $line] eq ""} continue
+            lassign $line port edge - order
+            lappend table_pins $port
+            set bterm [$block findBTerm $port]
+            if {$bterm eq "NULL"} {
+                lappend problems "$port of the table not in the layout"
+                continue
+            }
+            if {[pin_edge $bterm] ne $edge} {
+                lappend problems "$port on '[pin_edge $bterm]', table '$edge'"
+                continue
+            }
+            lassign [pin_center $bterm] x y
+            dict lappend by_edge $edge [list $order $port [expr {$edge in {west east} ? $y : $x}]]
+        }
+        close $channel
+    }
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        if {[$bterm getName] ni $table_pins} {
+            lappend problems "[$bterm getName] not in the table"
+        }
+    }
+    set ordered 0
+    dict for {edge pins} $by_edge {
+        set previous {}
+        foreach pin [lsort -integer -index 0 $pins] {
+            lassign $pin order port along
+            if {[llength $previous] && $along <= [lindex $previous 2]} {
+                lappend problems [format "%s (order %d) at %.2f um, not past %s (order %d) at %.2f um on the %s edge" \
+                    $port $order $along [lindex $previous 1] [lindex $previous 0] [lindex $previous 2] $edge]
+            } else {
+                incr ordered
+            }
+            set previous $pin
+        }
+    }
+    verdict pin_order [expr {![llength $problems]}] \
+        "$ordered pins in the order of [file tail $table_file] [join [lrange $problems 0 5] {; }]"
+
+    set problems {}
+    set detail_pins 0
+    if {[catch {
+        set gap_y0 [lindex [box_um [[find_macro u_overlap_ram] getBBox]] 3]
+        set gap_y1 [lindex [box_um [[find_macro u_bank1_ram] getBBox]] 1]
+    } message]} {
+        lappend problems "no gap: $message"
+        set gap_y0 0.0
+        set gap_y1 0.0
+    }
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![string match det_* $name]} continue
+        incr detail_pins
+        lassign [box_um [$bterm getBBox]] - y0 - y1
+        if {[pin_edge $bterm] ne "east" || $y0 < $gap_y0 - 0.001 || $y1 > $gap_y1 + 0.001} {
+            lappend problems [format "%s on '%s' at y %.2f to %.2f" $name [pin_edge $bterm] $y0 $y1]
+        }
+    }
+    verdict detail_pins [expr {$detail_pins > 0 && ![llength $problems]}] \
+        [format "%d det_* pins on the east edge between the overlap macro and bank 1, y %.2f to %.2f %s" \
+            $detail_pins $gap_y0 $gap_y1 [join [lrange $problems 0 5] {; }]]
+}
 
 # Layers
 # Signals stay on Metal1 to Metal5, supply pins are on TopMetal1, and TopMetal2
