@@ -198,9 +198,11 @@ switch -- $outline {
     }
     compact {
         # Two banks a row at the east edge, the overlap macro mirrored under
-        # bank 1, and the dictionary and projection one slice depth from the
-        # bank rows at the west edge. The banks lie on the site grid, so their
-        # east edges get one site.
+        # bank 1, the projection feature_depth under the line buffer at the
+        # west edge, and the dictionary one slice depth over bank 2, centred
+        # on the strips between the west column and the overlap-add reserve.
+        # The banks and the dictionary lie on the site grid, so their x
+        # targets get one site.
         set macro_plan {
             u_linebuf_ram R0 {
                 x0 {$core_x0} 0.01 {the west edge}
@@ -208,10 +210,11 @@ switch -- $outline {
             }
             u_proj_ram MX {
                 x0 {$core_x0} 0.01 {the west edge}
-                y1 {[macro_edge u_bank0_ram y0] - $slice_depth} 0.01 {slice_depth under bank 0}
+                y1 {[macro_edge u_linebuf_ram y0] - $feature_depth} 0.01 {feature_depth under the line buffer}
             }
             u_dict_ram MX {
-                x0 {$core_x0} 0.01 {the west edge}
+                x0 {([macro_edge u_bank0_ram x0] - $macro_channel + [macro_edge u_overlap_ram x0] - $overlap_reserve
+                    - [macro_edge u_dict_ram x1] + [macro_edge u_dict_ram x0]) / 2} $site_width {the strips' centre}
                 y0 {[macro_edge u_bank2_ram y1] + $slice_depth} 0.01 {slice_depth over bank 2}
             }
             u_bank0_ram R0 {
@@ -365,8 +368,6 @@ verdict keepouts [expr {![llength $intruders] && !$unplaced && $macro_halo >= 10
 # tiles with at least half a tile of free rows.
 if {$outline eq "compact"} {
     set region_limit 0.75
-    # overlap-add reserve west of the overlap macro, as the compact plan has it
-    set overlap_reserve 300.0
     set tile 100.0
     set regions {}
     if {[catch {

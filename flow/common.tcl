@@ -99,6 +99,7 @@ switch -- $outline {
         set dictionary_offset 430.0
         # depth left for the window and feature logic between line buffer and projection
         set feature_depth 200.0
+        set axi_fence {}
     }
     compact {
         set die_width 2132.64
@@ -107,8 +108,14 @@ switch -- $outline {
         # depth of the regression slices between a bank row and the band's logic,
         # release 2.0's gap from the south row to the dictionary
         set slice_depth 93.54
+        # depth left for the window and feature logic between line buffer and projection
+        set feature_depth 395.0
+        # AXI4-Lite slave fence at the cfg pins: inset from the west core edge, width, height
+        set axi_fence {40.0 130.0 130.0}
         # gap from bank 1 down to the overlap macro's pin edge
         set overlap_gap 120.0
+        # width west of the overlap macro kept for the overlap-add and patch buffer
+        set overlap_reserve 300.0
     }
     default {
         error "unknown outline $outline"
@@ -269,18 +276,30 @@ proc save_stage {stage {def 0}} {
     }
 }
 
-# Read register fences
+# Fences
 # Repair puts the buffers that it adds on a fenced register's nets into the
 # fence as well, and legal placement then drags them into the strip from where
-# they serve, hundreds of um away. Only the read registers stay in a fence.
+# they serve, hundreds of um away. Only the read registers stay in a read
+# fence, and only the unit's own cells in a unit fence (named after the unit).
 proc free_fenced_buffers {} {
     foreach group [[ord::get_db_block] getGroups] {
+        set unit [unit_of_fence [$group getName]]
         foreach inst [$group getInsts] {
-            if {[[$inst getMaster] getName] ni $::scan_masters} {
+            if {$unit eq "" && [[$inst getMaster] getName] ni $::scan_masters} {
+                $group removeInst $inst
+            } elseif {$unit ne "" && ![string match "$unit.*" [$inst getName]]} {
                 $group removeInst $inst
             }
         }
     }
+}
+
+# Unit of a unit fence, or "" for a read fence
+proc unit_of_fence {name} {
+    if {[regexp {^(u_[a-z]+)_fence$} $name - unit]} {
+        return $unit
+    }
+    return ""
 }
 
 proc find_macro {wrapper} {

@@ -45,6 +45,39 @@ foreach inst [$block getInsts] {
     puts "[llength $registers] read registers fenced at [$inst getName]"
 }
 
+# AXI fence
+# The AXI4-Lite slave is a few hundred cells between its 115 pins and the
+# register file near the middle of the block. Left free, the search lanes
+# around it stretched it into a thin band that no spare cluster could lead
+# (trial c04), so it is fenced beside its pins, with room for its spares.
+if {[llength $axi_fence]} {
+    lassign $axi_fence inset width height
+    set pins_y {}
+    foreach bterm [$block getBTerms] {
+        if {[string match cfg_* [$bterm getName]]} {
+            set box [$bterm getBBox]
+            lappend pins_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    set centre [expr {([tcl::mathfunc::min {*}$pins_y] + [tcl::mathfunc::max {*}$pins_y]) / 2}]
+    set core [$block getCoreArea]
+    set x0 [expr {[$core xMin] + round($inset * $dbu)}]
+    set y0 [expr {$centre - round($height * $dbu / 2)}]
+    set region [odb::dbRegion_create $block u_axil_fence]
+    odb::dbBox_create $region $x0 $y0 [expr {$x0 + round($width * $dbu)}] [expr {$y0 + round($height * $dbu)}]
+    $region setRegionType EXCLUSIVE
+    set group [odb::dbGroup_create $region u_axil_fence]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match u_axil.* [$inst getName]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts [format "AXI fence: %d cells in %.0f x %.0f um at (%.2f, %.2f)" $members $width $height \
+        [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
+}
+
 # Tie cells
 # Synthesis drives the constants from one tie cell of each kind, partly through
 # buffers. We take those buffers out and give every pin its own tie cell, so

@@ -35,21 +35,20 @@ set overlap_y [expr {$north_y - $overlap_gap - $overlap_height}]
 # Pins facing north into the search strips, one slice depth above the south row,
 # centred on the strips between the west column and the overlap-add's reserve
 # west of the overlap macro.
-set overlap_reserve 300.0
 set strips_x0 [expr {$core_x0 + $west_column}]
 set strips_x1 [expr {$overlap_x - $overlap_reserve}]
-set dictionary_x $core_x0
+set dictionary_x [site_below [expr {($strips_x0 + $strips_x1 - $dictionary_width) / 2}]]
 set dictionary_y [expr {$south_top + $slice_depth}]
 
 # Line buffer and projection
 # The line buffer takes the north-west corner, pins facing south, and the
-# projection lies across the west column one slice depth below the north row,
-# pins facing north, with the window and feature logic between them.
+# projection lies across the west column feature_depth below it, pins facing
+# north, with the window and feature logic between them.
 set linebuf_y [expr {$core_y1 - $linebuf_height}]
-set projection_y [expr {$north_y - $slice_depth - $projection_height}]
-set feature_depth [expr {$linebuf_y - $projection_y - $projection_height}]
-if {$feature_depth < 200.0} {
-    error "the feature logic gets $feature_depth um between line buffer and projection, release 2.0 had 200"
+set projection_y [expr {$linebuf_y - $feature_depth - $projection_height}]
+set projection_channel [expr {$north_y - $projection_y - $projection_height}]
+if {$projection_channel < $slice_depth} {
+    error "the projection leaves $projection_channel um under bank 0, less than a slice depth"
 }
 
 set macro_plan [list \
@@ -61,5 +60,5 @@ set macro_plan [list \
     [lindex $banks 2] $bank0_x $core_y0 MX \
     [lindex $banks 3] $bank1_x $core_y0 MX \
     $overlap $overlap_x $overlap_y MX]
-puts [format "compact plan: west column %.2f um, strips %.2f to %.2f um, feature depth %.2f um, overlap gap %.2f um" \
-    $west_column $strips_x0 $strips_x1 $feature_depth $overlap_gap]
+puts [format "compact plan: west column %.2f um, strips %.2f to %.2f um, %.2f um from the projection to bank 0, overlap gap %.2f um" \
+    $west_column $strips_x0 $strips_x1 $projection_channel $overlap_gap]

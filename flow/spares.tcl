@@ -132,9 +132,17 @@ foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+# A unit fence is closed to the clusters of other units alone
+set unit_fences [dict create]
 foreach region [$block getRegions] {
+    set unit [unit_of_fence [$region getName]]
     foreach box [$region getBoundaries] {
-        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$unit eq ""} {
+            lappend blocked $area
+        } else {
+            dict lappend unit_fences $unit $area
+        }
     }
 }
 
@@ -236,7 +244,13 @@ proc find_spot {unit cx cy taken} {
             if {$dist > $radius} continue
             set box [list $x0 $y0 $x1 $y1]
             set clear 1
-            foreach other [concat $::blocked $taken] {
+            set closed [concat $::blocked $taken]
+            dict for {owner areas} $::unit_fences {
+                if {$owner ne $unit} {
+                    lappend closed {*}$areas
+                }
+            }
+            foreach other $closed {
                 if {[overlaps $box $other]} { set clear 0; break }
             }
             if {!$clear || ![rows_free $x0 $y0 $x1]} continue
@@ -389,6 +403,20 @@ foreach target $targets {
     foreach inst $members {
         if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
             $inst setDoNotTouch 1
+        }
+    }
+
+    # A cluster inside its unit's fence joins the fence, which legal placement
+    # otherwise keeps other cells out of
+    if {[dict exists $unit_fences $unit]} {
+        foreach area [dict get $unit_fences $unit] {
+            if {[overlaps [list $x0 $y0 [expr {$x0 + $box_w}] [expr {$y0 + $box_h}]] $area]} {
+                set group [$block findGroup ${unit}_fence]
+                foreach inst $members {
+                    $group addInst $inst
+                }
+                break
+            }
         }
     }
     lappend report [format "%-12s %-10s %4d cells  at %8.2f %8.2f  group of %5d cells, centre %8.2f %8.2f, %3.0f%% occupied" \
