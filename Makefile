@@ -132,6 +132,35 @@ eqcheck-place: $(BUILD)/place.v
 eqcheck-route: $(BUILD)/final.v
 	$(call equiv_run,$(BUILD)/eqcheck/route,$(BUILD)/final.v,$(SYNTH_DIR)/stages,$(LANES),-scan,$(RTL))
 
+# Pin table of the compact outline, from release 2.0's pins and the top's ports.
+# pin-order regenerates it and fails if the committed table differs. The bad
+# target gives the generator a table with a port's row removed and one with a row
+# for a port that the design does not have, and passes only if both are refused.
+PIN_ORDER = python3 flow/pin_order.py --rtl rtl/$(TOP).v --top $(TOP) --die 2328.48 1663.20
+PIN_BAD = $(BUILD)/checks/pin_order_bad
+
+.PHONY: pin-order pin-order-bad
+
+pin-order:
+	@mkdir -p $(BUILD)/checks
+	$(PIN_ORDER) --release flow/pins_release_1_3.txt --out $(BUILD)/checks/pins_compact.txt
+	diff flow/pins_compact.txt $(BUILD)/checks/pins_compact.txt && echo "pin order: committed table equals a fresh generation"
+
+pin-order-bad:
+	@mkdir -p $(PIN_BAD)
+	grep -v '^det_tlast ' flow/pins_release_1_3.txt > $(PIN_BAD)/missing.txt
+	{ cat flow/pins_release_1_3.txt; echo 'det_tkeep Metal3 2328.120 1193.220 0.720 0.200'; } > $(PIN_BAD)/unknown.txt
+	! $(PIN_ORDER) --release $(PIN_BAD)/missing.txt --out $(PIN_BAD)/missing.out > $(PIN_BAD)/missing.log 2>&1
+	grep -x 'pin order: ports without a row: det_tlast' $(PIN_BAD)/missing.log
+	! $(PIN_ORDER) --release $(PIN_BAD)/unknown.txt --out $(PIN_BAD)/unknown.out > $(PIN_BAD)/unknown.log 2>&1
+	grep -x 'pin order: rows that are no port of $(TOP): det_tkeep' $(PIN_BAD)/unknown.log
+
+# Release 2.0's outline at HEAD: placed, and its layout check, in build/edisto_sr_125
+.PHONY: release-2-0-place
+
+release-2-0-place:
+	$(MAKE) --no-print-directory place layout-check LEVEL=edisto_sr_125
+
 # Layout, one database a stage
 # Each stage has a stamp that holds its command and the checksums of its script,
 # the common settings, its constraints and its input, and the stamp is rewritten
@@ -259,6 +288,23 @@ $(PICTURE): $(BUILD)/place.def flow/picture.tcl $(FLOW)
 	EDISTO_PICTURE=$@ EDISTO_PICTURE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
 		|| (tail -20 $(BUILD)/logs/picture.log; false)
+
+# Placement with each unit in a colour of its own, and the cell density on 100 um
+# tiles, for reading a floorplan trial
+UNIT_PICTURE = $(BUILD)/reports/place_units.png
+
+.PHONY: unit-picture congestion-map
+
+unit-picture: $(UNIT_PICTURE)
+
+$(UNIT_PICTURE): $(BUILD)/place.def flow/unit_picture.py flow/spares_picture.py
+	@mkdir -p $(@D)
+	python3 flow/unit_picture.py --def $< --lef $(PICTURE_LEF) --picture $@ > $(@:.png=_density.txt)
+	cat $(@:.png=_density.txt)
+
+# Tracks over the global router's adjusted capacity by 100 um tile
+congestion-map: $(BUILD)/route.odb
+	python3 flow/congestion_map.py $(BUILD)/reports/grt_congestion.rpt --die $$(awk '/^die/ {print $$2, $$4}' $(BUILD)/reports/floorplan.txt)
 
 # Layout picture of the routed design, with its wires
 ROUTE_PICTURE = $(BUILD)/reports/final.png
@@ -763,4 +809,4 @@ sim-rate65-bad:
 		! grep -q '^BENCH PASS' $(BUILD)/sim/rate65_bad.log \
 		&& grep -q 'waited [0-9]* cycles for pix_tready' $(BUILD)/sim/rate65_bad.log
 
-CI_STEPS += sim-rate65 sim-rate65-bad
+CI_STEPS += sim-rate65 sim-rate65-bad pin-order pin-order-bad release-2-0-place

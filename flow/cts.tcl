@@ -213,9 +213,7 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 
-# Top tree delay
-# Delay cells between the tap and the top tree's root until the top registers'
-# mean arrival at the slow corner meets that of the unit branches.
+# Registers below a clock net, and their mean arrival
 proc sinks_below {net} {
     set found {}
     set todo [list $net]
@@ -253,76 +251,6 @@ proc subset_mean {pins corner} {
     }
     return [expr {$sum / $count}]
 }
-# Unit branch balance
-# Each unit's tree is balanced within itself, but not against the other units,
-# and their mean arrivals spread by up to 0.55 ns at the slow corner, which
-# took the core skew to 0.802 ns (run s07). Delay cells go in front of the
-# earlier unit gates until each branch's mean is within unit_balance of the
-# latest one. That keeps the latest branch, and with it the insertion, as it
-# is. A branch spreads by about 0.35 ns in itself, so 0.2 ns between the means
-# stays inside the 0.6 ns skew limit, where balancing to 0.08 ns lifted two
-# branches to 2.78 ns of insertion, over the 2.7 ns limit.
-set unit_balance 0.2
-set unit_means {}
-foreach gate $unit_gates {
-    dict set unit_means [$gate getName] [subset_mean [sinks_below [[$gate findITerm GCLK] getNet]] slow]
-}
-set latest_mean [tcl::mathfunc::max {*}[dict values $unit_means]]
-set unit_delays {}
-foreach gate $unit_gates {
-    set name [$gate getName]
-    set mean [dict get $unit_means $name]
-    set count 0
-    lassign [$gate getLocation] gate_x gate_y
-    while {$mean < $latest_mean - $unit_balance} {
-        if {$count == 12} {
-            error [format "unit branch %s still at %.3f ns after 12 delay buffers, latest at %.3f ns" $name $mean $latest_mean]
-        }
-        set clock_net [[$gate findITerm CLK] getNet]
-        set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [$clock_net getName] -load_pins [list $name/CLK] \
-            -location [list [expr {double($gate_x) / $dbu - 3.0 * ($count + 1)}] [expr {double($gate_y) / $dbu - 4.0}]] \
-            -buffer_name ${name}_delay_$count -net_name ${name}_delay_net_$count]
-        lappend unit_delays [get_full_name $buffer]
-        incr count
-        estimate_parasitics -placement
-        set mean [subset_mean [sinks_below [[$gate findITerm GCLK] getNet]] slow]
-    }
-    puts [format "unit branch %s: %d delay buffers, mean %.3f ns against the latest %.3f ns" $name $count $mean $latest_mean]
-}
-if {[llength $unit_delays]} {
-    set_dont_touch $unit_delays
-}
-detailed_placement
-estimate_parasitics -placement
-
-set top_pins [sinks_below $top_net]
-set unit_pins {}
-foreach gate $unit_gates {
-    lappend unit_pins {*}[sinks_below [[$gate findITerm GCLK] getNet]]
-}
-set top_mean [subset_mean $top_pins slow]
-set unit_mean [subset_mean $unit_pins slow]
-puts [format "top tree: %d registers at %.3f ns, unit branches: %d at %.3f ns" [llength $top_pins] $top_mean [llength $unit_pins] $unit_mean]
-set top_delays {}
-while {$top_mean < $unit_mean - 0.05} {
-    if {[llength $top_delays] == 20} {
-        error [format "top tree still at %.3f ns after 20 delay buffers, unit branches at %.3f ns" $top_mean $unit_mean]
-    }
-    set index [llength $top_delays]
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [$tap_net getName] -load_pins [list [get_full_name $top_root]/A] \
-        -location [list [expr {$trunk_end_x + 4.0 * $index}] [expr {$trunk_end_y - 10.0}]] \
-        -buffer_name core_top_delay_$index -net_name core_top_delay_net_$index]
-    lappend top_delays [get_full_name $buffer]
-    estimate_parasitics -placement
-    set top_mean [subset_mean $top_pins slow]
-}
-puts [format "top tree delayed by %d buffers to %.3f ns" [llength $top_delays] $top_mean]
-if {[llength $top_delays]} {
-    set_dont_touch $top_delays
-}
-detailed_placement
-estimate_parasitics -placement
-
 # Clock buffer sizes
 # The builder gives nearly every cell of the trees sg13g2_buf_16 (1,391 of r08's
 # 1,485), although a leaf drives at most eight flops. A buf_16 has twice the
@@ -430,6 +358,84 @@ proc upsize_slow_clock_buffers {aim} {
     puts "clock buffers upsized for slew: $upsized"
 }
 upsize_slow_clock_buffers $leaf_slew
+detailed_placement
+estimate_parasitics -placement
+
+# Unit branch balance
+# Each unit's tree is balanced within itself, but not against the other units,
+# and their mean arrivals spread by up to 0.55 ns at the slow corner, which
+# took the core skew to 0.802 ns (run s07). The branches are measured once the
+# buffers have their final sizes: balanced before the sizing, the long branches
+# to the line buffer and feature unit lost 0.2 to 0.3 ns to it in the compact
+# outline, and the skew read 0.635 ns after routing (run c06). Delay cells go in front of the
+# earlier unit gates until each branch's mean is within unit_balance of the
+# latest one. That keeps the latest branch, and with it the insertion, as it
+# is. Balancing release 2.0's outline to 0.08 ns lifted two branches to 2.78 ns
+# of insertion, over the 2.7 ns limit, so it took 0.2 ns. In the compact
+# outline the insertion is 0.3 ns lower, and 0.2 ns left the feature branch
+# 0.25 ns under the regression's after routing, with 0.640 ns of skew (run
+# c07), so the compact outline takes 0.1 ns.
+set unit_balance [expr {$outline eq "compact" ? 0.1 : 0.2}]
+set unit_means {}
+foreach gate $unit_gates {
+    dict set unit_means [$gate getName] [subset_mean [sinks_below [[$gate findITerm GCLK] getNet]] slow]
+}
+set latest_mean [tcl::mathfunc::max {*}[dict values $unit_means]]
+set unit_delays {}
+foreach gate $unit_gates {
+    set name [$gate getName]
+    set mean [dict get $unit_means $name]
+    set count 0
+    lassign [$gate getLocation] gate_x gate_y
+    while {$mean < $latest_mean - $unit_balance} {
+        if {$count == 12} {
+            error [format "unit branch %s still at %.3f ns after 12 delay buffers, latest at %.3f ns" $name $mean $latest_mean]
+        }
+        set clock_net [[$gate findITerm CLK] getNet]
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [$clock_net getName] -load_pins [list $name/CLK] \
+            -location [list [expr {double($gate_x) / $dbu - 3.0 * ($count + 1)}] [expr {double($gate_y) / $dbu - 4.0}]] \
+            -buffer_name ${name}_delay_$count -net_name ${name}_delay_net_$count]
+        lappend unit_delays [get_full_name $buffer]
+        incr count
+        estimate_parasitics -placement
+        set mean [subset_mean [sinks_below [[$gate findITerm GCLK] getNet]] slow]
+    }
+    puts [format "unit branch %s: %d delay buffers, mean %.3f ns against the latest %.3f ns" $name $count $mean $latest_mean]
+}
+if {[llength $unit_delays]} {
+    set_dont_touch $unit_delays
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Top tree delay
+# Delay cells between the tap and the top tree's root until the top registers'
+# mean arrival at the slow corner meets that of the unit branches.
+set top_pins [sinks_below $top_net]
+set unit_pins {}
+foreach gate $unit_gates {
+    lappend unit_pins {*}[sinks_below [[$gate findITerm GCLK] getNet]]
+}
+set top_mean [subset_mean $top_pins slow]
+set unit_mean [subset_mean $unit_pins slow]
+puts [format "top tree: %d registers at %.3f ns, unit branches: %d at %.3f ns" [llength $top_pins] $top_mean [llength $unit_pins] $unit_mean]
+set top_delays {}
+while {$top_mean < $unit_mean - 0.05} {
+    if {[llength $top_delays] == 20} {
+        error [format "top tree still at %.3f ns after 20 delay buffers, unit branches at %.3f ns" $top_mean $unit_mean]
+    }
+    set index [llength $top_delays]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [$tap_net getName] -load_pins [list [get_full_name $top_root]/A] \
+        -location [list [expr {$trunk_end_x + 4.0 * $index}] [expr {$trunk_end_y - 10.0}]] \
+        -buffer_name core_top_delay_$index -net_name core_top_delay_net_$index]
+    lappend top_delays [get_full_name $buffer]
+    estimate_parasitics -placement
+    set top_mean [subset_mean $top_pins slow]
+}
+puts [format "top tree delayed by %d buffers to %.3f ns" [llength $top_delays] $top_mean]
+if {[llength $top_delays]} {
+    set_dont_touch $top_delays
+}
 detailed_placement
 estimate_parasitics -placement
 
