@@ -15,7 +15,8 @@ the regression and contribute zero. Software can limit the detail with the regis
 The block is one hard macro, ``edisto_sr``, laid out flat on IHP SG13G2. Synthesis
 gives 37,754 cells, eight of them single-port SRAMs (run s08), and the block runs at
 125 MHz (``core_clk`` 8.0 ns) at the slow corner (1.08 V, 125 C), fast enough for 25
-frames/s. This is release 2.0. Release 1.4, the same function at 106 MHz, rebuilds from
+frames/s. This is release 2.1, which is release 2.0's design laid out again in a
+smaller outline (Floorplan). Release 1.4, the same function at 106 MHz, rebuilds from
 commit 9028567. The port-level behaviour, the register map and every case where two
 requests meet are given in Edisto-SR interface (``doc/interface.rst``).
 
@@ -904,11 +905,25 @@ the bound, with 762 hold-fix cells.
 Floorplan
 ---------
 
-The die is a 1.4:1 rectangle whose core gives 52% utilization, counted as the
-synthesized cell area plus the macro area over the core area. The macros take
-1.385 mm2. The SRAM pins all lie on the bottom edge, so macros are placed only
-unrotated (R0, pins facing south) or mirrored about the x axis (MX, pins facing north),
-and their Metal4 supply pins then run north-south under the Metal5 straps.
+The block has two outlines. Release 2.1 uses the compact one, the default level
+``edisto_sr_125_compact``. Release 2.0 kept release 1.3's outline, and that outline is
+built at the current commit with ``make LEVEL=edisto_sr_125`` in ``build/edisto_sr_125``.
+CI places it and runs the layout check on it (``make release-2-0-place``). It is not
+signed off there, because the tree stage now balances the unit branches after the buffer
+sizing in both outlines. Release 2.0 as signed off rebuilds from commit 830a493 with
+``make signoff THREADS=8``.
+
+The macros take 1.385 mm2 in either outline. The SRAM pins all lie on the bottom edge, so
+macros are placed only unrotated (R0, pins facing south) or mirrored about the x axis
+(MX, pins facing north), and their Metal4 supply pins then run north-south under the
+Metal5 straps.
+
+Release 2.0's outline
+~~~~~~~~~~~~~~~~~~~~~
+
+This subsection describes release 2.0's layout as it was signed off (run s08). Release
+2.0's die is a 1.4:1 rectangle of 2328.48 x 1663.20 um whose core gives 52% utilization,
+counted as the synthesized cell area plus the macro area over the core area.
 
 ::
 
@@ -941,6 +956,228 @@ pin of release 1.3 at its layer, place and size, from a table read off release 1
 final DEF (``flow/pins_release_1_3.txt``), so that it takes the same place in the chip.
 Placed by the edge constraints alone, 133 of the 169 pins moved along their edges with
 the netlist of run s06.
+
+Compact outline (release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 lays release 2.0's netlist out in an outline of at most 3,250,000 um2, the
+die-area goal of its level. The die is 2132.64 x 1523.34 um (3,248,735 um2), 1.4:1 and
+a whole number of sites and rows. With release 2.0's core margins of 10.08 um east and
+west and 11.34 um north and south, the core is 2112.48 x 1500.66 um, 4,401 sites by 397
+rows or 3,170,114 um2. That is 16% less die than release 2.0's 3,872,728 um2. The macro
+plan is ``flow/macros_compact.tcl``. The picture shows the macros and where the logic
+lies after placement (run c05):
+
+::
+
+    north +--------------------------------------------------------------------+
+          |[line buffer]   [       bank 0, R0      ] [       bank 1, R0       ]|
+          |  window and            slice 0                    slice 1          |
+   pix -> |  feature unit                                   output stage       | -> det
+          |                                                      [overlap, MX ]|
+          |[     projection, MX    ]                             [            ]|
+          |  search lanes             regression   overlap-add,  [            ]|
+          |                                        patch buffer                |
+          |                 [     dictionary, MX    ]                          |
+   cfg -> | [AXI]                  slice 2                    slice 3          |
+   clk => | clock entry    [       bank 2, MX      ] [       bank 3, MX       ]|
+    south +--------------------------------------------------------------------+
+
+Release 2.0's north row, two banks and the overlap macro with a channel between each,
+would take 2,065.6 um of the core's 2,112.48 um and leave under 47 um at its west end,
+less than the 60 um below which a gap is closed to cells. Each bank row therefore holds
+two banks only. Banks 1 and 3 sit at the east edge (x 1337.76, 0.32 um short of it
+because the banks lie on the site grid), and banks 0 and 2 one 40 um channel to the west
+(x 513.12). Banks 0 and 1 face south at the north edge (y 1175.54) and banks 2 and 3
+face north at the south edge (y 11.34), with the regression slices along their pin
+edges as before. The 503 um west of banks 0 and 2 form a column for the line buffer,
+the window and feature logic, the AXI port and the clock entry, and the south-west
+200 um corner stays free of macros.
+
+The overlap macro (1024x32, 416.64 x 336.46 um) moves into the band. It is mirrored, so
+its pins face north toward bank 1, and sits flush with the east edge at
+(1705.92, 719.08), with its top 120 um (``overlap_gap``) under bank 1. That gap holds
+bank 1's read-register fence and the overlap macro's, the east half of slice 1, the
+output stage and the ``det_*`` port registers, and the detail pins sit on the east edge
+beside it. Each fence is four rows (15.12 um) deep, and the rows left between them must
+be open to cells, that is at least 60 um. The gap must therefore be at least
+60 + 2 x 15.12 = 90.24 um, and the floorplan stops on a smaller ``overlap_gap``.
+
+The dictionary (256x64, 784.48 x 118.78 um) is mirrored with its pins facing north, one
+slice depth above bank 2 at (547.20, 441.34). The slice depth is 93.54 um, release
+2.0's gap from the south row to the dictionary. Across the band the dictionary is
+centred, within a site, on the strips between the west column's channel (x 473.12) and
+the reserve of the overlap-add, which takes 300 um west of the overlap macro
+(x 1405.92).
+
+The line buffer (512x16, 236.8 x 191.34 um) takes the north-west corner at
+(10.08, 1320.66) with its pins facing south, near the pixel pins. The projection (64x64,
+784.48 x 64.36 um) lies mirrored at the west edge at (10.08, 861.30), 395 um
+(``feature_depth``) under the line buffer and 249.88 um under bank 0. The window and
+feature logic fill the space between the two, so only the 64-bit feature record crosses
+the projection.
+
+Band budget
+^^^^^^^^^^^
+
+The band between the bank rows is about 828 um high (release 2.0: 968 um). The plan
+budgets it by area, region by region, so that no region is counted twice. The east end
+takes the overlap macro and the 300 um reserve west of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - East end
+     - Cell area, um2
+   * - Overlap-add
+     - about 79,000
+   * - Patch buffer (960 flops)
+     - about 61,000
+   * - East halves of slices 1 and 3
+     - about 34,000
+   * - Total
+     - about 174,000
+
+At the placer's density of 0.65 that needs about 268,000 um2 of rows. The output stage
+sits at the overlap macro's pin edge, in the 120 um gap under bank 1.
+
+West of the reserve the search lanes were planned as strips facing the dictionary's
+pins. They need about 240,000 um2 of cells over about 940 um of width, so at 0.65 the
+strips are about 393 um deep. The budget takes the placer's own density, where release
+2.0's took 70%. From the north, the band stacks up as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the band
+     - Depth, um
+   * - Slices 0 and 1
+     - 93.5
+   * - Search strips
+     - about 393
+   * - Channel above the dictionary
+     - 40
+   * - Dictionary
+     - 118.8
+   * - Slices 2 and 3
+     - 93.5
+   * - Total
+     - about 739 of 828
+
+Floorplan trials
+^^^^^^^^^^^^^^^^
+
+Global placement did not build the strips. In every trial the search lanes went to the
+west column, the regression filled the band between the dictionary and bank 0, and the
+overlap-add and the regression slices of banks 1 and 3 took the east end. Runs c01 to
+c05 ("Runs c01 to c05: the compact outline's floorplan", ``runs/c01_c05_floorplan.rst``)
+moved the dictionary and the projection and fenced the AXI slave until global route
+passed the routing stage's gate.
+
+The dictionary stays centred on the strips. At the west edge (run c02) it cut the
+column into three parts with the projection, and global route read 11,134 tracks over
+capacity on 4,614 gcell edges and -1.99 ns after repair. Centred again (run c03), it
+left 3,557 tracks over on 1,811 edges, in the 93.5 um channel between the projection
+and bank 0, and -0.52 ns in the feature products, since the feature unit
+split across the projection. The projection therefore went down to 395 um under the
+line buffer (run c04). Run c05, the floorplan above, routes globally with 136 tracks over
+capacity on 91 gcell edges (release 2.0: 290 on 230), no edge short of tracks and
++0.715 ns after repair. After detailed routing the flow's timing reads +0.05 ns of setup
+and +0.08 ns of hold.
+
+AXI fence
+^^^^^^^^^
+
+The AXI4-Lite slave (``u_axil``, 205 cells) is fenced in a 130 x 130 um box at
+(50.08, 161.38), 40 um in from the core's west edge and centred on its pins. Without the
+fence the placer pulled it toward the register file and spread it into the lanes, and
+the spare stage found no spot that ``u_axil`` leads (runs c01 and c04). The box gives
+16,900 um2 for about 6,400 um2 of cells and the unit's two spare clusters, which the
+spare stage may place inside the unit's own fence.
+
+Pins
+^^^^
+
+Every signal pin keeps its edge, layer and size, and its order along the edge, from
+release 2.0, whose pins are release 1.3's (``flow/pins_release_1_3.txt``). Within an
+interface group the pins keep their spacing, and each group moves along its edge to the
+logic it serves. ``flow/pin_order.py`` writes ``flow/pins_compact.txt`` with each port's
+edge, group, order along the edge, offset from the group's first pin, layer and size. It
+fails on a port without a row and on a row that names no port. ``make pin-order`` checks
+that the committed table equals a fresh generation, and ``make pin-order-bad`` must see
+both failures. ``flow/pins.tcl`` places the groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - First pin, um
+     - Place
+   * - Clocks and resets
+     - west
+     - y 34.86
+     - release 2.0's
+   * - ``cfg_*``
+     - west
+     - y 165.48
+     - centred between the core's south edge and the dictionary's lower edge
+   * - ``pix_*``
+     - west
+     - y 1118.46
+     - centred between the projection and the line buffer
+   * - ``det_*``
+     - east
+     - y 1107.54
+     - centred in the gap between the overlap macro's top and bank 1
+   * - Test ports
+     - south
+     - x 216.00
+     - release 2.0's
+
+Utilization and region densities
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The layout check bounds the placed cells by a limit derived from the floorplan. The
+macros plus 0.65 of the free rows, over the core, give
+(1,384,946 + 0.65 x 1,658,323) / 3,170,114 = 77.69%. In run c05 the placed cells fill
+66.82% of the core (66.38% without the spares). Every region of the plan must stay at or
+under 75% at placement. Run c05 reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x, um
+     - y, um
+     - Density
+   * - West column
+     - 10.08 to 513.12
+     - 11.34 to 1512.00
+     - 42.0%
+   * - North slices
+     - 513.12 to 2122.56
+     - 1082.00 to 1175.54
+     - 28.0%
+   * - South slices
+     - 513.12 to 2122.56
+     - 347.80 to 441.34
+     - 31.1%
+   * - Band
+     - 513.12 to 1405.92
+     - 441.34 to 1082.00
+     - 55.1%
+   * - East end
+     - 1405.92 to 2122.56
+     - 441.34 to 1082.00
+     - 45.6%
+   * - Output gap
+     - 1705.92 to 2122.56
+     - 1055.54 to 1175.54
+     - 32.0%
+
+The east end has 305,887 um2 of free rows for the 268,000 um2 that its budget needs at
+0.65. Routed utilization and the sign-off's figures come with the release run.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1269,6 +1506,19 @@ saved since release 1.0 (run r34). The few ``sg13g2_buf_2`` and ``buf_4`` that t
 builder uses and that miss the slew aim are raised to the smallest of ``buf_8`` and
 ``buf_16`` that meets it. One such ``buf_2`` had cost the feature branch 0.29 ns and
 taken it to 2.73 ns of insertion (run s07).
+
+In the compact outline the core trunk runs from the south-west corner to the centre of
+the lane registers, which now lie in the west column, with three buffers over about
+850 um. The tree stage now measures the unit branches once the buffers have their final
+sizes, in both outlines, and balances them to 0.1 ns between branch means in the compact
+one and 0.2 ns in release 2.0's. Release 2.0 as signed off balanced to 0.2 ns before the
+sizing. In the compact outline the sizing then made the long branches to the line buffer
+and feature unit 0.2 to 0.3 ns faster than balanced, and the routed core skew read
+0.635 ns at the slow corner (run c06). Balanced after the sizing to 0.2 ns, it read
+0.640 ns, with the feature branch 0.25 ns under the regression's after routing (run
+c07). At 0.1 ns the routed layout reads 0.534 ns of core skew and 2.384 ns of insertion
+at the slow corner, with the port registers within 0.146 ns of the mean, and 2.213 ns of
+insertion and 0.153 ns of skew for the AXI clock (run c08).
 
 Power grid and layers
 ~~~~~~~~~~~~~~~~~~~~~
