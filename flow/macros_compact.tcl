@@ -7,9 +7,10 @@ lassign [macro_size $projection] projection_width projection_height
 lassign [macro_size $dictionary] dictionary_width dictionary_height
 
 # Bank rows
-# Two banks and the overlap macro side by side need more than the core's width,
-# so each row holds two banks, flush with the east edge, and leaves the west
-# column to the line buffer, feature unit, AXI port and clock entry.
+# Two banks and the overlap macro side by side would leave under 47 um at the
+# west end of a row, a gap closed to cells, so each row holds two banks, flush
+# with the east edge, and leaves the west column to the line buffer, feature
+# unit, search lanes, AXI port and clock entry.
 set bank1_x [site_below [expr {$core_x1 - $bank_width}]]
 set bank0_x [site_below [expr {$bank1_x - $macro_channel - $bank_width}]]
 if {$bank0_x - $core_x0 < $clock_corner + $macro_channel} {
