@@ -36,6 +36,25 @@ edisto_sr_125,setup_slack_ns,0.326817
 edisto_sr_125,synth_cells,37746
 edisto_sr_125,timed_endpoints,37530
 edisto_sr_125,wire_length_um,2.85e+06
+edisto_sr_125_compact,bench_cycles,35589
+edisto_sr_125_compact,bench_cycles_per_pixel,64
+edisto_sr_125_compact,bench_idle_window_ns,59428
+edisto_sr_125_compact,bench_quarter_window_ns,71533
+edisto_sr_125_compact,bench_workload_window_ns,59357
+edisto_sr_125_compact,cell_area_um2,778269
+edisto_sr_125_compact,core_area_um2,3.17011e+06
+edisto_sr_125_compact,die_area_um2,3.24874e+06
+edisto_sr_125_compact,excepted_endpoints,12934
+edisto_sr_125_compact,exceptions,9
+edisto_sr_125_compact,hold_slack_ns,0.041583
+edisto_sr_125_compact,max_delays_ns,64
+edisto_sr_125_compact,multicycles,3
+edisto_sr_125_compact,period_ns,8
+edisto_sr_125_compact,power_mw,24.3532
+edisto_sr_125_compact,setup_slack_ns,0.449027
+edisto_sr_125_compact,synth_cells,37746
+edisto_sr_125_compact,timed_endpoints,37530
+edisto_sr_125_compact,wire_length_um,2.87088e+06
 edisto_sr_eco1,bench_cycles,35541
 edisto_sr_eco1,bench_cycles_per_pixel,64
 edisto_sr_eco1,bench_idle_window_ns,70051
