@@ -900,7 +900,8 @@ from 37,574 cells for release 1.4's RTL at 8.0 ns (run s01) to 37,812 (run s02).
 headroom, and about 35,000 um2 remain for the upsizing and buffering that repair needs
 at 8.0 ns and for hold-fix cells. The routed layout of the release (run s08) has
 778,804 um2 of standard cells in the sign-off's sum, spares included, 31,196 um2 under
-the bound, with 762 hold-fix cells.
+the bound, with 762 hold-fix cells. Release 2.1's routed layout in the compact outline
+(run c09) has 778,269 um2, with 700 hold-fix cells.
 
 Floorplan
 ---------
@@ -1177,7 +1178,8 @@ under 75% at placement. Run c05 reads:
      - 32.0%
 
 The east end has 305,887 um2 of free rows for the 268,000 um2 that its budget needs at
-0.65. Routed utilization and the sign-off's figures come with the release run.
+0.65. Routed, the sign-off counts 68.24% of the core in cells and macros (run c09), with
+778,269 um2 of standard cells.
 
 Spare cells
 ~~~~~~~~~~~

@@ -23,6 +23,12 @@ the routing repair (``s02_s04_closure.rst``). Rows s05 to s08 are clean-checkout
 of the release (``s05_s08_release.rst``): s05 stopped at the sign-off's slack, s06 met
 every check but moved the pins, s07 failed the clock report, and s08 is release 2.0.
 
+Rows from c01 on are the runs of release 2.1, release 2.0's design in the compact
+outline of 2132.64 x 1523.34 um. Rows c01 to c05 are the floorplan trials, judged at
+placement and global route (``c01_c05_floorplan.rst``), and rows c06 to c09 the closure
+of the clock trees and the release (``c06_c09_release.rst``): c09 is release 2.1, a clean
+checkout of commit 67b4cab.
+
 Row b08 is release 1.3, commit 0c49148, built from a clean checkout
 (``b08_release.rst``). Rows b01 to b07 built the release 1.3 base from the folded RTL, first alone and then
 with spare cells (``b01_b07_base.rst``). Row b05 is a set of trials of the tree stage
@@ -713,4 +719,90 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
        over free tracks
      - 0 (router and sign-off deck)
      - 778,804 (sign-off)
-
+   * - c01
+     - f075c69 (the plan's floorplan)
+     - spare stage (stopped: no spot that the AXI slave leads)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+   * - c02
+     - f075c69 with the dictionary at the west edge
+     - global route (stopped by the gate)
+     - met (placement), -5.06 (global route), -1.99 (after repair)
+     - 0 (placement)
+     - not run
+     - 11,134 tracks on 4,614 edges over adjusted capacity at global route, 11,962 on
+       4,900 after repair, none over free tracks
+     - not run
+     - not read
+   * - c03
+     - f075c69, dictionary centred again
+     - global route (stopped by the gate)
+     - -0.78 (global route), -0.52 (after repair)
+     - -1.27 (after repair)
+     - not run
+     - 3,557 tracks on 1,811 edges at global route, 3,327 on 1,758 after repair, none
+       over free tracks
+     - not run
+     - not read
+   * - c04
+     - projection 395 um under the line buffer
+     - spare stage (stopped, as c01)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+   * - c05
+     - 9bc3d8d (AXI fence)
+     - routed (flow)
+     - +0.715 (global route, after repair), +0.05 (routed, flow)
+     - 0
+     - +0.08 (flow)
+     - 136 tracks on 91 edges at global route, 125 on 77 after repair, 142 on 96 after
+       repair on extracted wires, none over free tracks
+     - 0 (router)
+     - 733,473 placed with spares (layout check)
+   * - c06
+     - 9bc3d8d
+     - routed, GDS, project checks (clock report failed on core skew 0.635 ns)
+     - +0.07 (flow)
+     - 0
+     - +0.09 (flow)
+     - as c05
+     - 0 (router)
+     - not read
+   * - c07
+     - balance after sizing, 0.2 ns
+     - routed, clock report (failed on core skew 0.640 ns)
+     - +0.07 (flow)
+     - 0
+     - +0.09 (flow)
+     - as c05
+     - 0 (router)
+     - not read
+   * - c08
+     - 43bcfe3 (balance to 0.1 ns)
+     - routed, GDS, every project check, whole sign-off (29 pass, record without a row)
+     - +0.449 (sign-off)
+     - 0
+     - +0.042 (fast, sign-off)
+     - as c05
+     - 0 (router and sign-off deck)
+     - 778,269 (sign-off)
+   * - c09
+     - 67b4cab, clean checkout (release 2.1)
+     - routed, GDS, every project check, whole sign-off (29 pass, record without a row),
+       record run (SIGNOFF PASS, 29 checks), release run (SIGNOFF PASS, 30 checks, record 21 of 21)
+     - +0.449 (sign-off)
+     - 0
+     - +0.042 (fast, sign-off)
+     - 136 tracks on 91 edges over adjusted capacity at global route, 125 on 77 after
+       repair on global-route wires, 142 on 96 after repair on extracted wires, none
+       over free tracks
+     - 0 (router and sign-off deck)
+     - 778,269 (sign-off)

@@ -121,6 +121,14 @@ same stage. Its region densities at placement, by the layout check:
    ok    region_output_gap        32.0 % (cells 13089 um2, free rows 40947 um2)
    info  utilization              66.82 % of the core, 66.38 % without spares
 
+The placements of c01 (its global placement, the last database before the spare stage
+stopped), c02 and c03 are drawn with each unit in its own colour in
+``runs/c01_place_units.png``, ``runs/c02_place_units.png`` and
+``runs/c03_place_units.png`` (``flow/unit_picture.py``, as ``make unit-picture`` runs it;
+the colours are listed in the README), and c05's, which the release keeps, in
+``doc/place_units.png``. On 100 um tiles the densest cells of c01 reached 66%, of c02 70%, of c03 72%
+and of c05 69%.
+
 The first outline of the plan, 3,248,735 um2, was therefore kept, and no step up was
 needed. Not read in these trials: the sign-off, power and the clock report, which the
 release builds give (runs c06 on).
