@@ -46,7 +46,7 @@ file mkdir $work/in
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set libraries [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-foreach size {512x16 64x64 256x64 1024x64 1024x32} {
+foreach size {512x16 64x64 256x64 2048x64 1024x32} {
     set macro RM_IHPSG13_1P_${size}_c2_bm_bist
     set folder [expr {[file exists $platform/lib/${macro}_slow_1p08V_125C.lib] ? $platform : $sram}]
     lappend libraries $folder/lib/${macro}_slow_1p08V_125C.lib

@@ -26,7 +26,7 @@ set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-foreach size {512x16 64x64 256x64 1024x64 1024x32} {
+foreach size {512x16 64x64 256x64 2048x64 1024x32} {
     set macro RM_IHPSG13_1P_${size}_c2_bm_bist
     set folder [expr {[file exists $platform/lef/$macro.lef] ? $platform : $sram}]
     read_liberty $folder/lib/${macro}_slow_1p08V_125C.lib
