@@ -8,7 +8,7 @@
     "rtl/edisto_sram_512x16.v",
     "rtl/edisto_sram_64x64.v",
     "rtl/edisto_sram_256x64.v",
-    "rtl/edisto_sram_1024x64.v",
+    "rtl/edisto_sram_2048x64.v",
     "rtl/edisto_sram_1024x32.v",
     "rtl/edisto_linebuf.v",
     "rtl/edisto_feature.v",
@@ -82,7 +82,7 @@
     "RM_IHPSG13_1P_512x16_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist",
     "RM_IHPSG13_1P_1024x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",

@@ -11,14 +11,19 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 set_clock_uncertainty -setup 0.5 [get_clocks axi_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks axi_clk]
 
-# Two-cycle reads of the 1024-word macros
-# The coefficient banks and the overlap macro need 7.25 to 7.58 ns from clock to
-# data at the slow corner, more than a cycle. Each wrapper keeps its macro
-# unclocked at the edge after a read and loads its capture register only at the
-# second edge, so the data pins get two periods for setup and keep their hold
-# check at the launching edge. The wrapper's assertion and the wrapper check
-# (make wrapper-check) hold the engines to that schedule.
-set two_cycle_macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_1024x*"]
+# Two-cycle reads of the coefficient banks and the overlap macro
+# The coefficient banks (2048x64, 8.88 to 9.29 ns) and the overlap macro (1024x32,
+# 7.25 to 7.58 ns) need more than a cycle from clock to data at the slow corner.
+# Each wrapper keeps its macro unclocked at the edge after a read and loads its
+# capture register only at the second edge, so the data pins get two periods for
+# setup and keep their hold check at the launching edge. The wrapper's assertion
+# and the wrapper check (make wrapper-check) hold the engines to that schedule.
+# Both macro kinds are named, since one pattern for both would also match
+# nothing of one kind without a warning; checks/macro_paths.tcl lists every
+# capture register under the two-cycle path.
+set two_cycle_macros [concat \
+    [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_2048x64_c2_bm_bist"] \
+    [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_1024x32_c2_bm_bist"]]
 set two_cycle_data [get_pins -of_objects $two_cycle_macros -filter "direction == output"]
 set_multicycle_path 2 -setup -through $two_cycle_data
 set_multicycle_path 1 -hold -through $two_cycle_data

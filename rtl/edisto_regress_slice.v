@@ -6,7 +6,7 @@ module edisto_regress_slice (
 
     // engine reads
     input  wire        matrix_read,
-    input  wire [9:0]  matrix_address,
+    input  wire [10:0] matrix_address,
     input  wire        coefficient_valid,
     input  wire [63:0] coefficients,
     input  wire [63:0] features,
@@ -15,7 +15,7 @@ module edisto_regress_slice (
     input  wire        tbl_mode,
     input  wire        table_select,
     input  wire        tbl_write,
-    input  wire [9:0]  tbl_word,
+    input  wire [10:0] tbl_address,
     input  wire        tbl_upper,
     input  wire [31:0] tbl_wdata,
     input  wire [3:0]  tbl_strb,
@@ -23,7 +23,7 @@ module edisto_regress_slice (
     // bank inputs
     output reg         bank_enable,
     output reg         bank_write,
-    output reg  [9:0]  bank_address,
+    output reg  [10:0] bank_address,
     output wire [63:0] bank_write_data,
     output wire [63:0] bank_bit_mask,
 
@@ -33,7 +33,7 @@ module edisto_regress_slice (
     // bank input registers
     wire       address_load = matrix_read | table_select;
     wire       table_write = table_select & tbl_write;
-    wire [9:0] next_address = tbl_mode ? tbl_word : matrix_address;
+    wire [10:0] next_address = tbl_mode ? tbl_address : matrix_address;
     wire [7:0] next_byte_mask = tbl_upper ? {tbl_strb, 4'b0000} : {4'b0000, tbl_strb};
     wire       address_clk;
     wire       write_clk;
@@ -58,7 +58,7 @@ module edisto_regress_slice (
 
     always @(posedge address_clk or negedge rst_n)
         if (!rst_n)
-            bank_address <= 10'd0;
+            bank_address <= 11'd0;
         else
             bank_address <= next_address;
 

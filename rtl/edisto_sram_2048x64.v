@@ -1,15 +1,15 @@
-// Single-port 1024x64 SRAM read over two cycles. The macro's clock-to-data at the slow corner
-// (7.25 to 7.58 ns) does not fit one 8.0 ns cycle, so a read made at edge n is captured at edge n+2,
-// and the macro is left unclocked (A_MEN low) at edge n+1 so that A_DOUT holds its word until then.
-// The engine must not ask for an access in the cycle after a read, and the constraints time the
-// capture as a two-cycle path.
-module edisto_sram_1024x64 (
+// Single-port 2048x64 SRAM read over two cycles. The macro's clock-to-data at the slow corner
+// (8.88 to 9.29 ns over the Liberty's slew and load range) does not fit one 8.0 ns cycle, so a
+// read made at edge n is captured at edge n+2, and the macro is left unclocked (A_MEN low) at
+// edge n+1 so that A_DOUT holds its word until then. The engine must not ask for an access in
+// the cycle after a read, and the constraints time the capture as a two-cycle path.
+module edisto_sram_2048x64 (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        enable,
     input  wire        write,
-    input  wire [9:0]  address,
+    input  wire [10:0] address,
     input  wire [63:0] write_data,
     input  wire [63:0] bit_mask,
     output reg  [63:0] read_data
@@ -21,7 +21,7 @@ module edisto_sram_1024x64 (
     reg         read_second;
     wire        macro_enable = enable & ~read_first;
 
-    RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
+    RM_IHPSG13_1P_2048x64_c2_bm_bist u_macro (
         .A_CLK(clk),
         .A_MEN(macro_enable),
         .A_WEN(write),
@@ -36,7 +36,7 @@ module edisto_sram_1024x64 (
         .A_BIST_MEN(1'b0),
         .A_BIST_WEN(1'b0),
         .A_BIST_REN(1'b0),
-        .A_BIST_ADDR(10'd0),
+        .A_BIST_ADDR(11'd0),
         .A_BIST_DIN(64'd0),
         .A_BIST_BM(64'd0)
     );
