@@ -4,30 +4,21 @@ include tools/tools.mk
 
 TOP = edisto_sr
 
-# Speed grade: 125 MHz core, AXI4-Lite at half that. LEVEL picks the outline:
-# edisto_sr_125_compact (release 2.1, the default) builds in build/edisto_sr, and
-# edisto_sr_125 builds release 2.0's outline, pins and floorplan in build/edisto_sr_125.
-LEVEL = edisto_sr_125_compact
+# Speed grade: 125 MHz core, AXI4-Lite at half that, in the two-bank derivative
+# edisto_sr_125_two_bank (release 3.0). Earlier releases rebuild from their own
+# commits (README, "Releases").
+LEVEL = edisto_sr_125_two_bank
 CORE_PERIOD = 8.0
-ifeq ($(LEVEL),edisto_sr_125)
-OUTLINE = release_2_0
-BUILD = build/edisto_sr_125
-FEEDS = signoff/$(TOP).feeds.toml
-PIN_TABLE = flow/pins_release_1_3.txt
-else ifeq ($(LEVEL),edisto_sr_125_compact)
-OUTLINE = compact
+OUTLINE = two_bank
 BUILD = build/$(TOP)
 FEEDS = signoff/$(LEVEL).feeds.toml
-PIN_TABLE = flow/pins_compact.txt
-else
-$(error LEVEL must be edisto_sr_125_compact or edisto_sr_125)
-endif
+PIN_TABLE = flow/pins_two_bank.txt
 export EDISTO_OUTLINE = $(OUTLINE)
 RTL = $(sort $(wildcard rtl/*.v))
 SDC = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAMS = 512x16 64x64 256x64 1024x64 1024x32
+SRAMS = 512x16 64x64 256x64 2048x64 1024x32
 MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach size,$(SRAMS),$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
