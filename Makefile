@@ -123,7 +123,7 @@ eqcheck-place: $(BUILD)/place.v
 eqcheck-route: $(BUILD)/final.v
 	$(call equiv_run,$(BUILD)/eqcheck/route,$(BUILD)/final.v,$(SYNTH_DIR)/stages,$(LANES),-scan,$(RTL))
 
-# Pin table of the compact outline, from release 2.0's pins and the top's ports.
+# Pin table, from release 2.0's pins and the top's ports, in release 2.1's order.
 # pin-order regenerates it and fails if the committed table differs. The bad
 # target gives the generator a table with a port's row removed and one with a row
 # for a port that the design does not have, and passes only if both are refused.
@@ -134,8 +134,8 @@ PIN_BAD = $(BUILD)/checks/pin_order_bad
 
 pin-order:
 	@mkdir -p $(BUILD)/checks
-	$(PIN_ORDER) --release flow/pins_release_1_3.txt --out $(BUILD)/checks/pins_compact.txt
-	diff flow/pins_compact.txt $(BUILD)/checks/pins_compact.txt && echo "pin order: committed table equals a fresh generation"
+	$(PIN_ORDER) --release flow/pins_release_1_3.txt --out $(BUILD)/checks/$(notdir $(PIN_TABLE))
+	diff $(PIN_TABLE) $(BUILD)/checks/$(notdir $(PIN_TABLE)) && echo "pin order: committed table equals a fresh generation"
 
 pin-order-bad:
 	@mkdir -p $(PIN_BAD)
@@ -145,12 +145,6 @@ pin-order-bad:
 	grep -x 'pin order: ports without a row: det_tlast' $(PIN_BAD)/missing.log
 	! $(PIN_ORDER) --release $(PIN_BAD)/unknown.txt --out $(PIN_BAD)/unknown.out > $(PIN_BAD)/unknown.log 2>&1
 	grep -x 'pin order: rows that are no port of $(TOP): det_tkeep' $(PIN_BAD)/unknown.log
-
-# Release 2.0's outline at HEAD: placed, and its layout check, in build/edisto_sr_125
-.PHONY: release-2-0-place
-
-release-2-0-place:
-	$(MAKE) --no-print-directory place layout-check LEVEL=edisto_sr_125
 
 # Layout, one database a stage
 # Each stage has a stamp that holds its command and the checksums of its script,
@@ -240,6 +234,30 @@ layout-check-bad: $(BUILD)/place.def
 		if test $$status -eq 0 || ! test -s $$copy.expect || test -n "$$missing"; then \
 			echo "$$fault: expected and not found:"; echo "$$missing"; failed=$$((failed + 1)); fi; \
 	done; test $$failed -eq 0
+
+# Two-cycle reads: every A_DOUT bit of both coefficient banks and the overlap
+# macro must reach its capture register at the second edge on the placed
+# database. The bad target selects the macros by the 1024-word pattern of the
+# four-bank releases, which the 2048x64 banks do not match, and passes only if
+# the check fails on bank 0 captured at the first edge.
+TWO_CYCLE_DIR = $(BUILD)/checks/two_cycle
+
+.PHONY: two-cycle-paths two-cycle-paths-bad
+
+two-cycle-paths: $(BUILD)/place.odb
+	@mkdir -p $(TWO_CYCLE_DIR)
+	$(call pnr_run,checks/two_cycle_paths.tcl,$(TWO_CYCLE_DIR)/check.log) > /dev/null; status=$$?; \
+		grep -E '^(u_|FAIL|TWO-CYCLE)' $(TWO_CYCLE_DIR)/check.log; \
+		test $$status -eq 0 && grep -q '^TWO-CYCLE PATHS PASS$$' $(TWO_CYCLE_DIR)/check.log
+
+two-cycle-paths-bad: $(BUILD)/place.odb
+	@mkdir -p $(TWO_CYCLE_DIR)/bad
+	cp constraints/func.sdc constraints/common.sdc $(TWO_CYCLE_DIR)/bad/
+	sed -i 's/ref_name == RM_IHPSG13_1P_2048x64_c2_bm_bist/ref_name =~ RM_IHPSG13_1P_1024x*/' $(TWO_CYCLE_DIR)/bad/common.sdc
+	! cmp -s constraints/common.sdc $(TWO_CYCLE_DIR)/bad/common.sdc
+	EDISTO_SDC=$(TWO_CYCLE_DIR)/bad/func.sdc $(call pnr_run,checks/two_cycle_paths.tcl,$(TWO_CYCLE_DIR)/bad/check.log) > /dev/null; \
+		status=$$?; grep -E '^(u_|FAIL|TWO-CYCLE)' $(TWO_CYCLE_DIR)/bad/check.log | head -6; \
+		test $$status -ne 0 && grep -q '^FAIL u_regress.u_bank0_ram.u_macro: A_DOUT.* captured at the first edge' $(TWO_CYCLE_DIR)/bad/check.log
 
 # Dont_touch of the spare cells and their tie nets, which DEF does not carry,
 # read by the router from the placed and the final database. The bad copy of
@@ -800,4 +818,4 @@ sim-rate65-bad:
 		! grep -q '^BENCH PASS' $(BUILD)/sim/rate65_bad.log \
 		&& grep -q 'waited [0-9]* cycles for pix_tready' $(BUILD)/sim/rate65_bad.log
 
-CI_STEPS += sim-rate65 sim-rate65-bad pin-order pin-order-bad release-2-0-place
+CI_STEPS += sim-rate65 sim-rate65-bad pin-order pin-order-bad

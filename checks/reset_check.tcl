@@ -10,7 +10,7 @@
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro {512x16 64x64 256x64 1024x64 1024x32} {
+foreach macro {512x16 64x64 256x64 2048x64 1024x32} {
   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_slow_1p08V_125C.lib
 }
 read_verilog $::env(NETLIST)

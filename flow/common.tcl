@@ -34,7 +34,7 @@ set top edisto_sr
 # Technology and cell LEF come from the flow platform, as sign-off reads them.
 # Macro LEF comes from the platform where it has it, else from the kit. Macro
 # Liberty always comes from the kit: the platform's copies of the 64x64, 256x64
-# and 1024x64 views give A_DOUT a max_capacitance of 6.4e-14 pF, a slip of units
+# and 2048x64 views give A_DOUT a max_capacitance of 6.4e-14 pF, a slip of units
 # for the kit's 0.064 pF, which no register at the pin can meet. The views are
 # otherwise the same.
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -48,7 +48,7 @@ set macro_masters {
     RM_IHPSG13_1P_512x16_c2_bm_bist
     RM_IHPSG13_1P_64x64_c2_bm_bist
     RM_IHPSG13_1P_256x64_c2_bm_bist
-    RM_IHPSG13_1P_1024x64_c2_bm_bist
+    RM_IHPSG13_1P_2048x64_c2_bm_bist
     RM_IHPSG13_1P_1024x32_c2_bm_bist
 }
 set macro_lefs {}
@@ -83,39 +83,28 @@ set clock_corner 200.0
 
 # Outline
 # EDISTO_OUTLINE picks the outline and its macro plan (flow/macros_OUTLINE.tcl).
-# Release 2.0's outline was fixed at RTL freeze, where it gave the synthesized
-# cells and the macros 52% of the core. The compact outline is 1.4:1 on the row
-# and site grid, 4,401 sites by 397 rows inside the same margins.
-set outline compact
+# The two-bank derivative's outline is 1.4:1 on the row and site grid, 4,228 sites
+# by 381 rows inside the earlier releases' margins: a core of 2029.44 x 1440.18 um
+# and a die of 2049.60 x 1462.86 um (2,998,278 um2). Earlier outlines belong to the
+# four-bank netlist and rebuild from their releases' commits.
+set outline two_bank
 if {[info exists ::env(EDISTO_OUTLINE)] && $::env(EDISTO_OUTLINE) ne ""} {
     set outline $::env(EDISTO_OUTLINE)
 }
 switch -- $outline {
-    release_2_0 {
-        set die_width 2328.48
-        set die_height 1663.20
-        set pin_table pins_release_1_3.txt
-        # dictionary lower edge above the core south edge
-        set dictionary_offset 430.0
-        # depth left for the window and feature logic between line buffer and projection
-        set feature_depth 200.0
-        set axi_fence {}
-    }
-    compact {
-        set die_width 2132.64
-        set die_height 1523.34
-        set pin_table pins_compact.txt
-        # depth of the regression slices between a bank row and the band's logic,
-        # release 2.0's gap from the south row to the dictionary
-        set slice_depth 93.54
-        # depth left for the window and feature logic between line buffer and projection
-        set feature_depth 395.0
-        # AXI4-Lite slave fence at the cfg pins: inset from the west core edge, width, height
+    two_bank {
+        set die_width 2049.60
+        set die_height 1462.86
+        set pin_table pins_two_bank.txt
+        # depth under the bank row for the read-register fences, the two slices and
+        # the patch buffer: about 160,000 um2 of cells at 0.65 along 1,609 um of pin edge
+        set slice_depth 153.0
+        # depth at the south kept for registers, spare clusters and the clock root,
+        # under the dictionary
+        set south_depth 160.0
+        # AXI4-Lite slave fence on the west edge, its lower edge on the clock corner's
+        # upper edge: inset from the west core edge, width, height
         set axi_fence {40.0 130.0 130.0}
-        # gap from bank 1 down to the overlap macro's pin edge
-        set overlap_gap 120.0
-        # width west of the overlap macro kept for the overlap-add and patch buffer
-        set overlap_reserve 300.0
     }
     default {
         error "unknown outline $outline"
@@ -300,6 +289,16 @@ proc unit_of_fence {name} {
         return $unit
     }
     return ""
+}
+
+proc find_macros {wrapper} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match "*$wrapper*" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
 }
 
 proc find_macro {wrapper} {

@@ -34,7 +34,7 @@ set trunk_end_y [expr {$sum_y / $lane_registers / $dbu}]
 
 # Trunk path
 # From the core_clk pin the trunk runs north on Metal4 along the west edge,
-# clear of bank 2, and then east on Metal5 to its end. Buffers stand at equal
+# inside the clock corner, and then east on Metal5 to its end. Buffers stand at equal
 # steps of at most trunk_step along it, the first at the pin.
 set trunk_step 600.0
 set trunk_inset 20.0
@@ -374,8 +374,9 @@ estimate_parasitics -placement
 # of insertion, over the 2.7 ns limit, so it took 0.2 ns. In the compact
 # outline the insertion is 0.3 ns lower, and 0.2 ns left the feature branch
 # 0.25 ns under the regression's after routing, with 0.640 ns of skew (run
-# c07), so the compact outline takes 0.1 ns.
-set unit_balance [expr {$outline eq "compact" ? 0.1 : 0.2}]
+# c07), so the compact outline took 0.1 ns, and the two-bank outline, whose
+# trunk is as long, starts from it.
+set unit_balance 0.1
 set unit_means {}
 foreach gate $unit_gates {
     dict set unit_means [$gate getName] [subset_mean [sinks_below [[$gate findITerm GCLK] getNet]] slow]

@@ -58,7 +58,11 @@ set_routing_layers -signal $signal_min_layer-$signal_max_layer
 set linebuf [find_macro u_linebuf_ram]
 set projection [find_macro u_proj_ram]
 set dictionary [find_macro u_dict_ram]
-set banks [lmap index {0 1 2 3} { find_macro u_bank${index}_ram }]
+# the coefficient banks, u_bank0_ram and up, by query
+set banks {}
+for {set index 0} {[llength [find_macros u_bank${index}_ram]] == 1} {incr index} {
+    lappend banks [find_macro u_bank${index}_ram]
+}
 set overlap [find_macro u_overlap_ram]
 set placed [list $linebuf $projection $dictionary {*}$banks $overlap]
 foreach inst [$block getInsts] {

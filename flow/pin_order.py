@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the compact outline's pin table from release 2.0's pins: edge, interface group and order kept.
+"""Write the pin table from release 2.0's pins: edge, interface group and order kept, as in release 2.1.
 
 Each row gives a pin's edge, its group, its offset along the edge from the group's
 first pin, and its layer and size. flow/pins.tcl places each group where the
