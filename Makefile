@@ -195,12 +195,18 @@ $(BUILD)/place.v $(BUILD)/place.def: $(BUILD)/place.odb ;
 
 # Placed layout against the floorplan, scan and spare cell targets. The first
 # bad copy turns bank 0 by 90 degrees and moves det_tdata[0] to the west edge,
-# and the bad target passes only if the check fails on both. Each spare fault
+# and the bad target passes only if the check fails on both. Two plan faults
+# move bank 0 one channel west and unmirror the overlap macro, and the check
+# must fail on that macro's own line for each. Each spare fault
 # of checks/bad_layout.tcl then has a copy of its own, on which the check must
 # fail with the problem lines that the script expects.
 LAYOUT_CHECK = openroad -no_init -no_splash -exit checks/layout_check.tcl
 BAD_LAYOUT = $(BUILD)/checks/layout/place_bad.def
 SPARE_FAULTS = untied tie_loads clock_net chain unit mix unfixed
+# Two-bank plans that load and break one target each, with the macro line
+# that must fail on each
+PLAN_FAULTS = bank_west overlap_r0
+PLAN_EXPECT = bank_west=macro_u_bank0_ram overlap_r0=macro_u_overlap_ram
 
 layout-check: $(BUILD)/place.def
 	EDISTO_CHECK_DEF=$(BUILD)/place.def $(LAYOUT_CHECK)
@@ -213,16 +219,17 @@ layout-check-bad: $(BUILD)/place.def
 		status=$$?; grep -E '^(FAIL|layout check)' $(dir $(BAD_LAYOUT))layout_check.log; \
 		test $$status -ne 0 && grep -q '^FAIL  *macro_u_bank0_ram ' $(dir $(BAD_LAYOUT))layout_check.log \
 			&& grep -q '^FAIL  *pins ' $(dir $(BAD_LAYOUT))layout_check.log
-	@plan=$(dir $(BAD_LAYOUT))release_plan; \
-	if test $(OUTLINE) = compact; then \
-		EDISTO_CHECK_DEF=$(BUILD)/place.def EDISTO_BAD_DEF=$$plan.def EDISTO_BAD_FAULT=release_plan \
-			openroad -no_init -no_splash -exit checks/bad_layout.tcl > $$plan.bad.log 2>&1 \
-			|| { tail -5 $$plan.bad.log; exit 1; }; \
-		EDISTO_CHECK_DEF=$$plan.def $(LAYOUT_CHECK) > $$plan.log 2>&1; status=$$?; \
-		echo "release_plan: check exit $$status"; grep -E '^(FAIL|layout check)' $$plan.log; \
-		test $$status -ne 0 && grep -q '^FAIL  *macro_u_overlap_ram ' $$plan.log \
-			&& grep -q '^FAIL  *macro_u_dict_ram ' $$plan.log; \
-	else echo "release_plan: release 2.0's plan is this outline's own, not a bad input here"; fi
+	@failed=0; for fault in $(PLAN_FAULTS); do \
+		copy=$(dir $(BAD_LAYOUT))plan_$$fault; \
+		EDISTO_CHECK_DEF=$(BUILD)/place.def EDISTO_BAD_DEF=$$copy.def EDISTO_BAD_FAULT=$$fault \
+			openroad -no_init -no_splash -exit checks/bad_layout.tcl > $$copy.bad.log 2>&1 \
+			|| { tail -5 $$copy.bad.log; exit 1; }; \
+		EDISTO_CHECK_DEF=$$copy.def $(LAYOUT_CHECK) > $$copy.log 2>&1; status=$$?; \
+		echo "$$fault: check exit $$status"; grep -E '^(FAIL|layout check)' $$copy.log; \
+		expect=$$(echo '$(PLAN_EXPECT)' | tr ' ' '\n' | grep "^$$fault=" | cut -d= -f2-); \
+		if test $$status -eq 0 || ! grep -q "^FAIL  *$$expect " $$copy.log; then \
+			echo "$$fault: expected FAIL $$expect"; failed=$$((failed + 1)); fi; \
+	done; test $$failed -eq 0
 	@failed=0; for fault in $(SPARE_FAULTS); do \
 		copy=$(dir $(BAD_LAYOUT))spare_$$fault; \
 		EDISTO_CHECK_DEF=$(BUILD)/place.def EDISTO_BAD_DEF=$$copy.def EDISTO_BAD_FAULT=$$fault \

@@ -13,7 +13,8 @@
 #   unit        every cluster of the unit with the most clusters removed
 #   mix         one spare buffer removed from its cluster
 #   unfixed     one spare cell placed but not fixed
-#   release_plan  the macros of a compact layout moved to release 2.0's plan
+#   bank_west   bank 0 one channel west of its place
+#   overlap_r0  the overlap macro unmirrored
 # For a spare fault the script also writes the problem lines that the check
 # must print, to the copy's name with .expect for .def.
 set check_dir [file dirname [file normalize [info script]]]
@@ -176,44 +177,24 @@ switch $fault {
         $cell setPlacementStatus PLACED
         lappend expected "  spare_fixed: [$cell getName] PLACED"
     }
-    release_plan {
-        # Release 2.0's settings and macro script, run in this layout's core.
-        # Cells, rows and blockages stay where the compact floorplan put them.
-        if {$outline ne "compact"} {
-            error "bad layout: release_plan needs a compact layout, not $outline"
-        }
-        set ::env(EDISTO_OUTLINE) release_2_0
-        source [file join [file dirname $check_dir] flow common.tcl]
-        set dbu [$block getDbUnitsPerMicron]
-        set core [$block getCoreArea]
-        lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($value) / $dbu} }] \
-            core_x0 core_y0 core_x1 core_y1
-        set core_width [expr {$core_x1 - $core_x0}]
-
-        proc macro_size {inst} {
-            set master [$inst getMaster]
-            return [list [expr {double([$master getWidth]) / $::dbu}] [expr {double([$master getHeight]) / $::dbu}]]
-        }
-        proc site_below {x} {
-            return [expr {$::core_x0 + floor(($x - $::core_x0) / $::site_width + 1e-6) * $::site_width}]
-        }
-        proc site_above {x} {
-            return [expr {$::core_x0 + ceil(($x - $::core_x0) / $::site_width - 1e-6) * $::site_width}]
-        }
-
-        set linebuf [find_macro u_linebuf_ram]
-        set projection [find_macro u_proj_ram]
-        set dictionary [find_macro u_dict_ram]
-        set banks [lmap index {0 1 2 3} { find_macro u_bank${index}_ram }]
+    bank_west {
+        # A two-bank plan that loads and breaks one target: bank 0 one channel
+        # west of its place, still a channel clear of bank 1 and inside the core.
+        set bank [find_macro u_bank0_ram]
+        set shift [expr {round($macro_channel * [$block getDbUnitsPerMicron])}]
+        $bank setPlacementStatus PLACED
+        lassign [$bank getLocation] x y
+        $bank setLocation [expr {$x - $shift}] $y
+        $bank setPlacementStatus FIRM
+        puts [format "bad layout: %s moved %.2f um west" [$bank getName] $macro_channel]
+    }
+    overlap_r0 {
+        # The overlap macro unmirrored in its corner, pins on the core's south edge.
         set overlap [find_macro u_overlap_ram]
-        source [file join [file dirname $check_dir] flow macros_release_2_0.tcl]
-        foreach {inst x y orientation} $macro_plan {
-            $inst setPlacementStatus PLACED
-            $inst setOrient $orientation
-            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-            $inst setPlacementStatus FIRM
-            puts [format "bad layout: %s at (%.2f, %.2f) %s" [$inst getName] $x $y $orientation]
-        }
+        $overlap setPlacementStatus PLACED
+        $overlap setOrient R0
+        $overlap setPlacementStatus FIRM
+        puts "bad layout: [$overlap getName] turned to R0"
     }
     default {
         error "bad layout: no fault $fault"

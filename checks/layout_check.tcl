@@ -2,7 +2,7 @@
 #
 #   EDISTO_CHECK_DEF         layout to check, default RESULTS/place.def
 #   EDISTO_SPARES_USED       spares that an ECO wired up (CSV), default none
-#   EDISTO_OUTLINE           outline whose floorplan targets apply, default compact
+#   EDISTO_OUTLINE           outline whose floorplan targets apply, default two_bank
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
 source [file join [file dirname [file normalize [info script]]] spare_clusters.tcl]
 
@@ -152,25 +152,14 @@ proc free_area {region} {
 }
 set free_rows [free_area [list $core_x0 $core_y0 $core_x1 $core_y1]]
 
-switch -- $outline {
-    release_2_0 {
-        # Placed cells stay well below routing trouble, whatever scan, repair
-        # and the spares added. The outline gave 52% at RTL freeze.
-        set placed_limit 0.62
-        verdict placed_utilization [expr {$placed <= $placed_limit}] \
-            [format "%.2f %% with scan, repair and spares, limit %.0f %%" [expr {100 * $placed}] [expr {100 * $placed_limit}]]
-    }
-    compact {
-        # The standard cells must not exceed the placer's target density on
-        # average over the rows that the floorplan leaves them.
-        set placed_limit [expr {($macro_area + $place_density * $free_rows) / $core_area}]
-        puts [format "%-5s %-24s (macros %.0f um2 + %.2f x free rows %.0f um2) / core %.0f um2 = %.2f %%, rows %.0f um2 less %.0f um2 under blockages" \
-            info placed_limit $macro_area $place_density $free_rows $core_area [expr {100 * $placed_limit}] \
-            $row_area [expr {$row_area - $free_rows}]]
-        verdict placed_utilization [expr {$placed <= $placed_limit}] \
-            [format "%.2f %% with scan, repair and spares, limit %.2f %%" [expr {100 * $placed}] [expr {100 * $placed_limit}]]
-    }
-}
+# The standard cells must not exceed the placer's target density on average
+# over the rows that the floorplan leaves them.
+set placed_limit [expr {($macro_area + $place_density * $free_rows) / $core_area}]
+puts [format "%-5s %-24s (macros %.0f um2 + %.2f x free rows %.0f um2) / core %.0f um2 = %.2f %%, rows %.0f um2 less %.0f um2 under blockages" \
+    info placed_limit $macro_area $place_density $free_rows $core_area [expr {100 * $placed_limit}] \
+    $row_area [expr {$row_area - $free_rows}]]
+verdict placed_utilization [expr {$placed <= $placed_limit}] \
+    [format "%.2f %% with scan, repair and spares, limit %.2f %%" [expr {100 * $placed}] [expr {100 * $placed_limit}]]
 
 # Macros
 # Each plan entry gives the wrapper, its orientations and the edges that it must
@@ -181,28 +170,42 @@ proc macro_edge {wrapper side} {
     return [lindex [box_um [[find_macro $wrapper] getBBox]] $index]
 }
 
+# The plan is derived from the core and the macro masters' sizes alone, as
+# flow/macros_two_bank.tcl derives it, so a misplaced macro cannot carry the
+# target of another with it. The banks, the overlap macro and the dictionary
+# are placed on the site grid, so their x targets get one or two sites.
+proc master_size {wrapper} {
+    set master [[find_macro $wrapper] getMaster]
+    return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
 switch -- $outline {
-    release_2_0 {
-        # North row facing south (R0), south row and dictionary facing north
-        # (MX), line buffer and projection at the west edge.
-        set macro_plan {
-            u_linebuf_ram {R0 MX} {x0 {$core_x0} 0.01 {the west edge}}
-            u_proj_ram    {R0 MX} {x0 {$core_x0} 0.01 {the west edge}}
-            u_dict_ram    MX      {y0 {$core_y0 + $dictionary_offset} 0.01 {the dictionary edge}}
-            u_bank0_ram   R0      {y1 {$core_y1} 0.01 {the north edge}}
-            u_bank1_ram   R0      {y1 {$core_y1} 0.01 {the north edge}}
-            u_bank2_ram   MX      {y0 {$core_y0} 0.01 {the south edge}}
-            u_bank3_ram   MX      {y0 {$core_y0} 0.01 {the south edge}}
-            u_overlap_ram R0      {y1 {$core_y1} 0.01 {the north edge} x1 {$core_x1} 0.01 {the east edge}}
+    two_bank {
+        if {[catch {
+            lassign [master_size u_bank0_ram] bank_width bank_height
+            lassign [master_size u_overlap_ram] overlap_width overlap_height
+            lassign [master_size u_dict_ram] dictionary_width dictionary_height
+        } message]} {
+            verdict macro_plan 0 "no plan: $message"
+            set bank_width 0.0
+            set bank_height 0.0
+            set overlap_width 0.0
+            set overlap_height 0.0
+            set dictionary_width 0.0
+            set dictionary_height 0.0
         }
-    }
-    compact {
-        # Two banks a row at the east edge, the overlap macro mirrored under
-        # bank 1, the projection feature_depth under the line buffer at the
-        # west edge, and the dictionary one slice depth over bank 2, centred
-        # on the strips between the west column and the overlap-add reserve.
-        # The banks and the dictionary lie on the site grid, so their x
-        # targets get one site.
+        set north_y [expr {$core_y1 - $bank_height}]
+        set slices_y0 [expr {$north_y - $slice_depth}]
+        set plan_bank0_x0 [expr {$core_x1 - 2 * $bank_width - $macro_channel}]
+        set plan_overlap_x0 [expr {$core_x1 - $overlap_width}]
+        set plan_strips_x1 [expr {$plan_overlap_x0 - $macro_channel}]
+        set plan_dictionary_y1 [expr {$core_y0 + $south_depth + $dictionary_height}]
+
+        # Banks R0 along the north edge, flush with the east edge and a channel
+        # apart; the overlap macro MX in the south-east corner, pins north; the
+        # projection MX a slice depth under the bank row at the west edge; the
+        # dictionary MX south_depth above the south edge, centred on the strips;
+        # the line buffer in the north-west corner.
         set macro_plan {
             u_linebuf_ram R0 {
                 x0 {$core_x0} 0.01 {the west edge}
@@ -210,34 +213,29 @@ switch -- $outline {
             }
             u_proj_ram MX {
                 x0 {$core_x0} 0.01 {the west edge}
-                y1 {[macro_edge u_linebuf_ram y0] - $feature_depth} 0.01 {feature_depth under the line buffer}
+                y1 {$slices_y0} 0.01 {slice_depth under the bank row}
             }
             u_dict_ram MX {
-                x0 {([macro_edge u_bank0_ram x0] - $macro_channel + [macro_edge u_overlap_ram x0] - $overlap_reserve
-                    - [macro_edge u_dict_ram x1] + [macro_edge u_dict_ram x0]) / 2} $site_width {the strips' centre}
-                y0 {[macro_edge u_bank2_ram y1] + $slice_depth} 0.01 {slice_depth over bank 2}
+                x0 {($core_x0 + $plan_strips_x1 - $dictionary_width) / 2} {2 * $site_width} {the strips' centre}
+                y0 {$core_y0 + $south_depth} 0.01 {south_depth over the south edge}
             }
             u_bank0_ram R0 {
                 y1 {$core_y1} 0.01 {the north edge}
-                x1 {[macro_edge u_bank1_ram x0] - $macro_channel} $site_width {a channel west of bank 1}
+                x1 {$core_x1 - $bank_width - $macro_channel} {2 * $site_width} {a bank and a channel from the east edge}
             }
             u_bank1_ram R0 {
                 y1 {$core_y1} 0.01 {the north edge}
                 x1 {$core_x1} $site_width {the east edge}
             }
-            u_bank2_ram MX {
-                y0 {$core_y0} 0.01 {the south edge}
-                x1 {[macro_edge u_bank3_ram x0] - $macro_channel} $site_width {a channel west of bank 3}
-            }
-            u_bank3_ram MX {
-                y0 {$core_y0} 0.01 {the south edge}
-                x1 {$core_x1} $site_width {the east edge}
-            }
             u_overlap_ram MX {
-                x1 {$core_x1} 0.01 {the east edge}
-                y1 {[macro_edge u_bank1_ram y0] - $overlap_gap} 0.01 {overlap_gap under bank 1}
+                x1 {$core_x1} $site_width {the east edge}
+                y0 {$core_y0} 0.01 {the south edge}
             }
         }
+    }
+    default {
+        verdict macro_plan 0 "no targets for outline $outline"
+        set macro_plan {}
     }
 }
 set macros {}
@@ -360,89 +358,76 @@ verdict keepouts [expr {![llength $intruders] && !$unplaced && $macro_halo >= 10
     [format "%d keep-out boxes, %d cells inside, %d unplaced %s" [llength $keepouts] [llength $intruders] $unplaced [lrange $intruders 0 4]]
 
 # Region densities
-# The compact outline packs the logic into a few strips between the macros, and
-# each strip must stay placeable on its own. The density of a region is the
-# area of the standard cells whose centre lies in it over its free rows; fill
-# and decap cells are left out and spares count. The 100 um tiles lie on the
-# die grid of the placement picture and are for information only, taking
+# Each region of the band must stay placeable on its own. The density of a
+# region is the area of the standard cells whose centre lies in it over its
+# free rows; fill and decap cells are left out and spares count. The regions
+# follow the plan: the west column beside the bank row, the slices under it,
+# the strips between the dictionary and the slices west of the overlap macro's
+# column, the overlap-add and output stage over the overlap macro, and the
+# south strip with the clock corner and the AXI fence. The 100 um tiles lie on
+# the die grid of the placement picture and are for information only, taking
 # tiles with at least half a tile of free rows.
-if {$outline eq "compact"} {
-    set region_limit 0.75
-    set tile 100.0
-    set regions {}
-    if {[catch {
-        lassign [box_um [[find_macro u_bank0_ram] getBBox]] bank0_x0 bank0_y0
-        lassign [box_um [[find_macro u_bank1_ram] getBBox]] - bank1_y0
-        lassign [box_um [[find_macro u_bank2_ram] getBBox]] bank2_x0 - - bank2_y1
-        lassign [box_um [[find_macro u_overlap_ram] getBBox]] overlap_x0 - - overlap_y1
-    } message]} {
-        verdict regions 0 "no region boxes: $message"
-    } else {
-        set north_y0 [expr {$bank0_y0 - $slice_depth}]
-        set south_y1 [expr {$bank2_y1 + $slice_depth}]
-        set reserve_x0 [expr {$overlap_x0 - $overlap_reserve}]
-        set regions [list \
-            west [list $core_x0 $core_y0 $bank0_x0 $core_y1] \
-            north_slices [list $bank0_x0 $north_y0 $core_x1 $bank0_y0] \
-            south_slices [list $bank2_x0 $bank2_y1 $core_x1 $south_y1] \
-            band [list $bank0_x0 $south_y1 $reserve_x0 $north_y0] \
-            east_end [list $reserve_x0 $south_y1 $core_x1 $north_y0] \
-            output_gap [list $overlap_x0 $overlap_y1 $core_x1 $bank1_y0]]
-    }
-    set region_cells [dict create]
+set region_limit 0.75
+set tile 100.0
+set regions [list \
+    west_column [list $core_x0 $slices_y0 $plan_bank0_x0 $core_y1] \
+    slices [list $plan_bank0_x0 $slices_y0 $core_x1 $north_y] \
+    strips [list $core_x0 $plan_dictionary_y1 $plan_overlap_x0 $slices_y0] \
+    overlap_add [list $plan_overlap_x0 [expr {$core_y0 + $overlap_height}] $core_x1 $slices_y0] \
+    south [list $core_x0 $core_y0 $plan_overlap_x0 $plan_dictionary_y1]]
+set region_cells [dict create]
+foreach {name box} $regions {
+    dict set region_cells $name 0.0
+}
+set tile_cells [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || [string match sg13g2_fill_* [$master getName]] \
+            || [string match sg13g2_decap_* [$master getName]]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
     foreach {name box} $regions {
-        dict set region_cells $name 0.0
-    }
-    set tile_cells [dict create]
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || ![$inst isPlaced] || [string match sg13g2_fill_* [$master getName]] \
-                || [string match sg13g2_decap_* [$master getName]]} continue
-        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-        set x [expr {($x0 + $x1) / 2}]
-        set y [expr {($y0 + $y1) / 2}]
-        foreach {name box} $regions {
-            lassign $box rx0 ry0 rx1 ry1
-            if {$x >= $rx0 && $x < $rx1 && $y >= $ry0 && $y < $ry1} {
-                dict set region_cells $name [expr {[dict get $region_cells $name] + $area}]
-            }
-        }
-        set key [list [expr {int(floor(($x - $die_x0) / $tile))}] [expr {int(floor(($y - $die_y0) / $tile))}]]
-        dict set tile_cells $key [expr {([dict exists $tile_cells $key] ? [dict get $tile_cells $key] : 0.0) + $area}]
-    }
-    foreach {name box} $regions {
-        set free [free_area $box]
-        set cells [dict get $region_cells $name]
         lassign $box rx0 ry0 rx1 ry1
-        set detail [format "(cells %.0f um2, free rows %.0f um2) in x %.2f to %.2f, y %.2f to %.2f, limit %.0f %%" \
-            $cells $free $rx0 $rx1 $ry0 $ry1 [expr {100 * $region_limit}]]
-        # A region that the macros leave without rows has no density, and fails.
-        if {$free <= 0} {
-            verdict region_$name 0 "no free rows $detail"
-            continue
-        }
-        set density [expr {$cells / $free}]
-        verdict region_$name [expr {$density <= $region_limit}] [format "%.1f %% %s" [expr {100 * $density}] $detail]
-    }
-    set densest {}
-    set densest_value -1.0
-    dict for {key cells} $tile_cells {
-        lassign $key column row
-        set x0 [expr {$die_x0 + $column * $tile}]
-        set y0 [expr {$die_y0 + $row * $tile}]
-        set free [free_area [list $x0 $y0 [expr {$x0 + $tile}] [expr {$y0 + $tile}]]]
-        if {$free < $tile * $tile / 2} continue
-        if {$cells / $free > $densest_value} {
-            set densest_value [expr {$cells / $free}]
-            set densest [list $x0 $y0 $cells $free]
+        if {$x >= $rx0 && $x < $rx1 && $y >= $ry0 && $y < $ry1} {
+            dict set region_cells $name [expr {[dict get $region_cells $name] + $area}]
         }
     }
-    if {[llength $densest]} {
-        lassign $densest x0 y0 cells free
-        puts [format "%-5s %-24s %.1f %% in the 100 um tile at (%.0f, %.0f), cells %.0f um2, free rows %.0f um2" \
-            info densest_tile [expr {100 * $densest_value}] $x0 $y0 $cells $free]
+    set key [list [expr {int(floor(($x - $die_x0) / $tile))}] [expr {int(floor(($y - $die_y0) / $tile))}]]
+    dict set tile_cells $key [expr {([dict exists $tile_cells $key] ? [dict get $tile_cells $key] : 0.0) + $area}]
+}
+foreach {name box} $regions {
+    set free [free_area $box]
+    set cells [dict get $region_cells $name]
+    lassign $box rx0 ry0 rx1 ry1
+    set detail [format "(cells %.0f um2, free rows %.0f um2) in x %.2f to %.2f, y %.2f to %.2f, limit %.0f %%" \
+        $cells $free $rx0 $rx1 $ry0 $ry1 [expr {100 * $region_limit}]]
+    # A region that the macros leave without rows has no density, and fails.
+    if {$free <= 0} {
+        verdict region_$name 0 "no free rows $detail"
+        continue
     }
+    set density [expr {$cells / $free}]
+    verdict region_$name [expr {$density <= $region_limit}] [format "%.1f %% %s" [expr {100 * $density}] $detail]
+}
+set densest {}
+set densest_value -1.0
+dict for {key cells} $tile_cells {
+    lassign $key column row
+    set x0 [expr {$die_x0 + $column * $tile}]
+    set y0 [expr {$die_y0 + $row * $tile}]
+    set free [free_area [list $x0 $y0 [expr {$x0 + $tile}] [expr {$y0 + $tile}]]]
+    if {$free < $tile * $tile / 2} continue
+    if {$cells / $free > $densest_value} {
+        set densest_value [expr {$cells / $free}]
+        set densest [list $x0 $y0 $cells $free]
+    }
+}
+if {[llength $densest]} {
+    lassign $densest x0 y0 cells free
+    puts [format "%-5s %-24s %.1f %% in the 100 um tile at (%.0f, %.0f), cells %.0f um2, free rows %.0f um2" \
+        info densest_tile [expr {100 * $densest_value}] $x0 $y0 $cells $free]
 }
 
 # Pins
@@ -497,6 +482,10 @@ foreach bterm [$block getBTerms] {
     if {$name in {core_clk axi_clk} && $y - $core_y0 > $clock_corner} {
         lappend wrong [format "%s %.0f um above the south-west corner" $name [expr {$y - $core_y0}]]
     }
+    # The AXI4-Lite port lies above the clock corner, which stays the clock root's.
+    if {[string match cfg_* $name] && $y < $core_y0 + $clock_corner} {
+        lappend wrong [format "%s at y %.2f um, in the clock corner" $name $y]
+    }
     if {$planned eq "south" && $x > ($die_x0 + $die_x1) / 2} {
         lappend wrong "$name in the east half"
     }
@@ -511,81 +500,73 @@ foreach reset {core_rst_n axi_rst_n} {
 verdict pins [expr {![llength $wrong]}] "$signal_pins signal pins [join [lrange $wrong 0 5] {; }]"
 
 # Pin order and detail port
-# The compact outline keeps each edge's pin order from its table, counted from
-# the south or west end, and the detail port sits in the gap between the
-# overlap macro and bank 1, beside the output stage.
-if {$outline eq "compact"} {
-    set table_file [file join $project_root flow $pin_table]
-    set problems {}
-    set by_edge [dict create]
-    set table_pins {}
-    if {[catch {open $table_file} channel]} {
-        lappend problems "no pin table: $channel"
-    } else {
-        foreach line [split [read $channel] \n] {
-            if {[string match #* $line] || [string trim $line] eq ""} continue
-            lassign $line port edge - order
-            lappend table_pins $port
-            set bterm [$block findBTerm $port]
-            if {$bterm eq "NULL"} {
-                lappend problems "$port of the table not in the layout"
-                continue
-            }
-            if {[pin_edge $bterm] ne $edge} {
-                lappend problems "$port on '[pin_edge $bterm]', table '$edge'"
-                continue
-            }
-            lassign [pin_center $bterm] x y
-            dict lappend by_edge $edge [list $order $port [expr {$edge in {west east} ? $y : $x}]]
+# Each edge keeps its pin order from the table, counted from the south or west
+# end, and the detail port sits on the east edge beside the output stage,
+# between the overlap macro's pin edge and the slices under bank 1.
+set table_file [file join $project_root flow $pin_table]
+set problems {}
+set by_edge [dict create]
+set table_pins {}
+if {[catch {open $table_file} channel]} {
+    lappend problems "no pin table: $channel"
+} else {
+    foreach line [split [read $channel] \n] {
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        lassign $line port edge - order
+        lappend table_pins $port
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL"} {
+            lappend problems "$port of the table not in the layout"
+            continue
         }
-        close $channel
-    }
-    foreach bterm [$block getBTerms] {
-        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
-        if {[$bterm getName] ni $table_pins} {
-            lappend problems "[$bterm getName] not in the table"
+        if {[pin_edge $bterm] ne $edge} {
+            lappend problems "$port on '[pin_edge $bterm]', table '$edge'"
+            continue
         }
+        lassign [pin_center $bterm] x y
+        dict lappend by_edge $edge [list $order $port [expr {$edge in {west east} ? $y : $x}]]
     }
-    set ordered 0
-    dict for {edge pins} $by_edge {
-        set previous {}
-        foreach pin [lsort -integer -index 0 $pins] {
-            lassign $pin order port along
-            if {[llength $previous] && $along <= [lindex $previous 2]} {
-                lappend problems [format "%s (order %d) at %.2f um, not past %s (order %d) at %.2f um on the %s edge" \
-                    $port $order $along [lindex $previous 1] [lindex $previous 0] [lindex $previous 2] $edge]
-            } else {
-                incr ordered
-            }
-            set previous $pin
-        }
-    }
-    verdict pin_order [expr {![llength $problems]}] \
-        "$ordered pins in the order of [file tail $table_file] [join [lrange $problems 0 5] {; }]"
-
-    set problems {}
-    set detail_pins 0
-    if {[catch {
-        set gap_y0 [lindex [box_um [[find_macro u_overlap_ram] getBBox]] 3]
-        set gap_y1 [lindex [box_um [[find_macro u_bank1_ram] getBBox]] 1]
-    } message]} {
-        lappend problems "no gap: $message"
-        set gap_y0 0.0
-        set gap_y1 0.0
-    }
-    foreach bterm [$block getBTerms] {
-        set name [$bterm getName]
-        if {![string match det_* $name]} continue
-        incr detail_pins
-        lassign [box_um [$bterm getBBox]] - y0 - y1
-        if {[pin_edge $bterm] ne "east" || $y0 < $gap_y0 - 0.001 || $y1 > $gap_y1 + 0.001} {
-            lappend problems [format "%s on '%s' at y %.2f to %.2f" $name [pin_edge $bterm] $y0 $y1]
-        }
-    }
-    verdict detail_pins [expr {$detail_pins > 0 && ![llength $problems]}] \
-        [format "%d det_* pins on the east edge between the overlap macro and bank 1, y %.2f to %.2f %s" \
-            $detail_pins $gap_y0 $gap_y1 [join [lrange $problems 0 5] {; }]]
+    close $channel
 }
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] ni $table_pins} {
+        lappend problems "[$bterm getName] not in the table"
+    }
+}
+set ordered 0
+dict for {edge pins} $by_edge {
+    set previous {}
+    foreach pin [lsort -integer -index 0 $pins] {
+        lassign $pin order port along
+        if {[llength $previous] && $along <= [lindex $previous 2]} {
+            lappend problems [format "%s (order %d) at %.2f um, not past %s (order %d) at %.2f um on the %s edge" \
+                $port $order $along [lindex $previous 1] [lindex $previous 0] [lindex $previous 2] $edge]
+        } else {
+            incr ordered
+        }
+        set previous $pin
+    }
+}
+verdict pin_order [expr {![llength $problems]}] \
+    "$ordered pins in the order of [file tail $table_file] [join [lrange $problems 0 5] {; }]"
+
+set problems {}
+set detail_pins 0
+set gap_y0 [expr {$core_y0 + $overlap_height}]
+set gap_y1 $slices_y0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match det_* $name]} continue
+    incr detail_pins
+    lassign [box_um [$bterm getBBox]] - y0 - y1
+    if {[pin_edge $bterm] ne "east" || $y0 < $gap_y0 - 0.001 || $y1 > $gap_y1 + 0.001} {
+        lappend problems [format "%s on '%s' at y %.2f to %.2f" $name [pin_edge $bterm] $y0 $y1]
+    }
+}
+verdict detail_pins [expr {$detail_pins > 0 && ![llength $problems]}] \
+    [format "%d det_* pins on the east edge between the overlap macro and the slices, y %.2f to %.2f %s" \
+        $detail_pins $gap_y0 $gap_y1 [join [lrange $problems 0 5] {; }]]
 
 # Layers
 # Signals stay on Metal1 to Metal5, supply pins are on TopMetal1, and TopMetal2

@@ -24,8 +24,6 @@ set macro_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 set macros {
     u_regress.u_bank0_ram.u_macro
     u_regress.u_bank1_ram.u_macro
-    u_regress.u_bank2_ram.u_macro
-    u_regress.u_bank3_ram.u_macro
     u_overlap.u_overlap_ram.u_macro
 }
 
