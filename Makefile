@@ -766,23 +766,24 @@ hold-classes-bad: $(BUILD)/floorplan.odb $(BUILD)/final.spef
 		status=$$?; grep -E 'hold classes:' $(HOLD_BAD)/hold_classes.log; \
 		test $$status -ne 0 && grep -q 'hold classes: no hold-fix cell in' $(HOLD_BAD)/hold_classes.log
 
-# Two-cycle reads of the 1024x64 and 1024x32 wrappers on the kit's models: a read at
+# Two-cycle reads of the 2048x64 and 1024x32 wrappers on the kit's models: a read at
 # edge n must find A_MEN low at n+1 and load the read-data register at n+2 with the
 # word read, and at no other edge. The timer and the bench cannot see a capture one
 # edge early, since the models change A_DOUT at the edge. The bad target makes
-# copies of the 1024x64 wrapper, one that captures at the first edge, one that lets
+# copies of the 2048x64 wrapper, one that captures at the first edge, one that lets
 # an access through at the edge after a read, and one whose read_first is not reset,
 # and passes only if the check fails on each with the line that the copy expects.
 WRAPPER_TB = checks/sram_two_cycle_tb.sv
 WRAPPER_DIR = $(BUILD)/checks/wrapper
-WRAPPER_RTL = rtl/edisto_sram_1024x64.v rtl/edisto_sram_1024x32.v rtl/edisto_clock_gate.v
+WRAPPER_BANK = rtl/edisto_sram_2048x64.v
+WRAPPER_RTL = $(WRAPPER_BANK) rtl/edisto_sram_1024x32.v rtl/edisto_clock_gate.v
 wrapper_check = $(call sim_run,sram_two_cycle_tb,$(WRAPPER_TB) $(1) $(addprefix -v ,$(MODELS)),,+seed=1) > $(2) 2>&1
 wrapper_edit_first_edge = s/\.enable(read_second)/.enable(read_first)/
 wrapper_edit_unmasked = s/macro_enable = enable & ~read_first;/macro_enable = enable;/
 wrapper_edit_unreset = /read_first <= 1.b0;/d
-wrapper_expect_first_edge = ^FAIL 1024x64 edge [0-9]*: read_data loaded 1 edge after a read
-wrapper_expect_unmasked = ^FAIL 1024x64 edge [0-9]*: A_MEN high 1 edge after a read
-wrapper_expect_unreset = ^FAIL 1024x64 edge [0-9]*: A_MEN 0 for a request with enable 1
+wrapper_expect_first_edge = ^FAIL 2048x64 edge [0-9]*: read_data loaded 1 edge after a read
+wrapper_expect_unmasked = ^FAIL 2048x64 edge [0-9]*: A_MEN high 1 edge after a read
+wrapper_expect_unreset = ^FAIL 2048x64 edge [0-9]*: A_MEN 0 for a request with enable 1
 
 .PHONY: wrapper-check wrapper-check-bad
 
@@ -796,9 +797,9 @@ wrapper-check-bad: wrapper-check-bad-first_edge wrapper-check-bad-unmasked wrapp
 
 wrapper-check-bad-%: $(WRAPPER_TB) $(WRAPPER_RTL)
 	@mkdir -p $(WRAPPER_DIR)/$*
-	sed -e '$(wrapper_edit_$*)' rtl/edisto_sram_1024x64.v > $(WRAPPER_DIR)/$*/edisto_sram_1024x64.v
-	! cmp -s rtl/edisto_sram_1024x64.v $(WRAPPER_DIR)/$*/edisto_sram_1024x64.v
-	$(call wrapper_check,$(WRAPPER_DIR)/$*/edisto_sram_1024x64.v $(filter-out %_1024x64.v,$(WRAPPER_RTL)),$(WRAPPER_DIR)/$*/check.log); \
+	sed -e '$(wrapper_edit_$*)' $(WRAPPER_BANK) > $(WRAPPER_DIR)/$*/$(notdir $(WRAPPER_BANK))
+	! cmp -s $(WRAPPER_BANK) $(WRAPPER_DIR)/$*/$(notdir $(WRAPPER_BANK))
+	$(call wrapper_check,$(WRAPPER_DIR)/$*/$(notdir $(WRAPPER_BANK)) $(filter-out $(WRAPPER_BANK),$(WRAPPER_RTL)),$(WRAPPER_DIR)/$*/check.log); \
 		grep -E '^(FAIL|WRAPPER)' $(WRAPPER_DIR)/$*/check.log | head -3; \
 		grep -q '^WRAPPER CHECK FAIL' $(WRAPPER_DIR)/$*/check.log && grep -q '$(wrapper_expect_$*)' $(WRAPPER_DIR)/$*/check.log
 

@@ -1,17 +1,18 @@
-// Two-cycle reads of the 1024x64 and 1024x32 SRAM wrappers, on the kit's macro models
+// Two-cycle reads of the 2048x64 and 1024x32 SRAM wrappers, on the kit's macro models
 `timescale 1ns / 1ps
 
 module sram_two_cycle_tb;
 
     localparam real PERIOD = 8.0;
-    localparam int  WORDS = 1024;
     localparam int  RANDOM_CYCLES = 20000;
     localparam int  REPORT_LIMIT = 10;
 
     // Each wrapper must pass at least this much of the check, so that a run that
-    // stalls or skips a phase cannot pass.
-    localparam int MIN_READS = 4000;
-    localparam int MIN_HOLDS = 4000;
+    // stalls or skips a phase cannot pass. The read-back after the fill reads every
+    // word once and the other phases add some 7,000 reads, so a wrapper needs its
+    // word count plus 6,400 reads and held edges, and every word captured at least
+    // once. The margin is smaller than the read-back of the 1024-word macro.
+    localparam int OTHER_READS = 6400;
     localparam int MIN_GUARDS = 16;
 
     logic clk = 1'b0;
@@ -35,22 +36,26 @@ module sram_two_cycle_tb;
     generate
         for (w = 0; w < 2; w = w + 1) begin : g_wrapper
             localparam int    WIDTH = (w == 0) ? 64 : 32;
-            localparam string NAME = (w == 0) ? "1024x64" : "1024x32";
+            localparam int    WORDS = (w == 0) ? 2048 : 1024;
+            localparam int    ADDRESS_BITS = $clog2(WORDS);
+            localparam string NAME = (w == 0) ? "2048x64" : "1024x32";
+            localparam int    MIN_READS = WORDS + OTHER_READS;
+            localparam int    MIN_HOLDS = WORDS + OTHER_READS;
 
-            logic             rst_n = 1'b1;
-            logic             enable = 1'b0;
-            logic             write = 1'b0;
-            logic [9:0]       address = 10'd0;
-            logic [WIDTH-1:0] write_data = '0;
-            logic [WIDTH-1:0] bit_mask = '0;
-            wire  [WIDTH-1:0] read_data;
-            wire              macro_enable;
-            wire              macro_write;
-            wire  [9:0]       macro_address;
-            bit               guard = 1'b0;
+            logic                    rst_n = 1'b1;
+            logic                    enable = 1'b0;
+            logic                    write = 1'b0;
+            logic [ADDRESS_BITS-1:0] address = '0;
+            logic [WIDTH-1:0]        write_data = '0;
+            logic [WIDTH-1:0]        bit_mask = '0;
+            wire  [WIDTH-1:0]        read_data;
+            wire                     macro_enable;
+            wire                     macro_write;
+            wire  [ADDRESS_BITS-1:0] macro_address;
+            bit                      guard = 1'b0;
 
             if (WIDTH == 64) begin : g_sram
-                edisto_sram_1024x64 u_wrapper (
+                edisto_sram_2048x64 u_wrapper (
                     .clk(clk),
                     .rst_n(rst_n),
                     .scan_en(1'b0),
@@ -92,15 +97,27 @@ module sram_two_cycle_tb;
             // Reference
             // read_at[0] is a read taken by the macro at the last edge, read_at[1]
             // one at the edge before, and read_at[2] one two edges before.
-            logic [WIDTH-1:0] memory [WORDS];
-            logic [WIDTH-1:0] word_at [3];
-            bit               read_at [3];
-            logic [WIDTH-1:0] held = '0;
-            longint           edge_count = 0;
-            int               reads_checked = 0;
-            int               holds_checked = 0;
-            int               guards_checked = 0;
-            int               reported = 0;
+            logic [WIDTH-1:0]        memory [WORDS];
+            logic [WIDTH-1:0]        word_at [3];
+            logic [ADDRESS_BITS-1:0] address_at [3];
+            bit                      read_at [3];
+            bit                      read_back [WORDS];
+            logic [WIDTH-1:0]        held = '0;
+            longint                  edge_count = 0;
+            int                      reads_checked = 0;
+            int                      holds_checked = 0;
+            int                      guards_checked = 0;
+            int                      reported = 0;
+
+            function automatic int words_read_back();
+                int count;
+
+                count = 0;
+                for (int word = 0; word < WORDS; word++) begin
+                    count += read_back[word];
+                end
+                return count;
+            endfunction
 
             function automatic void fail(input string message);
                 errors++;
@@ -124,6 +141,7 @@ module sram_two_cycle_tb;
                                        read_data, word_at[2]));
                     end
                     held = word_at[2];
+                    read_back[address_at[2]] = 1'b1;
                     reads_checked++;
                 end else if (read_data !== held) begin
                     if (read_at[0] || read_at[1]) begin
@@ -160,10 +178,13 @@ module sram_two_cycle_tb;
 
                 read_at[2] = read_at[1];
                 word_at[2] = word_at[1];
+                address_at[2] = address_at[1];
                 read_at[1] = read_at[0];
                 word_at[1] = word_at[0];
+                address_at[1] = address_at[0];
                 read_at[0] = access && !write;
                 word_at[0] = memory[address];
+                address_at[0] = address;
                 if (access && write) begin
                     memory[address] = (memory[address] & ~bit_mask) | (write_data & bit_mask);
                 end
@@ -195,33 +216,34 @@ module sram_two_cycle_tb;
             int state;
 
             task automatic request(input bit request_enable, input bit request_write,
-                                   input logic [9:0] request_address, input logic [WIDTH-1:0] mask);
+                                   input logic [ADDRESS_BITS-1:0] request_address,
+                                   input logic [WIDTH-1:0] mask);
                 @(negedge clk);
                 serial++;
                 enable = request_enable;
                 write = request_write;
                 address = request_address;
-                write_data = {WIDTH / 32 {{request_address, serial[21:0]}}} ^ {WIDTH / 16 {16'h5a3c}};
+                write_data = {WIDTH / 32 {{request_address, serial[31-ADDRESS_BITS:0]}}} ^ {WIDTH / 16 {16'h5a3c}};
                 bit_mask = mask;
                 last_read = request_enable && !request_write;
             endtask
 
             task automatic idle();
-                request(1'b0, 1'b0, 10'd0, '0);
+                request(1'b0, 1'b0, '0, '0);
             endtask
 
             // A read, then no request at the edge after it, as the plan allows
-            task automatic read(input logic [9:0] word);
+            task automatic read(input logic [ADDRESS_BITS-1:0] word);
                 request(1'b1, 1'b0, word, '0);
                 idle();
             endtask
 
-            task automatic write_word(input logic [9:0] word, input logic [WIDTH-1:0] mask);
+            task automatic write_word(input logic [ADDRESS_BITS-1:0] word, input logic [WIDTH-1:0] mask);
                 request(1'b1, 1'b1, word, mask);
             endtask
 
-            function automatic logic [9:0] random_word();
-                return 10'($unsigned($random(state)) % WORDS);
+            function automatic logic [ADDRESS_BITS-1:0] random_word();
+                return ADDRESS_BITS'($unsigned($random(state)) % WORDS);
             endfunction
 
             function automatic logic [WIDTH-1:0] random_mask();
@@ -247,60 +269,60 @@ module sram_two_cycle_tb;
 
                 // fill
                 for (int word = 0; word < WORDS; word++) begin
-                    write_word(word[9:0], '1);
+                    write_word(word[ADDRESS_BITS-1:0], '1);
                 end
 
-                // reads every other cycle, as the regression makes them
-                for (int word = 0; word < 256; word++) begin
-                    read(word[9:0]);
+                // every word read back, a read every other cycle as the regression makes them
+                for (int word = 0; word < WORDS; word++) begin
+                    read(word[ADDRESS_BITS-1:0]);
                 end
 
                 // a write or a read at the capture edge, and a read of the word written
                 for (int word = 256; word < 320; word++) begin
-                    request(1'b1, 1'b0, word[9:0], '0);
+                    request(1'b1, 1'b0, word[ADDRESS_BITS-1:0], '0);
                     idle();
                     if (word % 2) begin
-                        write_word(word[9:0], random_mask());
+                        write_word(word[ADDRESS_BITS-1:0], random_mask());
                     end else begin
-                        read(word[9:0] + 10'd1);
+                        read(word[ADDRESS_BITS-1:0] + 1'b1);
                     end
-                    read(word[9:0]);
+                    read(word[ADDRESS_BITS-1:0]);
                 end
 
                 // a write just before a read, longer gaps, and a write burst
                 for (int word = 320; word < 384; word++) begin
-                    write_word(word[9:0], random_mask());
-                    read(word[9:0]);
+                    write_word(word[ADDRESS_BITS-1:0], random_mask());
+                    read(word[ADDRESS_BITS-1:0]);
                     repeat (word % 4) begin
                         idle();
                     end
-                    read(word[9:0] - 10'd1);
+                    read(word[ADDRESS_BITS-1:0] - 1'b1);
                 end
                 for (int word = 384; word < 448; word++) begin
-                    write_word(word[9:0], random_mask());
+                    write_word(word[ADDRESS_BITS-1:0], random_mask());
                 end
 
                 // a reset between a read and its capture
-                request(1'b1, 1'b0, 10'd12, '0);
+                request(1'b1, 1'b0, 12, '0);
                 @(negedge clk);
                 enable = 1'b0;
                 rst_n = 1'b0;
                 idle();
                 @(negedge clk);
                 rst_n = 1'b1;
-                read(10'd13);
+                read(13);
 
                 // A reset pulse that no clock edge sees, as a tester can give in test
                 // mode. The read before it is void, so a request at the next edge is
                 // taken.
                 idle();
-                request(1'b1, 1'b0, 10'd14, '0);
+                request(1'b1, 1'b0, 14, '0);
                 @(posedge clk);
                 #(PERIOD / 8);
                 rst_n = 1'b0;
                 #(PERIOD / 8);
                 rst_n = 1'b1;
-                read(10'd15);
+                read(15);
 
                 // random requests, none in the cycle after a read
                 for (int cycle = 0; cycle < RANDOM_CYCLES; cycle++) begin
@@ -323,11 +345,11 @@ module sram_two_cycle_tb;
                 // still capture the first read's word.
                 guard = 1'b1;
                 for (int word = 500; word < 500 + MIN_GUARDS; word++) begin
-                    request(1'b1, 1'b0, word[9:0], '0);
-                    request(1'b1, word % 2 == 1, word[9:0] + 10'd1, '1);
+                    request(1'b1, 1'b0, word[ADDRESS_BITS-1:0], '0);
+                    request(1'b1, word % 2 == 1, word[ADDRESS_BITS-1:0] + 1'b1, '1);
                     idle();
                     idle();
-                    read(word[9:0] + 10'd1);
+                    read(word[ADDRESS_BITS-1:0] + 1'b1);
                 end
                 idle();
                 guard = 1'b0;
@@ -341,21 +363,26 @@ module sram_two_cycle_tb;
     endgenerate
 
     // Verdict
-    initial begin
-        wait (done[0] && done[1]);
-        $display("WRAPPER %s: %0d reads captured at the second edge, %0d first edges held, %0d requests refused in the cycle after a read",
-                 g_wrapper[0].NAME, g_wrapper[0].reads_checked, g_wrapper[0].holds_checked,
-                 g_wrapper[0].guards_checked);
-        $display("WRAPPER %s: %0d reads captured at the second edge, %0d first edges held, %0d requests refused in the cycle after a read",
-                 g_wrapper[1].NAME, g_wrapper[1].reads_checked, g_wrapper[1].holds_checked,
-                 g_wrapper[1].guards_checked);
-        if (g_wrapper[0].reads_checked < MIN_READS || g_wrapper[1].reads_checked < MIN_READS
-                || g_wrapper[0].holds_checked < MIN_HOLDS || g_wrapper[1].holds_checked < MIN_HOLDS
-                || g_wrapper[0].guards_checked < MIN_GUARDS || g_wrapper[1].guards_checked < MIN_GUARDS) begin
-            $display("FAIL the check ran short: at least %0d reads, %0d held edges and %0d refused requests each",
-                     MIN_READS, MIN_HOLDS, MIN_GUARDS);
+    function automatic void verdict(input string name, input int reads, input int holds,
+                                    input int guards, input int words, input int word_count,
+                                    input int min_reads, input int min_holds);
+        $display("WRAPPER %s: %0d reads captured at the second edge, %0d first edges held, %0d requests refused in the cycle after a read, %0d of %0d words read back",
+                 name, reads, holds, guards, words, word_count);
+        if (reads < min_reads || holds < min_holds || guards < MIN_GUARDS || words < word_count) begin
+            $display("FAIL %s the check ran short: at least %0d reads, %0d held edges, %0d refused requests and all %0d words",
+                     name, min_reads, min_holds, MIN_GUARDS, word_count);
             errors++;
         end
+    endfunction
+
+    initial begin
+        wait (done[0] && done[1]);
+        verdict(g_wrapper[0].NAME, g_wrapper[0].reads_checked, g_wrapper[0].holds_checked,
+                g_wrapper[0].guards_checked, g_wrapper[0].words_read_back(), g_wrapper[0].WORDS,
+                g_wrapper[0].MIN_READS, g_wrapper[0].MIN_HOLDS);
+        verdict(g_wrapper[1].NAME, g_wrapper[1].reads_checked, g_wrapper[1].holds_checked,
+                g_wrapper[1].guards_checked, g_wrapper[1].words_read_back(), g_wrapper[1].WORDS,
+                g_wrapper[1].MIN_READS, g_wrapper[1].MIN_HOLDS);
         if (errors == 0) begin
             $display("WRAPPER CHECK PASS");
         end else begin
