@@ -109,22 +109,19 @@ module edisto_sr_tb_probes;
                         tb.dut.u_regress.u_bank0_ram.u_macro.A_WEN);
             check_macro("u_bank1_ram", tb.dut.u_regress.u_bank1_ram.u_macro.A_MEN,
                         tb.dut.u_regress.u_bank1_ram.u_macro.A_WEN);
-            check_macro("u_bank2_ram", tb.dut.u_regress.u_bank2_ram.u_macro.A_MEN,
-                        tb.dut.u_regress.u_bank2_ram.u_macro.A_WEN);
-            check_macro("u_bank3_ram", tb.dut.u_regress.u_bank3_ram.u_macro.A_MEN,
-                        tb.dut.u_regress.u_bank3_ram.u_macro.A_WEN);
             check_macro("u_overlap_ram", tb.dut.u_overlap.u_overlap_ram.u_macro.A_MEN,
                         tb.dut.u_overlap.u_overlap_ram.u_macro.A_WEN);
         end
     end
 
     // Coefficient banks in step
-    // Outside table mode the four banks are only read, all four together and
-    // at the same word, since bank c holds column c of each patch row.
+    // Outside table mode the two banks are only read, both together and at the
+    // same word, since bank b holds columns 2b and 2b + 1 of each patch row at
+    // the same words (8a + 2r + c mod 2).
     function automatic void check_bank(input string name, input logic enable, input logic write,
-                                       input logic [9:0] address);
-        logic       first_enable;
-        logic [9:0] first_address;
+                                       input logic [10:0] address);
+        logic        first_enable;
+        logic [10:0] first_address;
 
         first_enable = tb.dut.u_regress.u_bank0_ram.u_macro.A_MEN;
         first_address = tb.dut.u_regress.u_bank0_ram.u_macro.A_ADDR;
@@ -144,20 +141,15 @@ module edisto_sr_tb_probes;
             check_bank("u_bank1_ram", tb.dut.u_regress.u_bank1_ram.u_macro.A_MEN,
                        tb.dut.u_regress.u_bank1_ram.u_macro.A_WEN,
                        tb.dut.u_regress.u_bank1_ram.u_macro.A_ADDR);
-            check_bank("u_bank2_ram", tb.dut.u_regress.u_bank2_ram.u_macro.A_MEN,
-                       tb.dut.u_regress.u_bank2_ram.u_macro.A_WEN,
-                       tb.dut.u_regress.u_bank2_ram.u_macro.A_ADDR);
-            check_bank("u_bank3_ram", tb.dut.u_regress.u_bank3_ram.u_macro.A_MEN,
-                       tb.dut.u_regress.u_bank3_ram.u_macro.A_WEN,
-                       tb.dut.u_regress.u_bank3_ram.u_macro.A_ADDR);
         end
     end
 
     // Read-data registers of the SRAM wrappers
     // A wrapper's register may load only at the edge after a read of its macro,
-    // so after a reset it holds 0 until the first read comes back. The five
-    // 1024-word macros read over two cycles instead: their register may load
-    // only at the second edge after a read, with A_MEN low at the edge between.
+    // so after a reset it holds 0 until the first read comes back. The two
+    // coefficient banks and the overlap macro read over two cycles instead: their
+    // register may load only at the second edge after a read, with A_MEN low at
+    // the edge between.
     // The kit's model changes A_DOUT at the clock edge, so a capture one edge
     // early still gets the right word in simulation, and only this check sees
     // it. The read is taken from the macro's pins at its clock edge, and the
@@ -248,12 +240,6 @@ module edisto_sr_tb_probes;
         note_two_cycle_edge("u_bank1_ram", tb.dut.u_regress.u_bank1_ram.rst_n,
                             tb.dut.u_regress.u_bank1_ram.u_macro.A_MEN,
                             tb.dut.u_regress.u_bank1_ram.u_macro.A_WEN);
-        note_two_cycle_edge("u_bank2_ram", tb.dut.u_regress.u_bank2_ram.rst_n,
-                            tb.dut.u_regress.u_bank2_ram.u_macro.A_MEN,
-                            tb.dut.u_regress.u_bank2_ram.u_macro.A_WEN);
-        note_two_cycle_edge("u_bank3_ram", tb.dut.u_regress.u_bank3_ram.rst_n,
-                            tb.dut.u_regress.u_bank3_ram.u_macro.A_MEN,
-                            tb.dut.u_regress.u_bank3_ram.u_macro.A_WEN);
     end
 
     always @(negedge tb.dut.u_regress.u_bank0_ram.clk) begin
@@ -261,10 +247,6 @@ module edisto_sr_tb_probes;
                         tb.dut.u_regress.u_bank0_ram.read_data);
         check_read_data("u_bank1_ram", tb.dut.u_regress.u_bank1_ram.rst_n,
                         tb.dut.u_regress.u_bank1_ram.read_data);
-        check_read_data("u_bank2_ram", tb.dut.u_regress.u_bank2_ram.rst_n,
-                        tb.dut.u_regress.u_bank2_ram.read_data);
-        check_read_data("u_bank3_ram", tb.dut.u_regress.u_bank3_ram.rst_n,
-                        tb.dut.u_regress.u_bank3_ram.read_data);
     end
 
     always @(posedge tb.dut.u_overlap.u_overlap_ram.clk) begin
