@@ -144,6 +144,45 @@ module edisto_sr_tb_probes;
         end
     end
 
+    // Staging register and patch buffer of the regression
+    // The staging register may load only with a row's first read (sample_half
+    // low), and a patch buffer entry only with the second read of its own lane
+    // and row. A load at any other edge is written over before the overlap-add
+    // can take the patch, so the ports never show it and only the power does.
+    // The entries are those of the default four lanes, and a build with another
+    // LANES stops at once rather than leave entries unchecked.
+    localparam int REGRESS_ENTRIES = 16;
+
+    initial begin
+        if (tb.dut.u_regress.LANES * 4 != REGRESS_ENTRIES) begin
+            tb.stop_run($sformatf("the probes check %0d patch entries, the regression has %0d",
+                                  REGRESS_ENTRIES, tb.dut.u_regress.LANES * 4));
+        end
+    end
+
+    always @(posedge tb.dut.u_regress.stage_clk) begin
+        if (tb.dut.u_regress.rst_n === 1'b1 && tb.dut.scan_en !== 1'b1
+                && !(tb.dut.u_regress.sample_valid === 1'b1 && tb.dut.u_regress.sample_half === 1'b0)) begin
+            tb.fail($sformatf("u_regress staging register loaded without a first read (sample_valid %b, sample_half %b, %s)",
+                              tb.dut.u_regress.sample_valid, tb.dut.u_regress.sample_half,
+                              tb.probe_context));
+        end
+    end
+
+    for (genvar entry = 0; entry < REGRESS_ENTRIES; entry++) begin : g_patch_entry
+        always @(posedge tb.dut.u_regress.patch_entry[entry].entry_clk) begin
+            if (tb.dut.u_regress.rst_n === 1'b1 && tb.dut.scan_en !== 1'b1
+                    && !(tb.dut.u_regress.sample_valid === 1'b1 && tb.dut.u_regress.sample_half === 1'b1
+                         && tb.dut.u_regress.sample_lane === 3'(entry / 4)
+                         && tb.dut.u_regress.sample_row === 2'(entry % 4))) begin
+                tb.fail($sformatf("u_regress patch entry of lane %0d row %0d loaded at sample_valid %b, half %b, lane %0d, row %0d (%s)",
+                                  entry / 4, entry % 4, tb.dut.u_regress.sample_valid,
+                                  tb.dut.u_regress.sample_half, tb.dut.u_regress.sample_lane,
+                                  tb.dut.u_regress.sample_row, tb.probe_context));
+            end
+        end
+    end
+
     // Read-data registers of the SRAM wrappers
     // A wrapper's register may load only at the edge after a read of its macro,
     // so after a reset it holds 0 until the first read comes back. The two
