@@ -572,7 +572,7 @@ early: $(BUILD)/place.def
 
 # The whole sign-off, once every stage to GDS, the hand-off views and the
 # project's own checks of the routed design have passed
-signoff: gds views handoff reset-check eqcheck eqcheck-route clock-report macro-paths layout-check \
+signoff: gds views handoff reset-check eqcheck eqcheck-route clock-report macro-paths two-cycle-paths layout-check \
 		power-ratios trace-compare spare-dont-touch spare-list
 	$(MAKE) --no-print-directory scan-flush reset-xsim CHECK_NETLIST=$(BUILD)/final.v
 	signoff run signoff/$(LEVEL).toml
@@ -826,4 +826,4 @@ sim-rate65-bad:
 		! grep -q '^BENCH PASS' $(BUILD)/sim/rate65_bad.log \
 		&& grep -q 'waited [0-9]* cycles for pix_tready' $(BUILD)/sim/rate65_bad.log
 
-CI_STEPS += sim-rate65 sim-rate65-bad pin-order pin-order-bad
+CI_STEPS += sim-rate65 sim-rate65-bad pin-order pin-order-bad two-cycle-paths two-cycle-paths-bad
