@@ -179,14 +179,16 @@ switch $fault {
     }
     bank_west {
         # A two-bank plan that loads and breaks one target: bank 0 one channel
-        # west of its place, still a channel clear of bank 1 and inside the core.
+        # west of its place, rounded up to whole sites, still a channel clear of
+        # bank 1 and inside the core.
         set bank [find_macro u_bank0_ram]
-        set shift [expr {round($macro_channel * [$block getDbUnitsPerMicron])}]
+        set sites [expr {int(ceil($macro_channel / $site_width - 1e-6))}]
+        set shift [expr {round($sites * $site_width * [$block getDbUnitsPerMicron])}]
         $bank setPlacementStatus PLACED
         lassign [$bank getLocation] x y
         $bank setLocation [expr {$x - $shift}] $y
         $bank setPlacementStatus FIRM
-        puts [format "bad layout: %s moved %.2f um west" [$bank getName] $macro_channel]
+        puts [format "bad layout: %s moved %.2f um west" [$bank getName] [expr {$sites * $site_width}]]
     }
     overlap_r0 {
         # The overlap macro unmirrored in its corner, pins on the core's south edge.

@@ -203,7 +203,7 @@ switch -- $outline {
 
         # Banks R0 along the north edge, flush with the east edge and a channel
         # apart; the overlap macro MX in the south-east corner, pins north; the
-        # projection MX a slice depth under the bank row at the west edge; the
+        # projection MX a slice depth under the bank row, a channel off the west edge; the
         # dictionary MX south_depth above the south edge, centred on the strips;
         # the line buffer in the north-west corner.
         set macro_plan {
@@ -212,7 +212,7 @@ switch -- $outline {
                 y1 {$core_y1} 0.01 {the north edge}
             }
             u_proj_ram MX {
-                x0 {$core_x0} 0.01 {the west edge}
+                x0 {$core_x0 + $macro_channel} 0.01 {a channel off the west edge}
                 y1 {$slices_y0} 0.01 {slice_depth under the bank row}
             }
             u_dict_ram MX {

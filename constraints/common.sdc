@@ -18,9 +18,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks axi_clk]
 # capture register only at the second edge, so the data pins get two periods for
 # setup and keep their hold check at the launching edge. The wrapper's assertion
 # and the wrapper check (make wrapper-check) hold the engines to that schedule.
-# Both macro kinds are named, since one pattern for both would also match
-# nothing of one kind without a warning; checks/macro_paths.tcl lists every
-# capture register under the two-cycle path.
+# Both macro kinds are named exactly. A name pattern that misses one kind
+# gives no warning: the 1024x* pattern of the four-bank releases matches the
+# overlap macro and leaves the 2048x64 banks at one cycle.
+# checks/two_cycle_paths.tcl lists every capture register under the two-cycle
+# path on the placed database.
 set two_cycle_macros [concat \
     [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_2048x64_c2_bm_bist"] \
     [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_1024x32_c2_bm_bist"]]

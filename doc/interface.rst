@@ -401,8 +401,8 @@ Tables
      - Dictionary, 256 words
      - address bits 10 to 3
    * - 0x8000 to 0xFFFF
-     - Regression banks, bank = address bits 14 to 13
-     - address bits 12 to 3
+     - Regression coefficients, patch column = address bits 14 to 13
+     - address bits 12 to 3 (4 x anchor + patch row)
 
 Each 64-bit table word is reached as two 32-bit halves. Address bit 2 selects the upper
 half (bits 63 to 32). A write changes only the bytes whose strobes are set, through the
@@ -411,7 +411,9 @@ SRAM bit mask. A read returns the half as stored. Table accesses are allowed onl
 SLVERR, reads 0 and changes nothing. Because every access waits for the previous one's
 response, software that clears ENABLE and then polls BUSY until 0 can load tables. A
 table read waits five ``core_clk`` cycles inside the block for the SRAM word, one more
-than in release 1.4, because the coefficient banks now read over two cycles.
+than in release 1.4, because the coefficient banks now read over two cycles. Release 3.0
+keeps this map: inside the block the column and word select one of two coefficient
+banks and its word, which software never sees.
 
 Where requests meet
 -------------------

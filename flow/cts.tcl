@@ -34,7 +34,7 @@ set trunk_end_y [expr {$sum_y / $lane_registers / $dbu}]
 
 # Trunk path
 # From the core_clk pin the trunk runs north on Metal4 along the west edge,
-# inside the clock corner, and then east on Metal5 to its end. Buffers stand at equal
+# through the channel west of the projection, and then east on Metal5 to its end. Buffers stand at equal
 # steps of at most trunk_step along it, the first at the pin.
 set trunk_step 600.0
 set trunk_inset 20.0

@@ -37,10 +37,13 @@ if {$overlap_room < 2 * $closed_gap} {
 }
 
 # Projection
-# In the band's west part, flush with the west edge, mirrored so that its pins
-# face north toward the feature logic in the west column, slice_depth under the
-# bank row so that slice 0 keeps its depth over the part under bank 0.
-set projection_x $core_x0
+# In the band's west part, mirrored so that its pins face north toward the
+# feature logic in the west column, slice_depth under the bank row so that
+# slice 0 keeps its depth over the part under bank 0. It stands a channel off
+# the west edge: flush with it, the wires between the west column and the
+# search strips, the clock trunk among them, ran through the die margin beside
+# its west end (169 tracks over on 20 gcell edges, run t01).
+set projection_x [expr {$core_x0 + $macro_channel}]
 set projection_y [expr {$north_y - $slice_depth - $projection_height}]
 
 # Dictionary
