@@ -12,13 +12,23 @@ that each output pixel is the sum of four patches. Flat patches skip the search 
 the regression and contribute zero. Software can limit the detail with the register
 ``DETAIL_LIMIT``, and every output sample is then clamped to that limit.
 
-The block is one hard macro, ``edisto_sr``, laid out flat on IHP SG13G2. Synthesis
-gives 37,754 cells, eight of them single-port SRAMs (run s08), and the block runs at
+The block is one hard macro, ``edisto_sr``, laid out flat on IHP SG13G2. It runs at
 125 MHz (``core_clk`` 8.0 ns) at the slow corner (1.08 V, 125 C), fast enough for 25
-frames/s. This is release 2.1, which is release 2.0's design laid out again in a
-smaller outline (Floorplan). Release 1.4, the same function at 106 MHz, rebuilds from
-commit 9028567. The port-level behaviour, the register map and every case where two
-requests meet are given in Edisto-SR interface (``doc/interface.rst``).
+frames/s. This is release 3.0, built at the level ``edisto_sr_125_two_bank``. It keeps
+release 2.1's function, clocks, ports and register map, and stores the regression
+coefficients in two 2048x64 SRAM banks instead of four 1024x64 banks. Its first
+synthesis gives 32,070 cells, six of them single-port SRAMs (commit f4a587b), and the
+layout fits a die of 2,998,278 um2 (Floorplan).
+
+The requirements name four 1024x64 banks and eight SRAMs, and release 3.0 departs from
+them on purpose. The two larger banks take 72,518 um2 less than the four smaller ones,
+the regression needs two slices instead of four, and the block fits a die of under
+3,000,000 um2 (Design review, section Review of the revision for release 3.0, finding
+D5). The releases up to 2.1 keep the requirements' memories and rebuild from their own
+commits, release 2.1 from 67b4cab, release 2.0 from 830a493 and release 1.4, the same
+function at 106 MHz, from 9028567. The port-level behaviour, the register map and
+every case where two requests meet are given in Edisto-SR interface
+(``doc/interface.rst``).
 
 Data flow
 ---------
@@ -53,8 +63,8 @@ enabled.
      - A group of up to LANES textured patches against 256 anchors
    * - Regression
      - ``edisto_regress``, ``edisto_regress_slice``
-     - 4 x 1024x64
-     - Eight cycles per textured patch, one patch row every other cycle
+     - 2 x 2048x64
+     - 16 cycles per textured patch, half a patch row every other cycle
    * - Overlap-add
      - ``edisto_overlap``
      - 1024x32
@@ -122,26 +132,67 @@ groups follow each other every 256 cycles.
 At a group's last compare-and-keep, each lane's winning index is copied into a
 register of the regression, because the next group's first compare follows one cycle
 later. The group's feature buffer goes back to the loader only after the regression's
-last product, 41 cycles after the last anchor read at LANES = 4 (about 9 + 8 x LANES).
-The loader then still has about 214 cycles to fill it before the next group starts.
+last product, about 73 cycles after the last anchor read at LANES = 4
+(about 9 + 16 x LANES, 41 in release 2.1). The loader then still has about 183 cycles to
+fill it before the next group starts.
 
 Regression and patch buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The four banks are read in parallel, each holding one column of the 4x4 patch, and
-each bank has its own slice of eight multipliers placed at its pin edge. A bank read
-takes two cycles (Read timing), so the regression asks for a patch row every other
-cycle. A row is asked for only while the address stage is empty, and its tags then pass
-through a macro stage and a data stage, at whose end the wrapper captures the word. The
-lane's features load at that same edge with the lane's first row. A patch thus takes
-eight cycles and a group of four lanes 32.
+The coefficients lie in two 2048x64 banks, each with its own slice of eight multipliers
+placed at its pin edge. Bank b holds patch columns 2b and 2b + 1, and column c of anchor
+a, patch row r, lies in bank c / 2 at word 8a + 2r + (c mod 2). Both banks are read
+together at the same word, so one read gives columns h and 2 + h of a row, and a row
+takes two reads, first h = 0 and then h = 1:
 
-The first bank read follows the group's last anchor read by seven cycles (the plan allows
-eight). The group's 16 row reads are two cycles apart, and the last product and
-``grp_release`` come 41 cycles after the last anchor read (25 in release 1.4, which read
-a row every cycle). Groups still start every 256 cycles. On the workload at 8.0 ns all
-107 intervals between group starts are 256 cycles, and a feature buffer is ready at
-least 182 cycles before its group starts (198 in release 1.4).
+.. list-table::
+   :header-rows: 1
+
+   * - Patch column
+     - Bank
+     - Word
+     - Read of the row
+   * - 0
+     - 0
+     - 8a + 2r
+     - first
+   * - 1
+     - 0
+     - 8a + 2r + 1
+     - second
+   * - 2
+     - 1
+     - 8a + 2r
+     - first
+   * - 3
+     - 1
+     - 8a + 2r + 1
+     - second
+
+For example, row 2 of anchor 5 reads word 44 of both banks for columns 0 and 2, and then
+word 45 for columns 1 and 3.
+
+A bank read takes two cycles (Read timing), so the regression asks for half a row every
+other cycle. A read is asked for only while the address stage is empty, and its tags
+(lane, row and half) then pass through a macro stage and a data stage, at whose end the
+wrapper captures the word. The lane's features load at that same edge with the lane's
+first read. A row thus takes four cycles, a patch 16 and a group of four lanes 64, twice
+as long as in release 2.1.
+
+Each slice multiplies its word by the lane's features and rounds the sum to a 15-bit
+sample. The samples of a row's first read (columns 0 and 2) wait in a 30-bit staging
+register, ``stage_samples``, which loads only with a first read. The second read
+completes the row, and the 60-bit row (column c at bits 15c) enters the patch buffer
+entry of its lane and row, which loads only with a second read. Neither register can be
+seen at the ports when it loads at the wrong read, so the probe bench checks both loads
+(``tb/README.rst``, section Probe bench).
+
+The first bank read still follows the group's last anchor read by seven cycles (the plan
+allows eight). The group's 32 reads are two cycles apart, and the last product and
+``grp_release`` come about 73 cycles after the last anchor read (41 in release 2.1).
+That leaves the loader about 183 of the 256 cycles of a group to fill the returned
+feature buffer, so groups still start every 256 cycles, and the bench reads 64.00 cycles
+a pixel on the workload at 8.0 ns.
 
 The group's patches go into a patch buffer of LANES patches. If the previous group's
 patches are still there, the search holds before its last anchor read, so the
@@ -149,10 +200,15 @@ eight-cycle rule holds under back-pressure too. Both rules are RTL assertions: o
 counts the cycles from the last anchor read to the first matrix read, the other fires
 if a feature buffer is written while the regression holds it.
 
-Table reads of the banks use the same wrappers, so ``edisto_regs`` waits five core
-cycles for the read-data register instead of four. The wait is the same for every
-table, the projection and the dictionary included. With four cycles the ``tables`` run
-read the previous word in 192 places.
+Software still sees the table of release 2.1. The regression table lies at 0x8000 to
+0xFFFF with the patch column in address bits 14 to 13 and the word, 4a + r, in bits 12
+to 3. A table access to column c goes to bank c / 2 at word {word, c mod 2}, and a
+write changes only that bank. A table read returns the bank's word in the places of
+both of its columns, and ``edisto_regs`` picks the column that was asked for. Table
+reads of the banks use the same wrappers, so ``edisto_regs`` waits five core cycles for
+the read-data register instead of four. The wait is the same for every table, the
+projection and the dictionary included. With four cycles the ``tables`` run read the
+previous word in 192 places (release 2.0).
 
 Overlap-add
 ~~~~~~~~~~~
@@ -362,7 +418,8 @@ states its rules once. Rounding is to nearest with ties toward plus infinity:
      - \|c[a]\|. The largest wins, ties to the lower anchor index
    * - Regression coefficient R[a][r][c][k]
      - signed 8
-     - Bank c, word 4a + r, byte k
+     - Regression table column c, word 4a + r, byte k (bank c / 2, word
+       8a + 2r + (c mod 2))
    * - Patch sample S[r][c]
      - signed 15
      - round(sum over k of R[a][r][c][k] f[k], 4)
@@ -500,14 +557,18 @@ neither read nor written.
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - 256 anchors of eight signed 8-bit values
      - Every cycle of a search
-   * - ``u_bank0_ram`` to ``u_bank3_ram``
-     - RM_IHPSG13_1P_1024x64_c2_bm_bist
-     - Regression coefficients, bank c holds patch column c
-     - Four reads per textured patch
+   * - ``u_bank0_ram``, ``u_bank1_ram``
+     - RM_IHPSG13_1P_2048x64_c2_bm_bist
+     - Regression coefficients, bank b holds patch columns 2b and 2b + 1
+     - Eight reads per textured patch
    * - ``u_overlap_ram``
      - RM_IHPSG13_1P_1024x32_c2_bm_bist
      - Partial sums in words 0 to 639, output rows from word 640
      - Six accesses per patch
+
+A 2048x64 bank is 784.48 x 626.70 um (491,633 um2). The two banks take 983,267 um2
+against 1,055,785 um2 for release 2.1's four 1024x64 banks, and the six macros together
+take 1,312,429 um2.
 
 The 384 words from 640 up hold 1,536 detail bytes, which is more than one finished row
 pair (two rows of 640 bytes, 320 words). The projection, dictionary and coefficient
@@ -531,7 +592,11 @@ slew and load):
      - Clock to data, ns
      - Left for the wire at 8.0 ns, ns
      - Read
-   * - 1024x64 (banks 0 to 3), 1024x32 (overlap-add)
+   * - 2048x64 (banks 0 and 1)
+     - 8.88 to 9.29
+     - none (-1.9 to -2.3)
+     - Two cycles
+   * - 1024x32 (overlap-add)
      - 7.25 to 7.58
      - none (-0.3 to -0.6)
      - Two cycles
@@ -544,38 +609,55 @@ slew and load):
      - 1.5 to 1.8
      - One cycle
 
-The five 1024-word macros therefore read over two cycles. A read made at edge n is
-captured at edge n + 2. The wrapper holds ``A_MEN`` low at edge n + 1 whatever its owner
-asks, so the macro is not clocked there and ``A_DOUT`` keeps the word, which it holds
-only until the next access. Two strobe flops follow the read, and the second enables the
-capture register's gate at edge n + 2. The owner must not ask for an access in the cycle
-after a read, and the wrapper carries an assertion on that. Each bank is therefore read
-at most every other cycle, and so is the overlap macro.
+The two banks and the overlap macro therefore read over two cycles. At 16.0 ns a bank
+read leaves about 5.7 ns for the wire to its capture register, and the overlap macro's
+about 7.4 ns. A read made at edge n is captured at edge n + 2. The wrapper holds
+``A_MEN`` low at edge n + 1 whatever its owner asks, so the macro is not clocked there
+and ``A_DOUT`` keeps the word, which it holds only until the next access. Two strobe
+flops follow the read, and the second enables the capture register's gate at edge n + 2.
+The owner must not ask for an access in the cycle after a read, and the wrapper carries
+an assertion on that. Each bank is therefore read at most every other cycle, and so is
+the overlap macro.
 
 The constraints time the data pins of these macros as a multicycle path of two cycles
 for setup, with hold checked at the launching edge as for a one-cycle path
 (``constraints/common.sdc``), so a new access at the capture edge must still not race
-the capture. Neither the timer nor the bench can see a capture made one edge too early.
-The multicycle path times edge n + 2 whatever the gate's enable does, and the kit's
+the capture. The constraints name the two macro kinds exactly,
+RM_IHPSG13_1P_2048x64_c2_bm_bist and RM_IHPSG13_1P_1024x32_c2_bm_bist. Releases 2.0 and
+2.1 selected them by the pattern ``RM_IHPSG13_1P_1024x*``, which no longer matches the
+banks and still matches the overlap macro, so the constraints would read without a
+warning and time the banks in one cycle, about 2 ns short. ``make two-cycle-paths``
+(``checks/two_cycle_paths.tcl``) therefore reads the placed database and requires every
+``A_DOUT`` bit of both banks and the overlap macro to reach its capture register at the
+second edge. In run t01 it finds 64 capture registers on each bank and 32 on the overlap
+macro, with a required time of at least 15.37 ns at 8.0 ns. ``make two-cycle-paths-bad``
+runs it with the 1024-word pattern and passes only if the check fails on bank 0, which
+is then captured at the first edge (7.37 ns required). Both targets are in CI, and
+``make signoff`` runs the first.
+
+Neither the timer nor the bench can see a capture made one edge too early. The
+multicycle path times edge n + 2 whatever the gate's enable does, and the kit's
 simulation model changes ``A_DOUT`` at the clock edge with no delay, so a wrapper that
 captures at n + 1 gets the right word in simulation and would fail only in silicon. The
 two-edge rule is therefore checked on its own:
 
-- ``make wrapper-check`` (``checks/sram_two_cycle_tb.sv``) drives both wrappers on the
-  kit's models through a fill, directed sequences and 20,000 random cycles, and requires
+- ``make wrapper-check`` (``checks/sram_two_cycle_tb.sv``) drives the 2048x64 bank
+  wrapper and the 1024x32 overlap wrapper on the kit's models through a fill, a
+  read-back of every word, directed sequences and 20,000 random cycles, and requires
   ``A_MEN`` low at the edge after each read and a load of the word read at the second
   edge and at no other. ``make wrapper-check-bad`` runs it on three bad copies of the
-  1024x64 wrapper (a capture at the first edge, ``A_MEN`` not masked, ``read_first``
-  not reset) and passes only if each fails with its own message. Both are in CI.
-- The probe bench's read-data check applies the same rule to the five wrappers in every
-  run (``tb/README.rst``, section Probe bench).
+  2048x64 wrapper (a capture at the first edge, ``A_MEN`` not masked, ``read_first`` not
+  reset) and passes only if each fails with its own message. Both are in CI.
+- The probe bench's read-data check applies the same rule to the three two-cycle
+  wrappers in every run (``tb/README.rst``, section Probe bench).
 
 The other three macros keep one-cycle reads, with the capture register at the macro's
 pins. In run s01 at 8.0 ns, after the tree, the dictionary reached its farthest lane
 copy with +0.692 ns, the line buffer its register with +0.787 ns and the projection with
-+1.573 ns. The anchor word thus needs no second register stage. The same run read the
-1024-word macros at one cycle with -0.354 ns at worst, and those were the only failing
-paths (record "Run s01: the folded RTL at 8.0 ns").
++1.573 ns. The anchor word thus needs no second register stage. The same run, on
+release 2.0's four 1024x64 banks, read the 1024-word macros at one cycle with -0.354 ns
+at worst, and those were the only failing paths (record "Run s01: the folded RTL at
+8.0 ns").
 
 Hold into the SRAMs is repaired from the Liberty at both corners against a margin of
 0.1 ns. The data and mask pins need 1.05 ns of hold at the slow corner and the address
@@ -616,8 +698,8 @@ both ports carry the tester's 25 MHz clock in phase.
 The uncertainties, port budgets, scan shift clock and tree limits are those of the
 106 MHz grade. The ``cfg_*`` ports keep their 8.5 ns budget, so after the 0.5 ns of
 uncertainty a ``cfg_*`` input has 7.0 ns inside the block, where it had 9.86 ns at
-106 MHz. The one timing exception of the block is the two-cycle read of the 1024-word
-macros (Read timing).
+106 MHz. The one timing exception of the block is the two-cycle read of the coefficient
+banks and the overlap macro (Read timing).
 
 The modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift`` (both at 1).
 
@@ -676,8 +758,9 @@ edges after the last wake. The unit gates and their enable registers are placed 
 trunk's end. Only the reset synchronizers, the pixel port's register stage, the enable
 registers of the unit gates and the interrupt output run free, about 50 flops. The
 registers' other flops sit behind a control gate of their own. The two read strobes of
-each 1024-word wrapper (ten flops) run on the clock of their unit, the regression or the
-overlap-add, beside the wrapper's capture gate, and sit on that unit's chains.
+each two-cycle wrapper (six flops in the two banks and the overlap macro) run on the
+clock of their unit, the regression or the overlap-add, beside the wrapper's capture
+gate, and sit on that unit's chains.
 The gates change no port: every bench run gives the same port trace, cycle for cycle,
 with the gates working and with every gate held open (``make trace-compare``).
 
@@ -724,25 +807,26 @@ section Registers, gives the fields, reset values and access rules.
      - Dictionary
      - 256 words of 64 bits
    * - 0x8000 to 0xFFFF
-     - Regression banks
-     - 4 x 1024 words of 64 bits
+     - Regression table
+     - Four patch columns of 1024 words of 64 bits, held in two banks
 
 Throughput and sizing
 ---------------------
 
 At 25 frames/s the sensor delivers 320 x 240 x 25 = 1.92 million pixels a second, one
-pixel every 65.1 core cycles at 125 MHz. That is the throughput limit of this grade,
-and the sign-off holds the bench's figure to it (goal ``bench_cycles_per_pixel`` at most
+pixel every 65.1 core cycles at 125 MHz. That is the throughput limit of this grade, and
+the sign-off holds the bench's figure to it (goal ``bench_cycles_per_pixel`` at most
 65.1). A group of four textured patches takes 256 cycles of anchor reads, and groups
 follow each other without a gap, so the sustained all-textured rate is 64 cycles a pixel
 (64.00 on the workload at 8.0 ns). The margin is 1.1 cycles a pixel, 1.7% for row and
-frame overheads, where the 106 MHz grade had 5 cycles. The two-cycle reads take none of
-it: a group's regression ends 41 cycles after its last anchor read, and the overlap-add
-needs 8.5 to 10 cycles a patch. The throughput holds for widths that are a multiple of
-LANES, since the last group of a row may be partial. Three lanes would take 85.3 cycles
-a textured pixel, which misses the frame rate. LANES is therefore 4, the value nearest
-the estimate of about 30,000 cells that meets the frame rate. Five lanes gave 41,569
-cells in the first synthesis (run r01, commit 3e2d41e).
+frame overheads, where the 106 MHz grade had 5 cycles. Neither the two-cycle reads nor
+the two banks take any of it. A group's regression ends about 73 cycles after its last
+anchor read (9 + 16 x LANES), well inside the 256 cycles of the next group, and the
+overlap-add needs 8.5 to 10 cycles a patch. The throughput holds for widths that are a
+multiple of LANES, since the last group of a row may be partial. Three lanes would take
+85.3 cycles a textured pixel, which misses the frame rate. LANES is therefore 4, the
+value nearest the estimate of about 30,000 cells that meets the frame rate. Five lanes
+gave 41,569 cells in the first synthesis (run r01, commit 3e2d41e).
 
 The testbench prints ``FIGURE cycles_per_pixel N``: the output frame period divided by
 the frame's input pixels, in back-to-back frames with input always valid and output
@@ -754,86 +838,140 @@ quarter-textured scenes at one pixel every 69 cycles, the 20 frames/s of the 106
 grade, which at 125 MHz is 23.6 frames/s. The grade's own rate is therefore run on a
 top of its own, ``tb/edisto_sr_tb_rate.sv``, which sets the bench's pixel interval to
 65 cycles. ``make sim-rate65`` takes every pixel of the ``pixelrate`` scene within a
-cycle of its arrival (429 pixels paced, 36,987 cycles against 38,699 at 69 cycles), and
-``make sim-rate65-bad`` paces at 40 cycles and must fail on a pixel kept waiting. Both
-run in CI.
+cycle of its arrival (429 pixels paced), and ``make sim-rate65-bad`` paces at 40 cycles
+and must fail on a pixel kept waiting. Both run in CI. With the regression at 16 cycles
+a patch, a group's first feature at 65 cycles a pixel waits about 4 cycles for its
+feature buffer, and the line buffer's input queue of four pixels absorbs the wait.
 
 Size by unit
 ~~~~~~~~~~~~
 
-The estimate before synthesis was about 30,000 cells. Synthesis of the frozen RTL
-(commit 716df25, run r05) gives 37,439 cells at LANES = 4, eight of them the SRAM
-macros, which is 25% over. We neither pad nor cut the design to meet the estimate. The
-table counts each unit's cells by the instance they sit in, as the synthesis report
-does, with the share of the whole. The plan column is the unit plan behind the
-estimate, as run r01 lists it. Its units add to about 31,300 cells.
+The estimate before synthesis was about 30,000 cells. The first frozen RTL (commit
+716df25, run r05) synthesized to 37,439 cells at LANES = 4, 25% over, and we neither
+pad nor cut the design to meet the estimate. Release 3.0's first synthesis (commit
+f4a587b) gives 32,064 standard cells and six SRAMs, against 37,746 and eight for release
+2.1's RTL. The table counts each unit's cells by the instance that they sit in, as the
+synthesis report does. A unit's cells are its logic, its flops and its clock gates, and
+its area is that of its standard cells, without the SRAMs.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells
-     - Flops
-     - Share
-     - Plan
+     - Cells, 2.1
+     - Cells, 3.0
+     - Flops, 2.1
+     - Flops, 3.0
+     - Area 2.1, um2
+     - Area 3.0, um2
    * - Anchor search (``u_search``)
-     - 13,087
+     - 12,966
+     - 12,940
      - 1,631
-     - 35.0%
-     - 12,000
+     - 1,631
+     - 189,643
+     - 189,536
    * - Regression (``u_regress``)
-     - 13,077
-     - 2,166
-     - 34.9%
-     - 10,500
+     - 13,001
+     - 7,561
+     - 2,177
+     - 1,692
+     - 210,775
+     - 139,688
    * - Feature unit (``u_feature``)
-     - 4,337
-     - 472
-     - 11.6%
-     - 3,500
+     - 4,322
+     - 4,343
+     - 480
+     - 480
+     - 61,059
+     - 61,171
    * - Overlap-add (``u_overlap``)
-     - 4,064
-     - 748
-     - 10.9%
-     - 2,000
-   * - Line buffer (``u_linebuf``)
-     - 879
-     - 306
-     - 2.3%
+     - 3,936
+     - 3,946
      - 800
-   * - Registers, AXI4-Lite slave, record queue, reset synchronizers, top level
-     - 1,987
-     - 399
-     - 5.3%
-     - 2,500
+     - 800
+     - 68,588
+     - 68,828
+   * - Line buffer (``u_linebuf``)
+     - 894
+     - 886
+     - 330
+     - 330
+     - 21,439
+     - 21,385
+   * - Record queue (``u_order``)
+     - 570
+     - 570
+     - 203
+     - 203
+     - 13,124
+     - 13,167
+   * - Registers (``u_regs``)
+     - 861
+     - 663
+     - 106
+     - 106
+     - 12,624
+     - 10,776
+   * - AXI4-Lite slave (``u_axil``)
+     - 205
+     - 205
+     - 113
+     - 113
+     - 6,434
+     - 6,421
+   * - The seven unit clock gates with their enable registers
+     - 119
+     - 119
+     - 29
+     - 29
+     - 2,335
+     - 2,349
+   * - Reset synchronizers and top level
+     - 872
+     - 831
+     - 5
+     - 5
+     - 7,479
+     - 7,406
+   * - Total
+     - 37,746
+     - 32,064
+     - 5,874
+     - 5,389
+     - 593,501
+     - 520,728
    * - SRAM macros
      - 8
+     - 6
      -
      -
-     -
-   * - Total
-     - 37,439
-     - 5,722
-     - 100%
-     - about 31,300
+     - 1,384,946
+     - 1,312,429
 
-A unit's cells are its logic, its flops and its clock gates (145 gates in all). Against
-the plan, the regression is 2,577 cells over, the overlap-add 2,064, the search 1,087
-and the feature unit 837. The configuration, the record queue and the top level come
-out 513 under.
+Only the regression changes much. It loses 5,440 cells, 485 flops and 71,087 um2 with
+two slices (their bank input registers included) and two 64-bit read-data registers, and
+gains the staging register and the half-row tags. The plan expected about 5,000 cells,
+520 flops and 75,000 um2 from run r05's slice of about 2,500 cells and 196 flops, which
+is close enough. The registers lose 198 cells with no change to their RTL, since the
+four column places of a bank read now carry only two different words and the table
+read's select shrinks with them. The whole design loses
+5,682 cells and 72,773 um2 of standard cells. No other unit moves by more than 41 cells.
 
-The design is register-heavy. Every one of its 5,722 flops carries a reset pin, as
+The design is register-heavy. Every one of its 5,389 flops carries a reset pin, as
 every flop of the kit does, and the cell used (``sg13g2_dfrbpq_1``) takes 49 um2
-against 7 um2 for a two-input NAND. The flops thus hold 280,300 um2, 48% of the
-583,900 um2 of standard-cell area after synthesis. The large units break down as
-follows, with the cell counts of the run r05 netlist:
+against 7 um2 for a two-input NAND. The flops thus hold about 264,000 um2, half of the
+520,728 um2 of standard-cell area after synthesis. The large units break down as
+follows, the regression as in release 3.0 and the others with the cell counts of the
+run r05 netlist, from which they have changed little:
 
-- The regression has four slices, one for each bank. A slice holds its bank's input
-  registers (address, write word and byte mask), eight signed 8x8 multipliers, a 128-bit
-  product register and the rounded adder tree, about 2,500 cells and 196 flops. Beside
-  the slices sit the patch buffer, LANES x 4 entries of 60 bits (960 flops), the
-  read-data registers of the four bank wrappers (256 flops), and the multiplexers that
-  select a lane's features and a patch out of the buffer.
+- The regression has two slices, one for each bank. A slice holds its bank's input
+  registers (an 11-bit address, the write word and the byte mask), eight signed 8x8
+  multipliers, a 128-bit product register and the rounded adder tree, about 2,500 cells
+  and 196 flops in run r05. Beside the slices sit the staging register (30 flops), the
+  patch buffer, LANES x 4 entries of 60 bits (960 flops), the read-data registers of the
+  two bank wrappers (128 flops), and the multiplexers that select a lane's features and
+  a patch out of the buffer.
 - The search has LANES lanes of about 3,125 cells and 313 flops each. A lane holds its
   slot of both feature buffers (128 flops), eight signed 8x8 multipliers with 16-bit
   product registers (128 flops), the adder tree into the 19-bit score, and the
@@ -849,17 +987,19 @@ follows, with the cell counts of the run r05 netlist:
   pointers. Its logic picks one of four sample columns for each patch row, adds the
   pairs, and rounds and saturates two pixels a cycle.
 
-The figures in this section stay those of run r05. Release 2.0's RTL synthesizes to
-37,812 cells with 5,873 flops and 155 clock gates (run s02), and the area that release
-2.0 adds is derived under Area budget.
-
 Area budget
 ~~~~~~~~~~~
 
 The standard-cell area of this grade is bounded at 810,000 um2, 5% above release 1.3's
-routed 771,666 um2, which leaves 38,334 um2 for what release 2.0 adds. The table counts
-a flop as the scan flop it becomes (63.5 um2) and a clock gate as one ``slgcp_1``
-(30.8 um2):
+routed 771,666 um2, and release 3.0 keeps the bound. Its first synthesis has 520,728 um2
+of standard cells, 72,773 um2 less than release 2.1's (Size by unit). At placement in
+the two-bank outline (run t01) the standard cells with scan, repair and the spares take
+about 645,500 um2, 164,500 um2 under the bound. The routed area and the hold-fix cells
+of release 3.0 come from the release run.
+
+The bound was set for release 2.0 and left 38,334 um2 for what that release added to
+release 1.3. The table counts a flop as the scan flop it becomes (63.5 um2) and a clock
+gate as one ``slgcp_1`` (30.8 um2):
 
 .. list-table::
    :header-rows: 1
@@ -894,11 +1034,11 @@ a flop as the scan flop it becomes (63.5 um2) and a clock gate as one ``slgcp_1`
      - 49 flops, 1 gate
      - about 3,140
 
-In synthesis the two-cycle reads cost 48 flops, one gate, 238 cells and 3,312 um2,
-from 37,574 cells for release 1.4's RTL at 8.0 ns (run s01) to 37,812 (run s02). Release 1.3 synthesized to
-37,737 cells at 9.43 ns. The flops and gate above are thus under a tenth of the
-headroom, and about 35,000 um2 remain for the upsizing and buffering that repair needs
-at 8.0 ns and for hold-fix cells. The routed layout of the release (run s08) has
+In synthesis the two-cycle reads cost 48 flops, one gate, 238 cells and 3,312 um2, from
+37,574 cells for release 1.4's RTL at 8.0 ns (run s01) to 37,812 (run s02). Release 1.3
+synthesized to 37,737 cells at 9.43 ns. The flops and gate above are thus under a tenth
+of the headroom, and about 35,000 um2 remain for the upsizing and buffering that repair
+needs at 8.0 ns and for hold-fix cells. The routed layout of the release (run s08) has
 778,804 um2 of standard cells in the sign-off's sum, spares included, 31,196 um2 under
 the bound, with 762 hold-fix cells. Release 2.1's routed layout in the compact outline
 (run c09) has 778,269 um2, with 700 hold-fix cells.
@@ -906,207 +1046,184 @@ the bound, with 762 hold-fix cells. Release 2.1's routed layout in the compact o
 Floorplan
 ---------
 
-The block has two outlines. Release 2.1 uses the compact one, the default level
-``edisto_sr_125_compact``. Release 2.0 kept release 1.3's outline, and that outline is
-built at the current commit with ``make LEVEL=edisto_sr_125`` in ``build/edisto_sr_125``.
-CI places it and runs the layout check on it (``make release-2-0-place``). It is not
-signed off there, because the tree stage now balances the unit branches after the buffer
-sizing in both outlines. Release 2.0 as signed off rebuilds from commit 830a493 with
-``make signoff THREADS=8``.
+Release 3.0 is laid out in the two-bank outline, at most 3,000,000 um2 of die, which is
+the die-area goal of its level. The die is 2049.60 x 1462.86 um (2,998,278 um2, aspect
+1.4011), a whole number of sites and rows. With the earlier releases' core margins of
+10.08 um east and west and 11.34 um north and south, the core is 2029.44 x 1440.18 um,
+4,228 sites by 381 rows or 2,922,759 um2. The six macros take 1,312,429 um2, 45% of the
+core. The SRAM pins all lie on the macro's lower edge, so macros are placed only
+unrotated (R0, pins facing south) or mirrored about the x axis (MX, pins facing north),
+and their Metal4 supply pins then run north-south under the Metal5 straps.
 
-The macros take 1.385 mm2 in either outline. The SRAM pins all lie on the bottom edge, so
-macros are placed only unrotated (R0, pins facing south) or mirrored about the x axis
-(MX, pins facing north), and their Metal4 supply pins then run north-south under the
-Metal5 straps.
-
-Release 2.0's outline
-~~~~~~~~~~~~~~~~~~~~~
-
-This subsection describes release 2.0's layout as it was signed off (run s08). Release
-2.0's die is a 1.4:1 rectangle of 2328.48 x 1663.20 um whose core gives 52% utilization,
-counted as the synthesized cell area plus the macro area over the core area.
+The macro plan is ``flow/macros_two_bank.tcl``. It derives every place from the core and
+the macro masters' sizes, so that the layout check can derive the same plan from the
+outline. The picture shows the macros and where the plan puts the logic:
 
 ::
 
-    north +---------------------------------------------------------------+
-          | [ bank 0, R0 ]         [ bank 1, R0 ]         [ overlap, R0 ]  |
-          |   slice 0                slice 1                overlap-add     |
-   pix -> | [line buffer]       search lane 3                patch buffer   | -> det
-          |  window, feature    search lane 2                               |
-   cfg -> | [projection]        search lanes 1, 0            output stage   |
-          | AXI, registers      [ dictionary, MX ]                          |
-          |   slice 2                slice 3                                |
-   clk => | clock root    [ bank 2, MX ]          [ bank 3, MX ]            |
-    south +---------------------------------------------------------------+
-
-The banks form a northern row facing south and a southern row facing north, each flush
-with the core's edge, with the regression slices along their pin edges. The dictionary
-is mirrored so that its pins face north, with its lower edge about 430 um above the
-core's south edge, just clear of slices 2 and 3. That leaves about 745 um on its pin
-side, where the search lanes are stacked as strips. The search needs about
-240,000 um2, so the strips reach about 440 um deep at 70% density. The line buffer,
-projection and feature unit are at the west, near the pixel pins. The overlap-add
-macro is at the north-east, and its logic and the output stage sit near the east edge.
-The south-west corner is kept free of macros for the clock entry. Macro channels are at
-least 40 um wide, and the placer is kept out of them.
-
-Pins are placed by edge: both clocks at the south-west corner, the resets next to
-them on the west edge, ``pix_*`` and ``cfg_*`` on the west edge, ``det_*`` on the east
-edge, and the test ports on the south edge, west half. Release 2.0 keeps every signal
-pin of release 1.3 at its layer, place and size, from a table read off release 1.3's
-final DEF (``flow/pins_release_1_3.txt``), so that it takes the same place in the chip.
-Placed by the edge constraints alone, 133 of the 169 pins moved along their edges with
-the netlist of run s06.
-
-Compact outline (release 2.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 2.1 lays release 2.0's netlist out in an outline of at most 3,250,000 um2, the
-die-area goal of its level. The die is 2132.64 x 1523.34 um (3,248,735 um2), 1.4:1 and
-a whole number of sites and rows. With release 2.0's core margins of 10.08 um east and
-west and 11.34 um north and south, the core is 2112.48 x 1500.66 um, 4,401 sites by 397
-rows or 3,170,114 um2. That is 16% less die than release 2.0's 3,872,728 um2. The macro
-plan is ``flow/macros_compact.tcl``. The picture shows the macros and where the logic
-lies after placement (run c05):
-
-::
-
-    north +--------------------------------------------------------------------+
-          |[line buffer]   [       bank 0, R0      ] [       bank 1, R0       ]|
-          |  window and            slice 0                    slice 1          |
-   pix -> |  feature unit                                   output stage       | -> det
-          |                                                      [overlap, MX ]|
-          |[     projection, MX    ]                             [            ]|
-          |  search lanes             regression   overlap-add,  [            ]|
-          |                                        patch buffer                |
-          |                 [     dictionary, MX    ]                          |
-   cfg -> | [AXI]                  slice 2                    slice 3          |
-   clk => | clock entry    [       bank 2, MX      ] [       bank 3, MX       ]|
-    south +--------------------------------------------------------------------+
-
-Release 2.0's north row, two banks and the overlap macro with a channel between each,
-would take 2,065.6 um of the core's 2,112.48 um and leave under 47 um at its west end,
-less than the 60 um below which a gap is closed to cells. Each bank row therefore holds
-two banks only. Banks 1 and 3 sit at the east edge (x 1337.76, 0.32 um short of it
-because the banks lie on the site grid), and banks 0 and 2 one 40 um channel to the west
-(x 513.12). Banks 0 and 1 face south at the north edge (y 1175.54) and banks 2 and 3
-face north at the south edge (y 11.34), with the regression slices along their pin
-edges as before. The 503 um west of banks 0 and 2 form a column for the line buffer,
-the window and feature logic, the AXI port and the clock entry, and the south-west
-200 um corner stays free of macros.
-
-The overlap macro (1024x32, 416.64 x 336.46 um) moves into the band. It is mirrored, so
-its pins face north toward bank 1, and sits flush with the east edge at
-(1705.92, 719.08), with its top 120 um (``overlap_gap``) under bank 1. That gap holds
-bank 1's read-register fence and the overlap macro's, the east half of slice 1, the
-output stage and the ``det_*`` port registers, and the detail pins sit on the east edge
-beside it. Each fence is four rows (15.12 um) deep, and the rows left between them must
-be open to cells, that is at least 60 um. The gap must therefore be at least
-60 + 2 x 15.12 = 90.24 um, and the floorplan stops on a smaller ``overlap_gap``.
-
-The dictionary (256x64, 784.48 x 118.78 um) is mirrored with its pins facing north, one
-slice depth above bank 2 at (547.20, 441.34). The slice depth is 93.54 um, release
-2.0's gap from the south row to the dictionary. Across the band the dictionary is
-centred, within a site, on the strips between the west column's channel (x 473.12) and
-the reserve of the overlap-add, which takes 300 um west of the overlap macro
-(x 1405.92).
-
-The line buffer (512x16, 236.8 x 191.34 um) takes the north-west corner at
-(10.08, 1320.66) with its pins facing south, near the pixel pins. The projection (64x64,
-784.48 x 64.36 um) lies mirrored at the west edge at (10.08, 861.30), 395 um
-(``feature_depth``) under the line buffer and 249.88 um under bank 0. The window and
-feature logic fill the space between the two, so only the 64-bit feature record crosses
-the projection.
-
-Band budget
-^^^^^^^^^^^
-
-The band between the bank rows is about 828 um high (release 2.0: 968 um). The plan
-budgets it by area, region by region, so that no region is counted twice. The east end
-takes the overlap macro and the 300 um reserve west of it:
+        north +--------------------------------------------------------------------+
+              |[line buffer] [        bank 0, R0       ] [       bank 1, R0       ]|
+              |              [                         ] [                        ]|
+       pix -> | window and   [         2048x64         ] [        2048x64         ]|
+              | feature unit [                         ] [                        ]|
+              |                 slice 0       patch buffer     slice 1             |
+              |[      projection, MX     ]                                         |
+              |                                                    overlap-add,    | -> det
+              |    search lanes 0 to 3, as strips                  output stage    |
+              |                                                                    |
+       cfg -> | [AXI]       [      dictionary, MX     ]              [overlap, MX ]|
+              | registers, spares                                    [            ]|
+       clk => | clock root                                           [            ]|
+        south +--------------------------------------------------------------------+
 
 .. list-table::
    :header-rows: 1
 
-   * - East end
-     - Cell area, um2
-   * - Overlap-add
-     - about 79,000
-   * - Patch buffer (960 flops)
-     - about 61,000
-   * - East halves of slices 1 and 3
-     - about 34,000
-   * - Total
-     - about 174,000
+   * - Macro
+     - Orientation
+     - Place (x, y), um
+     - Rule
+   * - Bank 1 (``u_bank1_ram``, 2048x64)
+     - R0
+     - (1254.72, 824.82)
+     - Flush with the north-east corner, on the site grid 0.32 um short of the east edge
+   * - Bank 0 (``u_bank0_ram``, 2048x64)
+     - R0
+     - (430.08, 824.82)
+     - On the north edge, one 40 um channel west of bank 1 (40.16 um on the site grid)
+   * - Overlap macro (``u_overlap_ram``, 1024x32)
+     - MX
+     - (1622.88, 11.34)
+     - South-east corner, pins facing north
+   * - Projection (``u_proj_ram``, 64x64)
+     - MX
+     - (10.08, 607.46)
+     - West edge, its top one slice depth (153 um) under the bank row
+   * - Dictionary (``u_dict_ram``, 256x64)
+     - MX
+     - (404.16, 171.34)
+     - 160 um (``south_depth``) above the south edge, centred on the strips from x 10.08
+       to 1582.88
+   * - Line buffer (``u_linebuf_ram``, 512x16)
+     - R0
+     - (10.08, 1260.18)
+     - North-west corner
 
-At the placer's density of 0.65 that needs about 268,000 um2 of rows. The output stage
-sits at the overlap macro's pin edge, in the 120 um gap under bank 1.
+The two banks form one row along the north edge, pins facing south, and take 1,609 um
+of the core's width and 626.70 um of its height. Their pins lie on the lower edge only,
+so the channel between them faces no pin. It is the plain macro channel of 40 um and is
+closed to cells. The regression slices, their read-register fences and the patch buffer
+lie along the pin edge under the row. West of bank 0 a column 420 um wide holds the
+line buffer in the north-west corner, near the pixel pins, and the window and feature
+logic under it.
 
-West of the reserve the search lanes were planned as strips facing the dictionary's
-pins. They need about 240,000 um2 of cells over about 940 um of width, so at 0.65 the
-strips are about 393 um deep. The budget takes the placer's own density, where release
-2.0's took 70%. From the north, the band stacks up as follows:
+Below the bank row lies one band, 813.48 um high and as wide as the core. The overlap
+macro (416.64 x 336.46 um) sits in its south-east corner, mirrored so that its pins face
+north toward the overlap-add. Unrotated, its pins would lie on the core's south edge
+with no rows below them, every capture register would land west of or above the macro,
+and each ``A_DOUT`` net would run up to about 400 um round it. Between its pin edge and
+slice 1's depth under bank 1 lie 324.02 um for the overlap-add, the output stage and
+the ``det_*`` port registers, and the detail pins sit on the east edge beside them. No
+detail wire has to pass round a macro.
+
+The projection (784.48 um wide) cannot lie in the 420 um west column. It lies mirrored
+in the band's west part, one slice depth under the bank row, so that slice 0 keeps its
+depth over the part under bank 0, and its pins face north toward the feature logic. The
+search lanes are laid out as strips between the west edge and a channel west of the
+overlap macro, from x 10.08 to 1582.88. The dictionary lies mirrored under them, pins
+facing north, centred on the strips within a site, with a 40 um channel between. The
+south-west corner, 200 um square, stays free of macros for the clock root beside the
+clock and reset pins.
+
+Band budget
+~~~~~~~~~~~
+
+The band is budgeted by area, region by region, at the placer's density of 0.65, so
+that no region is counted twice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Logic
+     - Cells, um2
+     - Rows at 0.65, um2
+     - Room
+   * - Under the banks
+     - The two slices with their read-register fences, the patch buffer
+     - about 160,000
+     - about 246,000
+     - 153 um deep along 1,609 um of pin edge
+   * - East end, over the overlap macro
+     - Overlap-add, output stage
+     - about 79,000 for the overlap-add
+     - about 121,500 for the overlap-add
+     - 324.02 um deep over 416.64 um
+   * - Search strips
+     - Search lanes 0 to 3
+     - about 240,000
+     - about 369,000
+     - 1,572.80 um wide and 237.34 um deep between the channels under the projection
+       and above the dictionary
+   * - South, under the dictionary
+     - Registers, AXI4-Lite slave, spare clusters, clock root
+     -
+     -
+     - 160 um deep
+
+At the west end, where the projection lies, the band stacks up from the north as
+follows:
 
 .. list-table::
    :header-rows: 1
 
    * - Part of the band
      - Depth, um
-   * - Slices 0 and 1
-     - 93.5
+   * - Slice depth under bank 0
+     - 153.00
+   * - Projection
+     - 64.36
+   * - Channel
+     - 40.00
    * - Search strips
-     - about 393
+     - 237.34
    * - Channel above the dictionary
-     - 40
+     - 40.00
    * - Dictionary
-     - 118.8
-   * - Slices 2 and 3
-     - 93.5
+     - 118.78
+   * - South, registers, spares and clock root
+     - 160.00
    * - Total
-     - about 739 of 828
+     - 813.48
 
-Floorplan trials
-^^^^^^^^^^^^^^^^
-
-Global placement did not build the strips. In every trial the search lanes went to the
-west column, the regression filled the band between the dictionary and bank 0, and the
-overlap-add and the regression slices of banks 1 and 3 took the east end. Runs c01 to
-c05 ("Runs c01 to c05: the compact outline's floorplan", ``runs/c01_c05_floorplan.rst``)
-moved the dictionary and the projection and fenced the AXI slave until global route
-passed the routing stage's gate.
-
-The dictionary stays centred on the strips. At the west edge (run c02) it cut the
-column into three parts with the projection, and global route read 11,134 tracks over
-capacity on 4,614 gcell edges and -1.99 ns after repair. Centred again (run c03), it
-left 3,557 tracks over on 1,811 edges, in the 93.5 um channel between the projection
-and bank 0, and -0.52 ns in the feature products, since the feature unit
-split across the projection. The projection therefore went down to 395 um under the
-line buffer (run c04). Run c05, the floorplan above, routes globally with 136 tracks over
-capacity on 91 gcell edges (release 2.0: 290 on 230), no edge short of tracks and
-+0.715 ns after repair. After detailed routing the flow's timing reads +0.05 ns of setup
-and +0.08 ns of hold.
+The plan had budgeted about 235 um for the strips and 651 um for the stack above the
+south, which left about 160 um there. The macro script stops if the strips fall below
+369,000 um2 of rows, if the overlap macro leaves less than two closed gaps (120 um)
+under slice 1's depth, if the bank row leaves no room for the line buffer and a channel
+at the west, or if the dictionary leaves no room for the AXI fence.
 
 AXI fence
-^^^^^^^^^
+~~~~~~~~~
 
 The AXI4-Lite slave (``u_axil``, 205 cells) is fenced in a 130 x 130 um box at
-(50.08, 161.38), 40 um in from the core's west edge and centred on its pins. Without the
-fence the placer pulled it toward the register file and spread it into the lanes, and
-the spare stage found no spot that ``u_axil`` leads (runs c01 and c04). The box gives
-16,900 um2 for about 6,400 um2 of cells and the unit's two spare clusters, which the
-spare stage may place inside the unit's own fence.
+(50.08, 211.36), 40 um in from the core's west edge and directly above the clock corner,
+and centred on the ``cfg_*`` pins. Left free, the placer pulled the slave toward the
+register file and spread it into the lanes, so that no spare cluster could lead it
+(release 2.1's trials). The box gives 16,900 um2 for about 6,400 um2 of cells and the
+unit's two spare clusters, which the spare stage may place inside the unit's own fence.
 
 Pins
-^^^^
+~~~~
 
 Every signal pin keeps its edge, layer and size, and its order along the edge, from
 release 2.0, whose pins are release 1.3's (``flow/pins_release_1_3.txt``). Within an
 interface group the pins keep their spacing, and each group moves along its edge to the
-logic it serves. ``flow/pin_order.py`` writes ``flow/pins_compact.txt`` with each port's
-edge, group, order along the edge, offset from the group's first pin, layer and size. It
-fails on a port without a row and on a row that names no port. ``make pin-order`` checks
-that the committed table equals a fresh generation, and ``make pin-order-bad`` must see
-both failures. ``flow/pins.tcl`` places the groups:
+logic that it serves. ``flow/pin_order.py`` writes ``flow/pins_two_bank.txt`` with each
+port's edge, group, order along the edge, offset from the group's first pin, layer and
+size. It fails on a port without a row and on a row that names no port. ``make
+pin-order`` checks that the committed table equals a fresh generation, and ``make
+pin-order-bad`` must see both failures. ``flow/pins.tcl`` places the groups and stops
+on a pin that breaks the order along its edge:
 
 .. list-table::
    :header-rows: 1
@@ -1118,32 +1235,102 @@ both failures. ``flow/pins.tcl`` places the groups:
    * - Clocks and resets
      - west
      - y 34.86
-     - release 2.0's
+     - release 2.0's, in the clock corner
    * - ``cfg_*``
      - west
-     - y 165.48
-     - centred between the core's south edge and the dictionary's lower edge
+     - y 215.46
+     - centred on the AXI fence, directly above the clock corner
    * - ``pix_*``
      - west
-     - y 1118.46
-     - centred between the projection and the line buffer
+     - y 961.38
+     - centred between the projection's top and the line buffer's lower edge
    * - ``det_*``
      - east
-     - y 1107.54
-     - centred in the gap between the overlap macro's top and bank 1
+     - y 501.90
+     - centred between the overlap macro's pin edge and slice 1's depth under bank 1
    * - Test ports
      - south
      - x 216.00
      - release 2.0's
 
-Utilization and region densities
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+A group is centred by placing its first pin half the group's span below the centre, on
+the 0.42 um track grid. The ``cfg_*`` group is 121.8 um long. Release 2.1 centred it
+between the core's south edge and the dictionary, which in this outline would start it
+at die y 31.5, below ``core_clk``, and the pin stage would stop on the order. With the
+order kept it would span y 56.7 to 178.5, and the AXI fence centred on it would fall in
+the clock corner. The group is therefore centred on the fence, at the core's south edge
+(11.34 um) plus the clock corner (200 um) plus half the fence's height (65 um), which
+is 276.34 um. The group then runs from 215.46 to 337.26 um, and global placement centres
+the fence on the placed pins.
 
-The layout check bounds the placed cells by a limit derived from the floorplan. The
-macros plus 0.65 of the free rows, over the core, give
-(1,384,946 + 0.65 x 1,658,323) / 3,170,114 = 77.69%. In run c05 the placed cells fill
-66.82% of the core (66.38% without the spares). Every region of the plan must stay at or
-under 75% at placement. Run c05 reads:
+Layout check
+~~~~~~~~~~~~
+
+``make layout-check`` judges the placed layout against targets derived from this
+outline (``checks/layout_check.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Verdict
+     - Target
+   * - ``outline``
+     - Die 2049.60 x 1462.86 um
+   * - ``placed_utilization``
+     - Cells, spares and macros at most the macros plus 0.65 of the free rows, over the
+       core
+   * - ``macro_u_*``
+     - Each macro's orientation and place against the plan derived from the outline and
+       the macro masters' sizes, within a site or two where the plan puts it on the
+       site grid, never against another macro's place
+   * - ``macro_channels``, ``clock_corner``, ``keepouts``
+     - Channels of at least 40 um, no macro in the 200 um clock corner, no cell on a
+       halo or in a closed gap
+   * - ``region_*``
+     - Each of the five regions at most 75%
+   * - ``pins``
+     - Edges and layers, clocks in the clock corner, resets within 50 um of the clocks,
+       no ``cfg_*`` pin in the clock corner, test pins in the west half
+   * - ``pin_order``
+     - The order of ``flow/pins_two_bank.txt`` along each edge
+   * - ``detail_pins``
+     - ``det_*`` on the east edge between the overlap macro's pin edge (y 347.80) and
+       the slices (y 671.82)
+
+The scan and spare verdicts are those of every outline. Judged against another macro's
+place, release 2.1's check let a bad copy pass with banks 0 and 2 misplaced, and
+release 2.1's macro plan cannot serve as the bad input here, since with two banks it
+stops before the check. ``make layout-check-bad`` therefore runs the check on copies of
+the placed layout that load and break one target each, and passes only if the check
+fails on each with the verdict expected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Fault
+     - Verdict that must fail
+   * - ``macro_pin``
+     - Bank 0 turned R90 and ``det_tdata[0]`` on the west edge
+     - ``macro_u_bank0_ram`` and ``pins``
+   * - ``bank_west``
+     - Bank 0 one channel west of its place
+     - ``macro_u_bank0_ram`` (40.48 um off)
+   * - ``overlap_r0``
+     - The overlap macro unmirrored
+     - ``macro_u_overlap_ram``
+   * - Spare faults
+     - Seven faults of the spare clusters
+     - The spare verdict of each, with its problem lines
+
+Utilization and region densities
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout check bounds the placed cells by a limit derived from the floorplan, the
+macros plus 0.65 of the free rows over the core, which gives 78.36% in this outline. In
+run t01 the placed cells and macros fill 66.99% of the core (66.51% without the spares).
+Every region of the plan must stay at or under 75% at placement, and a region above
+that is the first thing the floorplan changes. Run t01 reads:
 
 .. list-table::
    :header-rows: 1
@@ -1153,33 +1340,43 @@ under 75% at placement. Run c05 reads:
      - y, um
      - Density
    * - West column
-     - 10.08 to 513.12
-     - 11.34 to 1512.00
-     - 42.0%
-   * - North slices
-     - 513.12 to 2122.56
-     - 1082.00 to 1175.54
-     - 28.0%
-   * - South slices
-     - 513.12 to 2122.56
-     - 347.80 to 441.34
-     - 31.1%
-   * - Band
-     - 513.12 to 1405.92
-     - 441.34 to 1082.00
-     - 55.1%
-   * - East end
-     - 1405.92 to 2122.56
-     - 441.34 to 1082.00
-     - 45.6%
-   * - Output gap
-     - 1705.92 to 2122.56
-     - 1055.54 to 1175.54
-     - 32.0%
+     - 10.08 to 430.56
+     - 671.82 to 1451.52
+     - 35.7%
+   * - Slices
+     - 430.56 to 2039.52
+     - 671.82 to 824.82
+     - 45.1%
+   * - Strips
+     - 10.08 to 1622.88
+     - 290.12 to 671.82
+     - 56.7%
+   * - Overlap-add
+     - 1622.88 to 2039.52
+     - 347.80 to 671.82
+     - 36.4%
+   * - South
+     - 10.08 to 1622.88
+     - 11.34 to 290.12
+     - 27.5%
 
-The east end has 305,887 um2 of free rows for the 268,000 um2 that its budget needs at
-0.65. Routed, the sign-off counts 68.24% of the core in cells and macros (run c09), with
-778,269 um2 of standard cells.
+The densest 100 um tile reads 69.4%. Core setup at placement, with ideal clocks, is
++0.75 ns. Global route leaves 414 tracks over the adjusted capacity on 229 gcell edges
+(136 on 91 in release 2.1's run c05), with no edge short of tracks. They gather in two
+columns of 100 um tiles at x 700 to 900 um from y 200 to 900 um, between the
+projection's east end and the west half of bank 0, where the strips meet slice 0 and
+the dictionary's centre, and in one tile at the west edge at y 600 um, beside the
+projection (169 tracks). Setup after repair at global route is +0.042 ns, and detailed
+routing ends clean. The sign-off figures of the layout come from the release run.
+
+Earlier outlines
+~~~~~~~~~~~~~~~~
+
+Release 2.0's outline (2328.48 x 1663.20 um) and the compact outline of release 2.1
+(2132.64 x 1523.34 um) hold the four 1024x64 banks, which the current netlist does not
+have, so neither is built at this commit. Those releases rebuild from their own commits,
+release 2.0 from 830a493 and release 2.1 from 67b4cab, where the specification
+describes their floorplans.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1230,6 +1427,9 @@ of the stage gave:
    * - ``u_axil``
      - 2
      - 101
+
+The share follows the cells of each build. In the two-bank layout (run t01) the smaller
+regression has 7 clusters (9 in release 2.1) and the search 12 (11).
 
 The two clusters of ``u_axil`` sit beside the AXI registers at the west edge, so a fix
 in the AXI domain finds spares there too. To place a unit's clusters, the stage cuts the
@@ -1522,6 +1722,12 @@ c07). At 0.1 ns the routed layout reads 0.534 ns of core skew and 2.384 ns of in
 at the slow corner, with the port registers within 0.146 ns of the mean, and 2.213 ns of
 insertion and 0.153 ns of skew for the AXI clock (run c08).
 
+In the two-bank outline the lane registers lie in the strips across the band, and the
+trunk runs north from the ``core_clk`` pin along the west edge and then east to their
+centre. The unit branches are balanced to 0.1 ns between branch means after the sizing,
+as in the compact outline. The insertion, skew and port-register figures of release 3.0
+come from the release run.
+
 Power grid and layers
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1529,7 +1735,9 @@ Signals route on Metal1 to Metal5. The grid is Metal1 rails, Metal5 straps and T
 straps, with the block's supply pins on TopMetal1 for the chip's TopMetal2, which the
 block leaves free. Each macro gets Metal5 straps across its Metal4 supply pins. Static
 drop is at most 3% on each rail, fed at the points where the chip's TopMetal2 straps
-would cross.
+would cross. Each level has its own feed-point file. The two-bank level's
+(``signoff/edisto_sr_125_two_bank.feeds.toml``) holds 270 VDD and 243 VSS points on
+TopMetal1, written by ``make feeds`` from the first routed layout.
 
 Release 1.4 as a metal-only ECO
 -------------------------------
@@ -1810,4 +2018,4 @@ first patch row, at a time that the run prints (``quarter81`` prints the quarter
 figure), and the power report states the window. On release 2.0's routed layout (run
 s08), with full load at 13.109 mW of standard-cell power, idle is 5.81% of full load,
 quarter-textured 38.64% at 69 cycles a pixel and 35.11% at 81, with 98.00% of the flops
-gated.
+gated. Release 3.0's figures come from its release run.
