@@ -642,7 +642,9 @@ Release 2.1 lays release 2.0 out again in an outline of at most 3,250,000 um2, w
 change to the RTL. The findings of the review of its plan are numbered C1 to C8. The
 floorplan trials c01 to c05 are recorded in "Runs c01 to c05: the compact outline's
 floorplan" (``runs/c01_c05_floorplan.rst``), and the outline is described in the
-Edisto-SR specification, section Compact outline (release 2.1).
+Edisto-SR specification of release 2.1 (commit 5e15393), section Compact outline
+(release 2.1). Release 2.1 rebuilds from commit 67b4cab, since the two-bank netlist
+does not fit that outline's macro plan.
 
 .. list-table::
    :header-rows: 1
@@ -725,3 +727,99 @@ Edisto-SR specification, section Compact outline (release 2.1).
        the routed DEF, is included only by the compact level.
      - The feed-point file, and the sign-off's static drop check of run c09 on its 280
        points a rail (0.045%, 0.54 mV).
+
+
+Review of the revision for release 3.0
+--------------------------------------
+
+Release 3.0 is a derivative that stores the regression coefficients in two 2048x64
+banks, with two regression slices at 16 cycles a patch, one bank row along the north
+edge and an outline of at most 3,000,000 um2. The plan was reviewed before it was built
+by one reviewer who had only the requirements, the plan and the implementation of
+release 2.1, looking for faults in ordinary operation, at limits and mode changes, and
+against the budgets. The reviewer recomputed the outline, the band, the schedule and the
+table remap and found them to hold. At 65 cycles a pixel a group's first feature now
+waits about 4 cycles for its buffer, which the line buffer's input queue absorbs
+(``make sim-rate65`` takes every pixel within a cycle). The plan was changed where the
+table shows. The findings are numbered D1 to D5, and the outline is described in the
+Edisto-SR specification, section Floorplan. Run t01 is the first placed and routed run
+of the two-bank outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The overlap macro was planned unrotated (R0) in the south-east corner with its
+       pins facing north. Its signal pins lie on the macro's lower edge (``A_DOUT[0]``
+       at y 0 to 0.26 um in the LEF), so at R0 about 170 pins sit on the core's south
+       edge with no rows under them, every capture register lands west of or above the
+       macro, and each ``A_DOUT`` net runs up to about 400 um round it. The 324 um over
+       the macro were computed as if it were mirrored, and a layout check written from
+       the plan would have frozen the wrong orientation.
+     - serious
+     - The overlap macro is placed MX in the south-east corner, pins facing north
+       (``flow/macros_two_bank.tcl``), and the layout check's target for it is MX. The
+       bad plan ``overlap_r0`` puts it back at R0.
+     - ``macro_u_overlap_ram`` of ``make layout-check`` on run t01, and the
+       ``overlap_r0`` copy of ``make layout-check-bad``, which must fail on that line.
+       The overlap macro's paths in run t01, whose 32 capture registers are timed at the
+       second edge (``make two-cycle-paths``), and the macro-path check of ``make
+       signoff`` on the routed layout.
+   * - D2
+     - The ``cfg_*`` group (121.8 um long) centred between the core's south edge and
+       the dictionary, as release 2.1's rule does, starts at die y 31.5, below
+       ``core_clk``, so the pin stage stops on the edge order. With the order kept it
+       spans y 56.7 to 178.5, and the AXI fence centred on it falls in the south-west
+       corner kept for the clock root.
+     - minor
+     - The AXI fence sits on the west edge directly above the 200 um clock corner, at
+       (50.08, 211.36), and the ``cfg_*`` pins are centred on it, from y 215.46 um, with
+       the order kept. The specification states the centring rule for this outline
+       (section Pins).
+     - The pin stage (``flow/pins.tcl`` stops on a pin out of order), ``make
+       pin-order`` and ``make pin-order-bad``, and the layout check's ``pins`` verdict,
+       which fails a ``cfg_*`` pin in the clock corner (run t01).
+   * - D3
+     - The 2048-word read is 8.88 to 9.29 ns at the slow corner, not 8.99 to 9.13. The
+       constraints selected the two-cycle macros by the 1024-word name pattern, which
+       the 2048-word banks do not match, so the banks would be timed in one cycle and
+       miss by about 2 ns. The pattern still matches the overlap macro, so the
+       constraint reader, which stops on a name that matches nothing, stays quiet.
+     - minor
+     - The plan and the specification quote the Liberty's range. The constraints name
+       both macro kinds exactly (``RM_IHPSG13_1P_2048x64_c2_bm_bist`` and
+       ``RM_IHPSG13_1P_1024x32_c2_bm_bist``).
+     - ``make two-cycle-paths`` on run t01's placed database, with 64 capture registers
+       on each bank and 32 on the overlap macro and a least required time of 15.37 ns
+       at 8.0 ns. ``make two-cycle-paths-bad`` with the 1024-word pattern, which must
+       fail on bank 0 captured at the first edge (7.37 ns). Both in CI, the first also
+       in ``make signoff``, and the sign-off's setup check on the release run.
+   * - D4
+     - Release 2.1's macro plan run with the two-bank netlist stops before the layout
+       check (it reads banks 2 and 3, which do not exist, and its projection channel
+       comes out at -40.4 um), so a bad input of "release 2.1's plan" would pass
+       without testing the check.
+     - minor
+     - The bad inputs are two-bank plans that load and break one target each: bank 0
+       one channel west of its place (``bank_west``) and the overlap macro at R0
+       (``overlap_r0``). The check must fail on that macro's own line.
+     - ``make layout-check-bad`` in CI, where ``bank_west`` fails
+       ``macro_u_bank0_ram`` (40.48 um off) and ``overlap_r0`` fails
+       ``macro_u_overlap_ram``, beside the ``macro_pin`` copy (bank 0 at R90,
+       ``det_tdata[0]`` on the west edge) and the seven spare faults.
+   * - D5
+     - The requirements name four 1024x64 banks and eight SRAMs. The derivative has two
+       2048x64 banks and six SRAMs.
+     - minor
+     - The departure is the derivative's purpose, to save 72,518 um2 of macro area and
+       fit a die of at most 3,000,000 um2. It is stated in the README, the
+       specification and this table, and the releases up to 2.1 keep the requirements'
+       memories at their commits.
+     - The README's release 3.0 section, the opening of the Edisto-SR specification and
+       this table.
