@@ -1097,8 +1097,9 @@ outline. The picture shows the macros and where the plan puts the logic:
      - South-east corner, pins facing north
    * - Projection (``u_proj_ram``, 64x64)
      - MX
-     - (10.08, 607.46)
-     - West edge, its top one slice depth (153 um) under the bank row
+     - (50.08, 607.46)
+     - One 40 um channel off the west edge, its top one slice depth (153 um) under the
+       bank row
    * - Dictionary (``u_dict_ram``, 256x64)
      - MX
      - (404.16, 171.34)
@@ -1128,7 +1129,10 @@ detail wire has to pass round a macro.
 
 The projection (784.48 um wide) cannot lie in the 420 um west column. It lies mirrored
 in the band's west part, one slice depth under the bank row, so that slice 0 keeps its
-depth over the part under bank 0, and its pins face north toward the feature logic. The
+depth over the part under bank 0, and its pins face north toward the feature logic. It
+stands one channel off the west edge, so that the wires between the west column and the
+search strips, the clock trunk among them, pass west of it as well as round its east
+end (run t02, below). The
 search lanes are laid out as strips between the west edge and a channel west of the
 overlap macro, from x 10.08 to 1582.88. The dictionary lies mirrored under them, pins
 facing north, centred on the strips within a site, with a 40 um channel between. The
@@ -1367,7 +1371,20 @@ columns of 100 um tiles at x 700 to 900 um from y 200 to 900 um, between the
 projection's east end and the west half of bank 0, where the strips meet slice 0 and
 the dictionary's centre, and in one tile at the west edge at y 600 um, beside the
 projection (169 tracks). Setup after repair at global route is +0.042 ns, and detailed
-routing ends clean. The sign-off figures of the layout come from the release run.
+routing ends clean.
+
+The report of the global route names the nets of the west tile: on 20 gcell edges in the
+die margin beside the projection's west end, the feature unit's, line buffer's and
+registers' wires and the clock nets run north and south, 31 routes on 18 tracks. With
+the projection flush with the west edge, the margin was their only way past it other
+than round its east end, which is the other hot spot. Run t02 moved the projection one
+channel (40 um, closed to cells) off the west edge. At four threads it gave 281 tracks
+on 146 edges (the west channel takes 167 of them, at most 3 on an edge), setup after
+repair at global route of +0.567 ns, and the sign-off's electrical, slack and corner
+checks on its routed layout passed with +0.633 ns of setup and +0.050 ns of hold. Run
+t01's routed layout had failed the sign-off's slew limit on one net (2.567 ns against
+2.507 ns) and kept +0.003 ns of setup. The sign-off figures of the released layout come
+from the release run.
 
 Earlier outlines
 ~~~~~~~~~~~~~~~~
