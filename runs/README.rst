@@ -29,6 +29,16 @@ placement and global route (``c01_c05_floorplan.rst``), and rows c06 to c09 the 
 of the clock trees and the release (``c06_c09_release.rst``): c09 is release 2.1, a clean
 checkout of commit 67b4cab.
 
+Rows from t01 on are the runs of release 3.0, the two-bank derivative in the outline of
+2049.60 x 1462.86 um. Rows t01 to t03 are the floorplan runs (``t01_t03_floorplan.rst``):
+t01 is the first placed and routed run of the two-bank RTL, whose sign-off failed the
+slew limit on two pins and kept +0.003 ns of setup, t02 moved the projection one channel
+off the west edge in a working tree at four threads, and t03 built that change as
+committed, at eight threads, to the same layout. Row t04 is release 3.0, a clean checkout
+of commit 3b6006a (``t04_release.rst``). Run t01's overflow comes from its congestion
+report, since its routing log was not kept, and the report lists fewer edges than the log
+counts for the same tracks.
+
 Row b08 is release 1.3, commit 0c49148, built from a clean checkout
 (``b08_release.rst``). Rows b01 to b07 built the release 1.3 base from the folded RTL, first alone and then
 with spare cells (``b01_b07_base.rst``). Row b05 is a set of trials of the tree stage
@@ -806,3 +816,46 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
        over free tracks
      - 0 (router and sign-off deck)
      - 778,269 (sign-off)
+   * - t01
+     - c081ab7 with the layout check of 736dd0d, working tree
+     - routed, GDS, every project check, whole sign-off (28 pass; electrical on the slew
+       of two pins at slow, record without a row)
+     - +0.042 (global route, after repair), +0.003 (sign-off)
+     - 0
+     - +0.067 (fast, sign-off)
+     - 414 tracks on 229 edges over adjusted capacity at global route (congestion
+       report), none over free tracks
+     - 0 (router and sign-off deck)
+     - 685,413 (sign-off)
+   * - t02
+     - a5c1f83's change in a working tree, four threads
+     - routed, GDS, views; sign-off's electrical, slack and corners (pass)
+     - +0.567 (global route, after repair), +0.04 (flow), +0.633 (sign-off)
+     - 0
+     - +0.09 (flow), +0.050 (fast, sign-off)
+     - 281 tracks on 156 edges over adjusted capacity at global route, 275 on 157 after
+       repair on global-route wires, 313 on 175 after repair on extracted wires, none
+       over free tracks
+     - 0 (router)
+     - not read (layout of t04)
+   * - t03
+     - a5c1f83
+     - routed, GDS, views, clock report; sign-off's electrical, slack and corners (pass);
+       final DEF byte-identical to t02's
+     - as t02
+     - 0
+     - as t02
+     - as t02
+     - 0 (router)
+     - not read (layout of t04)
+   * - t04
+     - 3b6006a, clean checkout (release 3.0)
+     - routed, GDS, every project check, whole sign-off (29 pass, record without a row)
+     - +0.633 (sign-off)
+     - 0
+     - +0.050 (fast, sign-off)
+     - 281 tracks on 156 edges over adjusted capacity at global route, 275 on 157 after
+       repair on global-route wires, 313 on 175 after repair on extracted wires, none
+       over free tracks
+     - 0 (router and sign-off deck)
+     - 683,559 (sign-off)
