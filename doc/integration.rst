@@ -1,16 +1,432 @@
 Integration notes
 =================
 
-``edisto_sr`` is one flat hard macro of 2132.64 x 1523.34 um with eight SRAMs inside, its
+``edisto_sr`` is one flat hard macro of 2049.60 x 1462.86 um with six SRAMs inside, its
 own clock trees, a power grid up to TopMetal1 and full scan. These notes give what the chip
 team needs to place it, connect it and time it. What is seen at the ports and registers is
-in :doc:`interface`. The current release is 2.1, the 125 MHz speed grade of release 2.0
-in a smaller outline (section Release 2.1). The sections after it describe release 2.0
-unless they say otherwise. The sections Clocks and Port timing give the figures of
-release 2.0's clean-checkout build (run s08). Other figures below come from earlier
-clean-checkout builds where a section says so: run r39 (release 1.1, commit 6031301) and
-run b08 (release 1.3). Release 2.0 has release 1.3's outline, pins, grid and supply
-pins.
+in :doc:`interface`. The current release is 3.0, which keeps release 2.1's function and
+stores the regression coefficients in two 2048x64 SRAMs in a smaller outline (section
+Release 3.0). Release 2.1 is the 125 MHz speed grade of release 2.0 in the compact
+outline (section Release 2.1). The sections after these describe release 2.0 unless they
+say otherwise. The sections Clocks and Port timing give the figures of release 2.0's
+clean-checkout build (run s08). Other figures below come from earlier clean-checkout
+builds where a section says so: run r39 (release 1.1, commit 6031301) and run b08
+(release 1.3). Release 2.0 has release 1.3's outline, pins, grid and supply pins.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1's function with the regression coefficients in two 2048x64
+SRAMs instead of four 1024x64 ones, laid out in a smaller outline. Every port and
+register behaves as in release 2.1, and the register map and the address map of the
+tables are unchanged, so a driver writes the coefficient tables at the same addresses
+as before. The clocks and their phase rule, the modes and the port budgets are release
+2.1's, and the hand-off holds the same views (section Views). For the chip, against
+release 2.1:
+
+- The outline is 2049.60 x 1462.86 um (2,998,278 um2) against 2132.64 x 1523.34 um, and
+  the LEF has the new size. The core keeps its margins of 10.08 um east and west and
+  11.34 um north and south. Every mask changes.
+- The block holds six SRAMs instead of eight: the line buffer, the projection, the
+  dictionary, two coefficient banks of the kit's RM_IHPSG13_1P_2048x64_c2_bm_bist and
+  the overlap macro. The banks form one row along the north edge, and the overlap macro
+  lies in the south-east corner (:doc:`spec`, section Floorplan). Their BIST inputs are
+  tied as before, and a chip LVS that looks inside the SRAMs needs the 2048x64 macro's
+  netlist in place of the 1024x64 one.
+- The 169 signal pins keep their edges, layers and sizes, and the order along each edge
+  is release 2.1's. Each interface has a new place along its edge, next to the logic it
+  serves. The clocks, resets and test ports stay where they were. The AXI4-Lite port
+  now starts at y = 215.46 um (release 2.1: 165.48 um), directly above the clock
+  corner, the pixel port at y = 961.38 um (1118.46 um) and the detail port at
+  y = 501.90 um (1107.54 um). The chip's nets meet the block in the same order along
+  each edge, but its routes must reach the new places.
+- The TopMetal1 straps keep their width, pitch and first positions, and there are 27 of
+  each net instead of 28. The sign-off's static drop takes its feed points from
+  ``signoff/edisto_sr_125_two_bank.feeds.toml``, which ``make feeds`` wrote from the
+  first routed layout of this outline (run t01), whose straps are those of the release.
+  It assumes the chip's TopMetal2 straps as before, one of each net every 150 um, with
+  VDD at y = 75, 225 ... 1425 um and VSS at y = 150, 300 ... 1350 um. That gives 270 VDD
+  points (27 straps on 10 rows) and 243 VSS points (27 on 9), since the next VSS strap,
+  at 1500 um, would lie above the outline.
+- The clock trees are built again. In run t04 the core insertion is 2.299 ns and the AXI
+  insertion 2.339 ns at the slow corner, against 2.384 and 2.213 ns in release 2.1, so
+  the chip's tree must take the insertion of the new models at our clock ports.
+- The scan chains are stitched anew: seven core chains of 752 or 753 flops and one of
+  120 in the AXI domain, 5,389 flops in all (release 2.1: 5,874), so a full load takes
+  753 cycles. The 35 spare clusters keep their cell mix and are placed again, seven of
+  them by the regression and twelve by the search, where release 2.1's list has ten and
+  ten. ``scan_chains.txt`` and ``spare_list.csv`` of this hand-off replace release 2.1's.
+  A test program must take the new chain order, and no spare is in use.
+
+Release 2.1 rebuilds exactly from commit 67b4cab and release 2.0 from commit 830a493,
+each with ``make signoff THREADS=8``. Neither outline is built at the current commit,
+since both hold the four 1024x64 banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, release 3.0
+     - Value
+     - Run
+   * - Worst setup slack, slow corner, sign-off
+     - +0.633 ns
+     - t04
+   * - Worst hold slack, fast corner, sign-off
+     - +0.050 ns
+     - t04
+   * - Core and AXI insertion and skew, slow corner, ``make clock-report``
+     - 2.299 / 0.312 ns and 2.339 / 0.180 ns
+     - t04
+   * - Port registers against their domain's mean arrival, ``make clock-report``
+     - 0.062 ns (core_clk), 0.115 ns (axi_clk)
+     - t04
+   * - Block power with the SRAMs, full load, sign-off
+     - 24.71 mW
+     - t04
+   * - Idle and quarter-textured power against full load, standard cells
+     - 5.46% and 38.05% (the quarter scene paced at 69 cycles), 34.48% at 81 cycles
+     - t04
+   * - Static drop, each rail
+     - 0.054% at most (0.65 mV)
+     - t04
+   * - DRC, LVS, antennas
+     - clean (the kit's deck; LVS with the SRAMs as black boxes; the router's antenna check)
+     - t04
+
+The pin table below was generated by ``make handoff`` in run t04, the release build,
+from its LEF (``pins.rst`` of its hand-off). The origin is the lower left corner, and
+positions are pin centres along the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Direction
+     - Layer
+     - Pin centres, um
+   * - west
+     - ``core_clk``
+     - input
+     - Metal3
+     - y = 34.86
+   * - west
+     - ``axi_clk``
+     - input
+     - Metal3
+     - y = 35.70
+   * - west
+     - ``core_rst_n``
+     - input
+     - Metal3
+     - y = 55.02
+   * - west
+     - ``axi_rst_n``
+     - input
+     - Metal3
+     - y = 55.86
+   * - west
+     - ``cfg_wdata[31:0]``
+     - input
+     - Metal3
+     - y = 215.46 to 311.22
+   * - west
+     - ``cfg_bresp[1:0]``
+     - output
+     - Metal3
+     - y = 233.10 to 265.02
+   * - west
+     - ``cfg_rresp[1:0]``
+     - output
+     - Metal3
+     - y = 234.78 to 264.18
+   * - west
+     - ``cfg_wready``
+     - output
+     - Metal3
+     - y = 243.18
+   * - west
+     - ``cfg_awready``
+     - output
+     - Metal3
+     - y = 244.02
+   * - west
+     - ``cfg_bvalid``
+     - output
+     - Metal3
+     - y = 244.86
+   * - west
+     - ``cfg_rvalid``
+     - output
+     - Metal3
+     - y = 245.70
+   * - west
+     - ``cfg_arready``
+     - output
+     - Metal3
+     - y = 246.54
+   * - west
+     - ``cfg_bready``
+     - input
+     - Metal3
+     - y = 247.38
+   * - west
+     - ``cfg_wvalid``
+     - input
+     - Metal3
+     - y = 249.06
+   * - west
+     - ``cfg_awvalid``
+     - input
+     - Metal3
+     - y = 249.90
+   * - west
+     - ``cfg_arvalid``
+     - input
+     - Metal3
+     - y = 252.42
+   * - west
+     - ``cfg_rready``
+     - input
+     - Metal3
+     - y = 254.10
+   * - west
+     - ``cfg_awaddr[15:0]``
+     - input
+     - Metal3
+     - y = 260.82 to 337.26
+   * - west
+     - ``cfg_araddr[15:0]``
+     - input
+     - Metal3
+     - y = 274.26 to 328.86
+   * - west
+     - ``cfg_wstrb[3:0]``
+     - input
+     - Metal3
+     - y = 276.78 to 285.18
+   * - west
+     - ``cfg_irq``
+     - output
+     - Metal3
+     - y = 280.98
+   * - west
+     - ``cfg_rdata[31:0]``
+     - output
+     - Metal3
+     - y = 293.58 to 335.58
+   * - west
+     - ``pix_tdata[7:0]``
+     - input
+     - Metal3
+     - y = 961.38 to 967.26
+   * - west
+     - ``pix_tvalid``
+     - input
+     - Metal3
+     - y = 968.10
+   * - west
+     - ``pix_tuser``
+     - input
+     - Metal3
+     - y = 968.94
+   * - west
+     - ``pix_tlast``
+     - input
+     - Metal3
+     - y = 969.78
+   * - west
+     - ``pix_tready``
+     - output
+     - Metal3
+     - y = 970.62
+   * - east
+     - ``det_tdata[15:0]``
+     - output
+     - Metal3
+     - y = 501.90 to 514.50
+   * - east
+     - ``det_tvalid``
+     - output
+     - Metal3
+     - y = 515.34
+   * - east
+     - ``det_tready``
+     - input
+     - Metal3
+     - y = 516.18
+   * - east
+     - ``det_tuser``
+     - output
+     - Metal3
+     - y = 517.02
+   * - east
+     - ``det_tlast``
+     - output
+     - Metal3
+     - y = 517.86
+   * - south
+     - ``scan_en``
+     - input
+     - Metal2
+     - x = 216.00
+   * - south
+     - ``test_mode``
+     - input
+     - Metal2
+     - x = 216.96
+   * - south
+     - ``scan_in[7:0]``
+     - input
+     - Metal2
+     - x = 217.92 to 231.36
+   * - south
+     - ``scan_out[7:0]``
+     - output
+     - Metal2
+     - x = 218.88 to 232.32
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - Straps
+     - Width, um
+     - Pitch, um
+     - Strap centres, um
+     - Strap ends, um
+   * - ``VDD``
+     - TopMetal1
+     - 27 vertical
+     - 4
+     - 75.6
+     - x = 66.78 to 2032.38
+     - y = 11.12 to 1451.74; y = 11.12 to 1452.15
+   * - ``VSS``
+     - TopMetal1
+     - 27 vertical
+     - 4
+     - 75.6
+     - x = 28.98 to 1994.58
+     - y = 10.71 to 1451.74; y = 11.12 to 1451.74
+
+Port timing of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below was generated by ``make handoff`` in run t04 (``port_timing.rst`` of its
+hand-off) from the block's slow and fast models, against the budgets of the
+specification. Every port meets its budget at both corners.
+
+Models: edisto_sr_slow.lib, edisto_sr_fast.lib. Transitions of 0.1 ns at the clock and data ports, the budget's load on the outputs. Clock arrival at the registers, from the port: axi_clk 2.09 to 2.28 ns at slow; core_clk 1.85 to 2.16 ns at slow; axi_clk 0.91 to 0.98 ns at fast; core_clk 0.81 to 0.95 ns at fast. Each budget is taken from the end of that range which is harder to meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Budget max / min, ns
+     - Model figure
+     - Slow, ns
+     - Slow, budget at the port
+     - Fast, ns
+     - Fast, budget at the port
+   * - Pixel
+     - inputs
+     - 3.8 / 0
+     - setup
+     - -0.19 (``pix_tvalid``)
+     - at most 2.04 (2.22 to spare)
+     - -0.14 (``pix_tvalid``)
+     - at most 3.25 (3.39 to spare)
+   * -
+     - inputs
+     - 3.8 / 0
+     - hold
+     - 1.24 (``pix_tdata[3]``)
+     - at most 1.85 (0.61 to spare)
+     - 0.55 (``pix_tvalid``)
+     - at most 0.81 (0.26 to spare)
+   * -
+     - outputs
+     - 3.8 / 0
+     - clock to output, latest
+     - 2.90 (``pix_tready``)
+     - at most 6.05 (3.15 to spare)
+     - 1.25 (``pix_tready``)
+     - at most 5.01 (3.76 to spare)
+   * -
+     - outputs
+     - 3.8 / 0
+     - clock to output, earliest
+     - 2.84 (``pix_tready``)
+     - at least 2.16 (0.68 to spare)
+     - 1.22 (``pix_tready``)
+     - at least 0.95 (0.27 to spare)
+   * - Detail
+     - inputs
+     - 4.7 / 0
+     - setup
+     - 0.20 (``det_tready``)
+     - at most 1.14 (0.94 to spare)
+     - 0.06 (``det_tready``)
+     - at most 2.35 (2.29 to spare)
+   * -
+     - inputs
+     - 4.7 / 0
+     - hold
+     - 1.22 (``det_tready``)
+     - at most 1.85 (0.62 to spare)
+     - 0.54 (``det_tready``)
+     - at most 0.81 (0.27 to spare)
+   * -
+     - outputs
+     - 4.7 / 0
+     - clock to output, latest
+     - 3.19 (``det_tvalid``)
+     - at most 5.15 (1.96 to spare)
+     - 1.37 (``det_tvalid``)
+     - at most 4.11 (2.74 to spare)
+   * -
+     - outputs
+     - 4.7 / 0
+     - clock to output, earliest
+     - 2.66 (``det_tdata[0]``)
+     - at least 2.16 (0.50 to spare)
+     - 1.15 (``det_tdata[0]``)
+     - at least 0.95 (0.20 to spare)
+   * - AXI4-Lite
+     - inputs
+     - 8.5 / 0
+     - setup
+     - -0.12 (``cfg_arvalid``)
+     - at most 5.22 (5.34 to spare)
+     - -0.08 (``cfg_arvalid``)
+     - at most 6.52 (6.60 to spare)
+   * -
+     - inputs
+     - 8.5 / 0
+     - hold
+     - 1.50 (``cfg_araddr[5]``)
+     - at most 2.09 (0.59 to spare)
+     - 0.65 (``cfg_wvalid``)
+     - at most 0.91 (0.25 to spare)
+   * -
+     - outputs
+     - 8.5 / 0
+     - clock to output, latest
+     - 3.62 (``cfg_awready``)
+     - at most 9.59 (5.97 to spare)
+     - 1.53 (``cfg_awready``)
+     - at most 8.41 (6.87 to spare)
+   * -
+     - outputs
+     - 8.5 / 0
+     - clock to output, earliest
+     - 2.87 (``cfg_rdata[3]``)
+     - at least 2.28 (0.59 to spare)
+     - 1.22 (``cfg_rdata[3]``)
+     - at least 0.98 (0.24 to spare)
 
 Release 2.1
 -----------
@@ -45,9 +461,7 @@ holds the same views (section Views). For the chip, against release 2.0:
   is in use.
 
 Release 2.0 itself rebuilds exactly from commit 830a493 with ``make signoff THREADS=8``.
-At the current commit ``make LEVEL=edisto_sr_125`` builds release 2.0's outline, pins and
-macro places in ``build/edisto_sr_125`` with the current flow, but that build is not
-signed off. The sign-off figures of release 2.1 come with its release run.
+The sign-off figures of release 2.1 are those of its release run (c09).
 
 The pin table below was generated by ``make handoff`` in run c08, from its LEF
 (``pins.rst`` of run c08's hand-off), and run c09's, the release build, is the same. The origin is the lower left corner, and positions
@@ -660,7 +1074,8 @@ repository.
    * - ``edisto_sr_func.sdc``, ``edisto_sr_shift.sdc``
      - The block's constraints in functional mode and in scan shift
    * - ``power.txt``, ``power_ratios.txt``
-     - Power of the three activity runs and the ratios checked on it
+     - Power of the four activity runs (workload, idle, quarter and quarter81) and the
+       ratios checked on it
    * - ``ports_check.txt``
      - Ports of the LEF, both netlists and the three models compared
    * - ``pins.rst``, ``port_timing.rst``
