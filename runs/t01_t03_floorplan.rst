@@ -114,16 +114,17 @@ from 238 tracks to 70:
    total: 146 gcell edges over by 281 tracks
 
 A small new spot of 36 tracks lies just above the dictionary's west end (x 300 to
-500 um, y 200 to 400 um), on search lane nets. The routing stage's log, through the
-hold repair on extracted wires and its reroute, reads:
+500 um, y 200 to 400 um), on search lane nets. The routing stage reads:
 
 .. code-block:: text
 
-   [INFO GRT-9010] 156 gcell edges exceed the adjusted capacity by 281 tracks; all have free tracks.
+   global route: 281 tracks over the adjusted capacity, 0 gcell edges short of tracks
    global route after repair: 275 tracks over the adjusted capacity, 0 gcell edges short of tracks, worst setup slack 0.567 ns
-   [INFO RCX-0910] Routed: setup slack 0.733, total 0.000, hold slack -0.631, pins at or over limits 0.
-   [INFO RSZ-0032] Inserted 405 hold buffers.
-   [INFO GRT-9010] 175 gcell edges exceed the adjusted capacity by 313 tracks; all have free tracks.
+
+Its log counts 156 edges at global route and 157 after the repair. The hold repair on
+the extracted wires of the detailed route then inserted 405 hold buffers, and the
+global router's reroute after it left 313 tracks on 175 edges over, all with free
+tracks.
 
 The sign-off's ``electrical``, ``slack`` and ``corners`` checks on t02's routed layout
 (``--only`` those three) passed. The worst slew at the slow corner is 0.32 ns, at a data

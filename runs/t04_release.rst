@@ -11,13 +11,13 @@ The routing stage read:
 
 .. code-block:: text
 
-   [INFO GRT-9010] 156 gcell edges exceed the adjusted capacity by 281 tracks; all have free tracks.
+   global route: 281 tracks over the adjusted capacity, 0 gcell edges short of tracks
    global route after repair: 275 tracks over the adjusted capacity, 0 gcell edges short of tracks, worst setup slack 0.567 ns
-   [INFO RSZ-0032] Inserted 405 hold buffers.
-   [INFO GRT-9010] 175 gcell edges exceed the adjusted capacity by 313 tracks; all have free tracks.
 
-Detailed routing ended with no violation, and the flow's own final timing read
-+0.04 ns of setup and +0.09 ns of hold.
+Its log counts those tracks on 156 and 157 gcell edges. The hold repair on extracted
+wires inserted 405 hold buffers, and the reroute after it left 313 tracks on 175 edges
+over, all with free tracks. Detailed routing ended with no violation, and the flow's own
+final timing read +0.04 ns of setup and +0.09 ns of hold.
 
 Project checks
 --------------
