@@ -413,7 +413,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_TABLES)
 	commit=$$(git describe --always --dirty) && { \
 	printf '%s\n\n' "Hand-off views of $(TOP), built by make handoff from commit $$commit."; \
 	printf '%-32s %s\n' \
-		$(TOP).gds "layout with the standard cells and the eight SRAMs merged" \
+		$(TOP).gds "layout with the standard cells and the six SRAMs merged" \
 		$(TOP).lef "abstract: signal pins on the edges, VDD and VSS straps on TopMetal1" \
 		$(TOP).v "final netlist without supply pins or fill cells" \
 		$(TOP)_pg.v "final netlist with VDD and VSS on every cell and SRAM, for LVS" \

@@ -17,7 +17,7 @@ The block is one hard macro, ``edisto_sr``, laid out flat on IHP SG13G2. It runs
 frames/s. This is release 3.0, built at the level ``edisto_sr_125_two_bank``. It keeps
 release 2.1's function, clocks, ports and register map, and stores the regression
 coefficients in two 2048x64 SRAM banks instead of four 1024x64 banks. Its first
-synthesis gives 32,070 cells, six of them single-port SRAMs (commit f4a587b), and the
+synthesis gives 32,070 cells, six of them single-port SRAMs (commit 5f2ff61), and the
 layout fits a die of 2,998,278 um2 (Floorplan).
 
 The requirements name four 1024x64 banks and eight SRAMs, and release 3.0 departs from
@@ -849,8 +849,12 @@ Size by unit
 The estimate before synthesis was about 30,000 cells. The first frozen RTL (commit
 716df25, run r05) synthesized to 37,439 cells at LANES = 4, 25% over, and we neither
 pad nor cut the design to meet the estimate. Release 3.0's first synthesis (commit
-f4a587b) gives 32,064 standard cells and six SRAMs, against 37,746 and eight for release
-2.1's RTL. The table counts each unit's cells by the instance that they sit in, as the
+5f2ff61) gives 32,064 standard cells and six SRAMs, against 37,746 and eight for release
+2.1's RTL. The release build (run t04) synthesizes the same RTL to 32,002 cells:
+synthesis reads the constraints, and a change of comments in them between runs t01 and
+t02 changed its result. LANES stays 4. Three lanes would come nearer 30,000 cells, but
+the search takes 256 cycles a group whatever its lane count, so three lanes would need
+about 85 cycles a textured pixel against the level's 65.1. The table counts each unit's cells by the instance that they sit in, as the
 synthesis report does. A unit's cells are its logic, its flops and its clock gates, and
 its area is that of its standard cells, without the SRAMs.
 
