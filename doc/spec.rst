@@ -998,8 +998,9 @@ The standard-cell area of this grade is bounded at 810,000 um2, 5% above release
 routed 771,666 um2, and release 3.0 keeps the bound. Its first synthesis has 520,728 um2
 of standard cells, 72,773 um2 less than release 2.1's (Size by unit). At placement in
 the two-bank outline (run t01) the standard cells with scan, repair and the spares take
-about 645,500 um2, 164,500 um2 under the bound. The routed area and the hold-fix cells
-of release 3.0 come from the release run.
+about 645,500 um2, 164,500 um2 under the bound. In the release build (run t04) the
+sign-off reads 683,559 um2 of standard cells on the routed layout, 126,441 um2 under
+the bound, with 434 hold-fix cells, 6 of them at scan inputs.
 
 The bound was set for release 2.0 and left 38,334 um2 for what that release added to
 release 1.3. The table counts a flop as the scan flop it becomes (63.5 um2) and a clock
@@ -1387,8 +1388,8 @@ on 146 edges (the west channel takes 167 of them, at most 3 on an edge), setup a
 repair at global route of +0.567 ns, and the sign-off's electrical, slack and corner
 checks on its routed layout passed with +0.633 ns of setup and +0.050 ns of hold. Run
 t01's routed layout had failed the sign-off's slew limit on one net (2.567 ns against
-2.507 ns) and kept +0.003 ns of setup. The sign-off figures of the released layout come
-from the release run.
+2.507 ns) and kept +0.003 ns of setup. The release build (run t04) gave the same layout
+as runs t02 and t03, and its sign-off reads +0.633 ns of setup and +0.050 ns of hold.
 
 Earlier outlines
 ~~~~~~~~~~~~~~~~
@@ -1746,8 +1747,10 @@ insertion and 0.153 ns of skew for the AXI clock (run c08).
 In the two-bank outline the lane registers lie in the strips across the band, and the
 trunk runs north from the ``core_clk`` pin along the west edge and then east to their
 centre. The unit branches are balanced to 0.1 ns between branch means after the sizing,
-as in the compact outline. The insertion, skew and port-register figures of release 3.0
-come from the release run.
+as in the compact outline. In the release build (run t04) the core tree has 2.299 ns of
+insertion and 0.312 ns of skew at the slow corner, the AXI tree 2.339 ns and 0.180 ns,
+and the port registers lie within 0.062 ns (core) and 0.115 ns (AXI) of their domain's
+mean.
 
 Power grid and layers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2039,4 +2042,6 @@ first patch row, at a time that the run prints (``quarter81`` prints the quarter
 figure), and the power report states the window. On release 2.0's routed layout (run
 s08), with full load at 13.109 mW of standard-cell power, idle is 5.81% of full load,
 quarter-textured 38.64% at 69 cycles a pixel and 35.11% at 81, with 98.00% of the flops
-gated. Release 3.0's figures come from its release run.
+gated. On release 3.0's routed layout (run t04), with full load at 12.776 mW of
+standard-cell power, idle is 5.46%, quarter-textured 38.05% at 69 cycles a pixel and
+34.48% at 81, with 97.82% of the flops gated.
