@@ -58,6 +58,10 @@ release 2.1:
   ten. ``scan_chains.txt`` and ``spare_list.csv`` of this hand-off replace release 2.1's.
   A test program must take the new chain order, and no spare is in use.
 
+Release 3.0 is commit 3b6006a and is signed off: the sign-off's release run on run t04's
+clean-checkout build ended SIGNOFF PASS (30 checks, record 21 of 21). The hand-off views
+are those of run t04.
+
 Release 2.1 rebuilds exactly from commit 67b4cab and release 2.0 from commit 830a493,
 each with ``make signoff THREADS=8``. Neither outline is built at the current commit,
 since both hold the four 1024x64 banks.

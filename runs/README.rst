@@ -850,7 +850,9 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
      - not read (layout of t04)
    * - t04
      - 3b6006a, clean checkout (release 3.0)
-     - routed, GDS, every project check, whole sign-off (29 pass, record without a row)
+     - routed, GDS, every project check, whole sign-off (29 pass, record without a row),
+       record run (SIGNOFF PASS, 29 checks), release run (SIGNOFF PASS, 30 checks, record
+       21 of 21)
      - +0.633 (sign-off)
      - 0
      - +0.050 (fast, sign-off)

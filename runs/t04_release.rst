@@ -137,7 +137,11 @@ Setup is worst from ``det_tready`` into the overlap-add's queue count and hold f
 mutant draw kept the four survivors of release 2.0 (``tb/README.rst``, section Mutants
 of release 3.0).
 
-The record and release runs follow.
+On the same build, ``signoff run signoff/edisto_sr_125_two_bank.toml --record`` ended
+SIGNOFF PASS (29 checks) and wrote the level's row of ``runs/signoff.csv``, committed
+unedited (b8a3263). ``--release``, with its own ``--out``, then ended **SIGNOFF PASS: 30
+checks, record 21 of 21**. One sign-off ran at a time. The verdict lines are in
+``t04_record_signoff.txt`` and ``t04_release_signoff.txt``.
 
 Not checked
 -----------
