@@ -271,11 +271,11 @@ def limit_detail(detail, limit):
 
 def finishing_pass(row, height):
     """Pass of the overlap-add that finishes an output row: pass 0 makes row 0, pass y
-    rows 2y - 1 and 2y, and the closing pass H makes row 2H - 1."""
+    rows 2y - 1 and 2y, and the last pass H - 1 also makes row 2H - 1."""
     if row == 0:
         return 0
     if row == 2 * height - 1:
-        return height
+        return height - 1
     return (row + 1) // 2
 
 

@@ -85,9 +85,9 @@ limited_zero
 limited_within
     Tables whose regression rows 0 to 2 are small and row 3 large, and 12x6 images
     whose last row alone is textured. Row 3 of the bottom patch row reaches no output
-    row, but it is in the overlap-add's stored sums for the closing pass, which
-    computes a second pixel beyond the limit and does not write it. Two images at
-    L = 20 with every sample within it, and one at one below its largest sample.
+    row, and its sums alone would give a pixel far beyond the limit, which must never
+    set LIMITED. Two images at L = 20 with every sample within it, and one at one
+    below its largest sample.
 
 limited_rows
     8x6 images textured in their first or last patch row or both, at limits that
@@ -737,8 +737,8 @@ def edge_row_image(rng, width, height, rows, spread):
 
 
 def stored_beyond(frame):
-    """Largest second pixel of the closing pass from row 3 of the bottom patch row,
-    which the overlap-add keeps in its stored sums and never writes."""
+    """Largest pixel that row 3 of the bottom patch row would give alone. No output
+    row uses it."""
     samples = np.zeros((frame.width, 4, 4), dtype=np.int64)
     for patch in frame.patches:
         if patch.y == frame.height - 1 and patch.textured:
@@ -784,7 +784,7 @@ def case_limited_within():
     image, threshold, largest, _ = found[0]
     case.frame(image, threshold, limit=largest - 1)
     case.note = "largest samples " + " ".join(str(entry[2]) for entry in found) + \
-        ", stored second pixels " + " ".join(str(entry[3]) for entry in found)
+        ", row 3 pixels " + " ".join(str(entry[3]) for entry in found)
     return case
 
 

@@ -292,18 +292,22 @@ class Limits(unittest.TestCase):
 class Limited(unittest.TestCase):
 
     def test_finishing_pass(self):
-        self.assertEqual([model.finishing_pass(row, 3) for row in range(6)], [0, 1, 1, 2, 2, 3])
+        self.assertEqual([model.finishing_pass(row, 3) for row in range(6)], [0, 1, 1, 2, 2, 2])
 
     def test_events(self):
         clamped = np.zeros((6, 4), dtype=bool)
         self.assertEqual(model.clamp_events(clamped), (0, None, None))
-        # row 5 comes from the closing pass, after row 2 of pass 1
+        # row 5 comes from the last pass, after row 2 of pass 1
         clamped[5, 0] = clamped[2, 3] = True
         self.assertEqual(model.clamp_events(clamped), (2, (2, 3), (2, 3)))
         # rows 1 and 2 share pass 1, so the lower column is finished first
         clamped[2, 1] = True
         clamped[1, 2] = True
         self.assertEqual(model.clamp_events(clamped), (4, (2, 1), (1, 2)))
+        # the last pass makes rows 3, 4 and 5 column by column
+        clamped = np.zeros((6, 4), dtype=bool)
+        clamped[4, 3] = clamped[5, 1] = True
+        self.assertEqual(model.clamp_events(clamped), (2, (5, 1), (4, 3)))
 
     def test_flag(self):
         frame = model.process_frame(small_tables(), [[0, 64], [0, 64]], 192)

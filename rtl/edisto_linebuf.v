@@ -67,43 +67,17 @@ module edisto_linebuf (
     assign pix_tready = ready_q;
     assign port_wake = pix_tvalid & ready_q;
 
-    // Geometry at the start of frame
-    // The registers are sampled the cycle after a pixel with pix_tuser is accepted,
-    // because the pixel may wait in the queue while the bottom-row pass runs.
-    wire        sample_clk;
-    reg  [8:0]  sample_width;
-    reg  [7:0]  sample_height;
-    reg  [10:0] sample_threshold;
-    reg  [7:0]  sample_limit;
-
-    edisto_clock_gate u_sample_gate (
-        .clk(clk),
-        .enable(input_valid & input_user),
-        .test_enable(scan_en),
-        .gated_clk(sample_clk)
-    );
-
-    always @(posedge sample_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            sample_width <= 9'd0;
-            sample_height <= 8'd0;
-            sample_threshold <= 11'd0;
-            sample_limit <= 8'd0;
-        end else begin
-            sample_width <= width;
-            sample_height <= height;
-            sample_threshold <= threshold;
-            sample_limit <= detail_limit;
-        end
-    end
-
     // Input queue
-    // Entries shift in at entry 0 and the oldest one sits at count - 1.
-    wire       queue_push = input_valid & enable;
-    wire       queue_clk;
-    reg  [9:0] queue_entry [0:3];
-    reg  [2:0] queue_count;
-    integer    entry;
+    // Entries shift in at entry 0 and the oldest one sits at count - 1. Each entry
+    // keeps the registers as they were at its push, because a frame's first pixel
+    // may wait in the queue behind the bottom-row pass while a later pixel with
+    // pix_tuser arrives after a register write.
+    wire        queue_push = input_valid & enable;
+    wire        queue_clk;
+    reg  [9:0]  queue_entry [0:3];
+    reg  [35:0] queue_sample [0:3];
+    reg  [2:0]  queue_count;
+    integer     entry;
 
     edisto_clock_gate u_queue_gate (
         .clk(clk),
@@ -116,18 +90,22 @@ module edisto_linebuf (
         if (!rst_n) begin
             for (entry = 0; entry < 4; entry = entry + 1) begin
                 queue_entry[entry] <= 10'd0;
+                queue_sample[entry] <= 36'd0;
             end
         end else begin
             queue_entry[0] <= {input_last, input_user, input_data};
+            queue_sample[0] <= {width, height, threshold, detail_limit};
             for (entry = 1; entry < 4; entry = entry + 1) begin
                 queue_entry[entry] <= queue_entry[entry - 1];
+                queue_sample[entry] <= queue_sample[entry - 1];
             end
         end
     end
 
-    wire [1:0] head_index = queue_count[1:0] - 2'd1;
-    wire [9:0] head = queue_entry[head_index];
-    wire       head_valid = enable & (queue_count != 3'd0);
+    wire [1:0]  head_index = queue_count[1:0] - 2'd1;
+    wire [9:0]  head = queue_entry[head_index];
+    wire [35:0] head_sample = queue_sample[head_index];
+    wire        head_valid = enable & (queue_count != 3'd0);
     wire [7:0] head_data = head[7:0];
     wire       head_user = head[8];
     wire       head_last = head[9];
@@ -275,10 +253,7 @@ module edisto_linebuf (
             frame_threshold <= 11'd0;
             frame_limit <= 8'd0;
         end else begin
-            frame_width <= sample_width;
-            frame_height <= sample_height;
-            frame_threshold <= sample_threshold;
-            frame_limit <= sample_limit;
+            {frame_width, frame_height, frame_threshold, frame_limit} <= head_sample;
         end
     end
 

@@ -1,8 +1,8 @@
 // Overlap-add and detail output. We walk each patch row one output column at a time, forming the
 // column's four horizontal sums from the patches on its left and right and adding the two sums
-// that the row above left in SRAM words 0..639. Patch row y finishes output rows 2y-1 and 2y, and a
-// closing pass over the last row's stored sums makes row 2H-1. Finished pixels are packed four to
-// a word into a ring at words 640..1023, from which the output stage sends one row at a time.
+// that the row above left in SRAM words 0..639. Patch row y finishes output rows 2y-1 and 2y, and the
+// last patch row also makes row 2H-1 from its own sums. Finished pixels are packed four to a word
+// into a ring at words 640..1023, from which the output stage sends one row at a time.
 // The SRAM reads over two cycles and rests in the cycle after a read, and the writer and the
 // output stage take turns at it.
 module edisto_overlap (
@@ -56,35 +56,44 @@ module edisto_overlap (
     reg  [7:0] limit;
     reg  [9:0] last_column;
     reg  [8:0] ring_limit;
+    reg  [8:0] ring_three_limit;
     reg  [7:0] row_index;
     reg  [9:0] column;
     reg        pass_first;
-    reg        pass_final;
     reg        pass_two_rows;
+    reg        pass_three_rows;
     reg        writer_frame;
     reg        reader_frame;
 
     wire [7:0] row_words = width[8:1] + {7'd0, width[0]};
     wire [7:0] start_row_words = ord_width[8:1] + {7'd0, ord_width[0]};
 
-    // The output stage copies this geometry when its next frame starts, so a new frame may only
-    // load it once the output stage has copied the current one.
-    wire start = (state == STATE_IDLE) & enable & ord_valid & ord_first & (writer_frame == reader_frame);
-
     // hold and combine stage state
     reg        combine_valid;
     reg        first_pending;
     reg        second_pending;
+    reg        third_pending;
     reg        partial_pending;
 
-    wire pass_setup = (state == STATE_PASS) & enable & ~combine_valid & ~first_pending & ~second_pending;
+    wire rows_written = ~combine_valid & ~first_pending & ~second_pending & ~third_pending;
+
+    // The output stage copies this geometry when its next frame starts, so a new frame may only
+    // load it once the output stage has copied the current one. The last pass's rows must be
+    // in the ring first, because their ring count adds the row length.
+    wire start = (state == STATE_IDLE) & enable & ord_valid & ord_first & (writer_frame == reader_frame)
+                 & rows_written;
+
+    wire pass_setup = (state == STATE_PASS) & enable & rows_written;
 
     // ring placement of the new pass
     reg  [9:0] first_address;
     reg  [9:0] second_address;
-    wire [9:0] pass_base = pass_two_rows ? second_address : first_address;
+    reg  [9:0] third_address;
+    wire [9:0] pass_base = pass_three_rows ? third_address : (pass_two_rows ? second_address : first_address);
     wire [10:0] second_sum = {1'b0, pass_base} + {3'd0, row_words};
     wire [9:0] second_start = second_sum[10] ? second_sum[9:0] + RING_START : second_sum[9:0];
+    wire [10:0] third_sum = {1'b0, second_start} + {3'd0, row_words};
+    wire [9:0] third_start = third_sum[10] ? third_sum[9:0] + RING_START : third_sum[9:0];
 
     // stored and current texture ranges
     reg        stored_any;
@@ -116,18 +125,19 @@ module edisto_overlap (
     reg        combine_read;
     reg        combine_writes;
 
-    wire record_pass = ~pass_final;
-    wire record_present = pass_final | (ord_valid & (~ord_textured | patch_valid));
-    wire column_writes = record_pass & (texture_any | ord_textured);
+    // Nothing reads the partial sums of the last patch row.
+    wire record_present = ord_valid & (~ord_textured | patch_valid);
+    wire column_writes = ~pass_three_rows & (texture_any | ord_textured);
     wire combining = combine_valid & (~combine_read | writer_tags[3]);
     wire combine_free = ~combine_valid | combining;
-    wire space_ok = pass_two_rows ? (ring_count < ring_limit) : (ring_count < 9'd383);
+    wire space_ok = pass_three_rows ? (ring_count < ring_three_limit)
+                  : (pass_two_rows ? (ring_count < ring_limit) : (ring_count < 9'd383));
 
     wire column_ready = (state == STATE_COLUMNS) & enable & combine_free;
 
     // A stored read may go ahead of a waiting partial-sum write. The write then drains two cycles
     // later, because the writer keeps its turn over a stored read and partial sums outrank detail words.
-    wire read_ready = column_ready & column_needs_read & ~first_pending & ~second_pending
+    wire read_ready = column_ready & column_needs_read & ~first_pending & ~second_pending & ~third_pending
                       & (~column_completes | space_ok);
     wire read_wanted = read_ready & record_present;
 
@@ -138,13 +148,16 @@ module edisto_overlap (
     wire [2:0] credits_used = fifo_count + {2'd0, reader_tags[0]} + {2'd0, reader_tags[1]}
                             + {2'd0, reader_tags[2]} + {2'd0, reader_tags[3]};
     wire reader_request = enable & ~port_rest & (ring_count != 9'd0) & (credits_used < 3'd4);
-    wire writer_request = enable & ~port_rest & (partial_pending | first_pending | second_pending | read_wanted);
+    wire writer_request = enable & ~port_rest
+                          & (partial_pending | first_pending | second_pending | third_pending | read_wanted);
     wire reader_grant = reader_request & (~writer_request | reader_turn);
     wire writer_grant = writer_request & (~reader_request | ~reader_turn);
     wire stored_grant = writer_grant & read_wanted;
     wire partial_grant = writer_grant & ~read_wanted & partial_pending;
     wire first_grant = writer_grant & ~read_wanted & ~partial_pending & first_pending;
     wire second_grant = writer_grant & ~read_wanted & ~partial_pending & ~first_pending & second_pending;
+    wire third_grant = writer_grant & ~read_wanted & ~partial_pending & ~first_pending & ~second_pending
+                       & third_pending;
 
     // Column step
     // The record and the patch valid arrive late from the queue and the regression. We form the
@@ -155,15 +168,16 @@ module edisto_overlap (
     wire partial_clear = partial_free & ~(combining & combine_writes);
     wire first_free = ~first_pending | (writer_slot & ~partial_pending);
     wire second_free = ~second_pending | (writer_slot & ~partial_pending & ~first_pending);
-    wire hold_ok = ~column_completes | (first_free & second_free & space_ok);
+    wire third_free = ~third_pending | (writer_slot & ~partial_pending & ~first_pending & ~second_pending);
+    wire hold_ok = ~column_completes | (first_free & second_free & third_free & space_ok);
     wire read_go = read_ready & writer_slot;
     wire step_flat = column_needs_read ? read_go
-                   : (column_ready & hold_ok & (~(record_pass & texture_any) | partial_clear));
+                   : (column_ready & hold_ok & (~texture_any | partial_clear));
     wire step_textured = column_needs_read ? read_go
-                       : (column_ready & hold_ok & (~record_pass | partial_clear));
+                       : (column_ready & hold_ok & partial_clear);
 
-    wire fire = pass_final ? step_flat : (ord_valid & (ord_textured ? patch_valid & step_textured : step_flat));
-    wire take = fire & record_pass & column_ends_record;
+    wire fire = ord_valid & (ord_textured ? patch_valid & step_textured : step_flat);
+    wire take = fire & column_ends_record;
     wire row_end = take & column_last;
 
     assign ord_ready = ~enable | take;
@@ -174,14 +188,14 @@ module edisto_overlap (
         if (!rst_n) begin
             state <= STATE_IDLE;
             pass_first <= 1'b0;
-            pass_final <= 1'b0;
             pass_two_rows <= 1'b0;
+            pass_three_rows <= 1'b0;
             writer_frame <= 1'b0;
         end else if (!enable) begin
             state <= STATE_IDLE;
             pass_first <= 1'b0;
-            pass_final <= 1'b0;
             pass_two_rows <= 1'b0;
+            pass_three_rows <= 1'b0;
             writer_frame <= 1'b0;
         end else begin
             if (start) begin
@@ -191,11 +205,11 @@ module edisto_overlap (
             if (pass_setup) begin
                 state <= STATE_COLUMNS;
                 pass_first <= (row_index == 8'd0);
-                pass_final <= (row_index == height);
-                pass_two_rows <= (row_index != 8'd0) & (row_index != height);
+                pass_two_rows <= (row_index != 8'd0);
+                pass_three_rows <= (row_index == height - 8'd1);
             end
             if (fire & column_last)
-                state <= pass_final ? STATE_IDLE : STATE_PASS;
+                state <= pass_three_rows ? STATE_IDLE : STATE_PASS;
         end
 
     // geometry copy of the frame
@@ -215,12 +229,14 @@ module edisto_overlap (
             limit <= 8'd0;
             last_column <= 10'd0;
             ring_limit <= 9'd0;
+            ring_three_limit <= 9'd0;
         end else begin
             width <= ord_width;
             height <= ord_height;
             limit <= ord_limit;
             last_column <= {ord_width, 1'b0} - 10'd1;
             ring_limit <= 9'd384 - {1'b0, start_row_words};
+            ring_three_limit <= 9'd384 - {start_row_words, 1'b0};
         end
 
     // patch row counter
@@ -415,7 +431,7 @@ module edisto_overlap (
 
     edisto_clock_gate u_sums_gate (
         .clk(clk),
-        .enable(fire & record_pass),
+        .enable(fire),
         .test_enable(scan_en),
         .gated_clk(sums_clk)
     );
@@ -461,26 +477,32 @@ module edisto_overlap (
     wire [31:0] stored_word = combine_read ? ram_read_data : 32'd0;
     wire signed [15:0] sum0 = sums[15:0];
     wire signed [15:0] sum1 = sums[31:16];
+    wire signed [15:0] sum2 = sums[47:32];
     wire signed [15:0] stored2 = stored_word[15:0];
     wire signed [15:0] stored3 = stored_word[31:16];
     wire signed [15:0] first_upper = pass_first ? sum1 : stored2;
-    wire signed [15:0] first_lower = pass_first ? sum1 : (pass_final ? stored2 : sum0);
+    wire signed [15:0] first_lower = pass_first ? sum1 : sum0;
     // verilator lint_off UNUSEDSIGNAL
     wire signed [16:0] first_total = first_upper + first_lower + 17'sd16;
     wire signed [16:0] second_total = stored3 + sum1 + 17'sd16;
+    wire signed [16:0] third_total = sum2 + sum2 + 17'sd16;
     // verilator lint_on UNUSEDSIGNAL
     wire signed [11:0] first_scaled = first_total[16:5];
     wire signed [11:0] second_scaled = second_total[16:5];
+    wire signed [11:0] third_scaled = third_total[16:5];
     wire [7:0] first_pixel = (first_scaled > 12'sd127) ? 8'h7f : ((first_scaled < -12'sd128) ? 8'h80 : first_scaled[7:0]);
     wire [7:0] second_pixel = (second_scaled > 12'sd127) ? 8'h7f : ((second_scaled < -12'sd128) ? 8'h80 : second_scaled[7:0]);
+    wire [7:0] third_pixel = (third_scaled > 12'sd127) ? 8'h7f : ((third_scaled < -12'sd128) ? 8'h80 : third_scaled[7:0]);
 
     // detail limit
     // The combine stage keeps the limit of the column that it holds: the writer
     // can start the next frame while the last column waits for its stored read.
     wire [7:0] first_detail;
     wire [7:0] second_detail;
+    wire [7:0] third_detail;
     wire       first_clamped;
     wire       second_clamped;
+    wire       third_clamped;
 
     edisto_detail_clamp u_first_clamp (
         .sample(first_pixel),
@@ -496,12 +518,22 @@ module edisto_overlap (
         .clamped(second_clamped)
     );
 
+    edisto_detail_clamp u_third_clamp (
+        .sample(third_pixel),
+        .limit(combine_limit),
+        .detail(third_detail),
+        .clamped(third_clamped)
+    );
+
     // packing, four pixels a word
     reg  [23:0] first_pack;
     reg  [23:0] second_pack;
+    reg  [23:0] third_pack;
     reg  [31:0] first_hold;
     reg  [31:0] second_hold;
+    reg  [31:0] third_hold;
     reg         second_last;
+    reg         third_last;
     wire [1:0]  position = combine_column[1:0];
 
     wire [31:0] first_word = {first_detail,
@@ -512,16 +544,23 @@ module edisto_overlap (
                                (position == 2'd2) ? second_detail : second_pack[23:16],
                                (position == 2'd1) ? second_detail : second_pack[15:8],
                                (position == 2'd0) ? second_detail : second_pack[7:0]};
+    wire [31:0] third_word = {third_detail,
+                              (position == 2'd2) ? third_detail : third_pack[23:16],
+                              (position == 2'd1) ? third_detail : third_pack[15:8],
+                              (position == 2'd0) ? third_detail : third_pack[7:0]};
 
     wire first_pack_clk;
     wire second_pack_clk;
     wire first_hold_clk;
     wire second_hold_clk;
+    wire third_pack_clk;
+    wire third_hold_clk;
     wire complete_word = combining & combine_completes;
 
-    // The second pixel is written only in a pass over two rows, so its clamp
-    // is stale in the first and the closing pass.
-    assign detail_clamped = combining & (first_clamped | (pass_two_rows & second_clamped));
+    // The second and third pixels are written only in the passes that make those rows,
+    // so their clamps are stale in the other passes.
+    assign detail_clamped = combining & (first_clamped | (pass_two_rows & second_clamped)
+                                         | (pass_three_rows & third_clamped));
 
     edisto_clock_gate u_first_pack_gate (
         .clk(clk),
@@ -537,6 +576,13 @@ module edisto_overlap (
         .gated_clk(second_pack_clk)
     );
 
+    edisto_clock_gate u_third_pack_gate (
+        .clk(clk),
+        .enable(combining & pass_three_rows),
+        .test_enable(scan_en),
+        .gated_clk(third_pack_clk)
+    );
+
     edisto_clock_gate u_first_hold_gate (
         .clk(clk),
         .enable(complete_word),
@@ -549,6 +595,13 @@ module edisto_overlap (
         .enable(complete_word & pass_two_rows),
         .test_enable(scan_en),
         .gated_clk(second_hold_clk)
+    );
+
+    edisto_clock_gate u_third_hold_gate (
+        .clk(clk),
+        .enable(complete_word & pass_three_rows),
+        .test_enable(scan_en),
+        .gated_clk(third_hold_clk)
     );
 
     always @(posedge first_pack_clk or negedge rst_n)
@@ -575,6 +628,18 @@ module edisto_overlap (
         else
             second_hold <= second_word;
 
+    always @(posedge third_pack_clk or negedge rst_n)
+        if (!rst_n)
+            third_pack <= 24'd0;
+        else
+            third_pack <= third_word[23:0];
+
+    always @(posedge third_hold_clk or negedge rst_n)
+        if (!rst_n)
+            third_hold <= 32'd0;
+        else
+            third_hold <= third_word;
+
     // new partial sums {r=3, r=2} of the column
     reg  [31:0] partial_hold;
     reg  [9:0]  partial_address;
@@ -600,18 +665,25 @@ module edisto_overlap (
         if (!rst_n) begin
             first_pending <= 1'b0;
             second_pending <= 1'b0;
+            third_pending <= 1'b0;
             second_last <= 1'b0;
+            third_last <= 1'b0;
             partial_pending <= 1'b0;
         end else if (!enable) begin
             first_pending <= 1'b0;
             second_pending <= 1'b0;
+            third_pending <= 1'b0;
             second_last <= 1'b0;
+            third_last <= 1'b0;
             partial_pending <= 1'b0;
         end else begin
             first_pending <= complete_word | (first_pending & ~first_grant);
             second_pending <= (complete_word & pass_two_rows) | (second_pending & ~second_grant);
+            third_pending <= (complete_word & pass_three_rows) | (third_pending & ~third_grant);
             if (complete_word & pass_two_rows)
                 second_last <= combine_last;
+            if (complete_word & pass_three_rows)
+                third_last <= combine_last;
             partial_pending <= (combining & combine_writes) | (partial_pending & ~partial_grant);
         end
 
@@ -623,12 +695,15 @@ module edisto_overlap (
     reg  [31:0] ram_data;
 
     wire any_grant = reader_grant | writer_grant;
-    wire write_grant = partial_grant | first_grant | second_grant;
+    wire write_grant = partial_grant | first_grant | second_grant | third_grant;
     wire [9:0] grant_address = reader_grant ? read_address :
                                read_wanted ? column :
                                partial_pending ? partial_address :
-                               first_pending ? first_address : second_address;
-    wire [31:0] grant_data = partial_pending ? partial_hold : (first_pending ? first_hold : second_hold);
+                               first_pending ? first_address :
+                               second_pending ? second_address : third_address;
+    wire [31:0] grant_data = partial_pending ? partial_hold :
+                             first_pending ? first_hold :
+                             second_pending ? second_hold : third_hold;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -701,11 +776,12 @@ module edisto_overlap (
     wire read_address_clk;
     wire first_address_clk;
     wire second_address_clk;
+    wire third_address_clk;
     wire flush = ~enable;
 
     edisto_clock_gate u_ring_count_gate (
         .clk(clk),
-        .enable(flush | reader_grant | first_grant | (second_grant & second_last)),
+        .enable(flush | reader_grant | first_grant | (second_grant & second_last) | (third_grant & third_last)),
         .test_enable(scan_en),
         .gated_clk(ring_count_clk)
     );
@@ -774,6 +850,25 @@ module edisto_overlap (
             second_address <= RING_START;
         else
             second_address <= second_address + 10'd1;
+
+    edisto_clock_gate u_third_address_gate (
+        .clk(clk),
+        .enable(flush | third_grant | pass_setup),
+        .test_enable(scan_en),
+        .gated_clk(third_address_clk)
+    );
+
+    always @(posedge third_address_clk or negedge rst_n)
+        if (!rst_n)
+            third_address <= RING_START;
+        else if (flush)
+            third_address <= RING_START;
+        else if (pass_setup)
+            third_address <= third_start;
+        else if (third_address == RING_END)
+            third_address <= RING_START;
+        else
+            third_address <= third_address + 10'd1;
 
     // output stage
     // Four words of queue cover the read latency, so the port can send a beat every cycle while
@@ -934,7 +1029,7 @@ module edisto_overlap (
         end
 
     assign idle = (state == STATE_IDLE) & ~combine_valid & ~partial_pending & ~first_pending & ~second_pending
-                  & (ring_count == 9'd0) & (reader_tags == 4'd0) & (writer_tags == 4'd0)
+                  & ~third_pending & (ring_count == 9'd0) & (reader_tags == 4'd0) & (writer_tags == 4'd0)
                   & (fifo_count == 3'd0) & needs_geometry & ~det_tvalid;
 
     // hold use and record framing
@@ -945,7 +1040,7 @@ module edisto_overlap (
             if (combining & combine_writes)
                 assert (!partial_pending);
             if (complete_word)
-                assert (!first_pending && !second_pending);
+                assert (!first_pending && !second_pending && !third_pending);
             if (take) begin
                 assert (ord_row_last == column_last);
                 assert (ord_frame_last == (column_last & (row_index == height - 8'd1)));
