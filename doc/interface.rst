@@ -174,10 +174,11 @@ high on the first beat of a frame and ``det_tlast`` on the last beat of each row
 stops taking pixels once the internal buffers are full.
 
 The detail rows wait in the overlap-add's SRAM, which the output stage shares with the
-writer that makes the rows. With ``det_tready`` high and finished rows waiting, a beat can
-leave every cycle while the writer leaves the SRAM alone. While the writer works on a
-patch row, at least two beats leave every five cycles, and two every three while it only
-writes finished words. A scaler that takes a beat every cycle therefore sees gaps in
+writer that makes the rows. With ``det_tready`` high and detail words waiting in the
+ring, a beat can leave every cycle while the writer leaves the SRAM alone. When
+``WIDTH`` is odd, a row can start one cycle late. While the writer works on a patch row,
+at least two beats leave every five cycles, and two every three while it only writes
+finished words. A scaler that takes a beat every cycle therefore sees gaps in
 ``det_tvalid`` within a row. Each input pixel makes two beats, so even the slower rate is
 well above the engine's output at 64 cycles a pixel.
 
@@ -253,8 +254,11 @@ Registers
 
 Registers are 32 bits wide. Writes honour ``cfg_wstrb`` byte by byte. Bits that are not
 listed read as 0 and ignore writes, and ``WIDTH`` and ``HEIGHT`` clamp only their own field,
-so writing 0xFFFFFE10 to ``WIDTH`` reads back 16. An access to an address that is not listed, or whose
-bits 1 to 0 are not 0, ends with SLVERR, reads 0 and changes nothing.
+so writing 0xFFFFFE10 to ``WIDTH`` reads back 16. With some strobes clear, the written
+bytes are merged into the field before the clamp, so a write of 0x00 to byte 0 of a
+``WIDTH`` of 320 gives 256. An access to an address that is not listed, or whose bits 1
+to 0 are not 0, ends with SLVERR, reads 0 and changes nothing. A write to an RO register
+or bit ends with OKAY and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -288,25 +292,30 @@ bits 1 to 0 are not 0, ends with SLVERR, reads 0 and changes nothing.
      - 0 BUSY
      - RO
      - 0
-     - The engine is not idle
+     - A frame is running, from its ``pix_tuser`` pixel until its last beat is taken,
+       or a unit still holds a pixel, a result or a beat. A pixel discarded while
+       ENABLE is 1 keeps BUSY at 1 for a few cycles
    * -
      -
      - 1 FRAME_DONE
      - W1C
      - 0
-     - Set when the last beat of a frame leaves the detail port
+     - Set, and ``FRAME_COUNT`` counts the frame, at the ``core_clk`` edge after the one
+       that takes the last beat of a frame
    * -
      -
      - 2 FRAME_ERROR
      - W1C
      - 0
-     - Set by a framing mark out of place
+     - Set when the line buffer takes a pixel whose framing mark is out of place,
+       behind the pixels before it, and before that frame's FRAME_DONE
    * -
      -
      - 3 PIXEL_DROPPED
      - W1C
      - 0
-     - Set when an enabled engine discards a pixel outside a frame
+     - An enabled engine has discarded a pixel outside a frame. Set when the line
+       buffer takes the discarded pixel, behind the pixels before it
    * -
      -
      - 4 LIMITED
@@ -460,10 +469,10 @@ another access, a frame event or a reset.
    * - Clearing ENABLE with a detail beat on the port
      - The beat is held until taken, and then the detail stream stops. BUSY stays 1, and
        table accesses end with SLVERR, until the beat has been taken. If it is the last
-       beat of its frame, FRAME_DONE is set and ``FRAME_COUNT`` counts the frame when it
+       beat of its frame, FRAME_DONE is set and ``FRAME_COUNT`` counts the frame once it
        is taken
    * - Setting ENABLE again before a held beat of an aborted frame is taken
-     - That beat leaves first, without ``det_tuser``, and the next frame follows with
+     - That beat leaves first with its marks unchanged, and the next frame follows with
        ``det_tuser`` on its first beat. Software that must not pass the stale beat on
        waits for BUSY at 0 before it sets ENABLE
    * - A sticky status event and a W1C write of the same bit in one cycle
@@ -475,9 +484,8 @@ another access, a frame event or a reset.
        The read therefore returns the value from before the event, and the event shows
        on the next read
    * - LIMITED and the beat that carries the clamped sample
-     - Finished rows wait in the ring before they leave, so LIMITED is set two output
-       rows or more before that beat leaves the detail port, and longer under
-       back-pressure from ``det_tready``
+     - LIMITED is set before the beat that carries the clamped sample leaves the detail
+       port
    * - The end of a frame and LIMITED
      - When FRAME_DONE of one frame is set, the combine stage can already be working
        on the next frame's first pass, so LIMITED can already hold an event of the

@@ -276,11 +276,11 @@ The output stage holds four words. A word reaches the queue four cycles after it
 and its two beats leave in the next two cycles, so its place comes back seven cycles
 after the read, and four places let the stage read every other cycle. The detail port
 can therefore send one beat every cycle while the writer leaves the SRAM alone (512 in a
-row on the ``frames`` run). While the writer works, at most five cycles pass between two
-ring reads (a ring read, a stored read and one write). With ``det_tready`` high and
-words in the ring, the port then sends at least two beats every five cycles, and two
-every three while the writer only writes detail words. In release 1.4 a beat could
-leave every cycle whatever the writer did.
+row on the ``frames`` run). When ``WIDTH`` is odd, a row can start one cycle late. While
+the writer works, at most five cycles pass between two ring reads (a ring read, a stored
+read and one write). With ``det_tready`` high and words in the ring, the port then sends
+at least two beats every five cycles, and two every three while the writer only writes
+detail words. In release 1.4 a beat could leave every cycle whatever the writer did.
 
 Frame geometry
 ~~~~~~~~~~~~~~
