@@ -78,8 +78,9 @@ module edisto_overlap (
     wire rows_written = ~combine_valid & ~first_pending & ~second_pending & ~third_pending;
 
     // The output stage copies this geometry when its next frame starts, so a new frame may only
-    // load it once the output stage has copied the current one. The last pass's rows must be
-    // in the ring first, because their ring count adds the row length.
+    // load it once the output stage has copied the current one. The last pass's words must be
+    // written first, because the ring count adds their row length and the clamp takes the
+    // writer's limit.
     wire start = (state == STATE_IDLE) & enable & ord_valid & ord_first & (writer_frame == reader_frame)
                  & rows_written;
 
@@ -425,7 +426,6 @@ module edisto_overlap (
     reg  [9:0]  combine_column;
     reg         combine_completes;
     reg         combine_last;
-    reg  [7:0]  combine_limit;
     wire        sums_clk;
     wire        descriptor_clk;
 
@@ -456,14 +456,12 @@ module edisto_overlap (
             combine_writes <= 1'b0;
             combine_completes <= 1'b0;
             combine_last <= 1'b0;
-            combine_limit <= 8'd0;
         end else begin
             combine_column <= column;
             combine_read <= column_needs_read;
             combine_writes <= column_writes;
             combine_completes <= column_completes;
             combine_last <= column_last;
-            combine_limit <= limit;
         end
 
     always @(posedge clk or negedge rst_n)
@@ -495,8 +493,6 @@ module edisto_overlap (
     wire [7:0] third_pixel = (third_scaled > 12'sd127) ? 8'h7f : ((third_scaled < -12'sd128) ? 8'h80 : third_scaled[7:0]);
 
     // detail limit
-    // The combine stage keeps the limit of the column that it holds: the writer
-    // can start the next frame while the last column waits for its stored read.
     wire [7:0] first_detail;
     wire [7:0] second_detail;
     wire [7:0] third_detail;
@@ -506,21 +502,21 @@ module edisto_overlap (
 
     edisto_detail_clamp u_first_clamp (
         .sample(first_pixel),
-        .limit(combine_limit),
+        .limit(limit),
         .detail(first_detail),
         .clamped(first_clamped)
     );
 
     edisto_detail_clamp u_second_clamp (
         .sample(second_pixel),
-        .limit(combine_limit),
+        .limit(limit),
         .detail(second_detail),
         .clamped(second_clamped)
     );
 
     edisto_detail_clamp u_third_clamp (
         .sample(third_pixel),
-        .limit(combine_limit),
+        .limit(limit),
         .detail(third_detail),
         .clamped(third_clamped)
     );
