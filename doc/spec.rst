@@ -86,8 +86,9 @@ separate pass, with its own column counter and its own copy of the frame's geome
 During that pass it already accepts the next frame's first row, writing each new
 pixel into a column that the pass has read. The pass needs 64 cycles a window in an
 all-textured scene and at 25 frames/s the sensor delivers a pixel every 65.1 cycles, so
-the pass stays ahead and the AGC is not stalled at the frame boundary. The margin is
-only 1.1 cycles a pixel (Throughput and sizing). Every input pixel gets exactly one
+the pass stays ahead. The margin is only 1.1 cycles a pixel (Throughput and sizing).
+The overlap-add ends a frame in the pass of its last patch row, so nothing else waits
+at the boundary, and the AGC is not stalled there. Every input pixel gets exactly one
 window, in raster order.
 
 Feature unit
@@ -221,6 +222,15 @@ are rounded, saturated and clamped to the frame's limit, and the packer writes t
 to a word. The finished row pair also passes through that SRAM, because output leaves
 one row at a time.
 
+The pass of the last patch row H - 1 also makes output row 2H - 1, which sums that
+patch row at r = 2 twice (Output geometry), from the same column sums. It packs three
+pixels a column into three rows of the ring and writes no partial sums, since no patch
+row follows. The writer is then done with the frame and takes the next frame's first
+record once those words are written. A pass over three rows keeps two rows of ring
+space free for its second and third rows, where a pass over two rows keeps one. At
+WIDTH 320 the last pass therefore waits when more than 64 words are unread, and the
+output stage reads a word every two cycles.
+
 SRAM schedule
 ~~~~~~~~~~~~~
 
@@ -286,8 +296,12 @@ Frame geometry
 ~~~~~~~~~~~~~~
 
 ``WIDTH``, ``HEIGHT``, ``FLAT_THRESHOLD`` and ``DETAIL_LIMIT`` are sampled when a
-frame's first pixel is taken. The line buffer's sample registers load in the cycle after
-that pixel is accepted, and the sampled copy travels with the frame. Each unit loads its
+frame's first pixel is taken. Each entry of the line buffer's input queue keeps the four
+registers as they were when its pixel entered the queue, in the cycle after the pixel is
+accepted, and a frame copies those of its first pixel when that pixel leaves the queue.
+The first pixel can wait in the queue behind the bottom-row pass while a later pixel
+arrives, with or without ``pix_tuser``, after a register write. The sampled copy then
+travels with the frame. Each unit loads its
 own copy when that frame's first record reaches it, so a frame still draining keeps its
 own size while the next one starts. A frame runs by count. Once it has ended by count,
 pixels are discarded until the next ``pix_tuser``, so a malformed frame costs at most
@@ -327,8 +341,9 @@ it, so a frame still draining keeps its own limit while the next one starts:
      - ``limit_code``
      - 8
    * - Line buffer
-     - ``sample_limit``, ``frame_limit`` and ``out_limit``
-     - 24
+     - Bits 7 to 0 of the four input queue entries' registers, ``frame_limit`` and
+       ``out_limit``
+     - 48
    * - Feature unit
      - ``frame_limit``
      - 8
@@ -336,34 +351,27 @@ it, so a frame still draining keeps its own limit while the next one starts:
      - Bits 24 to 17 of both geometry entries
      - 16
    * - Overlap-add
-     - ``limit``, the writer's copy, loaded when the writer starts a frame, and
-       ``combine_limit``, the combine stage's copy, loaded with each column
-     - 16
+     - ``limit``, loaded when the writer starts a frame
+     - 8
    * - Total
      -
-     - 72
+     - 88
 
 In the record queue L has a field of its own, bits 24 to 17, above width (bits 8 to 0)
-and height (bits 16 to 9). All 72 flops sit behind leaf gates.
+and height (bits 16 to 9). All 88 flops sit behind leaf gates.
 
-The clamp sits at the overlap-add's packer, after the saturation of the two output
-pixels. The saturated pixels, ``first_pixel`` and ``second_pixel``, pass through the
-clamps ``u_first_clamp`` and ``u_second_clamp`` (``edisto_detail_clamp``), and the
-packer takes their outputs, ``first_detail`` and ``second_detail``. Both clamps use the
-combine stage's copy of L, which that stage loads from the writer's with each column.
-
-The writer's own copy is one step too early. The writer can start the next frame in the
-cycle after the closing pass's last column, while that column still waits four cycles
-for its stored word, and with the writer's copy the last beat of a frame would be
-clamped with the next frame's L. The bench's limit cases at back-to-back frames caught
-this (two wrong beats in each of three runs). Every pixel that the combine stage holds
-belongs to the frame of its copy.
+The clamp sits at the overlap-add's packer, after the saturation of the output pixels.
+The saturated pixels, ``first_pixel``, ``second_pixel`` and ``third_pixel``, pass
+through the clamps ``u_first_clamp``, ``u_second_clamp`` and ``u_third_clamp``
+(``edisto_detail_clamp``), and the packer takes their outputs. All three clamps use the
+writer's copy of L. The writer starts the next frame only once the combine stage is
+empty and the last pass's words are written, so every pixel that the combine stage
+holds belongs to the frame of that copy.
 
 At the detail port a clamp would be wrong, because the output stage there can still be
-sending the previous frame. Frame N's last two rows (640 beats) wait in the ring when
-frame N + 1's first record reaches the writer, about 321 cycles later, so a clamp at the
-port with the writer's copy would limit them with frame N + 1's L. The port would also
-need four clamps a cycle, where the packer needs two. The packer's path starts at the
+sending frame N's last rows when the writer starts frame N + 1, so a clamp at the port
+with the writer's copy would limit them with frame N + 1's L. The port would also need
+four clamps a cycle, where the packer needs at most three. The packer's path starts at the
 capture register of the ``u_overlap_ram`` wrapper and has a full cycle, unlike the macro
 read path budgeted under Read timing. Release 1.2 added the limit as a functional ECO on
 release 1.1's routed layout, where the slack of this path put the clamp at the packer
