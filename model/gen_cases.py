@@ -95,6 +95,27 @@ limited_rows
     then the first and last rows beyond and the others within, the last row alone
     beyond, a frame with none beyond, and the first row alone beyond.
 
+Three sets that are not committed go to a folder of their own with --set, for the
+Makefile's runs beside the held bench's cases. The bench reads a case from the folder
+that +eco_cases names before tests/cases, so each set holds limited/NAME.hex too.
+
+rate
+    pixelrate: three back-to-back frames of 320x3, 320x4 and 320x3 pixels, every patch
+    textured, for the paced runs of the rate top.
+
+sustained
+    workload: a 320x240 frame and a 320x160 one, every patch textured. Two 320x240
+    frames are more than the bench's stream and expect arrays hold.
+
+sample
+    sample/ for the bench edisto_sr_tb_sample, with tables.hex and expect.hex as above.
+    script.hex holds one action a line in 13 digits: bits 49:48 are 0 for a pixel beat
+    (bits 9:0 as in stream.hex), 1 for a register write (bits 47:32 the address, 31:0
+    the data) and 2 for the end of a part. The bench makes them in order and offers a
+    beat only once the write before it is answered. frames.hex has a line for each
+    expected frame: part, first expect line, beats and beats a row. parts.txt has a line
+    for each part: name, first frame, frames and the sticky bits of STATUS at its end.
+
 The generator prints, for each case, the textured fraction (about one in four for
 quarter, one in 16 or fewer for sparse), a cycle estimate and how often each rounding, tie and saturation boundary is
 hit. For arith it tries seeds in order until every boundary is hit at least three times.
@@ -927,6 +948,180 @@ def build_cases():
     ]
 
 
+# Extra sets, generated into a build folder and never committed
+
+WIDE = 320
+
+
+def case_pixelrate_wide(tables):
+    """Back-to-back frames of the full width, every patch textured, for the paced runs."""
+    rng = random.Random("edisto pixelrate wide")
+    case = Case("pixelrate", tables, paced=True)
+    for height in (3, 4, 3):
+        case.frame(noise(rng, WIDE, height), 0)
+    return case
+
+
+SUSTAINED_HEIGHTS = (240, 160)
+
+
+def case_workload_sustained(tables):
+    """A full frame and the frame behind it, as large as the bench's stream array allows.
+    The figure is taken between the two frames' first beats, so only the first one counts."""
+    rng = random.Random("edisto workload sustained")
+    case = Case("workload", tables)
+    for height in SUSTAINED_HEIGHTS:
+        case.frame(noise(rng, WIDE, height), 0)
+    return case
+
+
+REGISTER_ADDRESS = {"width": 0x0008, "height": 0x000C, "threshold": 0x0010, "limit": 0x001C}
+ACTION_BEAT = 0
+ACTION_WRITE = 1
+ACTION_END = 2
+GUARD_LIMIT = 12
+STATUS_FRAME_DONE = 0x02
+STATUS_FRAME_ERROR = 0x04
+STATUS_PIXEL_DROPPED = 0x08
+STATUS_LIMITED = 0x10
+
+
+@dataclass
+class Part:
+    """One run of the sample bench: register writes and pixel beats in the order the bench
+    makes them, each write answered before the next beat is offered."""
+    name: str
+    actions: list = field(default_factory=list)
+    beats: list = field(default_factory=list)
+    geometry: list = field(default_factory=list)
+    limits: list = field(default_factory=list)
+    registers: dict = field(default_factory=dict)
+
+    def write(self, **values):
+        for name, value in values.items():
+            self.actions.append((ACTION_WRITE, REGISTER_ADDRESS[name], value))
+            self.registers[name] = value
+
+    def send(self, beats):
+        for pixel, tuser, tlast in beats:
+            if tuser:
+                registers = self.registers
+                self.geometry.append(model.encode_geometry(
+                    registers["width"], registers["height"], registers["threshold"]))
+                self.limits.append(registers["limit"])
+            self.actions.append((ACTION_BEAT, (tlast << 9) | (tuser << 8) | pixel))
+            self.beats.append((pixel, tuser, tlast))
+
+    def run(self, tables):
+        return model.run_stream(tables, self.beats, self.geometry, limits=self.limits)
+
+
+def frame_values(width, height, threshold, limit):
+    return {"width": width, "height": height, "threshold": threshold, "limit": limit}
+
+
+def sample_parts(tables):
+    """Register writes around a pix_tuser inside a frame.
+
+    In the first four parts a 2x3 frame follows a 32x3 one with the pixels always valid,
+    so its first pixel waits in the input queue while the bottom-row pass of the large
+    frame runs. Its third pixel carries pix_tuser as well, and one register is written
+    between its first pixel and that one. The 2x3 frame must keep the values of its first
+    pixel, and two frames follow it. In the last part the large frame's last pixel
+    carries pix_tuser, and the next frame's registers are written between that pixel and
+    the next frame's first one, which must take them."""
+    rng = random.Random("edisto sample")
+    large = noise(rng, 32, 3)
+    small = noise(rng, 2, 3)
+    following = [add_noise(rng, mixed_image(rng, 8, 4), 30), add_noise(rng, mixed_image(rng, 6, 5), 30)]
+    settings = [frame_values(8, 4, median_activity(following[0]), 128),
+                frame_values(6, 5, 0, 20)]
+    large_values = frame_values(32, 3, 0, 128)
+    small_values = frame_values(2, 3, 0, 128)
+
+    changes = [("width", 3), ("height", 4), ("threshold", 2047), ("limit", 0)]
+    if not differs(tables, small, 0, 128, 0) or np.array_equal(
+            model.process_frame(tables, small, 0).detail, model.process_frame(tables, small, 2047).detail):
+        raise RuntimeError("the 2x3 frame does not tell the written values from its own")
+
+    parts = []
+    for name, value in changes:
+        part = Part(name)
+        part.write(**large_values)
+        beats = frame_beats(large)
+        part.send(beats[:1])
+        part.write(**small_values)
+        part.send(beats[1:])
+        beats = frame_beats(small)
+        beats[2] = (beats[2][0], 1, beats[2][2])
+        part.send(beats[:2])
+        part.write(**{name: value})
+        part.send(beats[2:])
+        for image, values in zip(following, settings):
+            part.write(**values)
+            part.send(frame_beats(image))
+        parts.append(part)
+
+    # The next frame's limit alone is written between the two transfers, so that the
+    # pixel with pix_tuser is still queued when the next frame's first pixel is taken.
+    part = Part("guard")
+    part.write(**large_values)
+    beats = frame_beats(large)
+    beats[-1] = (beats[-1][0], 1, beats[-1][2])
+    part.send(beats[:1])
+    next_values = dict(settings[0], limit=GUARD_LIMIT)
+    part.write(**{name: value for name, value in next_values.items() if name != "limit"})
+    part.send(beats[1:])
+    part.write(limit=GUARD_LIMIT)
+    part.send(frame_beats(following[0]))
+    part.write(**settings[1])
+    part.send(frame_beats(following[1]))
+    if not differs(tables, following[0], next_values["threshold"], GUARD_LIMIT, 128):
+        raise RuntimeError("the limit of the frame after the guard changes nothing")
+    parts.append(part)
+    return parts
+
+
+def write_sample(table_set, directory):
+    tables = table_set.tables()
+    parts = sample_parts(tables)
+    directory.mkdir(parents=True, exist_ok=True)
+    writes = table_set.writes()
+    (directory / "tables.hex").write_text(
+        hex_lines([(address << 32) | data for address, data in writes], 12))
+
+    script = []
+    expect = []
+    frame_rows = []
+    part_rows = []
+    for index, part in enumerate(parts):
+        result = part.run(tables)
+        status = STATUS_FRAME_DONE if result.frames else 0
+        status |= STATUS_FRAME_ERROR if result.errors else 0
+        status |= STATUS_PIXEL_DROPPED if result.dropped else 0
+        status |= STATUS_LIMITED if any(record.frame.limited for record in result.frames) else 0
+        part_rows.append(f"{part.name} {len(frame_rows)} {len(result.frames)} {status:08x}\n")
+        for record in result.frames:
+            frame_rows.append((index, len(expect), len(record.frame.beats), record.frame.width))
+            expect.extend(model.beat_value(beat) for beat in record.frame.beats)
+        for action in part.actions:
+            if action[0] == ACTION_BEAT:
+                script.append((ACTION_BEAT << 48) | action[1])
+            else:
+                script.append((ACTION_WRITE << 48) | (action[1] << 32) | action[2])
+        script.append((ACTION_END << 48) | index)
+
+        sizes = " ".join(f"{r.frame.width}x{r.frame.height}" for r in result.frames)
+        print(f"sample {part.name}: frames {sizes}, beats {len(part.beats)}, "
+              f"frame errors {len(result.errors)}, dropped {len(result.dropped)}, STATUS {status:02x}")
+
+    (directory / "script.hex").write_text(hex_lines(script, 13))
+    (directory / "expect.hex").write_text(hex_lines(expect, 5))
+    (directory / "frames.hex").write_text("".join(
+        " ".join(f"{word:08x}" for word in row) + "\n" for row in frame_rows))
+    (directory / "parts.txt").write_text("".join(part_rows))
+
+
 def report(case, result):
     counts = boundary_counts(result, case.table_set)
     cycles = estimate_cycles(case, result)
@@ -950,18 +1145,12 @@ def report(case, result):
         print(f"  detail zero {counts['detail zero'] / counts['details']:.3f}")
 
 
-def main(argv=None):
-    parser = argparse.ArgumentParser(description="Write the generated test cases.")
-    parser.add_argument("--out", type=Path, default=Path("tests/cases"))
-    arguments = parser.parse_args(argv)
-
-    arguments.out.mkdir(parents=True, exist_ok=True)
-    (arguments.out / "README.rst").write_text(README)
+def write_cases(cases, out):
     failed = False
-    (arguments.out / "limited").mkdir(exist_ok=True)
-    for case in build_cases():
+    (out / "limited").mkdir(parents=True, exist_ok=True)
+    for case in cases:
         result = case.run()
-        directory = arguments.out / case.name
+        directory = out / case.name
         write_case(case, result, directory)
         write_limited(result, directory)
         report(case, result)
@@ -969,7 +1158,33 @@ def main(argv=None):
         if problems:
             failed = True
             print(f"  re-check FAILED: {problems[0]}")
-    return 1 if failed else 0
+    return failed
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the generated test cases.")
+    parser.add_argument("--out", type=Path, default=Path("tests/cases"))
+    parser.add_argument("--set", choices=("standard", "rate", "sustained", "sample"),
+                        default="standard",
+                        help="rate, sustained and sample are written to a folder of their own")
+    arguments = parser.parse_args(argv)
+
+    if arguments.set != "standard" and \
+            arguments.out.resolve() == (Path(__file__).resolve().parent.parent / "tests/cases"):
+        parser.error(f"the {arguments.set} set must not go to tests/cases")
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    standard = sparse_tables(random.Random("edisto standard tables"))
+
+    if arguments.set == "rate":
+        return 1 if write_cases([case_pixelrate_wide(standard)], arguments.out) else 0
+    if arguments.set == "sustained":
+        return 1 if write_cases([case_workload_sustained(standard)], arguments.out) else 0
+    if arguments.set == "sample":
+        write_sample(standard, arguments.out / "sample")
+        return 0
+
+    (arguments.out / "README.rst").write_text(README)
+    return 1 if write_cases(build_cases(), arguments.out) else 0
 
 
 if __name__ == "__main__":
