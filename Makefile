@@ -804,26 +804,36 @@ wrapper-check-bad-%: $(WRAPPER_TB) $(WRAPPER_RTL)
 		grep -q '^WRAPPER CHECK FAIL' $(WRAPPER_DIR)/$*/check.log && grep -q '$(wrapper_expect_$*)' $(WRAPPER_DIR)/$*/check.log
 
 # Pixel rate of the 125 MHz grade: the pixelrate run at 65 cycles a pixel, which is
-# 25 frames/s at 8.0 ns, on a top of its own that sets the held bench's pacing. The
-# bad target paces it at 40 cycles, faster than the engine can take pixels, and
-# passes only if the bench fails on a pixel kept waiting.
+# 25 frames/s at 8.0 ns, on a top of its own that sets the held bench's pacing. Its
+# case, three back-to-back textured frames 320 pixels wide, is generated into the
+# build folder, and the bench reads it there ahead of tests/cases. The 69-cycle run
+# is 20 frames/s at 106 MHz. The bad target paces it at 40 cycles, faster than the
+# engine can take pixels, and passes only if the bench fails on a pixel kept waiting.
 RATE_TOP = edisto_sr_tb_rate
-RATE_ARGS = +test=pixelrate $(BENCH_ARGS)
+RATE_CASES = $(BUILD)/cases_rate
+RATE_ARGS = +test=pixelrate +eco_cases=$(RATE_CASES)/ +period_ns=$(CORE_PERIOD)
 rate_run = $(call sim_run,$(RATE_TOP),$(BENCH) $(RTL) $(addprefix -v ,$(MODELS)),$(BENCH_INC),$(RATE_ARGS) $(2)) > $(1) 2>&1
+rate_report = grep -E '^RATE|worst pixel wait' $(1)
 
-.PHONY: sim-rate65 sim-rate65-bad
+$(RATE_CASES)/pixelrate/counts.hex: model/gen_cases.py model/edisto_model.py
+	@rm -rf $(RATE_CASES) && mkdir -p $(RATE_CASES)
+	python3 model/gen_cases.py --set rate --out $(RATE_CASES) > $(RATE_CASES)/gen.log
 
-sim-rate65:
+.PHONY: sim-rate65 sim-rate69 sim-rate65-bad
+
+sim-rate65 sim-rate69: sim-rate%: $(RATE_CASES)/pixelrate/counts.hex
 	@mkdir -p $(BUILD)/sim
-	$(call rate_run,$(BUILD)/sim/rate65.log) && grep -q '^BENCH PASS' $(BUILD)/sim/rate65.log \
-		|| (tail -20 $(BUILD)/sim/rate65.log; false)
-	grep '^RATE' $(BUILD)/sim/rate65.log
+	$(call rate_run,$(BUILD)/sim/rate$*.log,+source_interval=$*); \
+		status=$$?; $(call rate_report,$(BUILD)/sim/rate$*.log); \
+		test $$status -eq 0 && grep -q '^BENCH PASS' $(BUILD)/sim/rate$*.log \
+		|| (grep -m 3 '^ERROR' $(BUILD)/sim/rate$*.log; grep '^BENCH' $(BUILD)/sim/rate$*.log; false)
 
-sim-rate65-bad:
+sim-rate65-bad: $(RATE_CASES)/pixelrate/counts.hex
 	@mkdir -p $(BUILD)/sim
 	-$(call rate_run,$(BUILD)/sim/rate65_bad.log,+source_interval=40)
-	grep -m 1 'cycles for pix_tready' $(BUILD)/sim/rate65_bad.log; \
+	$(call rate_report,$(BUILD)/sim/rate65_bad.log); \
+		grep -m 1 'cycles for pix_tready' $(BUILD)/sim/rate65_bad.log; \
 		! grep -q '^BENCH PASS' $(BUILD)/sim/rate65_bad.log \
 		&& grep -q 'waited [0-9]* cycles for pix_tready' $(BUILD)/sim/rate65_bad.log
 
-CI_STEPS += sim-rate65 sim-rate65-bad pin-order pin-order-bad two-cycle-paths two-cycle-paths-bad
+CI_STEPS += sim-rate65 sim-rate69 sim-rate65-bad pin-order pin-order-bad two-cycle-paths two-cycle-paths-bad

@@ -16,35 +16,49 @@ module edisto_sr_tb_rate;
     end
 
     // Spacing of the pixels taken
-    // Within a frame the source offers each pixel the interval after the one before.
-    // Where neither of two pixels waited more than a cycle for pix_tready, which the
-    // bench itself checks, they must be taken within a cycle of the interval apart,
-    // or the interval set here is not the one in force.
+    // The source offers each pixel the interval after the one before, also the first
+    // pixel of a frame that follows at once. Where neither of two pixels waited more
+    // than a cycle for pix_tready, which the bench itself checks, they must be taken
+    // within a cycle of the interval apart, or the interval set here is not the one in
+    // force. After a pixel that waited longer the source offers the next ones at once
+    // until it is back on its schedule, so their spacing is not checked until a pixel
+    // is taken an interval after the one before. A frame whose registers were not yet
+    // written when its first pixel was due restarts the schedule, later than that.
+    // Only paced runs are checked.
     longint last_taken = -1;
     int     waited = 0;
-    int     last_waited = 0;
+    bit     behind = 1'b0;
     int     paced = 0;
+    int     boundaries = 0;
+    longint spacing;
 
     always @(posedge tb.core_clk) begin
         if (tb.core_rst_n && tb.pix_tvalid && tb.pix_tready !== 1'b1) begin
             waited++;
         end else if (tb.core_rst_n && tb.pix_tvalid) begin
-            if (last_taken >= 0 && !tb.pix_tuser && waited <= 1 && last_waited <= 1) begin
-                if (tb.core_cycle - last_taken < interval - 1 || tb.core_cycle - last_taken > interval + 1) begin
-                    tb.fail($sformatf("pixel taken %0d cycles after the one before, against a source interval of %0d",
-                                      tb.core_cycle - last_taken, interval));
-                end else begin
-                    paced++;
+            spacing = tb.core_cycle - last_taken;
+            if (waited > 1) begin
+                behind = 1'b1;
+            end else if (last_taken < 0 || tb.source_mode != tb.SOURCE_RATE) begin
+                behind = 1'b0;
+            end else if (spacing >= interval - 1 && spacing <= interval + 1) begin
+                behind = 1'b0;
+                paced++;
+                if (tb.pix_tuser) begin
+                    boundaries++;
                 end
+            end else if (!behind && !(tb.pix_tuser && spacing > interval + 1)) begin
+                tb.fail($sformatf("pixel taken %0d cycles after the one before, against a source interval of %0d",
+                                  spacing, interval));
             end
             last_taken = tb.core_cycle;
-            last_waited = waited;
             waited = 0;
         end
     end
 
     final begin
-        $display("RATE %0d pixels taken within one cycle of the interval after the one before", paced);
+        $display("RATE %0d pixels taken within one cycle of the interval after the one before, %0d of them first pixels of a frame",
+                 paced, boundaries);
     end
 
 endmodule
