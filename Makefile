@@ -836,4 +836,25 @@ sim-rate65-bad: $(RATE_CASES)/pixelrate/counts.hex
 		! grep -q '^BENCH PASS' $(BUILD)/sim/rate65_bad.log \
 		&& grep -q 'waited [0-9]* cycles for pix_tready' $(BUILD)/sim/rate65_bad.log
 
+# Sustained rate: the workload run on a frame of 320x240 and one of 320x160, input
+# always valid and output always ready, on a top that lets the run pass the held
+# bench's watchdog. Two full frames do not fit the bench's arrays, and the figure
+# is taken between the two frames' first beats. Not in CI, since it runs for minutes.
+SUSTAINED_TOP = edisto_sr_tb_long
+SUSTAINED_CASES = $(BUILD)/cases_sustained
+
+$(SUSTAINED_CASES)/workload/counts.hex: model/gen_cases.py model/edisto_model.py
+	@rm -rf $(SUSTAINED_CASES) && mkdir -p $(SUSTAINED_CASES)
+	python3 model/gen_cases.py --set sustained --out $(SUSTAINED_CASES) > $(SUSTAINED_CASES)/gen.log
+
+.PHONY: sim-sustained
+
+sim-sustained: $(SUSTAINED_CASES)/workload/counts.hex
+	@mkdir -p $(BUILD)/sim
+	$(call sim_run,$(SUSTAINED_TOP),$(BENCH) $(RTL) $(addprefix -v ,$(MODELS)),$(BENCH_INC),+test=workload \
+		+eco_cases=$(SUSTAINED_CASES)/ +period_ns=$(CORE_PERIOD)) > $(BUILD)/sim/sustained.log 2>&1; \
+		status=$$?; grep -E '^FIGURE cycles_per_pixel|cycles a pixel$$' $(BUILD)/sim/sustained.log; \
+		test $$status -eq 0 && grep -q '^BENCH PASS' $(BUILD)/sim/sustained.log \
+		|| (grep -m 3 '^ERROR' $(BUILD)/sim/sustained.log; grep '^BENCH' $(BUILD)/sim/sustained.log; false)
+
 CI_STEPS += sim-rate65 sim-rate69 sim-rate65-bad pin-order pin-order-bad two-cycle-paths two-cycle-paths-bad
