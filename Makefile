@@ -857,4 +857,23 @@ sim-sustained: $(SUSTAINED_CASES)/workload/counts.hex
 		test $$status -eq 0 && grep -q '^BENCH PASS' $(BUILD)/sim/sustained.log \
 		|| (grep -m 3 '^ERROR' $(BUILD)/sim/sustained.log; grep '^BENCH' $(BUILD)/sim/sustained.log; false)
 
-CI_STEPS += sim-rate65 sim-rate69 sim-rate65-bad pin-order pin-order-bad two-cycle-paths two-cycle-paths-bad
+# Register writes around a pix_tuser inside a frame, on a bench of its own that
+# compares every detail beat with the model's frames for each part of the case
+SAMPLE_TOP = edisto_sr_tb_sample
+SAMPLE_CASES = $(BUILD)/cases_sample
+
+$(SAMPLE_CASES)/sample/script.hex: model/gen_cases.py model/edisto_model.py
+	@rm -rf $(SAMPLE_CASES) && mkdir -p $(SAMPLE_CASES)
+	python3 model/gen_cases.py --set sample --out $(SAMPLE_CASES) > $(SAMPLE_CASES)/gen.log
+
+.PHONY: sim-sample
+
+sim-sample: $(SAMPLE_CASES)/sample/script.hex
+	@mkdir -p $(BUILD)/sim
+	$(call sim_run,$(SAMPLE_TOP),$(BENCH) $(RTL) $(addprefix -v ,$(MODELS)),$(BENCH_INC),+sample_cases=$(SAMPLE_CASES)/sample/ \
+		+period_ns=$(CORE_PERIOD)) > $(BUILD)/sim/sample.log 2>&1; \
+		status=$$?; grep -E '^(PART|BENCH)' $(BUILD)/sim/sample.log; \
+		test $$status -eq 0 && grep -q '^BENCH PASS' $(BUILD)/sim/sample.log \
+		|| (awk '/^ERROR/ && !seen[$$6]++' $(BUILD)/sim/sample.log; false)
+
+CI_STEPS += sim-rate65 sim-rate69 sim-rate65-bad sim-sample pin-order pin-order-bad two-cycle-paths two-cycle-paths-bad
