@@ -356,6 +356,30 @@ module edisto_sr_tb_sample;
         end
     end
 
+    // Premise of every part
+    // Each part holds a pix_tuser pixel in the line buffer, in its port register or
+    // input queue, while another pix_tuser pixel is taken, or it tests nothing. This
+    // looks inside the design.
+    int tuser_overlaps = 0;
+
+    function automatic bit tuser_waiting();
+        bit found;
+
+        found = dut.u_linebuf.input_valid && dut.u_linebuf.input_user;
+        for (int entry = 0; entry < 4; entry++) begin
+            if (entry < int'(dut.u_linebuf.queue_count) && dut.u_linebuf.queue_entry[entry][8]) begin
+                found = 1'b1;
+            end
+        end
+        return found;
+    endfunction
+
+    always @(posedge core_clk) begin
+        if (core_rst_n && pix_tvalid && pix_tready === 1'b1 && pix_tuser && tuser_waiting()) begin
+            tuser_overlaps++;
+        end
+    end
+
     // Part check
     function automatic string beat_text(input logic [17:0] beat);
         return $sformatf("tlast %b tuser %b pixels %0d %0d", beat[17], beat[16],
@@ -434,6 +458,9 @@ module edisto_sr_tb_sample;
         logic [31:0] data;
 
         wait_quiet();
+        if (tuser_overlaps == 0) begin
+            fail("no pix_tuser pixel was taken while another one waited in the line buffer");
+        end
         check_beats(part);
         read_register(STATUS, data);
         if ((data & STATUS_STICKY) !== part_status[part]) begin
@@ -483,6 +510,7 @@ module edisto_sr_tb_sample;
             @(posedge core_clk);
         end
         got_count = 0;
+        tuser_overlaps = 0;
         last_activity = core_cycle;
     endtask
 
