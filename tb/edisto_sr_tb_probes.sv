@@ -315,7 +315,10 @@ module edisto_sr_tb_probes;
         if (tb.dut.core_reset_n === 1'b0) begin
             check_limit_flop("u_regs.limit_code", tb.dut.u_regs.limit_code, 8'h00);
             check_limit_flop("u_regs.detail_limit", tb.dut.u_regs.detail_limit, 8'd128);
-            check_limit_flop("u_linebuf.sample_limit", tb.dut.u_linebuf.sample_limit, 8'h00);
+            check_limit_flop("u_linebuf queue entry 0", tb.dut.u_linebuf.queue_sample[0][7:0], 8'h00);
+            check_limit_flop("u_linebuf queue entry 1", tb.dut.u_linebuf.queue_sample[1][7:0], 8'h00);
+            check_limit_flop("u_linebuf queue entry 2", tb.dut.u_linebuf.queue_sample[2][7:0], 8'h00);
+            check_limit_flop("u_linebuf queue entry 3", tb.dut.u_linebuf.queue_sample[3][7:0], 8'h00);
             check_limit_flop("u_linebuf.frame_limit", tb.dut.u_linebuf.frame_limit, 8'h00);
             check_limit_flop("u_linebuf.out_limit", tb.dut.u_linebuf.out_limit, 8'h00);
             check_limit_flop("u_feature.frame_limit", tb.dut.u_feature.frame_limit, 8'h00);
