@@ -159,8 +159,10 @@ it tests held.
      - serious
      - The bottom-row pass has its own column counter and geometry, and the next frame's
        first row is accepted into columns that the pass has read.
-     - ``test=pixelrate`` (all textured, one pixel every 69 cycles, back-to-back frames, the
-       bench fails if a pixel is not taken before the next one is due).
+     - ``make sim-rate69`` in CI: the pixel-rate run on three back-to-back all-textured
+       frames 320 pixels wide at one pixel every 69 cycles, which fails on any pixel that
+       waits more than one cycle for ``pix_tready``. ``test=pixelrate`` runs the same rule
+       on 12x12 frames.
 
 Review of the unit clock gates
 ------------------------------
@@ -513,8 +515,10 @@ of release 1.4").
        would set the bit.
      - minor
      - The second term is masked with ``pass_two_rows``. The ECO takes the enable of
-       ``u_second_pack_gate``, which is ``combining & pass_two_rows``.
-     - ``limited_within`` (a closing pass whose unwritten second pixel lies beyond L)
+       ``u_second_pack_gate``, which is ``combining & pass_two_rows``. The third pixel,
+       of output row 2H - 1, is masked the same way with ``pass_three_rows``.
+     - ``limited_within`` (a bottom patch row whose row 3, which reaches no output row,
+       would give a pixel beyond L)
        and ``limited_rows`` (first and last rows within L and the others beyond, the
        reverse, and either row alone beyond).
    * - M6
@@ -611,8 +615,11 @@ and the bench runs and targets named below are described in ``tb/README.rst``.
        specification states that the quarter-textured power ratio at 69 cycles reads
        higher than at 20 frames/s, and the goal of 65.1 on the figure binds the
        throughput.
-     - ``make sim-rate65`` and ``make sim-rate65-bad`` in CI, and the sign-off's goal
-       ``bench_cycles_per_pixel`` <= 65.1 (measured 64).
+     - ``make sim-rate65`` in CI: three back-to-back all-textured frames 320 pixels wide
+       at 65 cycles a pixel, failing on any pixel that waits more than one cycle.
+       ``make sim-rate65-bad`` paces the same case at 40 cycles and must fail. The
+       sign-off's goal ``bench_cycles_per_pixel`` <= 65.1 (64.00 on the workload), and
+       ``make sim-sustained`` (not in CI) measures a 320x240 frame back to back.
    * - R4
      - The plan screened paths at 1.43 ns of slack for every clock. AXI paths lose
        18.86 - 16.0 = 2.86 ns, and a ``cfg_*`` input has 7.0 ns inside the block instead

@@ -134,7 +134,8 @@ frame then runs by count, ``WIDTH`` x ``HEIGHT`` pixels. ``pix_tready`` falls on
 the engine cannot take the pixel yet (a full window pipeline or a search that has fallen
 behind). In an all-textured scene at one pixel every 65 cycles, just above the 25
 frames/s of the sensor at 125 MHz, the port takes every pixel within one cycle of its
-arrival, also across the frame boundary.
+arrival, also across the frame boundary. Fed as fast as the port takes them,
+all-textured 320x240 frames follow each other at 64.01 cycles a pixel.
 
 A frame narrower than the one before it is the exception. Its second row can only enter
 once the previous frame's bottom-row pass has read the columns it needs, so at the sensor's

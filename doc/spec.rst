@@ -826,8 +826,11 @@ pixel every 65.1 core cycles at 125 MHz. That is the throughput limit of this gr
 the sign-off holds the bench's figure to it (goal ``bench_cycles_per_pixel`` at most
 65.1). A group of four textured patches takes 256 cycles of anchor reads, and groups
 follow each other without a gap, so the sustained all-textured rate is 64 cycles a pixel
-(64.00 on the workload at 8.0 ns). The margin is 1.1 cycles a pixel, 1.7% for row and
-frame overheads, where the 106 MHz grade had 5 cycles. Neither the two-cycle reads nor
+(64.00 on the workload's 12x12 frames at 8.0 ns). A 320x240 frame followed at once by
+the next takes 4,915,632 cycles from its first detail beat to the next frame's, 64.01
+cycles a pixel (``make sim-sustained``), so a frame boundary costs about 430 cycles.
+The margin is 1.1 cycles a pixel, 1.7% for row and frame overheads, where the 106 MHz
+grade had 5 cycles. Neither the two-cycle reads nor
 the two banks take any of it. A group's regression ends about 73 cycles after its last
 anchor read (9 + 16 x LANES), well inside the 256 cycles of the next group, and the
 overlap-add needs 8.5 to 10 cycles a patch. The throughput holds for widths that are a
@@ -843,11 +846,16 @@ always ready. Its own throughput check passes any figure up to 66, the limit of 
 
 The testbench is held for this grade, and it paces its pixel-rate, sparse, idle and
 quarter-textured scenes at one pixel every 69 cycles, the 20 frames/s of the 106 MHz
-grade, which at 125 MHz is 23.6 frames/s. The grade's own rate is therefore run on a
-top of its own, ``tb/edisto_sr_tb_rate.sv``, which sets the bench's pixel interval to
-65 cycles. ``make sim-rate65`` takes every pixel of the ``pixelrate`` scene within a
-cycle of its arrival (429 pixels paced), and ``make sim-rate65-bad`` paces at 40 cycles
-and must fail on a pixel kept waiting. Both run in CI. With the regression at 16 cycles
+grade, which at 125 MHz is 23.6 frames/s. Its ``pixelrate`` scene is three 12x12
+frames, and a frame boundary costs more the wider the frame, since the bottom-row pass
+and the overlap-add's last pass walk every column. The grade's own rate is therefore run
+on a top of its own, ``tb/edisto_sr_tb_rate.sv``, which sets the bench's pixel interval,
+with a case of three back-to-back all-textured frames 320 pixels wide (320x3, 320x4 and
+320x3) that the generator writes into the build folder. ``make sim-rate65`` paces it at
+65 cycles and ``make sim-rate69`` at 69, and each takes every pixel at its first edge
+(3,199 pixels paced, both frame boundaries among them). The bench fails on any pixel
+that waits more than one cycle, and ``make sim-rate65-bad`` paces at 40 cycles and must
+fail on a pixel kept waiting. All three run in CI. With the regression at 16 cycles
 a patch, a group's first feature at 65 cycles a pixel waits about 4 cycles for its
 feature buffer, and the line buffer's input queue of four pixels absorbs the wait.
 
