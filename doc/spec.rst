@@ -978,6 +978,13 @@ four column places of a bank read now carry only two different words and the tab
 read's select shrinks with them. The whole design loses
 5,682 cells and 72,773 um2 of standard cells. No other unit moves by more than 41 cells.
 
+Release 3.1 (commit e0ed7ce, run t06) synthesizes to 32,719 standard cells with 5,566
+flops and 533,453 um2. Against the release 3.0 column above, the overlap-add has 4,217
+cells and 869 flops (its third row's packing, hold, pending flag and ring address, less
+the combine stage's limit copy), and the line buffer 1,135 cells and 438 flops (the four
+input queue entries' registers, less the sample registers). The search and the top level
+move by 68 and 61 cells with no change to their RTL, and the other units by at most 9.
+
 The design is register-heavy. Every one of its 5,389 flops carries a reset pin, as
 every flop of the kit does, and the cell used (``sg13g2_dfrbpq_1``) takes 49 um2
 against 7 um2 for a two-input NAND. The flops thus hold about 264,000 um2, half of the
@@ -1002,7 +1009,7 @@ run r05 netlist, from which they have changed little:
   gradients (80), four sums of product pairs (72), the features (64) and the projection
   wrapper's read data (64).
 - The overlap-add keeps columns 2 and 3 of the patch on the left (120 flops), the
-  column sums (64), the packing and hold registers of the two output rows (112) and a
+  column sums (64), the packing and hold registers of the three output rows (168) and a
   96-bit output queue, beside the SRAM's address, data and read registers and the ring
   pointers. Its logic picks one of four sample columns for each patch row, adds the
   pairs, and rounds and saturates two pixels a cycle.
