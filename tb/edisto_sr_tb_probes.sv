@@ -350,6 +350,35 @@ module edisto_sr_tb_probes;
         end
     end
 
+    // No lost cycle in the last patch row's pass
+    // A column of that pass that completes a word, reads nothing and has its record and
+    // ring space may wait only for a pending word that is not written in this cycle.
+    int last_pass_steps = 0;
+
+    always @(posedge tb.core_clk) begin
+        if (tb.dut.u_overlap.enable === 1'b1 && tb.dut.u_overlap.pass_three_rows === 1'b1
+                && tb.dut.u_overlap.column_ready === 1'b1 && tb.dut.u_overlap.column_completes === 1'b1
+                && tb.dut.u_overlap.column_needs_read === 1'b0 && tb.dut.u_overlap.record_present === 1'b1
+                && tb.dut.u_overlap.space_ok === 1'b1
+                && !(tb.dut.u_overlap.partial_pending === 1'b1 && tb.dut.u_overlap.partial_grant !== 1'b1)
+                && !(tb.dut.u_overlap.first_pending === 1'b1 && tb.dut.u_overlap.first_grant !== 1'b1)
+                && !(tb.dut.u_overlap.second_pending === 1'b1 && tb.dut.u_overlap.second_grant !== 1'b1)
+                && !(tb.dut.u_overlap.third_pending === 1'b1 && tb.dut.u_overlap.third_grant !== 1'b1)) begin
+            if (tb.dut.u_overlap.third_grant === 1'b1) begin
+                last_pass_steps++;
+            end
+            if (tb.dut.u_overlap.fire !== 1'b1) begin
+                tb.fail($sformatf("u_overlap held a completing column of the last pass although its pending words are written in this cycle (third grant %b, %s)",
+                                  tb.dut.u_overlap.third_grant, tb.probe_context));
+            end
+        end
+    end
+
+    final begin
+        $display("PROBE %0d completing columns of a last pass stepped in the cycle of a third-row write",
+                 last_pass_steps);
+    end
+
     // LIMITED event and a clear of the bit in one cycle
     // The clear sweep of limited_clear aims a W1C of LIMITED at the cycle of a
     // clamp, after core resets released on both phases of axi_clk, and must hit
