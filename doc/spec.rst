@@ -1023,7 +1023,9 @@ of standard cells, 72,773 um2 less than release 2.1's (Size by unit). At placeme
 the two-bank outline (run t01) the standard cells with scan, repair and the spares take
 about 645,500 um2, 164,500 um2 under the bound. In the release build (run t04) the
 sign-off reads 683,559 um2 of standard cells on the routed layout, 126,441 um2 under
-the bound, with 434 hold-fix cells, 6 of them at scan inputs.
+the bound, with 434 hold-fix cells, 6 of them at scan inputs. Release 3.1's build (run
+t06) reads 701,736 um2, 108,264 um2 under the bound, with 445 hold-fix cells, 2 of them
+at scan inputs.
 
 The bound was set for release 2.0 and left 38,334 um2 for what that release added to
 release 1.3. The table counts a flop as the scan flop it becomes (63.5 um2) and a clock
@@ -1413,6 +1415,9 @@ checks on its routed layout passed with +0.633 ns of setup and +0.050 ns of hold
 t01's routed layout had failed the sign-off's slew limit on one net (2.567 ns against
 2.507 ns) and kept +0.003 ns of setup. The release build (run t04) gave the same layout
 as runs t02 and t03, and its sign-off reads +0.633 ns of setup and +0.050 ns of hold.
+Release 3.1's RTL in the same floorplan and flow (runs t05 and t06) routed globally with
+174 tracks on 104 edges over the adjusted capacity, and its sign-off reads +0.749 ns of
+setup and +0.047 ns of hold.
 
 Earlier outlines
 ~~~~~~~~~~~~~~~~
@@ -1773,7 +1778,9 @@ centre. The unit branches are balanced to 0.1 ns between branch means after the 
 as in the compact outline. In the release build (run t04) the core tree has 2.299 ns of
 insertion and 0.312 ns of skew at the slow corner, the AXI tree 2.339 ns and 0.180 ns,
 and the port registers lie within 0.062 ns (core) and 0.115 ns (AXI) of their domain's
-mean.
+mean. In release 3.1's build (run t06) the figures are 2.254 ns and 0.400 ns for the
+core, 2.251 ns and 0.101 ns for the AXI tree, and 0.115 ns and 0.065 ns for the port
+registers.
 
 Power grid and layers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2067,4 +2074,6 @@ s08), with full load at 13.109 mW of standard-cell power, idle is 5.81% of full 
 quarter-textured 38.64% at 69 cycles a pixel and 35.11% at 81, with 98.00% of the flops
 gated. On release 3.0's routed layout (run t04), with full load at 12.776 mW of
 standard-cell power, idle is 5.46%, quarter-textured 38.05% at 69 cycles a pixel and
-34.48% at 81, with 97.82% of the flops gated.
+34.48% at 81, with 97.82% of the flops gated. On release 3.1's (run t06), with full load
+at 13.068 mW, idle is 5.46%, quarter-textured 38.08% at 69 cycles a pixel and 34.52% at
+81, with 97.89% of the flops gated.

@@ -35,7 +35,9 @@ t01 is the first placed and routed run of the two-bank RTL, whose sign-off faile
 slew limit on two pins and kept +0.003 ns of setup, t02 moved the projection one channel
 off the west edge in a working tree at four threads, and t03 built that change as
 committed, at eight threads, to the same layout. Row t04 is release 3.0, a clean checkout
-of commit 3b6006a (``t04_release.rst``). Run t01's overflow comes from its congestion
+of commit 3b6006a (``t04_release.rst``). Rows t05 and t06 are release 3.1, the RTL
+mended at the frame boundary (``t05_t06_frame_boundary.rst``): t05 built the change in the
+working tree and t06 is a clean checkout of commit e0ed7ce, whose layout is t05's. Run t01's overflow comes from its congestion
 report, since its routing log was not kept, and the report lists fewer edges than the log
 counts for the same tracks.
 
@@ -861,3 +863,24 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
        over free tracks
      - 0 (router and sign-off deck)
      - 683,559 (sign-off)
+   * - t05
+     - a01884c, then 55fa4d9, working tree
+     - routed, GDS, views; sign-off's timing group on 55fa4d9 (pass)
+     - +0.02 (flow, a01884c); +0.17 (flow), +0.749 (sign-off, 55fa4d9)
+     - 0
+     - +0.09 (flow, a01884c); +0.08 (flow), +0.047 (fast, sign-off, 55fa4d9)
+     - 63 tracks on 52 edges at global route (a01884c); 174 on 104, 161 on 102 after
+       repair, 177 on 112 after repair on extracted wires, none over free tracks
+       (55fa4d9)
+     - 0 (router)
+     - not read (layout of t06)
+   * - t06
+     - e0ed7ce, clean checkout (release 3.1)
+     - routed, GDS, every project check, whole sign-off (27 pass; mutants 24 of 30,
+       record against release 3.0's row)
+     - +0.749 (sign-off)
+     - 0
+     - +0.047 (fast, sign-off)
+     - as t05 (55fa4d9), final DEF byte-identical
+     - 0 (router and sign-off deck)
+     - 701,736 (sign-off)
