@@ -877,7 +877,8 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
    * - t06
      - e0ed7ce, clean checkout (release 3.1)
      - routed, GDS, every project check, whole sign-off (27 pass; mutants 24 of 30,
-       record against release 3.0's row)
+       record against release 3.0's row), record run (SIGNOFF OPEN, 27 checks, mutants
+       open), release run (SIGNOFF FAIL on mutants alone, 29 checks pass, record 21 of 21)
      - +0.749 (sign-off)
      - 0
      - +0.047 (fast, sign-off)
