@@ -130,7 +130,9 @@ logic. Neither changes a detail beat: the limit register is loaded at every fram
 before any clamp, and the ``third_free`` mutant delays a completing column of the last
 pass by one cycle. The command's proof of the first stops undecided at its limits (8
 frames, 15 s of CPU), and its analysis run alone on its own model for 900 s of CPU also
-ended without a verdict. The probe bench fails on both (``tb/README.rst``, Mutants of
+ended without a verdict. A mutants run with ``patience = 8`` in a scratch copy of the
+configuration gave the same 24 of 30, since the prover's command lines kept their CPU
+limits of 15 and 20 s, so the setting was not kept. The probe bench fails on both (``tb/README.rst``, Mutants of
 release 3.1). Since neither the design nor the draw may change to remove them, the miss
 stands in ``signoff/pending``. The figures:
 
