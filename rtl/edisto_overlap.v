@@ -79,8 +79,7 @@ module edisto_overlap (
 
     // The output stage copies this geometry when its next frame starts, so a new frame may only
     // load it once the output stage has copied the current one. The last pass's words must be
-    // written first, because the ring count adds their row length and the clamp takes the
-    // writer's limit.
+    // written first, because the ring count adds their row length.
     wire start = (state == STATE_IDLE) & enable & ord_valid & ord_first & (writer_frame == reader_frame)
                  & rows_written;
 
@@ -163,13 +162,15 @@ module edisto_overlap (
     // Column step
     // The record and the patch valid arrive late from the queue and the regression. We form the
     // step for a flat and for a textured record from local state, and the record only selects.
-    // A column without a stored read sees the grants of a cycle without one.
+    // A column without a stored read sees the grants of a cycle without one. The third row's
+    // word is written after the other two, and a completing column of the last pass waits
+    // until it is written.
     wire writer_slot = enable & ~port_rest & (~reader_request | ~reader_turn);
     wire partial_free = ~partial_pending | writer_slot;
     wire partial_clear = partial_free & ~(combining & combine_writes);
     wire first_free = ~first_pending | (writer_slot & ~partial_pending);
     wire second_free = ~second_pending | (writer_slot & ~partial_pending & ~first_pending);
-    wire third_free = ~third_pending | (writer_slot & ~partial_pending & ~first_pending & ~second_pending);
+    wire third_free = ~third_pending;
     wire hold_ok = ~column_completes | (first_free & second_free & third_free & space_ok);
     wire read_go = read_ready & writer_slot;
     wire step_flat = column_needs_read ? read_go
@@ -426,6 +427,7 @@ module edisto_overlap (
     reg  [9:0]  combine_column;
     reg         combine_completes;
     reg         combine_last;
+    reg  [7:0]  combine_limit;
     wire        sums_clk;
     wire        descriptor_clk;
 
@@ -449,6 +451,8 @@ module edisto_overlap (
         .gated_clk(descriptor_clk)
     );
 
+    // The combine stage takes the writer's limit with each column, as it takes the column's
+    // other fields, and the clamps read only its own copy.
     always @(posedge descriptor_clk or negedge rst_n)
         if (!rst_n) begin
             combine_column <= 10'd0;
@@ -456,12 +460,14 @@ module edisto_overlap (
             combine_writes <= 1'b0;
             combine_completes <= 1'b0;
             combine_last <= 1'b0;
+            combine_limit <= 8'd0;
         end else begin
             combine_column <= column;
             combine_read <= column_needs_read;
             combine_writes <= column_writes;
             combine_completes <= column_completes;
             combine_last <= column_last;
+            combine_limit <= limit;
         end
 
     always @(posedge clk or negedge rst_n)
@@ -502,21 +508,21 @@ module edisto_overlap (
 
     edisto_detail_clamp u_first_clamp (
         .sample(first_pixel),
-        .limit(limit),
+        .limit(combine_limit),
         .detail(first_detail),
         .clamped(first_clamped)
     );
 
     edisto_detail_clamp u_second_clamp (
         .sample(second_pixel),
-        .limit(limit),
+        .limit(combine_limit),
         .detail(second_detail),
         .clamped(second_clamped)
     );
 
     edisto_detail_clamp u_third_clamp (
         .sample(third_pixel),
-        .limit(limit),
+        .limit(combine_limit),
         .detail(third_detail),
         .clamped(third_clamped)
     );
