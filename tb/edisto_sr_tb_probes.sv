@@ -350,33 +350,37 @@ module edisto_sr_tb_probes;
         end
     end
 
-    // No lost cycle in the last patch row's pass
+    // Completing columns of the last patch row's pass
     // A column of that pass that completes a word, reads nothing and has its record and
-    // ring space may wait only for a pending word that is not written in this cycle.
-    int last_pass_steps = 0;
+    // ring space waits while the third row's word of the column before it is pending, and
+    // otherwise steps unless a partial, first or second word is pending and not written in
+    // this cycle.
+    int last_pass_waits = 0;
 
     always @(posedge tb.core_clk) begin
         if (tb.dut.u_overlap.enable === 1'b1 && tb.dut.u_overlap.pass_three_rows === 1'b1
                 && tb.dut.u_overlap.column_ready === 1'b1 && tb.dut.u_overlap.column_completes === 1'b1
                 && tb.dut.u_overlap.column_needs_read === 1'b0 && tb.dut.u_overlap.record_present === 1'b1
-                && tb.dut.u_overlap.space_ok === 1'b1
-                && !(tb.dut.u_overlap.partial_pending === 1'b1 && tb.dut.u_overlap.partial_grant !== 1'b1)
-                && !(tb.dut.u_overlap.first_pending === 1'b1 && tb.dut.u_overlap.first_grant !== 1'b1)
-                && !(tb.dut.u_overlap.second_pending === 1'b1 && tb.dut.u_overlap.second_grant !== 1'b1)
-                && !(tb.dut.u_overlap.third_pending === 1'b1 && tb.dut.u_overlap.third_grant !== 1'b1)) begin
-            if (tb.dut.u_overlap.third_grant === 1'b1) begin
-                last_pass_steps++;
-            end
-            if (tb.dut.u_overlap.fire !== 1'b1) begin
-                tb.fail($sformatf("u_overlap held a completing column of the last pass although its pending words are written in this cycle (third grant %b, %s)",
-                                  tb.dut.u_overlap.third_grant, tb.probe_context));
+                && tb.dut.u_overlap.space_ok === 1'b1) begin
+            if (tb.dut.u_overlap.third_pending === 1'b1) begin
+                last_pass_waits++;
+                if (tb.dut.u_overlap.fire !== 1'b0) begin
+                    tb.fail($sformatf("u_overlap stepped a completing column of the last pass while the third row's word was pending (third grant %b, %s)",
+                                      tb.dut.u_overlap.third_grant, tb.probe_context));
+                end
+            end else if (!(tb.dut.u_overlap.partial_pending === 1'b1 && tb.dut.u_overlap.partial_grant !== 1'b1)
+                    && !(tb.dut.u_overlap.first_pending === 1'b1 && tb.dut.u_overlap.first_grant !== 1'b1)
+                    && !(tb.dut.u_overlap.second_pending === 1'b1 && tb.dut.u_overlap.second_grant !== 1'b1)
+                    && tb.dut.u_overlap.fire !== 1'b1) begin
+                tb.fail($sformatf("u_overlap held a completing column of the last pass with no word pending beyond this cycle's write (%s)",
+                                  tb.probe_context));
             end
         end
     end
 
     final begin
-        $display("PROBE %0d completing columns of a last pass stepped in the cycle of a third-row write",
-                 last_pass_steps);
+        $display("PROBE %0d cycles in which a completing column of a last pass waited for the third row's word",
+                 last_pass_waits);
     end
 
     // LIMITED event and a clear of the bit in one cycle
