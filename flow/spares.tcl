@@ -272,7 +272,41 @@ proc find_spot {unit cx cy taken} {
     return {}
 }
 
-# Targets of every cluster, unit by unit in the order of spare_units
+# The cell of a group with the most cells of the group within the reach
+proc densest_point {group} {
+    set bins [dict create]
+    foreach p $group {
+        lassign $p x y
+        dict lappend bins [list [expr {$x / $::reach}] [expr {$y / $::reach}]] $p
+    }
+    set best {}
+    set best_count -1
+    foreach p $group {
+        lassign $p x y
+        set bx [expr {$x / $::reach}]
+        set by [expr {$y / $::reach}]
+        set count 0
+        for {set i -1} {$i <= 1} {incr i} {
+            for {set j -1} {$j <= 1} {incr j} {
+                set key [list [expr {$bx + $i}] [expr {$by + $j}]]
+                if {![dict exists $bins $key]} continue
+                foreach q [dict get $bins $key] {
+                    if {hypot([lindex $q 0] - $x, [lindex $q 1] - $y) <= $::reach} { incr count }
+                }
+            }
+        }
+        if {$count > $best_count} {
+            set best_count $count
+            set best [list $x $y]
+        }
+    }
+    return $best
+}
+
+# Targets of every cluster, unit by unit in the order of spare_units. A group
+# whose centre has no free spot of its unit's region within the search radius,
+# as when the group's cells lie in two clumps with another unit between them,
+# takes its densest point instead.
 set targets {}
 foreach unit $spare_units {
     foreach group [split_groups [dict get $unit_cells $unit] [dict get $clusters_of $unit]] {
@@ -282,7 +316,8 @@ foreach unit $spare_units {
             set sx [expr {$sx + [lindex $p 0]}]
             set sy [expr {$sy + [lindex $p 1]}]
         }
-        lappend targets [list $unit [expr {round($sx / [llength $group])}] [expr {round($sy / [llength $group])}] [llength $group]]
+        lappend targets [list $unit [expr {round($sx / [llength $group])}] [expr {round($sy / [llength $group])}] \
+            [llength $group] [densest_point $group]]
     }
 }
 
@@ -332,8 +367,13 @@ set report {}
 set gap_dbu [expr {$tile_w}]
 set index 0
 foreach target $targets {
-    lassign $target unit cx cy group_cells
+    lassign $target unit cx cy group_cells dense
     set spot [find_spot $unit $cx $cy $taken]
+    if {![llength $spot]} {
+        lassign $dense cx cy
+        set spot [find_spot $unit $cx $cy $taken]
+        puts "spare cluster $index of $unit: no free spot of its region near its group's centre, so near its densest point ([um $cx], [um $cy])"
+    }
     if {![llength $spot]} {
         error "spare cluster $index of $unit: no free spot of its region within $spare_search_radius um of ([um $cx], [um $cy])"
     }
