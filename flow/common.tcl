@@ -265,6 +265,37 @@ proc save_stage {stage {def 0}} {
     }
 }
 
+# Port buffers
+# Placement gives every input port that switches a buffer of its own. Setup repair
+# takes buffers out and puts others in, and may leave a port net that drives logic
+# directly (core_rst_n once drove a slew buffer and a synchronizer flop). After
+# each repair, such a net gets a buffer again, right behind the port. The clock
+# ports and test_mode, which is held constant, have none.
+proc port_buffer_master {name} {
+    return [regexp {^sg13g2_(buf|dlygate)} $name]
+}
+
+proc restore_port_buffers {} {
+    set block [ord::get_db_block]
+    set restored {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set name [$bterm getName]
+        if {$name in [list $::core_clock $::axi_clock test_mode]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {![port_buffer_master [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+        }
+        if {$bare} {
+            insert_buffer -buffer_cell sg13g2_buf_1 -net [$net getName] -buffer_name input_port
+            lappend restored $name
+        }
+    }
+    puts "port buffers: [llength $restored] input ports given a buffer again[expr {[llength $restored] ? ": [join $restored {, }]" : ""}]"
+}
+
 # Fences
 # Repair puts the buffers that it adds on a fenced register's nets into the
 # fence as well, and legal placement then drags them into the strip from where

@@ -511,6 +511,7 @@ detailed_placement
 # routed (run r10), in steps of a whole delay cell.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
+restore_port_buffers
 
 detailed_placement
 check_placement -verbose

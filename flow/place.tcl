@@ -15,6 +15,7 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
+restore_port_buffers
 free_fenced_buffers
 
 detailed_placement

@@ -52,6 +52,7 @@ puts [exec cat $timing]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+restore_port_buffers
 detailed_placement
 check_placement -verbose
 set overflow [routed_overflow -end_incremental \
