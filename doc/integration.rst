@@ -4,8 +4,8 @@ Integration notes
 ``edisto_sr`` is one flat hard macro of 2049.60 x 1462.86 um with six SRAMs inside, its
 own clock trees, a power grid up to TopMetal1 and full scan. These notes give what the chip
 team needs to place it, connect it and time it. What is seen at the ports and registers is
-in :doc:`interface`. The current release is 3.1, release 3.0 with two faults of its RTL
-mended at the frame boundary (section Release 3.1). Release 3.0 keeps release 2.1's
+in :doc:`interface`. The current release is 3.2, release 3.0 with two faults of its RTL
+mended at the frame boundary (section Release 3.2). Release 3.0 keeps release 2.1's
 function and stores the regression coefficients in two 2048x64 SRAMs in a smaller
 outline (section Release 3.0). Release 2.1 is the 125 MHz speed grade of release 2.0 in the compact
 outline (section Release 2.1). The sections after these describe release 2.0 unless they
@@ -14,14 +14,14 @@ clean-checkout build (run s08). Other figures below come from earlier clean-chec
 builds where a section says so: run r39 (release 1.1, commit 6031301) and run b08
 (release 1.3). Release 2.0 has release 1.3's outline, pins, grid and supply pins.
 
-Release 3.1
+Release 3.2
 -----------
 
-Release 3.1 is release 3.0 with two faults of its RTL mended. The outline, the pins
-(every place of the pin table below), the power grid and its feed points, the clocks,
-the modes and the port budgets are those of release 3.0, and the LEF has the same size
-and pins. The layout is built again from the same floorplan and flow, so every mask
-changes. For the chip, against release 3.0:
+Release 3.2 is release 3.0 with two faults of its RTL mended at the frame boundary. The
+outline, the pins (every place of the pin table below), the power grid and its feed
+points, the clocks, the modes and the port budgets are those of release 3.0, and the LEF
+has the same size and pins. The layout is built again from the same floorplan and flow,
+so every mask changes. For the chip, against release 3.0:
 
 - At 25 frames/s the pixel port no longer stops at a frame boundary. Release 3.0 held
   ``pix_tready`` low for about 1,440 cycles in the second row of each frame 320 pixels
@@ -32,47 +32,47 @@ changes. For the chip, against release 3.0:
   first pixel's transfer also when a pixel with ``pix_tuser`` arrives inside it while the
   first pixel waits. In release 3.0 a register write before such a pixel reached the
   waiting frame.
-- The scan chains are stitched anew: seven core chains of 778 flops and one of 120 in
-  the AXI domain, 5,566 flops in all (release 3.0: 5,389), so a full load takes 778
-  cycles. ``scan_chains.txt`` and ``spare_list.csv`` of this hand-off replace release
+- The scan chains are stitched anew: six core chains of 779 flops, one of 780 and one of
+  120 in the AXI domain, 5,574 flops in all (release 3.0: 5,389), so a full load takes
+  780 cycles. ``scan_chains.txt`` and ``spare_list.csv`` of this hand-off replace release
   3.0's. The 35 spare clusters keep their mix, and no spare is in use.
-- The clock trees are built again. In run t06 the core insertion is 2.254 ns and the AXI
-  insertion 2.251 ns at the slow corner, against 2.299 and 2.339 ns.
+- The clock trees are built again. In run t08 the core insertion is 2.263 ns and the AXI
+  insertion 2.164 ns at the slow corner, against 2.299 and 2.339 ns.
 
-Release 3.1 is commit e0ed7ce and is not signed off. Its whole sign-off passed every
-check but ``mutants`` (24 of 30 against 26), which stands in ``signoff/pending``. The
-hand-off views are those of run t06.
+Release 3.2 is commit f539fe9. The whole sign-off of its clean-checkout build, run t08,
+passed every check but ``record``, whose row of ``runs/signoff.csv`` is still release
+3.1's. The hand-off views are those of run t08.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, release 3.1
+   * - Figure, release 3.2
      - Value
      - Run
    * - Worst setup slack, slow corner, sign-off
-     - +0.749 ns
-     - t06
+     - +0.777 ns
+     - t08
    * - Worst hold slack, fast corner, sign-off
-     - +0.047 ns
-     - t06
+     - +0.049 ns
+     - t08
    * - Core and AXI insertion and skew, slow corner, ``make clock-report``
-     - 2.254 / 0.400 ns and 2.251 / 0.101 ns
-     - t06
+     - 2.263 / 0.345 ns and 2.164 / 0.125 ns
+     - t08
    * - Port registers against their domain's mean arrival, ``make clock-report``
-     - 0.115 ns (core_clk), 0.065 ns (axi_clk)
-     - t06
+     - 0.124 ns (core_clk), 0.091 ns (axi_clk)
+     - t08
    * - Block power with the SRAMs, full load, sign-off
-     - 25.03 mW
-     - t06
+     - 25.38 mW
+     - t08
    * - Idle and quarter-textured power against full load, standard cells
-     - 5.46% and 38.08% (the quarter scene paced at 69 cycles), 34.52% at 81 cycles
-     - t06
+     - 4.86% and 38.38% (the quarter scene paced at 69 cycles), 34.77% at 81 cycles
+     - t08
    * - Static drop, each rail
-     - 0.053% at most (0.63 mV)
-     - t06
+     - 0.044% at most (0.53 mV)
+     - t08
    * - DRC, LVS, antennas
      - clean (the kit's deck; LVS with the SRAMs as black boxes; the router's antenna check)
-     - t06
+     - t08
 
 Release 3.0
 -----------
@@ -159,8 +159,8 @@ since both hold the four 1024x64 banks.
      - t04
 
 The pin table below was generated by ``make handoff`` in run t04, release 3.0's build,
-from its LEF (``pins.rst`` of its hand-off), and run t06's hand-off gives the same
-places. The origin is the lower left corner, and
+from its LEF (``pins.rst`` of its hand-off), and the hand-offs of runs t06 and t08 give
+the same places. The origin is the lower left corner, and
 positions are pin centres along the edge.
 
 .. list-table::
@@ -377,14 +377,14 @@ positions are pin centres along the edge.
      - x = 28.98 to 1994.58
      - y = 10.71 to 1451.74; y = 11.12 to 1451.74
 
-Port timing of release 3.1
+Port timing of release 3.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table below was generated by ``make handoff`` in run t06 (``port_timing.rst`` of its
+The table below was generated by ``make handoff`` in run t08 (``port_timing.rst`` of its
 hand-off) from the block's slow and fast models, against the budgets of the
 specification. Every port meets its budget at both corners.
 
-Models: edisto_sr_slow.lib, edisto_sr_fast.lib. Transitions of 0.1 ns at the clock and data ports, the budget's load on the outputs. Clock arrival at the registers, from the port: axi_clk 2.09 to 2.19 ns at slow; core_clk 1.72 to 2.09 ns at slow; axi_clk 0.91 to 0.95 ns at fast; core_clk 0.78 to 0.94 ns at fast. Each budget is taken from the end of that range which is harder to meet.
+Models: edisto_sr_slow.lib, edisto_sr_fast.lib. Transitions of 0.1 ns at the clock and data ports, the budget's load on the outputs. Clock arrival at the registers, from the port: axi_clk 1.97 to 2.10 ns at slow; core_clk 1.79 to 2.13 ns at slow; axi_clk 0.86 to 0.91 ns at fast; core_clk 0.79 to 0.93 ns at fast. Each budget is taken from the end of that range which is harder to meet.
 
 .. list-table::
    :header-rows: 1
@@ -401,98 +401,98 @@ Models: edisto_sr_slow.lib, edisto_sr_fast.lib. Transitions of 0.1 ns at the clo
      - inputs
      - 3.8 / 0
      - setup
-     - -0.30 (``pix_tvalid``)
-     - at most 2.11 (2.41 to spare)
-     - -0.17 (``pix_tvalid``)
-     - at most 3.26 (3.44 to spare)
+     - -0.22 (``pix_tvalid``)
+     - at most 2.07 (2.29 to spare)
+     - -0.14 (``pix_tvalid``)
+     - at most 3.27 (3.42 to spare)
    * -
      - inputs
      - 3.8 / 0
      - hold
-     - 1.24 (``pix_tvalid``)
-     - at most 1.72 (0.48 to spare)
-     - 0.56 (``pix_tvalid``)
-     - at most 0.78 (0.22 to spare)
+     - 1.22 (``pix_tvalid``)
+     - at most 1.79 (0.57 to spare)
+     - 0.54 (``pix_tvalid``)
+     - at most 0.79 (0.25 to spare)
    * -
      - outputs
      - 3.8 / 0
      - clock to output, latest
-     - 2.82 (``pix_tready``)
-     - at most 5.92 (3.10 to spare)
-     - 1.21 (``pix_tready``)
-     - at most 4.98 (3.77 to spare)
+     - 2.85 (``pix_tready``)
+     - at most 5.99 (3.13 to spare)
+     - 1.22 (``pix_tready``)
+     - at most 4.99 (3.77 to spare)
    * -
      - outputs
      - 3.8 / 0
      - clock to output, earliest
-     - 2.76 (``pix_tready``)
-     - at least 2.09 (0.67 to spare)
-     - 1.18 (``pix_tready``)
-     - at least 0.94 (0.25 to spare)
+     - 2.79 (``pix_tready``)
+     - at least 2.13 (0.66 to spare)
+     - 1.20 (``pix_tready``)
+     - at least 0.93 (0.27 to spare)
    * - Detail
      - inputs
      - 4.7 / 0
      - setup
-     - 0.03 (``det_tready``)
-     - at most 1.21 (1.17 to spare)
-     - -0.01 (``det_tready``)
-     - at most 2.36 (2.38 to spare)
+     - 0.02 (``det_tready``)
+     - at most 1.17 (1.15 to spare)
+     - -0.05 (``det_tready``)
+     - at most 2.37 (2.43 to spare)
    * -
      - inputs
      - 4.7 / 0
      - hold
-     - 1.28 (``det_tready``)
-     - at most 1.72 (0.44 to spare)
-     - 0.56 (``det_tready``)
-     - at most 0.78 (0.22 to spare)
+     - 1.21 (``det_tready``)
+     - at most 1.79 (0.58 to spare)
+     - 0.55 (``det_tready``)
+     - at most 0.79 (0.24 to spare)
    * -
      - outputs
      - 4.7 / 0
      - clock to output, latest
-     - 3.14 (``det_tvalid``)
-     - at most 5.02 (1.88 to spare)
-     - 1.35 (``det_tvalid``)
-     - at most 4.08 (2.73 to spare)
+     - 2.99 (``det_tvalid``)
+     - at most 5.09 (2.09 to spare)
+     - 1.30 (``det_tvalid``)
+     - at most 4.09 (2.79 to spare)
    * -
      - outputs
      - 4.7 / 0
      - clock to output, earliest
-     - 2.56 (``det_tdata[7]``)
-     - at least 2.09 (0.47 to spare)
-     - 1.11 (``det_tdata[7]``)
-     - at least 0.94 (0.17 to spare)
+     - 2.50 (``det_tdata[1]``)
+     - at least 2.13 (0.38 to spare)
+     - 1.10 (``det_tdata[1]``)
+     - at least 0.93 (0.17 to spare)
    * - AXI4-Lite
      - inputs
      - 8.5 / 0
      - setup
-     - -0.50 (``cfg_arvalid``)
-     - at most 5.31 (5.81 to spare)
-     - -0.24 (``cfg_arvalid``)
-     - at most 6.55 (6.80 to spare)
+     - -0.43 (``cfg_arvalid``)
+     - at most 5.40 (5.83 to spare)
+     - -0.21 (``cfg_arvalid``)
+     - at most 6.59 (6.80 to spare)
    * -
      - inputs
      - 8.5 / 0
      - hold
-     - 1.43 (``cfg_araddr[12]``)
-     - at most 2.09 (0.66 to spare)
-     - 0.61 (``cfg_wvalid``)
-     - at most 0.91 (0.29 to spare)
+     - 1.37 (``cfg_wvalid``)
+     - at most 1.97 (0.60 to spare)
+     - 0.60 (``cfg_wvalid``)
+     - at most 0.86 (0.26 to spare)
    * -
      - outputs
      - 8.5 / 0
      - clock to output, latest
-     - 3.53 (``cfg_wready``)
-     - at most 9.59 (6.06 to spare)
-     - 1.50 (``cfg_wready``)
-     - at most 8.41 (6.91 to spare)
+     - 3.53 (``cfg_arready``)
+     - at most 9.47 (5.94 to spare)
+     - 1.49 (``cfg_arready``)
+     - at most 8.36 (6.87 to spare)
    * -
      - outputs
      - 8.5 / 0
      - clock to output, earliest
-     - 2.84 (``cfg_rdata[24]``)
-     - at least 2.19 (0.65 to spare)
-     - 1.21 (``cfg_rdata[4]``)
-     - at least 0.95 (0.27 to spare)
+     - 2.75 (``cfg_rdata[5]``)
+     - at least 2.10 (0.65 to spare)
+     - 1.17 (``cfg_rdata[5]``)
+     - at least 0.91 (0.26 to spare)
 
 Port timing of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
