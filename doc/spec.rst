@@ -14,11 +14,12 @@ the regression and contribute zero. Software can limit the detail with the regis
 
 The block is one hard macro, ``edisto_sr``, laid out flat on IHP SG13G2. It runs at
 125 MHz (``core_clk`` 8.0 ns) at the slow corner (1.08 V, 125 C), fast enough for 25
-frames/s. This is release 3.0, built at the level ``edisto_sr_125_two_bank``. It keeps
-release 2.1's function, clocks, ports and register map, and stores the regression
-coefficients in two 2048x64 SRAM banks instead of four 1024x64 banks. Its first
-synthesis gives 32,070 cells, six of them single-port SRAMs (commit 5f2ff61), and the
-layout fits a die of 2,998,278 um2 (Floorplan).
+frames/s. This is release 3.2, built at the level ``edisto_sr_125_two_bank``. It keeps
+release 2.1's function, clocks, ports and register map, with two faults at the frame
+boundary mended (Overlap-add, Frame geometry), and stores the regression coefficients in
+two 2048x64 SRAM banks instead of four 1024x64 banks. Release 3.0's first synthesis
+gives 32,070 cells, six of them single-port SRAMs (commit 5f2ff61), and the layout fits
+a die of 2,998,278 um2 (Floorplan).
 
 The requirements name four 1024x64 banks and eight SRAMs, and release 3.0 departs from
 them on purpose. The two larger banks take 72,518 um2 less than the four smaller ones,
@@ -282,6 +283,13 @@ word in between. Two patches thus take 17 to 20 cycles, 8.5 to 10 cycles a patch
 against the 64 of the anchor search. A column of the first pass reads nothing and takes
 two cycles.
 
+In the last pass a column that completes a word leaves three detail words, which are
+written in row order. The next column that completes a word does not step while the
+third row's word of the column before is pending, and the cycle in which that word is
+written still counts as pending. The first and second rows' words need only be written
+by the end of the cycle in which the column steps. Since the third word goes last, all
+three holds are free when the column steps.
+
 The output stage holds four words. A word reaches the queue four cycles after its read
 and its two beats leave in the next two cycles, so its place comes back seven cycles
 after the read, and four places let the stage read every other cycle. The detail port
@@ -351,22 +359,27 @@ it, so a frame still draining keeps its own limit while the next one starts:
      - Bits 24 to 17 of both geometry entries
      - 16
    * - Overlap-add
-     - ``limit``, loaded when the writer starts a frame
-     - 8
+     - ``limit``, the writer's copy, loaded when the writer starts a frame, and
+       ``combine_limit``, the combine stage's copy, loaded with each column
+     - 16
    * - Total
      -
-     - 88
+     - 96
 
 In the record queue L has a field of its own, bits 24 to 17, above width (bits 8 to 0)
-and height (bits 16 to 9). All 88 flops sit behind leaf gates.
+and height (bits 16 to 9). All 96 flops sit behind leaf gates.
 
 The clamp sits at the overlap-add's packer, after the saturation of the output pixels.
 The saturated pixels, ``first_pixel``, ``second_pixel`` and ``third_pixel``, pass
 through the clamps ``u_first_clamp``, ``u_second_clamp`` and ``u_third_clamp``
-(``edisto_detail_clamp``), and the packer takes their outputs. All three clamps use the
-writer's copy of L. The writer starts the next frame only once the combine stage is
-empty and the last pass's words are written, so every pixel that the combine stage
-holds belongs to the frame of that copy.
+(``edisto_detail_clamp``), and the packer takes their outputs. All three clamps read the
+combine stage's copy of L, ``combine_limit``, which that stage takes from the writer's
+copy with each column, as it takes the column's other fields. Nothing else reads the
+writer's copy. The writer starts a frame only once the combine stage is empty and the
+last pass's words are written, so the combine stage's copy always holds the L of the
+frame whose pixels it clamps, and both copies are equal while a column is combined. We
+keep the second copy anyway, because with the clamps on the writer's copy the sign-off's
+mutant check could not decide a lost reset of that register.
 
 At the detail port a clamp would be wrong, because the output stage there can still be
 sending frame N's last rows when the writer starts frame N + 1, so a clamp at the port
@@ -978,12 +991,12 @@ four column places of a bank read now carry only two different words and the tab
 read's select shrinks with them. The whole design loses
 5,682 cells and 72,773 um2 of standard cells. No other unit moves by more than 41 cells.
 
-Release 3.1 (commit e0ed7ce, run t06) synthesizes to 32,719 standard cells with 5,566
-flops and 533,453 um2. Against the release 3.0 column above, the overlap-add has 4,217
-cells and 869 flops (its third row's packing, hold, pending flag and ring address, less
-the combine stage's limit copy), and the line buffer 1,135 cells and 438 flops (the four
-input queue entries' registers, less the sample registers). The search and the top level
-move by 68 and 61 cells with no change to their RTL, and the other units by at most 9.
+Release 3.2 (commit f539fe9, run t08) synthesizes to 32,682 standard cells with 5,574
+flops and 533,634 um2. Against the release 3.0 column above, the overlap-add has 4,286
+cells and 877 flops (its third row's packing, hold, pending flag and ring address), and
+the line buffer 1,125 cells and 438 flops (the four input queue entries' registers, less
+the sample registers). The top level moves by 59 cells with no change to its RTL, and
+the other units by at most 13.
 
 The design is register-heavy. Every one of its 5,389 flops carries a reset pin, as
 every flop of the kit does, and the cell used (``sg13g2_dfrbpq_1``) takes 49 um2
@@ -1023,9 +1036,9 @@ of standard cells, 72,773 um2 less than release 2.1's (Size by unit). At placeme
 the two-bank outline (run t01) the standard cells with scan, repair and the spares take
 about 645,500 um2, 164,500 um2 under the bound. In the release build (run t04) the
 sign-off reads 683,559 um2 of standard cells on the routed layout, 126,441 um2 under
-the bound, with 434 hold-fix cells, 6 of them at scan inputs. Release 3.1's build (run
-t06) reads 701,736 um2, 108,264 um2 under the bound, with 445 hold-fix cells, 2 of them
-at scan inputs.
+the bound, with 434 hold-fix cells, 6 of them at scan inputs. Release 3.2's build (run
+t08) reads 700,651 um2, 109,349 um2 under the bound, with 419 hold-fix cells, 1 of them
+at a scan input.
 
 The bound was set for release 2.0 and left 38,334 um2 for what that release added to
 release 1.3. The table counts a flop as the scan flop it becomes (63.5 um2) and a clock
@@ -1415,9 +1428,9 @@ checks on its routed layout passed with +0.633 ns of setup and +0.050 ns of hold
 t01's routed layout had failed the sign-off's slew limit on one net (2.567 ns against
 2.507 ns) and kept +0.003 ns of setup. The release build (run t04) gave the same layout
 as runs t02 and t03, and its sign-off reads +0.633 ns of setup and +0.050 ns of hold.
-Release 3.1's RTL in the same floorplan and flow (runs t05 and t06) routed globally with
-174 tracks on 104 edges over the adjusted capacity, and its sign-off reads +0.749 ns of
-setup and +0.047 ns of hold.
+Release 3.2's RTL in the same floorplan and flow (run t08) routed globally with 301
+tracks over the adjusted capacity on 124 edges, none of them short of tracks, and its
+sign-off reads +0.777 ns of setup and +0.049 ns of hold.
 
 Earlier outlines
 ~~~~~~~~~~~~~~~~
@@ -1492,8 +1505,12 @@ as many cells as any other unit. The layout check counts a cluster for the unit 
 the most cells within 100 um, and the margin keeps legal placement and repair from
 tipping a cluster over to a neighbour. Within 250 um of the group's centre the stage
 takes the box with the least cell area of the global placement in it, counting distance
-against that area. The clusters are then fixed, so repair and legalization move around
-them.
+against that area. A group whose centre has no free spot within 250 um, as when its
+cells lie in two clumps with another unit between them, searches around its densest
+point instead, the cell of the group with the most cells of the group within 100 um,
+and the stage's log names the cluster. If that finds no spot either, the stage stops. In
+the release build (run t08) only cluster 29, of the record queue, needed the densest
+point. The clusters are then fixed, so repair and legalization move around them.
 
 Every input of a spare is tied, clock pins included. The flops' clear (``RESET_B``)
 goes to a tie-high, so that the flops stay out of reset, and every other input to a
@@ -1778,8 +1795,8 @@ centre. The unit branches are balanced to 0.1 ns between branch means after the 
 as in the compact outline. In the release build (run t04) the core tree has 2.299 ns of
 insertion and 0.312 ns of skew at the slow corner, the AXI tree 2.339 ns and 0.180 ns,
 and the port registers lie within 0.062 ns (core) and 0.115 ns (AXI) of their domain's
-mean. In release 3.1's build (run t06) the figures are 2.254 ns and 0.400 ns for the
-core, 2.251 ns and 0.101 ns for the AXI tree, and 0.115 ns and 0.065 ns for the port
+mean. In release 3.2's build (run t08) the figures are 2.263 ns and 0.345 ns for the
+core, 2.164 ns and 0.125 ns for the AXI tree, and 0.124 ns and 0.091 ns for the port
 registers.
 
 Power grid and layers
@@ -2074,6 +2091,6 @@ s08), with full load at 13.109 mW of standard-cell power, idle is 5.81% of full 
 quarter-textured 38.64% at 69 cycles a pixel and 35.11% at 81, with 98.00% of the flops
 gated. On release 3.0's routed layout (run t04), with full load at 12.776 mW of
 standard-cell power, idle is 5.46%, quarter-textured 38.05% at 69 cycles a pixel and
-34.48% at 81, with 97.82% of the flops gated. On release 3.1's (run t06), with full load
-at 13.068 mW, idle is 5.46%, quarter-textured 38.08% at 69 cycles a pixel and 34.52% at
+34.48% at 81, with 97.82% of the flops gated. On release 3.2's (run t08), with full load
+at 13.413 mW, idle is 4.86%, quarter-textured 38.38% at 69 cycles a pixel and 34.77% at
 81, with 97.89% of the flops gated.
