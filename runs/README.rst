@@ -37,7 +37,11 @@ off the west edge in a working tree at four threads, and t03 built that change a
 committed, at eight threads, to the same layout. Row t04 is release 3.0, a clean checkout
 of commit 3b6006a (``t04_release.rst``). Rows t05 and t06 are release 3.1, the RTL
 mended at the frame boundary (``t05_t06_frame_boundary.rst``): t05 built the change in the
-working tree and t06 is a clean checkout of commit e0ed7ce, whose layout is t05's. Run t01's overflow comes from its congestion
+working tree and t06 is a clean checkout of commit e0ed7ce, whose layout is t05's.
+Rows t07 and t08 are release 3.2, whose overlap-add lets the mutants draw reach its bar
+(``t07_t08_release.rst``). Run t07 built the change in the working tree, and its
+sign-off failed on a port buffer that the flow now puts back. Run t08 is a clean
+checkout of commit f539fe9. Run t01's overflow comes from its congestion
 report, since its routing log was not kept, and the report lists fewer edges than the log
 counts for the same tracks.
 
@@ -885,3 +889,27 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
      - as t05 (55fa4d9), final DEF byte-identical
      - 0 (router and sign-off deck)
      - 701,736 (sign-off)
+   * - t07
+     - 1959d5e, working tree
+     - routed, GDS, every project check, sign-off without drc, lvs and ir (24 pass;
+       electrical on ``core_rst_n``'s port buffer)
+     - +0.597 (global route, after repair), +0.12 (flow)
+     - 0
+     - +0.09 (flow)
+     - 300 tracks on 122 edges over adjusted capacity at global route, 255 on 110 after
+       repair on global-route wires, 269 on 118 after repair on extracted wires, none
+       over free tracks
+     - 0 (router)
+     - not read
+   * - t08
+     - f539fe9, clean checkout (release 3.2)
+     - routed, GDS, every project check, whole sign-off (29 pass; record against release
+       3.1's row)
+     - +0.726 (global route, after repair), +0.01 (flow), +0.777 (sign-off)
+     - 0
+     - +0.08 (flow), +0.049 (fast, sign-off)
+     - 301 tracks on 124 edges over adjusted capacity at global route, 209 on 89 after
+       repair on global-route wires, 234 on 102 after repair on extracted wires, none
+       over free tracks
+     - 0 (router and sign-off deck)
+     - 700,651 (sign-off)
