@@ -60,20 +60,20 @@ edisto_sr_125_two_bank,bench_cycles_per_pixel,64
 edisto_sr_125_two_bank,bench_idle_window_ns,59428
 edisto_sr_125_two_bank,bench_quarter_window_ns,71533
 edisto_sr_125_two_bank,bench_workload_window_ns,59357
-edisto_sr_125_two_bank,cell_area_um2,701736
+edisto_sr_125_two_bank,cell_area_um2,700651
 edisto_sr_125_two_bank,core_area_um2,2.92276e+06
 edisto_sr_125_two_bank,die_area_um2,2.99828e+06
-edisto_sr_125_two_bank,excepted_endpoints,11806
+edisto_sr_125_two_bank,excepted_endpoints,11822
 edisto_sr_125_two_bank,exceptions,9
-edisto_sr_125_two_bank,hold_slack_ns,0.04654
+edisto_sr_125_two_bank,hold_slack_ns,0.048566
 edisto_sr_125_two_bank,max_delays_ns,64
 edisto_sr_125_two_bank,multicycles,3
 edisto_sr_125_two_bank,period_ns,8
-edisto_sr_125_two_bank,power_mw,25.0341
-edisto_sr_125_two_bank,setup_slack_ns,0.748566
-edisto_sr_125_two_bank,synth_cells,32719
-edisto_sr_125_two_bank,timed_endpoints,35102
-edisto_sr_125_two_bank,wire_length_um,2.39002e+06
+edisto_sr_125_two_bank,power_mw,25.3816
+edisto_sr_125_two_bank,setup_slack_ns,0.776938
+edisto_sr_125_two_bank,synth_cells,32682
+edisto_sr_125_two_bank,timed_endpoints,35150
+edisto_sr_125_two_bank,wire_length_um,2.40993e+06
 edisto_sr_eco1,bench_cycles,35541
 edisto_sr_eco1,bench_cycles_per_pixel,64
 edisto_sr_eco1,bench_idle_window_ns,70051
