@@ -165,7 +165,9 @@ The routing stage read:
 Its log counts those tracks on 124 and 89 gcell edges. The hold repair on extracted wires
 inserted 378 hold buffers, and the reroute after it left 234 tracks on 102 edges over,
 all with free tracks. Detailed routing ended with no violation, and the flow's final
-timing read +0.01 ns of setup and +0.08 ns of hold. The layout holds 419 hold-fix cells.
+timing read +0.01 ns of setup and +0.08 ns of hold. The layout holds 419 hold-fix cells, one of them at a scan input, and ``make
+hold-classes`` on a copy of the build puts 359 at macro pins, 54 between units and 4 at
+ports.
 
 Every project check of ``make signoff`` passed:
 
@@ -297,9 +299,23 @@ hold from ``u_axil.req_wdata[4]`` into ``u_search.write_word[4]``.
    * - Power (sign-off)
      - 25.034 mW
      - 25.382 mW
+   * - Full load, standard cells (``make power-ratios``)
+     - 13.068 mW
+     - 13.413 mW
+   * - Idle, standard cells
+     - 0.714 mW (5.46%)
+     - 0.652 mW (4.86%)
    * - Held bench, ``frames``
      - 474,735 cycles
      - 474,845 cycles
+
+Full-load power of the standard cells rose by 0.345 mW against run t06, 0.329 mW of it
+in the clock group of the power report (7.044 to 7.373 mW), while the sequential and
+combinational groups moved by 0.020 and -0.004 mW. Summed by cell, the tree's buf_8 leaves
+draw 5.62 mW against 5.18 mW in run t06, with 1,209 of them against 1,198 and 214 mm of
+clock wire against 217 mm. Only 8 flops and the wait of the last pass changed in the
+RTL, so the rise comes from the tree that the new placement gave, not from the logic.
+Idle power fell by 0.062 mW, and every power target holds with room.
 
 Not checked
 -----------
@@ -313,10 +329,21 @@ Not checked
   equivalence of the routed netlist proved it equal.
 - The sign-off does not prove the two-cycle paths of the banks and the overlap macro.
   The two-cycle path check and the wrapper check stand in for it.
-- The hold-fix cells at scan inputs (``make hold-classes`` was not run).
 - The last-pass check's bad input was run on ``frames`` alone.
 
 Record and release runs
 -----------------------
 
-To be added after the runs.
+On run t08's build, from the same clone beside the locked files, the ``--record`` run
+passed 29 checks (SIGNOFF PASS, record not compared) and wrote the level's 19 figures to
+``runs/signoff.csv``, which were committed unedited (d0b612c). The ``--release`` run on
+that commit then passed every check, lock and record (21 of 21) among them:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1488 s
+           note: all: set aside by rule, without proof, and redrawn: 13, 24, 26. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS edisto_sr_125_two_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The excerpts are ``t08_record_signoff.txt`` and ``t08_release_signoff.txt``.
