@@ -807,7 +807,7 @@ of the two-bank outline.
        at 8.0 ns. ``make two-cycle-paths-bad`` with the 1024-word pattern, which must
        fail on bank 0 captured at the first edge (7.37 ns). Both in CI, the first also
        in ``make signoff``, and the sign-off's setup check on run t08, the clean-checkout
-       build of release 3.2 (+0.777 ns).
+       build of release 3.2 (+0.777 ns, SIGNOFF PASS with ``--release``).
    * - D4
      - Release 2.1's macro plan run with the two-bank netlist stops before the layout
        check (it reads banks 2 and 3, which do not exist, and its projection channel

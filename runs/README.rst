@@ -41,7 +41,7 @@ working tree and t06 is a clean checkout of commit e0ed7ce, whose layout is t05'
 Rows t07 and t08 are release 3.2, whose overlap-add lets the mutants draw reach its bar
 (``t07_t08_release.rst``). Run t07 built the change in the working tree, and its
 sign-off failed on a port buffer that the flow now puts back. Run t08 is a clean
-checkout of commit f539fe9. Run t01's overflow comes from its congestion
+checkout of commit f539fe9, whose ``--record`` and ``--release`` runs passed. Run t01's overflow comes from its congestion
 report, since its routing log was not kept, and the report lists fewer edges than the log
 counts for the same tracks.
 
@@ -904,7 +904,8 @@ tenths of a ns below the sign-off on some runs and hold within a few hundredths.
    * - t08
      - f539fe9, clean checkout (release 3.2)
      - routed, GDS, every project check, whole sign-off (29 pass; record against release
-       3.1's row)
+       3.1's row), then ``--record`` (SIGNOFF PASS, row d0b612c) and ``--release``
+       (SIGNOFF PASS, 30 checks)
      - +0.726 (global route, after repair), +0.01 (flow), +0.777 (sign-off)
      - 0
      - +0.08 (flow), +0.049 (fast, sign-off)
